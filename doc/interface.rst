@@ -1,0 +1,317 @@
+Render engine interface
+=======================
+
+You load eight kernel spectra, their eigenvalues and an output shift through
+the AHB-Lite register interface, set ``CONTROL.enable``, and then stream mask
+tiles in on the tile input and take rendered images from the image output. The
+engine renders one tile while it receives the next. This document gives what
+is seen at every port and register, in enough detail to verify the block from.
+The arithmetic is in the Specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - south
+     - core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low
+   * - ``hclk``
+     - in
+     - 1
+     - 
+     - south
+     - fabric clock, 250 MHz
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - south
+     - fabric reset, active low, released on an ``hclk`` edge
+   * - ``tile_in_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - a tile beat is offered
+   * - ``tile_in_ready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - the beat is taken at this edge if valid
+   * - ``tile_in_data``
+     - in
+     - 64
+     - ``clk``
+     - west
+     - eight pixels, pixel 0 in bits 7:0
+   * - ``image_out_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - an image beat is offered
+   * - ``image_out_ready``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - the comparator takes the beat
+   * - ``image_out_data``
+     - out
+     - 64
+     - ``clk``
+     - east
+     - four pixels, pixel 0 in bits 15:0
+   * - ``ahb_sel``, ``ahb_addr[15:0]``, ``ahb_trans[1:0]``, ``ahb_write``,
+       ``ahb_size[2:0]``, ``ahb_wdata[31:0]``, ``ahb_ready``
+     - in
+     - 
+     - ``hclk``
+     - south
+     - AHB-Lite slave inputs (HSEL, HADDR, HTRANS, HWRITE, HSIZE, HWDATA, HREADY)
+   * - ``ahb_readyout``, ``ahb_resp``, ``ahb_rdata[31:0]``
+     - out
+     - 
+     - ``hclk``
+     - south
+     - AHB-Lite slave outputs (HREADYOUT, HRESP, HRDATA)
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - 
+     - south
+     - scan shift enable and test mode, both 0 in functional use
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in / out
+     - 8
+     - 
+     - south
+     - eight scan chains, chains 0 to 6 on ``clk``, chain 7 on ``hclk``
+
+Tile input
+----------
+
+A tile is 128 beats in raster order of the 32x32 mask tile. Beat ``i`` holds
+the pixels of row ``i / 4``, columns ``8 (i % 4)`` to ``8 (i % 4) + 7``, with
+column ``8 (i % 4) + j`` in bits ``8j+7:8j``. A pixel is the mask coverage,
+0 (dark) to 255 (clear). The tile carries a 4-pixel halo on every side, so
+tiles overlap by 8 pixels and the image covers rows and columns 4 to 27.
+
+A beat transfers at a rising ``clk`` edge where ``tile_in_valid`` and
+``tile_in_ready`` are both high. ``tile_in_valid`` may rise at any time and
+need not wait for ready. The engine takes at most one beat every second cycle:
+after a transfer, ``tile_in_ready`` is low for at least one cycle.
+``tile_in_ready`` is high only when all of these hold:
+
+- the core is out of reset, and ``rst_n`` is high (``rst_n`` low forces it
+  low at once, without an edge);
+- the tile buffer being filled is free;
+- the core sees ``CONTROL.enable`` high, or the tile being received has
+  already transferred its first beat.
+
+So a tile whose first beat has been taken is always taken whole, even if
+enable falls. The stream carries no framing: the engine counts 128 beats to a
+tile. With input always valid, a tile takes 256 cycles to arrive.
+
+Image output
+------------
+
+A tile's image is 144 beats in raster order of the 24x24 core. Beat ``i``
+holds the pixels of image row ``4 + i / 6``, columns ``4 + 4 (i % 6)`` to
+``7 + 4 (i % 6)``, with column ``4 + 4 (i % 6) + j`` in bits ``16j+15:16j``.
+Images leave in the order in which their tiles arrived.
+
+A beat transfers at a rising ``clk`` edge where ``image_out_valid`` and
+``image_out_ready`` are both high. Once ``image_out_valid`` is high it stays
+high with ``image_out_data`` unchanged until the beat transfers, except that
+``rst_n`` low forces ``image_out_valid`` low at once. ``image_out_ready`` may
+change in any cycle. The engine stops its datapath in the cycle after it sees
+a beat offered and not taken, and a three-beat skid buffer takes the beats in
+flight, so ``image_out_ready`` may be held low for any number of cycles and
+the image is unchanged.
+
+The sustained tile period, with input always valid and output always ready,
+is at most 11,520 cycles from one tile's last image beat to the next's.
+
+Registers
+---------
+
+The register interface is an AHB-Lite slave on ``hclk``. Only word accesses
+(``ahb_size = 3'b010``, ``ahb_addr[1:0] = 0``) to mapped addresses are
+accepted. A transfer is taken when ``ahb_sel``, ``ahb_trans[1]`` and
+``ahb_ready`` are high. IDLE and BUSY transfers get a zero-wait OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x0000
+     - CONTROL
+     - RW
+     - 0
+     - [0] enable
+   * - 0x0004
+     - STATUS
+     - RO
+     - see below
+     - [0] busy, [1] stopped, [2] core_reset, [31:16] tiles
+   * - 0x0008
+     - OUTPUT_SHIFT
+     - RW
+     - 0
+     - [4:0] right shift of the sum
+   * - 0x0010 + 4i
+     - EIGENVALUE0 to 7
+     - RW
+     - 0
+     - [15:0] eigenvalue of kernel i, value / 65536
+   * - 0x1000 + 1024k + 4b
+     - KERNEL k, bin b
+     - RW
+     - none
+     - [13:0] real, [29:16] imaginary, 12 fractional bits
+
+Unused bits read as zero and are ignored on write. Kernel values read back
+with bits 15:14 and 31:30 zero, not sign-extended.
+
+STATUS is served in the ``hclk`` domain from synchronized copies of core
+flags, so it is readable during a core reset. ``busy`` is high while the core
+holds a tile (from its first input beat until its last image beat).
+``stopped`` is high when the core sees enable low and holds no tile.
+``core_reset`` is high while the core is in reset, and for up to three ``hclk``
+cycles after. ``tiles`` counts completed tiles modulo 65,536, crosses as a
+Gray code, reads 0 while ``core_reset`` is high and restarts at 0 after a core
+reset. After a fabric reset ``stopped`` reads 0 until the core's flag has
+passed the synchronizer, two to three ``hclk`` cycles. Each field lags the core
+by two to three ``hclk`` cycles.
+
+Responses
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - response
+   * - any access with ``ahb_size`` other than word, ``ahb_addr[1:0]`` not 0,
+       or an unmapped address
+     - ERROR
+   * - write to STATUS
+     - ERROR
+   * - read of CONTROL, STATUS, OUTPUT_SHIFT or an eigenvalue; write of CONTROL
+     - OKAY, no wait state
+   * - write of OUTPUT_SHIFT or an eigenvalue while enable is 1 or
+       ``stopped`` is 0
+     - ERROR, register unchanged
+   * - write of OUTPUT_SHIFT or an eigenvalue otherwise
+     - OKAY, no wait state
+   * - kernel access while enable is 1, ``stopped`` is 0 or ``core_reset`` is 1
+     - ERROR, no core access
+   * - kernel access otherwise
+     - wait states, then OKAY, or ERROR if the core is not stopped when it
+       takes the request, or if ``core_reset`` rises before it answers
+
+An ERROR is the two-cycle AHB-Lite response: ``ahb_readyout`` low with
+``ahb_resp`` high, then both high. A kernel access takes about eight ``hclk``
+cycles of wait states, during which ``ahb_readyout`` is low.
+
+Kernel access
+~~~~~~~~~~~~~
+
+A kernel-window access crosses into the core through a four-phase request and
+acknowledge handshake with two-stage synchronizers. The ``hclk`` side holds
+the command, address and write data stable while the request is up. The core
+captures them when it first sees the request, checks that it is stopped, and
+performs the access on the lane's kernel bank: a read returns the slot, and a
+write reads the word, replaces the slot and writes the word back. It then
+raises the acknowledge with the read data and an error flag. The ``hclk`` side
+drops the request and waits for the acknowledge to fall before it starts
+another.
+
+Bins may be written in any order. A word that holds bins ``4q`` to ``4q+3``
+of one kernel keeps the three slots that a write does not address.
+
+Ordering and conflicts
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - kernel access against a tile that uses the kernel bank
+     - cannot meet: the core accepts a kernel access only while stopped, and
+       takes no tile while enable is low; the access gets ERROR otherwise
+   * - CONTROL write of enable 0 against a tile beat offered in the same
+       interval
+     - either order is allowed. A tile whose first beat is taken before the
+       core sees enable low is rendered in full; ``stopped`` stays 0 until its
+       image has left, and protected accesses get ERROR until then
+   * - eigenvalue or OUTPUT_SHIFT write against a tile being rendered
+     - the tile uses the shadow copy made when the core saw enable rise, so a
+       write never changes a tile in flight
+   * - CONTROL enable 1 against a kernel access in progress
+     - cannot meet: the bus waits on the kernel access
+   * - hold (``image_out_ready`` low) against a macro access in flight
+     - the access is repeated neither early nor late: a held macro is not
+       clocked and its read data stays valid until the hold ends
+   * - accumulator drain against the next tile's first inverse round
+     - the drain ends before the round's first accumulator write; the
+       testbench asserts it
+   * - two tiles on the tile input
+     - the second fills the other half of the ping-pong; ``tile_in_ready``
+       stays low while both halves hold tiles that have not started their
+       forward round
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - ``rst_n`` low alone
+     - ``tile_in_ready`` and ``image_out_valid`` fall at once. Tiles in flight
+       are dropped, partial input and output included. Configuration
+       registers, the kernel banks and the ``hclk`` domain keep their
+       contents. STATUS reads ``core_reset`` 1 and ``tiles`` 0. Kernel accesses
+       get ERROR, and one waiting for the core ends with ERROR.
+   * - ``rst_n`` high again
+     - the core leaves reset two ``clk`` edges later, sees enable through its
+       synchronizer, copies the shadows if enable is 1, and raises
+       ``tile_in_ready`` a few cycles after that. A beat offered in the first
+       cycle after release waits for ready. Both stream partners restart
+       their tiles at a tile boundary, because the streams carry no framing.
+   * - ``hresetn`` low alone
+     - registers return to their reset values, so enable is 0 and the core
+       finishes every tile whose first beat it took and then stops. A kernel
+       access in its data phase gets no response. A kernel access that the
+       core has taken is completed, and its command, address and data
+       registers are not reset, so it writes the word that it was given.
+   * - ``hresetn`` high again
+     - an access in the first ``hclk`` cycle after release is taken. A kernel
+       access waits (``ahb_readyout`` low) until the handshake left from
+       before the reset is idle.

@@ -1,0 +1,383 @@
+Render engine specification
+===========================
+
+The render engine computes the reference aerial image of a mask tile for the
+reticle inspection processor. It is a flat ASAP7 hard macro, ``render_engine``,
+clocked at 1.0 GHz. For each 32x32 mask tile (8-bit coverage, a 4-pixel halo on
+every side) it takes the two-dimensional transform once, multiplies the
+spectrum by eight band-limited kernel spectra, inverse transforms each product,
+squares it, weights it by the kernel's eigenvalue and sums the eight
+intensities. The 24x24 core of the sum leaves as 16-bit intensity. This is the
+sum-of-coherent-systems form of partially coherent imaging.
+
+The processor carries 32 engines, each serving a 50 Mpixel/s share of the
+scanner stream. A 24x24 tile is therefore due every 576 pixels / 50 Mpixel/s =
+11.52 us, which is 11,520 cycles of the 1.0 GHz core clock.
+
+This document is the specification that the RTL, the reference model
+(``model/``) and the testbench are written against. The ports and registers,
+and what is seen at them, are in the Interface document. Where the two
+documents overlap, the Interface document is the one that verification reads.
+
+Data flow
+---------
+
+Every two-dimensional transform is two passes through a 32-point FFT, one along
+each axis, with a corner turn between them. Each pass carries 32 transforms of
+32 points. The FFT takes four transforms interleaved, so a pass is eight
+*groups* of 128 samples, and in each group the sample of transform ``t`` at
+point index ``n`` is the ``4n + t``-th sample. Every 128-bit memory word holds
+exactly one such set of four samples that share one index.
+
+The passes alternate their order so that no transform needs an extra corner
+turn, as in the hybrid filtering order of Kim, Na and Kyung, *A Low-Power
+Deblocking Filter Architecture for H.264 Advanced Video Coding*, Section III,
+which also uses 4x4 register transposes to turn row-aligned data into columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - pass 1
+     - pass 2
+     - result
+   * - forward, lane 0
+     - rows ``y``, from the tile buffer
+     - columns ``u``
+     - the 256 in-band bins, into the mask spectrum
+   * - inverse, every lane, once per kernel
+     - columns ``u``, from mask spectrum times kernel
+     - rows ``y``
+     - intensity, into the accumulator
+
+The FFT gives its outputs in bit-reversed index order. The corner turn
+writes each output word (four transforms at one index) as it emerges. Pass 2
+group ``m`` takes the transforms ``4m`` to ``4m+3`` of the other axis, so it
+reads, for each pass-1 group ``g``, the four words of indices ``4m`` to
+``4m+3`` and turns them through a 4x4 register transpose on the read side.
+Pass 2 can start its first group once index 3 of the last pass-1 group has
+been written.
+
+Kernels are assigned round-robin. In inverse round ``r`` (0 to 3 at two
+lanes), lane ``L`` renders kernel ``k = r x LANES + L``. A lane with no kernel
+left (kernel 8 at three lanes) is fed zeros and contributes zero. All lanes
+run in lockstep, so one mask-spectrum read feeds every lane's kernel
+multiplier. Lane 1 is fed no samples during the forward round, and its outputs
+are not used then.
+
+The tile's output drains from the accumulator while lane 0 runs the next
+tile's forward round. The drain must finish reading before the next tile's
+first inverse round writes the accumulator.
+
+Band and bin numbering
+~~~~~~~~~~~~~~~~~~~~~~
+
+The band is the 16x16 square of spatial frequencies -8 to 7 on both axes, DFT
+indices 0 to 7 and 24 to 31. Bin number ``b`` is ``{v[3:0], u[3:0]}``, where
+``u`` and ``v`` are the 5-bit DFT indices along ``x`` and ``y`` and ``[3:0]``
+takes their low four bits (so index 24 is bin coordinate 8, frequency -8).
+Products outside the band are zero and need no memory read.
+
+Arithmetic
+----------
+
+Formats
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - sample (real and imaginary part)
+     - 14-bit two's complement, -8192 to 8191
+   * - pixel into the FFT
+     - real part ``coverage << 5`` (0 to 8160), imaginary part 0
+   * - twiddle, kernel value
+     - 14-bit two's complement, 12 fractional bits
+   * - intensity ``re^2 + im^2``
+     - 28-bit unsigned (``2^27`` at ``re = im = -8192``)
+   * - eigenvalue
+     - 16-bit unsigned fraction (value / 65536)
+   * - weighted term
+     - 28-bit unsigned
+   * - sum
+     - 32-bit unsigned, saturating
+   * - output pixel
+     - 16-bit unsigned
+
+Rounding
+~~~~~~~~
+
+``rne(x, s)`` is ``x / 2^s`` rounded to the nearest integer, ties to the even
+integer. ``sat14(x)`` clamps ``x`` to -8192 to 8191.
+
+- Butterfly, per part: ``sum = sat14(rne(a + b, 1))``, ``diff = sat14(rne(a - b, 1))``.
+- Complex product ``z = a * w`` with ``w`` at 12 fractional bits:
+  ``z.re = sat14(rne(a.re*w.re - a.im*w.im, 12))``,
+  ``z.im = sat14(rne(a.re*w.im + a.im*w.re, 12))``. Each sum is rounded once.
+- Rotation by ``-j``: ``(re, im) -> (im, sat14(-re))``. Rotation by ``+j``:
+  ``(re, im) -> (sat14(-im), re)``.
+- Weighted term: ``rne(I * lambda, 16)``.
+- Sum: ``min(2^32 - 1, S + term)``.
+- Output: ``min(65535, (S + 2^(s-1)) >> s)`` for ``s = OUTPUT_SHIFT`` of 1 to
+  31, and ``min(65535, S)`` for 0. The addition is done without overflow.
+
+Twiddles
+~~~~~~~~
+
+``W32(m) = (round(4096 cos(2 pi m / 32)), round(-4096 sin(2 pi m / 32)))``,
+rounded to the nearest integer (no ties occur). ``W8(m) = W32(4m)``. The
+inverse transform uses the conjugates, ``(w.re, -w.im)``, and ``+j`` where the
+forward uses ``-j``.
+
+The 32-point FFT
+~~~~~~~~~~~~~~~~
+
+The FFT is radix-2^2 decimation in frequency, natural order in and bit-reversed
+order out. It is defined on an array ``x[0..31]`` as five butterfly stages and
+two twiddle steps. ``p`` is an array position, and bit 4 is its most
+significant bit.
+
+1. Stage 1, span 16: for ``p`` in 0 to 15, ``(x[p], x[p+16]) <- (sum, diff)`` of ``(x[p], x[p+16])``.
+2. Stage 2, span 8: for each ``p`` with ``p[3] = 0``, rotate ``x[p+8]`` by ``-j`` if ``p[4] = 1``, then
+   ``(x[p], x[p+8]) <- (sum, diff)``.
+3. Twiddle A: ``x[p] <- x[p] * W32(n3 * (k1 + 2 k2))`` with ``k1 = p[4]``, ``k2 = p[3]``, ``n3 = p[2:0]``.
+4. Stage 3, span 4: for each ``p`` with ``p[2] = 0``, ``(x[p], x[p+4]) <- (sum, diff)``.
+5. Stage 4, span 2: for each ``p`` with ``p[1] = 0``, rotate ``x[p+2]`` by ``-j`` if ``p[2] = 1``, then
+   ``(x[p], x[p+2]) <- (sum, diff)``.
+6. Twiddle B: ``x[p] <- x[p] * W8(m3 * (l1 + 2 l2))`` with ``l1 = p[2]``, ``l2 = p[1]``, ``m3 = p[0]``.
+7. Stage 5, span 1: for each even ``p``, ``(x[p], x[p+1]) <- (sum, diff)``.
+
+Position ``p`` then holds DFT index ``bitrev5(p)``. Every twiddle step goes
+through the complex product, including the factors ``(4096, 0)`` and
+``(0, -4096)``, which are exact apart from saturation. The inverse is the same
+with conjugate twiddles and ``+j``. Each stage halves, so one pass divides by
+32 and a two-dimensional transform by 1,024, on top of the rounding.
+
+Render
+~~~~~~
+
+For a tile ``x[y][x]`` (coverage ``c``, sample ``c << 5``):
+
+1. ``A[y][u] = FFT over x`` of each row ``y`` (forward pass 1).
+2. ``M[v][u] = FFT over y`` of each column ``u`` of ``A`` (forward pass 2).
+   Only the 256 in-band bins are kept.
+3. For each kernel ``k``: ``P[v][u] = M[v][u] * K_k[b]`` in the band, 0
+   outside it.
+4. ``B[y][u] = inverse FFT over v`` of each column ``u`` of ``P`` (inverse
+   pass 1).
+5. ``E[y][x] = inverse FFT over u`` of each row ``y`` of ``B`` (inverse pass 2).
+6. ``I = E.re^2 + E.im^2``, ``S += rne(I * lambda_k, 16)``, saturating.
+7. The output is pixel ``(y, x)`` for ``y`` and ``x`` from 4 to 27.
+
+Range and precision
+~~~~~~~~~~~~~~~~~~~
+
+Because every stage halves, an open-field tile (coverage 255) rendered with a
+unit DC kernel (``K[0] = (4096, 0)``, all other bins zero) gives
+``8160 / 1024 = 7.97``, which rounds to a field of 8 and an intensity of 64 for
+that kernel. The field therefore carries about four bits of magnitude, and the
+rendered image has a relative error of several percent against floating point
+at edges. The reference model reports this error for open-field, edge and
+line-space tiles, and the README gives the figures. The halving is the
+arithmetic that this specification requires, and it is kept. Kernels are
+scaled so that the sum of the eigenvalue-weighted DC gains is one, and
+``OUTPUT_SHIFT`` is normally 0 at this scale.
+
+Memories
+--------
+
+Macros are ``fakeram7_256x32`` and ``fakeram_256x128`` from the kit, each
+behind a wrapper (``sram_256x32``, ``sram_256x128``) that holds an input
+register, the macro, a read-data register and a clock gate. A sample slot in a
+128-bit word is 32 bits wide: real part in bits 13:0, imaginary part in bits
+29:16, bits 15:14 and 31:30 zero. Slot ``t`` is bits ``32t+31:32t``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - macro
+     - address
+     - traffic
+   * - tile buffer, two (ping-pong)
+     - 256x32
+     - ``y*8 + x/4``, pixel ``x%4`` in bits ``8(x%4)+7:8(x%4)``
+     - one input beat written as two words in two cycles; one read every four
+       cycles in forward pass 1
+   * - corner turn, one a lane
+     - 256x128
+     - ``g*32 + k`` for pass-1 group ``g`` and output index ``k``; slot ``t``
+     - one write and one read every four cycles
+   * - kernel bank, one a lane
+     - 256x128
+     - ``j*64 + {v[3:0], u[3:2]}`` for the lane's ``j``-th kernel; slot ``u[1:0]``
+     - one read every four cycles in inverse pass 1 for in-band words;
+       register-interface read or read-merge-write while stopped
+   * - mask spectrum
+     - 256x128
+     - ``{v[3:0], u[3:2]}``, slot ``u[1:0]``; words 64 to 255 unused
+     - written by forward pass 2, read in inverse pass 1, one read feeds all lanes
+   * - accumulator
+     - 256x128
+     - ``(y/4)*32 + x``, slot ``y%4``, each slot a 32-bit sum
+     - one read and one write every four cycles in inverse pass 2, then 576
+       drain reads
+
+Kernel ``k`` lies in lane ``k % LANES`` as that lane's kernel ``k / LANES``.
+A kernel takes 64 words, so a bank holds four kernels at two lanes and three at
+three lanes.
+
+No single-port macro is asked for more than two accesses in any four cycles.
+Where a read and a write stream overlap (corner turn at a pass boundary, mask
+spectrum between the forward round and the first inverse round, accumulator
+read-modify-write), they use different cycles of the four-cycle slot.
+
+A macro has no write mask. A kernel write from the register interface reads
+the word, replaces one slot and writes the word back.
+
+Every macro is modelled by the project's own Verilog (``rtl/fakeram*.v``),
+which stores a write exactly; the kit's models OR each write into the old word
+and must not be used. The model gives read data one clock edge after the
+access, holds it until the next access, and performs no access while
+``ce_in`` is low.
+
+Hold
+----
+
+``image_out_ready`` is registered at the port. The registered stall
+(``image_out_valid`` high and ``image_out_ready`` low in the previous cycle),
+copied as fanout needs, stops in the next cycle every pipeline register, FFT
+delay line, sequencer counter, SRAM input register and read-data register,
+and gates the clock of every macro that these feed, with no further stage. A
+held macro therefore performs no access, and its read data stays as it was. The
+tile input port, its holding register and the write side of the tile buffer
+are not held, since they only fill the idle buffer.
+
+The drain produces at most one beat every four cycles, so at most two beats
+are in the skid buffer when the hold takes effect. The skid buffer holds three.
+
+Schedule
+--------
+
+A tile takes one forward round and ``ceil(8 / LANES)`` inverse rounds. A round
+is pass 1 (1,024 samples, eight contiguous groups), a gap of ``G`` cycles, and
+pass 2 (1,024 samples). ``G`` is the cycles from the last pass-1 sample into
+the FFT until the corner turn can supply the first pass-2 sample. It is the FFT
+latency less the 16 cycles that index 3 of a group leads its end, plus the
+corner turn's write, read and transpose latency. The next round's pass 1
+follows pass 2 at once.
+
+The sustained tile period, with input always valid and output always ready, is
+``(1 + ceil(8/LANES)) x (2048 + G)`` cycles: 10,240 + 5G at two lanes. It must
+not exceed 11,520, which bounds ``G`` to 256. The RTL's value of ``G`` and the
+measured period are in the README.
+
+A new tile starts its forward round when the previous tile's last inverse round
+has issued its pass 2 and the tile buffer holds the new tile. The drain of a
+tile begins when its last accumulator write is done.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - contains
+   * - tile input buffer
+     - ``tile_buffer``
+     - tile port, two 256x32 ping-pong macros, pixel transpose
+   * - lane (``LANES`` copies)
+     - ``lane``
+     - ``fft_pipeline``, ``corner_turn`` with its 256x128 and read-side
+       transpose, ``kernel_multiplier`` with its four-kernel 256x128 bank
+   * - mask spectrum
+     - ``mask_spectrum``
+     - one 256x128 shared by all lanes
+   * - detect and accumulate
+     - ``detect_accumulate``
+     - squarers, eigenvalue multipliers, lane sum, 256x128 accumulator
+   * - output
+     - ``output_stage``
+     - drain sequence, output shift, three-beat skid buffer, output port
+   * - sequencer
+     - ``sequencer``
+     - tile schedule, hold distribution, clock gate enables, kernel access
+   * - register interface
+     - ``ahb_registers``
+     - AHB-Lite slave on ``hclk``, configuration registers, handshake into the core
+   * - wrappers
+     - ``sram_256x32``, ``sram_256x128``, ``clock_gate``, ``synchronizer``,
+       ``reset_synchronizer``
+     - the only modules that name kit cells or macros
+
+``LANES`` is a parameter of ``render_engine``, 2 or 3, and is 2. The FFT is a
+radix-2^2 single-path delay feedback pipeline with delay lines of 64, 32, 16,
+8 and 4 samples in flip-flops. Its twiddle multipliers, the kernel multiplier
+and the eigenvalue multipliers are pipelined for 1 GHz at the slow corner.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period func / shift
+     - uncertainty setup / hold
+   * - ``clk``
+     - south
+     - 1.0 ns / 10 ns
+     - 30 ps / 8 ps
+   * - ``hclk``
+     - south
+     - 4.0 ns / 10 ns
+     - 120 ps / 8 ps
+
+The clocks are asynchronous. Signals cross between them only through
+``synchronizer`` instances (two stages), through data that a synchronized
+request or enable qualifies, or through the Gray-coded tile count.
+
+``rst_n`` is asserted asynchronously and released through a two-stage
+``reset_synchronizer`` on ``clk``. It also forces ``tile_in_ready`` and
+``image_out_valid`` low at once, without waiting for an edge. ``hresetn`` is
+released on an ``hclk`` edge, as AHB requires, and resets the register
+interface directly, so an access in the first cycle after it is taken. Every
+flip-flop has a synchronous reset or none, apart from the reset synchronizers,
+because no ASAP7 scan flop has an asynchronous one.
+
+Configuration lives in the ``hclk`` domain and survives a core reset. When
+``CONTROL.enable`` rises as seen through its synchronizer, the core copies
+``OUTPUT_SHIFT`` and the eigenvalues into shadow registers, which the tiles
+use. What each reset does alone is given in the Interface document.
+
+Modes are ``func`` and ``shift`` (``scan_en`` and ``test_mode`` high). Scan is
+full: every flip-flop but the reset synchronizers' is a scan flop, in eight
+chains, chains 0 to 6 on ``clk`` and chain 7 on ``hclk``. Clock gates take
+``test_mode`` as their test enable.
+
+Floorplan
+---------
+
+Data flows west to east. The two tile buffers stand at the west edge beside the
+tile input pins, with the mask spectrum between them, so the west edge stacks
+42 + 84 + 42 um of macros and the core is at least about 180 um tall. Lane 0
+takes the north half and lane 1 the south half, mirrored about the horizontal
+centre line. Each lane's kernel bank stands next to its kernel multiplier and
+its corner turn next to its FFT. The accumulator stands at the east edge beside
+the output pins, with the detect logic west of it. The sequencer and register
+interface sit at the south edge centre by the AHB pins. Every macro stands
+upright with its pins facing its logic. The outline is a rectangle at 52%
+starting utilization and at most 1.5:1. Its size is derived from the first
+synthesis in the Implementation document.
+
+Signals route on M2 to M7. A third of the M7 tracks, in evenly spaced stripes
+across the block, is kept free by routing obstructions for the processor's tile
+distribution buses. M8 and M9 carry only the power mesh, and the block's supply
+pins are its M9 straps. Static IR drop stays within 3% per rail, with each
+256x128 at 1.5 mW and each 256x32 at 0.5 mW. SLVT cells stay at or under 32%
+of all cells.
