@@ -1,0 +1,56 @@
+// SRAM 256x32 wrapper
+
+module sram_256x32 (
+  input  logic clk,
+  input  logic hold,
+  input  logic test_mode,
+  input  logic access,
+  input  logic write,
+  input  logic [7:0] address,
+  input  logic [31:0] write_data,
+  output logic [31:0] read_data
+);
+
+  logic access_q;
+  logic write_q;
+  logic [7:0] address_q;
+  logic [31:0] write_data_q;
+  logic [31:0] macro_data;
+  logic macro_clk;
+
+  // Register the request
+  always_ff @(posedge clk) begin
+    if (!hold) begin
+      access_q     <= access;
+      write_q      <= write;
+      address_q    <= address;
+      write_data_q <= write_data;
+    end
+  end
+
+  // Stop the macro during a hold, so that it performs no access and its
+  // read data stays valid until the hold ends.
+  clock_gate u_clock_gate (
+    .clk        (clk),
+    .enable     (~hold),
+    .test_enable(test_mode),
+    .gated_clk  (macro_clk)
+  );
+
+  fakeram7_256x32 u_macro (
+    .clk    (macro_clk),
+    .ce_in  (access_q),
+    .we_in  (write_q),
+    .addr_in(address_q),
+    .wd_in  (write_data_q),
+    .rd_out (macro_data)
+  );
+
+  // Register the read data
+  always_ff @(posedge clk) begin
+    if (!hold) begin
+      read_data <= macro_data;
+    end
+  end
+
+endmodule
