@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it: ordinary operation, limits, errors and mode changes,
+and the budgets. A second review of the plan added three cases on the hold and
+the register interface. Each row gives the failing case, its severity, the fix
+now in the specification or the reason for none, and the bench run or flow
+step that covers it. Bench runs are those of ``tb/tb_render_engine.sv``, named
+as in the Verification document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - The FFT emits bit-reversed indices. A 4x4 transpose ahead of the corner
+       turn would pack columns b, b+16, b+8, b+24 into one word, so every mask
+       word would mix in-band and out-of-band bins, the band would take 128
+       words and four kernels 512 words of a 256-word bank.
+     - Words are written as they emerge (four transforms at one index) and the
+       transpose sits on the corner turn's read side, which reads indices 4m
+       to 4m+3. A kernel takes 64 words.
+     - Bit-exact comparison with the model in every run; ``sustained``
+       measures the tile period.
+   * - R2
+     - high
+     - Ready falls while a word is being read. The read-data register is held
+       but the macro is still clocked, so the next access replaces the word
+       that was in flight.
+     - Superseded by S1: the hold also stops each macro's clock, so a held
+       macro performs no access and its read data stays valid.
+     - ``random_ready``; ``hold_phases`` with ready falling on each cycle of
+       the four-cycle slot and during the drain.
+   * - R3
+     - high
+     - ``tile_in_ready`` is loaded before a hold, so a beat taken in the first
+       held cycle would be lost if the input register were frozen.
+     - The tile port, its holding register and the write side of the
+       ping-pong are never held.
+     - ``random_ready`` with tiles arriving during the drain; ``hold_phases``.
+   * - R4
+     - high
+     - With ``rst_n`` low and ``hresetn`` high, a STATUS read or kernel access
+       waits for a core acknowledge that never comes, so the bus hangs for the
+       whole reset.
+     - STATUS is served in the ``hclk`` domain from synchronized flags and a
+       Gray-coded count. Kernel accesses get ERROR during a core reset, and one
+       in flight ends with ERROR when the core-reset flag rises.
+     - ``core_reset``; ``registers``.
+   * - R5
+     - high
+     - ``hresetn`` rises and the master issues a write in the first cycle. A
+       register interface still held by a reset synchronizer would drop it and
+       answer OKAY.
+     - ``hresetn`` is synchronous to ``hclk`` and resets the register
+       interface directly. Only copies into the ``clk`` domain are
+       synchronized.
+     - ``fabric_reset`` with an access in the first cycle after release.
+   * - R6
+     - high
+     - ``rst_n`` falls mid-tile while ``tile_in_ready`` stays high until the next
+       edge. A beat is taken and lost, and with no framing every later tile is
+       out of step.
+     - ``rst_n`` forces ``tile_in_ready`` and ``image_out_valid`` low at once.
+       A core reset drops tiles in flight, and both stream partners restart
+       their tiles with it, as the Integration document says.
+     - ``core_reset`` in mid-traffic, with a beat offered in the first cycle
+       after release.
+   * - R7
+     - medium
+     - The 256x128 has no write mask, so writing bin 0 and then bin 1 of a
+       kernel leaves only bin 1 in the word.
+     - A kernel write reads the word, replaces one slot and writes it back. The
+       project's macro models store writes exactly, where the kit's OR them.
+     - ``registers`` writes bins in random order and reads them back; every
+       render uses kernels loaded this way.
+   * - R8
+     - medium
+     - The tile input would write two 32-bit words per beat into a
+       single-port 256x32 that takes one write a cycle.
+     - The tile input takes at most one beat every second cycle (256 cycles a
+       tile).
+     - ``sustained`` with input always valid checks the rate at the port.
+   * - R9
+     - medium
+     - An accumulator word holds four rows of one column, so one read per beat
+       cannot give raster order.
+     - The drain reads four words per beat and takes one row from each: 576
+       reads inside the next tile's forward round.
+     - Bit-exact raster order in every run; an RTL assertion that the drain
+       ends before the next tile's first accumulator write.
+   * - R10
+     - high
+     - Every butterfly stage halves, so an open-field tile with a unit DC
+       kernel renders a field of 8 and an intensity of 64. Edges show errors
+       of several percent against floating point.
+     - None in the design: the halving is the required arithmetic. Kernels are
+       scaled to unit DC response, the Specification states the range, and the
+       README gives the error.
+     - The model's accuracy report on open-field, edge and line-space tiles.
+   * - R11
+     - medium
+     - The sign-off power check adds the specified macro power to the fakeram
+       Liberty's own, so the macros would count about 33 mW instead of 10.
+     - The sign-off configuration names build-time copies of the kit Liberty
+       without internal power and leakage.
+     - The sign-off power and IR-drop checks.
+   * - R12
+     - medium
+     - At three lanes a third band of upright 84 um macros needs a core about
+       262 um tall, missing either 52% or 1.5:1.
+     - A third lane's macros stand on the centre line east of the mask
+       spectrum. The design is built at two lanes, chosen from the first
+       synthesis.
+     - The floorplan check.
+   * - R13
+     - medium
+     - The locked ceiling of 100,000 cells lets the size check pass at up to
+       150,000 synthesized cells, three times the plan.
+     - None in the limits. The README tracks synthesized and placed cells
+       against 50,000 from the first synthesis.
+     - The run table in ``runs/``.
+   * - R14
+     - low
+     - ``re = im = -8192`` gives an intensity of ``2^27``, which wraps in 27
+       bits.
+     - Intensity is carried in 28 bits.
+     - A model test at the extreme value. The field at the detector cannot
+       exceed about 8 from the ports, so no bench run reaches it.
+   * - S1
+     - high
+     - A corner turn reads word A and a write to word B follows. Edge 2 is
+       held, so the read-data register keeps its old value and the input
+       register keeps B, but the macro is still clocked and performs B. At
+       edge 3 the read-data register captures what B left, not A. Back-to-back
+       drain reads fail in the same way.
+     - Each SRAM wrapper gates its macro's clock with the hold that stops its
+       input and read-data registers. The tile buffer being filled takes no
+       hold.
+     - ``hold_phases`` and ``random_ready``, bit-exact.
+   * - S2
+     - high
+     - Enable is cleared while the core, still seeing it high, takes a tile's
+       first beat. Busy has not yet crossed into ``hclk``, so a kernel write in
+       the next cycles is accepted and the tile renders with a partly changed
+       kernel.
+     - The core returns a synchronized ``stopped`` flag (enable seen low and
+       no tile held), reset to 0 on the ``hclk`` side. Protected accesses need
+       enable 0 and ``stopped`` 1. The core checks again that it is stopped when
+       it takes a kernel request and answers ERROR otherwise, so a stale flag
+       cannot let a kernel access meet a tile.
+     - ``registers``: disable right after a first beat, then a kernel write.
+   * - S3
+     - high
+     - A fabric reset during a kernel write clears the request, address and
+       data registers while the core is between the read and the write-back of
+       its read-merge-write, so the merged word of kernel 4 is stored over
+       kernel 0.
+     - The command, address and data registers have no reset, and the request
+       is reset only with the core. A taken access finishes with the word it
+       was given. After ``hresetn`` a new kernel access waits until the old
+       handshake is idle.
+     - ``fabric_reset`` with a reset during a kernel write and a read-back of
+       every kernel word.
