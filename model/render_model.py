@@ -356,6 +356,27 @@ def render(mask, kernels, eigenvalues, shift, trace=False):
     return image
 
 
+# Floating-point reference
+
+def render_float(mask, kernels, eigenvalues, shift=0):
+    """Render with exact transforms, no halving and no rounding.
+
+    The scale of the fixed-point datapath is restored (1/1024 for each
+    two-dimensional transform), so the result is directly comparable with
+    render(). Returns the 24x24 core before saturation, as floats.
+    """
+    mask, kernels, eigenvalues, shift = _check_inputs(mask, kernels, eigenvalues, shift)
+    spectrum = np.fft.fft2(32.0 * mask) / 1024.0
+    kernel_values = to_complex(kernels) / 4096.0
+    total = np.zeros((TILE, TILE))
+    for k in range(KERNELS):
+        product = np.zeros((TILE, TILE), dtype=np.complex128)
+        product[BIN_V, BIN_U] = spectrum[BIN_V, BIN_U] * kernel_values[k]
+        field = np.fft.ifft2(product)
+        total += eigenvalues[k] / 65536.0 * np.abs(field) ** 2
+    return total[HALO:HALO + CORE, HALO:HALO + CORE] / 2.0 ** shift
+
+
 # Port and memory formats
 
 def pack_tile(mask):
