@@ -168,6 +168,11 @@ def fft_stream_inputs():
     # group 2: small values, where rounding ties are frequent
     re[2] = rng.integers(-4, 4, size=shape[1:])
     im[2] = rng.integers(-4, 4, size=shape[1:])
+
+    # group 3: stage 1 differences of -8192 into the stage 2 rotation
+    for part in (re, im):
+        part[3, :, 8:16] = rm.SAMPLE_MIN
+        part[3, :, 24:32] = rm.SAMPLE_MAX
     return re, im
 
 
