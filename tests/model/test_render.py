@@ -10,6 +10,9 @@ import tempfile
 for variable in ("OPENBLAS_NUM_THREADS", "OMP_NUM_THREADS", "MKL_NUM_THREADS"):
     os.environ.setdefault(variable, "4")
 REPOSITORY = pathlib.Path(__file__).resolve().parents[2]
+
+# keep bytecode out of the source tree
+sys.dont_write_bytecode = True
 sys.path.insert(0, str(REPOSITORY / "model"))
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
