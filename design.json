@@ -1,0 +1,50 @@
+{
+  "top": "render_engine",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/synchronizer.sv",
+    "rtl/reset_synchronizer.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/complex_multiplier.sv",
+    "rtl/fft_butterfly_stage.sv",
+    "rtl/fft_twiddle.sv",
+    "rtl/fft_pipeline.sv",
+    "rtl/ahb_registers.sv",
+    "rtl/transpose_4x4.sv",
+    "rtl/tile_buffer.sv",
+    "rtl/corner_turn.sv",
+    "rtl/kernel_multiplier.sv",
+    "rtl/lane.sv",
+    "rtl/mask_spectrum.sv",
+    "rtl/detect_accumulate.sv",
+    "rtl/output_stage.sv",
+    "rtl/kernel_access.sv",
+    "rtl/sequencer.sv",
+    "rtl/render_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "hclk", "period_ns": 4.0, "target_ns": 4.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "hresetn", "active": "low", "sync": true}
+  ],
+  "bench": {
+    "top": "tb_render_engine",
+    "files": ["tb/*.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": []
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/render_model.py",
+  "macros": ["fakeram7_256x32", "fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
