@@ -1,0 +1,192 @@
+// Output stage
+
+module output_stage #(
+  parameter int STALL_COPIES = 6
+) (
+  input  logic                    clk,
+  input  logic                    reset,
+  input  logic                    rst_n,
+
+  input  logic                    capture_config,
+  input  logic [4:0]              output_shift,
+
+  input  logic                    tile_accumulated,
+  output logic                    drain_active,
+  output logic                    drain_read,
+  output logic [7:0]              drain_address,
+  input  logic [127:0]            accumulator_data,
+
+  output logic                    tile_completed,
+  output logic [STALL_COPIES-1:0] stall,
+
+  output logic                    image_out_valid,
+  input  logic                    image_out_ready,
+  output logic [63:0]             image_out_data
+);
+
+  // Skid buffer state, never held
+  logic [1:0] count;
+  logic       not_empty;
+  logic       pop;
+  logic       push;
+  logic [64:0] entry [3];
+  logic [64:0] beat;
+
+  assign pop = not_empty && image_out_ready;
+
+  // Register the stall at the port, one copy for each held unit
+  logic stall_drain;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stall       <= '0;
+      stall_drain <= 1'b0;
+    end else begin
+      stall       <= {STALL_COPIES{not_empty && !image_out_ready}};
+      stall_drain <= not_empty && !image_out_ready;
+    end
+  end
+
+  // Shift shadow, copied when the core sees enable rise
+  logic [4:0] shift;
+
+  always_ff @(posedge clk) begin
+    if (capture_config) begin
+      shift <= output_shift;
+    end
+  end
+
+  // Drain: rows 4 to 27, column blocks 1 to 6, pixel j, a read every second cycle
+  logic       draining;
+  logic       phase;
+  logic [4:0] row;
+  logic [2:0] block;
+  logic [1:0] pixel;
+  logic       last_read;
+
+  assign drain_read = draining && !phase;
+  assign drain_address = {row[4:2], block, pixel};
+  assign last_read = row == 5'd27 && block == 3'd6 && pixel == 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      draining <= 1'b0;
+      phase    <= 1'b0;
+      row      <= 5'd4;
+      block    <= 3'd1;
+      pixel    <= 2'd0;
+    end else if (!stall_drain) begin
+      if (tile_accumulated) begin
+        draining <= 1'b1;
+      end
+      if (draining) begin
+        phase <= !phase;
+      end
+      if (drain_read) begin
+        pixel <= pixel + 2'd1;
+        if (pixel == 2'd3) begin
+          block <= (block == 3'd6) ? 3'd1 : block + 3'd1;
+          if (block == 3'd6) begin
+            row <= (row == 5'd27) ? 5'd4 : row + 5'd1;
+          end
+        end
+        if (last_read) begin
+          draining <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Tags, matched to the read data three cycles on
+  logic [5:0] valid_pipe;
+  logic [1:0] row_slot [3];
+  logic [1:0] pixel_pipe [6];
+  logic [5:0] last_pipe;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid_pipe <= '0;
+    end else if (!stall_drain) begin
+      valid_pipe <= {valid_pipe[4:0], drain_read};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall_drain) begin
+      row_slot[0]   <= row[1:0];
+      row_slot[1]   <= row_slot[0];
+      row_slot[2]   <= row_slot[1];
+      pixel_pipe[0] <= pixel;
+      last_pipe     <= {last_pipe[4:0], last_read};
+      for (int stage = 1; stage < 6; stage++) begin
+        pixel_pipe[stage] <= pixel_pipe[stage-1];
+      end
+    end
+  end
+
+  assign drain_active = draining || valid_pipe[2:0] != 3'b000;
+
+  // Take the row's slot, round, shift and saturate
+  logic [31:0] total;
+  logic [32:0] rounded;
+  logic [32:0] shifted;
+  logic [15:0] pixels [4];
+
+  always_ff @(posedge clk) begin
+    if (!stall_drain && valid_pipe[2]) begin
+      total <= accumulator_data[32*row_slot[2] +: 32];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall_drain && valid_pipe[3]) begin
+      rounded <= 33'(total) + ((shift == 5'd0) ? 33'd0 : (33'd1 << (shift - 5'd1)));
+    end
+  end
+
+  assign shifted = rounded >> shift;
+
+  for (genvar j = 0; j < 4; j++) begin : g_pixel
+    always_ff @(posedge clk) begin
+      if (!stall_drain && valid_pipe[4] && pixel_pipe[4] == 2'(j)) begin
+        pixels[j] <= (shifted[32:16] != 17'd0) ? 16'hFFFF : shifted[15:0];
+      end
+    end
+  end
+
+  assign push = !stall_drain && valid_pipe[5] && pixel_pipe[5] == 2'd3;
+  assign beat = {last_pipe[5], pixels[3], pixels[2], pixels[1], pixels[0]};
+
+  // Skid buffer, head always in entry 0
+  always_ff @(posedge clk) begin
+    for (int place = 0; place < 3; place++) begin
+      if (push && 2'(place) == count - 2'(pop)) begin
+        entry[place] <= beat;
+      end else if (pop && place < 2) begin
+        entry[place] <= entry[place + 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      count     <= '0;
+      not_empty <= 1'b0;
+    end else begin
+      count     <= count + 2'(push) - 2'(pop);
+      not_empty <= (count + 2'(push) - 2'(pop)) != 2'd0;
+    end
+  end
+
+  assign image_out_valid = not_empty && rst_n;
+  assign image_out_data = entry[0][63:0];
+  assign tile_completed = pop && entry[0][64];
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(push && count == 2'd3 && !pop)) else $error("image skid buffer overflow");
+      assert (!(tile_accumulated && !stall_drain && drain_active)) else $error("drain started while the last one was running");
+    end
+  end
+
+endmodule
