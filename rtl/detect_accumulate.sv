@@ -61,20 +61,21 @@ module detect_accumulate #(
     end
   end
 
-  // Tags, one entry a stage
-  logic       active [STAGES+1];
-  logic [1:0] slot [STAGES+1];
-  logic [7:0] address [STAGES+1];
-  logic       first_round [STAGES+1];
-  logic       tile_end [STAGES+1];
+  // Tags of the FFT output, then one entry a stage
+  logic       active_in;
+  logic [1:0] slot_in;
+  logic [7:0] address_in;
+  logic       tile_end_in;
+  logic       active [1:STAGES];
+  logic [1:0] slot [1:STAGES];
+  logic [7:0] address [1:STAGES];
+  logic       first_round [1:STAGES];
+  logic       tile_end [1:STAGES];
 
-  always_comb begin
-    active[0]      = fft_valid && fft_group[3] && !output_forward;
-    slot[0]        = fft_index[1:0];
-    address[0]     = {fft_group[2:0], bitrev5(fft_index[6:2])};
-    first_round[0] = output_first;
-    tile_end[0]    = output_last && fft_group == 4'd15 && fft_index == 7'd127;
-  end
+  assign active_in = fft_valid && fft_group[3] && !output_forward;
+  assign slot_in = fft_index[1:0];
+  assign address_in = {fft_group[2:0], bitrev5(fft_index[6:2])};
+  assign tile_end_in = output_last && fft_group == 4'd15 && fft_index == 7'd127;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -82,7 +83,8 @@ module detect_accumulate #(
         active[stage] <= 1'b0;
       end
     end else if (!stall) begin
-      for (int stage = 1; stage <= STAGES; stage++) begin
+      active[1] <= active_in;
+      for (int stage = 2; stage <= STAGES; stage++) begin
         active[stage] <= active[stage-1];
       end
     end
@@ -90,7 +92,11 @@ module detect_accumulate #(
 
   always_ff @(posedge clk) begin
     if (!stall) begin
-      for (int stage = 1; stage <= STAGES; stage++) begin
+      slot[1]        <= slot_in;
+      address[1]     <= address_in;
+      first_round[1] <= output_first;
+      tile_end[1]    <= tile_end_in;
+      for (int stage = 2; stage <= STAGES; stage++) begin
         slot[stage]        <= slot[stage-1];
         address[stage]     <= address[stage-1];
         first_round[stage] <= first_round[stage-1];
@@ -99,13 +105,20 @@ module detect_accumulate #(
     end
   end
 
-  // Gate each data stage with its tag
+  // Gate each data stage with the tag of the stage before
+  logic [6:1] stage_enable;
   logic [6:1] stage_clk;
 
+  assign stage_enable[1] = active_in;
+
   for (genvar stage = 1; stage <= 6; stage++) begin : g_stage_gate
+    if (stage > 1) begin : g_enable
+      assign stage_enable[stage] = active[stage-1];
+    end
+
     clock_gate u_clock_gate (
       .clk        (clk),
-      .enable     (!stall && active[stage-1]),
+      .enable     (!stall && stage_enable[stage]),
       .test_enable(test_mode),
       .gated_clk  (stage_clk[stage])
     );

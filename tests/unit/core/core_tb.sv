@@ -1,0 +1,293 @@
+// Render engine bring-up testbench
+
+`timescale 1ns / 1ps
+
+module core_tb;
+
+  localparam logic [15:0] CONTROL = 16'h0000;
+  localparam logic [15:0] OUTPUT_SHIFT = 16'h0008;
+  localparam logic [15:0] EIGENVALUE = 16'h0010;
+  localparam logic [15:0] KERNEL = 16'h1000;
+  localparam int MAX_TILES = 8;
+  localparam int TILE_BEATS = 128;
+  localparam int IMAGE_BEATS = 144;
+
+  // Clocks
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+
+  always #0.5 clk = !clk;
+  always #2.0 hclk = !hclk;
+
+  // Design
+  logic        rst_n;
+  logic        hresetn;
+  logic        tile_in_valid;
+  logic        tile_in_ready;
+  logic [63:0] tile_in_data;
+  logic        image_out_valid;
+  logic        image_out_ready;
+  logic [63:0] image_out_data;
+  logic        ahb_sel;
+  logic [15:0] ahb_addr;
+  logic [1:0]  ahb_trans;
+  logic        ahb_write;
+  logic [2:0]  ahb_size;
+  logic [31:0] ahb_wdata;
+  logic        ahb_readyout;
+  logic        ahb_resp;
+  logic [31:0] ahb_rdata;
+  logic [7:0]  scan_out;
+
+  render_engine dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .hclk           (hclk),
+    .hresetn        (hresetn),
+    .tile_in_valid  (tile_in_valid),
+    .tile_in_ready  (tile_in_ready),
+    .tile_in_data   (tile_in_data),
+    .image_out_valid(image_out_valid),
+    .image_out_ready(image_out_ready),
+    .image_out_data (image_out_data),
+    .ahb_sel        (ahb_sel),
+    .ahb_addr       (ahb_addr),
+    .ahb_trans      (ahb_trans),
+    .ahb_write      (ahb_write),
+    .ahb_size       (ahb_size),
+    .ahb_wdata      (ahb_wdata),
+    .ahb_ready      (ahb_readyout),
+    .ahb_readyout   (ahb_readyout),
+    .ahb_resp       (ahb_resp),
+    .ahb_rdata      (ahb_rdata),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (8'd0),
+    .scan_out       (scan_out)
+  );
+
+  // Case files
+  string       case_dir;
+  logic [63:0] mask [MAX_TILES*TILE_BEATS];
+  logic [31:0] kernels [2048];
+  logic [15:0] config_words [9];
+  logic [63:0] image [MAX_TILES*IMAGE_BEATS];
+  int          tiles;
+  int          failures;
+
+  // AHB-Lite word transfers, driven and sampled on the falling edge to keep
+  // clear of the slave's rising edge in every simulator
+  task automatic ahb_transfer(input logic write, input logic [15:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output logic error);
+    @(negedge hclk);
+    ahb_sel   = 1'b1;
+    ahb_trans = 2'b10;
+    ahb_write = write;
+    ahb_size  = 3'b010;
+    ahb_addr  = address;
+    while (!ahb_readyout) @(negedge hclk);
+    @(negedge hclk);
+    ahb_sel   = 1'b0;
+    ahb_trans = 2'b00;
+    ahb_wdata = data;
+    while (!ahb_readyout) @(negedge hclk);
+    read_data = ahb_rdata;
+    error = ahb_resp;
+  endtask
+
+  task automatic ahb_write_checked(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    logic        error;
+    ahb_transfer(1'b1, address, data, ignored, error);
+    if (error) begin
+      $error("write of %h to %h got ERROR", data, address);
+      failures++;
+    end
+  endtask
+
+  task automatic ahb_read_checked(input logic [15:0] address, input logic [31:0] expected);
+    logic [31:0] value;
+    logic        error;
+    ahb_transfer(1'b0, address, 32'd0, value, error);
+    if (error || value !== expected) begin
+      $error("read of %h gave %h (error %0d), expected %h", address, value, error, expected);
+      failures++;
+    end
+  endtask
+
+  // Tile stream
+  int tile_beat = 0;
+  int tile_limit = 0;
+
+  always @(posedge clk) begin
+    if (tile_in_valid && tile_in_ready) begin
+      tile_beat <= tile_beat + 1;
+    end
+  end
+
+  assign tile_in_valid = tile_beat < tile_limit && rst_n;
+  assign tile_in_data = mask[tile_beat % (tiles * TILE_BEATS)];
+
+  // Image check
+  int          image_beat = 0;
+  int          ready_percent = 100;
+  int          monitor_failures = 0;
+  longint      cycle = 0;
+  longint      completion [$];
+  logic        offered = 1'b0;
+  logic [63:0] offered_data;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    image_out_ready <= ($urandom % 100) < ready_percent;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (offered && !image_out_valid) begin
+        $error("image_out_valid fell before its beat was taken");
+        monitor_failures <= monitor_failures + 1;
+      end
+      if (offered && image_out_data !== offered_data) begin
+        $error("image_out_data changed while the beat waited");
+        monitor_failures <= monitor_failures + 1;
+      end
+      offered      <= image_out_valid && !image_out_ready;
+      offered_data <= image_out_data;
+      if (image_out_valid && image_out_ready) begin
+        if (image_out_data !== image[image_beat % (tiles * IMAGE_BEATS)]) begin
+          $error("tile %0d beat %0d: got %h, expected %h", image_beat / IMAGE_BEATS, image_beat % IMAGE_BEATS,
+                 image_out_data, image[image_beat % (tiles * IMAGE_BEATS)]);
+          monitor_failures <= monitor_failures + 1;
+        end
+        if (image_beat % IMAGE_BEATS == IMAGE_BEATS - 1) begin
+          completion.push_back(cycle);
+        end
+        image_beat <= image_beat + 1;
+      end
+    end
+  end
+
+  // Wait until every tile sent so far has left
+  task automatic wait_images(input int beats);
+    longint start;
+    start = cycle;
+    while (image_beat < beats) begin
+      @(posedge clk);
+      if (cycle - start > 200000) begin
+        $error("timed out at image beat %0d of %0d", image_beat, beats);
+        failures++;
+        $finish;
+      end
+    end
+  endtask
+
+  // Count the lines of a case file
+  function automatic int count_lines(input string path);
+    int    file;
+    int    lines;
+    string line;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $fatal(1, "cannot open %s", path);
+    end
+    lines = 0;
+    while ($fgets(line, file) > 0) begin
+      lines++;
+    end
+    $fclose(file);
+    return lines;
+  endfunction
+
+  // Run
+  initial begin
+    logic [31:0] ignored;
+    logic        error;
+    longint      longest;
+
+    if (!$value$plusargs("case=%s", case_dir)) begin
+      case_dir = "tests/cases/random_6";
+    end
+    $readmemh({case_dir, "/mask.hex"}, mask);
+    $readmemh({case_dir, "/kernels.hex"}, kernels);
+    $readmemh({case_dir, "/config.hex"}, config_words);
+    $readmemh({case_dir, "/image.hex"}, image);
+    tiles = count_lines({case_dir, "/mask.hex"}) / TILE_BEATS;
+    if (tiles < 1 || tiles > MAX_TILES) begin
+      $fatal(1, "case %s has %0d tiles", case_dir, tiles);
+    end
+    $display("case %s: %0d tiles", case_dir, tiles);
+
+    failures = 0;
+    ahb_sel = 1'b0;
+    ahb_trans = 2'b00;
+    ahb_write = 1'b0;
+    ahb_size = 3'b010;
+    ahb_addr = '0;
+    ahb_wdata = '0;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (4) @(posedge hclk);
+    hresetn = 1'b1;
+    rst_n = 1'b1;
+    repeat (4) @(posedge hclk);
+
+    // Load the configuration and the kernels
+    $display("loading eigenvalues, output shift and 2048 kernel bins");
+    for (int i = 0; i < 8; i++) begin
+      ahb_write_checked(EIGENVALUE + 16'(4 * i), {16'd0, config_words[i]});
+    end
+    ahb_write_checked(OUTPUT_SHIFT, {16'd0, config_words[8]});
+    for (int b = 0; b < 2048; b++) begin
+      ahb_write_checked(KERNEL + 16'(1024 * (b / 256)) + 16'(4 * (b % 256)), kernels[b]);
+    end
+
+    // Read back every seventh bin
+    for (int b = 0; b < 2048; b += 7) begin
+      ahb_read_checked(KERNEL + 16'(1024 * (b / 256)) + 16'(4 * (b % 256)), kernels[b]);
+    end
+    $display("kernels loaded, %0d failures", failures);
+
+    // A kernel access while enabled must get ERROR
+    ahb_write_checked(CONTROL, 32'd1);
+    ahb_transfer(1'b0, KERNEL, 32'd0, ignored, error);
+    if (!error) begin
+      $error("kernel access while enabled was answered OKAY");
+      failures++;
+    end
+
+    // Sustained run with the output always ready
+    $display("sustained run: %0d tiles, output always ready", tiles);
+    tile_limit = tiles * TILE_BEATS;
+    wait_images(tiles * IMAGE_BEATS);
+    longest = 0;
+    for (int i = 1; i < completion.size(); i++) begin
+      $display("tile %0d completed %0d cycles after tile %0d", i, completion[i] - completion[i-1], i - 1);
+      if (i > 1 && completion[i] - completion[i-1] > longest) begin
+        longest = completion[i] - completion[i-1];
+      end
+    end
+    $display("FIGURE tile_cycles %0d", longest);
+    if (longest > 11520) begin
+      $error("tile period %0d is over 11520 cycles", longest);
+      failures++;
+    end
+
+    // Same tiles with the output ready in three cycles of four
+    $display("held run: output ready in a random three quarters of cycles");
+    ready_percent = 75;
+    tile_limit = 2 * tiles * TILE_BEATS;
+    wait_images(2 * tiles * IMAGE_BEATS);
+    ready_percent = 100;
+
+    failures += monitor_failures;
+    $display("%0d image beats checked, %0d failures", image_beat, failures);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
