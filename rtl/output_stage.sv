@@ -6,6 +6,7 @@ module output_stage #(
   input  logic                    clk,
   input  logic                    reset,
   input  logic                    rst_n,
+  input  logic                    test_mode,
 
   input  logic                    capture_config,
   input  logic [4:0]              output_shift,
@@ -25,10 +26,12 @@ module output_stage #(
 );
 
   // Skid buffer state, never held
-  logic [1:0] count;
-  logic       not_empty;
-  logic       pop;
-  logic       push;
+  logic [1:0]  count;
+  logic        not_empty;
+  logic        pop;
+  logic        push;
+  logic [1:0]  head;
+  logic [1:0]  tail;
   logic [64:0] entry [3];
   logic [64:0] beat;
 
@@ -157,30 +160,47 @@ module output_stage #(
   assign push = !stall_drain && valid_pipe[5] && pixel_pipe[5] == 2'd3;
   assign beat = {last_pipe[5], pixels[3], pixels[2], pixels[1], pixels[0]};
 
-  // Skid buffer, head always in entry 0
-  always_ff @(posedge clk) begin
-    for (int place = 0; place < 3; place++) begin
-      if (push && 2'(place) == count - 2'(pop)) begin
-        entry[place] <= beat;
-      end else if (pop && place < 2) begin
-        entry[place] <= entry[place + 1];
-      end
+  // Skid buffer, a ring of three, so that the port ready only moves the head
+  for (genvar place = 0; place < 3; place++) begin : g_entry
+    logic        entry_clk;
+    logic [64:0] value;
+
+    clock_gate u_clock_gate (
+      .clk        (clk),
+      .enable     (push && tail == 2'(place)),
+      .test_enable(test_mode),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= beat;
     end
+
+    assign entry[place] = value;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      count     <= '0;
-      not_empty <= 1'b0;
+      count          <= '0;
+      not_empty      <= 1'b0;
+      head           <= '0;
+      tail           <= '0;
+      tile_completed <= 1'b0;
     end else begin
-      count     <= count + 2'(push) - 2'(pop);
-      not_empty <= (count + 2'(push) - 2'(pop)) != 2'd0;
+      count          <= count + 2'(push) - 2'(pop);
+      not_empty      <= (count + 2'(push) - 2'(pop)) != 2'd0;
+      tile_completed <= pop && entry[head][64];
+      if (push) begin
+        tail <= (tail == 2'd2) ? 2'd0 : tail + 2'd1;
+      end
+      if (pop) begin
+        head <= (head == 2'd2) ? 2'd0 : head + 2'd1;
+      end
     end
   end
 
   assign image_out_valid = not_empty && rst_n;
-  assign image_out_data = entry[0][63:0];
-  assign tile_completed = pop && entry[0][64];
+  assign image_out_data = entry[head][63:0];
 
   always_ff @(posedge clk) begin
     if (!reset) begin

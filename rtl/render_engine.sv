@@ -316,6 +316,7 @@ module render_engine #(
     .clk             (clk),
     .reset           (reset),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .capture_config  (capture_config),
     .output_shift    (output_shift),
     .tile_accumulated(tile_accumulated),

@@ -74,12 +74,12 @@ module sequencer #(
   always_ff @(posedge clk) begin
     if (reset) begin
       enable_previous <= 1'b0;
-      capture_config  <= 1'b0;
     end else begin
       enable_previous <= enable_seen;
-      capture_config  <= enable_seen && !enable_previous;
     end
   end
+
+  assign capture_config = enable_seen && !enable_previous;
 
   // Status: tiles held, stopped and the Gray count of completed tiles
   logic [2:0]  held;

@@ -39,12 +39,20 @@ module tile_buffer (
   assign take = tile_in_valid && ready;
   assign tile_in_ready = ready && rst_n;
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      beat_data   <= tile_in_data;
-      beat_number <= beat_count;
-      beat_select <= fill_select;
-    end
+  // Hold the beat for its two writes
+  logic beat_clk;
+
+  clock_gate u_beat_gate (
+    .clk        (clk),
+    .enable     (take),
+    .test_enable(test_mode),
+    .gated_clk  (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_data   <= tile_in_data;
+    beat_number <= beat_count;
+    beat_select <= fill_select;
   end
 
   always_ff @(posedge clk) begin

@@ -258,6 +258,7 @@ module core_tb;
 
     // Sustained run with the output always ready
     $display("sustained run: %0d tiles, output always ready", tiles);
+    @(negedge clk);
     tile_limit = tiles * TILE_BEATS;
     wait_images(tiles * IMAGE_BEATS);
     longest = 0;
@@ -275,6 +276,7 @@ module core_tb;
 
     // Same tiles with the output ready in three cycles of four
     $display("held run: output ready in a random three quarters of cycles");
+    @(negedge clk);
     ready_percent = 75;
     tile_limit = 2 * tiles * TILE_BEATS;
     wait_images(2 * tiles * IMAGE_BEATS);
