@@ -1,0 +1,41 @@
+# Render engine synthesis
+
+# Read the job from the environment
+set out_dir $::env(SYNTH_DIR)
+set top $::env(TOP)
+set rtl_files $::env(RTL_FILES)
+file mkdir $out_dir
+set_thread_count $::env(THREADS)
+
+# Read the slow corner, LVT and SLVT mixed, then the macros
+foreach lib $::env(SLOW_LIBS) { read_liberty $lib }
+read_liberty $::env(DRIVER_LIB)
+foreach lib $::env(MACRO_LIBS) { read_liberty $lib }
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) { read_lef $lef }
+foreach lef $::env(MACRO_LEFS) { read_lef $lef }
+
+# Bar cells the layout can't use
+# RVT is read only for the port driver of the constraints. DFFHQx4 and DFFLQx4 have no scan twin,
+# scan flops and clock gates come only from the scan swap and the RTL, and the fractional sizes
+# crowd pin access.
+set_dont_use {*_ASAP7_75t_R DFFHQx4_* DFFLQx4_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
+
+# Keep every register by its RTL name and polarity for the equivalence check and the scan swap
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Read the design
+read_rtl -top $top -parameter LANES=$::env(LANES) {*}$rtl_files
+link_design
+read_sdc -read_dir /opt/signoff $::env(SDC)
+
+# Build the netlist
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
+report_results
+report_results > $out_dir/results.txt
+report_cell_usage > $out_dir/cell_usage.txt
+report_checks -path_count 20 > $out_dir/checks.txt
+write_netlist $out_dir/synth.v
