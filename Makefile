@@ -1,0 +1,144 @@
+# Render engine build
+
+TOP := render_engine
+LANES ?= 2
+THREADS ?= 8
+SYNTH_EFFORT ?= medium
+FLOW_DIR ?= build/flow
+SYNTH_DIR = $(FLOW_DIR)/synth
+EQUIV_DIR = $(FLOW_DIR)/equiv
+EARLY_DIR = $(FLOW_DIR)/early
+LOG_DIR = $(FLOW_DIR)/logs
+SUM_DIR = $(FLOW_DIR)/sums
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# Kit views
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
+VT := LVT SLVT
+corner_libs = $(foreach vt,$(VT),\
+    $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+    $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+SLOW_LIBS := $(call corner_libs,SS)
+FAST_LIBS := $(call corner_libs,FF)
+DRIVER_LIB := $(KIT_LIB)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+MACROS := fakeram7_256x32 fakeram_256x128
+MACRO_LEFS := $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
+MACRO_LIBS := $(MACROS:%=$(FLOW_DIR)/lib/%.lib)
+
+# Design sources, from the design description
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC := constraints/func.sdc
+NETLIST := $(SYNTH_DIR)/synth.v
+
+export TOP LANES THREADS SYNTH_EFFORT FLOW_DIR SYNTH_DIR PLATFORM_DIR SLOW_LIBS FAST_LIBS DRIVER_LIB
+export TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS RTL_FILES SDC NETLIST
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan power scan global place macro-libs clean-flow versions
+.PHONY: ci-flow ci-equiv ci-early ci-floorplan
+.DELETE_ON_ERROR:
+
+all: place
+
+# Write a checksum of a stage's inputs, touching the file only when it changes
+define sum_inputs
+	@mkdir -p $(@D)
+	@{ echo "$(TOP) $(LANES) $(SYNTH_EFFORT) $(VT)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
+endef
+
+FORCE:
+
+# Macro Liberty without internal power and leakage, for the sign-off power count
+macro-libs: $(MACRO_LIBS)
+$(FLOW_DIR)/lib/%.lib: $(KIT_LIB)/%.lib flow/strip_power.py
+	@mkdir -p $(@D)
+	python3 flow/strip_power.py $< $@
+
+# Synthesis
+synth: $(NETLIST)
+$(SUM_DIR)/synth.sum: $(RTL_FILES) $(SDC) tools/synth.tcl $(MACRO_LIBS) FORCE
+	$(sum_inputs)
+$(NETLIST): $(SUM_DIR)/synth.sum
+	@mkdir -p $(LOG_DIR) $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	$(SYNTH_RUN) > $(LOG_DIR)/synth.log 2>&1 || { tail -20 $(LOG_DIR)/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack)" $(LOG_DIR)/synth.log
+
+# Layout stages, each from the database of the one before
+run_stage = mkdir -p $(LOG_DIR) && $(PNR_RUN) -log $(LOG_DIR)/$(1).log flow/$(1).tcl > /dev/null || { tail -30 $(LOG_DIR)/$(1).log; exit 1; }
+
+floorplan: $(FLOW_DIR)/floorplan.odb
+$(SUM_DIR)/floorplan.sum: flow/setup.tcl flow/floorplan.tcl $(SDC) $(NETLIST) FORCE
+	$(sum_inputs)
+$(FLOW_DIR)/floorplan.odb: $(SUM_DIR)/floorplan.sum
+	$(call run_stage,floorplan)
+
+power: $(FLOW_DIR)/power.odb
+$(SUM_DIR)/power.sum: flow/setup.tcl flow/power.tcl $(FLOW_DIR)/floorplan.def FORCE
+	$(sum_inputs)
+$(FLOW_DIR)/power.odb: $(SUM_DIR)/power.sum
+	$(call run_stage,power)
+
+scan: $(FLOW_DIR)/scan.odb
+$(SUM_DIR)/scan.sum: flow/setup.tcl flow/scan.tcl $(FLOW_DIR)/power.def FORCE
+	$(sum_inputs)
+$(FLOW_DIR)/scan.odb: $(SUM_DIR)/scan.sum
+	$(call run_stage,scan)
+
+global: $(FLOW_DIR)/global.odb
+$(SUM_DIR)/global.sum: flow/setup.tcl flow/global.tcl $(SDC) $(FLOW_DIR)/scan.def FORCE
+	$(sum_inputs)
+$(FLOW_DIR)/global.odb: $(SUM_DIR)/global.sum
+	$(call run_stage,global)
+
+place: $(FLOW_DIR)/place.odb
+$(SUM_DIR)/place.sum: flow/setup.tcl flow/place.tcl $(SDC) $(FLOW_DIR)/global.def FORCE
+	$(sum_inputs)
+$(FLOW_DIR)/place.odb: $(SUM_DIR)/place.sum
+	$(call run_stage,place)
+
+$(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
+
+# Layout picture of a stage
+$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/image.tcl
+	IMAGE_DEF=$< IMAGE_PNG=$@ $(IMAGE_RUN) flow/image.tcl
+
+clean-flow:
+	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/sums $(FLOW_DIR)/logs $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def
+
+versions:
+	@$(TOOL_VERSIONS)
+
+# Continuous integration: the flow through global placement from a clean build
+CI_DIR := build/flow/ci
+ci-flow:
+	rm -rf $(CI_DIR)
+	$(MAKE) FLOW_DIR=$(CI_DIR) global
+
+# Equivalence of the last netlist of that flow with the RTL
+ci-equiv:
+	$(MAKE) FLOW_DIR=$(CI_DIR) equiv
+
+equiv: EQUIV_NETLIST = $(FLOW_DIR)/global.v
+equiv: $(FLOW_DIR)/global.odb
+	$(EQUIV_RUN)
+
+# Early sign-off of the constraints and taps on the placed DEF
+ci-early:
+	signoff run signoff/$(TOP).toml --early $(CI_DIR)/global.def --out $(CI_DIR)/early
+
+# Floorplan and scan targets on the placed DEF, and the check's own bad input
+ci-floorplan:
+	python3 scripts/check_floorplan.py --def $(CI_DIR)/global.def --settings flow/floorplan.tcl
+	python3 scripts/check_floorplan.py --expect-fail --def tests/floorplan/flipped_macro.def --settings flow/floorplan.tcl

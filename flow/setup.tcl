@@ -1,0 +1,39 @@
+# Render engine layout setup
+
+# Read the technology, cells and macros
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) { read_lef $lef }
+foreach lef $::env(MACRO_LEFS) { read_lef $lef }
+
+# Read the slow corner, with the RVT buffer that drives the ports in the constraints
+foreach lib $::env(SLOW_LIBS) { read_liberty $lib }
+read_liberty $::env(DRIVER_LIB)
+foreach lib $::env(MACRO_LIBS) { read_liberty $lib }
+
+# Bar the cells that synthesis barred, and the fill and tap cells
+set_dont_use {*_ASAP7_75t_R DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Set wire values and routing layers once a design is loaded
+proc design_settings {} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+
+    # Give M8 and M9 resistance, which the kit leaves at zero
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+
+    # Route signals on M2 to M7 and clocks on M4 to M7
+    set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+# Load a saved stage
+proc load_stage {name} {
+    read_db $::env(FLOW_DIR)/$name.odb
+    read_sdc $::env(SDC)
+    design_settings
+}
+
+# Save a stage as a database and a DEF
+proc save_stage {name} {
+    write_db $::env(FLOW_DIR)/$name.odb
+    write_def $::env(FLOW_DIR)/$name.def
+}

@@ -1,0 +1,48 @@
+include = "signoff/render_engine.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/synth.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAM macros: the project's own models, and Liberty without internal power and leakage
+# (make macro-libs), so that the power counted for IR drop is the specification's per macro
+[[macro]]
+name = "fakeram7_256x32"
+lib = "build/flow/lib/fakeram7_256x32.lib"
+model = ["rtl/sim/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+lib = "build/flow/lib/fakeram_256x128.lib"
+model = ["rtl/sim/fakeram_256x128.v"]
+
+# Scan flops and chains are added in layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into eight chains after placement"
+
+# Core reset, asserted asynchronously and released through the reset synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is an asynchronous pin, released to the core through a two-stage reset synchronizer"
+
+# In shift mode test_mode routes rst_n around the synchronizer
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer so the tester controls the reset, and scan_en holds every flop on its scan input"
