@@ -134,8 +134,7 @@ module detect_accumulate #(
     logic [26:0]        square_re;
     logic [26:0]        square_im;
     logic [27:0]        intensity;
-    logic [35:0]        weighted_low;
-    logic [35:0]        weighted_high;
+    logic [31:0]        nibble_product [4];
     logic [43:0]        weighted;
 
     always_ff @(posedge stage_clk[1]) begin
@@ -152,14 +151,16 @@ module detect_accumulate #(
       intensity <= 28'(square_re) + 28'(square_im);
     end
 
-    // Split the 28x16 product by eigenvalue byte
+    // Split the 28x16 product into four 28x4 products, one for each eigenvalue nibble
     always_ff @(posedge stage_clk[4]) begin
-      weighted_low  <= 36'(intensity) * 36'(lane_eigenvalue[lane][7:0]);
-      weighted_high <= 36'(intensity) * 36'(lane_eigenvalue[lane][15:8]);
+      for (int nibble = 0; nibble < 4; nibble++) begin
+        nibble_product[nibble] <= 32'(intensity) * 32'(lane_eigenvalue[lane][4*nibble +: 4]);
+      end
     end
 
     always_ff @(posedge stage_clk[5]) begin
-      weighted <= 44'(weighted_low) + {weighted_high, 8'd0};
+      weighted <= 44'(nibble_product[0]) + {8'd0, nibble_product[1], 4'd0}
+                  + {4'd0, nibble_product[2], 8'd0} + {nibble_product[3], 12'd0};
     end
 
     // Round half to even at bit 16

@@ -50,12 +50,15 @@ module output_stage #(
     end
   end
 
-  // Shift shadow, copied when the core sees enable rise
-  logic [4:0] shift;
+  // Shift shadow, copied when the core sees enable rise, kept as the shift
+  // before rounding and a flag for the rounding step
+  logic [4:0] pre_shift;
+  logic       rounding;
 
   always_ff @(posedge clk) begin
     if (capture_config) begin
-      shift <= output_shift;
+      pre_shift <= (output_shift == 5'd0) ? 5'd0 : output_shift - 5'd1;
+      rounding  <= output_shift != 5'd0;
     end
   end
 
@@ -129,10 +132,12 @@ module output_stage #(
 
   assign drain_active = draining || valid_pipe[2:0] != 3'b000;
 
-  // Take the row's slot, round, shift and saturate
+  // Take the row's slot, shift by s - 1, then add one and halve, which is
+  // (S + 2^(s-1)) >> s without a full-width adder
   logic [31:0] total;
-  logic [32:0] rounded;
-  logic [32:0] shifted;
+  logic [31:0] scaled;
+  logic [32:0] incremented;
+  logic [31:0] result;
   logic [15:0] pixels [4];
 
   always_ff @(posedge clk) begin
@@ -143,16 +148,17 @@ module output_stage #(
 
   always_ff @(posedge clk) begin
     if (!stall_drain && valid_pipe[3]) begin
-      rounded <= 33'(total) + ((shift == 5'd0) ? 33'd0 : (33'd1 << (shift - 5'd1)));
+      scaled <= total >> pre_shift;
     end
   end
 
-  assign shifted = rounded >> shift;
+  assign incremented = 33'(scaled) + 33'(rounding);
+  assign result = rounding ? incremented[32:1] : incremented[31:0];
 
   for (genvar j = 0; j < 4; j++) begin : g_pixel
     always_ff @(posedge clk) begin
       if (!stall_drain && valid_pipe[4] && pixel_pipe[4] == 2'(j)) begin
-        pixels[j] <= (shifted[32:16] != 17'd0) ? 16'hFFFF : shifted[15:0];
+        pixels[j] <= (result[31:16] != 16'd0) ? 16'hFFFF : result[15:0];
       end
     end
   end
