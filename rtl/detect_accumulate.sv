@@ -57,7 +57,7 @@ module detect_accumulate #(
     assign kernel = (ROUND_BITS + 2)'(output_round) * (ROUND_BITS + 2)'(LANES) + (ROUND_BITS + 2)'(lane);
 
     always_ff @(posedge clk) begin
-      lane_eigenvalue[lane] <= (kernel < 8) ? shadow[16*kernel[2:0] +: 16] : 16'd0;
+      lane_eigenvalue[lane] <= shadow[16*kernel[2:0] +: 16] & {16{kernel < 8}};
     end
   end
 
@@ -207,7 +207,7 @@ module detect_accumulate #(
     logic [31:0] value;
 
     always_ff @(posedge slot_clk[t]) begin
-      value <= new_sum[32] ? 32'hFFFF_FFFF : new_sum[31:0];
+      value <= new_sum[31:0] | {32{new_sum[32]}};
     end
 
     assign word[t] = value;

@@ -73,8 +73,8 @@ module kernel_multiplier (
   always_ff @(posedge operand_clk) begin
     a_re <= mask_re;
     a_im <= mask_im;
-    w_re <= kernel_present ? kernel_re : 14'sd0;
-    w_im <= kernel_present ? kernel_im : 14'sd0;
+    w_re <= kernel_re & {14{kernel_present}};
+    w_im <= kernel_im & {14{kernel_present}};
   end
 
   // Product

@@ -232,10 +232,11 @@ module tile_buffer (
   assign sample_valid = streaming;
   assign sample_first = streaming && stream_count[6:0] == 7'd0;
 
-  // The pass-1 reads of a tile run exactly 1,024 cycles
+  // A pass reads only a full buffer, which the fill side leaves alone
   always_ff @(posedge clk) begin
-    if (!reset && !stall && forward_start) begin
-      assert (!reading && full[read_select]) else $error("forward pass started without a full tile buffer");
+    if (!reset && !stall) begin
+      assert (!forward_start || (!reading && full[read_select])) else $error("forward pass started without a full tile buffer");
+      assert (!(filling[read_select] && issue)) else $error("tile buffer written and read in the same cycle");
     end
   end
 
