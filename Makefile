@@ -140,5 +140,5 @@ ci-early:
 
 # Floorplan and scan targets on the placed DEF, and the check's own bad input
 ci-floorplan:
-	python3 scripts/check_floorplan.py --def $(CI_DIR)/global.def --settings flow/floorplan.tcl
-	python3 scripts/check_floorplan.py --expect-fail --def tests/floorplan/flipped_macro.def --settings flow/floorplan.tcl
+	python3 scripts/check_floorplan.py --def $(CI_DIR)/global.def
+	python3 -m pytest -q tests/floorplan

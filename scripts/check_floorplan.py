@@ -1,0 +1,511 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check of the placed render engine."""
+import argparse
+import glob
+import os
+import re
+import sys
+
+# Targets from the specification
+START_UTILIZATION = 0.52
+MAX_PLACED_UTILIZATION = 0.72
+MAX_ASPECT = 1.5
+MAX_SLVT_SHARE = 0.32
+M7_RESERVED_SHARE = 1.0 / 3.0
+SIGNAL_LAYERS = ("M2", "M7")
+CLOCK_LAYERS = ("M4", "M7")
+SUPPLY_LAYERS = ("M8", "M9")
+MACRO_HALO = 1.0
+PIN_ROOM = 4.0
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+# Edge of each port
+PORT_SIDES = [
+    (re.compile(r"^tile_in_"), "west"),
+    (re.compile(r"^image_out_"), "east"),
+    (re.compile(r"^(ahb_|clk$|hclk$|rst_n$|hresetn$|scan_|test_mode$)"), "south"),
+]
+
+# Macros by role: master, instance pattern, orientation (pins east is FN, pins west is N)
+MACRO_ROLES = {
+    "ping0": ("fakeram7_256x32", r"u_tile_buffer.*u_ping0", "FN"),
+    "ping1": ("fakeram7_256x32", r"u_tile_buffer.*u_ping1", "FN"),
+    "spectrum": ("fakeram_256x128", r"u_mask_spectrum", "FN"),
+    "bank0": ("fakeram_256x128", r"g_lane\W+0\W.*u_kernel_multiplier", "N"),
+    "bank1": ("fakeram_256x128", r"g_lane\W+1\W.*u_kernel_multiplier", "N"),
+    "turn0": ("fakeram_256x128", r"g_lane\W+0\W.*u_corner_turn", "N"),
+    "turn1": ("fakeram_256x128", r"g_lane\W+1\W.*u_corner_turn", "N"),
+    "accumulator": ("fakeram_256x128", r"u_detect_accumulate", "N"),
+}
+
+
+class Report:
+    """Collects the outcome of each check and prints it as it runs."""
+
+    def __init__(self):
+        self.failed = 0
+        self.passed = 0
+
+    def check(self, name, faults, figure=""):
+        if faults:
+            self.failed += 1
+            print(f"FAIL {name}: {figure}".rstrip(": "))
+            for fault in faults[:20]:
+                print(f"     {fault}")
+            if len(faults) > 20:
+                print(f"     and {len(faults) - 20} more")
+        else:
+            self.passed += 1
+            print(f"pass {name}: {figure}".rstrip(": "))
+
+
+def read_lef_sizes(paths):
+    """Return {master: (width, height)} in microns from LEF files."""
+    sizes = {}
+    for path in paths:
+        master = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    master = words[1]
+                elif master and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[master] = (float(words[1]), float(words[3]))
+                elif master and words[:1] == ["END"] and words[1:2] == [master]:
+                    master = None
+    return sizes
+
+
+def sections(text):
+    """Split a DEF into its named sections."""
+    found = {}
+    for match in re.finditer(r"^(COMPONENTS|PINS|BLOCKAGES|SPECIALNETS|NETS|VIAS)\s+\d+\s*;(.*?)^END \1", text, re.S | re.M):
+        found[match.group(1)] = match.group(2)
+    return found
+
+
+def parse_def(path):
+    """Read the parts of a DEF that the checks need."""
+    with open(path) as handle:
+        text = handle.read()
+    design = {}
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not units:
+        sys.exit(f"{path}: no UNITS line")
+    scale = float(units.group(1))
+    die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not die:
+        sys.exit(f"{path}: no rectangular DIEAREA")
+    design["die"] = [int(value) / scale for value in die.groups()]
+    design["rows"] = []
+    for row in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, _, count, _, step, _ = row.groups()
+        x0, y0 = int(x) / scale, int(y) / scale
+        design["rows"].append((x0, y0, x0 + int(count) * int(step) / scale, y0 + 0.27))
+    parts = sections(text)
+    design["components"] = []
+    for entry in parts.get("COMPONENTS", "").split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        name, master, rest = match.groups()
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", rest)
+        status, x, y, orient = (place.group(1), int(place.group(2)) / scale, int(place.group(3)) / scale,
+                                place.group(4)) if place else ("UNPLACED", 0.0, 0.0, "N")
+        design["components"].append({"name": name.replace("\\", ""), "master": master, "status": status,
+                                     "x": x, "y": y, "orient": orient})
+    design["pins"] = []
+    for entry in parts.get("PINS", "").split(";"):
+        match = re.search(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)", entry)
+        if not match:
+            continue
+        layers = re.findall(r"\+\s+LAYER\s+(\S+)", entry)
+        place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        design["pins"].append({"name": match.group(1).replace("\\", ""), "special": "+ SPECIAL" in entry,
+                               "layers": layers, "placed": bool(place),
+                               "x": int(place.group(2)) / scale if place else None,
+                               "y": int(place.group(3)) / scale if place else None})
+    design["layer_blockages"] = []
+    design["placement_blockages"] = []
+    for entry in parts.get("BLOCKAGES", "").split(";"):
+        rect = re.search(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        if not rect:
+            continue
+        box = [int(value) / scale for value in rect.groups()]
+        layer = re.search(r"-\s+LAYER\s+(\S+)", entry)
+        if layer:
+            design["layer_blockages"].append((layer.group(1), box))
+        elif "PLACEMENT" in entry:
+            design["placement_blockages"].append(box)
+    design["via_layers"] = {}
+    for entry in parts.get("VIAS", "").split(";"):
+        match = re.search(r"-\s+(\S+)", entry)
+        layers = re.search(r"\+\s+LAYERS\s+(\S+)\s+\S+\s+(\S+)", entry)
+        if match and layers:
+            design["via_layers"][match.group(1)] = {layers.group(1), layers.group(2)}
+    design["special"] = []
+    for entry in re.split(r"\n\s*-\s+", parts.get("SPECIALNETS", "")):
+        words = entry.split()
+        if not words:
+            continue
+        net = words[0]
+        for layer, width, points, via in re.findall(
+                r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)[^(]*((?:\(\s*[-\d*]+\s+[-\d*]+(?:\s+-?\d+)?\s*\)\s*)+)(\S+)?", entry):
+            coordinates = [[int(value) / scale if value != "*" else None for value in pair.split()[:2]]
+                           for pair in re.findall(r"\(([^)]*)\)", points)]
+            for index in range(1, len(coordinates)):
+                for axis in (0, 1):
+                    if coordinates[index][axis] is None:
+                        coordinates[index][axis] = coordinates[index - 1][axis]
+            via_name = via if via and not via.startswith("+") and via != "NEW" else None
+            design["special"].append({"net": net, "layer": layer, "width": int(width) / scale,
+                                      "points": coordinates, "via": via_name})
+    design["nets"] = {}
+    for entry in parts.get("NETS", "").split(";"):
+        match = re.search(r"-\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2))
+        wires = re.findall(r"(?:ROUTED|NEW)\s+(M\d|Pad)", match.group(2))
+        design["nets"][match.group(1).replace("\\", "")] = {
+            "pins": [(inst.replace("\\", ""), pin) for inst, pin in connections], "layers": wires}
+    return design
+
+
+def read_settings(paths):
+    """Return the text of the flow's settings files."""
+    text = ""
+    for path in paths:
+        with open(path) as handle:
+            text += handle.read() + "\n"
+    return text
+
+
+def box_of(component, sizes):
+    width, height = sizes.get(component["master"], (0.0, 0.0))
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def check_outline(report, design):
+    x0, y0, x1, y1 = design["die"]
+    width, height = x1 - x0, y1 - y0
+    aspect = max(width, height) / min(width, height)
+    report.check("outline", [] if aspect <= MAX_ASPECT else [f"aspect ratio {aspect:.3f} is above {MAX_ASPECT}"],
+                 f"{width:.2f} x {height:.2f} um, aspect {aspect:.3f}")
+
+
+def core_of(design):
+    rows = design["rows"]
+    if not rows:
+        return None
+    return (min(row[0] for row in rows), min(row[1] for row in rows),
+            max(row[2] for row in rows), max(row[3] for row in rows))
+
+
+def check_utilization(report, design, sizes, settings):
+    faults = []
+    setting = re.search(r"set utilization\s+([\d.]+)", settings)
+    if not setting or abs(float(setting.group(1)) - START_UTILIZATION) > 1e-6:
+        faults.append(f"the floorplan does not start at {START_UTILIZATION:.0%} utilization")
+    core = core_of(design)
+    if core is None:
+        report.check("utilization", ["the DEF has no rows"])
+        return
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    cells = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in design["components"]
+                if c["master"] in sizes and not PHYSICAL_ONLY.match(c["master"]))
+    missing = sorted({c["master"] for c in design["components"] if c["master"] not in sizes})
+    if missing:
+        faults.append(f"no LEF size for {' '.join(missing[:5])}")
+    utilization = cells / core_area
+    if utilization < START_UTILIZATION - 0.005:
+        faults.append(f"cells and macros fill {utilization:.1%} of the core, under the starting {START_UTILIZATION:.0%}")
+    if utilization > MAX_PLACED_UTILIZATION:
+        faults.append(f"cells and macros fill {utilization:.1%} of the core, over {MAX_PLACED_UTILIZATION:.0%}")
+    report.check("utilization", faults, f"{utilization:.1%} of a {core_area:.0f} um2 core, started at "
+                 f"{float(setting.group(1)) if setting else float('nan'):.0%}")
+
+
+def find_macros(design, sizes):
+    macros = {}
+    faults = []
+    blocks = [c for c in design["components"] if c["master"].startswith("fakeram")]
+    for role, (master, pattern, _) in MACRO_ROLES.items():
+        found = [c for c in blocks if c["master"] == master and re.search(pattern, c["name"])]
+        if len(found) != 1:
+            faults.append(f"{len(found)} {master} instances match the {role} pattern {pattern}")
+        else:
+            macros[role] = found[0]
+    if len(blocks) != len(MACRO_ROLES):
+        faults.append(f"{len(blocks)} macros in the design, {len(MACRO_ROLES)} expected")
+    return macros, faults
+
+
+def check_macros(report, design, sizes, macros, faults):
+    core = core_of(design)
+    boxes = {role: box_of(macro, sizes) for role, macro in macros.items()}
+    for role, macro in macros.items():
+        expected = MACRO_ROLES[role][2]
+        if macro["orient"] != expected:
+            faults.append(f"{macro['name']} stands {macro['orient']}, expected {expected} with its pins "
+                          f"facing {'east' if expected == 'FN' else 'west'}")
+        if macro["status"] not in ("FIXED", "FIRM", "COVER"):
+            faults.append(f"{macro['name']} is {macro['status']}, not fixed")
+    if core and len(boxes) == len(MACRO_ROLES):
+        tolerance = 0.1
+        middle = (core[1] + core[3]) / 2
+        for role in ("ping0", "spectrum", "ping1"):
+            if abs(boxes[role][0] - core[0]) > tolerance:
+                faults.append(f"{role} is not on the west edge of the core")
+        if not (boxes["ping1"][3] <= boxes["spectrum"][1] + tolerance and
+                boxes["spectrum"][3] <= boxes["ping0"][1] + tolerance):
+            faults.append("the west stack is not ping1, mask spectrum, ping0 from south to north")
+        if abs(boxes["accumulator"][2] - core[2]) > tolerance:
+            faults.append("the accumulator is not on the east edge of the core")
+        for lane in (0, 1):
+            bank, turn = boxes[f"bank{lane}"], boxes[f"turn{lane}"]
+            if not boxes["spectrum"][2] < bank[0] < turn[0] < boxes["accumulator"][0]:
+                faults.append(f"lane {lane} does not run west to east: spectrum, bank, corner turn, accumulator")
+        for role in ("bank", "turn"):
+            north, south = boxes[f"{role}0"], boxes[f"{role}1"]
+            if north[1] < middle - tolerance or south[3] > middle + tolerance:
+                faults.append(f"{role} of lane 0 is not in the north half or lane 1 not in the south half")
+            if abs(north[0] - south[0]) > tolerance or abs((north[1] - middle) - (middle - south[3])) > tolerance:
+                faults.append(f"the {role} macros of the two lanes are not mirrored about the centre line")
+        for role, box in boxes.items():
+            if box[0] < core[0] - tolerance or box[2] > core[2] + tolerance or \
+                    box[1] < core[1] - tolerance or box[3] > core[3] + tolerance:
+                faults.append(f"{role} lies outside the core")
+            for other, other_box in boxes.items():
+                if other < role and overlaps(box, other_box):
+                    faults.append(f"{role} overlaps {other}")
+    report.check("macro placement and orientation", faults, f"{len(macros)} macros upright and placed by role")
+
+
+def check_keepouts(report, design, sizes, macros):
+    faults = []
+    cells = [c for c in design["components"] if not c["master"].startswith("fakeram")]
+    for role, macro in macros.items():
+        box = box_of(macro, sizes)
+        halo = (box[0] - MACRO_HALO, box[1] - MACRO_HALO, box[2] + MACRO_HALO, box[3] + MACRO_HALO)
+        if macro["orient"] == "FN":
+            room = (box[2], box[1], box[2] + PIN_ROOM, box[3])
+        else:
+            room = (box[0] - PIN_ROOM, box[1], box[0], box[3])
+        covered = [b for b in design["placement_blockages"]
+                   if b[0] <= room[0] + 0.01 and b[2] >= room[2] - 0.01 and b[1] <= room[1] + 0.01 and b[3] >= room[3] - 0.01]
+        if not covered:
+            faults.append(f"{macro['name']} has no {PIN_ROOM} um blockage along its pin edge")
+        inner = (halo[0] + 0.01, halo[1] + 0.01, halo[2] - 0.01, halo[3] - 0.01)
+        for row in design["rows"]:
+            if overlaps(row, inner):
+                faults.append(f"a row reaches into the halo of {macro['name']}")
+                break
+        for cell in cells:
+            if cell["status"] != "UNPLACED" and overlaps(box_of(cell, sizes), box):
+                faults.append(f"{cell['name']} lies on {macro['name']}")
+                break
+    report.check("keep-outs", faults, f"halo {MACRO_HALO} um, pin-edge room {PIN_ROOM} um")
+
+
+def check_pins(report, design, macros, sizes):
+    faults = []
+    x0, y0, x1, y1 = design["die"]
+    signal_pins = [p for p in design["pins"] if not p["special"]]
+    for pin in signal_pins:
+        side = next((edge for pattern, edge in PORT_SIDES if pattern.match(pin["name"])), None)
+        if side is None:
+            faults.append(f"{pin['name']} has no side in the plan")
+            continue
+        if not pin["placed"]:
+            faults.append(f"{pin['name']} is not placed")
+            continue
+        distance = {"west": pin["x"] - x0, "east": x1 - pin["x"], "south": pin["y"] - y0}[side]
+        if distance > 0.5:
+            actual = min((pin["x"] - x0, "west"), (x1 - pin["x"], "east"), (pin["y"] - y0, "south"),
+                         (y1 - pin["y"], "north"))[1]
+            faults.append(f"{pin['name']} is on the {actual} edge, not the {side}")
+        for layer in pin["layers"]:
+            if LAYER_ORDER.index(layer) > LAYER_ORDER.index(SIGNAL_LAYERS[1]):
+                faults.append(f"{pin['name']} is on {layer}, above {SIGNAL_LAYERS[1]}")
+    if "ping0" in macros and "ping1" in macros and "accumulator" in macros:
+        stack = (box_of(macros["ping1"], sizes)[1], box_of(macros["ping0"], sizes)[3])
+        accumulator = box_of(macros["accumulator"], sizes)
+        for pin in signal_pins:
+            if not pin["placed"]:
+                continue
+            if pin["name"].startswith("tile_in_") and not stack[0] <= pin["y"] <= stack[1]:
+                faults.append(f"{pin['name']} is not beside the tile buffers")
+            if pin["name"].startswith("image_out_") and not accumulator[1] <= pin["y"] <= accumulator[3]:
+                faults.append(f"{pin['name']} is not beside the accumulator")
+    report.check("pin sides", faults, f"{len(signal_pins)} signal pins")
+
+
+def check_layers(report, design, settings):
+    faults = []
+    signal = re.search(r"set_routing_layers\s+-signal\s+(\S+)-(\S+)", settings)
+    clock = re.search(r"-clock\s+(\S+)-(\S+)", settings)
+    if not signal or (signal.group(1), signal.group(2)) != SIGNAL_LAYERS:
+        faults.append(f"the flow does not route signals on {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[1]}")
+    if not clock or (clock.group(1), clock.group(2)) != CLOCK_LAYERS:
+        faults.append(f"the flow does not route clocks on {CLOCK_LAYERS[0]} to {CLOCK_LAYERS[1]}")
+    top = LAYER_ORDER.index(SIGNAL_LAYERS[1])
+    for name, net in design["nets"].items():
+        high = [layer for layer in net["layers"] if LAYER_ORDER.index(layer) > top]
+        if high:
+            faults.append(f"signal net {name} is routed on {high[0]}")
+    for shape in design["special"]:
+        if shape["layer"] in SUPPLY_LAYERS and shape["net"] not in ("VDD", "VSS"):
+            faults.append(f"{shape['net']} uses {shape['layer']}, which carries only the supplies")
+    supply_pins = [p for p in design["pins"] if p["special"]]
+    if {p["name"] for p in supply_pins} != {"VDD", "VSS"}:
+        faults.append("the supply pins are not exactly VDD and VSS")
+    for pin in supply_pins:
+        if set(pin["layers"]) != {SUPPLY_LAYERS[1]}:
+            faults.append(f"supply pin {pin['name']} is on {' '.join(sorted(set(pin['layers'])))}, not only {SUPPLY_LAYERS[1]}")
+    supply_layers = {shape["layer"] for shape in design["special"]}
+    for layer in SUPPLY_LAYERS:
+        if layer not in supply_layers:
+            faults.append(f"the power mesh has no {layer} straps")
+    report.check("routing layers", faults, f"signals {'-'.join(SIGNAL_LAYERS)}, supplies up to {SUPPLY_LAYERS[1]}")
+
+
+def check_m7_reservation(report, design):
+    faults = []
+    x0, y0, x1, y1 = design["die"]
+    stripes = sorted(box for layer, box in design["layer_blockages"] if layer == "M7")
+    if len(stripes) < 2:
+        report.check("M7 reservation", [f"{len(stripes)} M7 stripes reserved"])
+        return
+    widths = {round(box[2] - box[0], 3) for box in stripes}
+    periods = {round(stripes[i + 1][0] - stripes[i][0], 3) for i in range(len(stripes) - 1)}
+    if len(widths) != 1 or len(periods) != 1:
+        faults.append(f"the stripes are not evenly spaced: widths {sorted(widths)}, periods {sorted(periods)}")
+    for box in stripes:
+        if box[1] > y0 + 0.01 or box[3] < y1 - 0.01:
+            faults.append(f"the stripe at x {box[0]:.3f} does not span the die")
+    width, period = min(widths), min(periods)
+    share = width / period
+    if abs(share - M7_RESERVED_SHARE) > 0.01:
+        faults.append(f"the stripes reserve {share:.1%} of the M7 tracks, not a third")
+    if stripes[0][0] - x0 > period - width + 0.01 or x1 - stripes[-1][2] > period - width + 0.01:
+        faults.append("the stripes do not reach both ends of the die")
+    for shape in design["special"]:
+        layers = {shape["layer"]}
+        if shape["via"]:
+            layers = design["via_layers"].get(shape["via"], layers)
+        if "M7" not in layers:
+            continue
+        half = shape["width"] / 2 if not shape["via"] else 0.3
+        xs = [point[0] for point in shape["points"]]
+        left, right = min(xs) - half, max(xs) + half
+        for box in stripes:
+            if left < box[2] and box[0] < right:
+                what = f"via {shape['via']}" if shape["via"] else "strap"
+                faults.append(f"{shape['net']} {what} on M7 at x {left:.3f} lies in the reserved stripe at {box[0]:.3f}")
+                break
+    for name, net in design["nets"].items():
+        if "M7" in net["layers"]:
+            break
+    report.check("M7 reservation", faults, f"{len(stripes)} stripes of {width:.3f} um every {period:.3f} um, {share:.1%}")
+
+
+def check_vt(report, design):
+    cells = [c for c in design["components"] if not c["master"].startswith("fakeram") and not PHYSICAL_ONLY.match(c["master"])]
+    slvt = sum(1 for c in cells if c["master"].endswith("_ASAP7_75t_SL"))
+    other = sorted({c["master"] for c in cells if not re.search(r"_ASAP7_75t_(L|SL)$", c["master"])})
+    share = slvt / len(cells) if cells else 1.0
+    faults = []
+    if share > MAX_SLVT_SHARE:
+        faults.append(f"SLVT is {share:.1%} of {len(cells)} cells, over {MAX_SLVT_SHARE:.0%}")
+    if other:
+        faults.append(f"cells of another threshold: {' '.join(other[:5])}")
+    report.check("SLVT share", faults, f"{slvt} of {len(cells)} cells, {share:.1%}")
+
+
+def check_scan(report, design):
+    faults = []
+    components = {c["name"]: c for c in design["components"]}
+    plain = [c["name"] for c in design["components"] if re.match(r"^DFF[HL]QN", c["master"])]
+    if plain:
+        faults.append(f"{len(plain)} flops were not swapped for scan flops, such as {plain[0]}")
+    scan = [c["name"] for c in design["components"] if c["master"].startswith("SDF")]
+    if not scan:
+        faults.append("the design holds no scan flops")
+    driver = {}
+    for name, net in design["nets"].items():
+        for inst, pin in net["pins"]:
+            driver.setdefault(name, None)
+            master = components.get(inst, {}).get("master", "")
+            if inst == "PIN" or (pin in ("Y", "QN", "Q", "GCLK", "CON", "SN") and master):
+                if inst == "PIN" and name != pin:
+                    continue
+                driver[name] = (inst, pin, master)
+    net_of = {}
+    for name, net in design["nets"].items():
+        for inst, pin in net["pins"]:
+            net_of[(inst, pin)] = name
+    bad = []
+    for name in scan:
+        net = net_of.get((name, "SE"))
+        inverted = False
+        for _ in range(64):
+            source = driver.get(net) if net else None
+            if not source or source[0] == "PIN":
+                break
+            if not re.match(r"^(BUF|INV|CKINV|HB)", source[2]):
+                net = None
+                break
+            inverted ^= "INV" in source[2]
+            net = net_of.get((source[0], "A"))
+        if net is None or inverted or design["nets"].get(net) is None or \
+                ("PIN", "scan_en") not in design["nets"][net]["pins"]:
+            bad.append(name)
+    if bad:
+        faults.append(f"{len(bad)} scan flops do not take scan_en through buffers or inverter pairs, such as {bad[0]}")
+    report.check("scan flops", faults, f"{len(scan)} scan flops on scan_en")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
+    parser.add_argument("--settings", nargs="+", default=["flow/setup.tcl", "flow/floorplan.tcl"],
+                        help="flow scripts that hold the layout settings")
+    parser.add_argument("--lef", nargs="*", help="LEF files for cell and macro sizes")
+    arguments = parser.parse_args()
+    lefs = arguments.lef
+    if lefs is None:
+        platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+        lefs = sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*L_1x_*.lef"))) + \
+            [os.path.join(platform, "fakeram7_256x32.lef"), os.path.join(platform, "fakeram_256x128.lef")]
+    for path in [arguments.def_file] + lefs + arguments.settings:
+        if not os.path.isfile(path):
+            sys.exit(f"FAIL: {path} is missing")
+    print(f"checking {arguments.def_file}")
+    sizes = read_lef_sizes(lefs)
+    design = parse_def(arguments.def_file)
+    settings = read_settings(arguments.settings)
+    report = Report()
+    check_outline(report, design)
+    check_utilization(report, design, sizes, settings)
+    macros, faults = find_macros(design, sizes)
+    check_macros(report, design, sizes, macros, faults)
+    check_keepouts(report, design, sizes, macros)
+    check_pins(report, design, macros, sizes)
+    check_layers(report, design, settings)
+    check_m7_reservation(report, design)
+    check_vt(report, design)
+    check_scan(report, design)
+    print(f"{report.passed} passed, {report.failed} failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

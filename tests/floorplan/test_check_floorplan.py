@@ -1,0 +1,21 @@
+"""Floorplan check on a layout with a flipped macro and a misplaced pin."""
+import pathlib
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+
+
+def test_flipped_macro_and_misplaced_pin_fail():
+    result = subprocess.run(
+        [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"),
+         "--def", str(ROOT / "tests" / "floorplan" / "flipped_macro.def"),
+         "--settings", str(ROOT / "flow" / "setup.tcl"), str(ROOT / "flow" / "floorplan.tcl")],
+        capture_output=True, text=True)
+    print(result.stdout)
+    assert result.returncode == 1
+    assert "FAIL macro placement and orientation" in result.stdout
+    assert "g_lane[1].u_lane.u_corner_turn.u_ram.u_macro stands FS, expected N" in result.stdout
+    assert "FAIL pin sides" in result.stdout
+    assert "tile_in_data[5] is on the south edge, not the west" in result.stdout
+    assert "pass M7 reservation" in result.stdout
