@@ -1,6 +1,7 @@
 // Render engine top
 
 module render_engine #(
+  // Two or three lanes, of which only two are verified
   parameter int LANES = 2
 ) (
   input  logic        clk,

@@ -137,7 +137,9 @@ module sequencer #(
       inverse_start <= next_round;
       pass2_start   <= '0;
 
-      // Pass 2 starts once the corner turn holds index 3 of the last group
+      // Pass 2 starts once the corner turn holds index 3 of the last group.
+      // Its first read comes three cycles after that write, so the read and
+      // write streams keep different cycles of the four-cycle slot.
       if (waiting && pass1_written) begin
         waiting     <= 1'b0;
         counting    <= 1'b1;
