@@ -30,7 +30,10 @@ module detect_accumulate #(
   output logic [127:0]          accumulator_data
 );
 
-  localparam int STAGES = 7;
+  // Stage of the lane sum: the old word is read three stages before it, and
+  // the new word is written from the stage after it
+  localparam int SUM_STAGE = 7;
+  localparam int STAGES = SUM_STAGE + 1;
   localparam int SUM_BITS = 28 + $clog2(LANES + 1);
 
   // Eigenvalue shadows, copied when the core sees enable rise
@@ -106,12 +109,12 @@ module detect_accumulate #(
   end
 
   // Gate each data stage with the tag of the stage before
-  logic [6:1] stage_enable;
-  logic [6:1] stage_clk;
+  logic [SUM_STAGE:1] stage_enable;
+  logic [SUM_STAGE:1] stage_clk;
 
   assign stage_enable[1] = active_in;
 
-  for (genvar stage = 1; stage <= 6; stage++) begin : g_stage_gate
+  for (genvar stage = 1; stage <= SUM_STAGE; stage++) begin : g_stage_gate
     if (stage > 1) begin : g_enable
       assign stage_enable[stage] = active[stage-1];
     end
@@ -134,6 +137,7 @@ module detect_accumulate #(
     logic [26:0]        square_re;
     logic [26:0]        square_im;
     logic [27:0]        intensity;
+    logic [29:0]        pair_product [8];
     logic [31:0]        nibble_product [4];
     logic [43:0]        weighted;
 
@@ -151,14 +155,22 @@ module detect_accumulate #(
       intensity <= 28'(square_re) + 28'(square_im);
     end
 
-    // Split the 28x16 product into four 28x4 products, one for each eigenvalue nibble
+    // Build the 28x16 product from eigenvalue bit pairs, then nibbles, so
+    // that each stage holds a single carry chain
     always_ff @(posedge stage_clk[4]) begin
-      for (int nibble = 0; nibble < 4; nibble++) begin
-        nibble_product[nibble] <= 32'(intensity) * 32'(lane_eigenvalue[lane][4*nibble +: 4]);
+      for (int pair = 0; pair < 8; pair++) begin
+        pair_product[pair] <= (30'(intensity) & {30{lane_eigenvalue[lane][2*pair]}})
+                              + ({1'b0, intensity, 1'b0} & {30{lane_eigenvalue[lane][2*pair+1]}});
       end
     end
 
     always_ff @(posedge stage_clk[5]) begin
+      for (int nibble = 0; nibble < 4; nibble++) begin
+        nibble_product[nibble] <= 32'(pair_product[2*nibble]) + {pair_product[2*nibble+1], 2'b00};
+      end
+    end
+
+    always_ff @(posedge stage_clk[6]) begin
       weighted <= 44'(nibble_product[0]) + {8'd0, nibble_product[1], 4'd0}
                   + {4'd0, nibble_product[2], 8'd0} + {nibble_product[3], 12'd0};
     end
@@ -171,7 +183,7 @@ module detect_accumulate #(
   // Sum the lanes
   logic [SUM_BITS-1:0] lane_sum;
 
-  always_ff @(posedge stage_clk[6]) begin
+  always_ff @(posedge stage_clk[SUM_STAGE]) begin
     logic [SUM_BITS-1:0] total;
     total = '0;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -184,7 +196,7 @@ module detect_accumulate #(
   logic read;
   logic write;
 
-  assign read = active[3] && slot[3] == 2'd0 && !first_round[3];
+  assign read = active[SUM_STAGE-3] && slot[SUM_STAGE-3] == 2'd0 && !first_round[SUM_STAGE-3];
 
   // Add each slot to the old sum, saturating at 2^32 - 1
   logic [127:0] ram_word;
@@ -193,13 +205,13 @@ module detect_accumulate #(
   logic [31:0]  word [4];
   logic [3:0]   slot_clk;
 
-  assign old_sum = first_round[6] ? 32'd0 : ram_word[32*slot[6] +: 32];
+  assign old_sum = first_round[SUM_STAGE] ? 32'd0 : ram_word[32*slot[SUM_STAGE] +: 32];
   assign new_sum = 33'(old_sum) + 33'(lane_sum);
 
   for (genvar t = 0; t < 4; t++) begin : g_slot
     clock_gate u_clock_gate (
       .clk        (clk),
-      .enable     (!stall && active[6] && slot[6] == 2'(t)),
+      .enable     (!stall && active[SUM_STAGE] && slot[SUM_STAGE] == 2'(t)),
       .test_enable(test_mode),
       .gated_clk  (slot_clk[t])
     );
@@ -213,7 +225,7 @@ module detect_accumulate #(
     assign word[t] = value;
   end
 
-  assign write = active[7] && slot[7] == 2'd3;
+  assign write = active[STAGES] && slot[STAGES] == 2'd3;
 
   // Accumulator, shared with the drain
   sram_256x128 u_ram (
@@ -222,7 +234,7 @@ module detect_accumulate #(
     .test_mode (test_mode),
     .access    (read || write || drain_read),
     .write     (write),
-    .address   (write ? address[7] : (read ? address[3] : drain_address)),
+    .address   (write ? address[STAGES] : (read ? address[SUM_STAGE-3] : drain_address)),
     .write_data({word[3], word[2], word[1], word[0]}),
     .read_data (ram_word)
   );
@@ -234,7 +246,7 @@ module detect_accumulate #(
     if (reset) begin
       tile_accumulated <= 1'b0;
     end else if (!stall) begin
-      tile_accumulated <= write && tile_end[7];
+      tile_accumulated <= write && tile_end[STAGES];
     end
   end
 
@@ -245,7 +257,7 @@ module detect_accumulate #(
   always_ff @(posedge clk) begin
     if (!reset && !stall) begin
       assert (32'(read) + 32'(write) + 32'(drain_read) <= 1) else $error("accumulator asked for two accesses at once");
-      assert (!(write && first_round[7] && drain_active)) else $error("first accumulator write of a tile before its drain ended");
+      assert (!(write && first_round[STAGES] && drain_active)) else $error("first accumulator write of a tile before its drain ended");
     end
   end
 
