@@ -182,6 +182,14 @@ module core_tb;
     end
   endtask
 
+  // Stop a run that hangs, on the bus or in the engine
+  initial begin
+    #2ms;
+    $error("watchdog: the run did not end within 2 ms");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
   // Count the lines of a case file
   function automatic int count_lines(input string path);
     int    file;
