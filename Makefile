@@ -32,7 +32,8 @@ TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 MACROS := fakeram7_256x32 fakeram_256x128
 MACRO_LEFS := $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
-MACRO_LIBS := $(MACROS:%=$(FLOW_DIR)/lib/%.lib)
+MACRO_LIB_DIR := build/flow/lib
+MACRO_LIBS := $(MACROS:%=$(MACRO_LIB_DIR)/%.lib)
 
 # Design sources, from the design description
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -61,7 +62,7 @@ FORCE:
 
 # Macro Liberty without internal power and leakage, for the sign-off power count
 macro-libs: $(MACRO_LIBS)
-$(FLOW_DIR)/lib/%.lib: $(KIT_LIB)/%.lib flow/strip_power.py
+$(MACRO_LIB_DIR)/%.lib: $(KIT_LIB)/%.lib flow/strip_power.py
 	@mkdir -p $(@D)
 	python3 flow/strip_power.py $< $@
 
@@ -135,7 +136,7 @@ equiv: $(FLOW_DIR)/global.odb
 	$(EQUIV_RUN)
 
 # Early sign-off of the constraints and taps on the placed DEF
-ci-early:
+ci-early: $(MACRO_LIBS)
 	signoff run signoff/$(TOP).toml --early $(CI_DIR)/global.def --out $(CI_DIR)/early
 
 # Floorplan and scan targets on the placed DEF, and the check's own bad input

@@ -60,9 +60,6 @@ set_output_delay {*}$fabric_clock -min 0 $ahb_outputs
 # Fabric reset, released on an hclk edge by the fabric like the bus signals
 set_input_delay {*}$fabric_clock -max 1800 [get_ports hresetn]
 set_input_delay {*}$fabric_clock -min 0 [get_ports hresetn]
-# hresetn also enters the core through a synchronizer. Its bound there counts the fabric's
-# 1800 ps before the port and one core period after it.
-set_max_delay 2800 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
 
 # Scan ports, chains 0 to 6 on clk and chain 7 on hclk
 set_input_delay {*}$core_clock -max 400 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]

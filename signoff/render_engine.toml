@@ -46,3 +46,29 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizer so the tester controls the reset, and scan_en holds every flop on its scan input"
+
+# Budgets of the ports that the specification leaves open: the fabric reset takes the AHB-Lite
+# budget, and the clocks, resets and scan ports, and every port in shift mode, at least the
+# 400 ps of the tile input, the smallest budget of the specification
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.8]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
