@@ -37,8 +37,18 @@
     "files": ["tb/*.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": []
+    "seconds": 20,
+    "plusargs": [
+      "+test=sustained +seed=1",
+      "+test=random_ready +seed=2",
+      "+test=hold_phases +seed=3",
+      "+test=core_reset +seed=4",
+      "+test=fabric_reset +seed=5",
+      "+test=registers +seed=6",
+      "+test=enable_stop +seed=7",
+      "+test=render +case=annular +seed=8",
+      "+test=render +case=shift_saturation +seed=9"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/render_model.py",
