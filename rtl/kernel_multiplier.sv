@@ -32,9 +32,10 @@ module kernel_multiplier (
   logic [127:0] bank_word;
   logic [127:0] merged_word;
 
-  always_comb begin
-    merged_word = bank_word;
-    merged_word[32*access_slot +: 32] = {2'b00, access_data[27:14], 2'b00, access_data[13:0]};
+  // Replace the addressed slot, keep the other three
+  for (genvar t = 0; t < 4; t++) begin : g_merge
+    assign merged_word[32*t +: 32] = (access_slot == 2'(t)) ? {2'b00, access_data[27:14], 2'b00, access_data[13:0]}
+                                                            : bank_word[32*t +: 32];
   end
 
   sram_256x128 u_bank (
