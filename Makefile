@@ -45,7 +45,7 @@ export TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS RTL_FILES SDC NETLIST
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan power scan global place macro-libs clean-flow versions
+.PHONY: all synth floorplan power scan global stitch place check-place macro-libs clean-flow versions
 .PHONY: ci-flow ci-equiv ci-early ci-floorplan
 .DELETE_ON_ERROR:
 
@@ -103,13 +103,23 @@ $(SUM_DIR)/global.sum: flow/setup.tcl flow/global.tcl $(SDC) $(FLOW_DIR)/scan.de
 $(FLOW_DIR)/global.odb: $(SUM_DIR)/global.sum
 	$(call run_stage,global)
 
+stitch: $(FLOW_DIR)/stitch.odb
+$(SUM_DIR)/stitch.sum: flow/setup.tcl flow/stitch.tcl $(FLOW_DIR)/global.def FORCE
+	$(sum_inputs)
+$(FLOW_DIR)/stitch.odb: $(SUM_DIR)/stitch.sum
+	$(call run_stage,stitch)
+
 place: $(FLOW_DIR)/place.odb
-$(SUM_DIR)/place.sum: flow/setup.tcl flow/place.tcl $(SDC) $(FLOW_DIR)/global.def FORCE
+$(SUM_DIR)/place.sum: flow/setup.tcl flow/place.tcl $(SDC) $(FLOW_DIR)/stitch.def FORCE
 	$(sum_inputs)
 $(FLOW_DIR)/place.odb: $(SUM_DIR)/place.sum
 	$(call run_stage,place)
 
 $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
+
+# Floorplan and scan targets on the placed layout
+check-place: $(FLOW_DIR)/place.def
+	python3 scripts/check_floorplan.py --stage placed --def $<
 
 # Layout picture of a stage
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/image.tcl
@@ -141,5 +151,5 @@ ci-early: $(MACRO_LIBS)
 
 # Floorplan and scan targets on the placed DEF, and the check's own bad input
 ci-floorplan:
-	python3 scripts/check_floorplan.py --def $(CI_DIR)/global.def
+	python3 scripts/check_floorplan.py --stage global --def $(CI_DIR)/global.def
 	python3 -m pytest -q tests/floorplan

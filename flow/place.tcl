@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 source flow/checks.tcl
-load_stage global
+load_stage stitch
 
 # Repair slew, load and fan-out, then legalize
 estimate_parasitics -placement

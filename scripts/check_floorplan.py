@@ -122,7 +122,9 @@ def parse_def(path):
             continue
         layers = re.findall(r"\+\s+LAYER\s+(\S+)", entry)
         place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        direction = re.search(r"\+\s+DIRECTION\s+(\S+)", entry)
         design["pins"].append({"name": match.group(1).replace("\\", ""), "special": "+ SPECIAL" in entry,
+                               "direction": direction.group(1) if direction else "",
                                "layers": layers, "placed": bool(place),
                                "x": int(place.group(2)) / scale if place else None,
                                "y": int(place.group(3)) / scale if place else None})
@@ -289,7 +291,8 @@ def check_macros(report, design, sizes, macros, faults):
     report.check("macro placement and orientation", faults, f"{len(macros)} macros upright and placed by role")
 
 
-def check_keepouts(report, design, sizes, macros):
+def check_keepouts(report, design, sizes, macros, legal):
+    """Check halos, pin-edge room and, once cells are legal, that none lies on a macro."""
     faults = []
     cells = [c for c in design["components"] if not c["master"].startswith("fakeram")]
     for role, macro in macros.items():
@@ -308,11 +311,12 @@ def check_keepouts(report, design, sizes, macros):
             if overlaps(row, inner):
                 faults.append(f"a row reaches into the halo of {macro['name']}")
                 break
-        for cell in cells:
+        for cell in cells if legal else []:
             if cell["status"] != "UNPLACED" and overlaps(box_of(cell, sizes), box):
                 faults.append(f"{cell['name']} lies on {macro['name']}")
                 break
-    report.check("keep-outs", faults, f"halo {MACRO_HALO} um, pin-edge room {PIN_ROOM} um")
+    overlap = "no cell on a macro" if legal else "cells are held off the macros once legalized"
+    report.check("keep-outs", faults, f"halo {MACRO_HALO} um, pin-edge room {PIN_ROOM} um, {overlap}")
 
 
 def check_pins(report, design, macros, sizes):
@@ -439,14 +443,12 @@ def check_scan(report, design):
     scan = [c["name"] for c in design["components"] if c["master"].startswith("SDF")]
     if not scan:
         faults.append("the design holds no scan flops")
+    inputs = {pin["name"] for pin in design["pins"] if pin["direction"] == "INPUT"}
     driver = {}
     for name, net in design["nets"].items():
         for inst, pin in net["pins"]:
-            driver.setdefault(name, None)
             master = components.get(inst, {}).get("master", "")
-            if inst == "PIN" or (pin in ("Y", "QN", "Q", "GCLK", "CON", "SN") and master):
-                if inst == "PIN" and name != pin:
-                    continue
+            if (inst == "PIN" and pin in inputs) or (pin in ("Y", "QN", "Q", "GCLK", "CON", "SN") and master):
                 driver[name] = (inst, pin, master)
     net_of = {}
     for name, net in design["nets"].items():
@@ -471,6 +473,84 @@ def check_scan(report, design):
     if bad:
         faults.append(f"{len(bad)} scan flops do not take scan_en through buffers or inverter pairs, such as {bad[0]}")
     report.check("scan flops", faults, f"{len(scan)} scan flops on scan_en")
+    return scan, components, net_of, driver
+
+
+def clock_port(design, components, net_of, driver, inst):
+    """Follow a clock pin back through buffers, inverters and clock gates to its port."""
+    net = net_of.get((inst, "CLK"))
+    for _ in range(64):
+        source = driver.get(net) if net else None
+        if not source:
+            return None
+        if source[0] == "PIN":
+            return net
+        if source[2].startswith("ICG"):
+            net = net_of.get((source[0], "CLK"))
+        elif re.match(r"^(BUF|INV|CKINV|HB)", source[2]):
+            net = net_of.get((source[0], "A"))
+        else:
+            return None
+    return None
+
+
+def upstream(net, net_of, driver):
+    """Follow a net back through buffers and inverters to the pin that drives it."""
+    for _ in range(64):
+        source = driver.get(net) if net else None
+        if not source:
+            return None
+        if source[0] != "PIN" and re.match(r"^(BUF|INV|CKINV|HB)", source[2]):
+            net = net_of.get((source[0], "A"))
+            continue
+        return source[:2]
+    return None
+
+
+def check_chains(report, design, scan, components, net_of, driver, stitched):
+    """Follow each chain from scan_in to scan_out, or check that none is stitched yet."""
+    faults = []
+    previous = {name: upstream(net_of.get((name, "SI")), net_of, driver) for name in scan}
+    if not stitched:
+        joined = [name for name in scan if previous[name] != (name, "QN")]
+        if joined:
+            faults.append(f"{len(joined)} scan inputs are joined before the stitch stage, such as {joined[0]}")
+        report.check("scan chains", faults, "not stitched yet, each scan input holds its own flop")
+        return
+    following = {}
+    for name, source in previous.items():
+        if source is None:
+            faults.append(f"the scan input of {name} has no driver")
+        elif source in following:
+            faults.append(f"{source[0]} feeds two scan inputs")
+        else:
+            following[source] = name
+    seen = set()
+    lengths = []
+    for index in range(8):
+        expected = "clk" if index < 7 else "hclk"
+        name = following.get(("PIN", f"scan_in[{index}]"))
+        end = upstream(net_of.get(("PIN", f"scan_out[{index}]")), net_of, driver)
+        chain = []
+        while name is not None and name not in seen:
+            chain.append(name)
+            seen.add(name)
+            clock = clock_port(design, components, net_of, driver, name)
+            if clock != expected:
+                faults.append(f"{name} in chain {index} is clocked by {clock}, not {expected}")
+            if end == (name, "QN"):
+                break
+            name = following.get((name, "QN"))
+        if not chain or end != (chain[-1], "QN"):
+            faults.append(f"chain {index} does not run from scan_in[{index}] to scan_out[{index}]")
+            continue
+        lengths.append(len(chain))
+        if re.search(r"synchronizer\.stage1", chain[-1]):
+            faults.append(f"chain {index} ends on the synchronizer stage {chain[-1]}")
+    missing = set(scan) - seen
+    if missing:
+        faults.append(f"{len(missing)} scan flops are in no chain, such as {sorted(missing)[0]}")
+    report.check("scan chains", faults[:50], f"{len(lengths)} chains of {' '.join(str(n) for n in lengths)} flops")
 
 
 def main():
@@ -479,6 +559,8 @@ def main():
     parser.add_argument("--settings", nargs="+", default=["flow/setup.tcl", "flow/floorplan.tcl"],
                         help="flow scripts that hold the layout settings")
     parser.add_argument("--lef", nargs="*", help="LEF files for cell and macro sizes")
+    parser.add_argument("--stage", choices=["global", "placed"], default="placed",
+                        help="global: cells not yet legal and chains not yet stitched; placed: both done")
     arguments = parser.parse_args()
     lefs = arguments.lef
     if lefs is None:
@@ -497,12 +579,13 @@ def main():
     check_utilization(report, design, sizes, settings)
     macros, faults = find_macros(design, sizes)
     check_macros(report, design, sizes, macros, faults)
-    check_keepouts(report, design, sizes, macros)
+    check_keepouts(report, design, sizes, macros, arguments.stage == "placed")
     check_pins(report, design, macros, sizes)
     check_layers(report, design, settings)
     check_m7_reservation(report, design)
     check_vt(report, design)
-    check_scan(report, design)
+    scan, components, net_of, driver = check_scan(report, design)
+    check_chains(report, design, scan, components, net_of, driver, arguments.stage == "placed")
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
 

@@ -9,7 +9,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 def test_flipped_macro_and_misplaced_pin_fail():
     result = subprocess.run(
         [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"),
-         "--def", str(ROOT / "tests" / "floorplan" / "flipped_macro.def"),
+         "--stage", "global", "--def", str(ROOT / "tests" / "floorplan" / "flipped_macro.def"),
          "--settings", str(ROOT / "flow" / "setup.tcl"), str(ROOT / "flow" / "floorplan.tcl")],
         capture_output=True, text=True)
     print(result.stdout)
