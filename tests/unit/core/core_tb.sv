@@ -5,6 +5,7 @@
 module core_tb;
 
   localparam logic [15:0] CONTROL = 16'h0000;
+  localparam logic [15:0] STATUS = 16'h0004;
   localparam logic [15:0] OUTPUT_SHIFT = 16'h0008;
   localparam logic [15:0] EIGENVALUE = 16'h0010;
   localparam logic [15:0] KERNEL = 16'h1000;
@@ -289,6 +290,14 @@ module core_tb;
     tile_limit = 2 * tiles * TILE_BEATS;
     wait_images(2 * tiles * IMAGE_BEATS);
     ready_percent = 100;
+
+    // Count the tiles, then stop
+    $display("checking the status, then disabling");
+    repeat (10) @(posedge hclk);
+    ahb_read_checked(STATUS, {16'(2 * tiles), 16'b000});
+    ahb_write_checked(CONTROL, 32'd0);
+    repeat (10) @(posedge hclk);
+    ahb_read_checked(STATUS, {16'(2 * tiles), 16'b010});
 
     failures += monitor_failures;
     $display("%0d image beats checked, %0d failures", image_beat, failures);
