@@ -77,7 +77,10 @@ $(NETLIST): $(SUM_DIR)/synth.sum
 	@grep -E "^(cells|registers|area|worst slack)" $(LOG_DIR)/synth.log
 
 # Layout stages, each from the database of the one before
-run_stage = mkdir -p $(LOG_DIR) && $(PNR_RUN) -log $(LOG_DIR)/$(1).log flow/$(1).tcl > /dev/null || { tail -30 $(LOG_DIR)/$(1).log; exit 1; }
+# A stage fails on any constraint that names an object the design lacks, or selects nothing.
+UNMATCHED := \[WARNING STA-[0-9]+\] .*(not found|does nothing)
+run_stage = mkdir -p $(LOG_DIR) && $(PNR_RUN) -log $(LOG_DIR)/$(1).log flow/$(1).tcl > /dev/null || { tail -30 $(LOG_DIR)/$(1).log; exit 1; }; \
+    if grep -E '$(UNMATCHED)' $(LOG_DIR)/$(1).log; then echo "constraints match nothing in the $(1) stage"; exit 1; fi
 
 floorplan: $(FLOW_DIR)/floorplan.odb
 $(SUM_DIR)/floorplan.sum: flow/setup.tcl flow/floorplan.tcl $(SDC) $(NETLIST) FORCE
