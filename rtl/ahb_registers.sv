@@ -98,9 +98,9 @@ module ahb_registers (
   assign tiles = core_reset ? 16'd0 : tiles_binary;
 
   // Kernel acknowledge
-  // The acknowledge copy is cleared by the core reset only. Clearing it on
-  // hresetn would show an idle handshake while the core still holds an old
-  // acknowledge, and the next request would take that stale answer.
+  // Clear the acknowledge copy with the core reset, which also clears the
+  // acknowledge itself. A copy cleared by hresetn would show an idle handshake
+  // while the core still holds an old answer.
   logic acknowledge;
 
   synchronizer acknowledge_synchronizer (
@@ -166,14 +166,34 @@ module ahb_registers (
     end
   end
 
+  // Track the stopped copy after a fabric reset
+  logic [1:0] status_fill;
+  logic       status_settled;
+
+  always_ff @(posedge hclk) begin
+    if (reset) begin
+      status_fill <= 2'b00;
+    end else begin
+      status_fill <= {status_fill[0], 1'b1};
+    end
+  end
+
+  assign status_settled = status_fill[1];
+
   // Check access rights
-  // These use the enable that the write in its data phase leaves, so that an
-  // access pipelined behind a CONTROL write is judged on the new value.
+  // Judge on the enable that the write in its data phase leaves, because an
+  // access pipelined behind a CONTROL write must see the new value.
   logic configuration_open;
   logic kernel_open;
+  logic kernel_admitted;
 
   assign configuration_open = !enable_next && stopped;
   assign kernel_open = configuration_open && !core_reset;
+
+  // Queue a kernel access that arrives before stopped has crossed after a
+  // fabric reset, and judge it when it leaves the queue. Refusing it would
+  // answer ERROR to a kernel access in the first cycle after the reset.
+  assign kernel_admitted = kernel_open || (!enable_next && !core_reset && !status_settled);
 
   // Select read data
   logic [31:0] read_data;
@@ -198,13 +218,15 @@ module ahb_registers (
 
   // Handshake state
   logic handshake_idle;
+  logic queue_exit;
   logic handshake_start;
 
   assign handshake_idle = !kernel_request && !acknowledge;
+  assign queue_exit = phase == KERNEL_QUEUED && handshake_idle && status_settled;
 
   // Start no handshake while hresetn is low, because the request and command
   // registers do not see that reset.
-  assign handshake_start = hresetn && phase == KERNEL_QUEUED && handshake_idle && !core_reset;
+  assign handshake_start = hresetn && queue_exit && kernel_open;
 
   // Next data phase
   phase_t      phase_next;
@@ -236,9 +258,9 @@ module ahb_registers (
       end
 
       KERNEL_QUEUED: begin
-        if (core_reset) begin
+        if (core_reset || (queue_exit && !kernel_open)) begin
           error = 1'b1;
-        end else if (handshake_idle) begin
+        end else if (queue_exit) begin
           phase_next = KERNEL_ACTIVE;
         end
       end
@@ -264,8 +286,8 @@ module ahb_registers (
           if (!word_access) begin
             error = 1'b1;
           end else if (hit_kernel) begin
-            accept_kernel = kernel_open;
-            error = !kernel_open;
+            accept_kernel = kernel_admitted;
+            error = !kernel_admitted;
           end else if (ahb_write) begin
             accept_control = hit_control;
             accept_shift = hit_shift && configuration_open;
@@ -338,8 +360,8 @@ module ahb_registers (
   end
 
   // Kernel request
-  // The request is cleared by the core reset and never by hresetn, so a
-  // command that the core has taken is finished with the word it was given.
+  // Clear the request with the core reset only. A command that the core has
+  // taken must finish with the word it was given, even across a fabric reset.
   always_ff @(posedge hclk) begin
     if (core_reset) begin
       kernel_request <= 1'b0;
