@@ -47,6 +47,30 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizer so the tester controls the reset, and scan_en holds every flop on its scan input"
 
+# Single bits and the Gray-coded tile count, each through a two-stage synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_registers.enable", "u_ahb_registers.kernel_request", "u_sequencer.core_busy", "u_sequencer.core_stopped", "u_sequencer.core_tiles_gray", "u_sequencer.u_kernel_access.acknowledge"]
+reason = "enable and the kernel request enter clk, and busy, stopped and the kernel acknowledge enter hclk, as single bits; the tile count enters hclk in Gray code, one bit changing at a time"
+
+# Kernel command and write data, held while the request is up
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_registers.kernel_write", "u_ahb_registers.kernel_write_data", "u_ahb_registers.kernel_bin", "u_ahb_registers.kernel_index"]
+reason = "the register interface holds the command and data from before the request rises until the acknowledge falls, and the core takes them only after its synchronized request"
+
+# Configuration shadows, copied when the core sees enable rise
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_registers.output_shift", "u_ahb_registers.eigenvalues"]
+reason = "OUTPUT_SHIFT and the eigenvalues take no write while the engine is enabled or busy, and the core copies them only when its synchronized enable rises"
+
+# Kernel read data and error, held while the acknowledge is up
+[[crossing]]
+scheme = "qualified"
+from = ["u_sequencer.u_kernel_access.read_data", "u_sequencer.u_kernel_access.error"]
+reason = "the core holds the read word and the error flag from before the acknowledge rises until the request falls, and the register interface takes them only after its synchronized acknowledge"
+
 # Budgets of the ports that the specification leaves open: the fabric reset takes the AHB-Lite
 # budget, and the clocks, resets and scan ports, and every port in shift mode, at least the
 # 400 ps of the tile input, the smallest budget of the specification
