@@ -27,7 +27,8 @@ corner_libs = $(foreach vt,$(VT),\
     $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 SLOW_LIBS := $(call corner_libs,SS)
 FAST_LIBS := $(call corner_libs,FF)
-DRIVER_LIB := $(KIT_LIB)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+SLOW_DRIVER_LIB := $(KIT_LIB)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+FAST_DRIVER_LIB := $(KIT_LIB)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 MACROS := fakeram7_256x32 fakeram_256x128
@@ -40,12 +41,12 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC := constraints/func.sdc
 NETLIST := $(SYNTH_DIR)/synth.v
 
-export TOP LANES THREADS SYNTH_EFFORT FLOW_DIR SYNTH_DIR PLATFORM_DIR SLOW_LIBS FAST_LIBS DRIVER_LIB
+export TOP LANES THREADS SYNTH_EFFORT FLOW_DIR SYNTH_DIR PLATFORM_DIR SLOW_LIBS FAST_LIBS SLOW_DRIVER_LIB FAST_DRIVER_LIB
 export TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS RTL_FILES SDC NETLIST
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan power scan global stitch place check-place macro-libs clean-flow versions
+.PHONY: all synth floorplan power scan global stitch place cts check-place macro-libs clean-flow versions
 .PHONY: ci-flow ci-equiv ci-early ci-floorplan
 .DELETE_ON_ERROR:
 
@@ -117,6 +118,13 @@ $(SUM_DIR)/place.sum: flow/setup.tcl flow/place.tcl $(SDC) $(FLOW_DIR)/stitch.de
 	$(sum_inputs)
 $(FLOW_DIR)/place.odb: $(SUM_DIR)/place.sum
 	$(call run_stage,place)
+
+cts: $(FLOW_DIR)/cts.odb
+$(SUM_DIR)/cts.sum: flow/setup.tcl flow/cts.tcl $(SDC) $(FLOW_DIR)/place.def FORCE
+	$(sum_inputs)
+$(FLOW_DIR)/cts.odb: export CORNERS = slow fast
+$(FLOW_DIR)/cts.odb: $(SUM_DIR)/cts.sum
+	$(call run_stage,cts)
 
 $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
 

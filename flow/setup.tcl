@@ -5,10 +5,16 @@ read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) { read_lef $lef }
 foreach lef $::env(MACRO_LEFS) { read_lef $lef }
 
-# Read the slow corner, with the RVT buffer that drives the ports in the constraints
-foreach lib $::env(SLOW_LIBS) { read_liberty $lib }
-read_liberty $::env(DRIVER_LIB)
-foreach lib $::env(MACRO_LIBS) { read_liberty $lib }
+# Read the corners of the stage, with the RVT buffer that drives the ports in the constraints
+# The macros have a typical view only, which serves both corners.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
+define_corners {*}$corners
+foreach corner $corners {
+    set prefix [string toupper $corner]
+    foreach lib [concat $::env(${prefix}_LIBS) $::env(${prefix}_DRIVER_LIB) $::env(MACRO_LIBS)] {
+        read_liberty -corner $corner $lib
+    }
+}
 
 # Bar the cells that synthesis barred, and the fill and tap cells
 set_dont_use {*_ASAP7_75t_R DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
