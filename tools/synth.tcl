@@ -9,7 +9,7 @@ set_thread_count $::env(THREADS)
 
 # Read the slow corner, LVT and SLVT mixed, then the macros
 foreach lib $::env(SLOW_LIBS) { read_liberty $lib }
-read_liberty $::env(DRIVER_LIB)
+read_liberty $::env(SLOW_DRIVER_LIB)
 foreach lib $::env(MACRO_LIBS) { read_liberty $lib }
 read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) { read_lef $lef }
