@@ -314,4 +314,7 @@ Resets
    * - ``hresetn`` high again
      - an access in the first ``hclk`` cycle after release is taken. A kernel
        access waits (``ahb_readyout`` low) until the handshake left from
-       before the reset is idle.
+       before the reset is idle and ``stopped`` has crossed the synchronizer
+       again, and is then judged as in the Responses table. A write of
+       ``OUTPUT_SHIFT`` or an eigenvalue in the first two cycles gets ERROR,
+       because ``stopped`` still reads 0.
