@@ -30,7 +30,7 @@ define EQUIV_RUN
 	    "coarse_cells: true" \
 	    "clock: [clk, hclk]" \
 	    "control_rule: off" \
-	    "constants: {scan_en: 0, test_mode: 0}" \
+	    "constants: {scan_en: 0}" \
 	    "hints: ['in/stages']" \
 	    "threads: $(THREADS)" \
 	    "budget_wall_s: 1200" \
