@@ -50,7 +50,7 @@ include tools/tools.mk
 .PHONY: ci-flow ci-equiv ci-early ci-floorplan
 .DELETE_ON_ERROR:
 
-all: place
+all: cts
 
 # Write a checksum of a stage's inputs, touching the file only when it changes
 define sum_inputs
