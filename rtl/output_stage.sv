@@ -32,8 +32,9 @@ module output_stage #(
   logic        push;
   logic [1:0]  head;
   logic [1:0]  tail;
-  logic [64:0] entry [3];
-  logic [64:0] beat;
+  logic [63:0] entry [3];
+  logic [63:0] beat;
+  logic [7:0]  taken;
 
   assign pop = not_empty && image_out_ready;
 
@@ -107,7 +108,6 @@ module output_stage #(
   logic [5:0] valid_pipe;
   logic [1:0] row_slot [3];
   logic [1:0] pixel_pipe [6];
-  logic [5:0] last_pipe;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -123,7 +123,6 @@ module output_stage #(
       row_slot[1]   <= row_slot[0];
       row_slot[2]   <= row_slot[1];
       pixel_pipe[0] <= pixel;
-      last_pipe     <= {last_pipe[4:0], last_read};
       for (int stage = 1; stage < 6; stage++) begin
         pixel_pipe[stage] <= pixel_pipe[stage-1];
       end
@@ -164,12 +163,13 @@ module output_stage #(
   end
 
   assign push = !stall_drain && valid_pipe[5] && pixel_pipe[5] == 2'd3;
-  assign beat = {last_pipe[5], pixels[3], pixels[2], pixels[1], pixels[0]};
+  assign beat = {pixels[3], pixels[2], pixels[1], pixels[0]};
 
   // Skid buffer, a ring of three, so that the port ready only moves the head
+  // and the count of beats taken, 144 to a tile
   for (genvar place = 0; place < 3; place++) begin : g_entry
     logic        entry_clk;
-    logic [64:0] value;
+    logic [63:0] value;
 
     clock_gate u_clock_gate (
       .clk        (clk),
@@ -191,22 +191,24 @@ module output_stage #(
       not_empty      <= 1'b0;
       head           <= '0;
       tail           <= '0;
+      taken          <= '0;
       tile_completed <= 1'b0;
     end else begin
       count          <= count + 2'(push) - 2'(pop);
       not_empty      <= (count + 2'(push) - 2'(pop)) != 2'd0;
-      tile_completed <= pop && entry[head][64];
+      tile_completed <= pop && taken == 8'd143;
       if (push) begin
         tail <= (tail == 2'd2) ? 2'd0 : tail + 2'd1;
       end
       if (pop) begin
-        head <= (head == 2'd2) ? 2'd0 : head + 2'd1;
+        head  <= (head == 2'd2) ? 2'd0 : head + 2'd1;
+        taken <= (taken == 8'd143) ? 8'd0 : taken + 8'd1;
       end
     end
   end
 
   assign image_out_valid = not_empty && rst_n;
-  assign image_out_data = entry[head][63:0];
+  assign image_out_data = entry[head];
 
   always_ff @(posedge clk) begin
     if (!reset) begin
