@@ -1,0 +1,496 @@
+Verification
+============
+
+The render engine is verified at its ports by one self-checking testbench,
+``tb_render_engine`` in ``tb/tb_render_engine.sv``. It plays the three
+partners of the block: a rasterizer on the tile input, a comparator on the
+image output and an AHB-Lite master on the register interface. Every image
+beat is compared with the reference model's expected image, and every port
+rule of the Interface document is checked as it happens. The bench never looks
+inside the design, so the same runs serve the RTL and the netlists.
+
+Test cases
+----------
+
+The bench reads the cases that the reference model writes into
+``tests/cases`` (the README there gives the file formats). A run can join
+several cases that share one kernel set and configuration, and it sends their
+tiles in that order. A case whose files are missing, short or of another
+kernel set fails the run at once.
+
+Testbench
+---------
+
+The core clock runs at ``+period_ns`` (1.0 ns in every run). The fabric clock
+runs at 4.012 core periods, 0.3% slower than four, so that over a run the
+crossings see every phase of one clock against the other. The phase of its
+first edge depends on the seed.
+
+Outputs are sampled at the rising edge of their clock, and inputs change a
+quarter period after it. Note that a task must not write an input at the edge
+itself, because Verilator lets the design see such a write at that same edge.
+A one-cycle drop of ready written that way reaches the design one edge early,
+and the bench then reports a lost beat that the design did not lose.
+
+Every run starts the same way. Both resets are applied, the register reset
+values are read, and all 2,048 kernel bins are written in a random order with
+random values in the unused bits. The eigenvalues and ``OUTPUT_SHIFT`` are
+written and read back, and ``CONTROL.enable`` is set. Because every render
+uses kernels loaded in a random order, a read-merge-write that loses a slot
+shows in every image.
+
+The bench is made of four processes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - process
+     - task
+   * - stream driver
+     - offers the tiles of the run, beat by beat, with optional gaps within a
+       tile. It can pause after each tile so that a test chooses when the next
+       one arrives. After a core reset it restarts at the next tile boundary.
+   * - ready driver
+     - holds ``image_out_ready`` high, drops it in a random quarter of the
+       cycles, or leaves it to the test.
+   * - monitor
+     - compares every taken beat with the model and checks the stream rules
+       below at every edge.
+   * - bus master
+     - runs lists of transfers back to back, each address phase in the data
+       phase of the one before, and judges each response.
+
+The following checks are made in every run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - image
+     - each taken beat equals the model's beat of the same tile, in the order
+       in which the tiles were sent. A mismatch prints the tile, the beat, the
+       expected and the received data.
+   * - held beat
+     - once ``image_out_valid`` is high it stays high, with the same data,
+       until the beat is taken
+   * - input rate
+     - ``tile_in_ready`` is low in the cycle after a transfer
+   * - core reset
+     - ``tile_in_ready`` and ``image_out_valid`` are low at every edge while
+       ``rst_n`` is low, and ``tile_in_ready`` is low at the first two edges
+       after it rises
+   * - unknown values
+     - ``tile_in_ready``, ``image_out_valid``, ``ahb_readyout`` and
+       ``ahb_resp`` are never unknown after reset
+   * - idle bus
+     - with no transfer in its data phase the slave gives ``ahb_readyout`` 1
+       and ``ahb_resp`` 0
+   * - responses
+     - each transfer gets the response of the Interface document. An ERROR
+       has exactly its two cycles, register accesses and locally refused
+       kernel accesses have no wait state, and read data is compared where it
+       is defined. A transfer with no answer after 400 wait states fails.
+   * - unexpected beat
+     - no beat is offered while no tile is due
+   * - completion
+     - every tile sent is rendered, and STATUS then shows the expected busy,
+       stopped, core_reset and tile count
+   * - progress
+     - a run in which no beat and no bus transfer completes for 60,000 cycles
+       fails, and every run has a watchdog (300 us by default)
+
+Runs
+----
+
+The runs are the ``bench`` entries of ``design.json``. Each takes one to two
+seconds in Verilator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 36 16
+
+   * - run
+     - drives
+     - checks
+     - review findings
+   * - ``sustained``
+     - the six tiles of ``random_6`` back to back, ``tile_in_valid`` and
+       ``image_out_ready`` always high
+     - prints ``FIGURE tile_cycles N``, the longest interval between
+       consecutive tile completions, and fails above 11,520. Each tile must
+       arrive in exactly 256 cycles.
+     - R1, R8
+   * - ``random_ready``
+     - ``random_2``, ``open_field``, ``edge`` and ``line_space``. Ready is low
+       in a random quarter of the cycles, and valid in 24 of 256 cycles
+       within a tile.
+       Each tile is offered at once, after a random gap, or at a random beat
+       of a drain.
+     - bit-exact images and the held-beat rule under random holds
+     - R2, R3, S1
+   * - ``hold_phases``
+     - four tiles of ``random_3_defocus``. In two drains, while the next tile
+       arrives, ready falls in each of the four cycles before a beat is
+       offered and holds that beat for 1 to 5 cycles. Short drops while no
+       beat is offered, and holds over the first beat of a drain and over the
+       last beat in flight, follow.
+     - bit-exact images, held beats. Each sweep must hold beats for the 60
+       cycles it plans.
+     - R2, R3, S1
+   * - ``core_reset``
+     - ``random_6``. ``rst_n`` falls with a tile half received and an image
+       half out, and a beat is offered from release on. Two more resets fall
+       during kernel reads.
+     - ready and valid fall in the same time step as ``rst_n``. STATUS shows
+       core_reset 1 and tiles 0 with no wait state, and kernel accesses get
+       ERROR. The three tiles sent after release render bit-exact with the
+       kernels loaded before it, and the tile count restarts at 0. A kernel
+       read ends with ERROR when the reset falls as it is taken, and when it
+       falls two cycles later.
+     - R4, R6
+   * - ``fabric_reset``
+     - ``annular``. ``hresetn`` falls with tile 1 half received, then again
+       in the wait states of a write to kernel 4 or 5, then once more while
+       idle. An access is made in the first cycle after each release.
+     - registers return to their reset values, tiles 0 and 1 complete and
+       nothing more is taken. Every kernel word reads back intact, the one
+       written holding its old or its new value. The first access after each
+       release is taken.
+     - R5, S3
+   * - ``registers``
+     - ``edge`` and ``line_space``. Wrong sizes, unaligned and unmapped
+       addresses, writes to STATUS, IDLE, BUSY and unselected transfers, and
+       register and kernel accesses back to back. Enable then falls right
+       after the first beat of a tile, and kernel writes follow until one is
+       taken.
+     - the response table, read data, all 2,048 kernel words read back,
+       protected writes refused while enabled. No kernel or eigenvalue write
+       is taken before the tile has left, and the next tile waits for enable.
+     - R4, R7, S2
+   * - ``enable_stop``
+     - ``random_6``. Enable falls with one tile queued and the next half
+       received.
+     - both tiles complete bit-exact, no further beat is taken in 3,000
+       cycles, and STATUS shows busy 0, stopped 1 and the tile count
+     -
+   * - ``render``
+     - ``annular``, or ``shift_saturation`` (OUTPUT_SHIFT 1 with saturated
+       pixels and rounding half up)
+     - bit-exact images
+     -
+
+The accumulator drain against the next tile's first inverse round, and the
+skid buffer's depth, cannot be seen at the ports. They are asserted in the RTL,
+and a failed assertion fails the run. R14 (the intensity at ``-8192``) cannot
+be reached from the ports either, since the field at the detector stays near 8.
+The model's own tests cover it.
+
+Running the bench
+-----------------
+
+You run every entry with Verilator through the sign-off command, which also
+builds the bench:
+
+.. code-block:: sh
+
+   signoff run signoff/render_engine.toml --only design,bench --out build/tb/signoff
+
+To run the same entries in the project's four-state simulator, with the
+design's registers and memories starting unknown, use:
+
+.. code-block:: sh
+
+   tb/run_four_state.sh
+
+It prints a line for each run and ends with the count of runs passed and
+failed. A run fails on a last line other than ``BENCH PASS`` or on the
+simulator's error exit, which a failed RTL assertion causes. Logs are in
+``build/tb/four_state``. To repeat or vary one run, you give it these
+plusargs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusarg
+     - meaning
+   * - ``+test=NAME``
+     - the run, as in the table above
+   * - ``+seed=N``
+     - seed of the kernel order, the ready pattern, the input gaps and the
+       fabric clock's phase. A run repeats exactly for one seed.
+   * - ``+case=A,B``
+     - the cases to render, in place of the run's own
+   * - ``+period_ns=T``
+     - core clock period. The sign-off command adds it from ``design.json``.
+   * - ``+watchdog_ns=T``
+     - the run's time limit
+
+Every run prints its progress (kernels loaded, each tile sent and rendered,
+STATUS reads) and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+Results
+-------
+
+These are the results of the last runs of both commands above, on the RTL of
+this revision. The Verilator column gives the processor time of each run, as
+the sign-off command built it. The nine runs took 15 s together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tiles rendered
+     - beats compared
+     - bus transfers
+     - simulated
+     - Verilator
+     - four-state
+   * - ``sustained``
+     - 6
+     - 864
+     - 2,082
+     - 125 us
+     - pass, 1.7 s
+     - pass
+   * - ``random_ready``
+     - 5
+     - 720
+     - 2,082
+     - 115 us
+     - pass, 1.4 s
+     - pass
+   * - ``hold_phases``
+     - 4
+     - 576
+     - 2,082
+     - 103 us
+     - pass, 1.6 s
+     - pass
+   * - ``core_reset``
+     - 3 (2 dropped)
+     - 456
+     - 2,100
+     - 104 us
+     - pass, 1.2 s
+     - pass
+   * - ``fabric_reset``
+     - 3
+     - 432
+     - 4,173
+     - 154 us
+     - pass, 2.4 s
+     - pass
+   * - ``registers``
+     - 2
+     - 288
+     - 5,569
+     - 142 us
+     - pass, 2.4 s
+     - pass
+   * - ``enable_stop``
+     - 3
+     - 432
+     - 2,085
+     - 95 us
+     - pass, 1.2 s
+     - pass
+   * - ``render``, ``annular``
+     - 3
+     - 432
+     - 2,082
+     - 92 us
+     - pass, 1.1 s
+     - pass
+   * - ``render``, ``shift_saturation``
+     - 5
+     - 720
+     - 2,082
+     - 114 us
+     - pass, 1.7 s
+     - pass
+
+The sustained run gives ``FIGURE tile_cycles 10871``, against the
+specification's 11,520. Each tile took 256 cycles to arrive. About half of
+each run is the kernel load, 2,048 writes of six wait states each.
+
+Checks seen failing
+-------------------
+
+Every check was seen to fail once on a bad input, planted in a scratch copy of
+the bench, the RTL or a case, and never committed. Each row gives what was
+broken and the error that the bench printed in the four-state simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - check
+     - bad input
+     - first error
+   * - image
+     - one expected beat of ``random_6`` changed (``sustained``)
+     - ``tile 2 (case tile 2) beat 11: expected ffffffffffffffff, received 0000000000000000``
+   * - held beat, valid
+     - the skid buffer pops without ready (``hold_phases``)
+     - ``image_out_valid fell before tile 0 beat 4 was taken``
+   * - held beat, data
+     - the output data flips a bit while the stall is registered
+       (``hold_phases``)
+     - ``image_out_data changed from 0010000f00110012 to 0010000f00110013``
+   * - hold sweep
+     - the sweep raises ready again without waiting for the beat
+     - ``the hold sweep held fewer cycles than planned``
+   * - input rate
+     - the tile buffer keeps ready high after a transfer (``sustained``)
+     - ``tile_in_ready is high in the cycle after a transfer``
+   * - core reset at once
+     - ``tile_in_ready``, then ``image_out_valid``, not gated by ``rst_n``
+       (``core_reset``)
+     - ``tile_in_ready did not fall with rst_n``, ``image_out_valid did not
+       fall with rst_n``
+   * - core reset release
+     - ``tile_in_ready`` forced high for a cycle after release
+     - ``tile_in_ready is high at edge 1 after rst_n rose``
+   * - unknown values
+     - ``image_out_valid`` forced unknown, then ``ahb_readyout`` during a
+       transfer (four-state)
+     - ``unknown value on tile_in_ready (1) or image_out_valid (x)``,
+       ``unknown readyout x``
+   * - response
+     - an unmapped read expected to get OKAY (``registers``)
+     - ``read 000c (size 2, trans 2, sel 1): ERROR, expected OKAY``
+   * - wait states
+     - kernel writes expected to have none
+     - ``write 1290 ...: 5 wait states, expected none``
+   * - ERROR shape
+     - the slave's ERROR made one cycle long, its first cycle repeated,
+       followed by a wait state, and ended with OKAY
+     - ``ERROR without its first cycle``, ``first ERROR cycle repeated``,
+       ``wait state after the first ERROR cycle``, ``OKAY after a first ERROR
+       cycle``
+   * - idle bus
+     - ``ahb_readyout`` forced low for a cycle with no transfer
+     - ``bus slave gives readyout 0 resp 0 with no transfer in its data phase``
+   * - bus time-out
+     - ``ahb_readyout`` forced low during a read
+     - ``read 0000 ...: no response after 401 wait states``
+   * - read data
+     - STATUS expected to reset to 3
+     - ``read 0004 ...: read 00000002, expected 00000003``
+   * - STATUS fields
+     - seven tiles expected after six; bit 3 of STATUS set in the RTL
+     - ``STATUS.tiles is 6, expected 7``, ``STATUS unused bits are 0001``
+   * - tile period
+     - limit set to 10,000
+     - ``tile period 10871 cycles (tile 1) exceeds 10000``
+   * - tile arrival
+     - arrival expected in one cycle less
+     - ``tile 0 took 254 cycles from its first to its last beat``
+   * - stopped input
+     - the tile buffer ignores enable (``enable_stop``, ``registers``)
+     - ``tile 3 beat 0 was taken while the engine should be stopped``,
+       ``tile 1 was taken while the engine was stopped``
+   * - unexpected beat
+     - ``image_out_valid`` forced high after the last tile
+     - ``image beat 0000000000000000 offered with no tile expected``
+   * - watchdog, progress
+     - ``+watchdog_ns=20000``; progress limit of 5,000 cycles
+     - ``watchdog: the run did not end within 20000 ns``, ``no image beat or
+       bus transfer for 5000 cycles``
+   * - case files
+     - a missing case; two cases of different kernel sets
+     - ``case missing: 0 mask lines and 0 image lines do not make whole
+       tiles``, ``kernel word 1 differs from the first case of the run``
+   * - completion
+     - the run stops waiting one tile early
+     - ``1 tiles still expected at the end``
+   * - kernel read-back
+     - one kernel word expected with its low bit flipped
+     - ``read 1190 ...: read 00000000, expected 00000001``
+   * - kernel word after a fabric reset
+     - neither the old nor the new value accepted
+     - ``kernel word 1092 reads 1b3b1e5a, neither the old ... nor the new``
+   * - kernel access while busy
+     - the register interface and the core both ignore stopped
+     - ``kernel write taken at cycle 116616, before tile 0 left``
+   * - busy and stopped
+     - busy tied low; stopped ignoring busy; stopped tied low
+     - ``does not show busy in tile 0``, ``STATUS shows stopped while a tile
+       is in flight``, ``the core did not show stopped within 40 reads``
+   * - core reset STATUS
+     - STATUS.core_reset tied low; core_reset read as never falling
+     - ``core_reset must be 1 and tiles 0``, ``STATUS.core_reset stays high
+       after rst_n rose``
+   * - tiles after a core reset
+     - four tiles expected after the reset
+     - ``3 tiles after the reset, expected 4``
+   * - mid-traffic point
+     - tile 2 held back until beat 140 of the drain
+     - ``no cycle with a tile arriving during a drain``
+   * - kernel access in a core reset
+     - the register interface ignores core_reset for a kernel access that
+       waits for the core
+     - ``read 2348 ...: no response after 401 wait states``
+   * - first access after a fabric reset
+     - the register interface takes no transfer in the first cycle after
+       ``hresetn`` rises
+     - ``write 0018 ...: OKAY, expected ERROR``
+   * - kernel write in a fabric reset
+     - the reset put twelve cycles into the write instead of two
+     - ``kernel write answered before the fabric reset``
+
+Coverage and mutants
+--------------------
+
+The runs together reach 99.2% of the RTL's lines and 99.4% of its branches.
+Two branches are not reached. One is the core's own refusal of a kernel access
+when it is not stopped, which backs up the refusal on the ``hclk`` side and
+cannot be reached while that side works. The other is one of the two ways in
+which the register interface ends a kernel access at a core reset. It depends
+on whether the reset falls before or after the access leaves its queue, and
+the run tries both points.
+
+The mutant check flattens the RTL. In the flattened netlist Verilator clocks
+an SRAM macro and the wrapper's read-data register, on its gated and its free
+clock, in the wrong order, so that the design fails with no mutant on while
+the event-driven simulator passes it. Each SRAM wrapper must therefore be
+listed under ``[[mutants.keep]]`` in the sign-off configuration, which
+simulates it as written. The check then passes with 26 of 30 mutants caught
+over all modules and 17 of 20 in control logic. None of the survivors can be
+seen at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - reason
+   * - ``output_stage``: the last-beat marker is not held by the stall
+     - A stall can start only in the cycle after a beat is offered, which is
+       before the last read issues, and the marker is refilled while held.
+   * - ``complex_multiplier``: the lower clamp compares with -8191
+     - A value of -8192 is clamped to -8192, which is the same value.
+   * - ``render_engine``: the reset of the first FFT stage of lane 0 is lost
+     - The stage's group count runs on to its idle value after the reset,
+       and the next group restarts it. The images after the core reset are
+       unchanged.
+   * - ``detect_accumulate``: bit 26 of an accumulator slot stuck at 0
+     - The largest sums of the cases, at the saturated pixels of
+       ``shift_saturation``, are about ``2^17``.
+   * - ``corner_turn``: samples are collected in every cycle
+     - A sample taken in a cycle with no valid output is overwritten by the
+       next valid one before the word is written.
+   * - ``kernel_access``: the lane of an access is taken in every cycle
+     - The command is held stable while the request is up.
+   * - ``tile_buffer``: the value that clears ``reading`` stuck at 0
+     - That value is already 0.
+
+Limits
+------
+
+Scan is not exercised. ``scan_en``, ``test_mode`` and ``scan_in`` are held at
+0 in every run. The hold phases are counted from the drain's beats, which is
+the only clock of the slot that the ports show. The bench checks that STATUS
+reaches its value within a few reads, and not the two to three ``hclk``
+cycles of each field's lag. The gate-level runs wait for the synthesized and
+final netlists.
