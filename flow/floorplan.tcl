@@ -140,6 +140,25 @@ foreach inst [$block getInsts] {
     create_blockage -region $room -soft
 }
 
+# Keep the sequencer and the register interface at the centre of the south edge, by the AHB-Lite pins
+set control_width 40.0
+set control_height 14.04
+set control_x0 [expr {$margin_x + ($core_width - $control_width) / 2}]
+set control_y0 [expr {$margin_y + $halo}]
+set control_region [odb::dbRegion_create $block south_control]
+$control_region setRegionType INCLUSIVE
+odb::dbBox_create $control_region [expr {round($control_x0 * $dbu)}] [expr {round($control_y0 * $dbu)}] \
+    [expr {round(($control_x0 + $control_width) * $dbu)}] [expr {round(($control_y0 + $control_height) * $dbu)}]
+set control_group [odb::dbGroup_create $control_region south_control]
+set control_count 0
+foreach inst [$block getInsts] {
+    if {[regexp {^(u_sequencer|u_ahb_registers)\.} [$inst getName]]} {
+        $control_group addInst $inst
+        incr control_count
+    }
+}
+puts "kept $control_count cells of the sequencer and register interface at the south edge"
+
 # Reserve a third of the M7 tracks for the processor's tile distribution buses
 # Each period of 192 tracks keeps its first 64 free of routing, across the whole die.
 set m7 [[ord::get_db_tech] findLayer M7]

@@ -29,6 +29,7 @@ foreach inst [$block getInsts] {
         error "no scan flop for $master"
     }
     set name [$inst getName]
+    set group [$inst getGroup]
     set nets {}
     foreach pin {CLK D QN} {
         dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -37,6 +38,9 @@ foreach inst [$block getInsts] {
     set scan [odb::dbInst_create $block $scan_master $name]
     foreach pin {CLK D QN} {
         [$scan findITerm $pin] connect [dict get $nets $pin]
+    }
+    if {$group ne "NULL"} {
+        $group addInst $scan
     }
     [$scan findITerm SE] connect $enable_net
     [$scan findITerm SI] connect [dict get $nets QN]

@@ -291,6 +291,25 @@ def check_macros(report, design, sizes, macros, faults):
     report.check("macro placement and orientation", faults, f"{len(macros)} macros upright and placed by role")
 
 
+def check_control(report, design):
+    """Check that the sequencer and register interface sit at the centre of the south edge."""
+    core = core_of(design)
+    faults = []
+    figures = []
+    for unit in ("u_sequencer", "u_ahb_registers"):
+        cells = [c for c in design["components"] if c["name"].startswith(unit + ".") and c["status"] != "UNPLACED"]
+        if not cells or core is None:
+            faults.append(f"no placed cell of {unit}")
+            continue
+        x = sum(c["x"] for c in cells) / len(cells)
+        y = sum(c["y"] for c in cells) / len(cells)
+        figures.append(f"{unit} at ({x:.0f}, {y:.0f})")
+        width, height = core[2] - core[0], core[3] - core[1]
+        if not core[0] + width / 3 <= x <= core[2] - width / 3 or y > core[1] + height / 4:
+            faults.append(f"{unit} centres at ({x:.1f}, {y:.1f}) um, outside the middle third of the south quarter")
+    report.check("control placement", faults, ", ".join(figures))
+
+
 def check_keepouts(report, design, sizes, macros, legal):
     """Check halos, pin-edge room and, once cells are legal, that none lies on a macro."""
     faults = []
@@ -581,6 +600,7 @@ def main():
     check_macros(report, design, sizes, macros, faults)
     check_keepouts(report, design, sizes, macros, arguments.stage == "placed")
     check_pins(report, design, macros, sizes)
+    check_control(report, design)
     check_layers(report, design, settings)
     check_m7_reservation(report, design)
     check_vt(report, design)
