@@ -75,15 +75,15 @@ set_output_delay {*}$fabric_clock -min 0 [get_ports {scan_out[7]}]
 # The zero delay on clk only gives the port a place in the timing graph.
 set_input_delay {*}$core_clock 0 [get_ports rst_n]
 # rst_n is asserted without a clock and also forces tile_in_ready and image_out_valid low through
-# gates, so its paths are bounded to one core period instead of being timed against a clock.
+# gates, so its paths keep the functional bound of 1 ns instead of being timed against a clock.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n has no hold relation to any clock, because it is asynchronous.
 set_false_path -hold -from [get_ports rst_n]
 
 # Crossings between clk and hclk
 # The clocks are asynchronous. Every crossing goes through a two-stage synchronizer or is held stable
-# by a synchronized handshake, so each path is bounded to the core period to keep the skew of a
-# Gray count or a held word under one cycle of the faster clock.
+# by a synchronized handshake, so each path keeps the functional bound of 1 ns, which holds the skew
+# of a Gray count or a held word under one functional core cycle.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # Hold between the asynchronous clocks has no meaning, because no edge of one is related to the other.
