@@ -47,7 +47,7 @@ export TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS RTL_FILES SDC NETLIST
 include tools/tools.mk
 
 .PHONY: all synth floorplan power scan global stitch place cts check-place macro-libs clean-flow versions
-.PHONY: ci-flow ci-equiv ci-early ci-floorplan
+.PHONY: ci-flow ci-results ci-equiv ci-early ci-floorplan equiv
 .DELETE_ON_ERROR:
 
 all: cts
@@ -148,8 +148,13 @@ ci-flow:
 	rm -rf $(CI_DIR)
 	$(MAKE) FLOW_DIR=$(CI_DIR) global
 
+# The other CI steps judge that flow's results
+ci-results:
+	@for file in $(CI_DIR)/global.def $(CI_DIR)/global.v; do \
+	    test -f $$file || { echo "$$file is missing: run make ci-flow first"; exit 1; }; done
+
 # Equivalence of the last netlist of that flow with the RTL
-ci-equiv:
+ci-equiv: ci-results
 	$(MAKE) FLOW_DIR=$(CI_DIR) equiv
 
 equiv: EQUIV_NETLIST = $(FLOW_DIR)/global.v
@@ -157,10 +162,10 @@ equiv: $(FLOW_DIR)/global.odb
 	$(EQUIV_RUN)
 
 # Early sign-off of the constraints and taps on the placed DEF
-ci-early: $(MACRO_LIBS)
+ci-early: $(MACRO_LIBS) ci-results
 	signoff run signoff/$(TOP).toml --early $(CI_DIR)/global.def --out $(CI_DIR)/early
 
 # Floorplan and scan targets on the placed DEF, and the check's own bad input
-ci-floorplan:
+ci-floorplan: ci-results
 	python3 scripts/check_floorplan.py --stage global --def $(CI_DIR)/global.def
 	python3 -m pytest -q tests/floorplan
