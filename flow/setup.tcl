@@ -32,10 +32,16 @@ proc design_settings {} {
 }
 
 # Load a saved stage
-proc load_stage {name} {
+# Behind the clock tree the port delays must count from its mean arrival, which the constraints
+# take only once clock_tree_built is set.
+proc load_stage {name {tree_built 0}} {
+    set ::clock_tree_built $tree_built
     read_db $::env(FLOW_DIR)/$name.odb
     read_sdc $::env(SDC)
     design_settings
+    if {$tree_built} {
+        set_propagated_clock [all_clocks]
+    }
 }
 
 # Save a stage as a database and a DEF
