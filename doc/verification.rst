@@ -314,6 +314,11 @@ The sustained run gives ``FIGURE tile_cycles 10871``, against the
 specification's 11,520. Each tile took 256 cycles to arrive. About half of
 each run is the kernel load, 2,048 writes of six wait states each.
 
+On the synthesized netlist every run passes from three random starts and from
+all ones, with the same tile period, at 9 to 18 s of processor time a run
+(``signoff run signoff/render_engine.toml --only gatesim``). The final netlist
+is run when the layout exists.
+
 Checks seen failing
 -------------------
 
@@ -401,7 +406,8 @@ broken and the error that the bench printed in the four-state simulator.
    * - case files
      - a missing case; two cases of different kernel sets
      - ``case missing: 0 mask lines and 0 image lines do not make whole
-       tiles``, ``kernel word 1 differs from the first case of the run``
+       tiles``, ``1109 kernel and configuration words differ from the first case of
+       the run``
    * - completion
      - the run stops waiting one tile early
      - ``1 tiles still expected at the end``
@@ -492,5 +498,4 @@ Scan is not exercised. ``scan_en``, ``test_mode`` and ``scan_in`` are held at
 0 in every run. The hold phases are counted from the drain's beats, which is
 the only clock of the slot that the ports show. The bench checks that STATUS
 reaches its value within a few reads, and not the two to three ``hclk``
-cycles of each field's lag. The gate-level runs wait for the synthesized and
-final netlists.
+cycles of each field's lag.
