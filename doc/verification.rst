@@ -162,11 +162,12 @@ seconds in Verilator.
      - ``edge`` and ``line_space``. Wrong sizes, unaligned and unmapped
        addresses, writes to STATUS, IDLE, BUSY and unselected transfers, and
        register and kernel accesses back to back. Enable then falls right
-       after the first beat of a tile, and kernel writes follow until one is
-       taken.
+       after the first beat of a tile, and kernel, eigenvalue and
+       ``OUTPUT_SHIFT`` writes follow until the kernel write is taken.
      - the response table, read data, all 2,048 kernel words read back,
-       protected writes refused while enabled. No kernel or eigenvalue write
-       is taken before the tile has left, and the next tile waits for enable.
+       protected writes refused while enabled. No kernel, eigenvalue or shift
+       write is taken before the tile has left, and the next tile waits for
+       enable.
      - R4, R7, S2
    * - ``enable_stop``
      - ``random_6``. Enable falls with one tile queued and the next half
@@ -420,6 +421,10 @@ broken and the error that the bench printed in the four-state simulator.
    * - kernel access while busy
      - the register interface and the core both ignore stopped
      - ``kernel write taken at cycle 116616, before tile 0 left``
+   * - shift write while busy
+     - the register interface takes ``OUTPUT_SHIFT`` writes whenever enable
+       is 0
+     - ``OUTPUT_SHIFT write taken while a tile was in flight``
    * - busy and stopped
      - busy tied low; stopped ignoring busy; stopped tied low
      - ``does not show busy in tile 0``, ``STATUS shows stopped while a tile
