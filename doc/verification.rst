@@ -235,7 +235,7 @@ Results
 
 These are the results of the last runs of both commands above, on the RTL of
 this revision. The Verilator column gives the processor time of each run, as
-the sign-off command built it. The nine runs took 15 s together.
+the sign-off command built it. The nine runs took 9.3 s together.
 
 .. list-table::
    :header-rows: 1
@@ -252,63 +252,63 @@ the sign-off command built it. The nine runs took 15 s together.
      - 864
      - 2,082
      - 125 us
-     - pass, 1.7 s
+     - pass, 1.1 s
      - pass
    * - ``random_ready``
      - 5
      - 720
      - 2,082
      - 115 us
-     - pass, 1.4 s
+     - pass, 1.0 s
      - pass
    * - ``hold_phases``
      - 4
      - 576
      - 2,082
      - 103 us
-     - pass, 1.6 s
+     - pass, 1.1 s
      - pass
    * - ``core_reset``
      - 3 (2 dropped)
      - 456
      - 2,100
      - 104 us
-     - pass, 1.2 s
+     - pass, 1.1 s
      - pass
    * - ``fabric_reset``
      - 3
      - 432
      - 4,173
      - 154 us
-     - pass, 2.4 s
+     - pass, 1.3 s
      - pass
    * - ``registers``
      - 2
      - 288
-     - 5,569
+     - 5,622
      - 142 us
-     - pass, 2.4 s
+     - pass, 1.2 s
      - pass
    * - ``enable_stop``
      - 3
      - 432
      - 2,085
      - 95 us
-     - pass, 1.2 s
+     - pass, 0.8 s
      - pass
    * - ``render``, ``annular``
      - 3
      - 432
      - 2,082
      - 92 us
-     - pass, 1.1 s
+     - pass, 0.9 s
      - pass
    * - ``render``, ``shift_saturation``
      - 5
      - 720
      - 2,082
      - 114 us
-     - pass, 1.7 s
+     - pass, 0.9 s
      - pass
 
 The sustained run gives ``FIGURE tile_cycles 10871``, against the
