@@ -46,7 +46,7 @@ export TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS RTL_FILES SDC NETLIST
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan power scan global stitch place cts check-place macro-libs clean-flow versions
+.PHONY: all synth floorplan power scan global stitch place cts grt check-place macro-libs clean-flow versions
 .PHONY: ci-flow ci-results ci-equiv ci-early ci-floorplan equiv
 .DELETE_ON_ERROR:
 
@@ -126,6 +126,13 @@ $(FLOW_DIR)/cts.odb: export CORNERS = slow fast
 $(FLOW_DIR)/cts.odb: $(SUM_DIR)/cts.sum
 	$(call run_stage,cts)
 
+grt: $(FLOW_DIR)/grt.odb
+$(SUM_DIR)/grt.sum: flow/setup.tcl flow/checks.tcl flow/grt.tcl $(SDC) $(FLOW_DIR)/cts.def FORCE
+	$(sum_inputs)
+$(FLOW_DIR)/grt.odb: export CORNERS = slow fast
+$(FLOW_DIR)/grt.odb: $(SUM_DIR)/grt.sum
+	$(call run_stage,grt)
+
 $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
 
 # Floorplan and scan targets on the placed layout
@@ -169,3 +176,5 @@ ci-early: $(MACRO_LIBS) ci-results
 ci-floorplan: ci-results
 	python3 scripts/check_floorplan.py --stage global --def $(CI_DIR)/global.def
 	python3 -m pytest -q tests/floorplan
+
+include tests/checks.mk
