@@ -1,0 +1,71 @@
+Runs
+====
+
+One row for each layout run that decided something. Slack is at the slow
+corner for setup and the fast corner for hold, on ``clk``, with scan flops,
+clock gates, 5% derates and the specified uncertainty. The record of each run
+is in this folder, named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - commit
+     - stage reached
+     - cells
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - utilization
+   * - ``first_placement``
+     - ``cc62090``
+     - global placement
+     - 52,476
+     - -68.4
+     - -3,044
+     - 
+     - 0.0997
+     - 
+     - 
+   * - ``first_placement``
+     - ``cc62090``
+     - detailed placement and repair
+     - 52,476
+     - 0
+     - 0
+     - 
+     - 
+     - 
+     - 56%
+   * - ``control_region``
+     - ``5267922``
+     - detailed placement
+     - 53,571
+     - 0
+     - 0
+     - 
+     - 0.0993
+     - 
+     - 57%
+   * - ``control_region``
+     - ``5267922``
+     - global route probe
+     - 53,571
+     - 0 (worst +14)
+     - 0
+     - +3.3
+     - 0.2% of the die over 100%
+     - 
+     - 
+   * - ``clock_tree``
+     - ``98d7172``
+     - clock tree and repair
+     - 53,967
+     - 0
+     - 0
+     - +9.78
+     - 
+     - 
+     - 59%
