@@ -467,7 +467,7 @@ an SRAM macro and the wrapper's read-data register, on its gated and its free
 clock, in the wrong order, so that the design fails with no mutant on while
 the event-driven simulator passes it. Each SRAM wrapper must therefore be
 listed under ``[[mutants.keep]]`` in the sign-off configuration, which
-simulates it as written. The check then passes with 26 of 30 mutants caught
+simulates it as written. The check then passes with 27 of 30 mutants caught
 over all modules and 17 of 20 in control logic. None of the survivors can be
 seen at the ports:
 
@@ -476,9 +476,6 @@ seen at the ports:
 
    * - survivor
      - reason
-   * - ``output_stage``: the last-beat marker is not held by the stall
-     - A stall can start only in the cycle after a beat is offered, which is
-       before the last read issues, and the marker is refilled while held.
    * - ``complex_multiplier``: the lower clamp compares with -8191
      - A value of -8192 is clamped to -8192, which is the same value.
    * - ``render_engine``: the reset of the first FFT stage of lane 0 is lost
