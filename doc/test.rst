@@ -1,0 +1,217 @@
+Scan and gate-level simulation
+==============================
+
+The render engine is fully scanned. Every flip-flop except the four of the
+reset synchronizers is an ASAP7 SDFH scan flop, and the flops are joined into
+eight chains. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``hclk``.
+The stitching step orders each chain by placement.
+
+Scan architecture
+-----------------
+
+In shift mode you hold ``scan_en`` and ``test_mode`` high and run both clocks
+at 10 ns. ``scan_en`` selects the scan input of every flop. ``test_mode``
+drives the test enable of every clock gate (52 in the final netlist), so that
+every gated branch of the tree runs during the shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - input
+     - output
+     - flops
+   * - 0 to 5
+     - ``clk``
+     - ``scan_in[0]`` to ``scan_in[5]``
+     - ``scan_out[0]`` to ``scan_out[5]``
+     - 2,144 each
+   * - 6
+     - ``clk``
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - 2,141
+   * - 7
+     - ``hclk``
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - 270
+
+The lengths are those of the chain listing that the stitching step writes
+(``build/flow/scan_chains.txt``), which gives every chain's flops in order
+from scan input to scan output. The 15,275 scan flops are split evenly over
+the chains of each clock.
+
+SDFH has only an inverted output (QN), so every stage inverts what it shifts.
+A bit shifted into a chain of length ``L`` leaves it ``L`` cycles later,
+inverted when ``L`` is odd. Chain 6 is the only odd chain.
+
+No chain crosses from one clock to the other, so the chains contain no lockup
+latches. Within a ``clk`` chain, neighbours on different leaves or clock gates
+see the skew between them, and those shift paths are timed in the shift mode
+at sign-off.
+
+The following flops are not scanned:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flop
+     - reason
+   * - ``u_reset_synchronizer.stage1``, ``stage2``
+     - reset synchronizer of ``rst_n``, asynchronous reset (DFFASRHQNx1), no scan twin
+   * - ``u_ahb_registers.core_reset_synchronizer.stage1``, ``stage2``
+     - core reset seen on ``hclk``, the same cell
+
+A chain never ends on the first stage of a synchronizer, whose output would
+otherwise leave the block unsynchronized during a shift.
+
+Gate-level models
+-----------------
+
+Both simulations run the netlist at zero delay in the simulator's four-state
+mode, and every register and memory starts unknown. The models come from
+three places:
+
+* Combinational cells and the reset synchronizer flop use the kit's RVT
+  Verilog models. The kit ships no LVT or SLVT models, so a wrapper file with
+  the netlist's cell names is written into the build folder at every run.
+* The scan flops are modelled from their Liberty function. The kit's flop
+  models carry about twenty timing gates each, and the shift took more than
+  nine minutes with them against about one minute with the Liberty function.
+  An edge to or from an unknown clock level gives an unknown state unless the
+  next state equals the old one, as in the kit's models.
+* The memory macros and the ``ICGx1_ASAP7_75t_L`` clock gate use the
+  project's own models in ``rtl/sim``.
+
+Every flop output is delayed by 10 ps. In a zero-delay run the clock reaches a
+gated or buffered flop a few delta cycles after a flop on the plain clock, and
+without the delay the later flop would take the new value of the flop before
+it in the chain.
+
+Scan shift simulation
+---------------------
+
+Run it with::
+
+    make scan-sim
+
+It reads the final netlist (``build/flow/final.v``) and the chain listing.
+You can give other files with ``DFT_NETLIST`` and ``DFT_CHAINS``. The script
+first holds the listing to the netlist: eight chains on their clocks, every
+listed instance a scan flop of the netlist, none listed twice, and every flop
+that is not in a chain a reset synchronizer flop. It then shifts a pattern
+into all eight chains at once, with functional inputs at 0 and both resets
+inactive. Each chain's pattern has a walking one (32 bits), alternating bits
+(64 bits) and pseudo-random bits of its own, and is 160 bits longer than the
+longest chain. The run takes twice the longest chain plus 160 cycles.
+
+A chain passes when all of these hold:
+
+* Its first known output appears at exactly the cycle equal to its length.
+* Every pattern bit leaves at ``scan_out`` after that many cycles, inverted
+  for an odd length, with no unknown value.
+* Every 64 cycles, each flop holds the bit that its place in the listing
+  predicts. This catches a listing whose order differs from the netlist's,
+  which a check of the output alone would not.
+
+Reset simulation
+----------------
+
+Run it with::
+
+    make reset-sim
+
+From all-unknown state, both resets are asserted for 8 ``hclk`` cycles with
+both clocks running at their functional periods (1 ns and 4 ns). ``rst_n`` is
+released between edges and ``hresetn`` 1 ns after an ``hclk`` edge, with
+``scan_en``, ``test_mode`` and the tile input at 0 and ``image_out_ready`` at
+1. From release on, for 150 ``hclk`` cycles (about 620 ``clk`` cycles), the
+following must be 0 or 1 at every falling edge of their clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - clock
+   * - ``tile_in_ready``, ``image_out_valid``, ``scan_out[7:0]``
+     - ``clk``
+   * - ``ahb_readyout``, ``ahb_resp``
+     - ``hclk``
+
+STATUS is read in the first ``hclk`` cycle after release, where it must
+answer OKAY with known data, and again at the end, where it must read
+0x00000002 (stopped, core out of reset, no tile).
+
+Self-tests
+----------
+
+Each simulation is run once on a bad input of its own, which must fail where
+the fault was put:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - bad input
+     - expected failure
+   * - ``make scan-sim-self-test``
+     - netlist copy with the scan input of the middle flop of chain 3 left open
+     - unknown states in chain 3 from that flop on, unknown output of chain 3
+   * - ``make scan-sim-self-test``
+     - listing with the flops at a third and two thirds of chain 5 exchanged
+     - wrong states in chain 5 at the exchanged places
+   * - ``make reset-sim-self-test``
+     - netlist copy in which the register behind ``ahb_readyout`` holds its state
+       through an inverter, in place of its reset and next state
+     - ``ahb_readyout`` unknown and STATUS reads unanswered
+
+The self-test targets also run the check on the given netlist first. Logs,
+models and the bad copies are written under ``build/dft``. A missing netlist,
+listing or simulator, an unparsed line, a simulator error or a run past its
+time limit fails the check.
+
+Results
+-------
+
+The last runs were made on the final netlist of the flow (``final.v``,
+511,614 instances with the physical cells, SHA-256 beginning 9f66f14f8020) and
+its chain listing (SHA-256 beginning e60eab931593), with
+``make scan-sim-self-test`` and ``make reset-sim-self-test``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - time
+   * - scan shift, final netlist
+     - pass. Every chain's first known output came at its length, and 2,304
+       bits a chain were checked with none wrong or unknown.
+     - 78 s
+   * - scan shift, chain 3 cut
+     - fails as it must (unknown states from flop 1072, unknown output)
+     - 65 s
+   * - scan shift, chain 5 misordered
+     - fails as it must (wrong states at flop 714, the first of the two)
+     - 82 s
+   * - reset, final netlist
+     - **fails**. ``scan_out`` bits 0, 1, 3, 4, 5 and 6 stay unknown for all
+       623 ``clk`` cycles. The other outputs are known throughout, and STATUS
+       read 0x00000004 right after release and 0x00000002 at the end.
+     - 5 s
+   * - reset, ``ahb_readyout`` register without reset
+     - fails as it must (``ahb_readyout`` unknown in all 188 ``hclk`` cycles)
+     - 7 s
+
+The reset run fails because six chains end on datapath flops without a reset,
+such as ``g_lane[0].u_lane.u_fft.u_stage1.line[567]`` at the end of chain 0.
+Nothing loads them while the engine is idle, so they keep their power-up
+value and ``scan_out`` shows it in functional mode. The
+failure can be cleared by ending each chain on a flop with a synchronous
+reset, or by gating ``scan_out`` with ``test_mode``.
+
+The shift is simulated at zero delay, so it shows connectivity and order only.
+Setup and hold of the shift paths are left to the timing checks of the shift
+mode at sign-off.
