@@ -1,5 +1,7 @@
 # Project checks
 
+include tests/dft.mk
+
 .PHONY: check check-model check-unit check-four-state check-function
 
 CHECK_STEPS := check-model check-unit check-four-state check-function ci-flow ci-equiv ci-floorplan ci-early
