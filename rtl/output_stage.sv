@@ -208,7 +208,14 @@ module output_stage #(
   end
 
   assign image_out_valid = not_empty && rst_n;
-  assign image_out_data = entry[head];
+  // Select the head entry
+  always_comb begin
+    case (head)
+      2'd0:    image_out_data = entry[0];
+      2'd1:    image_out_data = entry[1];
+      default: image_out_data = entry[2];
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!reset) begin
