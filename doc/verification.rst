@@ -103,7 +103,7 @@ The following checks are made in every run:
 Runs
 ----
 
-The runs are the ``bench`` entries of ``design.json``. Each takes one to two
+The runs are the ``bench`` entries of ``design.json``. Each takes one to three
 seconds in Verilator.
 
 .. list-table::
@@ -141,13 +141,18 @@ seconds in Verilator.
    * - ``core_reset``
      - ``random_6``. ``rst_n`` falls with a tile half received and an image
        half out, and a beat is offered from release on. Two more resets fall
-       during kernel reads.
+       during kernel reads. Eight resets two edges long follow, each dropping
+       the tile that has just arrived: four in its forward round, 300 to 396
+       cycles after its last beat, 32 cycles apart, and four 16 to 28 cycles
+       before its first image beat is due, 4 cycles apart.
      - ready and valid fall in the same time step as ``rst_n``. STATUS shows
        core_reset 1 and tiles 0 with no wait state, and kernel accesses get
        ERROR. The three tiles sent after release render bit-exact with the
        kernels loaded before it, and the tile count restarts at 0. A kernel
        read ends with ERROR when the reset falls as it is taken, and when it
-       falls two cycles later.
+       falls two cycles later. After a short reset in the forward round the
+       next tile renders bit-exact, and after one just before the image no
+       beat leaves.
      - R4, R6
    * - ``fabric_reset``
      - ``annular``. ``hresetn`` falls with tile 1 half received, then again
@@ -181,6 +186,17 @@ seconds in Verilator.
      - bit-exact images
      -
 
+The short resets of ``core_reset`` look for state that outlives a reset. A
+reset of many cycles lets every counter and tag run on to its idle value, so
+it hides a register that the reset does not clear. The forward-round points
+are 32 cycles apart, so at least one falls in the first half of a 128-sample
+FFT group, where a stage that kept its count would start a stray group after
+release. The late points are counted back from the first image beat of the
+tile before, which comes 11,049 cycles after its last input beat. A tag of the
+detect pipeline that kept its value would mark the dropped tile as accumulated
+and drain it, but only for a reset that falls 20 to 24 cycles before that
+beat, and two of the four points fall in it.
+
 The accumulator drain against the next tile's first inverse round, and the
 skid buffer's depth, cannot be seen at the ports. They are asserted in the RTL,
 and a failed assertion fails the run. R14 (the intensity at ``-8192``) cannot
@@ -207,8 +223,8 @@ design's registers and memories starting unknown, use:
 It prints a line for each run and ends with the count of runs passed and
 failed. A run fails on a last line other than ``BENCH PASS`` or on the
 simulator's error exit, which a failed RTL assertion causes. Logs are in
-``build/tb/four_state``. To repeat or vary one run, you give it these
-plusargs:
+``build/tb/four_state``, or in the folder that you give as the first
+argument. To repeat or vary one run, you give it these plusargs:
 
 .. list-table::
    :header-rows: 1
@@ -233,9 +249,11 @@ STATUS reads) and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 Results
 -------
 
-These are the results of the last runs of both commands above, on the RTL of
-this revision. The Verilator column gives the processor time of each run, as
-the sign-off command built it. The nine runs took 9.3 s together.
+These results come from the bench check of the sign-off run given under
+Coverage and mutants and from the four-state runner, both at commit
+``bdcda89``. The Verilator column gives the processor time of each run, as the
+sign-off command built it, on a machine busy with other jobs. The nine runs
+took 14.3 s together.
 
 .. list-table::
    :header-rows: 1
@@ -252,63 +270,63 @@ the sign-off command built it. The nine runs took 9.3 s together.
      - 864
      - 2,082
      - 125 us
-     - pass, 1.1 s
+     - pass, 1.8 s
      - pass
    * - ``random_ready``
      - 5
      - 720
      - 2,082
      - 115 us
-     - pass, 1.0 s
+     - pass, 1.6 s
      - pass
    * - ``hold_phases``
      - 4
      - 576
      - 2,082
      - 103 us
-     - pass, 1.1 s
+     - pass, 1.4 s
      - pass
    * - ``core_reset``
-     - 3 (2 dropped)
-     - 456
-     - 2,100
-     - 104 us
-     - pass, 1.1 s
+     - 8 (10 dropped)
+     - 1,176
+     - 2,103
+     - 216 us
+     - pass, 2.2 s
      - pass
    * - ``fabric_reset``
      - 3
      - 432
      - 4,173
      - 154 us
-     - pass, 1.3 s
+     - pass, 2.0 s
      - pass
    * - ``registers``
      - 2
      - 288
      - 5,622
      - 142 us
-     - pass, 1.2 s
+     - pass, 1.7 s
      - pass
    * - ``enable_stop``
      - 3
      - 432
      - 2,085
      - 95 us
-     - pass, 0.8 s
+     - pass, 1.1 s
      - pass
    * - ``render``, ``annular``
      - 3
      - 432
      - 2,082
      - 92 us
-     - pass, 0.9 s
+     - pass, 1.3 s
      - pass
    * - ``render``, ``shift_saturation``
      - 5
      - 720
      - 2,082
      - 114 us
-     - pass, 0.9 s
+     - pass, 1.3 s
      - pass
 
 The sustained run gives ``FIGURE tile_cycles 10871``, against the
@@ -316,16 +334,21 @@ specification's 11,520. Each tile took 256 cycles to arrive. About half of
 each run is the kernel load, 2,048 writes of six wait states each.
 
 On the synthesized netlist every run passes from three random starts and from
-all ones, with the same tile period, at 9 to 18 s of processor time a run
-(``signoff run signoff/render_engine.toml --only gatesim``). The final netlist
-is run when the layout exists.
+all ones, with the same tile period, at 11 to 33 s of processor time a run
+(``signoff run signoff/render_engine.toml --only gatesim``, at commit
+``bdcda89``). ``core_reset`` is the longest. The layout's netlist of that time
+failed every run at the first read of ``OUTPUT_SHIFT`` after reset, which gave
+8 instead of 0 (``read 0008 (size 2, trans 2, sel 1): read 00000008, expected
+00000000``). Since the RTL and the synthesized netlist pass, the fault lies in
+that netlist.
 
 Checks seen failing
 -------------------
 
 Every check was seen to fail once on a bad input, planted in a scratch copy of
 the bench, the RTL or a case, and never committed. Each row gives what was
-broken and the error that the bench printed in the four-state simulator.
+broken and the error that the bench printed, in the four-state simulator
+unless the row names Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -436,6 +459,19 @@ broken and the error that the bench printed in the four-state simulator.
    * - tiles after a core reset
      - four tiles expected after the reset
      - ``3 tiles after the reset, expected 4``
+   * - short reset in the forward round
+     - the first FFT stage of each lane ignores every core reset after the
+       first (Verilator, RTL assertions off)
+     - ``tile 3 (case tile 1) beat 0: expected 0010001100130007, received
+       0005000a00100028``
+   * - short reset before the image
+     - the detect pipeline's valid tags not cleared by the core reset, as
+       mutant 12 of the mutant check (Verilator)
+     - ``image beat 0010000b00070003 offered with no tile expected``
+   * - image latency to count back from
+     - the first image beat's cycle never recorded (Verilator)
+     - ``-144357 cycles from the last tile beat to the first image beat is
+       too few to count back from``
    * - mid-traffic point
      - tile 2 held back until beat 140 of the drain
      - ``no cycle with a tile arriving during a drain``
@@ -454,44 +490,93 @@ broken and the error that the bench printed in the four-state simulator.
 Coverage and mutants
 --------------------
 
-The runs together reach 99.2% of the RTL's lines and 99.4% of its branches.
-Two branches are not reached. One is the core's own refusal of a kernel access
-when it is not stopped, which backs up the refusal on the ``hclk`` side and
-cannot be reached while that side works. The other is one of the two ways in
-which the register interface ends a kernel access at a core reset. It depends
-on whether the reset falls before or after the access leaves its queue, and
-the run tries both points.
+These are the results of the following command, run on a clean checkout of
+commit ``bdcda89``:
 
-The mutant check flattens the RTL. In the flattened netlist Verilator clocks
-an SRAM macro and the wrapper's read-data register, on its gated and its free
-clock, in the wrong order, so that the design fails with no mutant on while
-the event-driven simulator passes it. Each SRAM wrapper must therefore be
-listed under ``[[mutants.keep]]`` in the sign-off configuration, which
-simulates it as written. The check then passes with 27 of 30 mutants caught
-over all modules and 17 of 20 in control logic. None of the survivors can be
-seen at the ports:
+.. code-block:: sh
+
+   signoff run signoff/render_engine.toml --only design,bench,coverage,mutants --out build/tb2/final
 
 .. list-table::
    :header-rows: 1
 
+   * - measure
+     - bar
+     - result
+   * - lines reached
+     - 90%
+     - 99.4% (706 of 710)
+   * - branches reached
+     - 90%
+     - 99.7% (338 of 339)
+   * - mutants caught, all modules
+     - 26 of 30
+     - 27 of 30
+   * - mutants caught, control logic
+     - 14 of 20
+     - 18 of 20, one more set aside by rule
+
+The one branch not reached, with its four lines, is the core's own refusal of
+a kernel access when it is not stopped. It backs up the refusal on the
+``hclk`` side and cannot be reached while that side works.
+
+The mutant check flattens the RTL and simulates the macros with the project's
+models. It needs no ``[[mutants.keep]]`` entry. If the design fails there with
+no mutant on while it passes in the four-state simulator, suspect the SRAM
+wrappers first. An older flattened netlist let Verilator clock a macro on its
+gated clock after the wrapper's read-data register on ``clk``, and listing
+each wrapper under ``[[mutants.keep]]`` cured it.
+
+Read the change that a mutant makes in the check's netlist
+(``mutants/mutated.v``, where the mutant's number selects it), because its
+description can name a neighbouring line or net. Mutant 12 is described as a
+lost reset of lane 0's first FFT stage, but the copy of the reset that it
+changes clears only the valid tags of the detect pipeline. A reset of many
+cycles leaves those tags harmless, and the short resets of ``core_reset`` now
+catch it. The five survivors cannot be seen at the ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
    * - survivor
      - reason
-   * - ``complex_multiplier``: the lower clamp compares with -8191
-     - A value of -8192 is clamped to -8192, which is the same value.
-   * - ``render_engine``: the reset of the first FFT stage of lane 0 is lost
-     - The stage's group count runs on to its idle value after the reset,
-       and the next group restarts it. The images after the core reset are
-       unchanged.
-   * - ``detect_accumulate``: bit 26 of an accumulator slot stuck at 0
-     - The largest sums of the cases, at the saturated pixels of
-       ``shift_saturation``, are about ``2^17``.
-   * - ``corner_turn``: samples are collected in every cycle
-     - A sample taken in a cycle with no valid output is overwritten by the
-       next valid one before the word is written.
-   * - ``kernel_access``: the lane of an access is taken in every cycle
-     - The command is held stable while the request is up.
-   * - ``tile_buffer``: the value that clears ``reading`` stuck at 0
-     - That value is already 0.
+   * - 0, ``corner_turn`` of lane 1: the macro is written for every pass-1
+       sample, not only for the fourth of each index
+     - A surplus write goes to the word being collected, which the write of
+       its fourth sample then completes. A write meets a read only at the
+       start of pass 2, while 28 samples of the last pass-1 group are still
+       to come, and the 7 reads in those cycles are lost. All 7 belong to
+       pass-2 group 0, rows 0 to 3, which lie in the halo. Lane 1 carries no
+       forward round.
+   * - 11, twiddle A of lane 1: the upper clamp of the imaginary part gives
+       8,190 instead of 8,191 (described at the line of the lower clamp)
+     - Lane 1 carries only inverse rounds. Their first butterfly stage pairs
+       each in-band bin with a zero, which halves it, and no later step makes
+       a sample larger by more than a few counts. No sample at twiddle A
+       exceeds 8,192 x 1.414 / 2 = 5,793 in magnitude, so no product reaches
+       the clamp. The runs reach 2,100.
+   * - 23, ``detect_accumulate``: bit 26 of accumulator slot 3 stuck at 0
+     - The forward transform leaves at most 8,160\ :sup:`2` of energy in the
+       spectrum, so the 256 in-band bins add up to at most 16 x 8,160 in
+       magnitude. A kernel value is at most 2.83, so the field at a pixel is
+       at most 2.83 x 16 x 8,160 / 1,024 = 361, and a sum of eight terms
+       stays below 8 x 361\ :sup:`2`, about 2\ :sup:`20`. The runs reach
+       138,399, at the saturated pixels of ``shift_saturation``.
+   * - 100, ``kernel_access``: the lane of an access is loaded in every cycle
+     - The lane is read only in the READING state. The register interface
+       loads a new command only while the request and the acknowledge are
+       both low, and the core takes it two ``clk`` edges after the request
+       rises at the earliest, so the command cannot change between its
+       capture and the end of READING.
+   * - 105, ``tile_buffer``: ``reading`` is never set
+     - ``reading`` gates ``tile_waiting`` and the stall hold of the buffer
+       being read. The sequencer looks at ``tile_waiting`` only while idle or
+       at the end of a tile's last round, and the forward read ends about
+       1,030 cycles after its round starts, some 10,000 cycles earlier. A
+       buffer that is not held in a stall repeats the read of the same
+       address or keeps its output, and it takes no write while it is read,
+       so the pixels reach the transpose unchanged.
 
 Limits
 ------
