@@ -60,7 +60,10 @@ set macro_height_small [expr {[[$ping0 getMaster] getHeight] / double($dbu)}]
 set macro_height_large [expr {[[$spectrum getMaster] getHeight] / double($dbu)}]
 set macro_width_small [expr {[[$ping0 getMaster] getWidth] / double($dbu)}]
 set macro_width_large [expr {[[$spectrum getMaster] getWidth] / double($dbu)}]
-set stack_height [expr {2 * $macro_height_small + $macro_height_large}]
+# The stacked macros stand apart by a gap, because the lowest pin of a 256x32 lies 48 nm above
+# its edge and can't be reached beside the M4 obstruction of an abutting macro.
+set stack_gap 0.96
+set stack_height [expr {2 * $macro_height_small + $macro_height_large + 2 * $stack_gap}]
 set row_height 0.270
 set site_width 0.054
 set core_height [expr {max($stack_height + 12.0, sqrt($core_area / 1.5))}]
@@ -99,8 +102,8 @@ proc place_at {inst x y orient} {
 # MY turns the pin edge east, towards the logic that writes and reads them.
 set centre_y [expr {$core_height / 2}]
 place_at $spectrum 0 [expr {$centre_y - $macro_height_large / 2}] MY
-place_at $ping0 0 [expr {$centre_y + $macro_height_large / 2}] MY
-place_at $ping1 0 [expr {$centre_y - $macro_height_large / 2 - $macro_height_small}] MY
+place_at $ping0 0 [expr {$centre_y + $macro_height_large / 2 + $stack_gap}] MY
+place_at $ping1 0 [expr {$centre_y - $macro_height_large / 2 - $macro_height_small - $stack_gap}] MY
 
 # Share the width between the lanes' kernel multipliers, FFTs and the detect logic
 set free_width [expr {$core_width - 4 * $macro_width_large}]

@@ -2,9 +2,11 @@
 
 source flow/setup.tcl
 source flow/checks.tcl
-load_stage stitch
+load_stage global
 
-# Repair slew, load and fan-out, then legalize
+# Buffer the ports, then repair slew, load and fan-out and legalize
+# The scan ports get their buffers when the chains are stitched.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement

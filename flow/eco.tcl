@@ -1,0 +1,84 @@
+# Render engine timing ECO
+
+source flow/setup.tcl
+source flow/checks.tcl
+load_stage route 1
+set block [ord::get_db_block]
+
+# Time the routed block on its own extraction at both corners
+proc read_extraction {name} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $::env(FLOW_DIR)/$name.spef
+    foreach corner $::corners {
+        read_spef -corner $corner $::env(FLOW_DIR)/$name.spef
+    }
+}
+read_extraction eco_before
+report_tns
+report_wns
+report_worst_slack -min
+
+# Note where every cell stands, to find what the repair touched
+foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Repair setup, then hold with a margin for the extraction of the sign-off
+global_route -start_incremental
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 8
+
+# Legalize only new and resized cells
+# The other cells are locked for the call, so that their wires stay where they are.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [lindex $before($name) 1] eq [[$inst getMaster] getName] \
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Drop the wires of every net whose pins changed or moved
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && $before($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "the repair touched [dict size $touched] nets"
+global_route -end_incremental
+
+# Route the touched nets again
+detailed_route -output_drc $::env(FLOW_DIR)/eco_drc.rpt -verbose 1
+check_antennas -report_file $::env(FLOW_DIR)/eco_antennas.txt
+check_supplies 1
+save_stage eco
+
+# Report timing after the ECO
+read_extraction eco
+report_clock_skew
+report_tns
+report_wns
+report_worst_slack -min
+report_design_area
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} \
+    > $::env(FLOW_DIR)/eco_timing.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $::env(FLOW_DIR)/eco_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_DIR)/eco_limits.txt

@@ -1,0 +1,41 @@
+# Render engine global routing
+
+source flow/setup.tcl
+source flow/checks.tcl
+load_stage stitch 1
+
+# Route on M2 to M7 around the reserved M7 stripes
+global_route -congestion_report_file $::env(FLOW_DIR)/grt_congestion.rpt -verbose
+
+# Report timing on the first global routes
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -min
+
+# Repair limits, setup and hold on global-route wires at both corners
+# The hold margin keeps the macro inputs' 50 ps hold met through the changes of detailed routing.
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/grt_congestion.rpt
+
+# Report the repaired global routes
+estimate_parasitics -global_routing
+report_clock_skew
+report_tns
+report_wns
+report_worst_slack -min
+report_design_area
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} \
+    > $::env(FLOW_DIR)/grt_timing.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $::env(FLOW_DIR)/grt_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_DIR)/grt_limits.txt
+check_antennas -report_file $::env(FLOW_DIR)/grt_antennas.txt
+
+check_supplies 1
+save_stage grt
+write_guides $::env(FLOW_DIR)/grt.guide
