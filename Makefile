@@ -27,8 +27,10 @@ corner_libs = $(foreach vt,$(VT),\
     $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 SLOW_LIBS := $(call corner_libs,SS)
 FAST_LIBS := $(call corner_libs,FF)
+TYPICAL_LIBS := $(call corner_libs,TT)
 SLOW_DRIVER_LIB := $(KIT_LIB)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 FAST_DRIVER_LIB := $(KIT_LIB)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+TYPICAL_DRIVER_LIB := $(KIT_LIB)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 MACROS := fakeram7_256x32 fakeram_256x128
@@ -41,16 +43,18 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC := constraints/func.sdc
 NETLIST := $(SYNTH_DIR)/synth.v
 
-export TOP LANES THREADS SYNTH_EFFORT FLOW_DIR SYNTH_DIR PLATFORM_DIR SLOW_LIBS FAST_LIBS SLOW_DRIVER_LIB FAST_DRIVER_LIB
+export TOP LANES THREADS SYNTH_EFFORT FLOW_DIR SYNTH_DIR PLATFORM_DIR SLOW_LIBS FAST_LIBS TYPICAL_LIBS
+export SLOW_DRIVER_LIB FAST_DRIVER_LIB TYPICAL_DRIVER_LIB
 export TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS RTL_FILES SDC NETLIST
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan power scan global stitch place cts grt check-place macro-libs clean-flow versions
+.PHONY: all synth floorplan power scan global place cts stitch grt route eco final gds views pictures
+.PHONY: check-place check-final signoff signoff-timing macro-libs clean-flow versions
 .PHONY: ci-flow ci-results ci-equiv ci-early ci-floorplan equiv
 .DELETE_ON_ERROR:
 
-all: cts
+all: gds
 
 # Write a checksum of a stage's inputs, touching the file only when it changes
 define sum_inputs
@@ -107,14 +111,8 @@ $(SUM_DIR)/global.sum: flow/setup.tcl flow/global.tcl $(SDC) $(FLOW_DIR)/scan.de
 $(FLOW_DIR)/global.odb: $(SUM_DIR)/global.sum
 	$(call run_stage,global)
 
-stitch: $(FLOW_DIR)/stitch.odb
-$(SUM_DIR)/stitch.sum: flow/setup.tcl flow/stitch.tcl $(FLOW_DIR)/global.def FORCE
-	$(sum_inputs)
-$(FLOW_DIR)/stitch.odb: $(SUM_DIR)/stitch.sum
-	$(call run_stage,stitch)
-
 place: $(FLOW_DIR)/place.odb
-$(SUM_DIR)/place.sum: flow/setup.tcl flow/place.tcl $(SDC) $(FLOW_DIR)/stitch.def FORCE
+$(SUM_DIR)/place.sum: flow/setup.tcl flow/place.tcl $(SDC) $(FLOW_DIR)/global.def FORCE
 	$(sum_inputs)
 $(FLOW_DIR)/place.odb: $(SUM_DIR)/place.sum
 	$(call run_stage,place)
@@ -126,25 +124,119 @@ $(FLOW_DIR)/cts.odb: export CORNERS = slow fast
 $(FLOW_DIR)/cts.odb: $(SUM_DIR)/cts.sum
 	$(call run_stage,cts)
 
+# The chains are stitched once the tree is built, leaf by leaf
+stitch: $(FLOW_DIR)/stitch.odb
+$(SUM_DIR)/stitch.sum: flow/setup.tcl flow/stitch.tcl $(FLOW_DIR)/cts.def FORCE
+	$(sum_inputs)
+$(FLOW_DIR)/stitch.odb: $(SUM_DIR)/stitch.sum
+	$(call run_stage,stitch)
+
 grt: $(FLOW_DIR)/grt.odb
-$(SUM_DIR)/grt.sum: flow/setup.tcl flow/checks.tcl flow/grt.tcl $(SDC) $(FLOW_DIR)/cts.def FORCE
+$(SUM_DIR)/grt.sum: flow/setup.tcl flow/checks.tcl flow/grt.tcl $(SDC) $(FLOW_DIR)/stitch.def FORCE
 	$(sum_inputs)
 $(FLOW_DIR)/grt.odb: export CORNERS = slow fast
 $(FLOW_DIR)/grt.odb: $(SUM_DIR)/grt.sum
 	$(call run_stage,grt)
 
+route: $(FLOW_DIR)/route.odb
+$(SUM_DIR)/route.sum: flow/setup.tcl flow/checks.tcl flow/route.tcl $(FLOW_DIR)/grt.def FORCE
+	$(sum_inputs)
+$(FLOW_DIR)/route.odb: export CORNERS = slow fast
+$(FLOW_DIR)/route.odb: $(SUM_DIR)/route.sum
+	$(call run_stage,route)
+
+eco: $(FLOW_DIR)/eco.odb
+$(SUM_DIR)/eco.sum: flow/setup.tcl flow/checks.tcl flow/eco.tcl $(SDC) $(FLOW_DIR)/route.def FORCE
+	$(sum_inputs)
+$(FLOW_DIR)/eco.odb: export CORNERS = slow fast
+$(FLOW_DIR)/eco.odb: $(SUM_DIR)/eco.sum
+	$(call run_stage,eco)
+
+final: $(FLOW_DIR)/final.odb
+$(SUM_DIR)/final.sum: flow/setup.tcl flow/checks.tcl flow/final.tcl $(SDC) $(FLOW_DIR)/eco.def FORCE
+	$(sum_inputs)
+$(FLOW_DIR)/final.odb: export CORNERS = slow fast
+$(FLOW_DIR)/final.odb: $(SUM_DIR)/final.sum
+	$(call run_stage,final)
+
 $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
 
-# Floorplan and scan targets on the placed layout
-check-place: $(FLOW_DIR)/place.def
+# GDS with the kit's cell layouts
+GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+gds: $(FLOW_DIR)/final.gds
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
+	python3 flow/gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --cells $(GDS_CELLS) --out $@
+
+# Hand-off views: GDS, abstract, timing views of three corners, netlist, parasitics, constraints
+VIEW_DIR := $(FLOW_DIR)/views
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+VIEWS := $(addprefix $(VIEW_DIR)/$(TOP), .gds .lef .v $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%.spef) $(VIEW_MODES:%=_%.sdc))
+views: $(VIEWS)
+corner_of = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
+view_run = mkdir -p $(LOG_DIR) $(VIEW_DIR) && VIEW_DIR=$(VIEW_DIR) $(2) $(PNR_RUN) -log $(LOG_DIR)/views_$(1).log \
+    flow/views.tcl > /dev/null || { tail -30 $(LOG_DIR)/views_$(1).log; exit 1; }
+
+$(VIEW_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEW_DIR)/$(TOP).v: $(FLOW_DIR)/final.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/final.v $@
+$(VIEW_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/final.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/final.spef $@
+
+# The timing views take the constraints without set_driving_cell, which would count the clock
+# port's driver into every arc.
+$(VIEW_DIR)/undriven.sdc: $(SDC)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+$(VIEW_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/final.odb $(VIEW_DIR)/undriven.sdc flow/views.tcl
+	$(call view_run,$*,CORNERS=$(call corner_of,$*) SDC=$(VIEW_DIR)/undriven.sdc VIEW_CORNER=$*)
+$(VIEW_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/final.odb constraints/%.sdc flow/views.tcl
+	$(call view_run,$*,CORNERS=slow SDC=constraints/$*.sdc VIEW_MODE=$*)
+$(VIEW_DIR)/$(TOP).lef: $(FLOW_DIR)/final.odb flow/views.tcl flow/open_stripes.py
+	$(call view_run,abstract,CORNERS=slow VIEW_ABSTRACT=$(FLOW_DIR)/abstract.lef)
+	python3 flow/open_stripes.py --lef $(FLOW_DIR)/abstract.lef --def $(FLOW_DIR)/final.def --out $@
+
+# Floorplan and scan targets on the stitched and on the final layout
+check-place: $(FLOW_DIR)/stitch.def
+	python3 scripts/check_floorplan.py --stage placed --def $<
+check-final: $(FLOW_DIR)/final.def
 	python3 scripts/check_floorplan.py --stage placed --def $<
 
-# Layout picture of a stage
+# Layout picture of a stage, and of the routed block with its wires
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/image.tcl
 	IMAGE_DEF=$< IMAGE_PNG=$@ $(IMAGE_RUN) flow/image.tcl
+pictures: $(FLOW_DIR)/final.png $(FLOW_DIR)/grt_congestion.png
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/image.tcl
+	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_SMALL=$(FLOW_DIR)/final_small.png IMAGE_LAYERS="M2 M3 M4 M5 M6 M7" \
+	    $(IMAGE_RUN) flow/image.tcl
+$(FLOW_DIR)/grt_congestion.png: $(FLOW_DIR)/grt.def flow/congestion.tcl
+	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_CSV=$(FLOW_DIR)/grt_congestion.csv $(IMAGE_RUN) flow/congestion.tcl
+
+# Sign-off of the whole block from its sources, with the project's own checks
+SIGNOFF_EXTRA := scan-sim reset-sim
+# Every step runs, and the target fails if any of them failed.
+signoff: $(MACRO_LIBS) $(FLOW_DIR)/final.gds
+	@status=0; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	python3 scripts/check_floorplan.py --stage placed --def $(FLOW_DIR)/final.def || status=1; \
+	for target in $(SIGNOFF_EXTRA); do \
+	    if $(MAKE) -n $$target > /dev/null 2>&1; then $(MAKE) --no-print-directory $$target || status=1; \
+	    else echo "NOT RUN: make has no target $$target"; status=1; fi; \
+	done; \
+	exit $$status
+
+# Timing and limits only, between layouts
+signoff-timing: $(MACRO_LIBS) $(FLOW_DIR)/final.gds
+	signoff run signoff/$(TOP).toml --only slack,electrical --out build/signoff_timing
 
 clean-flow:
-	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/sums $(FLOW_DIR)/logs $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def
+	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/sums $(FLOW_DIR)/logs $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def \
+	    $(FLOW_DIR)/*.gds $(FLOW_DIR)/*.spef $(VIEW_DIR)
 
 versions:
 	@$(TOOL_VERSIONS)
