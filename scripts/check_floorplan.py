@@ -12,6 +12,7 @@ MAX_PLACED_UTILIZATION = 0.72
 MAX_ASPECT = 1.5
 MAX_SLVT_SHARE = 0.32
 M7_RESERVED_SHARE = 1.0 / 3.0
+M7_HALF_WIDTH = 0.04
 SIGNAL_LAYERS = ("M2", "M7")
 CLOCK_LAYERS = ("M4", "M7")
 SUPPLY_LAYERS = ("M8", "M9")
@@ -170,8 +171,11 @@ def parse_def(path):
             continue
         connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2))
         wires = re.findall(r"(?:ROUTED|NEW)\s+(M\d|Pad)", match.group(2))
+        m7 = [(int(x) / scale, "wire") for x in re.findall(r"(?:ROUTED|NEW)\s+M7\s+\(\s*(-?\d+)\s", match.group(2))]
+        m7 += [(int(x) / scale, via) for x, via in
+               re.findall(r"\(\s*(-?\d+)\s+-?\d+\s*\)\s+(VIA67\S*|VIA78\S*)", match.group(2))]
         design["nets"][match.group(1).replace("\\", "")] = {
-            "pins": [(inst.replace("\\", ""), pin) for inst, pin in connections], "layers": wires}
+            "pins": [(inst.replace("\\", ""), pin) for inst, pin in connections], "layers": wires, "m7": m7}
     return design
 
 
@@ -434,10 +438,16 @@ def check_m7_reservation(report, design):
                 what = f"via {shape['via']}" if shape["via"] else "strap"
                 faults.append(f"{shape['net']} {what} on M7 at x {left:.3f} lies in the reserved stripe at {box[0]:.3f}")
                 break
+    signal_shapes = 0
     for name, net in design["nets"].items():
-        if "M7" in net["layers"]:
-            break
-    report.check("M7 reservation", faults, f"{len(stripes)} stripes of {width:.3f} um every {period:.3f} um, {share:.1%}")
+        for x, what in net.get("m7", []):
+            signal_shapes += 1
+            for box in stripes:
+                if box[0] - M7_HALF_WIDTH < x < box[2] + M7_HALF_WIDTH:
+                    faults.append(f"signal net {name} has a {what} on M7 at x {x:.3f} in the reserved stripe at {box[0]:.3f}")
+                    break
+    report.check("M7 reservation", faults, f"{len(stripes)} stripes of {width:.3f} um every {period:.3f} um, {share:.1%}, "
+                 f"{signal_shapes} signal shapes on M7 outside them")
 
 
 def check_vt(report, design):

@@ -19,3 +19,22 @@ def test_flipped_macro_and_misplaced_pin_fail():
     assert "FAIL pin sides" in result.stdout
     assert "tile_in_data[5] is on the south edge, not the west" in result.stdout
     assert "pass M7 reservation" in result.stdout
+
+
+def test_signal_wire_in_reserved_stripe_fails(tmp_path):
+    layout = (ROOT / "tests" / "floorplan" / "flipped_macro.def").read_text()
+    routed = layout.replace("( g_lane\\[0\\].u_lane.in_im\\[11\\]$_DFF_P_ SE ) + USE SIGNAL ;",
+                            "( g_lane\\[0\\].u_lane.in_im\\[11\\]$_DFF_P_ SE ) + USE SIGNAL\n"
+                            "      + ROUTED M7 ( 14000 20000 ) ( * 60000 ) ;")
+    assert routed != layout
+    path = tmp_path / "stripe_wire.def"
+    path.write_text(routed)
+    result = subprocess.run(
+        [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"),
+         "--stage", "global", "--def", str(path),
+         "--settings", str(ROOT / "flow" / "setup.tcl"), str(ROOT / "flow" / "floorplan.tcl")],
+        capture_output=True, text=True)
+    print(result.stdout)
+    assert result.returncode == 1
+    assert "FAIL M7 reservation" in result.stdout
+    assert "signal net scan_en has a wire on M7 at x 14.000 in the reserved stripe at 12.288" in result.stdout
