@@ -47,6 +47,12 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizer so the tester controls the reset, and scan_en holds every flop on its scan input"
 
+# Bus inputs that no register reads
+[[allow]]
+what = "unread_input"
+names = ["ahb_trans[0]", "ahb_wdata[30]", "ahb_wdata[31]"]
+reason = "HTRANS[0] only tells SEQ from NONSEQ, which the slave treats alike, and no register or kernel slot is wider than 30 bits (kernel words use bits 29:16 and 13:0)"
+
 # Single bits and the Gray-coded tile count, each through a two-stage synchronizer
 [[crossing]]
 scheme = "synchroniser"
@@ -96,3 +102,38 @@ input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# Power at the sustained workload, fed at the bumps
+# Each rail has bumps of 16 um on a 50 um grid, the two grids offset by 25 um and each bump moved
+# onto the nearest M9 strap of its rail. A bump feeds its strap at the middle and both ends of its pad.
+[power]
+workload = "test=sustained,seed=1"
+sources.VDD = [
+    ["M9", 33.12, 17.0], ["M9", 33.12, 25.0], ["M9", 33.12, 33.0],
+    ["M9", 33.12, 67.0], ["M9", 33.12, 75.0], ["M9", 33.12, 83.0],
+    ["M9", 33.12, 117.0], ["M9", 33.12, 125.0], ["M9", 33.12, 133.0],
+    ["M9", 33.12, 167.0], ["M9", 33.12, 175.0], ["M9", 33.12, 183.0],
+    ["M9", 76.32, 17.0], ["M9", 76.32, 25.0], ["M9", 76.32, 33.0],
+    ["M9", 76.32, 67.0], ["M9", 76.32, 75.0], ["M9", 76.32, 83.0],
+    ["M9", 76.32, 117.0], ["M9", 76.32, 125.0], ["M9", 76.32, 133.0],
+    ["M9", 76.32, 167.0], ["M9", 76.32, 175.0], ["M9", 76.32, 183.0],
+    ["M9", 119.52, 17.0], ["M9", 119.52, 25.0], ["M9", 119.52, 33.0],
+    ["M9", 119.52, 67.0], ["M9", 119.52, 75.0], ["M9", 119.52, 83.0],
+    ["M9", 119.52, 117.0], ["M9", 119.52, 125.0], ["M9", 119.52, 133.0],
+    ["M9", 119.52, 167.0], ["M9", 119.52, 175.0], ["M9", 119.52, 183.0],
+    ["M9", 184.32, 17.0], ["M9", 184.32, 25.0], ["M9", 184.32, 33.0],
+    ["M9", 184.32, 67.0], ["M9", 184.32, 75.0], ["M9", 184.32, 83.0],
+    ["M9", 184.32, 117.0], ["M9", 184.32, 125.0], ["M9", 184.32, 133.0],
+    ["M9", 184.32, 167.0], ["M9", 184.32, 175.0], ["M9", 184.32, 183.0],
+]
+sources.VSS = [
+    ["M9", 51.52, 42.0], ["M9", 51.52, 50.0], ["M9", 51.52, 58.0],
+    ["M9", 51.52, 92.0], ["M9", 51.52, 100.0], ["M9", 51.52, 108.0],
+    ["M9", 51.52, 142.0], ["M9", 51.52, 150.0], ["M9", 51.52, 158.0],
+    ["M9", 94.72, 42.0], ["M9", 94.72, 50.0], ["M9", 94.72, 58.0],
+    ["M9", 94.72, 92.0], ["M9", 94.72, 100.0], ["M9", 94.72, 108.0],
+    ["M9", 94.72, 142.0], ["M9", 94.72, 150.0], ["M9", 94.72, 158.0],
+    ["M9", 159.52, 42.0], ["M9", 159.52, 50.0], ["M9", 159.52, 58.0],
+    ["M9", 159.52, 92.0], ["M9", 159.52, 100.0], ["M9", 159.52, 108.0],
+    ["M9", 159.52, 142.0], ["M9", 159.52, 150.0], ["M9", 159.52, 158.0],
+]
