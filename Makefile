@@ -190,11 +190,11 @@ $(VIEW_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/final.odb
 
 # The timing views take the constraints without set_driving_cell, which would count the clock
 # port's driver into every arc.
-$(VIEW_DIR)/undriven.sdc: $(SDC)
+$(FLOW_DIR)/undriven.sdc: $(SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
-$(VIEW_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/final.odb $(VIEW_DIR)/undriven.sdc flow/views.tcl
-	$(call view_run,$*,CORNERS=$(call corner_of,$*) SDC=$(VIEW_DIR)/undriven.sdc VIEW_CORNER=$*)
+$(VIEW_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/undriven.sdc flow/views.tcl
+	$(call view_run,$*,CORNERS=$(call corner_of,$*) SDC=$(FLOW_DIR)/undriven.sdc VIEW_CORNER=$*)
 $(VIEW_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/final.odb constraints/%.sdc flow/views.tcl
 	$(call view_run,$*,CORNERS=slow SDC=constraints/$*.sdc VIEW_MODE=$*)
 $(VIEW_DIR)/$(TOP).lef: $(FLOW_DIR)/final.odb flow/views.tcl flow/open_stripes.py

@@ -102,6 +102,7 @@ proc split_chains {entries count} {
     }
     return $chains
 }
+
 set chains [concat [split_chains $flops(clk) 7] [split_chains $flops(hclk) 1]]
 
 # Remove a net that drives nothing, with the ties and buffers that drove only it
@@ -171,6 +172,8 @@ proc buffer_port {bterm name} {
 
 # Join each chain from its scan input to its scan output
 # SDFH cells have only QN, so every stage inverts what it shifts.
+set enable_net [[$block findBTerm scan_en] getNet]
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
 set report [open $::env(FLOW_DIR)/scan_chains.txt w]
 set index 0
 foreach chain $chains {
@@ -188,13 +191,24 @@ foreach chain $chains {
         set net [[$inst findITerm QN] getNet]
     }
 
-    # Move the scan output from its tie to the chain's last flop
+    # Free the scan output from its tie
     set tie_net [$output getNet]
     $output disconnect
     if {$tie_net ne "NULL"} {
         remove_dead_drivers $tie_net
     }
-    $output connect $net
+
+    # Gate the scan output with scan_en
+    # Most chains end on a datapath register without a reset, whose output would otherwise
+    # leave the block unknown after a functional reset.
+    set gate [odb::dbInst_create $block $gate_master scan_out_gate_$index]
+    set gated_net [odb::dbNet_create $block scan_out_gated_$index]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $enable_net
+    [$gate findITerm Y] connect $gated_net
+    $gate setLocation {*}[[lindex $chain end] getLocation]
+    $gate setPlacementStatus PLACED
+    $output connect $gated_net
     buffer_port $input scan_in_buffer_$index
     buffer_port $output scan_out_buffer_$index
     set clock [expr {$index < 7 ? "clk" : "hclk"}]

@@ -523,6 +523,19 @@ def clock_port(design, components, net_of, driver, inst):
     return None
 
 
+def chain_end(index, components, net_of, driver):
+    """Follow a scan output back through its buffers and the AND gate with scan_en to the chain's last pin."""
+    source = upstream(net_of.get(("PIN", f"scan_out[{index}]")), net_of, driver)
+    if source is None or not components.get(source[0], {}).get("master", "").startswith("AND2"):
+        return None
+    inputs = [net_of.get((source[0], pin)) for pin in ("A", "B")]
+    enable = [net for net in inputs if net and upstream(net, net_of, driver) == ("PIN", "scan_en")]
+    if len(enable) != 1:
+        return None
+    other = inputs[1] if enable[0] == inputs[0] else inputs[0]
+    return upstream(other, net_of, driver)
+
+
 def upstream(net, net_of, driver):
     """Follow a net back through buffers and inverters to the pin that drives it."""
     for _ in range(64):
@@ -559,7 +572,7 @@ def check_chains(report, design, scan, components, net_of, driver, stitched):
     for index in range(8):
         expected = "clk" if index < 7 else "hclk"
         name = following.get(("PIN", f"scan_in[{index}]"))
-        end = upstream(net_of.get(("PIN", f"scan_out[{index}]")), net_of, driver)
+        end = chain_end(index, components, net_of, driver)
         chain = []
         while name is not None and name not in seen:
             chain.append(name)

@@ -1,4 +1,5 @@
-"""Floorplan check on a layout with a flipped macro and a misplaced pin."""
+"""Floorplan and scan check on bad layouts."""
+import importlib.util
 import pathlib
 import subprocess
 import sys
@@ -38,3 +39,27 @@ def test_signal_wire_in_reserved_stripe_fails(tmp_path):
     assert result.returncode == 1
     assert "FAIL M7 reservation" in result.stdout
     assert "signal net scan_en has a wire on M7 at x 14.000 in the reserved stripe at 12.288" in result.stdout
+
+
+def load_check():
+    spec = importlib.util.spec_from_file_location("check_floorplan", ROOT / "scripts" / "check_floorplan.py")
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+def test_scan_output_must_pass_the_scan_enable_gate():
+    check = load_check()
+    components = {"flop": {"master": "SDFHx1_ASAP7_75t_L"}, "gate": {"master": "AND2x2_ASAP7_75t_L"},
+                  "buffer": {"master": "BUFx2_ASAP7_75t_L"}, "enable_buffer": {"master": "BUFx4_ASAP7_75t_L"}}
+    net_of = {("flop", "QN"): "last", ("gate", "A"): "last", ("gate", "B"): "enable", ("gate", "Y"): "gated",
+              ("buffer", "A"): "gated", ("buffer", "Y"): "port", ("PIN", "scan_out[0]"): "port",
+              ("enable_buffer", "A"): "scan_en", ("enable_buffer", "Y"): "enable", ("PIN", "scan_en"): "scan_en"}
+    driver = {"last": ("flop", "QN", "SDFHx1_ASAP7_75t_L"), "gated": ("gate", "Y", "AND2x2_ASAP7_75t_L"),
+              "port": ("buffer", "Y", "BUFx2_ASAP7_75t_L"), "enable": ("enable_buffer", "Y", "BUFx4_ASAP7_75t_L"),
+              "scan_en": ("PIN", "scan_en", "")}
+    assert check.chain_end(0, components, net_of, driver) == ("flop", "QN")
+
+    # Drive the port buffer straight from the flop, as an ungated chain would
+    net_of[("buffer", "A")] = "last"
+    assert check.chain_end(0, components, net_of, driver) is None
