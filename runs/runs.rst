@@ -69,3 +69,53 @@ is in this folder, named in the first column.
      - 
      - 
      - 59%
+   * - ``routing_first_pass``
+     - ``d7a5043``
+     - detailed routing
+     - 53,967
+     - 0
+     - 0
+     - +10.00
+     - none after repair
+     - 1 router marker, then 0
+     - 
+   * - ``scan_after_tree``
+     - ``d7a5043``
+     - global routing
+     - 53,967
+     - 0
+     - 0
+     - +10.00
+     - none
+     - 
+     - 
+   * - ``signoff_first``
+     - ``d7a5043``
+     - full sign-off, failed
+     - 53,773
+     - +26.9
+     - 0
+     - +10.2
+     - none
+     - 0
+     - 
+   * - ``signoff_second``
+     - ``9f4cfac``
+     - full sign-off, record open, reset simulation failed
+     - 53,773
+     - +42.0
+     - 0
+     - +10.0
+     - none
+     - 0
+     - 
+   * - ``signoff_final``
+     - ``6f3c0fb``
+     - full sign-off, record open
+     - 61,202 placed
+     - +33.3
+     - 0
+     - +9.96
+     - none
+     - 0
+     - 58.2%
