@@ -4,7 +4,9 @@ Scan and gate-level simulation
 The render engine is fully scanned. Every flip-flop except the four of the
 reset synchronizers is an ASAP7 SDFH scan flop, and the flops are joined into
 eight chains. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``hclk``.
-The stitching step orders each chain by placement.
+The stitching step groups each chain by clock leaf after the clock tree, and
+each scan output leaves through an AND gate with ``scan_en`` and a port
+buffer, so that a scan output is 0 in functional mode.
 
 Scan architecture
 -----------------
@@ -175,10 +177,11 @@ time limit fails the check.
 Results
 -------
 
-The last runs were made on the final netlist of the flow (``final.v``,
-511,614 instances with the physical cells, SHA-256 beginning 9f66f14f8020) and
-its chain listing (SHA-256 beginning e60eab931593), with
-``make scan-sim-self-test`` and ``make reset-sim-self-test``.
+The last runs were made on the final netlist of the flow (``final.v``, SHA-256
+beginning 17f84bdc96e1) and its chain listing (SHA-256 beginning
+0bd7d485ed0a), from commit ``6f3c0fb``, with ``make scan-sim`` and
+``make reset-sim``. The self-tests were run on the netlist before the scan
+outputs were gated.
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +192,7 @@ its chain listing (SHA-256 beginning e60eab931593), with
    * - scan shift, final netlist
      - pass. Every chain's first known output came at its length, and 2,304
        bits a chain were checked with none wrong or unknown.
-     - 78 s
+     - 111 s
    * - scan shift, chain 3 cut
      - fails as it must (unknown states from flop 1072, unknown output)
      - 65 s
@@ -197,20 +200,17 @@ its chain listing (SHA-256 beginning e60eab931593), with
      - fails as it must (wrong states at flop 714, the first of the two)
      - 82 s
    * - reset, final netlist
-     - **fails**. ``scan_out`` bits 0, 1, 3, 4, 5 and 6 stay unknown for all
-       623 ``clk`` cycles. The other outputs are known throughout, and STATUS
-       read 0x00000004 right after release and 0x00000002 at the end.
-     - 5 s
+     - pass. 623 ``clk`` and 156 ``hclk`` cycles checked with no unknown
+       output.
+     - 7 s
    * - reset, ``ahb_readyout`` register without reset
      - fails as it must (``ahb_readyout`` unknown in all 188 ``hclk`` cycles)
      - 7 s
 
-The reset run fails because six chains end on datapath flops without a reset,
-such as ``g_lane[0].u_lane.u_fft.u_stage1.line[567]`` at the end of chain 0.
-Nothing loads them while the engine is idle, so they keep their power-up
-value and ``scan_out`` shows it in functional mode. The
-failure can be cleared by ending each chain on a flop with a synchronous
-reset, or by gating ``scan_out`` with ``test_mode``.
+The reset run first failed on the netlist whose chains ended on datapath flops
+without a reset (such as ``g_lane[0].u_lane.u_fft.u_stage1.line[567]``), whose
+power-up value reached ``scan_out`` in functional mode. Gating each scan output
+with ``scan_en`` cleared it (run record ``signoff_second``).
 
 The shift is simulated at zero delay, so it shows connectivity and order only.
 Setup and hold of the shift paths are left to the timing checks of the shift
