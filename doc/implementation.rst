@@ -14,7 +14,9 @@ The first full-size synthesis at two lanes gave 52,476 cells, 14,787 of them
 registers, with 8,196 um2 of standard cells and 9,129 um2 of macros (record
 ``first_placement``). Three lanes gave 75,346 cells. Two lanes come nearest to
 the planned 50,000 placed cells, so ``LANES`` is 2, with eight macros. The
-current RTL synthesizes to 53,967 cells (record ``clock_tree``).
+final RTL synthesizes to 53,773 cells, and the routed block holds 61,202 with
+the clock tree, hold buffers, port buffers and taps (record
+``signoff_final``).
 
 At two lanes a tile takes five rounds of ``2048 + G`` cycles. The corner turn
 starts pass 2 once index 3 of the last pass-1 group has been written, which
@@ -45,11 +47,11 @@ Outline
      - 183.11 x 181.98 um
      - square within the row and site grid, above the least height
    * - die
-     - 191.75 x 186.30 um
+     - 191.6 x 186.3 um
      - core plus 4.32 um at the west and east edges for the stream pins and
        2.16 um at the south and north edges
    * - aspect ratio
-     - 1.03
+     - 1.028
      - at most 1.5
 
 The die grows with each synthesis of the RTL, because the floorplan sizes the
@@ -90,8 +92,10 @@ flip-flops. The clock uncertainty takes 30 ps, a scan flip-flop's clock to
 output about 60 ps and its setup about 25 ps, and the 5% derate about 40 ps of a
 full path. Every unit is pipelined to that budget. The tightest path is the
 product stage of the FFT's twiddle multipliers, a full 14x14 signed multiply
-of about 925 ps of data path, which closes by sizing and SLVT cells with
-+19 ps after the clock tree (record ``clock_tree``). SLVT cells are 8.3% of
+of about 925 ps of data path, which closes by sizing and SLVT cells. At
+sign-off the worst setup slack is +33.3 ps (FFT stage 3 to stage 4), with the
+twiddle product and the detect squarer at +40 ps, and the worst hold slack at
+the fast corner is +9.96 ps (record ``signoff_final``). SLVT cells are 8.8% of
 all cells, against the limit of 32%.
 
 The port budgets leave 600 ps inside the block for ``tile_in_*``, 500 ps for
@@ -113,10 +117,12 @@ Scan
 ----
 
 Every flip-flop but the four of the two reset synchronizers is swapped for a
-scan flip-flop after the floorplan, 14,783 in all. Eight chains are stitched by
-location after global placement: seven of about 2,144 flip-flops on ``clk``
-and one of 270 on ``hclk``. Clock gates take ``test_mode`` as their test
-enable.
+scan flip-flop after the floorplan. Eight chains are stitched after the clock
+tree, grouped by clock leaf: six of 2,144 and one of 2,141 flip-flops on
+``clk`` and one of 270 on ``hclk`` (record ``scan_after_tree``). Each scan
+output leaves through an AND gate with ``scan_en``, so that it is 0 in
+functional mode. Clock gates take ``test_mode`` as their test enable. The Test
+document describes the scan shift and reset simulations.
 
 Hierarchy
 ---------
