@@ -4,7 +4,7 @@ Integration notes
 The render engine is delivered as a flat hard macro, ``render_engine``, with
 its GDS, LEF, Liberty views for the slow, typical and fast corners, the final
 netlist, SPEF and one SDC for each mode. ``make views`` builds them from a
-clean checkout. This document lists what you need to place, connect and time
+clean checkout into ``build/flow/views``. This document lists what you need to place, connect and time
 the macro in the processor.
 
 Placement and routing
@@ -87,4 +87,16 @@ Test
 Scan shift runs at 100 MHz on both clocks with ``scan_en`` and ``test_mode``
 high. There are eight chains: chains 0 to 6 on ``clk`` and chain 7 on
 ``hclk``. Their lengths are in the Implementation document. The two reset
-synchronizers' flip-flops are not on a chain.
+synchronizers' flip-flops are not on a chain. Each scan output is gated with
+``scan_en``, so it reads 0 in functional mode and shows its chain only while
+``scan_en`` is high.
+
+Power
+-----
+
+The block drew 34.6 mW on the sustained workload at the typical corner, with
+each 256x128 macro counted at 1.5 mW and each 256x32 at 0.5 mW. Its static IR
+drop was 1.35% with feed points under assumed bumps (16 um bumps on a 50 um
+grid for each rail, on the M9 straps). The drop in the processor's grid adds
+to the block's own, so the 3% limit must be shared out between the two
+levels.
