@@ -129,3 +129,13 @@ is in this folder, named in the first column.
      - none
      - 0
      - 58.2%
+   * - ``signoff_clean``
+     - ``11c19ac``
+     - clean checkout to GDS and full sign-off, ``SIGNOFF PASS``
+     - 61,202 placed
+     - +33.3
+     - 0
+     - +9.96
+     - none
+     - 0
+     - 58.2%
