@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it: ordinary operation, limits, errors and mode changes,
 and the budgets. A second review of the plan added three cases on the hold and
-the register interface. Each row gives the failing case, its severity, the fix
+the register interface, and a review of the frozen RTL added two on the core
+reset. Each row gives the failing case, its severity, the fix
 now in the specification or the reason for none, and the bench run or flow
 step that covers it. Bench runs are those of ``tb/tb_render_engine.sv``, named
 as in the Verification document.
@@ -169,3 +170,37 @@ as in the Verification document.
        handshake is idle.
      - ``fabric_reset`` with a reset during a kernel write and a read-back of
        every kernel word.
+   * - S4
+     - high
+     - ``rst_n`` falls inside the setup window of an ``hclk`` edge while a
+       kernel access is in its wait states. The reset synchronizer's output
+       falls at once and is read as data by the bus state, the response and
+       read-data registers, the request and STATUS. Some of them take the
+       reset at that edge and some at the next, so ``ahb_resp`` can go high
+       with ``ahb_readyout`` high for one cycle, and any of them can go
+       metastable and drive a bus output late.
+     - The reset synchronizer's output passes a two-stage synchronizer, and
+       only that copy is read by the bus logic. The reset synchronizer keeps
+       its asynchronous clear, so a pulse of any width is caught. STATUS
+       masks the tile count with the same copy, and the core clears the count
+       only after that copy has been sampled high.
+     - ``reset_phases``: ``rst_n`` falls at several phases of ``hclk``, in
+       each phase of a kernel read and write and during a STATUS read, and
+       every response is checked to be a one-cycle OKAY or a two-cycle ERROR.
+   * - S5
+     - high
+     - The same pattern on ``clk``. Every core register takes the reset
+       synchronously from the reset synchronizer's output, which falls
+       without an edge, so the registers that feed the macros' inputs, the
+       stream ports, the acknowledge and the error flag of a kernel access
+       can take the reset at different edges or go metastable. A kernel bank
+       can then take a write with a part-reset address, and an access can be
+       answered OKAY after the core cleared its error flag.
+     - A two-stage synchronizer retimes the core reset, so every core
+       register takes it on an edge. The error flag has no reset and keeps
+       the answer while the acknowledge crosses. ``tile_in_ready`` and
+       ``image_out_valid`` still fall with ``rst_n`` at once, which acts as a
+       reset of the stream partners that share it, and a third release stage
+       holds them low until the retimed reset has been applied.
+     - ``core_reset`` with ``rst_n`` pulses of two cycles, ``reset_phases``,
+       and the register-interface unit test.

@@ -116,7 +116,7 @@ block's supply pins.
 Scan
 ----
 
-Every flip-flop but the four of the two reset synchronizers is swapped for a
+Every flip-flop but the five of the two reset synchronizers is swapped for a
 scan flip-flop after the floorplan. Eight chains are stitched after the clock
 tree, grouped by clock leaf: six of 2,144 and one of 2,141 flip-flops on
 ``clk`` and one of 270 on ``hclk`` (record ``scan_after_tree``). Each scan

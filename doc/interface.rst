@@ -200,10 +200,15 @@ STATUS is served in the ``hclk`` domain from synchronized copies of core
 flags, so it is readable during a core reset. ``busy`` is high while the core
 holds a tile (from its first input beat until its last image beat).
 ``stopped`` is high when the core sees enable low and holds no tile.
-``core_reset`` is high while the core is in reset, and for up to three ``hclk``
-cycles after. ``tiles`` counts completed tiles modulo 65,536, crosses as a
-Gray code, reads 0 while ``core_reset`` is high and restarts at 0 after a core
-reset. After a fabric reset ``stopped`` reads 0 until the core's flag has
+``core_reset`` rises two to three ``hclk`` cycles after ``rst_n`` falls and
+falls four to five ``hclk`` cycles after ``rst_n`` rises. It passes a
+two-stage synchronizer like the other flags, so every register of the bus
+logic sees it change on an edge. ``tiles`` counts completed tiles modulo
+65,536, crosses as a Gray code, reads 0 while ``core_reset`` is high and
+restarts at 0 after a core reset. A STATUS read shows either the state before
+the reset or the reset state (``core_reset`` 1 and ``tiles`` 0), never a mix,
+because the core clears its count only after ``core_reset`` has been sampled
+high. After a fabric reset ``stopped`` reads 0 until the core's flag has
 passed the synchronizer, two to three ``hclk`` cycles. Each field lags the core
 by two to three ``hclk`` cycles.
 
@@ -231,7 +236,8 @@ Responses
      - ERROR, no core access
    * - kernel access otherwise
      - wait states, then OKAY, or ERROR if the core is not stopped when it
-       takes the request, or if ``core_reset`` rises before it answers
+       takes the request, or if ``core_reset`` rises before the answer has
+       crossed
 
 An ERROR is the two-cycle AHB-Lite response: ``ahb_readyout`` low with
 ``ahb_resp`` high, then both high. A kernel access takes about eight ``hclk``
@@ -294,15 +300,20 @@ Resets
    * - event
      - outcome
    * - ``rst_n`` low alone
-     - ``tile_in_ready`` and ``image_out_valid`` fall at once. Tiles in flight
-       are dropped, partial input and output included. Configuration
-       registers, the kernel banks and the ``hclk`` domain keep their
-       contents. STATUS reads ``core_reset`` 1 and ``tiles`` 0. Kernel accesses
-       get ERROR, and one waiting for the core ends with ERROR.
+     - ``tile_in_ready`` and ``image_out_valid`` fall at once. The core
+       registers take the reset two to three ``clk`` edges later, from a
+       synchronized copy. Tiles in flight are dropped, partial input and
+       output included. Configuration registers, the kernel banks and the
+       ``hclk`` domain keep their contents. Once ``core_reset`` reads 1,
+       STATUS reads ``tiles`` 0 and kernel accesses get ERROR. An access
+       waiting for the core ends with ERROR unless the core's answer crossed
+       first. A kernel write ended so may or may not have written its word,
+       and no other word changes. A pulse of any width is a full reset.
    * - ``rst_n`` high again
-     - the core leaves reset two ``clk`` edges later, sees enable through its
-       synchronizer, copies the shadows if enable is 1, and raises
-       ``tile_in_ready`` a few cycles after that. A beat offered in the first
+     - the core leaves reset five to six ``clk`` edges later, sees enable
+       through its synchronizer, copies the shadows if enable is 1, and
+       raises ``tile_in_ready`` a few cycles after that. ``tile_in_ready`` and
+       ``image_out_valid`` stay low until the core has left reset. A beat offered in the first
        cycle after release waits for ready. Both stream partners restart
        their tiles at a tile boundary, because the streams carry no framing.
    * - ``hresetn`` low alone

@@ -342,9 +342,14 @@ The clocks are asynchronous. Signals cross between them only through
 ``synchronizer`` instances (two stages), through data that a synchronized
 request or enable qualifies, or through the Gray-coded tile count.
 
-``rst_n`` is asserted asynchronously and released through a two-stage
-``reset_synchronizer`` on ``clk``. It also forces ``tile_in_ready`` and
-``image_out_valid`` low at once, without waiting for an edge. ``hresetn`` is
+``rst_n`` is asserted asynchronously. On ``clk`` a three-stage
+``reset_synchronizer`` catches it and releases it on an edge, and a two-stage
+``synchronizer`` behind it gives the core's reset, which every core register
+takes synchronously and which changes only on a ``clk`` edge. On ``hclk`` a
+two-stage ``reset_synchronizer`` and a ``synchronizer`` give the
+``core_reset`` status bit in the same way. ``rst_n`` and the ``clk`` reset
+synchronizer's output also force ``tile_in_ready`` and ``image_out_valid`` low at once,
+without waiting for an edge, until the core has left reset. ``hresetn`` is
 released on an ``hclk`` edge, as AHB requires, and resets the register
 interface directly, so an access in the first cycle after it is taken. Every
 flip-flop has a synchronous reset or none, apart from the reset synchronizers,

@@ -49,16 +49,24 @@ module ahb_registers (
   assign reset = !hresetn;
 
   // Core reset
-  logic core_running;
+  // Bring the core reset in as a synchronized status bit. The reset
+  // synchronizer catches a pulse of any width, but its output falls without
+  // an edge, so no register of the bus logic may read it directly.
+  logic core_released;
   logic core_reset;
 
   reset_synchronizer core_reset_synchronizer (
     .clk           (hclk),
     .async_reset_n (core_reset_n),
-    .reset_n       (core_running)
+    .reset_n       (core_released)
   );
 
-  assign core_reset = !core_running;
+  synchronizer core_reset_state_synchronizer (
+    .clk      (hclk),
+    .reset    (1'b0),
+    .async_in (!core_released),
+    .sync_out (core_reset)
+  );
 
   // Core status
   logic        busy;

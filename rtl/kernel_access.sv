@@ -53,12 +53,14 @@ module kernel_access #(
   end
 
   // Read the word, then answer or write it back with one slot replaced
+  // The error flag has no reset. It crosses with the acknowledge, whose
+  // synchronized copy is still high for two hclk cycles after a core reset,
+  // and must keep the answer that was given until then.
   always_ff @(posedge clk) begin
     if (reset) begin
       state        <= IDLE;
       wait_count   <= '0;
       acknowledge  <= 1'b0;
-      error        <= 1'b0;
       access_lane  <= '0;
       access_write <= 1'b0;
     end else begin

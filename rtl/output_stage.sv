@@ -5,7 +5,7 @@ module output_stage #(
 ) (
   input  logic                    clk,
   input  logic                    reset,
-  input  logic                    rst_n,
+  input  logic                    streams_open,
   input  logic                    test_mode,
 
   input  logic                    capture_config,
@@ -207,7 +207,7 @@ module output_stage #(
     end
   end
 
-  assign image_out_valid = not_empty && rst_n;
+  assign image_out_valid = not_empty && streams_open;
   // Select the head entry
   always_comb begin
     case (head)

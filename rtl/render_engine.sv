@@ -50,16 +50,33 @@ module render_engine #(
   assign scan_out = '0;
 
   // Core reset
-  logic core_reset_n;
+  // Every core register takes the reset synchronously, so it must come from
+  // a register that changes on a clk edge. The reset synchronizer catches a
+  // pulse of any width and the second synchronizer retimes its assertion.
+  // The stream handshakes fall with rst_n at once. The third release stage
+  // keeps them low until the retimed reset has risen and been applied.
+  logic core_released;
+  logic core_running;
+  logic streams_open;
   logic reset;
 
-  reset_synchronizer u_reset_synchronizer (
+  reset_synchronizer #(
+    .STAGES(3)
+  ) u_reset_synchronizer (
     .clk          (clk),
     .async_reset_n(rst_n),
-    .reset_n      (core_reset_n)
+    .reset_n      (core_released)
   );
 
-  assign reset = !core_reset_n;
+  synchronizer u_reset_state_synchronizer (
+    .clk      (clk),
+    .reset    (1'b0),
+    .async_in (core_released),
+    .sync_out (core_running)
+  );
+
+  assign reset = !core_running;
+  assign streams_open = rst_n && core_released && core_running;
 
   // Register interface
   logic         enable;
@@ -185,7 +202,7 @@ module render_engine #(
   tile_buffer u_tile_buffer (
     .clk          (clk),
     .reset        (reset),
-    .rst_n        (rst_n),
+    .streams_open (streams_open),
     .stall        (stall[STALL_TILE]),
     .test_mode    (test_mode),
     .enable_seen  (enable_seen),
@@ -316,7 +333,7 @@ module render_engine #(
   ) u_output_stage (
     .clk             (clk),
     .reset           (reset),
-    .rst_n           (rst_n),
+    .streams_open    (streams_open),
     .test_mode       (test_mode),
     .capture_config  (capture_config),
     .output_shift    (output_shift),

@@ -1,26 +1,25 @@
 // Reset synchronizer
 
-module reset_synchronizer (
+module reset_synchronizer #(
+  parameter int STAGES = 2
+) (
   input  logic clk,
   input  logic async_reset_n,
   output logic reset_n
 );
 
-  logic stage1;
-  logic stage2;
+  logic [STAGES-1:0] stages;
 
-  // Assert at once, release on the second edge. These are the only
+  // Assert at once, release on the last edge. These are the only
   // flip-flops with an asynchronous clear, and they are not scanned.
   always_ff @(posedge clk or negedge async_reset_n) begin
     if (!async_reset_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
+      stages <= '0;
     end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
+      stages <= {stages[STAGES-2:0], 1'b1};
     end
   end
 
-  assign reset_n = stage2;
+  assign reset_n = stages[STAGES-1];
 
 endmodule

@@ -3,7 +3,7 @@
 module tile_buffer (
   input  logic        clk,
   input  logic        reset,
-  input  logic        rst_n,
+  input  logic        streams_open,
   input  logic        stall,
   input  logic        test_mode,
   input  logic        enable_seen,
@@ -37,7 +37,7 @@ module tile_buffer (
   logic        ready_next;
 
   assign take = tile_in_valid && ready;
-  assign tile_in_ready = ready && rst_n;
+  assign tile_in_ready = ready && streams_open;
 
   // Hold the beat for its two writes
   logic beat_clk;

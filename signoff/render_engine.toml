@@ -33,19 +33,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched into eight chains after placement"
 
-# Core reset, asserted asynchronously and released through the reset synchronizer
+# Core reset, caught by the reset synchronizers and retimed before any register reads it
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n is an asynchronous pin, released to the core through a two-stage reset synchronizer"
+reason = "rst_n is an asynchronous pin, caught by a reset synchronizer on each clock and retimed by a two-stage synchronizer before any register reads it"
 
-# In shift mode test_mode routes rst_n around the synchronizer
+# In shift mode the tester holds rst_n high
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizer so the tester controls the reset, and scan_en holds every flop on its scan input"
+reason = "rst_n clears only the unscanned reset synchronizers, which the tester holds released through a shift, and scan_en holds every scanned flop on its scan input"
 
 # Bus inputs that no register reads
 [[allow]]

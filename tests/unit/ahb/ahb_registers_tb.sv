@@ -787,12 +787,17 @@ module ahb_registers_tb;
     read_status(status);
     check(status == 32'h0321_0002, $sformatf("STATUS 0x%08h before the core reset", status));
 
-    // Read tiles as 0 before the cleared count has crossed
+    // Read either the state before the reset or the reset state, never a mix
     transfers.push_back(read_of(STATUS));
     rst_n = 1'b0;
     run(transfers, responses);
-    check(responses[0].data[31:16] == 16'd0 && responses[0].data[2] == 1'b1,
+    check((responses[0].data[31:16] == 16'h0321 && responses[0].data[2] == 1'b0) ||
+          (responses[0].data[31:16] == 16'd0 && responses[0].data[2] == 1'b1),
           $sformatf("STATUS 0x%08h in the first cycle of the core reset", responses[0].data));
+    wait_cycles(3);
+    read_status(status);
+    check(status[31:16] == 16'd0 && status[2] == 1'b1,
+          $sformatf("STATUS 0x%08h three cycles into the core reset", status));
     rst_n = 1'b1;
     wait_status(1, 1'b1, "stopped after the first core reset");
     core.tile_preset = 16'h0321;

@@ -48,14 +48,23 @@ module core_responder (
   command_t    received [$];
   int          faults = 0;
 
+  logic released;
   logic running;
   logic enable_seen;
   logic request_seen;
 
+  // Retime the reset as the core does
   reset_synchronizer core_reset_synchronizer (
     .clk           (clk),
     .async_reset_n (rst_n),
-    .reset_n       (running)
+    .reset_n       (released)
+  );
+
+  synchronizer core_reset_state_synchronizer (
+    .clk      (clk),
+    .reset    (1'b0),
+    .async_in (released),
+    .sync_out (running)
   );
 
   synchronizer enable_synchronizer (
