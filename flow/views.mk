@@ -3,8 +3,14 @@
 VIEW_DIR := $(FLOW_DIR)/views
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
-VIEWS := $(addprefix $(VIEW_DIR)/$(TOP), .gds .lef .v $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%.spef) $(VIEW_MODES:%=_%.sdc))
-views: $(VIEWS)
+VIEWS := $(addprefix $(VIEW_DIR)/$(TOP), .gds .lef .v .pg.v .spef $(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc))
+ARC_DIR := $(FLOW_DIR)/arcs
+ARC_CORNERS := SS FF
+ARC_TABLE := $(VIEW_DIR)/$(TOP)_arcs.txt
+.PHONY: views views-self-test integration-tables unit-picture
+
+views: $(VIEWS) $(ARC_TABLE)
+
 corner_of = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
 view_run = mkdir -p $(LOG_DIR) $(VIEW_DIR) && VIEW_DIR=$(VIEW_DIR) $(2) $(PNR_RUN) -log $(LOG_DIR)/views_$(1).log \
     flow/views.tcl > /dev/null || { tail -30 $(LOG_DIR)/views_$(1).log; exit 1; }
@@ -12,12 +18,20 @@ view_run = mkdir -p $(LOG_DIR) $(VIEW_DIR) && VIEW_DIR=$(VIEW_DIR) $(2) $(PNR_RU
 $(VIEW_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
-$(VIEW_DIR)/$(TOP).v: $(FLOW_DIR)/final.odb
-	@mkdir -p $(@D)
-	cp $(FLOW_DIR)/final.v $@
-$(VIEW_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/final.odb
+
+# The kit has one set of extraction rules, so one SPEF serves every corner.
+$(VIEW_DIR)/$(TOP).spef: $(FLOW_DIR)/final.odb
 	@mkdir -p $(@D)
 	cp $(FLOW_DIR)/final.spef $@
+
+# The netlist is the one that sign-off exports from the final DEF for its equivalence and LVS
+# checks. OpenROAD writes it, because the router orders the macros' pins differently, and the
+# copy is then equal to sign-off's byte for byte.
+NETLIST_RUN = openroad -no_splash -exit -threads $(THREADS)
+$(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).pg.v &: $(FLOW_DIR)/final.odb flow/view_netlist.tcl
+	@mkdir -p $(LOG_DIR) $(VIEW_DIR)
+	VIEW_DIR=$(VIEW_DIR) $(NETLIST_RUN) -log $(LOG_DIR)/views_netlist.log flow/view_netlist.tcl > /dev/null \
+	    || { tail -30 $(LOG_DIR)/views_netlist.log; exit 1; }
 
 # The timing views take the constraints without set_driving_cell, which would count the clock
 # port's driver into every arc.
@@ -28,6 +42,23 @@ $(VIEW_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/undriven.sdc flow/vi
 	$(call view_run,$*,CORNERS=$(call corner_of,$*) SDC=$(FLOW_DIR)/undriven.sdc VIEW_CORNER=$*)
 $(VIEW_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/final.odb constraints/%.sdc flow/views.tcl
 	$(call view_run,$*,CORNERS=slow SDC=constraints/$*.sdc VIEW_MODE=$*)
-$(VIEW_DIR)/$(TOP).lef: $(FLOW_DIR)/final.odb flow/views.tcl flow/open_stripes.py
+
+# The abstract keeps the reserved M7 stripes open and must agree with the GDS.
+$(VIEW_DIR)/$(TOP).lef: $(FLOW_DIR)/final.odb $(VIEW_DIR)/$(TOP).gds flow/views.tcl flow/open_stripes.py flow/check_abstract.py
 	$(call view_run,abstract,CORNERS=slow VIEW_ABSTRACT=$(FLOW_DIR)/abstract.lef)
 	python3 flow/open_stripes.py --lef $(FLOW_DIR)/abstract.lef --def $(FLOW_DIR)/final.def --out $@
+	python3 flow/check_abstract.py --lef $@ --gds $(VIEW_DIR)/$(TOP).gds --top $(TOP)
+
+# Boundary arcs, one session for each corner and source
+arc_run = mkdir -p $(LOG_DIR) $(ARC_DIR) && ARC_CORNER=$(1) ARC_SOURCE=$(2) ARC_OUT=$(3) SDC=$(FLOW_DIR)/undriven.sdc $(4) \
+    $(PNR_RUN) -log $(LOG_DIR)/arcs_$(2)_$(1).log flow/view_arcs.tcl > /dev/null || { tail -30 $(LOG_DIR)/arcs_$(2)_$(1).log; exit 1; }
+$(ARC_DIR)/layout_%.txt: $(FLOW_DIR)/final.odb $(FLOW_DIR)/undriven.sdc flow/setup.tcl flow/view_arcs.tcl
+	$(call arc_run,$*,layout,$@,CORNERS=$(call corner_of,$*))
+$(ARC_DIR)/liberty_%.txt: $(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/$(TOP).lef $(FLOW_DIR)/undriven.sdc flow/view_arcs.tcl
+	$(call arc_run,$*,liberty,$@,ARC_LIBERTY=$< ARC_LEF=$(VIEW_DIR)/$(TOP).lef)
+
+# A Liberty arc may differ from the routed layout's by 5 ps, below the 8 ps of hold uncertainty.
+ARC_TOLERANCE := 5
+$(ARC_TABLE): $(ARC_CORNERS:%=$(ARC_DIR)/layout_%.txt) $(ARC_CORNERS:%=$(ARC_DIR)/liberty_%.txt) flow/compare_arcs.py
+	python3 flow/compare_arcs.py --layout $(ARC_CORNERS:%=$(ARC_DIR)/layout_%.txt) \
+	    --liberty $(ARC_CORNERS:%=$(ARC_DIR)/liberty_%.txt) --tolerance $(ARC_TOLERANCE) --out $@
