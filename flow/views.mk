@@ -62,3 +62,7 @@ ARC_TOLERANCE := 5
 $(ARC_TABLE): $(ARC_CORNERS:%=$(ARC_DIR)/layout_%.txt) $(ARC_CORNERS:%=$(ARC_DIR)/liberty_%.txt) flow/compare_arcs.py
 	python3 flow/compare_arcs.py --layout $(ARC_CORNERS:%=$(ARC_DIR)/layout_%.txt) \
 	    --liberty $(ARC_CORNERS:%=$(ARC_DIR)/liberty_%.txt) --tolerance $(ARC_TOLERANCE) --out $@
+
+# Each view check on a bad input of its own, which it must fail
+views-self-test: $(VIEWS) $(ARC_DIR)/layout_FF.txt
+	VIEW_DIR=$(VIEW_DIR) ARC_TOLERANCE=$(ARC_TOLERANCE) PNR_RUN="$(PNR_RUN)" bash flow/views_self_test.sh
