@@ -66,3 +66,22 @@ $(ARC_TABLE): $(ARC_CORNERS:%=$(ARC_DIR)/layout_%.txt) $(ARC_CORNERS:%=$(ARC_DIR
 # Each view check on a bad input of its own, which it must fail
 views-self-test: $(VIEWS) $(ARC_DIR)/layout_FF.txt
 	VIEW_DIR=$(VIEW_DIR) ARC_TOLERANCE=$(ARC_TOLERANCE) PNR_RUN="$(PNR_RUN)" bash flow/views_self_test.sh
+
+# Tables of the integration notes, from the layout in FLOW_DIR
+# RECORD names the run record that the layout belongs to, which the tables cite.
+RECORD ?= signoff_final
+TABLE_DIR := $(FLOW_DIR)/tables
+$(TABLE_DIR)/clock_%.txt: $(FLOW_DIR)/final.odb $(FLOW_DIR)/undriven.sdc flow/setup.tcl flow/clock_insertion.tcl
+	@mkdir -p $(LOG_DIR) $(@D)
+	CORNERS=$(call corner_of,$*) CLOCK_CORNER=$* CLOCK_OUT=$@ SDC=$(FLOW_DIR)/undriven.sdc \
+	    $(PNR_RUN) -log $(LOG_DIR)/clock_$*.log flow/clock_insertion.tcl > /dev/null || { tail -30 $(LOG_DIR)/clock_$*.log; exit 1; }
+integration-tables: $(FLOW_DIR)/final.def $(ARC_CORNERS:%=$(TABLE_DIR)/clock_%.txt) $(ARC_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.lib)
+	python3 scripts/pin_table.py --def $(FLOW_DIR)/final.def --record $(RECORD) --out doc/pins.rst
+	python3 scripts/layout_figures.py --def $(FLOW_DIR)/final.def --clock $(ARC_CORNERS:%=$(TABLE_DIR)/clock_%.txt) \
+	    --liberty $(foreach corner,$(ARC_CORNERS),$(corner)=$(VIEW_DIR)/$(TOP)_$(corner).lib) \
+	    --record $(RECORD) --out doc/layout_figures.rst
+
+# Layout picture with the cells coloured by unit
+unit-picture: $(FLOW_DIR)/units.png
+$(FLOW_DIR)/units.png: $(FLOW_DIR)/final.def scripts/unit_picture.py
+	python3 scripts/unit_picture.py --def $< --lef $(CELL_LEFS) $(MACRO_LEFS) --out $@
