@@ -89,6 +89,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--clock", nargs="+", required=True, help="insertion measured at each corner")
     parser.add_argument("--liberty", nargs="+", required=True, help="CORNER=FILE of each Liberty view")
+    parser.add_argument("--arcs", required=True, help="table of the Liberty arcs against the layout")
     parser.add_argument("--record", required=True)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -171,6 +172,21 @@ def main():
     text += table(("clock", "corner", "registers", "earliest (ps)", "mean (ps)", "latest (ps)",
                    "Liberty min (ps)", "Liberty max (ps)"), rows)
     text += ["", ".. end clocks", ""]
+
+    # Liberty arcs against the routed layout
+    with open(arguments.arcs) as handle:
+        lines = handle.read().splitlines()
+    if len(lines) < 3 or not lines[1].startswith("corner"):
+        sys.exit(f"FAIL: {arguments.arcs} is not a table of arcs")
+    rows = []
+    for line in lines[2:]:
+        words = line.split(maxsplit=8)
+        if len(words) < 9 or words[8].split()[-1] not in ("ok", "FAIL"):
+            sys.exit(f"FAIL: {arguments.arcs} has a line that can't be read: {line!r}")
+        rows.append((*words[:4], words[4], words[5], words[6], words[8].split()[-1]))
+    text += [".. part arcs", ""]
+    text += table(("corner", "ports", "clock", "arc", "Liberty (ps)", "layout (ps)", "difference (ps)", "result"), rows)
+    text += ["", ".. end arcs", ""]
 
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(text))
