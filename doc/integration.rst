@@ -1,46 +1,164 @@
 Integration notes
 =================
 
-The render engine is delivered as a flat hard macro, ``render_engine``, with
-its GDS, LEF, Liberty views for the slow, typical and fast corners, the final
-netlist, SPEF and one SDC for each mode. ``make views`` builds them from a
-clean checkout into ``build/flow/views``. This document lists what you need to place, connect and time
-the macro in the processor.
+The render engine is delivered as a flat hard macro, ``render_engine``, on the
+ASAP7 kit. It takes mask tiles on its west edge, gives rendered images on its
+east edge, and has its clocks, resets, AHB-Lite slave and scan ports on its
+south edge. Its supply pins are M9 straps across the whole block. You place it
+as one block, join its supply straps to the processor's grid, route the tile
+distribution buses through the M7 stripes that it leaves open, and time it
+with its Liberty views.
 
-Placement and routing
----------------------
+Every figure below names the run record that made it. The figures of record
+``signoff_final`` come from the layout that passed sign-off. The generated
+tables are rebuilt from any layout with ``make integration-tables``.
+
+Hand-off views
+--------------
+
+``make views`` builds the views from a clean checkout into
+``build/flow/views`` (the flow's stages first). ``make views-self-test`` then
+runs the checks of the views on bad inputs of their own.
 
 .. list-table::
    :header-rows: 1
 
-   * - item
-     - value
-   * - pins, west edge
+   * - file
+     - view
+   * - ``render_engine.gds``
+     - layout with the kit's cell layouts, the macros as black boxes
+   * - ``render_engine.lef``
+     - abstract with the M7 stripes open, checked against the GDS
+   * - ``render_engine.v``
+     - final netlist, as sign-off reads it for equivalence and LVS
+   * - ``render_engine.pg.v``
+     - the same netlist with the supply connections
+   * - ``render_engine.spef``
+     - parasitics of the final layout
+   * - ``render_engine_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing views at the slow, typical and fast corners
+   * - ``render_engine_func.sdc``, ``_shift.sdc``
+     - the block's constraints in functional and scan shift mode
+   * - ``render_engine_arcs.txt``
+     - Liberty arcs against the routed timing (see Timing)
+
+The kit has one set of extraction rules, which serves every corner, so there
+is one SPEF for all three corners. Use it at each corner with that corner's
+cell Liberty.
+
+The netlist is written from the final DEF with the fill, tap and other cells
+without a signal pin left out, exactly as sign-off exports it for its
+equivalence and LVS checks. On record ``signoff_final`` the file was compared
+with sign-off's own export and was equal byte for byte. Read with the SPEF, it
+has parasitics on every net that the routed database has them on. The 126
+drivers without any are outputs that nothing reads, such as unused SRAM read
+bits, which have no wire.
+
+Each Liberty view is written in a session of its own, because with several
+corners loaded every view gets the slow corner's clock-to-output. The views
+are written from the functional constraints without ``set_driving_cell``,
+which would count the clock port's driver into every arc.
+
+Outline and pins
+----------------
+
+The die is a rectangle with its origin at the lower left corner, and the LEF
+has its origin at the same corner (record ``signoff_final``):
+
+.. include:: layout_figures.rst
+   :start-after: .. part outline
+   :end-before: .. end outline
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+   * - west
      - ``tile_in_*``
-   * - pins, east edge
+     - M4
+   * - east
      - ``image_out_*``
-   * - pins, south edge
+     - M4
+   * - south
      - ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``ahb_*``, ``scan_*``,
        ``test_mode``
-   * - signal layers used inside the block
-     - M1 to M7
-   * - M7 tracks left free for the tile distribution buses
-     - one third of the tracks, in evenly spaced stripes across the whole block,
-       open in the LEF
-   * - power
-     - VDD and VSS straps on M9 are the block's supply pins, fed from the
-       processor's M9 and bumps. M8 and M9 carry only the power mesh.
+     - M5
 
-The stripes' positions and widths are in the LEF as the gaps between the
-block's M7 obstructions. Route the tile distribution buses only in those gaps.
+The north edge has no pins. Every pin's position is in the pin table at the
+end of this document. Place the block upright (orientation N), so that the
+rasterizer lies to its west and the comparator to its east. The port budgets
+assume those neighbours.
+
+Routing over the block
+----------------------
+
+Inside the block, signals use M1 to M7 and the power mesh uses M8 and M9. A
+third of the M7 tracks is kept free for the processor's tile distribution
+buses, in stripes that run across the whole die from south to north. The LEF
+has no M7 obstruction inside them, and the block has no wire or via on M7
+there. Route the buses only in these stripes. M8 and M9 carry the block's
+power mesh, so no other signal of yours crosses the block (record
+``signoff_final``):
+
+.. include:: layout_figures.rst
+   :start-after: .. part stripes
+   :end-before: .. end stripes
+
+Power
+-----
+
+The block's supply pins are its M9 straps, which run from south to north
+(record ``signoff_final``):
+
+.. include:: layout_figures.rst
+   :start-after: .. part straps
+   :end-before: .. end straps
+
+Your M9 grid must meet these straps: straps of 1.6 um on a pitch of 21.6 um for
+each net, with VSS centres at ``X + 8.32 + 21.6 k`` and VDD centres at
+``X + 11.52 + 21.6 k`` (um), where ``X`` is the block's x position. Choose
+``X`` so that your grid's straps land on the block's. The block's grid (M1 and
+M2 rails, M5 and M6 straps, M7 straps between the reserved stripes, and an M8
+and M9 mesh) reaches every cell and macro from the M9 straps, so no connection
+below M9 is needed.
+
+The block drew 34.6 mW on the sustained workload at the typical corner, with
+each 256x128 macro counted at 1.5 mW and each 256x32 at 0.5 mW (record
+``signoff_final``). The static IR drop of each rail is limited to 3%, and the
+drops of the block and the processor add. The block takes half of that limit,
+1.5% (10.5 mV at 0.7 V), from its M9 straps to its cells, and leaves 1.5% to
+the processor's grid, bumps and package up to the straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - drop in the block
+     - share of the block
+   * - VDD
+     - 6.96 mV (0.99%)
+     - 1.5%
+   * - VSS
+     - 9.45 mV (1.35%)
+     - 1.5%
+
+These drops (record ``signoff_final``) rest on assumed bumps: 16 um bumps on a
+50 um grid for each rail, the two grids offset by 25 um, each bump moved onto
+the nearest M9 strap of its rail and feeding it at the middle and both ends of
+its pad (48 VDD and 27 VSS feed points). If your bumps sit further from the
+straps, or feed fewer of them, the block's drop grows. With your bump map in
+the ``[power]`` sources of the sign-off configuration, sign-off gives the
+block's drop again.
 
 Timing
 ------
 
-The block's port budgets assume the rasterizer next to its west edge and the
-comparator across the engine row on its east edge. Inputs and outputs count
-from the mean arrival of ``clk`` at the block's registers. The Liberty views
-carry the resulting arcs.
+The port budgets assume the rasterizer next to the west edge and the
+comparator across the engine row beyond the east edge. The block's
+constraints count every port delay from the mean arrival of the port's clock
+at the block's registers.
 
 .. list-table::
    :header-rows: 1
@@ -50,53 +168,205 @@ carry the resulting arcs.
      - budget outside the block
    * - ``tile_in_*``
      - ``clk``
-     - 400 ps input and output delay
+     - 400 ps input delay, 400 ps output delay on ``tile_in_ready``
    * - ``image_out_*``
      - ``clk``
      - 500 ps output delay on data and valid, 500 ps input delay on ready
-   * - ``ahb_*``
+   * - ``ahb_*``, ``hresetn``
      - ``hclk``
      - 1.8 ns input and output delay
    * - ``rst_n``
      - none
-     - asynchronous; it also reaches ``tile_in_ready`` and ``image_out_valid``
-       through one gate each
+     - asynchronous. It also reaches ``tile_in_ready`` and
+       ``image_out_valid`` through one gate each, bounded to 1.0 ns
 
 ``clk`` and ``hclk`` are asynchronous to each other, and the block
-synchronizes every signal between them. Drive both from the south edge.
+synchronizes every signal that crosses between them.
 
-Resets and streams
-------------------
+Clock insertion
+~~~~~~~~~~~~~~~
 
-The tile input and the image output carry no framing. The block counts 128
-beats to a tile on the input and 144 beats to an image on the output.
+The clock insertion delay is measured on the routed database with its SPEF,
+one corner a session, at the block's rising-edge flip-flops, from an ideal
+edge at the clock port and with the block's 5% derate. The earliest figure is
+the early (derated) arrival, the latest the late arrival, and the mean lies
+midway between the two, averaged over the registers (record
+``signoff_final``):
 
-- After ``rst_n`` has been low, the rasterizer must start a new tile with the
-  first beat that it offers, and the comparator must take the next beat as the
-  first of an image. A core reset drops every tile in flight, so the
-  processor must also restart the images that it expected.
-- ``hresetn`` alone resets only the register interface. The block finishes
-  the tiles that it has started and then stops, and the streams stay in step.
-- Kernels survive a core reset but not a power cycle. Software reloads them
-  after power-up, and may need to reload only the eigenvalues and
-  ``OUTPUT_SHIFT`` after a fabric reset, which returns those registers to 0.
+.. include:: layout_figures.rst
+   :start-after: .. part clocks
+   :end-before: .. end clocks
 
-Test
+Sign-off measures from behind the BUFx2 cell that the block's constraints put
+in front of each clock port. Its mean arrival at SS is 243 ps on ``clk`` and
+86 ps on ``hclk`` (record ``signoff_final``), 15 ps and 28 ps more.
+
+The Liberty views give the insertion as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on ``clk`` and ``hclk``, tabulated against the
+clock's input slew. They hold the earliest and latest arrival without the
+derate (the last two columns, at zero slew): 196.33 ps / 0.95 = 206.66 ps.
+Every other arc of the views counts from the clock port and contains the
+insertion. A clock-to-output arc runs from the edge at ``clk`` to the output
+pin, and a setup or hold arc is referred to the edge at ``clk``. With
+propagated clocks at your level you need to add nothing for the block's tree.
+With ideal clocks, the timer subtracts the insertion at the block's clock pin,
+so that the block's registers sit at the ideal edge.
+
+Because the port budgets count from the mean arrival at the block's registers,
+the block's registers must be clocked at the same time as the rasterizer's and
+the comparator's. Balance your tree so that the edge reaches the block's
+``clk`` pin earlier than those registers' clock pins by the mean insertion,
+about 228 ps at SS and 139 ps at FF. The same holds for ``hclk`` and the
+AHB-Lite master.
+
+Liberty views against the routed timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` reads the SS and FF views back and compares them with the
+routed timing on four port groups. Each side is one session: the routed
+database with its SPEF, or the Liberty view in a one-instance wrapper, both
+under the block's functional constraints with propagated clocks, the clock
+uncertainty set to 0, and port delays counted from the clock port. A
+clock-to-output arc is the latest or earliest arrival at the worst output
+after the edge at the clock port. A setup arc is how long before the
+capturing edge the data must arrive at the worst input, and a hold arc how
+long after the edge it must stay (record ``signoff_final``):
+
+.. include:: layout_figures.rst
+   :start-after: .. part arcs
+   :end-before: .. end arcs
+
+The views' clock-to-output arcs are at nominal cell delay, and the setup and
+hold arcs already contain the derate of the block's clock paths. The two sides
+agree, as in the table, only when the 5% cell derate of the block's
+constraints is applied to the block's instance. Apply your on-chip variation
+derate of cell delays to the block as to every other cell. Without it the
+clock-to-output arcs come out 5% short (28 ps at SS on ``image_out_data``).
+
+The target fails when any arc differs by more than 5 ps. The measured
+differences are under 0.5 ps and come from the interpolation of the Liberty
+tables. A tolerance below the 8 ps of hold uncertainty keeps a model error
+from hiding a hold miss that the uncertainty does not cover. A relative
+tolerance of 5% would allow 30 ps on the clock-to-output of ``image_out_data``,
+which is as large as the missing derate that the check must catch.
+
+SRAM views
+~~~~~~~~~~
+
+The eight SRAM macros (fakeram) have a typical Liberty view only, which serves
+the SS and FF corners too. The block's constraints therefore derate the macros
+by 10% (0.90 early, 1.10 late) against 5% for the cells, and the SS and FF
+views of the block contain the macros' typical timing with that derate. Every
+timing figure of a path through a macro is an estimate, and so are the macros'
+power figures.
+
+Resets
+------
+
+Each domain can be reset alone. No port accepts a transfer while the logic
+behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what the block does
+     - what you must do
+   * - ``rst_n`` low, ``hresetn`` high
+     - ``tile_in_ready`` and ``image_out_valid`` fall at once, without a clock
+       edge. Tiles in flight are dropped. Kernels, eigenvalues,
+       ``OUTPUT_SHIFT`` and the ``hclk`` side keep their contents, and STATUS
+       stays readable with ``core_reset`` set.
+     - The streams carry no framing, so after release the rasterizer must start a new tile with the
+       first beat that it offers, and the comparator must take the next beat
+       as the first of an image. Restart the images that were in flight.
+   * - ``rst_n`` released
+     - The core leaves reset two ``clk`` edges later and raises
+       ``tile_in_ready`` a few cycles after that if enable is set.
+     - A beat offered in the first cycle after release waits for ready.
+   * - ``hresetn`` low, ``rst_n`` high
+     - The registers return to their reset values, so enable falls. The core
+       finishes every tile whose first beat it took and then stops, and the
+       streams stay in step.
+     - Release ``hresetn`` on an ``hclk`` edge, as AHB-Lite requires. Reload
+       the eigenvalues and ``OUTPUT_SHIFT``, which return to 0, and set enable.
+   * - ``hresetn`` released
+     - An access in the first ``hclk`` cycle is taken.
+     - None. Kernels survive a fabric reset.
+
+At power-up, assert both resets, and load the kernels, eigenvalues and
+``OUTPUT_SHIFT`` after both are released, before you set enable. Kernels do not
+survive a power cycle. The Interface document gives the outcome of every
+access around a reset.
+
+Scan
 ----
 
-Scan shift runs at 100 MHz on both clocks with ``scan_en`` and ``test_mode``
-high. There are eight chains: chains 0 to 6 on ``clk`` and chain 7 on
-``hclk``. Their lengths are in the Implementation document. The two reset
-synchronizers' flip-flops are not on a chain. Each scan output is gated with
-``scan_en``, so it reads 0 in functional mode and shows its chain only while
-``scan_en`` is high.
+Shift runs at 100 MHz on both clocks with ``scan_en`` and ``test_mode`` high.
+``test_mode`` drives the test enable of every clock gate and routes ``rst_n``
+around the reset synchronizer, so that the tester controls the core reset.
+Hold both low in functional use.
 
-Power
------
+.. list-table::
+   :header-rows: 1
 
-The block drew 34.6 mW on the sustained workload at the typical corner, with
-each 256x128 macro counted at 1.5 mW and each 256x32 at 0.5 mW. Its static IR
-drop was 1.35% with feed points under assumed bumps (16 um bumps on a 50 um
-grid for each rail, on the M9 straps). The drop in the processor's grid adds
-to the block's own, so the 3% limit must be shared out between the two
-levels.
+   * - chain
+     - clock
+     - input
+     - output
+     - flip-flops
+   * - 0 to 5
+     - ``clk``
+     - ``scan_in[0]`` to ``scan_in[5]``
+     - ``scan_out[0]`` to ``scan_out[5]``
+     - 2,144 each
+   * - 6
+     - ``clk``
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - 2,141
+   * - 7
+     - ``hclk``
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - 270
+
+The chain lengths are those of record ``scan_after_tree``. The scan flip-flop
+has only an inverted output, so a chain of odd length (chain 6) inverts what
+it shifts. The four flip-flops of the two reset synchronizers are not on a
+chain. Each scan output is gated with ``scan_en``, so it reads 0 in functional
+mode. No chain crosses between the clocks, and the chains contain no lockup
+latches. The Test document describes the shift simulation.
+
+Checks of the views
+-------------------
+
+Each check of the views fails on a bad input of its own
+(``make views-self-test``), and a missing file or an unread line fails it too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it holds
+     - bad input
+     - result
+   * - abstract against GDS
+     - the outline is equal, every pin of the LEF is labelled in the GDS on its
+       layer, and every LEF pin shape lies inside a GDS pin shape of the same
+       pin
+     - ``ahb_addr[0]`` and ``ahb_addr[1]`` with their shapes exchanged
+     - fails on both pins, each shape on the other's GDS pin
+   * - Liberty arcs
+     - every arc of the table within 5 ps
+     - the SS view measured as the FF view
+     - fails, ``image_out_data`` clock-to-output 248.5 ps too long
+
+The abstract's stripes are opened by cutting the M7 obstructions at the
+stripes of the DEF, and the step fails if an obstruction or a pin is left in a
+stripe.
+
+Pin table
+---------
+
+.. include:: pins.rst
