@@ -197,9 +197,9 @@ midway between the two, averaged over the registers (record
    :start-after: .. part clocks
    :end-before: .. end clocks
 
-Sign-off measures from behind the BUFx2 cell that the block's constraints put
-in front of each clock port. Its mean arrival at SS is 243 ps on ``clk`` and
-86 ps on ``hclk`` (record ``signoff_final``), 15 ps and 28 ps more.
+Sign-off counts its mean arrival from the input of the BUFx2 cell that drives
+each clock port in the block's constraints, and gives 243 ps on ``clk`` and
+86 ps on ``hclk`` at SS (record ``signoff_final``).
 
 The Liberty views give the insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk`` and ``hclk``, tabulated against the
