@@ -42,6 +42,9 @@ if {$source eq "layout"} {
 }
 
 # Count port delays from the clock ports, as the Liberty arcs do
+# The view's instance keeps the constraints' cell derate, because its clock-to-output arcs are at
+# nominal delay. Its clock is propagated, because with an ideal clock the timer takes the view's
+# insertion off at its clock pin.
 set ::clock_tree_built 0
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
