@@ -38,7 +38,8 @@ runs the checks of the views on bad inputs of their own.
    * - ``render_engine_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing views at the slow, typical and fast corners
    * - ``render_engine_func.sdc``, ``_shift.sdc``
-     - the block's constraints in functional and scan shift mode
+     - the block's constraints in functional and scan shift mode, for timing
+       the block from its netlist and SPEF
    * - ``render_engine_arcs.txt``
      - Liberty arcs against the routed timing (see Timing)
 
