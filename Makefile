@@ -51,7 +51,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan power scan global place cts stitch grt route eco final gds views pictures
 .PHONY: check-place check-final signoff signoff-timing macro-libs clean-flow versions
-.PHONY: ci-flow ci-results ci-equiv ci-early ci-floorplan equiv
+.PHONY: ci-flow ci-results ci-equiv ci-early ci-floorplan equiv equiv-final probe
 .DELETE_ON_ERROR:
 
 all: gds
@@ -168,6 +168,18 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 	python3 flow/gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --cells $(GDS_CELLS) --out $@
 
+# Run a probe script in the flow's setting, on the stages of FLOW_DIR
+probe:
+	mkdir -p $(LOG_DIR) && $(PNR_RUN) -log $(LOG_DIR)/probe_$(notdir $(basename $(SCRIPT))).log $(SCRIPT) > /dev/null
+
+# Hold buffers by the class of their endpoints, at the fast corner
+# The routed stages read their extracted parasitics, the earlier ones the placement estimate.
+$(FLOW_DIR)/%_hold_classes.txt: $(FLOW_DIR)/%.odb flow/hold_report.tcl
+	mkdir -p $(LOG_DIR) && CORNERS=fast HOLD_STAGE=$* HOLD_OUT=$@ \
+	    $(if $(wildcard $(FLOW_DIR)/$*.spef),HOLD_SPEF=$(FLOW_DIR)/$*.spef) \
+	    $(PNR_RUN) -log $(LOG_DIR)/hold_$*.log flow/hold_report.tcl > /dev/null || { tail -20 $(LOG_DIR)/hold_$*.log; exit 1; }
+	cat $@
+
 # Floorplan and scan targets on the stitched and on the final layout
 check-place: $(FLOW_DIR)/stitch.def
 	python3 scripts/check_floorplan.py --stage placed --def $<
@@ -185,7 +197,7 @@ $(FLOW_DIR)/grt_congestion.png: $(FLOW_DIR)/grt.def flow/congestion.tcl
 	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_CSV=$(FLOW_DIR)/grt_congestion.csv $(IMAGE_RUN) flow/congestion.tcl
 
 # Sign-off of the whole block from its sources, with the project's own checks
-SIGNOFF_EXTRA := scan-sim reset-sim
+SIGNOFF_EXTRA := scan-sim reset-sim equiv-final
 # Every step runs, and the target fails if any of them failed.
 signoff: $(MACRO_LIBS) $(FLOW_DIR)/final.gds
 	@status=0; \
@@ -237,4 +249,11 @@ ci-floorplan: ci-results
 	python3 -m pytest -q tests/floorplan
 
 include flow/views.mk
+
+# Equivalence of the hand-off netlist, written from the final DEF as sign-off reads it, with the RTL
+equiv-final: EQUIV_NETLIST = $(VIEW_DIR)/$(TOP).v
+equiv-final: EQUIV_DIR = $(FLOW_DIR)/equiv_final
+equiv-final: $(VIEW_DIR)/$(TOP).v
+	$(EQUIV_RUN)
+
 include tests/checks.mk

@@ -13,14 +13,50 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4f_ASAP7_75t_L
     -max_skew 30
 set_propagated_clock [all_clocks]
 
+# Clock each SRAM ahead of its input registers
+# A macro input holds for 50 ps after the clock, while the wrapper's registers launch on a leaf of
+# the same tree, so a balanced macro clock left every input pin about 25 ps short of hold. The
+# wrapper's clock gate is moved two levels up the tree, about 40 ps earlier, which meets that hold
+# with wire alone. The write paths into the macro are short, and its read path gains the time.
+set block [ord::get_db_block]
+set sram_gate_levels 2
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set gate "NULL"
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+    }
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "the clock of [$inst getName] does not come from a clock gate"
+    }
+    set gate_clock [$gate findITerm CLK]
+    set net [$gate_clock getNet]
+    for {set level 0} {$level < $sram_gate_levels} {incr level} {
+        set buffer "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+        }
+        if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]]} {
+            error "[$gate getName] has no clock buffer $level levels above it"
+        }
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+        }
+    }
+    $gate_clock disconnect
+    $gate_clock connect $net
+    puts "clock gate [$gate getName] moved to [$net getName]"
+}
+
 # Read the constraints again, so that the port delays count from the mean arrival of the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
-# Repair setup, then hold at the fast corner with a margin for the macros' inputs
+# Repair setup, then the hold misses at the fast corner
+# Padding is left to the routed stages, where the wires are known.
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 0 -hold_missed_only
 detailed_placement
 check_placement -verbose
 

@@ -23,10 +23,12 @@ foreach inst [$block getInsts] {
     set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Repair setup, then hold with a margin for the extraction of the sign-off
+# Repair setup, then hold with a margin of 5 ps
+# The margin is for the processor's flat timing, which read hold a few ps worse than the block
+# alone. Ends that meet it are left as they are.
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 5 -hold_missed_only
 
 # Legalize only new and resized cells
 # The other cells are locked for the call, so that their wires stay where they are.

@@ -29,6 +29,14 @@ foreach lane {0 1} {
     set turn($lane) [find_macro fakeram_256x128 "g_lane\\W+$lane\\W.*u_corner_turn"]
 }
 
+# Check that the macros have the sizes that the outline was derived for
+foreach {inst width height} [list $ping0 8.36 42.0 $spectrum 16.72 84.0] {
+    set master [$inst getMaster]
+    if {[$master getWidth] != round($width * $dbu) || [$master getHeight] != round($height * $dbu)} {
+        error "[$master getName] is not $width x $height um, which the fixed outline assumes"
+    }
+}
+
 # Check that no other macro is left to place
 set macro_count 0
 foreach inst [$block getInsts] {
@@ -38,7 +46,26 @@ if {$macro_count != 8} {
     error "the netlist holds $macro_count macros, and the floorplan places 8"
 }
 
-# Sum the cell and macro area
+# Fix the outline
+# The die, core and macro positions are those derived in the Implementation document, at 52%
+# starting utilization of the first two-lane synthesis. They stay fixed, so that the processor's
+# top level builds against one LEF.
+set margin_x 4.32
+set margin_y 2.16
+set core_width 182.952
+set core_height 181.98
+set die_width 191.592
+set die_height 186.30
+set stack_gap 0.96
+set macro_height_small 42.0
+set macro_height_large 84.0
+set centre_y [expr {$core_height / 2}]
+set stack_height [expr {2 * $macro_height_small + $macro_height_large + 2 * $stack_gap}]
+
+# Stop if the netlist no longer fits the outline
+# Above 55% at the start, the clock tree, repairs and port buffers, about 7 points in the runs so
+# far, would take the routed block past the 61% that routed clean.
+set max_utilization 0.55
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -50,79 +77,38 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-
-# Size the core from the starting utilization
-# The west stack of two 256x32 and one 256x128 macros sets the least height, with a margin
-# of room above and below it for the tile input logic.
-set utilization 0.52
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set macro_height_small [expr {[[$ping0 getMaster] getHeight] / double($dbu)}]
-set macro_height_large [expr {[[$spectrum getMaster] getHeight] / double($dbu)}]
-set macro_width_small [expr {[[$ping0 getMaster] getWidth] / double($dbu)}]
-set macro_width_large [expr {[[$spectrum getMaster] getWidth] / double($dbu)}]
-# The stacked macros stand apart by a gap, because the lowest pin of a 256x32 lies 48 nm above
-# its edge and can't be reached beside the M4 obstruction of an abutting macro.
-set stack_gap 0.96
-set stack_height [expr {2 * $macro_height_small + $macro_height_large + 2 * $stack_gap}]
-set row_height 0.270
-set site_width 0.054
-set core_height [expr {max($stack_height + 12.0, sqrt($core_area / 1.5))}]
-set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-set aspect [expr {max($core_width, $core_height) / min($core_width, $core_height)}]
-puts [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, aspect %.3f" \
-    $cell_area $macro_area $core_width $core_height $aspect]
-if {$aspect > 1.5} {
-    error "the core's aspect ratio $aspect is above 1.5"
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, starting utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]
+if {$utilization > $max_utilization} {
+    error [format "the netlist takes %.1f%% of the fixed core, above the %.0f%% that fits the outline" \
+        [expr {100 * $utilization}] [expr {100 * $max_utilization}]]
 }
 
 # Make the die and rows
-# The side margins give the pins of the west and east edges room beside the macros.
-set margin_x 4.32
-set margin_y 2.16
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 design_settings
 
-# Place a macro with its lower left corner at a core position
-# The lower edge goes down onto the 48 nm grid that aligns the macro's M4 pins with the tracks,
-# because place_macro would round it to the nearer line and can push a macro out of the core.
+# Place the macros at their fixed positions, lower left corners in die coordinates
+# The tile buffers and the mask spectrum stack on the west edge, turned by MY so that their pins
+# face east to the logic. Lane 0 takes the north edge and lane 1 the south, each with its kernel
+# bank facing its multiplier and its corner turn facing its FFT. The accumulator sits on the east
+# edge. Every y lies on the 48 nm grid that aligns the macros' M4 pins with the tracks.
 proc place_at {inst x y orient} {
-    set x [expr {$::margin_x + $x}]
-    set y [expr {floor(($::margin_y + $y) / 0.048) * 0.048}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM
 }
-
-# Stack the tile buffers and the mask spectrum on the west edge
-# MY turns the pin edge east, towards the logic that writes and reads them.
-set centre_y [expr {$core_height / 2}]
-place_at $spectrum 0 [expr {$centre_y - $macro_height_large / 2}] MY
-place_at $ping0 0 [expr {$centre_y + $macro_height_large / 2 + $stack_gap}] MY
-place_at $ping1 0 [expr {$centre_y - $macro_height_large / 2 - $macro_height_small - $stack_gap}] MY
-
-# Share the width between the lanes' kernel multipliers, FFTs and the detect logic
-set free_width [expr {$core_width - 4 * $macro_width_large}]
-set multiplier_width [expr {0.22 * $free_width}]
-set fft_width [expr {0.48 * $free_width}]
-set bank_x [expr {$macro_width_large + $multiplier_width}]
-set turn_x [expr {$bank_x + $macro_width_large + $fft_width}]
-
-# Place lane 0 in the north half and lane 1 mirrored in the south half
-# The kernel banks face west to their multipliers beside the mask spectrum, and the corner
-# turns face west to their FFTs.
-set north_y [expr {$core_height - $macro_height_large}]
-place_at $bank(0) $bank_x $north_y R0
-place_at $turn(0) $turn_x $north_y R0
-place_at $bank(1) $bank_x 0 R0
-place_at $turn(1) $turn_x 0 R0
-
-# Place the accumulator on the east edge, facing the detect logic
-place_at $accumulator [expr {$core_width - $macro_width_large}] [expr {$centre_y - $macro_height_large / 2}] R0
+place_at $ping0 4.320 136.080 MY
+place_at $spectrum 4.320 51.120 MY
+place_at $ping1 4.320 8.160 MY
+place_at $bank(0) 46.576 100.128 R0
+place_at $turn(0) 119.010 100.128 R0
+place_at $bank(1) 46.576 2.160 R0
+place_at $turn(1) 119.010 2.160 R0
+place_at $accumulator 170.552 51.120 R0
 
 # Keep a strip along each pin edge free of logic, as room for the hold buffers on the macro inputs
 # The blockage is soft, so that legalization and repair may still put buffers there.

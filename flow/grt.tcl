@@ -14,11 +14,11 @@ report_wns
 report_worst_slack -min
 
 # Repair limits, setup and hold on global-route wires at both corners
-# The hold margin keeps the macro inputs' 50 ps hold met through the changes of detailed routing.
+# A small hold margin covers the changes of detailed routing, and the ECO stage pads the rest.
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 3 -hold_missed_only
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/grt_congestion.rpt

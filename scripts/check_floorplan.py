@@ -6,10 +6,14 @@ import os
 import re
 import sys
 
-# Targets from the specification
-START_UTILIZATION = 0.52
+# Targets from the specification and the frozen outline of the Implementation document
+MAX_START_UTILIZATION = 0.55
 MAX_PLACED_UTILIZATION = 0.72
 MAX_ASPECT = 1.5
+MAX_DIE_AREA = 35700.0
+DIE = (0.0, 0.0, 191.592, 186.30)
+CORE = (4.32, 2.16, 187.272, 184.14)
+OUTLINE_TOLERANCE = 0.0005
 MAX_SLVT_SHARE = 0.32
 M7_RESERVED_SHARE = 1.0 / 3.0
 M7_HALF_WIDTH = 0.04
@@ -28,16 +32,17 @@ PORT_SIDES = [
     (re.compile(r"^(ahb_|clk$|hclk$|rst_n$|hresetn$|scan_|test_mode$)"), "south"),
 ]
 
-# Macros by role: master, instance pattern, orientation (pins east is FN, pins west is N)
+# Macros by role: master, instance pattern, orientation (pins east is FN, pins west is N) and
+# fixed lower left corner in um
 MACRO_ROLES = {
-    "ping0": ("fakeram7_256x32", r"u_tile_buffer.*u_ping0", "FN"),
-    "ping1": ("fakeram7_256x32", r"u_tile_buffer.*u_ping1", "FN"),
-    "spectrum": ("fakeram_256x128", r"u_mask_spectrum", "FN"),
-    "bank0": ("fakeram_256x128", r"g_lane\W+0\W.*u_kernel_multiplier", "N"),
-    "bank1": ("fakeram_256x128", r"g_lane\W+1\W.*u_kernel_multiplier", "N"),
-    "turn0": ("fakeram_256x128", r"g_lane\W+0\W.*u_corner_turn", "N"),
-    "turn1": ("fakeram_256x128", r"g_lane\W+1\W.*u_corner_turn", "N"),
-    "accumulator": ("fakeram_256x128", r"u_detect_accumulate", "N"),
+    "ping0": ("fakeram7_256x32", r"u_tile_buffer.*u_ping0", "FN", (4.320, 136.080)),
+    "ping1": ("fakeram7_256x32", r"u_tile_buffer.*u_ping1", "FN", (4.320, 8.160)),
+    "spectrum": ("fakeram_256x128", r"u_mask_spectrum", "FN", (4.320, 51.120)),
+    "bank0": ("fakeram_256x128", r"g_lane\W+0\W.*u_kernel_multiplier", "N", (46.576, 100.128)),
+    "bank1": ("fakeram_256x128", r"g_lane\W+1\W.*u_kernel_multiplier", "N", (46.576, 2.160)),
+    "turn0": ("fakeram_256x128", r"g_lane\W+0\W.*u_corner_turn", "N", (119.010, 100.128)),
+    "turn1": ("fakeram_256x128", r"g_lane\W+1\W.*u_corner_turn", "N", (119.010, 2.160)),
+    "accumulator": ("fakeram_256x128", r"u_detect_accumulate", "N", (170.552, 51.120)),
 }
 
 
@@ -203,8 +208,18 @@ def check_outline(report, design):
     x0, y0, x1, y1 = design["die"]
     width, height = x1 - x0, y1 - y0
     aspect = max(width, height) / min(width, height)
-    report.check("outline", [] if aspect <= MAX_ASPECT else [f"aspect ratio {aspect:.3f} is above {MAX_ASPECT}"],
-                 f"{width:.2f} x {height:.2f} um, aspect {aspect:.3f}")
+    faults = []
+    if aspect > MAX_ASPECT:
+        faults.append(f"aspect ratio {aspect:.3f} is above {MAX_ASPECT}")
+    if width * height > MAX_DIE_AREA:
+        faults.append(f"die area {width * height:.1f} um2 is above {MAX_DIE_AREA:.0f}")
+    if any(abs(a - b) > OUTLINE_TOLERANCE for a, b in zip(design["die"], DIE)):
+        faults.append(f"die ({x0:.3f} {y0:.3f}) ({x1:.3f} {y1:.3f}) is not the fixed outline "
+                      f"({DIE[0]:.3f} {DIE[1]:.3f}) ({DIE[2]:.3f} {DIE[3]:.3f})")
+    core = core_of(design)
+    if core is None or any(abs(a - b) > OUTLINE_TOLERANCE for a, b in zip(core, CORE)):
+        faults.append(f"core {tuple(round(v, 3) for v in core) if core else None} is not the fixed core {CORE}")
+    report.check("outline", faults, f"{width:.3f} x {height:.3f} um, {width * height:.1f} um2, aspect {aspect:.3f}")
 
 
 def core_of(design):
@@ -217,9 +232,9 @@ def core_of(design):
 
 def check_utilization(report, design, sizes, settings):
     faults = []
-    setting = re.search(r"set utilization\s+([\d.]+)", settings)
-    if not setting or abs(float(setting.group(1)) - START_UTILIZATION) > 1e-6:
-        faults.append(f"the floorplan does not start at {START_UTILIZATION:.0%} utilization")
+    setting = re.search(r"set max_utilization\s+([\d.]+)", settings)
+    if not setting or float(setting.group(1)) > MAX_START_UTILIZATION + 1e-6:
+        faults.append(f"the floorplan does not stop above {MAX_START_UTILIZATION:.0%} starting utilization")
     core = core_of(design)
     if core is None:
         report.check("utilization", ["the DEF has no rows"])
@@ -231,19 +246,17 @@ def check_utilization(report, design, sizes, settings):
     if missing:
         faults.append(f"no LEF size for {' '.join(missing[:5])}")
     utilization = cells / core_area
-    if utilization < START_UTILIZATION - 0.005:
-        faults.append(f"cells and macros fill {utilization:.1%} of the core, under the starting {START_UTILIZATION:.0%}")
     if utilization > MAX_PLACED_UTILIZATION:
         faults.append(f"cells and macros fill {utilization:.1%} of the core, over {MAX_PLACED_UTILIZATION:.0%}")
-    report.check("utilization", faults, f"{utilization:.1%} of a {core_area:.0f} um2 core, started at "
-                 f"{float(setting.group(1)) if setting else float('nan'):.0%}")
+    report.check("utilization", faults, f"{utilization:.1%} of a {core_area:.0f} um2 core, floorplan stops above "
+                 f"{float(setting.group(1)) if setting else float('nan'):.0%} at the start")
 
 
 def find_macros(design, sizes):
     macros = {}
     faults = []
     blocks = [c for c in design["components"] if c["master"].startswith("fakeram")]
-    for role, (master, pattern, _) in MACRO_ROLES.items():
+    for role, (master, pattern, _, _) in MACRO_ROLES.items():
         found = [c for c in blocks if c["master"] == master and re.search(pattern, c["name"])]
         if len(found) != 1:
             faults.append(f"{len(found)} {master} instances match the {role} pattern {pattern}")
@@ -259,6 +272,11 @@ def check_macros(report, design, sizes, macros, faults):
     boxes = {role: box_of(macro, sizes) for role, macro in macros.items()}
     for role, macro in macros.items():
         expected = MACRO_ROLES[role][2]
+        x, y = MACRO_ROLES[role][3]
+        box = box_of(macro, sizes)
+        if abs(box[0] - x) > OUTLINE_TOLERANCE or abs(box[1] - y) > OUTLINE_TOLERANCE:
+            faults.append(f"{macro['name']} stands at ({box[0]:.3f} {box[1]:.3f}), not at its fixed "
+                          f"({x:.3f} {y:.3f})")
         if macro["orient"] != expected:
             faults.append(f"{macro['name']} stands {macro['orient']}, expected {expected} with its pins "
                           f"facing {'east' if expected == 'FN' else 'west'}")

@@ -63,3 +63,22 @@ def test_scan_output_must_pass_the_scan_enable_gate():
     # Drive the port buffer straight from the flop, as an ungated chain would
     net_of[("buffer", "A")] = "last"
     assert check.chain_end(0, components, net_of, driver) is None
+
+
+def test_die_off_the_frozen_outline_fails(tmp_path):
+    layout = (ROOT / "tests" / "floorplan" / "flipped_macro.def").read_text()
+    grown = layout.replace("DIEAREA ( 0 0 ) ( 191160 184680 ) ;", "DIEAREA ( 0 0 ) ( 192000 186300 ) ;")
+    assert grown != layout
+    path = tmp_path / "grown_die.def"
+    path.write_text(grown)
+    result = subprocess.run(
+        [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"),
+         "--stage", "global", "--def", str(path),
+         "--settings", str(ROOT / "flow" / "setup.tcl"), str(ROOT / "flow" / "floorplan.tcl")],
+        capture_output=True, text=True)
+    print(result.stdout)
+    assert result.returncode == 1
+    assert "FAIL outline: 192.000 x 186.300 um, 35769.6 um2" in result.stdout
+    assert "die area 35769.6 um2 is above 35700" in result.stdout
+    assert "die (0.000 0.000) (192.000 186.300) is not the fixed outline" in result.stdout
+    assert "stands at (46.481 98.496), not at its fixed (46.576 100.128)" in result.stdout
