@@ -26,7 +26,6 @@ define EQUIV_RUN
 	    "verilog_design2_top: '$(TOP)'" \
 	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(abspath $(lib))'))]" \
 	    "mode: replace" \
-	    "golden_x: dont_care" \
 	    "coarse_cells: true" \
 	    "clock: [clk, hclk]" \
 	    "control_rule: off" \
