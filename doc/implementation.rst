@@ -37,25 +37,91 @@ Outline
      - 17,325 um2
      - 8,196 + 9,129 from the first synthesis
    * - core area
-     - 33,317 um2
-     - area / 0.52
+     - 33,294 um2
+     - area / 0.52, rounded to the site and row grid
    * - least core height
      - about 180 um
      - west stack of 42 + 84 + 42 um of macros, with two 0.96 um gaps and 12 um
        of room for the tile input logic
    * - core
-     - 183.11 x 181.98 um
+     - 182.952 x 181.980 um
      - square within the row and site grid, above the least height
    * - die
-     - 191.6 x 186.3 um
+     - 191.592 x 186.300 um, 35,693.6 um2
      - core plus 4.32 um at the west and east edges for the stream pins and
        2.16 um at the south and north edges
    * - aspect ratio
      - 1.028
      - at most 1.5
 
-The die grows with each synthesis of the RTL, because the floorplan sizes the
-core from the netlist that it reads.
+The outline is frozen. The die runs from (0, 0) to (191.592, 186.300) um and
+the core from (4.320, 2.160) to (187.272, 184.140) um, 3,388 sites by 674
+rows. The floorplan places every macro at a fixed lower left corner, given
+below in die coordinates, and every y lies on the 48 nm grid that aligns the
+macros' M4 pins with the routing tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - instance
+     - x (um)
+     - y (um)
+     - orientation
+   * - tile buffer ping 0
+     - ``u_tile_buffer.u_ping0``
+     - 4.320
+     - 136.080
+     - MY
+   * - mask spectrum
+     - ``u_mask_spectrum.u_ram``
+     - 4.320
+     - 51.120
+     - MY
+   * - tile buffer ping 1
+     - ``u_tile_buffer.u_ping1``
+     - 4.320
+     - 8.160
+     - MY
+   * - kernel bank, lane 0
+     - ``g_lane[0].u_lane.u_kernel_multiplier.u_bank``
+     - 46.576
+     - 100.128
+     - R0
+   * - corner turn, lane 0
+     - ``g_lane[0].u_lane.u_corner_turn.u_ram``
+     - 119.010
+     - 100.128
+     - R0
+   * - kernel bank, lane 1
+     - ``g_lane[1].u_lane.u_kernel_multiplier.u_bank``
+     - 46.576
+     - 2.160
+     - R0
+   * - corner turn, lane 1
+     - ``g_lane[1].u_lane.u_corner_turn.u_ram``
+     - 119.010
+     - 2.160
+     - R0
+   * - accumulator
+     - ``u_detect_accumulate.u_ram``
+     - 170.552
+     - 51.120
+     - R0
+
+The x of the kernel banks and corner turns shares the width left by the four
+macro columns: 22% of it for the kernel multipliers and 48% for the FFTs. The
+pins are spread evenly along fixed spans: ``tile_in_*`` along the west stack
+from y = 8.19 to 178.11 um, ``image_out_*`` beside the accumulator from 51.15
+to 135.15 um, and the south group about the die's centre line at x = 95.796 um.
+The Integration document lists every pin.
+
+The floorplan stops with an error when a netlist's cells and macros take more
+than 55% of the fixed core, and never grows the die. The clock tree, repairs
+and port buffers have added about 7 points in the runs so far, so 55% at the
+start keeps the routed block near the 61% that has routed clean. The final
+RTL starts at 52.0%. The floorplan check holds the die, core and macros to
+these numbers.
 
 Ports
 -----

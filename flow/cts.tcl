@@ -20,11 +20,22 @@ set_propagated_clock [all_clocks]
 # with wire alone. The write paths into the macro are short, and its read path gains the time.
 set block [ord::get_db_block]
 set sram_gate_levels 2
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return "NULL"
+}
+proc clock_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+    }
+}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set gate "NULL"
-    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+    set gate [clock_driver [[$inst findITerm clk] getNet]]
+    while {$gate ne "NULL" && [string match BUF* [[$gate getMaster] getName]]} {
+        set gate [clock_driver [clock_input $gate]]
     }
     if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
         error "the clock of [$inst getName] does not come from a clock gate"
@@ -32,16 +43,11 @@ foreach inst [$block getInsts] {
     set gate_clock [$gate findITerm CLK]
     set net [$gate_clock getNet]
     for {set level 0} {$level < $sram_gate_levels} {incr level} {
-        set buffer "NULL"
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
-        }
+        set buffer [clock_driver $net]
         if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]]} {
             error "[$gate getName] has no clock buffer $level levels above it"
         }
-        foreach iterm [$buffer getITerms] {
-            if {[$iterm isInputSignal]} { set net [$iterm getNet] }
-        }
+        set net [clock_input $buffer]
     }
     $gate_clock disconnect
     $gate_clock connect $net
