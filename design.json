@@ -47,7 +47,8 @@
       "+test=registers +seed=6",
       "+test=enable_stop +seed=7",
       "+test=render +case=annular +seed=8",
-      "+test=render +case=shift_saturation +seed=9"
+      "+test=render +case=shift_saturation +seed=9",
+      "+test=reset_phases +seed=10"
     ]
   },
   "spec": "doc/specification.rst",
