@@ -51,7 +51,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan power scan global place cts stitch grt route eco final gds views pictures
 .PHONY: check-place check-final signoff signoff-timing macro-libs clean-flow versions
-.PHONY: ci-flow ci-results ci-equiv ci-early ci-floorplan equiv equiv-final probe
+.PHONY: ci-flow ci-results ci-equiv ci-early ci-floorplan equiv equiv-final probe cell-breakdown
 .DELETE_ON_ERROR:
 
 all: gds
@@ -167,6 +167,11 @@ gds: $(FLOW_DIR)/final.gds
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 	python3 flow/gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --cells $(GDS_CELLS) --out $@
+
+# Placed-cell breakdown of the final layout for the Implementation document
+RECORD ?= signoff_final
+cell-breakdown: $(FLOW_DIR)/final.def scripts/cell_breakdown.py
+	python3 scripts/cell_breakdown.py --def $(FLOW_DIR)/final.def --record $(RECORD) --out doc/cell_breakdown.rst
 
 # Run a probe script in the flow's setting, on the stages of FLOW_DIR
 probe:

@@ -163,6 +163,23 @@ seconds in Verilator.
        written holding its old or its new value. The first access after each
        release is taken.
      - R5, S3
+   * - ``reset_phases``
+     - ``random_2``. ``rst_n`` falls and later rises 3 ps before, on and
+       3 ps after an ``hclk`` edge, a quarter, half and three quarters of
+       the period after it, and 3 ps before, on and after the ``clk`` edge
+       nearest the middle of that period. The sweep is made at every
+       ``hclk`` edge of a kernel read and a kernel write, from the address
+       phase to the response, and about the address and data edges of a
+       STATUS read. Each STATUS read follows a rendered tile and falls
+       while the next tile arrives.
+     - every response, at every ``hclk`` edge, is a one-cycle OKAY or a
+       two-cycle ERROR with no unknown value. STATUS shows the state before
+       the reset or the reset state, with ``core_reset`` 1 within three
+       cycles and 0 within five cycles of release. The stream ports stay
+       low through the fifth ``clk`` edge after release. A kernel read
+       answered OKAY returns its word, and a kernel write ended by ERROR
+       leaves its old or its new word and no other.
+     - S4, S5
    * - ``registers``
      - ``edge`` and ``line_space``. Wrong sizes, unaligned and unmapped
        addresses, writes to STATUS, IDLE, BUSY and unselected transfers, and
@@ -196,6 +213,21 @@ tile before, which comes 11,049 cycles after its last input beat. A tag of the
 detect pipeline that kept its value would mark the dropped tile as accumulated
 and drain it, but only for a reset that falls 20 to 24 cycles before that
 beat, and two of the four points fall in it.
+
+The phases of ``reset_phases`` are placed in ps from the recorded ``hclk``
+edge, so an offset of 0 falls in the same time step as the edge. A monitor
+separate from the bus master follows the bus from its ports and judges every
+edge. STATUS read data is taken at the address edge, so the latency limits
+apply to the address edge of each read. The run counts its cases by the stage
+of the access that ``rst_n`` fell in, and it fails unless both kernel reads
+and kernel writes ended both with OKAY and with ERROR. The run takes 387 us of
+simulated time and sets its own watchdog of 1 ms. Note that Verilator rounds
+``$realtime`` to the time unit inside an expression, so the bench copies it
+into a variable before it converts it to ps. A zero-delay simulation does not
+model a metastable flip-flop, so the run checks the protocol at every phase
+and the retimed design by its structure. The lower bounds of the
+``core_reset`` latencies and a reset that falls during an image drain are not
+checked.
 
 The accumulator drain against the next tile's first inverse round, and the
 skid buffer's depth, cannot be seen at the ports. They are asserted in the RTL,
@@ -300,6 +332,13 @@ took 14.3 s together.
      - 154 us
      - pass, 2.0 s
      - pass
+   * - ``reset_phases``
+     - 18 (18 inputs dropped)
+     - 2,592
+     - 8,202
+     - 387 us
+     - pass, 4.7 s
+     - pass
    * - ``registers``
      - 2
      - 288
@@ -332,6 +371,11 @@ took 14.3 s together.
 The sustained run gives ``FIGURE tile_cycles 10871``, against the
 specification's 11,520. Each tile took 256 cycles to arrive. About half of
 each run is the kernel load, 2,048 writes of six wait states each.
+
+``reset_phases`` ran 144 cases: 18 STATUS reads and 63 each of kernel reads
+and writes, at five wait states. No reset that fell before the answer began to
+cross back gave OKAY, and 34 writes ended with ERROR, 7 of which had written
+their word.
 
 On the synthesized netlist every run passes from three random starts and from
 all ones, with the same tile period, at 11 to 33 s of processor time a run
@@ -486,6 +530,29 @@ unless the row names Verilator.
    * - kernel write in a fabric reset
      - the reset put twelve cycles into the write instead of two
      - ``kernel write answered before the fabric reset``
+   * - response at every edge
+     - ``ahb_resp`` set from the unsynchronized core reset during a kernel
+       access (``reset_phases``)
+     - ``first ERROR cycle of 1074 repeated``
+   * - STATUS during a core reset
+     - the tile count masked with the unsynchronized core reset
+     - ``STATUS 00000000: core_reset 0 with tiles 0, expected 1 from before
+       the reset``
+   * - core_reset latency
+     - limits set to one cycle after the fall and three after the release
+     - ``core_reset still 0 8024 ps after rst_n fell``, ``core_reset still
+       1 12039 ps after rst_n rose``
+   * - kernel word after a reset in a write
+     - only the old word accepted
+     - ``kernel word 1400 reads 1b6207d8, neither the old 00000000 nor the
+       new 1b6207d8``
+   * - stream ports until the core leaves reset
+     - the RTL before the core reset was retimed (commit ``99fa157``), which
+       releases the core two edges after ``rst_n``
+     - ``tile_in_ready 1 image_out_valid 0 4000 ps after rst_n rose, before
+       the core left reset``. That RTL gave no illegal response, STATUS mix
+       or kernel word, even with ``rst_n`` in the same time step as an
+       ``hclk`` or ``clk`` edge.
 
 Coverage and mutants
 --------------------

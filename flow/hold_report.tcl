@@ -22,7 +22,7 @@ proc path_class {end start} {
 
 # Classify each hold buffer by the worst hold path through it
 set buffers 0
-set report_lines {}
+set paths [open $::env(HOLD_OUT).paths w]
 array set count {}
 array set ends {}
 foreach inst [$block getInsts] {
@@ -35,10 +35,13 @@ foreach inst [$block getInsts] {
         set start [get_full_name [[[$path_end path] start_path] pin]]
         set class [path_class $end $start]
         set ends($class,$end) 1
+        puts $paths "[$inst getName] {$class} $start $end"
     }
     if {![info exists count($class)]} { set count($class) 0 }
     incr count($class)
 }
+
+close $paths
 
 # Write the table
 set report [open $::env(HOLD_OUT) w]
