@@ -600,30 +600,53 @@ description can name a neighbouring line or net. Mutant 12 is described as a
 lost reset of lane 0's first FFT stage, but the copy of the reset that it
 changes clears only the valid tags of the detect pipeline. A reset of many
 cycles leaves those tags harmless, and the short resets of ``core_reset`` now
-catch it. The five survivors cannot be seen at the ports:
+catch it.
+
+Five mutants survive the top-level bench. Each of the first four below
+is killed by a unit testbench in ``tests/mutants/``, and the fifth rests on
+an argument. You run them with
+
+.. code-block:: sh
+
+   make check-mutant-proofs
+
+which calls ``tests/mutants/run.sh``. Every testbench runs twice: on the RTL,
+where it must pass, and on a copy of one RTL file with the mutant applied,
+where it must report the fault in its own FAIL line. ``tests/mutants/mutate.py``
+makes the copy at run time from the current RTL and stops if the line that
+it changes is no longer there. The sign-off check runs only the top-level
+bench, so it still counts all five as survivors.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 22 26 52
 
    * - survivor
-     - reason
+     - killed by
+     - why the top-level bench cannot see it
    * - 0, ``corner_turn`` of lane 1: the macro is written for every pass-1
        sample, not only for the fourth of each index
+     - ``corner_turn_tb``, a unit test of the corner turn with its macro and
+       transpose, with pass 2 started as the sequencer starts it
      - A surplus write goes to the word being collected, which the write of
        its fourth sample then completes. A write meets a read only at the
        start of pass 2, while 28 samples of the last pass-1 group are still
        to come, and the 7 reads in those cycles are lost. All 7 belong to
-       pass-2 group 0, rows 0 to 3, which lie in the halo. Lane 1 carries no
-       forward round.
+       pass-2 transforms 0 to 3, which are image rows 0 to 3 in the halo.
+       Lane 1 carries no forward round, and the sequencer times pass 2 from
+       lane 0.
    * - 11, twiddle A of lane 1: the upper clamp of the imaginary part gives
        8,190 instead of 8,191 (described at the line of the lower clamp)
-     - Lane 1 carries only inverse rounds. Their first butterfly stage pairs
-       each in-band bin with a zero, which halves it, and no later step makes
-       a sample larger by more than a few counts. No sample at twiddle A
-       exceeds 8,192 x 1.414 / 2 = 5,793 in magnitude, so no product reaches
-       the clamp. The runs reach 2,100.
+     - ``multiplier_clamp_tb``, a unit test of ``complex_multiplier`` that
+       drives every clamp from both sides
+     - Lane 1 carries only inverse rounds, in which the first butterfly
+       stage pairs each in-band bin with a zero. Every part at twiddle A is
+       then at most 4,096 in magnitude, and the twiddle's two parts add up
+       to at most 5,792, so the imaginary product stays near 5,792 and never
+       reaches the clamp. The runs reach 2,100.
    * - 23, ``detect_accumulate``: bit 26 of accumulator slot 3 stuck at 0
+     - ``accumulator_range_tb``, a unit test of detect and accumulate over
+       four rounds with fields near full scale
      - The forward transform leaves at most 8,160\ :sup:`2` of energy in the
        spectrum, so the 256 in-band bins add up to at most 16 x 8,160 in
        magnitude. A kernel value is at most 2.83, so the field at a pixel is
@@ -631,12 +654,15 @@ catch it. The five survivors cannot be seen at the ports:
        stays below 8 x 361\ :sup:`2`, about 2\ :sup:`20`. The runs reach
        138,399, at the saturated pixels of ``shift_saturation``.
    * - 100, ``kernel_access``: the lane of an access is loaded in every cycle
+     - nothing, see below
      - The lane is read only in the READING state. The register interface
        loads a new command only while the request and the acknowledge are
        both low, and the core takes it two ``clk`` edges after the request
        rises at the earliest, so the command cannot change between its
        capture and the end of READING.
    * - 105, ``tile_buffer``: ``reading`` is never set
+     - ``tile_buffer_tb``, a unit test of the tile buffer that checks that a
+       tile being read is no longer offered
      - ``reading`` gates ``tile_waiting`` and the stall hold of the buffer
        being read. The sequencer looks at ``tile_waiting`` only while idle or
        at the end of a tile's last round, and the forward read ends about
@@ -644,6 +670,53 @@ catch it. The five survivors cannot be seen at the ports:
        buffer that is not held in a stall repeats the read of the same
        address or keeps its output, and it takes no write while it is read,
        so the pixels reach the transpose unchanged.
+
+These are the results of ``tests/mutants/run.sh``. The whole script takes
+about 3 seconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - testbench
+     - hold
+     - on the RTL
+     - on the mutant
+   * - ``corner_turn_tb``
+     - none, 25% of cycles
+     - 1,024 pass-2 samples right
+     - 28 samples wrong, ``pass1_written`` three cycles early
+   * - ``multiplier_clamp_tb``
+     - none
+     - 4,011 products right, 1,981 clamped at +8,191
+     - 1,981 products wrong
+   * - ``accumulator_range_tb``
+     - 25% of cycles
+     - 1,024 sums right, all at 2\ :sup:`26` or more
+     - 229 sums wrong
+   * - ``tile_buffer_tb``
+     - none, 25% of cycles
+     - 3,072 pixels right
+     - tile still offered in 3,048 cycles of its read, pixels right
+
+The kills of mutants 0, 11, 23 and 105 are unit kills. The reasons in the
+table above remain arguments at the ports, and none is proved. Note also
+that the pixels of ``tile_buffer_tb`` stay right on mutant 105 because the
+project's macro model keeps its read data while it is idle. The kit's model
+drives X after an idle cycle instead.
+
+Mutant 100 is a weakness, because neither a test nor a proof covers it. A
+miter of the register interface and the sequencer, the original against
+the mutant, with every datapath unit cut out and its outputs left free,
+fails after 40 steps when both clocks are free. In that trace a core reset
+shorter than an ``hclk`` period comes as a kernel access starts. The
+register interface ends the access with ERROR, but the core, already out of
+reset, takes the request that is still in its synchronizer, with the old
+command. The register interface then starts the next command while the core
+is in READING. The argument above holds only because ``clk`` runs four times
+as fast as ``hclk``, so that the core has finished before the core-reset
+flag falls on the ``hclk`` side. With ``hclk`` held to at most a third of
+the ``clk`` rate, the proof engine (PDR) had not decided after 20 minutes,
+so the miter is not part of the check.
 
 Limits
 ------
