@@ -106,14 +106,14 @@ module ahb_registers (
   assign tiles = core_reset ? 16'd0 : tiles_binary;
 
   // Kernel acknowledge
-  // Clear the acknowledge copy with the core reset, which also clears the
-  // acknowledge itself. A copy cleared by hresetn would show an idle handshake
-  // while the core still holds an old answer.
+  // The copy takes no reset, so that it always follows the core's acknowledge.
+  // A copy cleared by either reset would show an idle handshake while the core
+  // still holds an answer, and a new command could be loaded under it.
   logic acknowledge;
 
   synchronizer acknowledge_synchronizer (
     .clk      (hclk),
-    .reset    (core_reset),
+    .reset    (1'b0),
     .async_in (kernel_acknowledge),
     .sync_out (acknowledge)
   );
