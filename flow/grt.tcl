@@ -16,7 +16,9 @@ report_worst_slack -min
 # Repair limits, setup and hold on global-route wires at both corners
 # A small hold margin covers the changes of detailed routing, and the ECO stage pads the rest.
 global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup
 repair_timing -hold -hold_margin 3 -hold_missed_only
 detailed_placement

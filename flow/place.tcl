@@ -5,10 +5,14 @@ source flow/checks.tcl
 load_stage global
 
 # Buffer the ports, then repair slew, load and fan-out and legalize
-# The scan ports get their buffers when the chains are stitched.
+# The scan ports get their buffers when the chains are stitched. The functional constraints hold
+# scan_en and test_mode constant, so their case analysis is lifted for the repair, which would
+# otherwise leave the nets to the clock gates' test enables unbuffered.
 buffer_ports
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 
 # Repair setup at the slow corner, then legalize again

@@ -173,7 +173,7 @@ def main():
         square = db.Box(left, bottom, left + step * 6 // 10, bottom + step * 6 // 10)
         layer = {"macros": macro_layer, "stripes": stripe_layer}.get(key, layers.get(key))
         top.shapes(layer).insert(square)
-        top.shapes(text_layer).insert(db.Text(text, db.Trans(left + step, bottom + step * 3 // 10)))
+        top.shapes(text_layer).insert(db.Text(text, db.Trans(left + step, bottom + step // 10)))
     right = left + step * 9
 
     # Colour the layers and save the picture
@@ -187,7 +187,7 @@ def main():
     view.clear_layers()
     for key, layer, colour, pattern in (
             [(label, layers[label], colour, 0) for _, label, colour in entries]
-            + [("macros", macro_layer, 0x606060, 5), ("stripes", stripe_layer, 0x9db8e8, 9),
+            + [("macros", macro_layer, 0x606060, 5), ("stripes", stripe_layer, 0x5b7fd0, 9),
                ("outline", outline_layer, 0x000000, 1), ("text", text_layer, 0x000000, 1)]):
         properties = lay.LayerProperties()
         properties.source = f"{layout.get_info(layer).layer}/0@{index + 1}"

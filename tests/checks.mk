@@ -1,10 +1,11 @@
 # Project checks
 
 include tests/dft.mk
+include tests/mutants.mk
 
 .PHONY: check check-model check-unit check-four-state check-function
 
-CHECK_STEPS := check-model check-unit check-four-state check-function ci-flow ci-equiv ci-floorplan ci-early
+CHECK_STEPS := check-model check-unit check-mutant-proofs check-four-state check-function ci-flow ci-equiv ci-floorplan ci-early
 
 # Run every step, count passes and failures, and fail if any step failed
 check:

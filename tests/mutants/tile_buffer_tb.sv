@@ -21,9 +21,7 @@ module tile_buffer_tb;
   logic sample_first;
   logic [7:0] sample_pixel;
 
-  // The stream gate has had two names, so both are driven
   logic streams_open = 1'b1;
-  logic rst_n = 1'b1;
 
   logic [7:0] pixels [TILES][32][32];
   int stall_percent = 0;
