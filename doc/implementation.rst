@@ -184,8 +184,8 @@ Scan
 
 Every flip-flop but the five of the two reset synchronizers is swapped for a
 scan flip-flop after the floorplan. Eight chains are stitched after the clock
-tree, grouped by clock leaf: six of 2,144 and one of 2,141 flip-flops on
-``clk`` and one of 270 on ``hclk`` (record ``scan_after_tree``). Each scan
+tree, grouped by clock leaf: six of 2,144 and one of 2,143 flip-flops on
+``clk`` and one of 272 on ``hclk`` (record ``release_1_0``). Each scan
 output leaves through an AND gate with ``scan_en``, so that it is 0 in
 functional mode. Clock gates take ``test_mode`` as their test enable. The Test
 document describes the scan shift and reset simulations.

@@ -275,15 +275,19 @@ behind it is in reset.
      - what you must do
    * - ``rst_n`` low, ``hresetn`` high
      - ``tile_in_ready`` and ``image_out_valid`` fall at once, without a clock
-       edge. Tiles in flight are dropped. Kernels, eigenvalues,
+       edge, and the core registers take the reset two to three ``clk`` edges
+       later. Tiles in flight are dropped. Kernels, eigenvalues,
        ``OUTPUT_SHIFT`` and the ``hclk`` side keep their contents, and STATUS
-       stays readable with ``core_reset`` set.
+       stays readable, with ``core_reset`` set two to three ``hclk`` cycles
+       after ``rst_n`` falls. A pulse of any width is a full reset.
      - The streams carry no framing, so after release the rasterizer must start a new tile with the
        first beat that it offers, and the comparator must take the next beat
        as the first of an image. Restart the images that were in flight.
    * - ``rst_n`` released
-     - The core leaves reset two ``clk`` edges later and raises
-       ``tile_in_ready`` a few cycles after that if enable is set.
+     - The core leaves reset five to six ``clk`` edges later and raises
+       ``tile_in_ready`` a few cycles after that if enable is set. The stream
+       handshakes stay low until then. ``core_reset`` clears four to five
+       ``hclk`` cycles after release.
      - A beat offered in the first cycle after release waits for ready.
    * - ``hresetn`` low, ``rst_n`` high
      - The registers return to their reset values, so enable falls. The core
@@ -304,9 +308,10 @@ Scan
 ----
 
 Shift runs at 100 MHz on both clocks with ``scan_en`` and ``test_mode`` high.
-``test_mode`` drives the test enable of every clock gate and routes ``rst_n``
-around the reset synchronizer, so that the tester controls the core reset.
-Hold both low in functional use.
+``test_mode`` drives the test enable of every clock gate. ``rst_n`` reaches
+only the five unscanned flip-flops of the two reset synchronizers, so hold it
+high during a shift, and the retimed core reset is shifted like any other
+flip-flop. Hold ``scan_en`` and ``test_mode`` low in functional use.
 
 .. list-table::
    :header-rows: 1
@@ -325,16 +330,16 @@ Hold both low in functional use.
      - ``clk``
      - ``scan_in[6]``
      - ``scan_out[6]``
-     - 2,141
+     - 2,143
    * - 7
      - ``hclk``
      - ``scan_in[7]``
      - ``scan_out[7]``
-     - 270
+     - 272
 
-The chain lengths are those of record ``scan_after_tree``. The scan flip-flop
+The chain lengths are those of record ``release_1_0``. The scan flip-flop
 has only an inverted output, so a chain of odd length (chain 6) inverts what
-it shifts. The four flip-flops of the two reset synchronizers are not on a
+it shifts. The five flip-flops of the two reset synchronizers are not on a
 chain. Each scan output is gated with ``scan_en``, so it reads 0 in functional
 mode. No chain crosses between the clocks, and the chains contain no lockup
 latches. The Test document describes the shift simulation.

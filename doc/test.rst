@@ -1,7 +1,7 @@
 Scan and gate-level simulation
 ==============================
 
-The render engine is fully scanned. Every flip-flop except the four of the
+The render engine is fully scanned. Every flip-flop except the five of the
 reset synchronizers is an ASAP7 SDFH scan flop, and the flops are joined into
 eight chains. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``hclk``.
 The stitching step groups each chain by clock leaf after the clock tree, and
@@ -33,16 +33,16 @@ every gated branch of the tree runs during the shift.
      - ``clk``
      - ``scan_in[6]``
      - ``scan_out[6]``
-     - 2,141
+     - 2,143
    * - 7
      - ``hclk``
      - ``scan_in[7]``
      - ``scan_out[7]``
-     - 270
+     - 272
 
 The lengths are those of the chain listing that the stitching step writes
 (``build/flow/scan_chains.txt``), which gives every chain's flops in order
-from scan input to scan output. The 15,275 scan flops are split evenly over
+from scan input to scan output. The 15,279 scan flops are split evenly over
 the chains of each clock.
 
 SDFH has only an inverted output (QN), so every stage inverts what it shifts.
@@ -61,10 +61,14 @@ The following flops are not scanned:
 
    * - flop
      - reason
-   * - ``u_reset_synchronizer.stage1``, ``stage2``
-     - reset synchronizer of ``rst_n``, asynchronous reset (DFFASRHQNx1), no scan twin
-   * - ``u_ahb_registers.core_reset_synchronizer.stage1``, ``stage2``
-     - core reset seen on ``hclk``, the same cell
+   * - ``u_reset_synchronizer.stages[0]`` to ``stages[2]``
+     - reset synchronizer of ``rst_n`` on ``clk``, asynchronous reset
+       (DFFASRHQNx1), no scan twin
+   * - ``u_ahb_registers.core_reset_synchronizer.stages[0]``, ``stages[1]``
+     - reset synchronizer of ``rst_n`` on ``hclk``, the same cell
+
+The two-stage synchronizers behind them, which retime the core reset for the
+core and for the ``hclk`` status bit, are ordinary scan flops.
 
 A chain never ends on the first stage of a synchronizer, whose output would
 otherwise leave the block unsynchronized during a shift.
