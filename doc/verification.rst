@@ -603,19 +603,21 @@ cycles leaves those tags harmless, and the short resets of ``core_reset`` now
 catch it.
 
 Five mutants survive the top-level bench. Each of the first four below
-is killed by a unit testbench in ``tests/mutants/``, and the fifth rests on
-an argument. You run them with
+is killed by a unit testbench in ``tests/mutants/``, and the fifth is proved
+invisible at the ports of the RTL by a model check. You run them all with
 
 .. code-block:: sh
 
    make check-mutant-proofs
 
-which calls ``tests/mutants/run.sh``. Every testbench runs twice: on the RTL,
-where it must pass, and on a copy of one RTL file with the mutant applied,
-where it must report the fault in its own FAIL line. ``tests/mutants/mutate.py``
-makes the copy at run time from the current RTL and stops if the line that
-it changes is no longer there. The sign-off check runs only the top-level
-bench, so it still counts all five as survivors.
+which calls ``tests/mutants/run.sh`` for the unit kills and then the proof,
+which you can also run alone with ``make check-mutant-100-proof``. Every
+testbench runs twice: on the RTL, where it must pass, and on a copy of one
+RTL file with the mutant applied, where it must report the fault in its own
+FAIL line. ``tests/mutants/mutate.py`` makes the copy at run time from the
+current RTL and stops if the line that it changes is no longer there. The
+sign-off check runs only the top-level bench, so it still counts all five as
+survivors.
 
 .. list-table::
    :header-rows: 1
@@ -654,12 +656,13 @@ bench, so it still counts all five as survivors.
        stays below 8 x 361\ :sup:`2`, about 2\ :sup:`20`. The runs reach
        138,399, at the saturated pixels of ``shift_saturation``.
    * - 100, ``kernel_access``: the lane of an access is loaded in every cycle
-     - nothing, see below
-     - The lane is read only in the READING state. The register interface
-       loads a new command only while the request and the acknowledge are
-       both low, and the core takes it two ``clk`` edges after the request
-       rises at the earliest, so the command cannot change between its
-       capture and the end of READING.
+     - ``tests/mutants/kernel_lane_proof.sh``, a proof on the RTL, see below
+     - The lane is read only at the end of READING, and the command changes
+       only when the register interface starts a handshake. After a short
+       core reset the core can take a request again that it has already
+       answered. ``core_reset`` then holds off the next handshake until the
+       core has finished, as long as ``hclk`` runs at most a third as fast
+       as ``clk`` and every synchronizer takes exactly two edges.
    * - 105, ``tile_buffer``: ``reading`` is never set
      - ``tile_buffer_tb``, a unit test of the tile buffer that checks that a
        tile being read is no longer offered
@@ -704,19 +707,113 @@ that the pixels of ``tile_buffer_tb`` stay right on mutant 105 because the
 project's macro model keeps its read data while it is idle. The kit's model
 drives X after an idle cycle instead.
 
-Mutant 100 is a weakness, because neither a test nor a proof covers it. A
-miter of the register interface and the sequencer, the original against
-the mutant, with every datapath unit cut out and its outputs left free,
-fails after 40 steps when both clocks are free. In that trace a core reset
-shorter than an ``hclk`` period comes as a kernel access starts. The
-register interface ends the access with ERROR, but the core, already out of
-reset, takes the request that is still in its synchronizer, with the old
-command. The register interface then starts the next command while the core
-is in READING. The argument above holds only because ``clk`` runs four times
-as fast as ``hclk``, so that the core has finished before the core-reset
-flag falls on the ``hclk`` side. With ``hclk`` held to at most a third of
-the ``clk`` rate, the proof engine (PDR) had not decided after 20 minutes,
-so the miter is not part of the check.
+Mutant 100 is proved with ``tests/mutants/kernel_lane_proof.sh``, which
+takes about 30 seconds. The script builds a miter of the register interface
+and the sequencer, the RTL against a copy with the mutant applied. Every
+datapath unit is cut out. Its outputs become free inputs that both sides
+share, and every net into it is compared, as are the ports. A harness drives
+the clocks from the model checker's step of 0.5 ns. ``clk`` toggles at every
+step, and ``hclk`` keeps each level for at least three steps and for any
+number more. Every other input, ``rst_n`` and ``hresetn`` included, is free
+at every step. ABC first merges the registers that the two sides share by
+signal correspondence, which leaves 683 of 1,703 latches, and then proves
+the miter with PDR. The script passes only on ABC's ``Property proved`` and
+replays a counterexample into ``trace.vcd`` in its build folder.
+
+The proof rests on these assumptions:
+
+- ``hclk`` keeps each level for at least 1.5 ns, so it runs at most a third
+  as fast as ``clk``, at any phase, and it may slow down or stop. The
+  specification gives 250 MHz against 1 GHz, a quarter, so a third leaves
+  room for drift and for a duty cycle between 37.5% and 62.5%.
+- Every synchronizer passes a change in exactly two edges, as the RTL does in
+  every simulation, the top-level bench included. A first stage that goes
+  metastable and settles late is left out (see below).
+- Both sides start with every register at zero. The resets are free inputs,
+  so every state that a reset sequence reaches from there is covered. The
+  registers that take no reset hold commands and data, which are loaded
+  before they are read.
+- The cut units may drive any value in any cycle, which covers all that they
+  can do.
+
+You change the clocks and the synchronizers with ``LEVEL_STEPS``,
+``MAX_LEVEL_STEPS`` and ``SYNCHRONIZERS``, and the register interface with
+``REGISTER_INTERFACE`` (a file that replaces ``rtl/ahb_registers.sv``). These
+are the runs of the script. A step is half a ``clk`` period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``hclk`` levels
+     - synchronizers
+     - result
+   * - current
+     - at least 3 steps
+     - two edges
+     - proved, 27 s
+   * - ``5f4a816``, acknowledge copy cleared by ``core_reset``
+     - at least 3 steps
+     - two edges
+     - proved, 36 s
+   * - current
+     - at least 2 steps
+     - two edges
+     - outputs differ at step 95, 30 s
+   * - current
+     - free
+     - two edges
+     - outputs differ at step 49, 14 s
+   * - ``5f4a816``
+     - free
+     - two edges
+     - outputs differ at step 68, 14 s
+   * - current
+     - exactly 4 steps
+     - first stage may miss one edge
+     - outputs differ at step 95, 21 s
+   * - current
+     - at least 5 steps
+     - first stage may miss one edge
+     - proved, 35 s
+
+With both clocks free, sby's PDR alone finds a difference on the current RTL
+at step 38 after 76 seconds, and on ``5f4a816`` at step 41 after 71 seconds.
+A bounded run of the current RTL (ABC's ``bmc3``) was clean to step 29 after
+9 minutes and was then stopped. In both PDR traces ``core_reset`` withdraws
+a request after the core's synchronizer has caught it, and ``hclk`` runs fast
+enough for the register interface to load the next command before the core
+takes the old request. The copy of the acknowledge stays low throughout both,
+so the change that took its reset away does not bear on them. Every
+free-clock trace has ``hclk`` running faster than ``clk`` at some point, or
+``clk`` stopping, which the specification does not allow.
+
+A first stage that goes metastable can settle to the old value and pass a
+change one edge late. ``SYNCHRONIZERS=late`` replaces the two synchronizer
+modules with ``tests/mutants/late_synchronizer.sv`` and
+``tests/mutants/late_reset_synchronizer.sv``, whose first stage may miss a
+change at one edge but never at two in a row. With them the mutant can be
+seen even at exactly four ``clk`` periods to one ``hclk`` period:
+
+.. code-block:: sh
+
+   make check-mutant-100-proof SYNCHRONIZERS=late LEVEL_STEPS=4 MAX_LEVEL_STEPS=4
+
+In that trace the core has answered a kernel write when ``rst_n`` falls for
+0.5 ns. The core reset clears the core's acknowledge, and the core leaves
+reset while the request is still up, so it takes the same command again. On
+the ``hclk`` side the acknowledge copy ends the request and then falls, but
+the first stage of ``core_reset_state_synchronizer`` misses one edge. The
+register interface therefore starts the next queued write, which is for the
+other lane, while the core is in READING. The RTL still meets the
+specification, because ``core_reset`` rises on the edge that loads the new
+command and ends that access with ERROR, and the core writes the old slot
+value into the same word again. The mutant writes that word into the new
+command's lane instead. Two-edge synchronizers with ``hclk`` levels of at least two steps
+give the same sequence when ``hclk`` first runs at half the ``clk`` rate and
+then slows down. Mutant 100 is therefore equivalent to the RTL only as far
+as every crossing takes two edges, which is all that a simulation of the RTL
+can show, so no bench can kill it.
 
 Limits
 ------

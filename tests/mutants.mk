@@ -2,7 +2,15 @@
 
 MUTANT_BUILD_DIR ?= build/mutants
 
-.PHONY: check-mutant-proofs
+.PHONY: check-mutant-proofs check-mutant-100-proof
 
+# Run the unit kills and the kernel lane proof, and fail if either fails
 check-mutant-proofs:
-	MUTANT_BUILD_DIR=$(MUTANT_BUILD_DIR) sh tests/mutants/run.sh
+	@status=0; \
+	MUTANT_BUILD_DIR=$(MUTANT_BUILD_DIR) sh tests/mutants/run.sh || status=1; \
+	$(MAKE) --no-print-directory check-mutant-100-proof || status=1; \
+	exit $$status
+
+# About half a minute
+check-mutant-100-proof:
+	MUTANT_BUILD_DIR=$(MUTANT_BUILD_DIR) sh tests/mutants/kernel_lane_proof.sh
