@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work, by working
 concrete cases through it: ordinary operation, limits, errors and mode changes,
 and the budgets. A second review of the plan added three cases on the hold and
 the register interface, and a review of the frozen RTL added two on the core
-reset. A third came from a formal probe of a surviving mutant. Each row gives the failing case, its severity, the fix
+reset, and a third from a review prompted by a formal probe of a surviving
+mutant. Each row gives the failing case, its severity, the fix
 now in the specification or the reason for none, and the bench run or flow
 step that covers it. Bench runs are those of ``tb/tb_render_engine.sv``, named
 as in the Verification document.
@@ -205,17 +206,18 @@ as in the Verification document.
      - ``core_reset`` with ``rst_n`` pulses of two cycles, ``reset_phases``,
        and the register-interface unit test.
    * - S6
-     - medium
-     - A core reset shorter than an ``hclk`` period falls as a kernel access
-       starts. The core leaves reset and takes the request, which is still
-       up, while the register interface ends the access with ERROR. The
-       interface's copy of the acknowledge was cleared by the core reset, so
-       it showed an idle handshake and the next command could be loaded while
-       the core was still reading the old one, which then answered it. Found
-       by a bounded check with both clocks free; at the specified 4:1 ratio
-       it needs a narrow window.
-     - The acknowledge copy takes no reset and always follows the core's
-       acknowledge, so no command is loaded until the core has let its answer
-       go.
+     - low
+     - The register interface's copy of the kernel acknowledge was cleared by
+       ``core_reset``. When ``core_reset`` falls, the copy reads 0 for two
+       cycles whatever the core's acknowledge is, so a new handshake could
+       start while the core still held an answer. At the specified 4:1 clocks
+       the core has let every answer go long before ``core_reset`` falls, so
+       this needs ``hclk`` faster against ``clk`` than specified. It was
+       found in a review prompted by a bounded check of a surviving mutant;
+       the check's own trace needs ``hclk`` faster than ``clk`` and does not
+       involve the copy.
+     - The acknowledge copy takes no reset and follows the core's
+       acknowledge at any clock ratio.
      - ``reset_phases``, ``core_reset`` and the register-interface unit test;
-       the bounded check in the Verification document.
+       the proof of mutant 100 in the Verification document, which holds for
+       the RTL before and after the change.

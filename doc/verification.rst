@@ -602,7 +602,10 @@ changes clears only the valid tags of the detect pipeline. A reset of many
 cycles leaves those tags harmless, and the short resets of ``core_reset`` now
 catch it.
 
-Five mutants survive the top-level bench. Each of the first four below
+Five mutants survive the top-level bench. They are numbered as the sign-off
+mutants check numbers them for the final RTL, in which the tile buffer's
+mutant moved from 105 to 106 with the retimed core reset. Each of the first
+four below
 is killed by a unit testbench in ``tests/mutants/``, and the fifth is proved
 invisible at the ports of the RTL by a model check. You run them all with
 
@@ -663,7 +666,7 @@ survivors.
        answered. ``core_reset`` then holds off the next handshake until the
        core has finished, as long as ``hclk`` runs at most a third as fast
        as ``clk`` and every synchronizer takes exactly two edges.
-   * - 105, ``tile_buffer``: ``reading`` is never set
+   * - 106, ``tile_buffer``: ``reading`` is never set
      - ``tile_buffer_tb``, a unit test of the tile buffer that checks that a
        tile being read is no longer offered
      - ``reading`` gates ``tile_waiting`` and the stall hold of the buffer
@@ -701,9 +704,9 @@ about 3 seconds.
      - 3,072 pixels right
      - tile still offered in 3,048 cycles of its read, pixels right
 
-The kills of mutants 0, 11, 23 and 105 are unit kills. The reasons in the
+The kills of mutants 0, 11, 23 and 106 are unit kills. The reasons in the
 table above remain arguments at the ports, and none is proved. Note also
-that the pixels of ``tile_buffer_tb`` stay right on mutant 105 because the
+that the pixels of ``tile_buffer_tb`` stay right on mutant 106 because the
 project's macro model keeps its read data while it is idle. The kit's model
 drives X after an idle cycle instead.
 

@@ -56,7 +56,7 @@ MUTANTS = {
         ("      selected_lane  <= lane;\n", ""),
         ("  // Read the word, then answer", LANE_REGISTER),
     ]),
-    105: ("tile_buffer.sv", [
+    106: ("tile_buffer.sv", [
         ("        issuing <= 1'b1;\n        reading <= 1'b1;",
          "        issuing <= 1'b1;\n        reading <= 1'b0;"),
     ]),

@@ -87,9 +87,9 @@ kill_check accumulator_range 23 detect_accumulate.sv accumulator_range_tb \
   "tests/mutants/accumulator_range_tb.sv rtl/detect_accumulate.sv $wide $gate" \
   +seed=3 +stall=25
 
-# Mutant 105: tile buffer never marks a tile as being read
+# Mutant 106: tile buffer never marks a tile as being read
 for stall in 0 25; do
-  kill_check "tile_buffer_stall$stall" 105 tile_buffer.sv tile_buffer_tb \
+  kill_check "tile_buffer_stall$stall" 106 tile_buffer.sv tile_buffer_tb \
     "tests/mutants/tile_buffer_tb.sv rtl/tile_buffer.sv rtl/transpose_4x4.sv $narrow $gate" \
     +seed=3 "+stall=$stall"
 done
