@@ -49,9 +49,9 @@ export TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS RTL_FILES SDC NETLIST
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan power scan global place cts stitch grt route eco final gds views pictures
+.PHONY: all synth floorplan power scan global place cts stitch grt route eco hold_fast hold_slow final gds views pictures
 .PHONY: check-place check-final signoff signoff-timing macro-libs clean-flow versions
-.PHONY: ci-flow ci-results ci-equiv ci-early ci-floorplan equiv equiv-final probe cell-breakdown
+.PHONY: ci-flow ci-results ci-equiv ci-early ci-floorplan equiv equiv-final probe cell-breakdown record-figures
 .DELETE_ON_ERROR:
 
 all: gds
@@ -84,7 +84,7 @@ $(NETLIST): $(SUM_DIR)/synth.sum
 # Layout stages, each from the database of the one before
 # A stage fails on any constraint that names an object the design lacks, or selects nothing.
 UNMATCHED := \[WARNING STA-[0-9]+\] .*(not found|does nothing)
-run_stage = mkdir -p $(LOG_DIR) && $(PNR_RUN) -log $(LOG_DIR)/$(1).log flow/$(1).tcl > /dev/null || { tail -30 $(LOG_DIR)/$(1).log; exit 1; }; \
+run_stage = mkdir -p $(LOG_DIR) && $(PNR_RUN) -log $(LOG_DIR)/$(1).log flow/$(or $(2),$(1)).tcl > /dev/null || { tail -30 $(LOG_DIR)/$(1).log; exit 1; }; \
     if grep -E '$(UNMATCHED)' $(LOG_DIR)/$(1).log; then echo "constraints match nothing in the $(1) stage"; exit 1; fi
 
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -149,11 +149,35 @@ eco: $(FLOW_DIR)/eco.odb
 $(SUM_DIR)/eco.sum: flow/setup.tcl flow/checks.tcl flow/eco.tcl $(SDC) $(FLOW_DIR)/route.def FORCE
 	$(sum_inputs)
 $(FLOW_DIR)/eco.odb: export CORNERS = slow fast
+$(FLOW_DIR)/eco.odb: export ECO_STAGE = eco
+$(FLOW_DIR)/eco.odb: export ECO_FROM = route
+$(FLOW_DIR)/eco.odb: export ECO_REPAIR = setup hold
 $(FLOW_DIR)/eco.odb: $(SUM_DIR)/eco.sum
 	$(call run_stage,eco)
 
+# The last hold repairs, one corner a session as sign-off times them
+hold_fast: $(FLOW_DIR)/hold_fast.odb
+$(SUM_DIR)/hold_fast.sum: flow/setup.tcl flow/checks.tcl flow/eco.tcl $(SDC) $(FLOW_DIR)/eco.def FORCE
+	$(sum_inputs)
+$(FLOW_DIR)/hold_fast.odb: export CORNERS = fast
+$(FLOW_DIR)/hold_fast.odb: export ECO_STAGE = hold_fast
+$(FLOW_DIR)/hold_fast.odb: export ECO_FROM = eco
+$(FLOW_DIR)/hold_fast.odb: export ECO_REPAIR = hold
+$(FLOW_DIR)/hold_fast.odb: $(SUM_DIR)/hold_fast.sum
+	$(call run_stage,hold_fast,eco)
+
+hold_slow: $(FLOW_DIR)/hold_slow.odb
+$(SUM_DIR)/hold_slow.sum: flow/setup.tcl flow/checks.tcl flow/eco.tcl $(SDC) $(FLOW_DIR)/hold_fast.def FORCE
+	$(sum_inputs)
+$(FLOW_DIR)/hold_slow.odb: export CORNERS = slow
+$(FLOW_DIR)/hold_slow.odb: export ECO_STAGE = hold_slow
+$(FLOW_DIR)/hold_slow.odb: export ECO_FROM = hold_fast
+$(FLOW_DIR)/hold_slow.odb: export ECO_REPAIR = hold
+$(FLOW_DIR)/hold_slow.odb: $(SUM_DIR)/hold_slow.sum
+	$(call run_stage,hold_slow,eco)
+
 final: $(FLOW_DIR)/final.odb
-$(SUM_DIR)/final.sum: flow/setup.tcl flow/checks.tcl flow/final.tcl $(SDC) $(FLOW_DIR)/eco.def FORCE
+$(SUM_DIR)/final.sum: flow/setup.tcl flow/checks.tcl flow/final.tcl $(SDC) $(FLOW_DIR)/hold_slow.def FORCE
 	$(sum_inputs)
 $(FLOW_DIR)/final.odb: export CORNERS = slow fast
 $(FLOW_DIR)/final.odb: $(SUM_DIR)/final.sum
@@ -167,6 +191,10 @@ gds: $(FLOW_DIR)/final.gds
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 	python3 flow/gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --cells $(GDS_CELLS) --out $@
+
+# Record the main figures of the last whole sign-off run, which its record check compares
+record-figures:
+	python3 scripts/record_figures.py --report build/signoff/$(TOP)/report.json --out runs/signoff.csv
 
 # Placed-cell breakdown of the final layout for the Implementation document
 RECORD ?= signoff_final

@@ -2,7 +2,8 @@
 
 source flow/setup.tcl
 source flow/checks.tcl
-load_stage route 1
+set stage $::env(ECO_STAGE)
+load_stage $::env(ECO_FROM) 1
 set block [ord::get_db_block]
 
 # Time the routed block on its own extraction at both corners
@@ -12,8 +13,12 @@ proc read_extraction {name} {
     foreach corner $::corners {
         read_spef -corner $corner $::env(FLOW_DIR)/$name.spef
     }
+
+    # Read the constraints again, so that the port delays count from the register nearest the mean
+    # arrival on these wires, as sign-off picks it, not on the wires of the last estimate
+    read_sdc $::env(SDC)
 }
-read_extraction eco_before
+read_extraction ${stage}_before
 report_tns
 report_wns
 report_worst_slack -min
@@ -25,10 +30,16 @@ foreach inst [$block getInsts] {
 
 # Repair setup, then hold with a margin of 5 ps
 # The margin is for the processor's flat timing, which read hold a few ps worse than the block
-# alone. Ends that meet it are left as they are.
+# alone. Ends that meet it are left as they are. The last hold passes run one corner a session,
+# because the port delays count from a register that the constraints pick for the corners loaded,
+# and with both corners that register's arrival is not either corner's mean.
 global_route -start_incremental
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 5 -hold_missed_only
+if {"setup" in $::env(ECO_REPAIR)} {
+    repair_timing -setup -skip_pin_swap
+}
+if {"hold" in $::env(ECO_REPAIR)} {
+    repair_timing -hold -hold_margin 5 -hold_missed_only
+}
 
 # Legalize only new and resized cells
 # The other cells are locked for the call, so that their wires stay where they are.
@@ -68,19 +79,19 @@ puts "the repair touched [dict size $touched] nets"
 global_route -end_incremental
 
 # Route the touched nets again
-detailed_route -output_drc $::env(FLOW_DIR)/eco_drc.rpt -verbose 1
-check_antennas -report_file $::env(FLOW_DIR)/eco_antennas.txt
+detailed_route -output_drc $::env(FLOW_DIR)/${stage}_drc.rpt -verbose 1
+check_antennas -report_file $::env(FLOW_DIR)/${stage}_antennas.txt
 check_supplies 1
-save_stage eco
+save_stage $stage
 
 # Report timing after the ECO
-read_extraction eco
+read_extraction $stage
 report_clock_skew
 report_tns
 report_wns
 report_worst_slack -min
 report_design_area
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} \
-    > $::env(FLOW_DIR)/eco_timing.txt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $::env(FLOW_DIR)/eco_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_DIR)/eco_limits.txt
+    > $::env(FLOW_DIR)/${stage}_timing.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $::env(FLOW_DIR)/${stage}_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_DIR)/${stage}_limits.txt

@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 source flow/checks.tcl
-load_stage eco 1
+load_stage hold_slow 1
 
 # Fill the gaps in the rows
 # Plain fillers only, because decap cells put M1 beside wires that are already routed.
@@ -22,6 +22,7 @@ write_spef $::env(FLOW_DIR)/final.spef
 foreach corner $corners {
     read_spef -corner $corner $::env(FLOW_DIR)/final.spef
 }
+read_sdc $::env(SDC)
 report_clock_skew
 report_tns
 report_wns

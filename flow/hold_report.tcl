@@ -4,6 +4,7 @@ source flow/setup.tcl
 load_stage $::env(HOLD_STAGE) 1
 if {[info exists ::env(HOLD_SPEF)]} {
     read_spef $::env(HOLD_SPEF)
+    read_sdc $::env(SDC)
 } else {
     estimate_parasitics -placement
 }
