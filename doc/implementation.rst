@@ -14,9 +14,9 @@ The first full-size synthesis at two lanes gave 52,476 cells, 14,787 of them
 registers, with 8,196 um2 of standard cells and 9,129 um2 of macros (record
 ``first_placement``). Three lanes gave 75,346 cells. Two lanes come nearest to
 the planned 50,000 placed cells, so ``LANES`` is 2, with eight macros. The
-final RTL synthesizes to 53,773 cells, and the routed block holds 61,202 with
-the clock tree, hold buffers, port buffers and taps (record
-``signoff_final``).
+final RTL synthesizes to 53,964 cells, and the routed block holds 62,522
+placed cells with the clock tree, repairs, port buffers and taps (record
+``release_1_0``, broken down under Placed cells).
 
 At two lanes a tile takes five rounds of ``2048 + G`` cycles. The corner turn
 starts pass 2 once index 3 of the last pass-1 group has been written, which
@@ -159,15 +159,55 @@ output about 60 ps and its setup about 25 ps, and the 5% derate about 40 ps of a
 full path. Every unit is pipelined to that budget. The tightest path is the
 product stage of the FFT's twiddle multipliers, a full 14x14 signed multiply
 of about 925 ps of data path, which closes by sizing and SLVT cells. At
-sign-off the worst setup slack is +33.3 ps (FFT stage 3 to stage 4), with the
-twiddle product and the detect squarer at +40 ps, and the worst hold slack at
-the fast corner is +9.96 ps (record ``signoff_final``). SLVT cells are 8.8% of
-all cells, against the limit of 32%.
+sign-off the worst setup slack is +47.2 ps at SS, into a twiddle product of
+lane 0's FFT, and the worst hold slack is +4.0 ps at FF, on a scan path that
+the functional mode also times (record ``release_1_0``). SLVT cells are 10.8%
+of all cells, against the limit of 32%.
 
 The port budgets leave 600 ps inside the block for ``tile_in_*``, 500 ps for
 ``image_out_*`` and 2.2 ns for ``ahb_*``. ``image_out_ready`` goes to the skid
-buffer's read pointer and to the registered stall alone, and every output is
-driven from a register.
+buffer's read pointer and to the registered stall alone. Every output is
+driven from a register, ``tile_in_ready`` and ``image_out_valid`` through one
+AND gate with the core reset.
+
+Placed cells
+------------
+
+The routed block of release 1.0 holds these cells, counted from the final DEF
+by ``make cell-breakdown`` (fill cells left out, macros apart):
+
+.. include:: cell_breakdown.rst
+
+.. image:: layout.png
+   :width: 500
+   :alt: Routed layout of the render engine
+
+The routed block of record ``release_1_0``, with the wires of M2 to M7: the
+tile buffers and mask spectrum on the west edge, lane 0 north and lane 1
+south, the accumulator on the east edge and the control logic at the centre
+of the south edge. The M7 stripes kept free for the processor's buses run
+from south to north.
+
+Hold buffers
+------------
+
+An SRAM input holds for 50 ps after the macro's clock, and the macros' typical
+view is derated by 10%. Balanced with its input registers, each macro missed
+hold on every pin by up to 27 ps, and the first layouts took about three
+buffers a pin, 3,000 of the 4,466 hold buffers of record ``signoff_final``.
+After the tree is built, the flow moves each SRAM's clock gate two levels up
+the tree, which clocks the macro about 40 ps ahead of its input registers and
+meets that hold with wire. The write paths into a macro are short, and its
+read path gains the time.
+
+The repairs then pad hold only where it misses: to 0 ps at the tree, 3 ps at
+global routing and 5 ps at the ECO, and the last two ECO passes run one corner
+a session, as sign-off times it. The 5 ps are kept for the processor's flat
+timing, which can read hold a few ps worse than the block alone. The record
+``hold_buffers`` gives the classes of endpoints before and after. The 284
+hold buffers of release 1.0 are mostly on the tile input (the specified hold
+window of 0 ps after the mean clock arrival, against beat registers clocked
+up to about 20 ps later) and on scan paths between clock leaves.
 
 Routing layers
 --------------

@@ -10,7 +10,7 @@ distribution buses through the M7 stripes that it leaves open, and time it
 with its Liberty views.
 
 Every figure below names the run record that made it. The figures of record
-``signoff_final`` come from the layout that passed sign-off. The generated
+``release_1_0`` come from the layout of release 1.0, which passed sign-off. The generated
 tables are rebuilt from any layout with ``make integration-tables``.
 
 Hand-off views
@@ -49,11 +49,11 @@ cell Liberty.
 
 The netlist is written from the final DEF with the fill, tap and other cells
 without a signal pin left out, exactly as sign-off exports it for its
-equivalence and LVS checks. On record ``signoff_final`` the file was compared
+equivalence and LVS checks. On record ``release_1_0`` the file was compared
 with sign-off's own export and was equal byte for byte. Read with the SPEF, it
-has parasitics on every net that the routed database has them on. The 126
-drivers without any are outputs that nothing reads, such as unused SRAM read
-bits, which have no wire.
+has parasitics on every net that the routed database has them on. Outputs
+that nothing reads, such as unused SRAM read bits, have no wire and so no
+parasitics.
 
 Each Liberty view is written in a session of its own, because with several
 corners loaded every view gets the slow corner's clock-to-output. The views
@@ -64,7 +64,7 @@ Outline and pins
 ----------------
 
 The die is a rectangle with its origin at the lower left corner, and the LEF
-has its origin at the same corner (record ``signoff_final``):
+has its origin at the same corner (record ``release_1_0``):
 
 .. include:: layout_figures.rst
    :start-after: .. part outline
@@ -101,7 +101,7 @@ buses, in stripes that run across the whole die from south to north. The LEF
 has no M7 obstruction inside them, and the block has no wire or via on M7
 there. Route the buses only in these stripes. M8 and M9 carry the block's
 power mesh, so no other signal of yours crosses the block (record
-``signoff_final``):
+``release_1_0``):
 
 .. include:: layout_figures.rst
    :start-after: .. part stripes
@@ -111,7 +111,7 @@ Power
 -----
 
 The block's supply pins are its M9 straps, which run from south to north
-(record ``signoff_final``):
+(record ``release_1_0``):
 
 .. include:: layout_figures.rst
    :start-after: .. part straps
@@ -125,9 +125,9 @@ M2 rails, M5 and M6 straps, M7 straps between the reserved stripes, and an M8
 and M9 mesh) reaches every cell and macro from the M9 straps, so no connection
 below M9 is needed.
 
-The block drew 34.6 mW on the sustained workload at the typical corner, with
+The block drew 34.7 mW on the sustained workload at the typical corner, with
 each 256x128 macro counted at 1.5 mW and each 256x32 at 0.5 mW (record
-``signoff_final``). The static IR drop of each rail is limited to 3%, and the
+``release_1_0``). The static IR drop of each rail is limited to 3%, and the
 drops of the block and the processor add. The block takes half of that limit,
 1.5% (10.5 mV at 0.7 V), from its M9 straps to its cells, and leaves 1.5% to
 the processor's grid, bumps and package up to the straps.
@@ -139,13 +139,13 @@ the processor's grid, bumps and package up to the straps.
      - drop in the block
      - share of the block
    * - VDD
-     - 6.96 mV (0.99%)
+     - 6.79 mV (0.97%)
      - 1.5%
    * - VSS
-     - 9.45 mV (1.35%)
+     - 8.89 mV (1.27%)
      - 1.5%
 
-These drops (record ``signoff_final``) rest on assumed bumps: 16 um bumps on a
+These drops (record ``release_1_0``) rest on assumed bumps: 16 um bumps on a
 50 um grid for each rail, the two grids offset by 25 um, each bump moved onto
 the nearest M9 strap of its rail and feeding it at the middle and both ends of
 its pad (48 VDD and 27 VSS feed points). If your bumps sit further from the
@@ -192,20 +192,24 @@ one corner a session, at the block's rising-edge flip-flops, from an ideal
 edge at the clock port and with the block's 5% derate. The earliest figure is
 the early (derated) arrival, the latest the late arrival, and the mean lies
 midway between the two, averaged over the registers (record
-``signoff_final``):
+``release_1_0``):
 
 .. include:: layout_figures.rst
    :start-after: .. part clocks
    :end-before: .. end clocks
 
 Sign-off counts its mean arrival from the input of the BUFx2 cell that drives
-each clock port in the block's constraints, and gives 243 ps on ``clk`` and
-86 ps on ``hclk`` at SS (record ``signoff_final``).
+each clock port in the block's constraints, and gives 249 ps on ``clk`` and
+89 ps on ``hclk`` at SS (record ``release_1_0``).
 
 The Liberty views give the insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk`` and ``hclk``, tabulated against the
 clock's input slew. They hold the earliest and latest arrival without the
-derate (the last two columns, at zero slew): 196.33 ps / 0.95 = 206.66 ps.
+derate (the last two columns, at zero slew): 153.36 ps / 0.95 = 161.43 ps.
+The earliest arrivals are at the eight SRAM macros, whose clock gates hang two
+levels up the tree so that the macros are clocked ahead of their input
+registers (Implementation document, Hold buffers). The flip-flops spread far
+less, as the mean shows.
 Every other arc of the views counts from the clock port and contains the
 insertion. A clock-to-output arc runs from the edge at ``clk`` to the output
 pin, and a setup or hold arc is referred to the edge at ``clk``. With
@@ -217,7 +221,7 @@ Because the port budgets count from the mean arrival at the block's registers,
 the block's registers must be clocked at the same time as the rasterizer's and
 the comparator's. Balance your tree so that the edge reaches the block's
 ``clk`` pin earlier than those registers' clock pins by the mean insertion,
-about 228 ps at SS and 139 ps at FF. The same holds for ``hclk`` and the
+about 233 ps at SS and 145 ps at FF. The same holds for ``hclk`` and the
 AHB-Lite master.
 
 Liberty views against the routed timing
@@ -231,7 +235,7 @@ uncertainty set to 0, and port delays counted from the clock port. A
 clock-to-output arc is the latest or earliest arrival at the worst output
 after the edge at the clock port. A setup arc is how long before the
 capturing edge the data must arrive at the worst input, and a hold arc how
-long after the edge it must stay (record ``signoff_final``):
+long after the edge it must stay (record ``release_1_0``):
 
 .. include:: layout_figures.rst
    :start-after: .. part arcs
@@ -242,10 +246,11 @@ hold arcs already contain the derate of the block's clock paths. The two sides
 agree, as in the table, only when the 5% cell derate of the block's
 constraints is applied to the block's instance. Apply your on-chip variation
 derate of cell delays to the block as to every other cell. Without it the
-clock-to-output arcs come out 5% short (28 ps at SS on ``image_out_data``).
+clock-to-output arcs come out 5% short (28 ps at SS on ``image_out_data``,
+record ``release_1_0``).
 
 The target fails when any arc differs by more than 5 ps. The measured
-differences are under 0.5 ps and come from the interpolation of the Liberty
+differences are under 0.6 ps and come from the interpolation of the Liberty
 tables. A tolerance below the 8 ps of hold uncertainty keeps a model error
 from hiding a hold miss that the uncertainty does not cover. A relative
 tolerance of 5% would allow 30 ps on the clock-to-output of ``image_out_data``,
@@ -366,7 +371,7 @@ Each check of the views fails on a bad input of its own
    * - Liberty arcs
      - every arc of the table within 5 ps
      - the SS view measured as the FF view
-     - fails, ``image_out_data`` clock-to-output 248.5 ps too long
+     - fails, ``image_out_data`` clock-to-output 245.9 ps too long
 
 The abstract's stripes are opened by cutting the M7 obstructions at the
 stripes of the DEF, and the step fails if an obstruction or a pin is left in a

@@ -557,8 +557,9 @@ unless the row names Verilator.
 Coverage and mutants
 --------------------
 
-These are the results of the following command, run on a clean checkout of
-commit ``bdcda89``:
+These are the results of the sign-off run of the final RTL (record
+``signoff_closure``, second run, commit ``fa5bccc``). The checks alone run
+with:
 
 .. code-block:: sh
 
@@ -572,10 +573,10 @@ commit ``bdcda89``:
      - result
    * - lines reached
      - 90%
-     - 99.4% (706 of 710)
+     - 99.2% (706 of 712)
    * - branches reached
      - 90%
-     - 99.7% (338 of 339)
+     - 99.4% (340 of 342)
    * - mutants caught, all modules
      - 26 of 30
      - 27 of 30
@@ -583,9 +584,13 @@ commit ``bdcda89``:
      - 14 of 20
      - 18 of 20, one more set aside by rule
 
-The one branch not reached, with its four lines, is the core's own refusal of
-a kernel access when it is not stopped. It backs up the refusal on the
-``hclk`` side and cannot be reached while that side works.
+Two branches are not reached. One, with its four lines, is the core's own
+refusal of a kernel access when it is not stopped. It backs up the refusal on
+the ``hclk`` side and cannot be reached while that side works. The other, with
+two lines, is the ERROR of a kernel access that was queued after a fabric
+reset and leaves the queue while the core is in reset or not stopped. No run
+makes a core reset or an enable meet a queued access, so that path is not
+tested.
 
 The mutant check flattens the RTL and simulates the macros with the project's
 models. It needs no ``[[mutants.keep]]`` entry. If the design fails there with

@@ -139,3 +139,33 @@ is in this folder, named in the first column.
      - none
      - 0
      - 58.2%
+   * - ``hold_buffers``
+     - ``74372e0``
+     - fixed outline to GDS, flow reports (run ``hold_closure``)
+     - 57,464 placed
+     - 0 (flow)
+     - 0
+     - +5.11 (flow)
+     - 0.1% of the die over 100% before repair
+     - 0
+     - 57.5%
+   * - ``signoff_closure``
+     - ``74372e0``
+     - full sign-off, failed on slew and record
+     - 57,464 placed
+     - +35.9
+     - 0
+     - +0.2
+     - none
+     - 0
+     - 57.3%
+   * - ``signoff_closure``
+     - ``fa5bccc``
+     - full sign-off, record open
+     - 57,225 placed
+     - +47.2
+     - 0
+     - +4.0
+     - none
+     - 0
+     - 57.2%
