@@ -159,9 +159,9 @@ output about 60 ps and its setup about 25 ps, and the 5% derate about 40 ps of a
 full path. Every unit is pipelined to that budget. The tightest path is the
 product stage of the FFT's twiddle multipliers, a full 14x14 signed multiply
 of about 925 ps of data path, which closes by sizing and SLVT cells. At
-sign-off the worst setup slack is +47.2 ps at SS, into a twiddle product of
-lane 0's FFT, and the worst hold slack is +4.0 ps at FF, on a scan path that
-the functional mode also times (record ``release_1_0``). SLVT cells are 10.8%
+sign-off the worst setup slack is +47.2 ps at SS, into a product register of
+lane 1's kernel multiplier, and the worst hold slack is +4.0 ps at FF, on a
+scan path that the functional mode also times (record ``release_1_0``). SLVT cells are 10.8%
 of all cells, against the limit of 32%.
 
 The port budgets leave 600 ps inside the block for ``tile_in_*``, 500 ps for

@@ -169,3 +169,13 @@ is in this folder, named in the first column.
      - none
      - 0
      - 57.2%
+   * - ``release_1_0``
+     - ``6a5c143``
+     - clean checkout to GDS, views and full sign-off, ``SIGNOFF PASS``
+     - 57,225 placed
+     - +47.2
+     - 0
+     - +4.0
+     - none
+     - 0
+     - 57.2%

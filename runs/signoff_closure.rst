@@ -7,7 +7,7 @@ reset_phases bench run added (``de14f15``), on the layout of record
 gates moved up the tree and the lower hold margins. It ended with
 ``SIGNOFF FAIL``:
 
-.. code-block:: none
+.. code-block:: text
 
     FAIL  electrical   11 of 13 items passed, 376 s
             fail slew/func/SS: 4 pins over; worst u_mask_spectrum.u_word_gate.u_cell/SE 0.3217 ns
@@ -59,7 +59,7 @@ Second run
 ``make signoff`` was run again in the working tree at commit ``fa5bccc``, on
 the layout that those fixes and the acknowledge change (``6818df1``) gave:
 
-.. code-block:: none
+.. code-block:: text
 
     PASS  electrical   13 of 13 items passed, 384 s
     PASS  slack        42 of 42 items passed, 399 s

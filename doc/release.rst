@@ -1,0 +1,134 @@
+Release 1.0
+===========
+
+Release 1.0 of the render engine is commit ``6a5c143``. It is the flat ASAP7
+hard macro ``render_engine`` at two lanes and 1.0 GHz, on the frozen outline
+of 191.592 x 186.300 um, with the RTL, reference model, testbench,
+constraints by mode, layout flow, sign-off configuration, documents and run
+records that built it. ``make signoff`` and ``make views`` from a clean
+checkout of that commit, with an empty build folder and an empty ``HOME``,
+rebuilt the block to GDS and every hand-off view and ended with
+``SIGNOFF PASS`` (record ``release_1_0``).
+
+Views
+-----
+
+``make views`` writes the views into ``build/flow/views`` from the final
+layout, building the flow first where it is out of date. The Integration
+document tells how to use them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+     - how it is built
+   * - ``render_engine.gds``
+     - layout
+     - the final DEF streamed with the kit's cell layouts by ``flow/gds.py``
+       (KLayout); the macros stay black boxes
+   * - ``render_engine.lef``
+     - abstract with the M7 stripes open
+     - written by the layout tool from the final database
+       (``flow/views.tcl``), the stripes opened by ``flow/open_stripes.py``
+       and the result held to the GDS's outline and pins by
+       ``flow/check_abstract.py``
+   * - ``render_engine_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing views
+     - written by the layout tool, one corner a session, from the functional
+       constraints without ``set_driving_cell`` (``flow/views.tcl``); the SS
+       and FF views are compared with the routed timing on 16 arcs by
+       ``flow/view_arcs.tcl`` and ``flow/compare_arcs.py``
+   * - ``render_engine.v``, ``render_engine.pg.v``
+     - netlist, without and with supplies
+     - written from the final DEF by ``flow/view_netlist.tcl``, as sign-off
+       exports it for its equivalence and LVS checks; ``make equiv-final``
+       proves it equal to the RTL
+   * - ``render_engine.spef``
+     - parasitics
+     - the final extraction; the kit has one set of extraction rules, so one
+       SPEF serves every corner
+   * - ``render_engine_func.sdc``, ``_shift.sdc``
+     - constraints by mode
+     - written by the layout tool from ``constraints/func.sdc`` and
+       ``constraints/shift.sdc`` (``flow/views.tcl``)
+   * - ``render_engine_arcs.txt``
+     - Liberty arcs against the routed timing
+     - ``flow/compare_arcs.py``, failing above 5 ps
+
+Sign-off run
+------------
+
+The run of record ``release_1_0`` built this commit from a clean checkout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - specification
+     - release 1.0
+   * - tile period, output always ready
+     - at most 11,520 cycles
+     - 10,871
+   * - setup slack at SS, TT and FF
+     - no negative slack at 1.0 GHz and 250 MHz
+     - +47.2, +195.2 and +251.7 ps (estimate where a path touches an SRAM)
+   * - hold slack at SS, TT and FF
+     - no negative slack, with 8 ps of uncertainty
+     - +16.3, +8.8 and +4.0 ps (estimate where a path touches an SRAM)
+   * - die
+     - at most 35,700 um2, aspect at most 1.5
+     - 35,693.6 um2, 191.592 x 186.300 um, 1.028
+   * - cells
+     - about 50,000 placed
+     - 53,964 synthesized, 57,225 placed, 5,297 taps and end caps
+   * - static IR drop
+     - at most 3% per rail
+     - 1.27% (estimate, assumed bumps and specified macro power)
+   * - power, sustained workload at TT
+     - 
+     - 34.7 mW (estimate, specified macro power)
+   * - DRC, LVS, router markers
+     - clean
+     - 0, clean, 0
+   * - coverage, mutants
+     - 90% of lines and branches; 85% and 70% of mutants
+     - 99.2% and 99.4%; 27 of 30 and 18 of 20
+
+``make signoff`` ended with ``SIGNOFF PASS``, 28 checks passed, with the lock
+check not applicable in the clone because the locked limits were not beside
+it. The project's floorplan check (11 of 11), the scan shift and reset
+simulations, the equivalence of the hand-off netlist with the RTL, the Liberty
+arc comparison (16 arcs within 5 ps) and the view checks on their bad inputs
+passed. The record ``release_1_0`` has the report lines, and
+``runs/signoff.csv`` the recorded figures, which the run matched (record, 19 of
+19). The whole run took 31 minutes at 8 threads. The test command passed on
+the same commit.
+
+Open and assumed
+----------------
+
+- The static IR drop rests on an assumed bump map: 16 um bumps on a 50 um
+  grid for each rail, moved onto the block's M9 straps. The processor's bump
+  data must replace it, and the block's share of the 3% is 1.5%.
+- The SRAM macros have a typical timing view only, derated by 10% at every
+  corner, and a specified power of 1.5 and 0.5 mW. Every timing figure of a
+  path through a macro, the power and the IR drop are estimates.
+- The worst hold slack is +4.0 ps at FF. The processor's flat timing may read
+  a few ps worse.
+- The stream handshakes fall with ``rst_n`` without a clock edge, so the
+  rasterizer and the comparator must share that reset.
+- Mutant survivors of the top-level bench: four are killed by unit tests, and
+  mutant 100 is proved invisible at the ports with ideal two-edge
+  synchronizers and ``hclk`` at most a third of ``clk``. At exactly 4:1 with a
+  synchronizer that settles one edge late, the proof finds a difference
+  between the RTL and the mutant, in which the RTL still stays within its
+  specification.
+- Two coverage branches are not reached: the core's own refusal of a kernel
+  access, which backs up the ``hclk`` side, and the ERROR of a queued kernel
+  access that meets a core reset or an enable.
+- Three lanes are supported in the RTL, but not tested or laid out.
+- The scan outputs are gated with ``scan_en``, so a tester must hold it high
+  to read a chain. ``rst_n`` must stay high during a shift.
+- The LEF's open M7 stripes were checked against the DEF and the GDS, with no
+  route of a top level through them.
