@@ -188,7 +188,8 @@ Clock insertion
 ~~~~~~~~~~~~~~~
 
 The clock insertion delay is measured on the routed database with its SPEF,
-one corner a session, at the block's rising-edge flip-flops, from an ideal
+one corner a session, at the block's rising-edge flip-flops and its eight
+SRAM macros (counted as registers in the table), from an ideal
 edge at the clock port and with the block's 5% derate. The earliest figure is
 the early (derated) arrival, the latest the late arrival, and the mean lies
 midway between the two, averaged over the registers (record

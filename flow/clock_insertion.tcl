@@ -10,14 +10,13 @@ design_settings
 set_propagated_clock [all_clocks]
 read_spef $::env(FLOW_DIR)/final.spef
 
-# Take the rising-edge flip-flops of each clock, without macros and clock gates
+# Take the rising-edge flip-flops and SRAM macros of each clock, without clock gates
 set handle [open $::env(CLOCK_OUT) w]
 foreach clock {clk hclk} {
     set early {}
     set late {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set cell [$pin instance]
-        if {[get_property $cell is_macro]} continue
         set outputs [get_pins -of_objects $cell -filter "direction == output"]
         if {1 in [lmap output $outputs { sta::is_clock $output }]} continue
         lappend early [get_property $pin arrival_min_rise]
