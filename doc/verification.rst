@@ -816,7 +816,9 @@ register interface therefore starts the next queued write, which is for the
 other lane, while the core is in READING. The RTL still meets the
 specification, because ``core_reset`` rises on the edge that loads the new
 command and ends that access with ERROR, and the core writes the old slot
-value into the same word again. The mutant writes that word into the new
+value into the same word again. Whether the new command can change on the
+very edge at which the core takes the old request, which would capture a
+mixed command, was not checked. The mutant writes that word into the new
 command's lane instead. Two-edge synchronizers with ``hclk`` levels of at least two steps
 give the same sequence when ``hclk`` first runs at half the ``clk`` rate and
 then slows down. Mutant 100 is therefore equivalent to the RTL only as far
