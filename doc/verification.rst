@@ -587,10 +587,18 @@ with:
 Two branches are not reached. One, with its four lines, is the core's own
 refusal of a kernel access when it is not stopped. It backs up the refusal on
 the ``hclk`` side and cannot be reached while that side works. The other, with
-two lines, is the ERROR of a kernel access that was queued after a fabric
-reset and leaves the queue while the core is in reset or not stopped. No run
-makes a core reset or an enable meet a queued access, so that path is not
-tested.
+two lines, is the ERROR of a kernel access that is still queued in the
+register interface when ``core_reset`` rises, or that leaves the queue after a
+fabric reset while the core is not stopped. An access stays queued until the
+handshake before it is idle and, after a fabric reset, until ``stopped`` has
+crossed. No run of the top-level bench makes a core reset or an enable meet a
+queued access, so the bench still does not reach it. The register interface's
+unit testbench, ``ahb_registers_tb`` (``make check-unit``), covers it in the
+cases "core reset meets a kernel access queued after a fabric reset" and
+"enable meets a kernel access queued after a fabric reset". They check the
+two-cycle ERROR, every kernel word and the access after the reset ends or
+enable falls again. A Verilator line-coverage build of that testbench executes
+both lines.
 
 The mutant check flattens the RTL and simulates the macros with the project's
 models. It needs no ``[[mutants.keep]]`` entry. If the design fails there with

@@ -420,6 +420,40 @@ module ahb_registers_tb;
     expect_command(write, index, bin, word, 1'b0);
   endtask
 
+  // Queued kernel access that ends with ERROR
+  task automatic expect_queued_error(input response_t response, input string what);
+    check(response.done, {what, ": no response"});
+    check(response.error, {what, ": OKAY, expected ERROR"});
+    check(response.waits > 0, {what, ": ERROR with no wait state, so the access was never queued"});
+  endtask
+
+  // Compare every kernel word with the reference
+  task automatic check_banks(input string what);
+    int differences = 0;
+    for (int k = 0; k < 8; k++) begin
+      for (int b = 0; b < 256; b++) begin
+        if (core.banks[k][b] !== model_banks[k][b]) begin
+          differences++;
+          if (differences <= 4) begin
+            $display("[%0t]   kernel %0d bin %0d holds %h, expected %h", $time, k, b, core.banks[k][b],
+                     model_banks[k][b]);
+          end
+        end
+      end
+    end
+    check(differences == 0, $sformatf("%s: %0d kernel words changed", what, differences));
+  endtask
+
+  // Release the core and access it in the first cycle after the release
+  task automatic release_core(input int index, input int bin, input string what);
+    response_t response;
+    rst_n = 1'b1;
+    access(read_of(kernel_address(index, bin)), response);
+    expect_error(response, {what, ": kernel read in the first cycle after rst_n rose"});
+    wait_status(2, 1'b0, "core out of reset");
+    wait_status(1, 1'b1, "stopped after the core reset");
+  endtask
+
   // Handshake rules seen at the ports
   logic        acknowledge_history [3];
   logic        reset_history [3];
@@ -427,6 +461,7 @@ module ahb_registers_tb;
   logic        request_before = 1'b0;
   logic [39:0] command_held;
   int          request_rises = 0;
+  int          enable_with_request = 0;
 
   always @(posedge hclk) begin
     if (kernel_request && !request_before) begin
@@ -446,6 +481,9 @@ module ahb_registers_tb;
     end
     if (hresetn === 1'b1) begin
       check(!$isunknown({ahb_readyout, ahb_resp, kernel_request, enable}), "unknown control output");
+    end
+    if (enable && kernel_request) begin
+      enable_with_request++;
     end
     request_before <= kernel_request;
     fabric_reset_before <= !hresetn;
@@ -1177,6 +1215,218 @@ module ahb_registers_tb;
     end_section();
   endtask
 
+  task automatic test_core_reset_meets_queue();
+    transfer_t transfers[$];
+    response_t responses[$];
+    response_t cut;
+    response_t response;
+    logic [31:0] status;
+    logic [31:0] served_word;
+    int served_bin;
+    int queued_bin;
+    int rises;
+    begin_section("core reset meets a kernel access queued after a fabric reset");
+
+    // Queue behind a write that the core is still serving
+    for (int offset = 0; offset < 4; offset++) begin
+      served_bin = 100 + offset;
+      queued_bin = 96 + offset;
+      served_word = 32'h1bbb_2cc0 + 32'(offset);
+      $display("[%0t]   core reset %0d cycles into the queue, handshake busy", $time, offset);
+      kernel_access(1'b1, 1, served_bin, 32'h0a5a_05a0 + 32'(offset), "kernel write of the served word");
+      kernel_access(1'b1, 1, queued_bin, 32'h0123_0450 + 32'(offset), "kernel write of the queued word");
+      check_commands("before the fabric reset");
+      rises = request_rises;
+      core.access_cycles = 200;
+      fork
+        access(write_of(kernel_address(1, served_bin), served_word), cut);
+        begin
+          wait (core.serving);
+          @(posedge hclk);
+          #1;
+          hresetn = 1'b0;
+          wait_cycles(1);
+          hresetn = 1'b1;
+          transfers = {};
+          transfers.push_back(write_of(kernel_address(1, queued_bin), 32'h2ddd_3ee0 + 32'(offset)));
+          fork
+            run(transfers, responses);
+            begin
+              wait_cycles(1 + offset);
+              check(ahb_readyout === 1'b0 && ahb_resp === 1'b0, "kernel write not waiting when rst_n fell");
+              rst_n = 1'b0;
+            end
+          join
+        end
+      join
+      core.access_cycles = 6;
+      reset_model_registers();
+      check(!cut.done, "response given to the write cut by the fabric reset");
+      expect_queued_error(responses[0], "kernel write queued when the core reset came");
+      check(request_rises == rises + 1, "the queued kernel write raised a request");
+      check(kernel_request === 1'b0, "request still up in the core reset");
+
+      // Only the served write may have reached the core
+      foreach (core.received[i]) begin
+        check(core.received[i].bin == 8'(served_bin),
+              $sformatf("the core received a command for bin %0d", core.received[i].bin));
+      end
+      core.received.delete();
+
+      // Refuse kernel accesses until the core is back
+      wait_cycles(6);
+      read_status(status);
+      check(status[2] === 1'b1 && status[31:16] == 16'd0,
+            $sformatf("STATUS 0x%08h in the core reset", status));
+      release_core(1, queued_bin, "after the queued write");
+
+      // Read back the queued word and the word cut in the core
+      kernel_access(1'b0, 1, queued_bin, 32'd0, "queued word after the core reset");
+      access(read_of(kernel_address(1, served_bin)), response);
+      expect_okay(response, "served word after the core reset");
+      check(response.data === kernel_word(model_banks[1][served_bin]) ||
+            response.data === kernel_word(kernel_value(served_word)),
+            $sformatf("served word reads 0x%08h, neither the old nor the new word", response.data));
+      model_banks[1][served_bin] = kernel_value(response.data);
+      expect_command(1'b0, 1, served_bin, 32'd0, 1'b0);
+      check_banks($sformatf("after the core reset at offset %0d", offset));
+      check_commands($sformatf("after the core reset at offset %0d", offset));
+    end
+
+    // Sweep the core reset across the exit of a queue with the handshake idle
+    for (int lead = 0; lead < 4; lead++) begin
+      queued_bin = 104 + lead;
+      $display("[%0t]   rst_n falls %0d cycles after hresetn, handshake idle", $time, lead);
+      rises = request_rises;
+      @(posedge hclk);
+      #1;
+      fork
+        begin
+          hresetn = 1'b0;
+          wait_cycles(1);
+          hresetn = 1'b1;
+          transfers = {};
+          transfers.push_back(write_of(kernel_address(1, queued_bin), 32'h3fff_0000 + 32'(lead)));
+          run(transfers, responses);
+        end
+        begin
+          wait_cycles(lead);
+          rst_n = 1'b0;
+        end
+      join
+      reset_model_registers();
+      check(responses[0].done && responses[0].error,
+            $sformatf("kernel write with rst_n %0d cycles behind hresetn: expected ERROR", lead));
+      check(core.received.size() == 0, "the core took a command in its reset");
+      wait_cycles(6);
+      check(kernel_request === 1'b0, "request still up in the core reset");
+      release_core(1, queued_bin, "after the idle queue");
+      check_banks($sformatf("after the core reset at lead %0d", lead));
+    end
+
+    // Write and read once the core is back
+    kernel_access(1'b1, 1, 104, 32'h0555_0aaa, "kernel write after the core resets");
+    kernel_access(1'b0, 1, 104, 32'd0, "kernel read after the core resets");
+    check_banks("after the core resets");
+    check_commands("after the core resets");
+    check_configuration("after the core resets");
+    check(core.faults == 0, "core saw a broken handshake");
+    end_section();
+  endtask
+
+  task automatic test_enable_meets_queue();
+    transfer_t transfers[$];
+    response_t responses[$];
+    int rises;
+    begin_section("enable meets a kernel access queued after a fabric reset");
+    kernel_access(1'b1, 2, 50, 32'h0246_0135, "kernel write before the tile");
+
+    // Leave the core busy on a tile when the fabric reset clears enable
+    $display("[%0t]   core busy across the fabric reset", $time);
+    core.tile_waiting = 1'b1;
+    core.tile_cycles = 600;
+    expect_write(CONTROL, 32'd1, "CONTROL write 1");
+    wait_status(0, 1'b1, "busy");
+    core.tile_waiting = 1'b0;
+    rises = request_rises;
+    @(posedge hclk);
+    #1;
+    hresetn = 1'b0;
+    wait_cycles(1);
+    hresetn = 1'b1;
+    transfers = {};
+    transfers.push_back(write_of(kernel_address(2, 50), 32'h1357_2468));
+    transfers.push_back(read_of(kernel_address(2, 50)));
+    transfers.push_back(read_of(STATUS));
+    run(transfers, responses);
+    reset_model_registers();
+    expect_queued_error(responses[0], "kernel write queued while the core finished its tile");
+    expect_error(responses[1], "kernel read behind it");
+    expect_okay(responses[2], "STATUS read behind it");
+    check(responses[2].data[1:0] == 2'b01, $sformatf("STATUS 0x%08h, expected busy and not stopped",
+                                                     responses[2].data));
+    check(request_rises == rises, "a refused kernel access raised a request");
+    check_configuration("after the fabric reset");
+
+    // Serve the next access once the tile has ended
+    wait_status(1, 1'b1, "stopped after the tile");
+    check_banks("after the refused write");
+    kernel_access(1'b0, 2, 50, 32'd0, "kernel read once stopped");
+    kernel_access(1'b1, 2, 50, 32'h1357_2468, "kernel write once stopped");
+    kernel_access(1'b0, 2, 50, 32'd0, "kernel read back once stopped");
+    check_commands("after the tile");
+
+    // Put a CONTROL write of 1 in the address phase behind a queued access
+    $display("[%0t]   CONTROL write 1 behind a queued kernel write", $time);
+    core.tile_waiting = 1'b1;
+    core.tile_cycles = 400;
+    enable_with_request = 0;
+    @(posedge hclk);
+    #1;
+    hresetn = 1'b0;
+    wait_cycles(1);
+    hresetn = 1'b1;
+    transfers = {};
+    transfers.push_back(write_of(kernel_address(2, 51), 32'h0fed_0cba));
+    transfers.push_back(write_of(CONTROL, 32'd1));
+    transfers.push_back(read_of(kernel_address(2, 51)));
+    transfers.push_back(read_of(CONTROL));
+    run(transfers, responses);
+    reset_model_registers();
+    model_enable = 1'b1;
+    expect_okay(responses[0], "queued kernel write ahead of the CONTROL write");
+    check(responses[0].waits > 0, "queued kernel write gave no wait states");
+    model_banks[2][51] = kernel_value(32'h0fed_0cba);
+    expect_command(1'b1, 2, 51, 32'h0fed_0cba, 1'b0);
+    expect_okay(responses[1], "CONTROL write 1 behind the kernel write");
+    check(responses[1].waits == 0, "CONTROL write waited");
+    expect_error(responses[2], "kernel read behind the CONTROL write");
+    expect_okay(responses[3], "CONTROL read");
+    check(responses[3].data == 32'd1, "CONTROL write behind the kernel write was lost");
+    check(enable_with_request == 0,
+          $sformatf("enable high for %0d cycles with the kernel request up", enable_with_request));
+    check_configuration("after the CONTROL write");
+
+    // Refuse, then serve, the next access after enable falls again
+    $display("[%0t]   kernel read as enable falls again", $time);
+    wait_status(0, 1'b1, "busy");
+    core.tile_waiting = 1'b0;
+    transfers = {};
+    transfers.push_back(write_of(CONTROL, 32'd0));
+    transfers.push_back(read_of(kernel_address(2, 51)));
+    run(transfers, responses);
+    model_enable = 1'b0;
+    expect_okay(responses[0], "CONTROL write 0");
+    expect_error(responses[1], "kernel read in the cycle after enable fell");
+    wait_status(1, 1'b1, "stopped after the tile");
+    kernel_access(1'b0, 2, 51, 32'd0, "kernel read once stopped again");
+    check_banks("after enable fell");
+    check_commands("after enable fell");
+    check_configuration("after enable fell");
+    check(core.faults == 0, "core saw a broken handshake");
+    end_section();
+  endtask
+
   // Give up on a hang
   initial begin
     #2ms;
@@ -1201,6 +1451,8 @@ module ahb_registers_tb;
     test_fabric_reset_in_queue();
     test_first_cycle_after_fabric_reset();
     test_random_traffic();
+    test_core_reset_meets_queue();
+    test_enable_meets_queue();
 
     $display("%0d checks", checks);
     $display("%0d passed, %0d failed", sections_passed, sections_failed);

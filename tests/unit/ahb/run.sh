@@ -4,12 +4,14 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/ahb
+# Take another build folder or register interface source if given
+build=${AHB_BUILD_DIR:-$root/build/ahb}
+registers=${AHB_REGISTERS_RTL:-$root/rtl/ahb_registers.sv}
 seed=${SEED:-1}
 top=ahb_registers_tb
 sources="$root/tests/unit/ahb/ahb_registers_tb.sv
 $root/tests/unit/ahb/core_responder.sv
-$root/rtl/ahb_registers.sv
+$registers
 $root/rtl/synchronizer.sv
 $root/rtl/reset_synchronizer.sv"
 mkdir -p "$build"
