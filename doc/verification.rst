@@ -824,14 +824,148 @@ register interface therefore starts the next queued write, which is for the
 other lane, while the core is in READING. The RTL still meets the
 specification, because ``core_reset`` rises on the edge that loads the new
 command and ends that access with ERROR, and the core writes the old slot
-value into the same word again. Whether the new command can change on the
-very edge at which the core takes the old request, which would capture a
-mixed command, was not checked. The mutant writes that word into the new
+value into the same word again. The new command never changes on or near the
+edge at which the core takes the old request, so the core does not capture a
+mixed command (see below). The mutant writes that word into the new
 command's lane instead. Two-edge synchronizers with ``hclk`` levels of at least two steps
 give the same sequence when ``hclk`` first runs at half the ``clk`` rate and
 then slows down. Mutant 100 is therefore equivalent to the RTL only as far
 as every crossing takes two edges, which is all that a simulation of the RTL
 can show, so no bench can kill it.
+
+Kernel command capture
+~~~~~~~~~~~~~~~~~~~~~~
+
+The core's ``kernel_access`` takes the command (``kernel_write``,
+``kernel_index``, ``kernel_bin`` and ``kernel_write_data`` of
+``u_ahb_registers``) on the ``clk`` edge at which it is in IDLE, sees the
+synchronized request and has no acknowledge up. If the register interface
+changed those registers near that edge, the core could capture a mix of the
+old and the new command. ``tests/mutants/command_capture_proof.sh`` proves on
+the RTL alone that this never happens. It uses the cut, the clock harness,
+the synchronizer models and PDR of the kernel lane proof, with its
+assumptions on the registers, the resets and the cut units, and no miter. A
+wrapper, ``tests/mutants/command_capture_check.v``, brings the capture state
+and the command out of the flattened design and asserts the property.
+
+In the model a step is 0.5 ns. The capture registers load at the step at
+which ``clk`` rises, with the command of the step before. The check fails
+when the command changes at that step or within ``CAPTURE_WINDOW`` steps
+before or after it. A capture during a core reset counts as well. A change at
+the same step is the mixed capture itself, because the model lets ``clk``
+sample first, which silicon does not promise. The window defaults to 3 steps
+on either side. The crossing paths into
+``clk`` have a maximum delay of 1 ns that ignores clock latency and no hold
+check, so a command launched up to 1 ns before the edge can still be in
+flight. Another 0.5 ns on each side covers a difference between the
+insertion delays of the two clock trees. The wrapper also checks that
+``access_data`` changes only at those capture steps, and then to the command
+of the step before, which ties its copy of the capture condition to the RTL.
+
+With ``hclk`` levels of exactly four steps the harness puts every ``hclk``
+edge midway between two ``clk`` rising edges, where no change could fall on
+the capture step. The wrapper therefore inverts ``clk`` in some traces,
+chosen once at the start of each, which puts every ``hclk`` edge on a ``clk``
+rising edge. The default run is the specified ratio with the late-settling
+synchronizers:
+
+.. code-block:: sh
+
+   make check-command-capture-proof
+   make check-command-capture-proof SYNCHRONIZERS=ideal MAX_LEVEL_STEPS=
+
+``SYNCHRONIZERS``, ``LEVEL_STEPS``, ``MAX_LEVEL_STEPS`` (empty for no upper
+limit) and ``REGISTER_INTERFACE`` work as for the kernel lane proof. PDR
+stops after ``PROOF_TIME_LIMIT`` seconds (240 by default). The script fails
+on a counterexample, an undecided result or a failed step. It replays a
+counterexample into ``trace.vcd`` and names the flags that are set at its
+last step (``change_before``, ``change_after``, ``capture_mismatch``). These
+are the runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``hclk`` levels
+     - synchronizers
+     - window
+     - result
+   * - current
+     - exactly 4 steps
+     - first stage may miss one edge
+     - 3 steps
+     - proved, 4 s
+   * - current
+     - exactly 4 steps
+     - two edges
+     - 3 steps
+     - proved, 4 s
+   * - current
+     - at least 4 steps
+     - first stage may miss one edge
+     - 3 steps
+     - proved, 3 s
+   * - current
+     - at least 4 steps
+     - two edges
+     - 3 steps
+     - proved, 4 s
+   * - current
+     - exactly 4 steps
+     - first stage may miss one edge
+     - 4 steps
+     - change 4 steps after a capture, 9 s
+   * - current
+     - exactly 4 steps
+     - two edges
+     - 5 steps
+     - change 5 steps before a capture, 5 s
+   * - current
+     - at least 3 steps
+     - first stage may miss one edge
+     - 3 steps
+     - change 2 steps after a capture, 15 s
+   * - current
+     - at least 3 steps
+     - first stage may miss one edge
+     - 1 step
+     - proved, 3 s
+   * - command loaded while the request is up
+     - exactly 4 steps
+     - first stage may miss one edge
+     - 3 steps
+     - counterexample at step 68, 4 s
+   * - command loaded while the request is up
+     - exactly 4 steps
+     - first stage may miss one edge
+     - 0 steps
+     - counterexample at step 60, 4 s
+
+At the specified ratio, and with ``hclk`` at that rate or slower, the command
+therefore never changes within 1.5 ns of the edge at which the core takes it,
+and no mixed command is captured. The margin is one step. With the
+late-settling synchronizers the nearest change comes 2 ns after a capture,
+in the sequence of the mutant 100 trace. After a core reset the core takes
+the old request again at a ``clk`` edge midway between two ``hclk`` edges,
+and the register interface, whose acknowledge copy has just ended that
+request, loads the next queued command at the following ``hclk`` edge. With
+two-edge synchronizers the nearest change is the ordinary handshake, in which
+the command loads with the request 2.5 ns before the core takes it. Only
+``hclk`` levels of three steps, faster than the specification allows, bring a
+change closer, to 1 ns after a capture.
+
+The last two runs show that the check can fail. Their register interface is
+a copy of ``rtl/ahb_registers.sv`` whose command registers load in every
+``hclk`` cycle while ``kernel_request`` is up:
+
+.. code-block:: sh
+
+   sed 's/^    if (handshake_start) begin$/    if (handshake_start || kernel_request) begin/' \
+     rtl/ahb_registers.sv > build/mutants/ahb_registers_loaded.sv
+   make check-command-capture-proof REGISTER_INTERFACE=build/mutants/ahb_registers_loaded.sv
+
+With a window of 0 steps the new write data loads on the very step at which
+the core takes the command, in a trace with ``clk`` inverted.
 
 Limits
 ------
