@@ -51,7 +51,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan power scan global place cts stitch grt route eco hold_fast hold_slow final gds views pictures
 .PHONY: check-place check-final signoff signoff-timing macro-libs clean-flow versions
-.PHONY: ci-flow ci-results ci-equiv ci-early ci-floorplan equiv equiv-final probe cell-breakdown record-figures
+.PHONY: ci-flow ci-results ci-equiv ci-early ci-floorplan equiv equiv-final probe cell-breakdown power-table record-figures
 .DELETE_ON_ERROR:
 
 all: gds
@@ -200,6 +200,14 @@ record-figures:
 RECORD ?= signoff_final
 cell-breakdown: $(FLOW_DIR)/final.def scripts/cell_breakdown.py
 	python3 scripts/cell_breakdown.py --def $(FLOW_DIR)/final.def --record $(RECORD) --out doc/cell_breakdown.rst
+
+# Power tables from sign-off's power reports, each run given as NAME=FOLDER
+# The folder is a sign-off output folder of a whole run or of --only power, such as
+# build/signoff/render_engine.
+POWER_RUNS ?= release_1_0=build/release_1_0/signoff/render_engine $(RECORD)=build/signoff/$(TOP)
+POWER_OUT ?= doc/power.rst
+power-table: scripts/power_table.py
+	python3 scripts/power_table.py $(addprefix --run ,$(POWER_RUNS)) --out $(POWER_OUT)
 
 # Run a probe script in the flow's setting, on the stages of FLOW_DIR
 probe:
