@@ -24,6 +24,7 @@ MACRO_HALO = 1.0
 PIN_ROOM = 4.0
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+FILL = re.compile(r"^(FILLER|DECAP)")
 
 # Edge of each port
 PORT_SIDES = [
@@ -240,15 +241,16 @@ def check_utilization(report, design, sizes, settings):
         report.check("utilization", ["the DEF has no rows"])
         return
     core_area = (core[2] - core[0]) * (core[3] - core[1])
+    # Count cells, taps, end caps and macros, and leave fill out, as sign-off's utilization does
     cells = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in design["components"]
-                if c["master"] in sizes and not PHYSICAL_ONLY.match(c["master"]))
+                if c["master"] in sizes and not FILL.match(c["master"]))
     missing = sorted({c["master"] for c in design["components"] if c["master"] not in sizes})
     if missing:
         faults.append(f"no LEF size for {' '.join(missing[:5])}")
     utilization = cells / core_area
     if utilization > MAX_PLACED_UTILIZATION:
         faults.append(f"cells and macros fill {utilization:.1%} of the core, over {MAX_PLACED_UTILIZATION:.0%}")
-    report.check("utilization", faults, f"{utilization:.1%} of a {core_area:.0f} um2 core, floorplan stops above "
+    report.check("utilization", faults, f"{utilization:.1%} of a {core_area:.0f} um2 core with taps and macros, floorplan stops above "
                  f"{float(setting.group(1)) if setting else float('nan'):.0%} at the start")
 
 
