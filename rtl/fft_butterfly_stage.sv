@@ -20,6 +20,9 @@ module fft_butterfly_stage #(
 );
 
   localparam int PHASE_BIT = $clog2(DELAY);
+  localparam int DEPTH = DELAY - 1;
+  localparam int POINTER_WIDTH = $clog2(DEPTH);
+  localparam logic [POINTER_WIDTH-1:0] LAST_ENTRY = POINTER_WIDTH'(DEPTH - 1);
   localparam logic [7:0] IDLE = 8'd128;
   localparam logic [7:0] FIRST_OUT_COUNT = 8'(DELAY - int'(EARLY_FIRST));
 
@@ -37,7 +40,10 @@ module fft_butterfly_stage #(
   logic signed [13:0] difference_im;
   logic signed [13:0] feed_re;
   logic signed [13:0] feed_im;
-  logic [DELAY-1:0][27:0] line;
+  logic [POINTER_WIDTH-1:0] pointer;
+  logic [DEPTH-1:0][27:0] entries;
+  logic [DEPTH-1:0] entry_clk;
+  logic [27:0] head;
   logic gated_clk;
 
   // Count the group position at the input
@@ -85,8 +91,8 @@ module fft_butterfly_stage #(
   end
 
   // Add and subtract
-  assign delayed_re = line[DELAY-1][27:14];
-  assign delayed_im = line[DELAY-1][13:0];
+  assign delayed_re = head[27:14];
+  assign delayed_im = head[13:0];
   assign sum_re = halve(15'(delayed_re) + 15'(operand_re));
   assign sum_im = halve(15'(delayed_im) + 15'(operand_im));
   assign difference_re = halve(15'(delayed_re) - 15'(operand_re));
@@ -96,7 +102,7 @@ module fft_butterfly_stage #(
   assign feed_re = butterfly ? difference_re : in_re;
   assign feed_im = butterfly ? difference_im : in_im;
 
-  // Clock the delay line and output only on advancing cycles
+  // Clock the head and output only on advancing cycles
   clock_gate u_clock_gate (
     .clk        (clk),
     .enable     (advance),
@@ -104,8 +110,35 @@ module fft_butterfly_stage #(
     .gated_clk  (gated_clk)
   );
 
+  // Step the write pointer around the entries
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pointer <= '0;
+    end else if (advance) begin
+      pointer <= (pointer == LAST_ENTRY) ? '0 : pointer + 1'b1;
+    end
+  end
+
+  // Write one entry a cycle
+  // The delay line is a head register and a ring of DELAY-1 entries, each
+  // behind its own clock gate. The entry under the pointer holds the oldest
+  // sample, so it moves to the head on the edge that overwrites it, and only
+  // 28 of the line's registers are clocked in a cycle instead of all of them.
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    clock_gate u_clock_gate (
+      .clk        (clk),
+      .enable     (advance && pointer == POINTER_WIDTH'(index)),
+      .test_enable(test_mode),
+      .gated_clk  (entry_clk[index])
+    );
+
+    always_ff @(posedge entry_clk[index]) begin
+      entries[index] <= {feed_re, feed_im};
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
-    line <= {line[DELAY-2:0], feed_re, feed_im};
+    head <= entries[pointer];
   end
 
   always_ff @(posedge gated_clk) begin
