@@ -13,19 +13,36 @@ module sram_256x128 (
 
   logic access_q;
   logic write_q;
+  logic read_q;
   logic [7:0] address_q;
   logic [127:0] write_data_q;
   logic [127:0] macro_data;
   logic macro_clk;
+  logic write_clk;
+  logic read_clk;
 
   // Register the request
   always_ff @(posedge clk) begin
     if (!hold) begin
-      access_q     <= access;
-      write_q      <= write;
-      address_q    <= address;
-      write_data_q <= write_data;
+      access_q  <= access;
+      write_q   <= write;
+      address_q <= address;
+      read_q    <= access_q && !write_q;
     end
+  end
+
+  // Load the write data only for a write
+  // The macro ignores its write data unless it writes, so the register keeps
+  // its old word between writes rather than taking every cycle's bus.
+  clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (!hold && access && write),
+    .test_enable(test_mode),
+    .gated_clk  (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_data_q <= write_data;
   end
 
   // Stop the macro during a hold, so that it performs no access and its
@@ -46,11 +63,19 @@ module sram_256x128 (
     .rd_out (macro_data)
   );
 
-  // Register the read data
-  always_ff @(posedge clk) begin
-    if (!hold) begin
-      read_data <= macro_data;
-    end
+  // Register the read data after each read
+  // The macro's output changes only on a read, so loading it only on the
+  // next running edge after one gives the same word as loading it on every
+  // edge.
+  clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (!hold && read_q),
+    .test_enable(test_mode),
+    .gated_clk  (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= macro_data;
   end
 
 endmodule
