@@ -6,6 +6,7 @@ module fft_twiddle #(
   input  logic               clk,
   input  logic               reset,
   input  logic               advance,
+  input  logic               test_mode,
   input  logic               in_first,
   input  logic               in_inverse,
   input  logic signed [13:0] in_re,
@@ -80,14 +81,15 @@ module fft_twiddle #(
   end
 
   complex_multiplier u_multiplier (
-    .clk    (clk),
-    .advance(advance),
-    .a_re   (in_re),
-    .a_im   (in_im),
-    .w_re   (twiddle_re),
-    .w_im   (twiddle_im),
-    .z_re   (out_re),
-    .z_im   (out_im)
+    .clk      (clk),
+    .test_mode(test_mode),
+    .advance  ({3{advance}}),
+    .a_re     (in_re),
+    .a_im     (in_im),
+    .w_re     (twiddle_re),
+    .w_im     (twiddle_im),
+    .z_re     (out_re),
+    .z_im     (out_im)
   );
 
 endmodule

@@ -78,21 +78,24 @@ module kernel_multiplier (
     w_im <= kernel_im & {14{kernel_present}};
   end
 
-  // Product
-  complex_multiplier u_complex_multiplier (
-    .clk    (clk),
-    .advance(!stall),
-    .a_re   (a_re),
-    .a_im   (a_im),
-    .w_re   (w_re),
-    .w_im   (w_im),
-    .z_re   (product_re),
-    .z_im   (product_im)
-  );
-
   // Tags, matched to the operand register and the three product stages
   logic [3:0] valid_pipe;
   logic [3:0] first_pipe;
+
+  // Product
+  // Each stage moves only behind a valid operand, since the operands hold
+  // between the band's bins and a stage would otherwise reload its value.
+  complex_multiplier u_complex_multiplier (
+    .clk      (clk),
+    .test_mode(test_mode),
+    .advance  (valid_pipe[2:0] & {3{!stall}}),
+    .a_re     (a_re),
+    .a_im     (a_im),
+    .w_re     (w_re),
+    .w_im     (w_im),
+    .z_re     (product_re),
+    .z_im     (product_im)
+  );
 
   always_ff @(posedge clk) begin
     if (reset) begin

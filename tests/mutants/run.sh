@@ -80,7 +80,7 @@ done
 
 # Mutant 11: upper clamp of the imaginary product
 kill_check multiplier_clamp 11 complex_multiplier.sv multiplier_clamp_tb \
-  "tests/mutants/multiplier_clamp_tb.sv rtl/complex_multiplier.sv" +seed=7
+  "tests/mutants/multiplier_clamp_tb.sv rtl/complex_multiplier.sv $gate" +seed=7
 
 # Mutant 23: bit 26 of accumulator slot 3
 kill_check accumulator_range 23 detect_accumulate.sv accumulator_range_tb \

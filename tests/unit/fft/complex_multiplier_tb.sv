@@ -27,14 +27,15 @@ module complex_multiplier_tb;
   int unsigned state = 32'd1;
 
   complex_multiplier dut (
-    .clk    (clk),
-    .advance(advance),
-    .a_re   (a_re),
-    .a_im   (a_im),
-    .w_re   (w_re),
-    .w_im   (w_im),
-    .z_re   (z_re),
-    .z_im   (z_im)
+    .clk      (clk),
+    .test_mode(1'b0),
+    .advance  ({3{advance}}),
+    .a_re     (a_re),
+    .a_im     (a_im),
+    .w_re     (w_re),
+    .w_im     (w_im),
+    .z_re     (z_re),
+    .z_im     (z_im)
   );
 
   always #0.5 clk = ~clk;

@@ -22,7 +22,8 @@ run() {
 }
 
 # List the sources
-printf '%s\n' tests/unit/fft/complex_multiplier_tb.sv rtl/complex_multiplier.sv > "$build/multiplier.f"
+printf '%s\n' tests/unit/fft/complex_multiplier_tb.sv rtl/complex_multiplier.sv rtl/clock_gate.sv \
+  rtl/sim/ICGx1_ASAP7_75t_L.v > "$build/multiplier.f"
 printf '%s\n' tests/unit/fft/fft_pipeline_tb.sv rtl/fft_pipeline.sv rtl/fft_butterfly_stage.sv \
   rtl/fft_twiddle.sv rtl/complex_multiplier.sv rtl/clock_gate.sv rtl/sim/ICGx1_ASAP7_75t_L.v > "$build/fft.f"
 
