@@ -6,7 +6,9 @@ concrete cases through it: ordinary operation, limits, errors and mode changes,
 and the budgets. A second review of the plan added three cases on the hold and
 the register interface, and a review of the frozen RTL added two on the core
 reset, and a third from a review prompted by a formal probe of a surviving
-mutant. Each row gives the failing case, its severity, the fix
+mutant. Rows P1 to P3 are the RTL changes of release 1.1, each made for a
+figure of sign-off's power report of release 1.0 (the Power section of the
+Implementation document). Each row gives the failing case, its severity, the fix
 now in the specification or the reason for none, and the bench run or flow
 step that covers it. Bench runs are those of ``tb/tb_render_engine.sv``, named
 as in the Verification document.
@@ -221,3 +223,52 @@ as in the Verification document.
      - ``reset_phases``, ``core_reset`` and the register-interface unit test;
        the proof of mutant 100 in the Verification document, which holds for
        the RTL before and after the change.
+   * - P1
+     - medium
+     - Every FFT delay line shifted all its entries on every cycle. The five
+       stages of a lane hold 124 entries of 28 bits, and each of those 6,944
+       registers took every clock edge, since the stage gates pass every edge
+       on the sustained workload. Release 1.0's power report gives them
+       9.72 mW of register power, with the clock tree below the stage gates on
+       top, in a total of 34.70 mW.
+     - Each delay line is a head register and a ring of ``DELAY - 1`` entries
+       with a write pointer. Every entry has its own clock gate, so one entry
+       of 28 bits is written a cycle, and the entry under the pointer moves to
+       the head on the edge that overwrites it. The latency and the stop on a
+       hold are unchanged. Run ``power_delay_line``: registers 15.78 to
+       7.67 mW, clock network 7.70 to 5.70 mW, combinational logic 1.22 to
+       1.67 mW for the read multiplexers, total 34.70 to 25.06 mW.
+     - Every bench run, bit-exact; the FFT unit test; the equivalence of the
+       final netlist; sign-off's power check.
+   * - P2
+     - medium
+     - Each SRAM wrapper loaded its write-data and read-data registers on
+       every running edge, held only during a hold by a multiplexer, although
+       a macro writes or reads on at most 6.5% of the edges of the sustained
+       workload. In release 1.0 those 1,616 registers hung on the ungated
+       tree and drew 2.00 mW.
+     - The write data is loaded through a clock gate only for a write, which
+       the macro alone reads, and the read data only on the first running
+       edge after a read, since the macro's output changes only on a read.
+       Run ``power_sram_wrapper``, against ``power_delay_line``: registers
+       7.67 to 5.71 mW, clock network 5.70 to 5.11 mW, total 25.06 to
+       22.46 mW.
+     - Every bench run, bit-exact, with ``hold_phases`` and ``random_ready``
+       holding reads in flight; the core unit test; the equivalence of the
+       final netlist; sign-off's power check.
+   * - P3
+     - low
+     - The kernel multiplier's operand registers load only for a valid bin,
+       19.7% of the edges of the sustained workload, but its three product
+       stages, 198 registers a lane, took every edge on the ungated tree and
+       reloaded the products of unchanged operands. In run
+       ``power_sram_wrapper`` they drew 0.25 mW a lane, with the clock leaves
+       that fed them on top.
+     - Each stage of ``complex_multiplier`` has its own clock gate. The
+       kernel multiplier enables a stage only when the valid tag of its input
+       is set, and the FFT's twiddle multipliers enable every stage with the
+       pipeline's advance, as before. Run ``power_kernel_multiplier``, against
+       ``power_sram_wrapper``: registers 5.71 to 5.32 mW, clock network 5.11
+       to 4.44 mW, total 22.46 to 21.40 mW.
+     - Every bench run, bit-exact; the multiplier's unit and clamp tests;
+       the equivalence of the final netlist; sign-off's power check.

@@ -1,6 +1,12 @@
 include = "signoff/render_engine.limits.toml"
 design = "design.json"
 
+# Power at the sustained workload, corner TT, mode func: release 1.0's 34.7 mW with the logic's
+# 24.7 mW cut by 23%
+[[goal]]
+figure = "power_mw"
+max = 29.0
+
 [files]
 synth = "build/flow/synth/synth.v"
 def = "build/flow/final.def"
