@@ -51,7 +51,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan power scan global place cts stitch grt route eco hold_fast hold_slow final gds views pictures
 .PHONY: check-place check-final signoff signoff-timing macro-libs clean-flow versions
-.PHONY: ci-flow ci-results ci-equiv ci-early ci-floorplan equiv equiv-final probe cell-breakdown power-table record-figures
+.PHONY: ci-flow ci-results ci-equiv ci-early ci-floorplan equiv equiv-final probe cell-breakdown power-table
 .DELETE_ON_ERROR:
 
 all: gds
@@ -192,10 +192,6 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 	python3 flow/gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --cells $(GDS_CELLS) --out $@
 
-# Record the main figures of the last whole sign-off run, which its record check compares
-record-figures:
-	python3 scripts/record_figures.py --report build/signoff/$(TOP)/report.json --out runs/signoff.csv
-
 # Placed-cell breakdown of the final layout for the Implementation document
 RECORD ?= signoff_final
 cell-breakdown: $(FLOW_DIR)/final.def scripts/cell_breakdown.py
@@ -238,11 +234,13 @@ $(FLOW_DIR)/grt_congestion.png: $(FLOW_DIR)/grt.def flow/congestion.tcl
 	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_CSV=$(FLOW_DIR)/grt_congestion.csv $(IMAGE_RUN) flow/congestion.tcl
 
 # Sign-off of the whole block from its sources, with the project's own checks
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_EXTRA := scan-sim reset-sim equiv-final
+SIGNOFF_ARGS ?=
 # Every step runs, and the target fails if any of them failed.
 signoff: $(MACRO_LIBS) $(FLOW_DIR)/final.gds
 	@status=0; \
-	signoff run signoff/$(TOP).toml || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
 	python3 scripts/check_floorplan.py --stage placed --def $(FLOW_DIR)/final.def || status=1; \
 	for target in $(SIGNOFF_EXTRA); do \
 	    if $(MAKE) -n $$target > /dev/null 2>&1; then $(MAKE) --no-print-directory $$target || status=1; \
