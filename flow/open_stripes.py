@@ -73,11 +73,44 @@ def open_stripes(lines, layer, spans):
     return out, removed
 
 
+def cover_layers(lines, keep):
+    """Replace the obstructions of every layer but those kept with one rectangle over the outline."""
+    size = next((re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line) for line in lines
+                 if re.match(r"\s*SIZE\s", line)), None)
+    if not size:
+        sys.exit("FAIL: the abstract gives no SIZE")
+    out = []
+    in_obs = False
+    current = None
+    covered = []
+    for line in lines:
+        stripped = line.strip()
+        if stripped == "OBS":
+            in_obs = True
+        elif in_obs and stripped == "END":
+            in_obs = False
+        layer_match = re.match(r"LAYER\s+(\S+)\s*;", stripped)
+        if in_obs and layer_match:
+            current = layer_match.group(1)
+            out.append(line)
+            if current not in keep:
+                indent = re.match(r"\s*", line).group(0)
+                out.append(f"{indent} RECT  0 0 {size.group(1)} {size.group(2)} ;\n")
+                covered.append(current)
+            continue
+        if in_obs and RECT.match(line) and current not in keep:
+            continue
+        out.append(line)
+    return out, covered
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True, help="abstract as written by the layout tool")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF with the reservation")
     parser.add_argument("--layer", default="M7")
+    parser.add_argument("--keep", nargs="*", default=["M8", "M9"],
+                        help="layers whose obstructions stay as drawn, the supply mesh")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -86,6 +119,13 @@ def main():
     with open(arguments.lef) as handle:
         lines = handle.readlines()
     print(f"{len(spans)} reserved {arguments.layer} stripes, the first from {spans[0][0]:g} to {spans[0][1]:g} um")
+
+    # Obstruct every other layer whole
+    # The abstract then follows the outline and pins alone, and a new layout of the block leaves it as it is.
+    lines, covered = cover_layers(lines, set(arguments.keep))
+    if arguments.layer not in covered:
+        sys.exit(f"FAIL: the abstract has no {arguments.layer} obstruction to open")
+    print(f"obstructed {' '.join(covered)} whole, kept {' '.join(arguments.keep)} as drawn")
 
     # Cut them out of the obstructions
     lines, removed = open_stripes(lines, arguments.layer, spans)
