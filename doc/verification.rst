@@ -609,31 +609,39 @@ each wrapper under ``[[mutants.keep]]`` cured it.
 
 Read the change that a mutant makes in the check's netlist
 (``mutants/mutated.v``, where the mutant's number selects it), because its
-description can name a neighbouring line or net. Mutant 12 is described as a
-lost reset of lane 0's first FFT stage, but the copy of the reset that it
-changes clears only the valid tags of the detect pipeline. A reset of many
-cycles leaves those tags harmless, and the short resets of ``core_reset`` now
-catch it.
+description can name a neighbouring line or net. In release 1.0's draw,
+mutant 12 was described as a lost reset of lane 0's first FFT stage, but the
+copy of the reset that it changed clears only the valid tags of the detect
+pipeline. A reset of many cycles leaves those tags harmless, and the short
+resets of ``core_reset`` caught it.
 
 Five mutants survive the top-level bench. They are numbered as the sign-off
-mutants check numbers them for the final RTL, in which the tile buffer's
-mutant moved from 105 to 106 with the retimed core reset. Each of the first
-four below
-is killed by a unit testbench in ``tests/mutants/``, and the fifth is proved
-invisible at the ports of the RTL by a model check. You run them all with
+mutants check numbers them for the release 1.1 RTL. Mutants 0, 24 and 106 are
+killed by unit testbenches in ``tests/mutants/``. Model checks prove mutant
+98 invisible at the ports of the corner turn and at the inputs of its macro,
+and mutant 100 at the ports of the RTL. You run them all with
 
 .. code-block:: sh
 
    make check-mutant-proofs
 
-which calls ``tests/mutants/run.sh`` for the unit kills and then the proof,
-which you can also run alone with ``make check-mutant-100-proof``. Every
-testbench runs twice: on the RTL, where it must pass, and on a copy of one
-RTL file with the mutant applied, where it must report the fault in its own
-FAIL line. ``tests/mutants/mutate.py`` makes the copy at run time from the
-current RTL and stops if the line that it changes is no longer there. The
-sign-off check runs only the top-level bench, so it still counts all five as
-survivors.
+which calls ``tests/mutants/run.sh`` for the unit kills and then the proofs,
+which you can also run alone with ``make check-mutant-98-proof``,
+``make check-mutant-100-proof`` and ``make check-command-capture-proof``.
+Every testbench runs twice: on the RTL, where it must pass, and on a copy of
+one RTL file with the mutant applied, where it must report the fault in its
+own FAIL line. ``tests/mutants/mutate.py`` makes the copy at run time from the
+current RTL and stops if the line that it changes is no longer there. It
+keys each mutant by the number that the check gives it. The sign-off check
+runs only the top-level bench, so it still counts all five as survivors.
+
+Release 1.0's draw left 0, 11, 23, 100 and 106. Mutant 24 makes the change
+that 23 made. Mutant 11 of release 1.0, the upper clamp of the imaginary
+product, is no longer drawn, and the check's new mutant 11 is caught by the
+bench. The clamp's testbench, ``multiplier_clamp_tb``, still runs in
+``run.sh`` because it drives every clamp of the multiplier from both sides.
+Its mutant is keyed ``clamp`` in ``mutate.py`` and named that way in the
+results, so that it is not read as a number of the present draw.
 
 .. list-table::
    :header-rows: 1
@@ -653,16 +661,7 @@ survivors.
        pass-2 transforms 0 to 3, which are image rows 0 to 3 in the halo.
        Lane 1 carries no forward round, and the sequencer times pass 2 from
        lane 0.
-   * - 11, twiddle A of lane 1: the upper clamp of the imaginary part gives
-       8,190 instead of 8,191 (described at the line of the lower clamp)
-     - ``multiplier_clamp_tb``, a unit test of ``complex_multiplier`` that
-       drives every clamp from both sides
-     - Lane 1 carries only inverse rounds, in which the first butterfly
-       stage pairs each in-band bin with a zero. Every part at twiddle A is
-       then at most 4,096 in magnitude, and the twiddle's two parts add up
-       to at most 5,792, so the imaginary product stays near 5,792 and never
-       reaches the clamp. The runs reach 2,100.
-   * - 23, ``detect_accumulate``: bit 26 of accumulator slot 3 stuck at 0
+   * - 24, ``detect_accumulate``: bit 26 of accumulator slot 3 stuck at 0
      - ``accumulator_range_tb``, a unit test of detect and accumulate over
        four rounds with fields near full scale
      - The forward transform leaves at most 8,160\ :sup:`2` of energy in the
@@ -671,6 +670,16 @@ survivors.
        at most 2.83 x 16 x 8,160 / 1,024 = 361, and a sum of eight terms
        stays below 8 x 361\ :sup:`2`, about 2\ :sup:`20`. The runs reach
        138,399, at the saturated pixels of ``shift_saturation``.
+   * - 98, ``corner_turn`` of lane 0: the collect register is written in
+       every cycle, not only when the FFT output advances
+     - ``tests/mutants/corner_turn_proof.sh``, a proof on the corner turn,
+       see below
+     - A surplus write goes to the slot of the current index, and the cycle
+       that advances the index writes the same sample there as the RTL. The
+       index leaves a slot only through that cycle or a reset to 0, so when
+       it reaches 3 and the word goes to the macro, every slot holds what
+       the RTL holds. This needs nothing of the FFT's framing or the stall.
+       Only ``test_mode`` high could show it, see below.
    * - 100, ``kernel_access``: the lane of an access is loaded in every cycle
      - ``tests/mutants/kernel_lane_proof.sh``, a proof on the RTL, see below
      - The lane is read only at the end of READING, and the command changes
@@ -696,32 +705,88 @@ about 3 seconds.
 .. list-table::
    :header-rows: 1
 
-   * - testbench
+   * - mutant
+     - testbench
      - hold
      - on the RTL
      - on the mutant
-   * - ``corner_turn_tb``
+   * - 0
+     - ``corner_turn_tb``
      - none, 25% of cycles
      - 1,024 pass-2 samples right
      - 28 samples wrong, ``pass1_written`` three cycles early
-   * - ``multiplier_clamp_tb``
-     - none
-     - 4,011 products right, 1,981 clamped at +8,191
-     - 1,981 products wrong
-   * - ``accumulator_range_tb``
+   * - 24
+     - ``accumulator_range_tb``
      - 25% of cycles
      - 1,024 sums right, all at 2\ :sup:`26` or more
      - 229 sums wrong
-   * - ``tile_buffer_tb``
+   * - 106
+     - ``tile_buffer_tb``
      - none, 25% of cycles
      - 3,072 pixels right
      - tile still offered in 3,048 cycles of its read, pixels right
+   * - ``clamp``, from release 1.0
+     - ``multiplier_clamp_tb``
+     - none
+     - 4,011 products right, 1,981 clamped at +8,191
+     - 1,981 products wrong
 
-The kills of mutants 0, 11, 23 and 106 are unit kills. The reasons in the
-table above remain arguments at the ports, and none is proved. Note also
-that the pixels of ``tile_buffer_tb`` stay right on mutant 106 because the
-project's macro model keeps its read data while it is idle. The kit's model
-drives X after an idle cycle instead.
+The kills of mutants 0, 24 and 106 are unit kills. The reasons given for
+them in the table above remain arguments at the ports, and none is proved.
+Note also that the pixels of ``tile_buffer_tb`` stay right on mutant 106
+because the project's macro model keeps its read data while it is idle. The
+kit's model drives X after an idle cycle instead.
+
+Mutant 98 is proved with ``tests/mutants/corner_turn_proof.sh``, which takes
+about 10 seconds. The script builds the corner turn twice, from the RTL and
+from a copy with the mutant applied, each with its transpose, SRAM wrapper and
+clock gates, and places both in ``tests/mutants/corner_turn_check.v``. The
+macro is cut out of each wrapper, and its read data becomes a free input that
+both sides share. Its clock, ``ce_in``, ``we_in`` and ``addr_in`` are compared
+at every step, and ``wd_in`` at each rising edge of its clock with ``ce_in``
+and ``we_in`` high, where the macro stores it. The ports of the corner turn
+are compared at every step. ``clk`` toggles at every step, every register
+starts at zero, and every other input is free at every step, ``reset`` and
+``stall`` included. The proof therefore holds for any framing of the FFT
+output and in both lanes. ABC merges the registers that the two sides share
+by signal correspondence, which leaves 532 of 3,619 latches, and then proves
+the check with PDR.
+
+The proof holds ``test_mode`` low, as the Integration document requires in
+functional use. With ``test_mode`` high every clock gate passes every edge.
+A pass-1 write that a stall holds in the wrapper is then stored again at each
+edge from a write-data register that reloads during the stall, and the mutant
+has meanwhile written a sample of the next index into the collect register.
+``TEST_MODE=free`` leaves ``test_mode`` free and finds that trace.
+``MUTANT`` applies another mutant of ``mutate.py`` that changes the corner
+turn. Because the macro's inputs are compared, the check is stricter than
+the ports, and mutant 0 already fails on its first surplus write.
+
+.. code-block:: sh
+
+   make check-mutant-98-proof
+   make check-mutant-98-proof TEST_MODE=free
+
+PDR stops after ``PROOF_TIME_LIMIT`` seconds (240 by default). The script
+fails on a counterexample, an undecided result or a failed step, and it
+replays a counterexample into ``trace.vcd`` in its build folder. These are the
+runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - ``test_mode``
+     - result
+   * - 98
+     - low
+     - proved, 10 s
+   * - 98
+     - free
+     - differs at step 13, 7 s
+   * - 0
+     - low
+     - differs at step 1, 18 s
 
 Mutant 100 is proved with ``tests/mutants/kernel_lane_proof.sh``, which
 takes about 30 seconds. The script builds a miter of the register interface

@@ -1,18 +1,20 @@
 #!/usr/bin/env python3
 """Mutated RTL copies
 
-Writes a copy of one RTL file with one surviving mutant of the sign-off
-mutants check applied, so that a test or proof can be run against it. Each
-edit must match exactly once in the current RTL, so that a changed line
-stops the run instead of leaving the copy unmutated.
+Writes a copy of one RTL file with one mutant applied, so that a test or
+proof can be run against it. A number is the one that the sign-off mutants
+check gives the surviving mutant for the release 1.1 RTL. "clamp" is a
+survivor of release 1.0's draw that the check no longer draws. Each edit must
+match exactly once in the current RTL, so that a changed line stops the run
+instead of leaving the copy unmutated.
 
-Usage: mutate.py NUMBER OUTPUT_DIR [RTL_DIR]
+Usage: mutate.py MUTANT OUTPUT_DIR [RTL_DIR]
 """
 
 import pathlib
 import sys
 
-# The upper clamp of the imaginary part only, as the mutants check makes it
+# The upper clamp of the imaginary part only, as release 1.0's check made it
 CLAMP_FUNCTION = """
   function automatic logic signed [13:0] round_saturate_mutant(input logic signed [28:0] value);
     logic signed [29:0] biased;
@@ -39,26 +41,30 @@ LANE_REGISTER = """  always_ff @(posedge clk) begin
   // Read the word, then answer"""
 
 MUTANTS = {
-    0: ("corner_turn.sv", [
+    "0": ("corner_turn.sv", [
         ("assign write = fft_valid && !fft_group[3] && fft_index[1:0] == 2'd3;",
          "assign write = fft_valid && !fft_group[3] && 1'b1;"),
     ]),
-    11: ("complex_multiplier.sv", [
-        ("z_im <= round_saturate(sum_im);",
-         "z_im <= round_saturate_mutant(sum_im);"),
-        ("\nendmodule\n", CLAMP_FUNCTION),
-    ]),
-    23: ("detect_accumulate.sv", [
+    "24": ("detect_accumulate.sv", [
         ("assign word[t] = value;",
          "assign word[t] = (t == 3) ? (value & ~(32'd1 << 26)) : value;"),
     ]),
-    100: ("kernel_access.sv", [
+    "98": ("corner_turn.sv", [
+        ("if (!stall && fft_valid && fft_index[1:0] != 2'd3) begin",
+         "if (1'b1) begin"),
+    ]),
+    "100": ("kernel_access.sv", [
         ("      selected_lane  <= lane;\n", ""),
         ("  // Read the word, then answer", LANE_REGISTER),
     ]),
-    106: ("tile_buffer.sv", [
+    "106": ("tile_buffer.sv", [
         ("        issuing <= 1'b1;\n        reading <= 1'b1;",
          "        issuing <= 1'b1;\n        reading <= 1'b0;"),
+    ]),
+    "clamp": ("complex_multiplier.sv", [
+        ("z_im <= round_saturate(sum_im);",
+         "z_im <= round_saturate_mutant(sum_im);"),
+        ("\nendmodule\n", CLAMP_FUNCTION),
     ]),
 }
 
@@ -66,24 +72,24 @@ MUTANTS = {
 def main():
     if len(sys.argv) not in (3, 4):
         sys.exit(__doc__.strip().splitlines()[-1])
-    number = int(sys.argv[1])
+    key = sys.argv[1]
     output = pathlib.Path(sys.argv[2])
     rtl = pathlib.Path(sys.argv[3] if len(sys.argv) == 4 else "rtl")
-    if number not in MUTANTS:
-        sys.exit(f"mutate: no mutant {number}")
+    if key not in MUTANTS:
+        sys.exit(f"mutate: no mutant {key}, choose from {', '.join(MUTANTS)}")
 
     # Apply each edit, which must match exactly once
-    name, edits = MUTANTS[number]
+    name, edits = MUTANTS[key]
     text = (rtl / name).read_text()
     for old, new in edits:
         count = text.count(old)
         if count != 1:
-            sys.exit(f"mutate: mutant {number}: {name} holds {count} copies of {old.strip()!r}")
+            sys.exit(f"mutate: mutant {key}: {name} holds {count} copies of {old.strip()!r}")
         text = text.replace(old, new)
 
     output.mkdir(parents=True, exist_ok=True)
     (output / name).write_text(text)
-    print(f"mutate: mutant {number} written to {output / name}")
+    print(f"mutate: mutant {key} written to {output / name}")
 
 
 if __name__ == "__main__":

@@ -22,17 +22,17 @@ fail() {
   failed=$((failed + 1))
 }
 
-# Run one testbench on the RTL and on mutant NUMBER, which replaces FILE
+# Run one testbench on the RTL and on MUTANT, which replaces FILE
 kill_check() {
   name=$1
-  number=$2
+  mutant=$2
   file=$3
   top=$4
   list=$5
   shift 5
   work="$build/$name"
   mkdir -p "$work"
-  echo "mutants: $name, mutant $number"
+  echo "mutants: $name, mutant $mutant"
 
   # Original
   printf '%s\n' $list > "$work/original.f"
@@ -47,8 +47,8 @@ kill_check() {
   fi
 
   # Mutant
-  if ! python3 tests/mutants/mutate.py "$number" "$work/mutant" > "$work/mutate.log" 2>&1; then
-    fail "$name: mutant $number could not be made"
+  if ! python3 tests/mutants/mutate.py "$mutant" "$work/mutant" > "$work/mutate.log" 2>&1; then
+    fail "$name: mutant $mutant could not be made"
     cat "$work/mutate.log"
     return
   fi
@@ -61,9 +61,9 @@ kill_check() {
   sh "$simulate" "$work/mutant.f" "$top" "$@" > "$work/mutant.log" 2>&1
   status=$?
   if [ "$status" -ne 0 ] && grep -q "^$top: FAIL," "$work/mutant.log"; then
-    pass "$name kills mutant $number ($(($(date +%s) - start)) s): $(grep "^$top: FAIL," "$work/mutant.log")"
+    pass "$name kills mutant $mutant ($(($(date +%s) - start)) s): $(grep "^$top: FAIL," "$work/mutant.log")"
   else
-    fail "$name does not kill mutant $number, see $work/mutant.log"
+    fail "$name does not kill mutant $mutant, see $work/mutant.log"
   fi
 }
 
@@ -78,12 +78,8 @@ for stall in 0 25; do
     +seed=3 "+stall=$stall"
 done
 
-# Mutant 11: upper clamp of the imaginary product
-kill_check multiplier_clamp 11 complex_multiplier.sv multiplier_clamp_tb \
-  "tests/mutants/multiplier_clamp_tb.sv rtl/complex_multiplier.sv $gate" +seed=7
-
-# Mutant 23: bit 26 of accumulator slot 3
-kill_check accumulator_range 23 detect_accumulate.sv accumulator_range_tb \
+# Mutant 24: bit 26 of accumulator slot 3
+kill_check accumulator_range 24 detect_accumulate.sv accumulator_range_tb \
   "tests/mutants/accumulator_range_tb.sv rtl/detect_accumulate.sv $wide $gate" \
   +seed=3 +stall=25
 
@@ -93,6 +89,10 @@ for stall in 0 25; do
     "tests/mutants/tile_buffer_tb.sv rtl/tile_buffer.sv rtl/transpose_4x4.sv $narrow $gate" \
     +seed=3 "+stall=$stall"
 done
+
+# Upper clamp of the imaginary product, a survivor of release 1.0's draw
+kill_check multiplier_clamp clamp complex_multiplier.sv multiplier_clamp_tb \
+  "tests/mutants/multiplier_clamp_tb.sv rtl/complex_multiplier.sv $gate" +seed=7
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
