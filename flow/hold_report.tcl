@@ -16,7 +16,7 @@ proc path_class {end start} {
     if {[regexp {/SI$} $end]} { return "scan shift" }
     if {[regexp {synchronizer\.stage1} $end]} { return "crossing" }
     if {[regexp {^[^/]+$} $end] || [regexp {^[^/]+$} $start]} { return "port" }
-    if {[regexp {\.line\[} $end]} { return "delay line" }
+    if {[regexp {u_fft\.u_stage[0-9]\.(entries|head)\[} $end]} { return "delay line" }
     if {[regexp {u_transpose} $end]} { return "transpose" }
     return "other register"
 }
