@@ -15,31 +15,39 @@ classified by the worst hold path through it, at FF on the final extraction
      - ``signoff_final``
      - ``hold_closure``
      - ``release_1_0``
+     - ``release_1_1``
    * - SRAM inputs
      - 2,997 (906)
      - 19 (13)
      - 16 (9)
+     - 3 (2)
    * - register transposes
      - 794 (772)
      - 31 (29)
      - 9 (9)
+     - 198 (108)
    * - delay lines of the FFT
      - 112 (112)
      - 0
      - 2 (2)
+     - 0
    * - other registers
      - 216 (212)
      - 230 (138)
      - 38 (29)
+     - 784 (334)
    * - ports
      - 204 (96)
      - 205 (79)
      - 153 (80)
+     - 183 (72)
    * - scan shift
      - 139 (124)
      - 41 (28)
      - 66 (43)
+     - 161 (85)
    * - crossings
+     - 0
      - 0
      - 0
      - 0
@@ -47,16 +55,21 @@ classified by the worst hold path through it, at FF on the final extraction
      - 4
      - 0
      - 0
+     - 0
    * - total
      - 4,466 (2,222)
      - 526 (287)
      - 284 (172)
+     - 1,329 (601)
 
 Each cell gives buffers and, in parentheses, the endpoints they serve.
 ``hold_closure`` is the first layout with the fixes below, and
 ``release_1_0`` the layout of release 1.0, which also buffers the test
 enables and repairs the last hold one corner a session
-(``runs/signoff_closure.rst``). The counts move by some hundreds from one
+(``runs/signoff_closure.rst``). ``release_1_1`` is the layout of release 1.1,
+whose SRAM wrappers clock their write-data registers through gates of their
+own; most of its other-register buffers sit in front of those registers
+(``runs/power_recovery.rst``). The counts move by some hundreds from one
 placement to the next, so the classes matter more than the totals.
 
 Causes and fixes

@@ -179,3 +179,43 @@ is in this folder, named in the first column.
      - none
      - 0
      - 57.2%
+   * - ``power_recovery``
+     - ``98ea8ce``
+     - routed; timing, limits and power checks only
+     - 55,220 placed
+     - +57.3
+     - 0
+     - +2.8
+     - none
+     - 0 (router)
+     - 58.5%
+   * - ``power_recovery``
+     - ``f6f9da7``
+     - routed; timing, limits and power checks only
+     - 52,802 placed
+     - +38.8
+     - 0
+     - +2.1
+     - none
+     - 0 (router)
+     - 57.8%
+   * - ``power_recovery``
+     - ``4d5d181``
+     - routed; timing, limits and power checks only
+     - 53,133 placed
+     - +21.9
+     - 0
+     - +4.9
+     - none
+     - 0 (router)
+     - 57.6%
+   * - ``release_1_1``
+     - ``21927ed`` and the release documents
+     - full sign-off in the working tree with ``--record``, ``SIGNOFF PASS``
+     - 53,133 placed
+     - +21.9
+     - 0
+     - +4.9
+     - none
+     - 0
+     - 57.6%
