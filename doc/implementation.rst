@@ -14,9 +14,9 @@ The first full-size synthesis at two lanes gave 52,476 cells, 14,787 of them
 registers, with 8,196 um2 of standard cells and 9,129 um2 of macros (record
 ``first_placement``). Three lanes gave 75,346 cells. Two lanes come nearest to
 the planned 50,000 placed cells, so ``LANES`` is 2, with eight macros. The
-final RTL synthesizes to 53,964 cells, and the routed block holds 62,522
-placed cells with the clock tree, repairs, port buffers and taps (record
-``release_1_0``, broken down under Placed cells).
+RTL of release 1.1 synthesizes to 47,890 cells, and the routed block holds
+58,430 placed cells with the clock tree, repairs, port buffers and taps
+(record ``release_1_1``, broken down under Placed cells).
 
 At two lanes a tile takes five rounds of ``2048 + G`` cycles. The corner turn
 starts pass 2 once index 3 of the last pass-1 group has been written, which
@@ -119,9 +119,11 @@ The Integration document lists every pin.
 The floorplan stops with an error when a netlist's cells and macros take more
 than 55% of the fixed core, and never grows the die. The clock tree, repairs
 and port buffers have added about 7 points in the runs so far, so 55% at the
-start keeps the routed block near the 61% that has routed clean. The final
-RTL starts at 52.0%. The floorplan check holds the die, core and macros to
-these numbers.
+start keeps the routed block near the 61% that has routed clean. The RTL of
+release 1.1 starts at 51.7% and routes at 57.6% (record ``release_1_1``).
+Routed utilization counts the placed cells, taps, end caps and macros against
+the core, with fill left out, in sign-off and in the floorplan check alike.
+The floorplan check holds the die, core and macros to these numbers.
 
 Ports
 -----
@@ -159,10 +161,11 @@ output about 60 ps and its setup about 25 ps, and the 5% derate about 40 ps of a
 full path. Every unit is pipelined to that budget. The tightest path is the
 product stage of the FFT's twiddle multipliers, a full 14x14 signed multiply
 of about 925 ps of data path, which closes by sizing and SLVT cells. At
-sign-off the worst setup slack is +47.2 ps at SS, into a product register of
-lane 1's kernel multiplier, and the worst hold slack is +4.0 ps at FF, on a
-scan path that the functional mode also times (record ``release_1_0``). SLVT cells are 10.8%
-of all cells, against the limit of 32%.
+sign-off the worst setup slack is +21.9 ps at SS, through a butterfly of
+lane 0's FFT (stage 3's output to stage 4's), and the worst hold slack is
++4.9 ps at FF, on a scan path of lane 0's corner turn that the functional
+mode also times (record ``release_1_1``). SLVT cells are 10.9% of all cells,
+against the limit of 32%.
 
 The port budgets leave 600 ps inside the block for ``tile_in_*``, 500 ps for
 ``image_out_*`` and 2.2 ns for ``ahb_*``. ``image_out_ready`` goes to the skid
@@ -173,7 +176,7 @@ AND gate with the core reset.
 Placed cells
 ------------
 
-The routed block of release 1.0 holds these cells, counted from the final DEF
+The routed block of release 1.1 holds these cells, counted from the final DEF
 by ``make cell-breakdown`` (fill cells left out, macros apart):
 
 .. include:: cell_breakdown.rst
@@ -182,10 +185,10 @@ by ``make cell-breakdown`` (fill cells left out, macros apart):
    :width: 500
    :alt: Routed layout of the render engine
 
-The routed block of record ``release_1_0``, with the wires of M2 to M7: the
-tile buffers and mask spectrum on the west edge, lane 0 north and lane 1
-south, the accumulator on the east edge and the control logic at the centre
-of the south edge. The M7 stripes kept free for the processor's buses run
+The routed block of record ``release_1_1``, with the wires of M2 to M7: the
+tile buffers and mask spectrum on the west edge, the lanes' macros in two
+columns, the accumulator on the east edge and the control logic at the
+centre of the south edge. The M7 stripes kept free for the processor's buses run
 from south to north.
 
 Hold buffers
@@ -209,6 +212,85 @@ hold buffers of release 1.0 are mostly on the tile input (the specified hold
 window of 0 ps after the mean clock arrival, against beat registers clocked
 up to about 20 ps later) and on scan paths between clock leaves.
 
+Release 1.1 holds 1,329. The SRAM wrappers' write-data registers now hang
+below clock gates of their own, and the tree clocks those branches up to
+about 50 ps after the registers that form the words, so 784 buffers delay
+those paths (records ``power_recovery`` and ``hold_buffers``). The words
+change only for a write, so the buffers draw little power.
+
+Power
+-----
+
+Sign-off's power check runs the bench's ``sustained`` run (seed 1) on the
+routed netlist, takes the activity of the whole run, and gives the power at
+TT in mode ``func``, with each 256x128 macro counted at 1.5 mW and each
+256x32 at 0.5 mW as specified. ``make power-table`` reads that report and
+writes the tables below: power by group and by unit, and for each clock gate
+the registers and macros behind it and the share of clock edges that it
+passes on the workload. Release 1.0 (record ``release_1_0``) is the baseline
+and release 1.1 (record ``release_1_1``) the current layout. To build the
+tables again you need a sign-off folder of each run, for release 1.0 from a
+checkout of ``6a5c143``:
+
+.. code-block:: sh
+
+   make power-table RECORD=release_1_1 \
+       POWER_RUNS="release_1_0=OLD/build/signoff/render_engine release_1_1=build/signoff/render_engine"
+
+.. include:: power.rst
+
+In release 1.0 the registers drew 15.78 mW and the clock network 7.70 mW of
+the 34.70 mW, and most of it did no work. The FFT delay lines shifted every
+entry on every cycle, since the stage gates pass every edge, and their 6,944
+registers drew 9.72 mW. The SRAM wrappers loaded their data registers on
+every running edge, although a macro is written or read on at most 6.5% of
+the edges, and the kernel multiplier reloaded the products of operands that
+hold for four edges in five. Three RTL changes remove that work (Design
+review, P1 to P3), and each was measured alone on a full layout (record
+``power_recovery``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - registers, mW
+     - clock network, mW
+     - total, mW
+   * - ``release_1_0``
+     - baseline
+     - 15.78
+     - 7.70
+     - 34.70
+   * - ``power_delay_line``
+     - FFT delay lines as rings of gated entries
+     - 7.67
+     - 5.70
+     - 25.06
+   * - ``power_sram_wrapper``
+     - SRAM data registers clocked only for an access
+     - 5.71
+     - 5.11
+     - 22.46
+   * - ``power_kernel_multiplier``
+     - multiplier stages gated, by the valid tags in the kernel multiplier
+     - 5.32
+     - 4.44
+     - 21.40
+
+Every change is bit-identical at the ports, leaves the tile period and the
+FFT's latency as they were, and adds no stage behind the skid buffer. The
+read multiplexers of the rings add about 0.4 mW of combinational logic. The
+logic besides the macros fell from 24.70 to 11.40 mW, against the goal of
+29.0 mW in all.
+
+What is left is mostly work. The macros' 10.0 mW are the specified figures,
+an estimate. The clock tree buffers drive about 1,600 ungated registers
+(1,327 on ``clk`` and 274 on ``hclk``) and the clock pins of 324 gates. The FFTs' head and output registers and the
+twiddle multipliers take every edge, because the pipeline's advance stays
+high between tiles, and a gate on the FFT's activity could take a further
+part of that. Leakage is 0.17 mW, so the Vt mix is no lever.
+
 Routing layers
 --------------
 
@@ -224,8 +306,8 @@ Scan
 
 Every flip-flop but the five of the two reset synchronizers is swapped for a
 scan flip-flop after the floorplan. Eight chains are stitched after the clock
-tree, grouped by clock leaf: six of 2,144 and one of 2,143 flip-flops on
-``clk`` and one of 272 on ``hclk`` (record ``release_1_0``). Each scan
+tree, grouped by clock leaf: six of 2,151 and one of 2,149 flip-flops on
+``clk`` and one of 272 on ``hclk`` (record ``release_1_1``). Each scan
 output leaves through an AND gate with ``scan_en``, so that it is 0 in
 functional mode. Clock gates take ``test_mode`` as their test enable. The Test
 document describes the scan shift and reset simulations.

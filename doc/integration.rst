@@ -10,8 +10,9 @@ distribution buses through the M7 stripes that it leaves open, and time it
 with its Liberty views.
 
 Every figure below names the run record that made it. The figures of record
-``release_1_0`` come from the layout of release 1.0, which passed sign-off. The generated
-tables are rebuilt from any layout with ``make integration-tables``.
+``release_1_1`` come from the layout of release 1.1, and those of
+``release_1_0`` from release 1.0; both passed sign-off. The generated tables
+are rebuilt from any layout with ``make integration-tables``.
 
 Hand-off views
 --------------
@@ -60,11 +61,93 @@ corners loaded every view gets the slow corner's clock-to-output. The views
 are written from the functional constraints without ``set_driving_cell``,
 which would count the clock port's driver into every arc.
 
+Release 1.1 against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 lowers the block's power and changes nothing at its boundary. The
+die, core, macro positions, pins, M7 stripes and M9 straps are those of
+release 1.0, and the generated pin table is equal to release 1.0's line for
+line. The LEF is unchanged in its size, pins and stripe openings. Its
+obstructions now cover every layer up to M7 whole, but for the stripes,
+where release 1.0's LEF drew the obstructions of that layout's wires and
+cells. Release 1.0's abstract under the same rule gives release 1.1's LEF
+byte for byte, and a top level that keeps its wires to the stripes, as this
+document asks, sees no difference.
+
+The netlist, SPEF and GDS are those of a new layout, and the Liberty views
+carry its timing. The arcs at the boundary moved by up to 25 ps, and every
+one stays inside the port budgets (records ``release_1_0`` and
+``release_1_1``, the views' arc tables, worst pin of each group, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - arc
+     - SS, 1.0
+     - SS, 1.1
+     - FF, 1.0
+     - FF, 1.1
+   * - ``image_out_data``
+     - clock to output, max
+     - 592.98
+     - 577.96
+     - 347.60
+     - 344.69
+   * - ``image_out_data``
+     - clock to output, min
+     - 325.10
+     - 311.46
+     - 190.72
+     - 182.81
+   * - ``tile_in_data``
+     - setup
+     - -55.76
+     - -42.32
+     - -50.29
+     - -35.40
+   * - ``tile_in_data``
+     - hold
+     - 189.04
+     - 178.59
+     - 125.06
+     - 115.99
+   * - ``ahb_rdata``
+     - clock to output, max
+     - 248.48
+     - 251.28
+     - 131.25
+     - 131.70
+   * - ``ahb_rdata``
+     - clock to output, min
+     - 180.54
+     - 172.71
+     - 100.48
+     - 94.54
+   * - ``ahb_addr``
+     - setup
+     - 508.52
+     - 483.53
+     - 276.47
+     - 263.63
+   * - ``ahb_addr``
+     - hold
+     - 20.09
+     - 27.44
+     - 19.61
+     - 22.21
+
+The Liberty views hold timing only, in both releases, with no leakage or
+internal power. The block's power on the sustained workload fell from 34.7 to
+21.4 mW (see Power), and that figure, not the Liberty, is the one to budget
+with. Time the processor again with the new views, since its own paths to
+and from the block change with these arcs.
+
 Outline and pins
 ----------------
 
 The die is a rectangle with its origin at the lower left corner, and the LEF
-has its origin at the same corner (record ``release_1_0``):
+has its origin at the same corner (record ``release_1_1``):
 
 .. include:: layout_figures.rst
    :start-after: .. part outline
@@ -101,7 +184,7 @@ buses, in stripes that run across the whole die from south to north. The LEF
 has no M7 obstruction inside them, and the block has no wire or via on M7
 there. Route the buses only in these stripes. M8 and M9 carry the block's
 power mesh, so no other signal of yours crosses the block (record
-``release_1_0``):
+``release_1_1``):
 
 .. include:: layout_figures.rst
    :start-after: .. part stripes
@@ -111,7 +194,7 @@ Power
 -----
 
 The block's supply pins are its M9 straps, which run from south to north
-(record ``release_1_0``):
+(record ``release_1_1``):
 
 .. include:: layout_figures.rst
    :start-after: .. part straps
@@ -125,9 +208,9 @@ M2 rails, M5 and M6 straps, M7 straps between the reserved stripes, and an M8
 and M9 mesh) reaches every cell and macro from the M9 straps, so no connection
 below M9 is needed.
 
-The block drew 34.7 mW on the sustained workload at the typical corner, with
+The block draws 21.4 mW on the sustained workload at the typical corner, with
 each 256x128 macro counted at 1.5 mW and each 256x32 at 0.5 mW (record
-``release_1_0``). The static IR drop of each rail is limited to 3%, and the
+``release_1_1``), where release 1.0 drew 34.7 mW. The static IR drop of each rail is limited to 3%, and the
 drops of the block and the processor add. The block takes half of that limit,
 1.5% (10.5 mV at 0.7 V), from its M9 straps to its cells, and leaves 1.5% to
 the processor's grid, bumps and package up to the straps.
@@ -139,13 +222,13 @@ the processor's grid, bumps and package up to the straps.
      - drop in the block
      - share of the block
    * - VDD
-     - 6.79 mV (0.97%)
+     - 3.59 mV (0.51%)
      - 1.5%
    * - VSS
-     - 8.89 mV (1.27%)
+     - 5.17 mV (0.74%)
      - 1.5%
 
-These drops (record ``release_1_0``) rest on assumed bumps: 16 um bumps on a
+These drops (record ``release_1_1``) rest on assumed bumps: 16 um bumps on a
 50 um grid for each rail, the two grids offset by 25 um, each bump moved onto
 the nearest M9 strap of its rail and feeding it at the middle and both ends of
 its pad (48 VDD and 27 VSS feed points). If your bumps sit further from the
@@ -193,15 +276,15 @@ SRAM macros (counted as registers in the table), from an ideal
 edge at the clock port and with the block's 5% derate. The earliest figure is
 the early (derated) arrival, the latest the late arrival, and the mean lies
 midway between the two, averaged over the registers (record
-``release_1_0``):
+``release_1_1``):
 
 .. include:: layout_figures.rst
    :start-after: .. part clocks
    :end-before: .. end clocks
 
 Sign-off counts its mean arrival from the input of the BUFx2 cell that drives
-each clock port in the block's constraints, and gives 249 ps on ``clk`` and
-89 ps on ``hclk`` at SS (record ``release_1_0``).
+each clock port in the block's constraints, and gives 250 ps on ``clk`` and
+84 ps on ``hclk`` at SS (record ``release_1_1``).
 
 The Liberty views give the insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk`` and ``hclk``, tabulated against the
@@ -236,7 +319,7 @@ uncertainty set to 0, and port delays counted from the clock port. A
 clock-to-output arc is the latest or earliest arrival at the worst output
 after the edge at the clock port. A setup arc is how long before the
 capturing edge the data must arrive at the worst input, and a hold arc how
-long after the edge it must stay (record ``release_1_0``):
+long after the edge it must stay (record ``release_1_1``):
 
 .. include:: layout_figures.rst
    :start-after: .. part arcs
@@ -331,21 +414,21 @@ flip-flop. Hold ``scan_en`` and ``test_mode`` low in functional use.
      - ``clk``
      - ``scan_in[0]`` to ``scan_in[5]``
      - ``scan_out[0]`` to ``scan_out[5]``
-     - 2,144 each
+     - 2,151 each
    * - 6
      - ``clk``
      - ``scan_in[6]``
      - ``scan_out[6]``
-     - 2,143
+     - 2,149
    * - 7
      - ``hclk``
      - ``scan_in[7]``
      - ``scan_out[7]``
      - 272
 
-The chain lengths are those of record ``release_1_0``. The scan flip-flop
-has only an inverted output, so a chain of odd length (chain 6) inverts what
-it shifts. The five flip-flops of the two reset synchronizers are not on a
+The chain lengths are those of record ``release_1_1``. The scan flip-flop
+has only an inverted output, so a chain of odd length (chains 0 to 6) inverts
+what it shifts. The five flip-flops of the two reset synchronizers are not on a
 chain. Each scan output is gated with ``scan_en``, so it reads 0 in functional
 mode. No chain crosses between the clocks, and the chains contain no lockup
 latches. The Test document describes the shift simulation.

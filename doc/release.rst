@@ -1,17 +1,51 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 of the render engine is commit ``6a5c143``. It is the flat ASAP7
-hard macro ``render_engine`` at two lanes and 1.0 GHz, on the frozen outline
-of 191.592 x 186.300 um, with the RTL, reference model, testbench,
-constraints by mode, layout flow, sign-off configuration, documents and run
-records that built it. ``make signoff`` and ``make views`` from a clean
-checkout of that commit, with an empty build folder and an empty ``HOME``,
-rebuilt the block to GDS and every hand-off view and ended with
-``SIGNOFF PASS`` (record ``release_1_0``).
+Each release of the render engine is one commit, rebuilt from a clean
+checkout by ``make signoff`` and ``make views`` with an empty build folder and
+an empty ``HOME``. The newest comes first.
+
+Release 1.1
+-----------
+
+Release 1.1 recovers power at the outline, pins and boundary of release 1.0,
+so that the processor's top level can take it where release 1.0 stood. It is
+the flat ASAP7 hard macro ``render_engine`` at two lanes and 1.0 GHz, on the
+frozen outline of 191.592 x 186.300 um.
+
+Changes
+~~~~~~~
+
+- The FFT delay lines are rings of gated entries, written one entry a cycle,
+  in place of shift registers (Design review, P1).
+- Each SRAM wrapper clocks its write-data register only for a write and its
+  read-data register only after a read (P2).
+- Each stage of the complex multipliers has its own clock gate, and the
+  kernel multiplier opens a stage only behind a valid operand (P3).
+- Power on the sustained workload fell from 34.70 to 21.40 mW, against a
+  goal of 29.0 mW that the sign-off configuration now holds. The Power
+  section of the Implementation document breaks it down by group, unit and
+  clock gate (``make power-table``).
+- Die, core, macro positions, pins, M7 stripes and M9 straps are those of
+  release 1.0, and the generated pin table is equal to release 1.0's. The
+  LEF now obstructs every layer below M8 whole but for the M7 stripes, and
+  release 1.0's abstract under the same rule gives the same file. The
+  Liberty views, netlist, SPEF and GDS are those of the new layout (the
+  Integration notes list the arcs that moved).
+- Routed utilization is given once, with taps and end caps counted, by
+  sign-off and the floorplan check alike.
+- A model check shows that the register interface never changes a kernel
+  command within 1.5 ns of the ``clk`` edge at which the core takes one, at
+  the specified 4:1 clocks with late-settling synchronizers, so no mixed
+  command is captured. The register interface's unit test now reaches the
+  ERROR of a queued kernel access that meets a core reset or an enable.
+- Mutant 98 of the new draw is proved invisible at the corner turn's ports;
+  the other survivors keep their unit kills and proof.
+- Sign-off figures are recorded by the command's own ``--record``
+  (``make signoff SIGNOFF_ARGS=--record``).
 
 Views
------
+~~~~~
 
 ``make views`` writes the views into ``build/flow/views`` from the final
 layout, building the flow first where it is out of date. The Integration
@@ -30,9 +64,10 @@ document tells how to use them.
    * - ``render_engine.lef``
      - abstract with the M7 stripes open
      - written by the layout tool from the final database
-       (``flow/views.tcl``), the stripes opened by ``flow/open_stripes.py``
-       and the result held to the GDS's outline and pins by
-       ``flow/check_abstract.py``
+       (``flow/views.tcl``); ``flow/open_stripes.py`` obstructs every layer
+       but the M8 and M9 mesh whole and opens the M7 stripes, and
+       ``flow/check_abstract.py`` holds the result to the GDS's outline and
+       pins
    * - ``render_engine_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing views
      - written by the layout tool, one corner a session, from the functional
@@ -57,7 +92,88 @@ document tells how to use them.
      - ``flow/compare_arcs.py``, failing above 5 ps
 
 Sign-off run
-------------
+~~~~~~~~~~~~
+
+The figures are those of the working-tree run with ``--record``, which the
+clean-checkout run of record ``release_1_1`` must match (record check).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - specification
+     - release 1.1
+   * - tile period, output always ready
+     - at most 11,520 cycles
+     - 10,871
+   * - setup slack at SS, TT and FF
+     - no negative slack at 1.0 GHz and 250 MHz
+     - +21.9, +175.4 and +240.4 ps (estimate where a path touches an SRAM)
+   * - hold slack at SS, TT and FF
+     - no negative slack, with 8 ps of uncertainty
+     - +6.9, +8.1 and +4.9 ps (estimate where a path touches an SRAM)
+   * - power, sustained workload at TT
+     - at most 29.0 mW, the goal of this release
+     - 21.4 mW (estimate, specified macro power)
+   * - die
+     - at most 35,700 um2, aspect at most 1.5
+     - 35,693.6 um2, 191.592 x 186.300 um, 1.028
+   * - cells
+     - about 50,000 placed
+     - 47,890 synthesized, 53,133 placed, 5,297 taps and end caps
+   * - utilization
+     - 52% at the start, at most 55%
+     - 51.7% at the start, 57.6% routed
+   * - SLVT share
+     - at most 32%
+     - 10.9%
+   * - static IR drop
+     - at most 3% per rail
+     - 0.74% (estimate, assumed bumps and specified macro power)
+   * - DRC, LVS, router markers
+     - clean
+     - 0, clean, 0
+   * - coverage, mutants
+     - 90% of lines and branches; 85% and 70% of mutants
+     - 99.2% and 99.4%; 28 of 30 and 17 of 20
+
+Open and assumed
+~~~~~~~~~~~~~~~~
+
+- Every item of release 1.0 below still stands, with hold slack now +4.9 ps
+  at FF and the IR drop 0.74% on the same assumed bumps.
+- The layout holds 1,329 hold buffers, against 284 in release 1.0, most in
+  front of the SRAM wrappers' write-data registers, whose gated branches the
+  tree clocks up to about 50 ps after their sources. They draw little power,
+  because those words change only for a write.
+- The Liberty views hold no power. The power figure for the processor's
+  budget is in the Integration notes.
+- Mutant 98's proof assumes ``test_mode`` low, and the proof of the kernel
+  command capture works on a 0.5 ns grid with two phases of ``clk`` against
+  ``hclk``.
+- The FFTs' head and output registers and the twiddle multipliers still take
+  every edge between tiles, since the pipeline's advance stays high.
+
+Release 1.0
+-----------
+
+Release 1.0 of the render engine is commit ``6a5c143``. It is the flat ASAP7
+hard macro ``render_engine`` at two lanes and 1.0 GHz, on the frozen outline
+of 191.592 x 186.300 um, with the RTL, reference model, testbench,
+constraints by mode, layout flow, sign-off configuration, documents and run
+records that built it. ``make signoff`` and ``make views`` from a clean
+checkout of that commit, with an empty build folder and an empty ``HOME``,
+rebuilt the block to GDS and every hand-off view and ended with
+``SIGNOFF PASS`` (record ``release_1_0``).
+
+Views
+~~~~~
+
+The views were built as for release 1.1 above, except that the LEF's
+obstructions were those that the layout tool drew from the final database.
+
+Sign-off run
+~~~~~~~~~~~~
 
 The run of record ``release_1_0`` built this commit from a clean checkout:
 
@@ -106,7 +222,7 @@ passed. The record ``release_1_0`` has the report lines, and
 the same commit.
 
 Open and assumed
-----------------
+~~~~~~~~~~~~~~~~
 
 - The static IR drop rests on an assumed bump map: 16 um bumps on a 50 um
   grid for each rail, moved onto the block's M9 straps. The processor's bump

@@ -190,7 +190,10 @@ Memories
 
 Macros are ``fakeram7_256x32`` and ``fakeram_256x128`` from the kit, each
 behind a wrapper (``sram_256x32``, ``sram_256x128``) that holds an input
-register, the macro, a read-data register and a clock gate. A sample slot in a
+register, the macro, a read-data register and three clock gates. The write
+data is clocked in only for a write, and the read-data register only on the
+first running edge after a read, since the macro reads its write data only
+when it writes and changes its output only on a read. A sample slot in a
 128-bit word is 32 bits wide: real part in bits 13:0, imaginary part in bits
 29:16, bits 15:14 and 31:30 zero. Slot ``t`` is bits ``32t+31:32t``.
 
@@ -316,8 +319,13 @@ Units
 
 ``LANES`` is a parameter of ``render_engine``, 2 or 3, and is 2. The FFT is a
 radix-2^2 single-path delay feedback pipeline with delay lines of 64, 32, 16,
-8 and 4 samples in flip-flops. Its twiddle multipliers, the kernel multiplier
-and the eigenvalue multipliers are pipelined for 1 GHz at the slow corner.
+8 and 4 samples in flip-flops. A delay line is a head register and a ring of
+the other entries with a write pointer, each entry behind its own clock gate,
+so that one entry is written a cycle instead of every entry shifting. Its
+twiddle multipliers, the kernel multiplier and the eigenvalue multipliers are
+pipelined for 1 GHz at the slow corner, each multiplier stage behind a clock
+gate. The kernel multiplier clocks a stage only when its input is a valid
+bin.
 
 Clocks, resets and modes
 ------------------------

@@ -13,7 +13,7 @@ Scan architecture
 
 In shift mode you hold ``scan_en`` and ``test_mode`` high and run both clocks
 at 10 ns. ``scan_en`` selects the scan input of every flop. ``test_mode``
-drives the test enable of every clock gate (52 in the final netlist), so that
+drives the test enable of every clock gate (324 in the final netlist), so that
 every gated branch of the tree runs during the shift.
 
 .. list-table::
@@ -28,12 +28,12 @@ every gated branch of the tree runs during the shift.
      - ``clk``
      - ``scan_in[0]`` to ``scan_in[5]``
      - ``scan_out[0]`` to ``scan_out[5]``
-     - 2,144 each
+     - 2,151 each
    * - 6
      - ``clk``
      - ``scan_in[6]``
      - ``scan_out[6]``
-     - 2,143
+     - 2,149
    * - 7
      - ``hclk``
      - ``scan_in[7]``
@@ -42,12 +42,12 @@ every gated branch of the tree runs during the shift.
 
 The lengths are those of the chain listing that the stitching step writes
 (``build/flow/scan_chains.txt``), which gives every chain's flops in order
-from scan input to scan output. The 15,279 scan flops are split evenly over
-the chains of each clock.
+from scan input to scan output, here of release 1.1. The 15,327 scan flops
+are split evenly over the chains of each clock.
 
 SDFH has only an inverted output (QN), so every stage inverts what it shifts.
 A bit shifted into a chain of length ``L`` leaves it ``L`` cycles later,
-inverted when ``L`` is odd. Chain 6 is the only odd chain.
+inverted when ``L`` is odd, as chains 0 to 6 are.
 
 No chain crosses from one clock to the other, so the chains contain no lockup
 latches. Within a ``clk`` chain, neighbours on different leaves or clock gates

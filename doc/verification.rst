@@ -557,9 +557,8 @@ unless the row names Verilator.
 Coverage and mutants
 --------------------
 
-These are the results of the sign-off run of the final RTL (record
-``signoff_closure``, second run, commit ``fa5bccc``). The checks alone run
-with:
+These are the results of the sign-off run of the release 1.1 RTL (record
+``release_1_1``). The checks alone run with:
 
 .. code-block:: sh
 
@@ -573,16 +572,16 @@ with:
      - result
    * - lines reached
      - 90%
-     - 99.2% (706 of 712)
+     - 99.2% (713 of 719)
    * - branches reached
      - 90%
-     - 99.4% (340 of 342)
+     - 99.4% (335 of 337)
    * - mutants caught, all modules
      - 26 of 30
-     - 27 of 30
+     - 28 of 30
    * - mutants caught, control logic
      - 14 of 20
-     - 18 of 20, one more set aside by rule
+     - 17 of 20
 
 Two branches are not reached. One, with its four lines, is the core's own
 refusal of a kernel access when it is not stopped. It backs up the refusal on
