@@ -153,6 +153,11 @@ Open and assumed
   ``hclk``.
 - The FFTs' head and output registers and the twiddle multipliers still take
   every edge between tiles, since the pipeline's advance stays high.
+- Each ring delay line's pointer has codes that no reset reaches, at which
+  the RTL reads an x. The equivalence job therefore takes an x of the RTL as
+  any value, and sign-off's own comparison of the netlist with the RTL rests
+  on random cycles for 762 of its 47,024 points, the ring entries and head
+  registers among them.
 
 Release 1.0
 -----------
