@@ -50,8 +50,9 @@ cell Liberty.
 
 The netlist is written from the final DEF with the fill, tap and other cells
 without a signal pin left out, exactly as sign-off exports it for its
-equivalence and LVS checks. On record ``release_1_0`` the file was compared
-with sign-off's own export and was equal byte for byte. Read with the SPEF, it
+equivalence and LVS checks. On records ``release_1_0`` and ``release_1_1``
+the file was compared with sign-off's own export and was equal byte for
+byte. Read with the SPEF, it
 has parasitics on every net that the routed database has them on. Outputs
 that nothing reads, such as unused SRAM read bits, have no wire and so no
 parasitics.

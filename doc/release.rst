@@ -8,9 +8,9 @@ an empty ``HOME``. The newest comes first.
 Release 1.1
 -----------
 
-Release 1.1 recovers power at the outline, pins and boundary of release 1.0,
-so that the processor's top level can take it where release 1.0 stood. It is
-the flat ASAP7 hard macro ``render_engine`` at two lanes and 1.0 GHz, on the
+Release 1.1 is commit ``c6c28df``. It recovers power at the outline, pins and
+boundary of release 1.0, so that the processor's top level can take it where
+release 1.0 stood. It is the flat ASAP7 hard macro ``render_engine`` at two lanes and 1.0 GHz, on the
 frozen outline of 191.592 x 186.300 um.
 
 Changes
@@ -94,8 +94,9 @@ document tells how to use them.
 Sign-off run
 ~~~~~~~~~~~~
 
-The figures are those of the working-tree run with ``--record``, which the
-clean-checkout run of record ``release_1_1`` must match (record check).
+The run of record ``release_1_1`` built this commit from a clean checkout
+beside the locked limits and ended with ``SIGNOFF PASS``, 29 checks passed,
+the lock and the power goal among them:
 
 .. list-table::
    :header-rows: 1
@@ -136,6 +137,13 @@ clean-checkout run of record ``release_1_1`` must match (record check).
    * - coverage, mutants
      - 90% of lines and branches; 85% and 70% of mutants
      - 99.2% and 99.4%; 28 of 30 and 17 of 20
+
+The project's floorplan check (11 of 11), the scan shift and reset
+simulations, the equivalence of the hand-off netlist with the RTL, the Liberty
+arc comparison (16 arcs within 5 ps) and the view checks on their bad inputs
+passed. The figures matched those recorded in ``runs/signoff.csv`` (record, 19
+of 19), and the layout and views were equal to the working-tree run's. The
+test command passed on the same commit.
 
 Open and assumed
 ~~~~~~~~~~~~~~~~

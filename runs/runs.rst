@@ -219,3 +219,13 @@ is in this folder, named in the first column.
      - none
      - 0
      - 57.6%
+   * - ``release_1_1``
+     - ``c6c28df``
+     - clean checkout to GDS, views and full sign-off, ``SIGNOFF PASS``
+     - 53,133 placed
+     - +21.9
+     - 0
+     - +4.9
+     - none
+     - 0
+     - 57.6%
