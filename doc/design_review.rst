@@ -8,7 +8,8 @@ the register interface, and a review of the frozen RTL added two on the core
 reset, and a third from a review prompted by a formal probe of a surviving
 mutant. Rows P1 to P3 are the RTL changes of release 1.1, each made for a
 figure of sign-off's power report of release 1.0 (the Power section of the
-Implementation document). Each row gives the failing case, its severity, the fix
+Implementation document), and P4 is the change of release 1.2, made for the
+equivalence report. Each row gives the failing case, its severity, the fix
 now in the specification or the reason for none, and the bench run or flow
 step that covers it. Bench runs are those of ``tb/tb_render_engine.sv``, named
 as in the Verification document.
@@ -272,3 +273,16 @@ as in the Verification document.
        to 4.44 mW, total 22.46 to 21.40 mW.
      - Every bench run, bit-exact; the multiplier's unit and clamp tests;
        the equivalence of the final netlist; sign-off's power check.
+   * - P4
+     - low
+     - Each FFT delay line's ring has DELAY-1 entries (63, 31, 15, 7 or 3),
+       so its pointer has one code that no reset or step reaches, and the
+       read multiplexer read an x there. The equivalence check of the
+       release 1.1 netlist ended without an answer after 1,200 s unless it
+       took the RTL's x as any value, and with that setting an x anywhere
+       else in the RTL would pass unseen.
+     - The unreached code reads the last entry, its neighbour in the
+       multiplexer, so the read is defined at every code. The function is
+       unchanged, since the pointer never takes that code.
+     - Every bench run, bit-exact; the FFT unit test; the equivalence of the
+       final netlist with the RTL's x kept.

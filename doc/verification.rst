@@ -558,7 +558,10 @@ Coverage and mutants
 --------------------
 
 These are the results of the sign-off run of the release 1.1 RTL (record
-``release_1_1``). The checks alone run with:
+``release_1_1``). The release 1.2 RTL, whose delay lines read a defined entry
+at every pointer code (Design review, P4), gives the same figures: the check
+draws the same mutants under the same numbers, and only their line numbers in
+``rtl/fft_butterfly_stage.sv`` move. The checks alone run with:
 
 .. code-block:: sh
 
@@ -615,7 +618,7 @@ pipeline. A reset of many cycles leaves those tags harmless, and the short
 resets of ``core_reset`` caught it.
 
 Five mutants survive the top-level bench. They are numbered as the sign-off
-mutants check numbers them for the release 1.1 RTL. Mutants 0, 24 and 106 are
+mutants check numbers them for the release 1.1 and 1.2 RTL. Mutants 0, 24 and 106 are
 killed by unit testbenches in ``tests/mutants/``. Model checks prove mutant
 98 invisible at the ports of the corner turn and at the inputs of its macro,
 and mutant 100 at the ports of the RTL. You run them all with
@@ -839,7 +842,7 @@ are the runs of the script. A step is half a ``clk`` period.
    * - current
      - at least 2 steps
      - two edges
-     - outputs differ at step 95, 30 s
+     - outputs differ at step 93, 68 s
    * - current
      - free
      - two edges

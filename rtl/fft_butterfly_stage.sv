@@ -42,6 +42,7 @@ module fft_butterfly_stage #(
   logic signed [13:0] feed_im;
   logic [POINTER_WIDTH-1:0] pointer;
   logic [DEPTH-1:0][27:0] entries;
+  logic [(1 << POINTER_WIDTH)-1:0][27:0] readable;
   logic [DEPTH-1:0] entry_clk;
   logic [27:0] head;
   logic gated_clk;
@@ -137,8 +138,16 @@ module fft_butterfly_stage #(
     end
   end
 
+  // Read the entry under the pointer
+  // The pointer never reaches the codes from DEPTH up. They read the last
+  // entry, its neighbour in the read multiplexer, so that the read is defined
+  // at every code and equivalence needs no don't-care for them.
+  for (genvar code = 0; code < (1 << POINTER_WIDTH); code++) begin : g_read
+    assign readable[code] = entries[(code < DEPTH) ? code : DEPTH - 1];
+  end
+
   always_ff @(posedge gated_clk) begin
-    head <= entries[pointer];
+    head <= readable[pointer];
   end
 
   always_ff @(posedge gated_clk) begin
