@@ -30,7 +30,6 @@ define EQUIV_RUN
 	    "clock: [clk, hclk]" \
 	    "control_rule: off" \
 	    "constants: {scan_en: 0}" \
-	    "golden_x: dont_care" \
 	    "hints: ['in/stages']" \
 	    "threads: $(THREADS)" \
 	    "budget_wall_s: 1200" \
