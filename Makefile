@@ -217,6 +217,21 @@ $(FLOW_DIR)/%_hold_classes.txt: $(FLOW_DIR)/%.odb flow/hold_report.tcl
 	    $(PNR_RUN) -log $(LOG_DIR)/hold_$*.log flow/hold_report.tcl > /dev/null || { tail -20 $(LOG_DIR)/hold_$*.log; exit 1; }
 	cat $@
 
+# Worst setup endpoints at SS, and the clock gates of the SRAM wrappers' write data at FF or SS
+# (final_clock_gates_FF.txt), on the final layout and sign-off's extraction of that corner, which a
+# sign-off run of the same layout must have written
+# The layout is not a prerequisite, so that a report on another build's folder never rebuilds it.
+REPORT_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
+$(FLOW_DIR)/final_setup_paths.txt: flow/setup_paths.tcl
+	mkdir -p $(LOG_DIR) && CORNERS=slow PATHS_STAGE=final PATHS_SPEF=$(REPORT_SPEF_DIR)/SS.spef PATHS_OUT=$@ \
+	    $(PNR_RUN) -log $(LOG_DIR)/setup_paths.log flow/setup_paths.tcl > /dev/null || { tail -20 $(LOG_DIR)/setup_paths.log; exit 1; }
+	cat $@
+$(FLOW_DIR)/final_clock_gates_%.txt: flow/clock_gates.tcl
+	mkdir -p $(LOG_DIR) && CORNERS=$(if $(filter FF,$*),fast,slow) GATE_STAGE=final GATE_SPEF=$(REPORT_SPEF_DIR)/$*.spef \
+	    GATE_OUT=$@ $(PNR_RUN) -log $(LOG_DIR)/clock_gates_$*.log flow/clock_gates.tcl > /dev/null || \
+	    { tail -20 $(LOG_DIR)/clock_gates_$*.log; exit 1; }
+	cat $@
+
 # Floorplan and scan targets on the stitched and on the final layout
 check-place: $(FLOW_DIR)/stitch.def
 	python3 scripts/check_floorplan.py --stage placed --def $<
