@@ -28,17 +28,17 @@ foreach inst [$block getInsts] {
     set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Repair setup, then hold with a margin of 5 ps
+# Repair setup to 30 ps, then hold with a margin of 5 ps
 # The margin is for the processor's flat timing, which read hold a few ps worse than the block
 # alone. Ends that meet it are left as they are. The last hold passes run one corner a session,
 # because the port delays count from a register that the constraints pick for the corners loaded,
 # and with both corners that register's arrival is not either corner's mean.
 global_route -start_incremental
 if {"setup" in $::env(ECO_REPAIR)} {
-    repair_timing -setup -skip_pin_swap
+    repair_timing -setup -skip_pin_swap -setup_margin 30
 }
 if {"hold" in $::env(ECO_REPAIR)} {
-    repair_timing -hold -hold_margin 5 -hold_missed_only
+    repair_hold -hold_margin 5 -hold_missed_only
 }
 
 # Legalize only new and resized cells

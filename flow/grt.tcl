@@ -14,13 +14,15 @@ report_wns
 report_worst_slack -min
 
 # Repair limits, setup and hold on global-route wires at both corners
-# A small hold margin covers the changes of detailed routing, and the ECO stage pads the rest.
+# A small hold margin covers the changes of detailed routing, and the ECO stage pads the rest. Setup
+# is repaired to 30 ps, because the clock skew between gated branches moves the worst endpoints by
+# up to 20 ps from one layout to the next.
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup
-repair_timing -hold -hold_margin 3 -hold_missed_only
+repair_timing -setup -setup_margin 30
+repair_hold -hold_margin 3 -hold_missed_only
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/grt_congestion.rpt

@@ -17,7 +17,9 @@ foreach corner $corners {
 }
 
 # Bar the cells that synthesis barred, and the fill and tap cells
-set_dont_use {*_ASAP7_75t_R DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
+# The SLVT clock gates are barred too. The tree builder sized half of the gates up to them, and each
+# draws twice the power of its LVT twin on every edge it passes.
+set_dont_use {*_ASAP7_75t_R DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7* ICG*_ASAP7_75t_SL}
 
 # Set wire values and routing layers once a design is loaded
 proc design_settings {} {
@@ -48,4 +50,14 @@ proc load_stage {name {tree_built 0}} {
 proc save_stage {name} {
     write_db $::env(FLOW_DIR)/$name.odb
     write_def $::env(FLOW_DIR)/$name.def
+}
+
+# Repair hold with the kit's hold buffers
+# HB1xp67 to HB4xp67 delay a path by about 15 to 40 ps at FF in one cell, where a small buffer gives
+# about 15, so an end takes one cell instead of up to three. The other repairs may not use them.
+proc repair_hold {args} {
+    set hold_cells [get_lib_cells {HB*xp67_ASAP7_75t_L}]
+    unset_dont_use $hold_cells
+    repair_timing -hold {*}$args
+    set_dont_use $hold_cells
 }
