@@ -50,7 +50,7 @@ export TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS RTL_FILES SDC NETLIST
 include tools/tools.mk
 
 .PHONY: all synth floorplan power scan global place cts stitch grt route eco hold_fast hold_slow final gds views pictures
-.PHONY: check-place check-final signoff signoff-timing macro-libs clean-flow versions
+.PHONY: check-place check-final check-hold-buffers signoff signoff-timing macro-libs clean-flow versions
 .PHONY: ci-flow ci-results ci-equiv ci-early ci-floorplan equiv equiv-final probe cell-breakdown power-table
 .DELETE_ON_ERROR:
 
@@ -232,6 +232,11 @@ $(FLOW_DIR)/final_clock_gates_%.txt: flow/clock_gates.tcl
 	    { tail -20 $(LOG_DIR)/clock_gates_$*.log; exit 1; }
 	cat $@
 
+# Hold buffers in the routed layout, at most the release 1.2 target
+HOLD_BUFFER_MAX ?= 400
+check-hold-buffers: $(FLOW_DIR)/final.def scripts/check_hold_buffers.py
+	python3 scripts/check_hold_buffers.py --def $(FLOW_DIR)/final.def --max $(HOLD_BUFFER_MAX)
+
 # Floorplan and scan targets on the stitched and on the final layout
 check-place: $(FLOW_DIR)/stitch.def
 	python3 scripts/check_floorplan.py --stage placed --def $<
@@ -250,7 +255,7 @@ $(FLOW_DIR)/grt_congestion.png: $(FLOW_DIR)/grt.def flow/congestion.tcl
 
 # Sign-off of the whole block from its sources, with the project's own checks
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
-SIGNOFF_EXTRA := scan-sim reset-sim equiv-final
+SIGNOFF_EXTRA := scan-sim reset-sim equiv-final check-hold-buffers
 SIGNOFF_ARGS ?=
 # Every step runs, and the target fails if any of them failed.
 signoff: $(MACRO_LIBS) $(FLOW_DIR)/final.gds

@@ -1,11 +1,20 @@
 include = "signoff/render_engine.limits.toml"
 design = "design.json"
 
-# Power at the sustained workload, corner TT, mode func: release 1.0's 34.7 mW with the logic's
-# 24.7 mW cut by 23%
+# Power at the sustained workload, corner TT, mode func: no more than release 1.1's 21.4 mW
 [[goal]]
 figure = "power_mw"
-max = 29.0
+max = 21.4
+
+# Setup at SS in the functional mode: release 1.0's margin within a few ps
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.040
+
+# Hold at SS, TT and FF in both modes, with room for the processor's flat timing
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.004
 
 [files]
 synth = "build/flow/synth/synth.v"
