@@ -118,6 +118,11 @@ buffers, since the words they carry change only for a write. A gate placed
 beside the leaf of its source registers could remove most of them; that was
 not tried.
 
-Setup slack fell from +57.3 to +21.9 ps over the three runs, on the FFT's
-butterfly and twiddle paths, which the changes did not touch; the spread is
-that of placement from one netlist to the next.
+Setup slack fell from +57.3 to +21.9 ps over the three runs. The worst
+endpoints of the release 1.1 layout are the product registers of the
+twiddle and kernel multipliers, which the third change put behind gates of
+their own, and a butterfly between two stage gates. On each of them the
+capture clock comes 33 to 59 ps before the launch clock, the derates on the
+unshared parts of two gated branches included, so the fall is the clock skew
+that the new gates brought, not the spread of placement (record
+``clock_gates_1_1``).
