@@ -38,7 +38,12 @@ if {"setup" in $::env(ECO_REPAIR)} {
     repair_timing -setup -skip_pin_swap -setup_margin 30
 }
 if {"hold" in $::env(ECO_REPAIR)} {
+    # Open the tile inputs' hold window 5 ps early for the repair alone
+    # The flow's extraction loads a tile input's net about 10% more than sign-off's, which read one
+    # input 5 ps closer to its window than the flow did (+3.4 ps against +8.5 ps at FF).
+    set_input_delay {*}$::core_clock -min -5 $::tile_inputs
     repair_hold -hold_margin 5 -hold_missed_only
+    read_sdc $::env(SDC)
 }
 
 # Legalize only new and resized cells
