@@ -14,9 +14,9 @@ The first full-size synthesis at two lanes gave 52,476 cells, 14,787 of them
 registers, with 8,196 um2 of standard cells and 9,129 um2 of macros (record
 ``first_placement``). Three lanes gave 75,346 cells. Two lanes come nearest to
 the planned 50,000 placed cells, so ``LANES`` is 2, with eight macros. The
-RTL of release 1.1 synthesizes to 47,890 cells, and the routed block holds
-58,430 placed cells with the clock tree, repairs, port buffers and taps
-(record ``release_1_1``, broken down under Placed cells).
+RTL of release 1.2 synthesizes to 47,775 cells, and the routed block holds
+51,718 placed cells with the clock tree, repairs, port buffers and taps
+(record ``release_1_2``, broken down under Placed cells).
 
 At two lanes a tile takes five rounds of ``2048 + G`` cycles. The corner turn
 starts pass 2 once index 3 of the last pass-1 group has been written, which
@@ -120,7 +120,7 @@ The floorplan stops with an error when a netlist's cells and macros take more
 than 55% of the fixed core, and never grows the die. The clock tree, repairs
 and port buffers have added about 7 points in the runs so far, so 55% at the
 start keeps the routed block near the 61% that has routed clean. The RTL of
-release 1.1 starts at 51.7% and routes at 57.6% (record ``release_1_1``).
+release 1.2 starts at 51.7% and routes at 57.3% (record ``release_1_2``).
 Routed utilization counts the placed cells, taps, end caps and macros against
 the core, with fill left out, in sign-off and in the floorplan check alike.
 The floorplan check holds the die, core and macros to these numbers.
@@ -160,12 +160,17 @@ flip-flops. The clock uncertainty takes 30 ps, a scan flip-flop's clock to
 output about 60 ps and its setup about 25 ps, and the 5% derate about 40 ps of a
 full path. Every unit is pipelined to that budget. The tightest path is the
 product stage of the FFT's twiddle multipliers, a full 14x14 signed multiply
-of about 925 ps of data path, which closes by sizing and SLVT cells. At
-sign-off the worst setup slack is +21.9 ps at SS, through a butterfly of
-lane 0's FFT (stage 3's output to stage 4's), and the worst hold slack is
-+4.9 ps at FF, on a scan path of lane 0's corner turn that the functional
-mode also times (record ``release_1_1``). SLVT cells are 10.9% of all cells,
-against the limit of 32%.
+of about 925 ps of data path, which closes by sizing and SLVT cells. The
+stages of the multipliers, the FFT and the accumulator sit behind clock
+gates of their own, and between two gated branches the capture clock can
+come 35 to 60 ps before the launch clock at SS, the derates on their
+unshared parts included (record ``clock_gates_1_1``). The repairs at global
+routing and in the ECO therefore aim at 30 ps of setup slack. At sign-off the
+worst setup slack is +56.1 ps at SS, from the product stage to the sum
+stage of lane 1's first twiddle multiplier, and the worst hold slack is
++4.4 ps at FF, on a scan path into the same multiplier (record
+``release_1_2``).
+SLVT cells are 13.4% of all cells, against the limit of 32%.
 
 The port budgets leave 600 ps inside the block for ``tile_in_*``, 500 ps for
 ``image_out_*`` and 2.2 ns for ``ahb_*``. ``image_out_ready`` goes to the skid
@@ -173,10 +178,34 @@ buffer's read pointer and to the registered stall alone. Every output is
 driven from a register, ``tile_in_ready`` and ``image_out_valid`` through one
 AND gate with the core reset.
 
+Clock tree
+----------
+
+The tree of ``clk`` is built after detailed placement with a skew limit of
+30 ps, so that the port registers stay within the spread that the port
+budgets allow. Its leaves are BUFx8 and its upper levels BUFx4f to BUFx12f,
+and the clock gates may not be sized to SLVT. Left to choose, the builder
+drove half of the ungated leaves of the release 1.2 netlist with BUFx12f and
+sized half of the gates to SLVT, which drew 0.8 mW more than release 1.1's
+tree (record ``closure_1_2``). The tree of release 1.2 has 870 buffers, and
+sign-off reads its latency at SS as 260 ps.
+
+The 324 clock gates of the RTL are sinks of the tree like registers. The
+builder balances a gate's clock pin a little ahead of the registers around
+it, but not the gate's own branch, which takes 50 to 60 ps at FF where the
+gate drives a buffer level and a long leaf net. The registers behind a gate
+therefore clock up to 45 ps later or earlier than their neighbours, which
+shows as hold buffers on wide words passed between gated branches and as lost
+setup on the multipliers' product stages (record ``clock_gates_1_1``). After
+the tree, the flow moves each SRAM's clock gate two levels up the tree, so
+that the macro clocks about 40 ps ahead of its input registers (Hold
+buffers). Moving other gates, copying them and tighter skew limits were
+tried and moved the misses elsewhere (record ``closure_1_2``).
+
 Placed cells
 ------------
 
-The routed block of release 1.1 holds these cells, counted from the final DEF
+The routed block of release 1.2 holds these cells, counted from the final DEF
 by ``make cell-breakdown`` (fill cells left out, macros apart):
 
 .. include:: cell_breakdown.rst
@@ -185,7 +214,7 @@ by ``make cell-breakdown`` (fill cells left out, macros apart):
    :width: 500
    :alt: Routed layout of the render engine
 
-The routed block of record ``release_1_1``, with the wires of M2 to M7: the
+The routed block of record ``release_1_2``, with the wires of M2 to M7: the
 tile buffers and mask spectrum on the west edge, the lanes' macros in two
 columns, the accumulator on the east edge and the control logic at the
 centre of the south edge. The M7 stripes kept free for the processor's buses run
@@ -212,11 +241,19 @@ hold buffers of release 1.0 are mostly on the tile input (the specified hold
 window of 0 ps after the mean clock arrival, against beat registers clocked
 up to about 20 ps later) and on scan paths between clock leaves.
 
-Release 1.1 holds 1,329. The SRAM wrappers' write-data registers now hang
-below clock gates of their own, and the tree clocks those branches up to
-about 50 ps after the registers that form the words, so 784 buffers delay
-those paths (records ``power_recovery`` and ``hold_buffers``). The words
-change only for a write, so the buffers draw little power.
+Release 1.1 held 1,329. The SRAM wrappers' write-data registers hang below
+clock gates of their own, and the tree clocks those branches 20 to 45 ps
+after the registers that form the words at FF, so 784 buffers delayed those
+paths (record ``clock_gates_1_1``). Release 1.2 holds 380 (the
+classes are in record ``hold_buffers``). The repairs use the kit's hold cells,
+HB1xp67 to HB4xp67, which delay an end by about 15 to 40 ps at FF in one
+cell where a small buffer gives about 15, and the tree of release 1.2 leaves
+most write data within reach of its sources. The accumulator's write data
+still comes about 35 ps after its sources and takes 64 cells, and the
+lateness of the gated branches itself stays (record ``closure_1_2``). The
+flow's extraction loads the tile inputs' nets about 10% more than sign-off's,
+so the ECO's hold repair opens their window 5 ps early. ``make signoff``
+fails when the final DEF holds more than 400 hold cells.
 
 Power
 -----
@@ -227,15 +264,16 @@ TT in mode ``func``, with each 256x128 macro counted at 1.5 mW and each
 256x32 at 0.5 mW as specified. ``make power-table`` reads that report and
 writes the tables below: power by group and by unit, and for each clock gate
 the registers and macros behind it and the share of clock edges that it
-passes on the workload. Release 1.0 (record ``release_1_0``) is the baseline
-and release 1.1 (record ``release_1_1``) the current layout. To build the
-tables again you need a sign-off folder of each run, for release 1.0 from a
-checkout of ``6a5c143``:
+passes on the workload. Release 1.0 (record ``release_1_0``) is the baseline,
+release 1.1 (record ``release_1_1``) recovered the power, and release 1.2
+(record ``release_1_2``) is the current layout. To build the tables again you
+need a sign-off folder of each run, for the older releases from checkouts of
+``6a5c143`` and ``c6c28df``:
 
 .. code-block:: sh
 
-   make power-table RECORD=release_1_1 \
-       POWER_RUNS="release_1_0=OLD/build/signoff/render_engine release_1_1=build/signoff/render_engine"
+   make power-table RECORD=release_1_2 POWER_RUNS="release_1_0=OLD/build/signoff/render_engine \
+       release_1_1=PREVIOUS/build/signoff/render_engine release_1_2=build/signoff/render_engine"
 
 .. include:: power.rst
 
@@ -281,8 +319,14 @@ review, P1 to P3), and each was measured alone on a full layout (record
 Every change is bit-identical at the ports, leaves the tile period and the
 FFT's latency as they were, and adds no stage behind the skid buffer. The
 read multiplexers of the rings add about 0.4 mW of combinational logic. The
-logic besides the macros fell from 24.70 to 11.40 mW, against the goal of
-29.0 mW in all.
+logic besides the macros fell from 24.70 to 11.40 mW, against release
+1.1's goal of 29.0 mW in all.
+
+Release 1.2 draws 21.38 mW, within the sign-off goal of 21.4 mW, release
+1.1's figure. Its netlist gave a new placement, on which the tree builder
+first drove half of the ungated leaves with BUFx12f and sized half of the
+clock gates to SLVT, for 22.17 mW. The flow now builds the leaves from BUFx8
+and bars SLVT clock gates (Clock tree, record ``closure_1_2``).
 
 What is left is mostly work. The macros' 10.0 mW are the specified figures,
 an estimate. The clock tree buffers drive about 1,600 ungated registers

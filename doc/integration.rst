@@ -10,8 +10,9 @@ distribution buses through the M7 stripes that it leaves open, and time it
 with its Liberty views.
 
 Every figure below names the run record that made it. The figures of record
-``release_1_1`` come from the layout of release 1.1, and those of
-``release_1_0`` from release 1.0; both passed sign-off. The generated tables
+``release_1_2`` come from the layout of release 1.2, those of
+``release_1_1`` from release 1.1 and those of ``release_1_0`` from release
+1.0; all three passed sign-off. The generated tables
 are rebuilt from any layout with ``make integration-tables``.
 
 Hand-off views
@@ -50,9 +51,9 @@ cell Liberty.
 
 The netlist is written from the final DEF with the fill, tap and other cells
 without a signal pin left out, exactly as sign-off exports it for its
-equivalence and LVS checks. On records ``release_1_0`` and ``release_1_1``
-the file was compared with sign-off's own export and was equal byte for
-byte. Read with the SPEF, it
+equivalence and LVS checks. On records ``release_1_0``, ``release_1_1`` and
+``release_1_2`` the file was compared with sign-off's own export and was
+equal byte for byte. Read with the SPEF, it
 has parasitics on every net that the routed database has them on. Outputs
 that nothing reads, such as unused SRAM read bits, have no wire and so no
 parasitics.
@@ -61,6 +62,83 @@ Each Liberty view is written in a session of its own, because with several
 corners loaded every view gets the slow corner's clock-to-output. The views
 are written from the functional constraints without ``set_driving_cell``,
 which would count the clock port's driver into every arc.
+
+Release 1.2 against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 changes nothing at the block's boundary. The die, core, macro
+positions, pins, M7 stripes and M9 straps are those of release 1.1, the
+generated pin table is equal to release 1.1's but for its record name, and
+the LEF is equal to release 1.1's byte for byte.
+
+The netlist, SPEF and GDS are those of a new layout, whose clock tree arrives
+about 10 ps later at SS (260 ps mean on ``clk``). The arcs at the boundary
+moved by up to 31 ps, most by the later tree, and every one stays inside the
+port budgets (records ``release_1_1`` and ``release_1_2``, the views' arc
+tables, worst pin of each group, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - arc
+     - SS, 1.1
+     - SS, 1.2
+     - FF, 1.1
+     - FF, 1.2
+   * - ``image_out_data``
+     - clock to output, max
+     - 577.96
+     - 604.23
+     - 344.69
+     - 354.74
+   * - ``image_out_data``
+     - clock to output, min
+     - 311.46
+     - 342.26
+     - 182.81
+     - 202.15
+   * - ``tile_in_data``
+     - setup
+     - -42.32
+     - -43.32
+     - -35.40
+     - -44.54
+   * - ``tile_in_data``
+     - hold
+     - 178.59
+     - 197.80
+     - 115.99
+     - 122.64
+   * - ``ahb_rdata``
+     - clock to output, max
+     - 251.28
+     - 250.77
+     - 131.70
+     - 131.24
+   * - ``ahb_rdata``
+     - clock to output, min
+     - 172.71
+     - 174.72
+     - 94.54
+     - 97.20
+   * - ``ahb_addr``
+     - setup
+     - 483.53
+     - 498.25
+     - 263.63
+     - 270.06
+   * - ``ahb_addr``
+     - hold
+     - 27.44
+     - 27.39
+     - 22.21
+     - 22.64
+
+The tile inputs now hold about 20 ps longer after the clock port's edge at SS,
+which stays inside their window, counted from the tree's mean arrival. Time
+the processor again with the new views. The Liberty views still hold no
+power.
 
 Release 1.1 against release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -148,7 +226,7 @@ Outline and pins
 ----------------
 
 The die is a rectangle with its origin at the lower left corner, and the LEF
-has its origin at the same corner (record ``release_1_1``):
+has its origin at the same corner (record ``release_1_2``):
 
 .. include:: layout_figures.rst
    :start-after: .. part outline
@@ -185,7 +263,7 @@ buses, in stripes that run across the whole die from south to north. The LEF
 has no M7 obstruction inside them, and the block has no wire or via on M7
 there. Route the buses only in these stripes. M8 and M9 carry the block's
 power mesh, so no other signal of yours crosses the block (record
-``release_1_1``):
+``release_1_2``):
 
 .. include:: layout_figures.rst
    :start-after: .. part stripes
@@ -195,7 +273,7 @@ Power
 -----
 
 The block's supply pins are its M9 straps, which run from south to north
-(record ``release_1_1``):
+(record ``release_1_2``):
 
 .. include:: layout_figures.rst
    :start-after: .. part straps
@@ -209,9 +287,10 @@ M2 rails, M5 and M6 straps, M7 straps between the reserved stripes, and an M8
 and M9 mesh) reaches every cell and macro from the M9 straps, so no connection
 below M9 is needed.
 
-The block draws 21.4 mW on the sustained workload at the typical corner, with
-each 256x128 macro counted at 1.5 mW and each 256x32 at 0.5 mW (record
-``release_1_1``), where release 1.0 drew 34.7 mW. The static IR drop of each rail is limited to 3%, and the
+The block draws 21.4 mW (21.38 mW) on the sustained workload at the typical
+corner, with each 256x128 macro counted at 1.5 mW and each 256x32 at 0.5 mW
+(record ``release_1_2``), as release 1.1 did, where release 1.0 drew
+34.7 mW. The static IR drop of each rail is limited to 3%, and the
 drops of the block and the processor add. The block takes half of that limit,
 1.5% (10.5 mV at 0.7 V), from its M9 straps to its cells, and leaves 1.5% to
 the processor's grid, bumps and package up to the straps.
@@ -223,13 +302,13 @@ the processor's grid, bumps and package up to the straps.
      - drop in the block
      - share of the block
    * - VDD
-     - 3.59 mV (0.51%)
+     - 3.88 mV (0.55%)
      - 1.5%
    * - VSS
-     - 5.17 mV (0.74%)
+     - 5.00 mV (0.71%)
      - 1.5%
 
-These drops (record ``release_1_1``) rest on assumed bumps: 16 um bumps on a
+These drops (record ``release_1_2``) rest on assumed bumps: 16 um bumps on a
 50 um grid for each rail, the two grids offset by 25 um, each bump moved onto
 the nearest M9 strap of its rail and feeding it at the middle and both ends of
 its pad (48 VDD and 27 VSS feed points). If your bumps sit further from the
@@ -277,15 +356,15 @@ SRAM macros (counted as registers in the table), from an ideal
 edge at the clock port and with the block's 5% derate. The earliest figure is
 the early (derated) arrival, the latest the late arrival, and the mean lies
 midway between the two, averaged over the registers (record
-``release_1_1``):
+``release_1_2``):
 
 .. include:: layout_figures.rst
    :start-after: .. part clocks
    :end-before: .. end clocks
 
 Sign-off counts its mean arrival from the input of the BUFx2 cell that drives
-each clock port in the block's constraints, and gives 250 ps on ``clk`` and
-84 ps on ``hclk`` at SS (record ``release_1_1``).
+each clock port in the block's constraints, and gives 260 ps on ``clk`` and
+91 ps on ``hclk`` at SS (record ``release_1_2``).
 
 The Liberty views give the insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk`` and ``hclk``, tabulated against the
@@ -320,7 +399,7 @@ uncertainty set to 0, and port delays counted from the clock port. A
 clock-to-output arc is the latest or earliest arrival at the worst output
 after the edge at the clock port. A setup arc is how long before the
 capturing edge the data must arrive at the worst input, and a hold arc how
-long after the edge it must stay (record ``release_1_1``):
+long after the edge it must stay (record ``release_1_2``):
 
 .. include:: layout_figures.rst
    :start-after: .. part arcs
@@ -427,7 +506,7 @@ flip-flop. Hold ``scan_en`` and ``test_mode`` low in functional use.
      - ``scan_out[7]``
      - 272
 
-The chain lengths are those of record ``release_1_1``. The scan flip-flop
+The chain lengths are those of record ``release_1_2``. The scan flip-flop
 has only an inverted output, so a chain of odd length (chains 0 to 6) inverts
 what it shifts. The five flip-flops of the two reset synchronizers are not on a
 chain. Each scan output is gated with ``scan_en``, so it reads 0 in functional

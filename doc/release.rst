@@ -5,6 +5,125 @@ Each release of the render engine is one commit, rebuilt from a clean
 checkout by ``make signoff`` and ``make views`` with an empty build folder and
 an empty ``HOME``. The newest comes first.
 
+Release 1.2
+-----------
+
+Release 1.2 wins back the hold buffers and the
+setup margin that release 1.1 gave away, at the outline, pins, boundary and
+power of release 1.1, and proves the hand-off netlist against the RTL with
+the RTL's x kept. It is the flat ASAP7 hard macro ``render_engine`` at two
+lanes and 1.0 GHz, on the frozen outline of 191.592 x 186.300 um.
+
+Changes
+~~~~~~~
+
+- Each FFT delay ring reads its last entry at the pointer code that no reset
+  reaches, so the read is defined at every code (Design review, P4). The
+  equivalence job no longer takes an x of the RTL as any value, and the
+  hand-off netlist proves equal to the RTL.
+- The clock tree has BUFx8 leaves and no SLVT clock gates. On the new
+  netlist's placement the builder's own choice drew 22.17 mW.
+- Hold is repaired with the kit's hold cells (HB1xp67 to HB4xp67), one to an
+  end: 380 hold cells, from 1,329. ``make signoff`` fails above 400.
+- Setup is repaired to 30 ps at global routing and in the ECO: +56.1 ps at
+  SS, from +21.9 ps.
+- The ECO's hold repair opens the tile inputs' hold window 5 ps early, since
+  the flow's extraction reads those nets heavier than sign-off's.
+- The sign-off configuration holds the power at most 21.4 mW, the setup
+  slack at SS at least +40 ps and every hold slack at least +4 ps as goals.
+- ``make build/flow/final_setup_paths.txt`` and
+  ``final_clock_gates_FF.txt`` report the worst setup endpoints with their
+  clock arrivals, and the write gates of the SRAM wrappers with their
+  branches (records ``clock_gates_1_1`` and ``closure_1_2``).
+- Die, core, macro positions, pins, M7 stripes, M9 straps and the LEF are
+  those of release 1.1, and the generated pin table is equal to release 1.1's
+  but for its record name. The Liberty views, netlist, SPEF and GDS are those
+  of the new layout (the Integration notes list the arcs that moved).
+
+Views
+~~~~~
+
+``make views`` builds the same views in the same way as for release 1.1
+(below).
+
+Sign-off run
+~~~~~~~~~~~~
+
+The run of record ``release_1_2`` in the working tree ended with ``SIGNOFF
+PASS``, 28 checks passed, the lock and the goals among them, with the figures
+recorded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - specification
+     - release 1.2
+   * - tile period, output always ready
+     - at most 11,520 cycles
+     - 10,871
+   * - setup slack at SS, TT and FF
+     - no negative slack at 1.0 GHz and 250 MHz; at least +40 ps at SS, the
+       goal of this release
+     - +56.1, +190.9 and +250.0 ps (estimate where a path touches an SRAM)
+   * - hold slack at SS, TT and FF
+     - no negative slack, with 8 ps of uncertainty; at least +4 ps, the goal
+       of this release
+     - +13.6, +9.6 and +4.4 ps (estimate where a path touches an SRAM)
+   * - hold cells
+     - at most 400, the target of this release
+     - 380
+   * - power, sustained workload at TT
+     - at most 21.4 mW, the goal of this release
+     - 21.38 mW (estimate, specified macro power)
+   * - die
+     - at most 35,700 um2, aspect at most 1.5
+     - 35,693.6 um2, 191.592 x 186.300 um, 1.028
+   * - cells
+     - about 50,000 placed
+     - 47,775 synthesized, 51,718 placed, 5,297 taps and end caps
+   * - utilization
+     - 52% at the start, at most 55%
+     - 51.7% at the start, 57.3% routed
+   * - SLVT share
+     - at most 32%
+     - 13.4%
+   * - static IR drop
+     - at most 3% per rail
+     - 0.71% (estimate, assumed bumps and specified macro power)
+   * - DRC, LVS, router markers
+     - clean
+     - 0, clean, 0
+   * - coverage, mutants
+     - 90% of lines and branches; 85% and 70% of mutants
+     - 99.2% and 99.4%; 28 of 30 and 17 of 20
+
+The project's floorplan check (11 of 11), the scan shift and reset
+simulations, the equivalence of the hand-off netlist with the RTL, the hold
+cell count, the Liberty arc comparison (16 arcs within 0.5 ps) and the view
+checks on their bad inputs passed.
+
+Open and assumed
+~~~~~~~~~~~~~~~~
+
+- Every item of release 1.0 below still stands, with hold slack now +4.4 ps
+  at FF and the IR drop 0.71% on the same assumed bumps.
+- The SRAM wrappers' write-data registers still clock 20 to 35 ps after the
+  registers that form their words at FF, since the tree builder balances a
+  clock gate's pin and not its branch. The accumulator's write data takes
+  64 hold cells. Moving gates, copying them and tighter skew limits moved the
+  misses elsewhere (record ``closure_1_2``).
+- The setup margin comes from the repairs, not from the clock: between gated
+  branches the capture clock still comes 35 to 60 ps before the launch clock
+  at SS.
+- The flow's extraction and sign-off's differ on a few nets by about 10% of
+  their load, so the tile inputs take a 5 ps hold margin in the ECO.
+- Sign-off's own comparison of the netlist with the RTL rests on random
+  cycles for 775 of its 47,024 points, the ring entries among them.
+- The Liberty views hold no power. Mutant 98's proof assumes ``test_mode``
+  low. The FFTs' head and output registers and the twiddle multipliers take
+  every edge between tiles.
+
 Release 1.1
 -----------
 

@@ -321,7 +321,9 @@ Units
 radix-2^2 single-path delay feedback pipeline with delay lines of 64, 32, 16,
 8 and 4 samples in flip-flops. A delay line is a head register and a ring of
 the other entries with a write pointer, each entry behind its own clock gate,
-so that one entry is written a cycle instead of every entry shifting. Its
+so that one entry is written a cycle instead of every entry shifting. The
+pointer's one code beyond the last entry, which it never takes, reads the
+last entry, so that the read is defined at every code. Its
 twiddle multipliers, the kernel multiplier and the eigenvalue multipliers are
 pipelined for 1 GHz at the slow corner, each multiplier stage behind a clock
 gate. The kernel multiplier clocks a stage only when its input is a valid

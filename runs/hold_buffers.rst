@@ -16,37 +16,45 @@ classified by the worst hold path through it, at FF on the final extraction
      - ``hold_closure``
      - ``release_1_0``
      - ``release_1_1``
+     - ``release_1_2``
    * - SRAM inputs
      - 2,997 (906)
      - 19 (13)
      - 16 (9)
      - 3 (2)
+     - 7 (4)
    * - register transposes
      - 794 (772)
      - 31 (29)
      - 9 (9)
      - 198 (108)
+     - 79 (79)
    * - delay lines of the FFT
      - 112 (112)
      - 0
      - 2 (2)
      - 0
+     - 15 (14)
    * - other registers
      - 216 (212)
      - 230 (138)
      - 38 (29)
      - 784 (334)
+     - 114 (112)
    * - ports
      - 204 (96)
      - 205 (79)
      - 153 (80)
      - 183 (72)
+     - 99 (63)
    * - scan shift
      - 139 (124)
      - 41 (28)
      - 66 (43)
      - 161 (85)
+     - 66 (65)
    * - crossings
+     - 0
      - 0
      - 0
      - 0
@@ -56,11 +64,13 @@ classified by the worst hold path through it, at FF on the final extraction
      - 0
      - 0
      - 0
+     - 0
    * - total
      - 4,466 (2,222)
      - 526 (287)
      - 284 (172)
      - 1,329 (601)
+     - 380 (337)
 
 Each cell gives buffers and, in parentheses, the endpoints they serve.
 ``hold_closure`` is the first layout with the fixes below, and
@@ -69,7 +79,9 @@ enables and repairs the last hold one corner a session
 (``runs/signoff_closure.rst``). ``release_1_1`` is the layout of release 1.1,
 whose SRAM wrappers clock their write-data registers through gates of their
 own; most of its other-register buffers sit in front of those registers
-(``runs/power_recovery.rst``). The counts move by some hundreds from one
+(record ``clock_gates_1_1``). ``release_1_2`` counts the kit's hold cells
+(HB1xp67 to HB4xp67), which the repairs of release 1.2 use, one to an end
+where buffers took up to three (record ``closure_1_2``). The counts move by some hundreds from one
 placement to the next, so the classes matter more than the totals.
 
 Causes and fixes

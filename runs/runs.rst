@@ -229,3 +229,33 @@ is in this folder, named in the first column.
      - none
      - 0
      - 57.6%
+   * - ``closure_1_2``
+     - ``9e77e8b`` with release 1.1's flow
+     - routed; flow timing only
+     - 47,783 synthesized
+     - +17.0 (flow)
+     - 0
+     - +5.1 (flow)
+     - none
+     - 0 (router)
+     - 58%
+   * - ``closure_1_2``
+     - ``9b39075``
+     - full sign-off in the working tree, ``SIGNOFF FAIL`` on the hold goal
+     - 51,715 placed
+     - +56.1
+     - 0
+     - +3.4
+     - none
+     - 0
+     - 57.3%
+   * - ``release_1_2``
+     - ``ce40269`` and the release documents
+     - full sign-off in the working tree with ``--record``, ``SIGNOFF PASS``
+     - 51,718 placed
+     - +56.1
+     - 0
+     - +4.4
+     - none
+     - 0
+     - 57.3%
