@@ -187,7 +187,8 @@ budgets allow. Its leaves are BUFx8 and its upper levels BUFx4f to BUFx12f,
 and the clock gates may not be sized to SLVT. Left to choose, the builder
 drove half of the ungated leaves of the release 1.2 netlist with BUFx12f and
 sized half of the gates to SLVT, which drew 0.8 mW more than release 1.1's
-tree (record ``closure_1_2``). The tree of release 1.2 has 870 buffers, and
+tree (record ``closure_1_2``). The tree of release 1.2 has 870 buffers on
+``clk``, and
 sign-off reads its latency at SS as 260 ps.
 
 The 324 clock gates of the RTL are sinks of the tree like registers. The
@@ -247,10 +248,11 @@ after the registers that form the words at FF, so 784 buffers delayed those
 paths (record ``clock_gates_1_1``). Release 1.2 holds 380 (the
 classes are in record ``hold_buffers``). The repairs use the kit's hold cells,
 HB1xp67 to HB4xp67, which delay an end by about 15 to 40 ps at FF in one
-cell where a small buffer gives about 15, and the tree of release 1.2 leaves
-most write data within reach of its sources. The accumulator's write data
-still comes about 35 ps after its sources and takes 64 cells, and the
-lateness of the gated branches itself stays (record ``closure_1_2``). The
+cell where a small buffer gives about 15. The write data still clocks 20 to
+35 ps after its sources at FF, but only the accumulator's takes hold cells
+(64). On the other wrappers the data paths of this placement cover the gap,
+and the lateness of the gated branches itself stays (record
+``closure_1_2``). The
 flow's extraction loads the tile inputs' nets about 10% more than sign-off's,
 so the ECO's hold repair opens their window 5 ps early. ``make signoff``
 fails when the final DEF holds more than 400 hold cells.
@@ -351,7 +353,7 @@ Scan
 Every flip-flop but the five of the two reset synchronizers is swapped for a
 scan flip-flop after the floorplan. Eight chains are stitched after the clock
 tree, grouped by clock leaf: six of 2,151 and one of 2,149 flip-flops on
-``clk`` and one of 272 on ``hclk`` (record ``release_1_1``). Each scan
+``clk`` and one of 272 on ``hclk`` (record ``release_1_2``). Each scan
 output leaves through an AND gate with ``scan_en``, so that it is 0 in
 functional mode. Clock gates take ``test_mode`` as their test enable. The Test
 document describes the scan shift and reset simulations.

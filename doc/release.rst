@@ -8,7 +8,7 @@ an empty ``HOME``. The newest comes first.
 Release 1.2
 -----------
 
-Release 1.2 wins back the hold buffers and the
+Release 1.2 is commit ``3d88f13``. It wins back the hold buffers and the
 setup margin that release 1.1 gave away, at the outline, pins, boundary and
 power of release 1.1, and proves the hand-off netlist against the RTL with
 the RTL's x kept. It is the flat ASAP7 hard macro ``render_engine`` at two
@@ -49,9 +49,9 @@ Views
 Sign-off run
 ~~~~~~~~~~~~
 
-The run of record ``release_1_2`` in the working tree ended with ``SIGNOFF
-PASS``, 28 checks passed, the lock and the goals among them, with the figures
-recorded:
+The run of record ``release_1_2`` built this commit from a clean checkout
+beside the locked limits and ended with ``SIGNOFF PASS``, 29 checks passed,
+the lock, the goals and the record among them:
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +101,10 @@ recorded:
 The project's floorplan check (11 of 11), the scan shift and reset
 simulations, the equivalence of the hand-off netlist with the RTL, the hold
 cell count, the Liberty arc comparison (16 arcs within 0.5 ps) and the view
-checks on their bad inputs passed.
+checks on their bad inputs passed. The figures matched those recorded in
+``runs/signoff.csv`` (record, 19 of 19), and the layout and views were equal
+to the working-tree run's, the GDS but for its header dates. The test command
+passed on the same commit.
 
 Open and assumed
 ~~~~~~~~~~~~~~~~

@@ -20,6 +20,24 @@ of the hand-off netlist and hold cell count passed::
     Verdict: EQUIVALENT (exit 0)
     PASS hold buffers: 380 (at most 400)
 
+The release commit ``3d88f13`` was then built from a clean checkout beside
+the locked limits, with an empty build folder and an empty ``HOME``. Its flow
+gave a final DEF equal byte for byte to the working tree's, and sign-off
+passed with the recorded figures compared::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS render_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS hold buffers: 380 (at most 400)
+    views exit 0
+
+The floorplan check (11 of 11), scan shift and reset simulations and the
+equivalence of the hand-off netlist passed there too, and every view but the
+GDS, whose header dates differ, was equal byte for byte to the working
+tree's. The test command (``.ci/run``) passed on the same commit in another
+clean clone with an empty ``HOME``, 9 steps of 9 in 19 minutes while the
+first clean run shared the machine.
+
 The sign-off before it, on the same layout less the ECO's tile input window
 (commit ``9b39075``), failed the hold goal alone at +3.4 ps (record
 ``closure_1_2``).
@@ -165,3 +183,12 @@ The write-data registers of the SRAM wrappers still clock 20 to 35 ps after
 their sources at FF, and the gated branches still skew the multipliers' setup
 paths by 35 to 60 ps. The targets are met through the repairs (hold cells,
 setup margin), not through the clock tree (record ``closure_1_2``).
+
+What failed on the way
+----------------------
+
+The first clean run of the release commit built the flow to a final DEF equal
+byte for byte to the working tree's, then sign-off's power, IR drop and DRC
+checks ended in errors when the disk filled (``No space left on device``,
+writing a DRC window). The scratch builds of the closure runs were removed and
+the clean run was started again from an empty build folder.

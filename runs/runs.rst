@@ -259,3 +259,13 @@ is in this folder, named in the first column.
      - none
      - 0
      - 57.3%
+   * - ``release_1_2``
+     - ``3d88f13``
+     - clean checkout to GDS, views and full sign-off, ``SIGNOFF PASS``
+     - 51,718 placed
+     - +56.1
+     - 0
+     - +4.4
+     - none
+     - 0
+     - 57.3%
