@@ -27,8 +27,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Read the design
-read_rtl -top $top -parameter LANES=$::env(LANES) {*}$rtl_files
+# Read the design, with the top's parameters of the level
+set parameters {}
+foreach parameter $::env(TOP_PARAMETERS) {
+    lappend parameters -parameter $parameter
+}
+read_rtl -top $top {*}$parameters {*}$rtl_files
 link_design
 read_sdc -read_dir /opt/signoff $::env(SDC)
 

@@ -14,7 +14,7 @@ IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREA
 # real folder with its inputs one folder below.
 define EQUIV_RUN
 	rm -rf $(EQUIV_DIR)/in && mkdir -p $(EQUIV_DIR)/in
-	gatesyn ref --top $(TOP) -G LANES=$(LANES) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
+	gatesyn ref --top $(TOP) $(addprefix -G ,$(TOP_PARAMETERS)) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
 	    --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/ref.found $(RTL_FILES)
 	python3 flow/drop_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v scan_out
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
