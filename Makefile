@@ -1,10 +1,25 @@
 # Render engine build
 
-TOP := render_engine
-LANES ?= 2
+# Level: the two-lane render_engine, or the three-lane derivative render_engine_l3 (make TOP=render_engine_l3)
+TOP ?= render_engine
+ifeq ($(TOP),render_engine)
+LANES := 2
+TOP_PARAMETERS := LANES=2
+DESIGN := design.json
+FLOW_DIR ?= build/flow
+HOLD_BUFFER_MAX ?= 400
+else ifeq ($(TOP),render_engine_l3)
+LANES := 3
+TOP_PARAMETERS :=
+DESIGN := designs/render_engine_l3.json
+FLOW_DIR ?= build/flow_l3
+HOLD_BUFFER_MAX ?= 600
+else
+$(error TOP is $(TOP), and the levels are render_engine and render_engine_l3)
+endif
+LEVELS := render_engine render_engine_l3
 THREADS ?= 8
 SYNTH_EFFORT ?= medium
-FLOW_DIR ?= build/flow
 SYNTH_DIR = $(FLOW_DIR)/synth
 EQUIV_DIR = $(FLOW_DIR)/equiv
 EARLY_DIR = $(FLOW_DIR)/early
@@ -39,11 +54,11 @@ MACRO_LIB_DIR := build/flow/lib
 MACRO_LIBS := $(MACROS:%=$(MACRO_LIB_DIR)/%.lib)
 
 # Design sources, from the design description
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 SDC := constraints/func.sdc
 NETLIST := $(SYNTH_DIR)/synth.v
 
-export TOP LANES THREADS SYNTH_EFFORT FLOW_DIR SYNTH_DIR PLATFORM_DIR SLOW_LIBS FAST_LIBS TYPICAL_LIBS
+export TOP TOP_PARAMETERS LANES THREADS SYNTH_EFFORT FLOW_DIR SYNTH_DIR PLATFORM_DIR SLOW_LIBS FAST_LIBS TYPICAL_LIBS
 export SLOW_DRIVER_LIB FAST_DRIVER_LIB TYPICAL_DRIVER_LIB
 export TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS RTL_FILES SDC NETLIST
 
@@ -88,7 +103,7 @@ run_stage = mkdir -p $(LOG_DIR) && $(PNR_RUN) -log $(LOG_DIR)/$(1).log flow/$(or
     if grep -E '$(UNMATCHED)' $(LOG_DIR)/$(1).log; then echo "constraints match nothing in the $(1) stage"; exit 1; fi
 
 floorplan: $(FLOW_DIR)/floorplan.odb
-$(SUM_DIR)/floorplan.sum: flow/setup.tcl flow/floorplan.tcl $(SDC) $(NETLIST) FORCE
+$(SUM_DIR)/floorplan.sum: flow/setup.tcl flow/floorplan.tcl flow/outline_$(TOP).tcl $(SDC) $(NETLIST) FORCE
 	$(sum_inputs)
 $(FLOW_DIR)/floorplan.odb: $(SUM_DIR)/floorplan.sum
 	$(call run_stage,floorplan)
@@ -232,8 +247,7 @@ $(FLOW_DIR)/final_clock_gates_%.txt: flow/clock_gates.tcl
 	    { tail -20 $(LOG_DIR)/clock_gates_$*.log; exit 1; }
 	cat $@
 
-# Hold buffers in the routed layout, at most the release 1.2 target
-HOLD_BUFFER_MAX ?= 400
+# Hold buffers in the routed layout, at most the level's target
 check-hold-buffers: $(FLOW_DIR)/final.def scripts/check_hold_buffers.py
 	python3 scripts/check_hold_buffers.py --def $(FLOW_DIR)/final.def --max $(HOLD_BUFFER_MAX)
 
@@ -270,7 +284,7 @@ signoff: $(MACRO_LIBS) $(FLOW_DIR)/final.gds
 
 # Timing and limits only, between layouts
 signoff-timing: $(MACRO_LIBS) $(FLOW_DIR)/final.gds
-	signoff run signoff/$(TOP).toml --only slack,electrical --out build/signoff_timing
+	signoff run signoff/$(TOP).toml --only slack,electrical --out build/signoff_timing/$(TOP)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/sums $(FLOW_DIR)/logs $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def \
@@ -280,7 +294,7 @@ versions:
 	@$(TOOL_VERSIONS)
 
 # Continuous integration: the flow through global placement from a clean build
-CI_DIR := build/flow/ci
+CI_DIR := $(FLOW_DIR)/ci
 ci-flow:
 	rm -rf $(CI_DIR)
 	$(MAKE) FLOW_DIR=$(CI_DIR) global

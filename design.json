@@ -34,7 +34,7 @@
   ],
   "bench": {
     "top": "tb_render_engine",
-    "files": ["tb/*.sv"],
+    "files": ["tb/tb_render_engine.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 20,

@@ -20,20 +20,21 @@ proc find_macro {master pattern} {
     }
     return [lindex $found 0]
 }
-set ping0 [find_macro fakeram7_256x32 {u_tile_buffer.*u_ping0}]
-set ping1 [find_macro fakeram7_256x32 {u_tile_buffer.*u_ping1}]
-set spectrum [find_macro fakeram_256x128 {u_mask_spectrum}]
-set accumulator [find_macro fakeram_256x128 {u_detect_accumulate}]
-foreach lane {0 1} {
-    set bank($lane) [find_macro fakeram_256x128 "g_lane\\W+$lane\\W.*u_kernel_multiplier"]
-    set turn($lane) [find_macro fakeram_256x128 "g_lane\\W+$lane\\W.*u_corner_turn"]
+# Read the level's outline and macro positions
+source flow/outline_$::env(TOP).tcl
+
+# Find every macro of the level by master and instance name
+set macros {}
+foreach place $macro_places {
+    lassign $place master pattern x y orient
+    lappend macros [list [find_macro $master $pattern] $x $y $orient]
 }
 
 # Check that the macros have the sizes that the outline was derived for
-foreach {inst width height} [list $ping0 8.36 42.0 $spectrum 16.72 84.0] {
-    set master [$inst getMaster]
-    if {[$master getWidth] != round($width * $dbu) || [$master getHeight] != round($height * $dbu)} {
-        error "[$master getName] is not $width x $height um, which the fixed outline assumes"
+foreach {master width height} {fakeram7_256x32 8.36 42.0 fakeram_256x128 16.72 84.0} {
+    set lib_master [[ord::get_db] findMaster $master]
+    if {[$lib_master getWidth] != round($width * $dbu) || [$lib_master getHeight] != round($height * $dbu)} {
+        error "$master is not $width x $height um, which the fixed outline assumes"
     }
 }
 
@@ -42,25 +43,9 @@ set macro_count 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { incr macro_count }
 }
-if {$macro_count != 8} {
-    error "the netlist holds $macro_count macros, and the floorplan places 8"
+if {$macro_count != [llength $macros]} {
+    error "the netlist holds $macro_count macros, and the floorplan places [llength $macros]"
 }
-
-# Fix the outline
-# The die, core and macro positions are those derived in the Implementation document, at 52%
-# starting utilization of the first two-lane synthesis. They stay fixed, so that the processor's
-# top level builds against one LEF.
-set margin_x 4.32
-set margin_y 2.16
-set core_width 182.952
-set core_height 181.98
-set die_width 191.592
-set die_height 186.30
-set stack_gap 0.96
-set macro_height_small 42.0
-set macro_height_large 84.0
-set centre_y [expr {$core_height / 2}]
-set stack_height [expr {2 * $macro_height_small + $macro_height_large + 2 * $stack_gap}]
 
 # Stop if the netlist no longer fits the outline
 # Above 55% at the start, the clock tree, repairs and port buffers, about 7 points in the runs so
@@ -92,23 +77,14 @@ initialize_floorplan -site asap7sc7p5t \
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 design_settings
 
-# Place the macros at their fixed positions, lower left corners in die coordinates
-# The tile buffers and the mask spectrum stack on the west edge, turned by MY so that their pins
-# face east to the logic. Lane 0 takes the north edge and lane 1 the south, each with its kernel
-# bank facing its multiplier and its corner turn facing its FFT. The accumulator sits on the east
-# edge. Every y lies on the 48 nm grid that aligns the macros' M4 pins with the tracks.
+# Place the macros at the level's positions, lower left corners in die coordinates
 proc place_at {inst x y orient} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM
 }
-place_at $ping0 4.320 136.080 MY
-place_at $spectrum 4.320 51.120 MY
-place_at $ping1 4.320 8.160 MY
-place_at $bank(0) 46.576 100.128 R0
-place_at $turn(0) 119.010 100.128 R0
-place_at $bank(1) 46.576 2.160 R0
-place_at $turn(1) 119.010 2.160 R0
-place_at $accumulator 170.552 51.120 R0
+foreach macro $macros {
+    place_at {*}$macro
+}
 
 # Keep a strip along each pin edge free of logic, as room for the hold buffers on the macro inputs
 # The blockage is soft, so that legalization and repair may still put buffers there.
@@ -141,7 +117,7 @@ odb::dbBox_create $control_region [expr {round($control_x0 * $dbu)}] [expr {roun
 set control_group [odb::dbGroup_create $control_region south_control]
 set control_count 0
 foreach inst [$block getInsts] {
-    if {[regexp {^(u_sequencer|u_ahb_registers)\.} [$inst getName]]} {
+    if {[regexp {^(u_render_engine\.)?(u_sequencer|u_ahb_registers)\.} [$inst getName]]} {
         $control_group addInst $inst
         incr control_count
     }

@@ -118,11 +118,13 @@ output_ns = [0.0, 0.4]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# Power at the sustained workload, fed at the bumps
+# Power over the steady window of the sustained workload, fed at the bumps
 # Each rail has bumps of 16 um on a 50 um grid, the two grids offset by 25 um and each bump moved
 # onto the nearest M9 strap of its rail. A bump feeds its strap at the middle and both ends of its pad.
 [power]
 workload = "test=sustained,seed=1"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
 sources.VDD = [
     ["M9", 33.12, 17.0], ["M9", 33.12, 25.0], ["M9", 33.12, 33.0],
     ["M9", 33.12, 67.0], ["M9", 33.12, 75.0], ["M9", 33.12, 83.0],

@@ -1,0 +1,67 @@
+# Three-lane outline
+
+# Fix the outline
+# The core is near square at 52% starting utilization of the first three-lane synthesis
+# (23,560 um2 of cells and macro outlines), 3,944 sites by 788 rows, as derived in the Implementation
+# document. The square core leaves a band of about 44 um between the north and south macros,
+# where lane 2 runs.
+set margin_x 4.32
+set margin_y 2.16
+set core_width 212.976
+set core_height 212.76
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+set stack_gap 0.96
+set macro_width_large 16.72
+set macro_height_small 42.0
+set macro_height_large 84.0
+set centre_y [expr {$core_height / 2}]
+set stack_height [expr {2 * $macro_height_small + $macro_height_large + 2 * $stack_gap}]
+
+# Snap a y to the 48 nm grid that aligns the macros' M4 pins with the tracks
+proc pin_grid {y} {
+    return [format %.3f [expr {floor($y / 0.048 + 1e-6) * 0.048}]]
+}
+
+# Rows of the macros
+# The mask spectrum stands central in y on the west edge with a tile buffer above and below it.
+# Lane 0's macros stand on the north edge, lane 1's on the south edge, and lane 2's, the
+# accumulator's and the mask spectrum's on the centre line.
+set core_top [expr {$margin_y + $core_height}]
+set centre_row [pin_grid [expr {$margin_y + $centre_y - $macro_height_large / 2}]]
+set ping0_row [pin_grid [expr {$centre_row + $macro_height_large + $stack_gap}]]
+set ping1_row [pin_grid [expr {$centre_row - $stack_gap - $macro_height_small}]]
+set north_row [pin_grid [expr {$core_top - $macro_height_large}]]
+set south_row $margin_y
+
+# Columns of the macros
+# The kernel banks of lanes 0 and 1 keep the two-lane block's room of 25.5 um for their
+# multipliers east of the west stack. Lane 2's kernel bank stands east of them, clear by a
+# channel of two pin strips, with its multiplier in the band west of it, on the spectrum's
+# broadcast. The corner turns of lanes 0 and 1 leave 30.8 um for detect and accumulate west of
+# the accumulator, and lane 2's corner turn stands one channel west of them, so that lane 2's FFT
+# lies in the band between its two macros.
+set multiplier_room 25.536
+set detect_room 30.8
+set channel 8.64
+set accumulator_column [format %.3f [expr {$margin_x + $core_width - $macro_width_large}]]
+set bank_column [format %.3f [expr {$margin_x + $macro_width_large + $multiplier_room}]]
+set bank2_column [format %.3f [expr {$bank_column + $macro_width_large + $channel}]]
+set turn_column [format %.3f [expr {$accumulator_column - $detect_room - $macro_width_large}]]
+set turn2_column [format %.3f [expr {$turn_column - $channel - $macro_width_large}]]
+
+# Turn the west stack by MY so that its pins face east to the logic
+set macro_places [list \
+    [list fakeram7_256x32 {u_tile_buffer.*u_ping0} $margin_x $ping0_row MY] \
+    [list fakeram_256x128 {u_mask_spectrum} $margin_x $centre_row MY] \
+    [list fakeram7_256x32 {u_tile_buffer.*u_ping1} $margin_x $ping1_row MY] \
+    [list fakeram_256x128 {g_lane\W+0\W.*u_kernel_multiplier} $bank_column $north_row R0] \
+    [list fakeram_256x128 {g_lane\W+0\W.*u_corner_turn} $turn_column $north_row R0] \
+    [list fakeram_256x128 {g_lane\W+1\W.*u_kernel_multiplier} $bank_column $south_row R0] \
+    [list fakeram_256x128 {g_lane\W+1\W.*u_corner_turn} $turn_column $south_row R0] \
+    [list fakeram_256x128 {g_lane\W+2\W.*u_kernel_multiplier} $bank2_column $centre_row R0] \
+    [list fakeram_256x128 {g_lane\W+2\W.*u_corner_turn} $turn2_column $centre_row R0] \
+    [list fakeram_256x128 {u_detect_accumulate} $accumulator_column $centre_row R0]]
+foreach place $macro_places {
+    puts "macro [lindex $place 1] at [lrange $place 2 end]"
+}
