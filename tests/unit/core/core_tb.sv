@@ -2,7 +2,9 @@
 
 `timescale 1ns / 1ps
 
-module core_tb;
+module core_tb #(
+  parameter int LANES = 2
+);
 
   localparam logic [15:0] CONTROL = 16'h0000;
   localparam logic [15:0] STATUS = 16'h0004;
@@ -12,6 +14,9 @@ module core_tb;
   localparam int MAX_TILES = 8;
   localparam int TILE_BEATS = 128;
   localparam int IMAGE_BEATS = 144;
+  localparam int ROUNDS = (8 + LANES - 1) / LANES;
+  localparam int PERIOD_LIMIT = (LANES == 3) ? 9000 : 11520;
+  localparam logic [31:0] SLOT_BITS = 32'h3FFF_3FFF;
 
   // Clocks
   logic clk = 1'b0;
@@ -40,7 +45,9 @@ module core_tb;
   logic [31:0] ahb_rdata;
   logic [7:0]  scan_out;
 
-  render_engine dut (
+  render_engine #(
+    .LANES(LANES)
+  ) dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .hclk           (hclk),
@@ -169,6 +176,74 @@ module core_tb;
     end
   end
 
+  // Kernel banks, copied out of each lane's macro model
+  logic [127:0] bank [LANES][256];
+  logic [127:0] spare [64];
+  event         copy_banks;
+  event         preload_spare;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_bank
+    always @(copy_banks) begin
+      for (int word = 0; word < 256; word++) begin
+        bank[lane][word] = dut.g_lane[lane].u_lane.u_kernel_multiplier.u_bank.u_macro.memory[word];
+      end
+    end
+  end
+
+  // Lane 2's products in the round that has no ninth kernel
+  int absent_passes = 0;
+  int absent_products = 0;
+  int absent_nonzero = 0;
+  int lane2_groups = 0;
+
+  if (LANES == 3) begin : g_absent
+    logic first_before = 1'b0;
+    logic in_absent = 1'b0;
+    logic valid;
+    logic first;
+    logic signed [13:0] product_re;
+    logic signed [13:0] product_im;
+
+    assign valid = dut.g_lane[2].u_lane.u_kernel_multiplier.product_valid;
+    assign first = dut.g_lane[2].u_lane.u_kernel_multiplier.product_first;
+    assign product_re = dut.g_lane[2].u_lane.u_kernel_multiplier.product_re;
+    assign product_im = dut.g_lane[2].u_lane.u_kernel_multiplier.product_im;
+
+    // Fill slot 2 of lane 2's bank, which no AHB address reaches
+    always @(preload_spare) begin
+      for (int word = 0; word < 64; word++) begin
+        dut.g_lane[2].u_lane.u_kernel_multiplier.u_bank.u_macro.memory[128 + word] = spare[word];
+      end
+    end
+
+    // Let lane 2 multiply by that slot, so that only the eigenvalue keeps its term out
+    initial begin
+      if ($test$plusargs("force_present")) begin
+        $display("lane 2 is told it has a kernel in every round");
+        force dut.g_lane[2].u_lane.kernel_present = 1'b1;
+      end
+    end
+
+    // Count groups of 128 products by their first, eight to a pass, and check every product of round 3
+    always @(posedge clk) begin
+      logic absent;
+      absent = in_absent;
+      if (valid && first && !first_before) begin
+        absent = (lane2_groups / 8) % ROUNDS == ROUNDS - 1;
+        absent_passes += int'(absent && lane2_groups % 8 == 0);
+        lane2_groups++;
+      end
+      if (valid && absent) begin
+        absent_products++;
+        if (product_re !== 14'sd0 || product_im !== 14'sd0) begin
+          absent_nonzero++;
+        end
+      end
+      in_absent <= absent;
+      first_before <= valid && first;
+    end
+  end
+
   // Wait until every tile sent so far has left
   task automatic wait_images(input int beats);
     longint start;
@@ -225,7 +300,7 @@ module core_tb;
     if (tiles < 1 || tiles > MAX_TILES) begin
       $fatal(1, "case %s has %0d tiles", case_dir, tiles);
     end
-    $display("case %s: %0d tiles", case_dir, tiles);
+    $display("case %s: %0d tiles, %0d lanes", case_dir, tiles, LANES);
 
     failures = 0;
     ahb_sel = 1'b0;
@@ -241,6 +316,16 @@ module core_tb;
     rst_n = 1'b1;
     repeat (4) @(posedge hclk);
 
+    // Fill the spare slot at three lanes
+    if (LANES == 3) begin
+      for (int word = 0; word < 64; word++) begin
+        spare[word] = {$urandom, $urandom, $urandom, $urandom} | {4{32'h0001_0001}};
+      end
+      -> preload_spare;
+      @(posedge clk);
+      $display("lane 2 slot 2 (words 128 to 191) filled with nonzero data");
+    end
+
     // Load the configuration and the kernels
     $display("loading eigenvalues, output shift and 2048 kernel bins");
     for (int i = 0; i < 8; i++) begin
@@ -251,11 +336,42 @@ module core_tb;
       ahb_write_checked(KERNEL + 16'(1024 * (b / 256)) + 16'(4 * (b % 256)), kernels[b]);
     end
 
-    // Read back every seventh bin
-    for (int b = 0; b < 2048; b += 7) begin
-      ahb_read_checked(KERNEL + 16'(1024 * (b / 256)) + 16'(4 * (b % 256)), kernels[b]);
+    // Read back every bin
+    for (int b = 0; b < 2048; b++) begin
+      ahb_read_checked(KERNEL + 16'(1024 * (b / 256)) + 16'(4 * (b % 256)), kernels[b] & SLOT_BITS);
     end
-    $display("kernels loaded, %0d failures", failures);
+    $display("kernels loaded and read back, %0d failures", failures);
+
+    // Find each bin in lane k mod LANES, bank slot k div LANES
+    -> copy_banks;
+    @(posedge clk);
+    for (int b = 0; b < 2048; b++) begin
+      int          kernel;
+      logic [31:0] stored;
+      kernel = b / 256;
+      stored = bank[kernel % LANES][64 * (kernel / LANES) + (b % 256) / 4][32 * (b % 4) +: 32];
+      if (stored !== (kernels[b] & SLOT_BITS)) begin
+        $error("kernel %0d bin %0d: lane %0d holds %h, expected %h", kernel, b % 256, kernel % LANES, stored,
+               kernels[b] & SLOT_BITS);
+        failures++;
+      end
+    end
+
+    // Check that no write reached a word that holds no kernel
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int word = 64 * ((8 - lane + LANES - 1) / LANES); word < 256; word++) begin
+        if (LANES == 3 && lane == 2 && word >= 128 && word < 192) begin
+          if (bank[lane][word] !== spare[word - 128]) begin
+            $error("lane 2 word %0d changed from %h to %h", word, spare[word - 128], bank[lane][word]);
+            failures++;
+          end
+        end else if (bank[lane][word] !== 'x) begin
+          $error("lane %0d word %0d holds no kernel but was written with %h", lane, word, bank[lane][word]);
+          failures++;
+        end
+      end
+    end
+    $display("kernel banks checked for %0d lanes, %0d failures", LANES, failures);
 
     // A kernel access while enabled must get ERROR
     ahb_write_checked(CONTROL, 32'd1);
@@ -278,8 +394,8 @@ module core_tb;
       end
     end
     $display("FIGURE tile_cycles %0d", longest);
-    if (longest > 11520) begin
-      $error("tile period %0d is over 11520 cycles", longest);
+    if (longest > PERIOD_LIMIT) begin
+      $error("tile period %0d is over %0d cycles", longest, PERIOD_LIMIT);
       failures++;
     end
 
@@ -298,6 +414,22 @@ module core_tb;
     ahb_write_checked(CONTROL, 32'd0);
     repeat (10) @(posedge hclk);
     ahb_read_checked(STATUS, {16'(2 * tiles), 16'b010});
+
+    // Check that lane 2 added nothing in the round without a kernel
+    if (LANES == 3) begin
+      $display("lane 2: %0d passes, %0d of them without a kernel, %0d products there, %0d nonzero", lane2_groups / 8,
+               absent_passes, absent_products, absent_nonzero);
+      if (lane2_groups != 8 * 2 * tiles * ROUNDS || absent_passes != 2 * tiles
+          || absent_products < 1024 * absent_passes) begin
+        $error("lane 2 ran %0d groups and %0d products without a kernel, expected %0d groups", lane2_groups,
+               absent_products, 8 * 2 * tiles * ROUNDS);
+        failures++;
+      end
+      if ($test$plusargs("force_present") ? absent_nonzero == 0 : absent_nonzero != 0) begin
+        $error("lane 2 gave %0d nonzero products in the round without a kernel", absent_nonzero);
+        failures++;
+      end
+    end
 
     failures += monitor_failures;
     $display("%0d image beats checked, %0d failures", image_beat, failures);

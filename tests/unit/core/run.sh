@@ -1,39 +1,55 @@
 #!/bin/sh
 # Render engine bring-up test
 
-# Run the bring-up testbench on every rendered case. Each run loads the case's
-# kernels and configuration over AHB, renders its tiles with the output always
-# ready and then with ready low in a quarter of cycles, and checks every beat.
+# Run the bring-up testbench on every rendered case, at two lanes and at three.
+# Each run loads the case's kernels and configuration over AHB, reads every bin
+# back and finds it in its lane's bank, renders the tiles with the output
+# always ready and then with ready low in a quarter of cycles, and checks every
+# beat. At three lanes the unused bank slot of lane 2 holds nonzero data, and
+# the run with +force_present also lets lane 2 multiply by it, so that only the
+# zero eigenvalue keeps its term out.
 set -u
 cd "$(dirname "$0")/../../.."
 work=build/core/unit
 mkdir -p "$work"
 
-# List the design's sources, the macro and cell models and the testbench
+# List the design's sources, the macro and cell models and the testbenches
 python3 - "$work/core_tb.f" <<'PYTHON'
 import json
 import sys
 design = json.load(open("design.json"))
 models = ["rtl/sim/ICGx1_ASAP7_75t_L.v", "rtl/sim/fakeram7_256x32.v", "rtl/sim/fakeram_256x128.v"]
+benches = ["tests/unit/core/core_tb.sv", "tests/unit/core/core_tb_l3.sv"]
 with open(sys.argv[1], "w") as listing:
-    listing.write("\n".join(design["files"] + models + ["tests/unit/core/core_tb.sv"]) + "\n")
+    listing.write("\n".join(design["files"] + models + benches) + "\n")
 PYTHON
 
 passed=0
 failed=0
-for case in random_6 shift_saturation random_3_defocus annular edge line_space open_field random_2; do
-  log="$work/$case.log"
-  echo "running $case"
-  if sh tools/sim_unit.sh "$work/core_tb.f" core_tb "+case=tests/cases/$case" > "$log" 2>&1 \
+
+# Run one case on one testbench top and count it
+run() {
+  name=$1
+  top=$2
+  shift 2
+  log="$work/$name.log"
+  echo "running $name"
+  if sh tools/sim_unit.sh "$work/core_tb.f" "$top" "$@" > "$log" 2>&1 \
       && grep -q "^BENCH PASS$" "$log" && ! grep -q "^BENCH FAIL" "$log"; then
     passed=$((passed + 1))
-    grep "FIGURE\|checked" "$log" | sed 's/^/  /'
+    grep "FIGURE\|checked\|^lane 2:" "$log" | sed 's/^/  /'
   else
     failed=$((failed + 1))
     echo "  failed, see $log"
     grep -i "error\|BENCH" "$log" | head -n 5 | sed 's/^/  /'
   fi
+}
+
+for case in random_6 shift_saturation random_3_defocus annular edge line_space open_field random_2; do
+  run "${case}_l2" core_tb "+case=tests/cases/$case"
+  run "${case}_l3" core_tb_l3 "+case=tests/cases/$case"
 done
+run random_6_l3_force_present core_tb_l3 +case=tests/cases/random_6 +force_present
 
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
