@@ -160,7 +160,7 @@ def parse_def(path):
             continue
         net = words[0]
         for layer, width, points, via in re.findall(
-                r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)[^(]*((?:\(\s*[-\d*]+\s+[-\d*]+(?:\s+-?\d+)?\s*\)\s*)+)(\S+)?", entry):
+                r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)[^(]*((?:\(\s*[-\d*]+\s+[-\d*]+(?:\s+-?\d+)?\s*\)\s*)+)((?!NEW\b)[^\s;]+)?", entry):
             coordinates = [[int(value) / scale if value != "*" else None for value in pair.split()[:2]]
                            for pair in re.findall(r"\(([^)]*)\)", points)]
             for index in range(1, len(coordinates)):

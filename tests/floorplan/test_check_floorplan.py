@@ -82,3 +82,24 @@ def test_die_off_the_frozen_outline_fails(tmp_path):
     assert "die area 35769.6 um2 is above 35700" in result.stdout
     assert "die (0.000 0.000) (192.000 186.300) is not the fixed outline" in result.stdout
     assert "stands at (46.481 98.496), not at its fixed (46.576 100.128)" in result.stdout
+
+
+def test_second_of_two_power_straps_in_a_reserved_stripe_fails(tmp_path):
+    layout = (ROOT / "tests" / "floorplan" / "flipped_macro.def").read_text()
+    straps = ("SPECIALNETS 1 ;\n"
+              "    - VDD ( * VDD ) + USE POWER\n"
+              "      + ROUTED M7 544 + SHAPE STRIPE ( 8000 3904 ) ( 8000 180000 )\n"
+              "      NEW M7 544 + SHAPE STRIPE ( 14000 3904 ) ( 14000 180000 ) ;\n"
+              "END SPECIALNETS\n\nNETS 1 ;")
+    powered = layout.replace("NETS 1 ;", straps)
+    assert powered != layout
+    path = tmp_path / "strap_in_stripe.def"
+    path.write_text(powered)
+    result = subprocess.run(
+        [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"),
+         "--stage", "global", "--def", str(path),
+         "--settings", str(ROOT / "flow" / "setup.tcl"), str(ROOT / "flow" / "floorplan.tcl")],
+        capture_output=True, text=True)
+    print(result.stdout)
+    assert result.returncode == 1
+    assert "VDD strap on M7 at x 13.728 lies in the reserved stripe at 12.288" in result.stdout
