@@ -6,13 +6,10 @@ import os
 import re
 import sys
 
-# Targets from the specification and the frozen outline of the Implementation document
+# Targets from the specification
 MAX_START_UTILIZATION = 0.55
 MAX_PLACED_UTILIZATION = 0.72
 MAX_ASPECT = 1.5
-MAX_DIE_AREA = 35700.0
-DIE = (0.0, 0.0, 191.592, 186.30)
-CORE = (4.32, 2.16, 187.272, 184.14)
 OUTLINE_TOLERANCE = 0.0005
 MAX_SLVT_SHARE = 0.32
 M7_RESERVED_SHARE = 1.0 / 3.0
@@ -33,17 +30,60 @@ PORT_SIDES = [
     (re.compile(r"^(ahb_|clk$|hclk$|rst_n$|hresetn$|scan_|test_mode$)"), "south"),
 ]
 
-# Macros by role: master, instance pattern, orientation (pins east is FN, pins west is N) and
-# fixed lower left corner in um
+# Macros by role: master, instance pattern and orientation (pins east is FN, pins west is N)
 MACRO_ROLES = {
-    "ping0": ("fakeram7_256x32", r"u_tile_buffer.*u_ping0", "FN", (4.320, 136.080)),
-    "ping1": ("fakeram7_256x32", r"u_tile_buffer.*u_ping1", "FN", (4.320, 8.160)),
-    "spectrum": ("fakeram_256x128", r"u_mask_spectrum", "FN", (4.320, 51.120)),
-    "bank0": ("fakeram_256x128", r"g_lane\W+0\W.*u_kernel_multiplier", "N", (46.576, 100.128)),
-    "bank1": ("fakeram_256x128", r"g_lane\W+1\W.*u_kernel_multiplier", "N", (46.576, 2.160)),
-    "turn0": ("fakeram_256x128", r"g_lane\W+0\W.*u_corner_turn", "N", (119.010, 100.128)),
-    "turn1": ("fakeram_256x128", r"g_lane\W+1\W.*u_corner_turn", "N", (119.010, 2.160)),
-    "accumulator": ("fakeram_256x128", r"u_detect_accumulate", "N", (170.552, 51.120)),
+    "ping0": ("fakeram7_256x32", r"u_tile_buffer.*u_ping0", "FN"),
+    "ping1": ("fakeram7_256x32", r"u_tile_buffer.*u_ping1", "FN"),
+    "spectrum": ("fakeram_256x128", r"u_mask_spectrum", "FN"),
+    "accumulator": ("fakeram_256x128", r"u_detect_accumulate", "N"),
+}
+for lane in range(3):
+    MACRO_ROLES[f"bank{lane}"] = ("fakeram_256x128", rf"g_lane\W+{lane}\W.*u_kernel_multiplier", "N")
+    MACRO_ROLES[f"turn{lane}"] = ("fakeram_256x128", rf"g_lane\W+{lane}\W.*u_corner_turn", "N")
+
+# Fixed outline and macro places of each level, lower left corners in um
+# The two-lane outline is the frozen one of the Implementation document. The three-lane level
+# wraps render_engine in u_render_engine, so its flat names carry that prefix, and lane 2's
+# macros stand on the centre line between the north and south macros.
+LEVELS = {
+    "render_engine": {
+        "prefix": "",
+        "lanes": 2,
+        "max_die_area": 35700.0,
+        "die": (0.0, 0.0, 191.592, 186.30),
+        "core": (4.32, 2.16, 187.272, 184.14),
+        "places": {
+            "ping0": (4.320, 136.080),
+            "ping1": (4.320, 8.160),
+            "spectrum": (4.320, 51.120),
+            "bank0": (46.576, 100.128),
+            "bank1": (46.576, 2.160),
+            "turn0": (119.010, 100.128),
+            "turn1": (119.010, 2.160),
+            "accumulator": (170.552, 51.120),
+        },
+        "centre_line": (),
+    },
+    "render_engine_l3": {
+        "prefix": "u_render_engine.",
+        "lanes": 3,
+        "max_die_area": None,
+        "die": (0.0, 0.0, 221.616, 217.080),
+        "core": (4.320, 2.160, 217.296, 214.920),
+        "places": {
+            "ping0": (4.320, 151.488),
+            "ping1": (4.320, 23.568),
+            "spectrum": (4.320, 66.528),
+            "bank0": (46.576, 130.896),
+            "bank1": (46.576, 2.160),
+            "turn0": (153.056, 130.896),
+            "turn1": (153.056, 2.160),
+            "bank2": (71.936, 66.528),
+            "turn2": (127.696, 66.528),
+            "accumulator": (200.576, 66.528),
+        },
+        "centre_line": ("spectrum", "bank2", "turn2", "accumulator"),
+    },
 }
 
 
@@ -205,21 +245,23 @@ def overlaps(first, second):
     return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
 
 
-def check_outline(report, design):
+def check_outline(report, design, level):
     x0, y0, x1, y1 = design["die"]
     width, height = x1 - x0, y1 - y0
     aspect = max(width, height) / min(width, height)
     faults = []
     if aspect > MAX_ASPECT:
         faults.append(f"aspect ratio {aspect:.3f} is above {MAX_ASPECT}")
-    if width * height > MAX_DIE_AREA:
-        faults.append(f"die area {width * height:.1f} um2 is above {MAX_DIE_AREA:.0f}")
-    if any(abs(a - b) > OUTLINE_TOLERANCE for a, b in zip(design["die"], DIE)):
+    max_area = level["max_die_area"]
+    if max_area is not None and width * height > max_area:
+        faults.append(f"die area {width * height:.1f} um2 is above {max_area:.0f}")
+    die = level["die"]
+    if any(abs(a - b) > OUTLINE_TOLERANCE for a, b in zip(design["die"], die)):
         faults.append(f"die ({x0:.3f} {y0:.3f}) ({x1:.3f} {y1:.3f}) is not the fixed outline "
-                      f"({DIE[0]:.3f} {DIE[1]:.3f}) ({DIE[2]:.3f} {DIE[3]:.3f})")
+                      f"({die[0]:.3f} {die[1]:.3f}) ({die[2]:.3f} {die[3]:.3f})")
     core = core_of(design)
-    if core is None or any(abs(a - b) > OUTLINE_TOLERANCE for a, b in zip(core, CORE)):
-        faults.append(f"core {tuple(round(v, 3) for v in core) if core else None} is not the fixed core {CORE}")
+    if core is None or any(abs(a - b) > OUTLINE_TOLERANCE for a, b in zip(core, level["core"])):
+        faults.append(f"core {tuple(round(v, 3) for v in core) if core else None} is not the fixed core {level['core']}")
     report.check("outline", faults, f"{width:.3f} x {height:.3f} um, {width * height:.1f} um2, aspect {aspect:.3f}")
 
 
@@ -254,27 +296,30 @@ def check_utilization(report, design, sizes, settings):
                  f"{float(setting.group(1)) if setting else float('nan'):.0%} at the start")
 
 
-def find_macros(design, sizes):
+def find_macros(design, sizes, level):
     macros = {}
     faults = []
+    prefix = level["prefix"]
     blocks = [c for c in design["components"] if c["master"].startswith("fakeram")]
-    for role, (master, pattern, _, _) in MACRO_ROLES.items():
-        found = [c for c in blocks if c["master"] == master and re.search(pattern, c["name"])]
+    for role in level["places"]:
+        master, pattern, _ = MACRO_ROLES[role]
+        found = [c for c in blocks if c["master"] == master and c["name"].startswith(prefix)
+                 and re.search(pattern, c["name"][len(prefix):])]
         if len(found) != 1:
-            faults.append(f"{len(found)} {master} instances match the {role} pattern {pattern}")
+            faults.append(f"{len(found)} {master} instances match the {role} pattern {prefix}{pattern}")
         else:
             macros[role] = found[0]
-    if len(blocks) != len(MACRO_ROLES):
-        faults.append(f"{len(blocks)} macros in the design, {len(MACRO_ROLES)} expected")
+    if len(blocks) != len(level["places"]):
+        faults.append(f"{len(blocks)} macros in the design, {len(level['places'])} expected")
     return macros, faults
 
 
-def check_macros(report, design, sizes, macros, faults):
+def check_macros(report, design, sizes, macros, faults, level):
     core = core_of(design)
     boxes = {role: box_of(macro, sizes) for role, macro in macros.items()}
     for role, macro in macros.items():
         expected = MACRO_ROLES[role][2]
-        x, y = MACRO_ROLES[role][3]
+        x, y = level["places"][role]
         box = box_of(macro, sizes)
         if abs(box[0] - x) > OUTLINE_TOLERANCE or abs(box[1] - y) > OUTLINE_TOLERANCE:
             faults.append(f"{macro['name']} stands at ({box[0]:.3f} {box[1]:.3f}), not at its fixed "
@@ -284,7 +329,7 @@ def check_macros(report, design, sizes, macros, faults):
                           f"facing {'east' if expected == 'FN' else 'west'}")
         if macro["status"] not in ("FIXED", "FIRM", "COVER"):
             faults.append(f"{macro['name']} is {macro['status']}, not fixed")
-    if core and len(boxes) == len(MACRO_ROLES):
+    if core and len(boxes) == len(level["places"]):
         tolerance = 0.1
         middle = (core[1] + core[3]) / 2
         for role in ("ping0", "spectrum", "ping1"):
@@ -295,7 +340,7 @@ def check_macros(report, design, sizes, macros, faults):
             faults.append("the west stack is not ping1, mask spectrum, ping0 from south to north")
         if abs(boxes["accumulator"][2] - core[2]) > tolerance:
             faults.append("the accumulator is not on the east edge of the core")
-        for lane in (0, 1):
+        for lane in range(level["lanes"]):
             bank, turn = boxes[f"bank{lane}"], boxes[f"turn{lane}"]
             if not boxes["spectrum"][2] < bank[0] < turn[0] < boxes["accumulator"][0]:
                 faults.append(f"lane {lane} does not run west to east: spectrum, bank, corner turn, accumulator")
@@ -305,6 +350,19 @@ def check_macros(report, design, sizes, macros, faults):
                 faults.append(f"{role} of lane 0 is not in the north half or lane 1 not in the south half")
             if abs(north[0] - south[0]) > tolerance or abs((north[1] - middle) - (middle - south[3])) > tolerance:
                 faults.append(f"the {role} macros of the two lanes are not mirrored about the centre line")
+        for role in level["centre_line"]:
+            centre = (boxes[role][1] + boxes[role][3]) / 2
+            if abs(centre - middle) > tolerance:
+                faults.append(f"{role} centres at y {centre:.3f}, off the centre line at {middle:.3f}")
+
+        # Keep lane 2 clear in x of the north and south macros, so that it needs no band of its own
+        for lane in range(2, level["lanes"]):
+            for role in (f"bank{lane}", f"turn{lane}"):
+                for other in ("bank0", "turn0", "bank1", "turn1"):
+                    left = max(boxes[role][0], boxes[other][0])
+                    right = min(boxes[role][2], boxes[other][2])
+                    if left < right:
+                        faults.append(f"{role} shares x {left:.3f} to {right:.3f} with {other}")
         for role, box in boxes.items():
             if box[0] < core[0] - tolerance or box[2] > core[2] + tolerance or \
                     box[1] < core[1] - tolerance or box[3] > core[3] + tolerance:
@@ -315,12 +373,12 @@ def check_macros(report, design, sizes, macros, faults):
     report.check("macro placement and orientation", faults, f"{len(macros)} macros upright and placed by role")
 
 
-def check_control(report, design):
+def check_control(report, design, level):
     """Check that the sequencer and register interface sit at the centre of the south edge."""
     core = core_of(design)
     faults = []
     figures = []
-    for unit in ("u_sequencer", "u_ahb_registers"):
+    for unit in (level["prefix"] + "u_sequencer", level["prefix"] + "u_ahb_registers"):
         cells = [c for c in design["components"] if c["name"].startswith(unit + ".") and c["status"] != "UNPLACED"]
         if not cells or core is None:
             faults.append(f"no placed cell of {unit}")
@@ -442,8 +500,10 @@ def check_m7_reservation(report, design):
     share = width / period
     if abs(share - M7_RESERVED_SHARE) > 0.01:
         faults.append(f"the stripes reserve {share:.1%} of the M7 tracks, not a third")
-    if stripes[0][0] - x0 > period - width + 0.01 or x1 - stripes[-1][2] > period - width + 0.01:
-        faults.append("the stripes do not reach both ends of the die")
+    west, east = stripes[0][0] - x0, x1 - stripes[-1][2]
+    if west > period - width + 0.01 or east > period - width + 0.01:
+        faults.append(f"the stripes do not reach both ends of the die: {west:.3f} um free at the west end and "
+                      f"{east:.3f} um at the east, wider than the {period - width:.3f} um between stripes")
     for shape in design["special"]:
         layers = {shape["layer"]}
         if shape["via"]:
@@ -618,6 +678,8 @@ def check_chains(report, design, scan, components, net_of, driver, stitched):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
+    parser.add_argument("--level", choices=sorted(LEVELS), default="render_engine",
+                        help="design level, which sets the outline, macro places and instance prefix")
     parser.add_argument("--settings", nargs="+", default=["flow/setup.tcl", "flow/floorplan.tcl"],
                         help="flow scripts that hold the layout settings")
     parser.add_argument("--lef", nargs="*", help="LEF files for cell and macro sizes")
@@ -632,18 +694,19 @@ def main():
     for path in [arguments.def_file] + lefs + arguments.settings:
         if not os.path.isfile(path):
             sys.exit(f"FAIL: {path} is missing")
-    print(f"checking {arguments.def_file}")
+    level = LEVELS[arguments.level]
+    print(f"checking {arguments.def_file} as level {arguments.level}")
     sizes = read_lef_sizes(lefs)
     design = parse_def(arguments.def_file)
     settings = read_settings(arguments.settings)
     report = Report()
-    check_outline(report, design)
+    check_outline(report, design, level)
     check_utilization(report, design, sizes, settings)
-    macros, faults = find_macros(design, sizes)
-    check_macros(report, design, sizes, macros, faults)
+    macros, faults = find_macros(design, sizes, level)
+    check_macros(report, design, sizes, macros, faults, level)
     check_keepouts(report, design, sizes, macros, arguments.stage == "placed")
     check_pins(report, design, macros, sizes)
-    check_control(report, design)
+    check_control(report, design, level)
     check_layers(report, design, settings)
     check_m7_reservation(report, design)
     check_vt(report, design)
