@@ -14,6 +14,7 @@ UNITS = [
     ("u_mask_spectrum", "mask spectrum", 0x17becf),
     ("g_lane[0]", "lane 0", 0x2ca02c),
     ("g_lane[1]", "lane 1", 0xbcbd22),
+    ("g_lane[2]", "lane 2", 0x8c564b),
     ("u_detect_accumulate", "detect and accumulate", 0xd62728),
     ("u_output_stage", "output stage", 0x9467bd),
     ("u_sequencer", "sequencer", 0xff7f0e),
@@ -22,6 +23,9 @@ UNITS = [
 CLOCK_TREE = ("clock tree", 0x202020)
 OTHER = ("other", 0xb0b0b0)
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+
+# Instance of the block in the three-lane top, which prefixes every unit's cells
+WRAPPER = "u_render_engine."
 
 # Nets that join units without belonging to one
 SKIPPED_PINS = {"SI", "SE"}
@@ -88,7 +92,7 @@ def unit_of(name):
     """Return the unit label of an instance name, or None."""
     if name.startswith(("clkbuf", "clkload")):
         return CLOCK_TREE[0]
-    first = name.split(".")[0]
+    first = name.removeprefix(WRAPPER).split(".")[0]
     for prefix, label, _ in UNITS:
         if first == prefix:
             return label
@@ -146,7 +150,9 @@ def main():
     layout = db.Layout()
     layout.dbu = 1.0 / units
     top = layout.create_cell("units")
-    entries = UNITS + [("", *CLOCK_TREE), ("", *OTHER)]
+    # Give layers only to the units that hold cells. An empty layer moves the others in the drawing
+    # order, so lane 2's entry would otherwise change the two-lane picture.
+    entries = [entry for entry in UNITS + [("", *CLOCK_TREE), ("", *OTHER)] if counts.get(entry[1])]
     layers = {label: layout.layer(index + 1, 0) for index, (_, label, _) in enumerate(entries)}
     macro_layer = layout.layer(100, 0)
     stripe_layer = layout.layer(101, 0)
@@ -166,7 +172,7 @@ def main():
     size = die[3] - die[1]
     step = size // 14
     left = die[2] + step // 2
-    legend = [(label, label) for _, label, _ in entries if counts.get(label)]
+    legend = [(label, label) for _, label, _ in entries]
     legend += [("SRAM macros", "macros"), ("reserved M7 stripes", "stripes")]
     for row, (text, key) in enumerate(legend):
         bottom = die[3] - (row + 1) * step
