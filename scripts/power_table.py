@@ -12,6 +12,7 @@ CLOCK_PORTS = ("clk", "hclk")
 REGISTER_CELL = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC)")
 GATE_CELL = re.compile(r"^ICG")
 PASS_CELL = re.compile(r"^(BUF|INV|HB)")
+WRAPPER = "u_render_engine."
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*)\);\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\(([^()]*)\)")
 
@@ -38,7 +39,7 @@ def fail(message):
 
 def unit_of(name):
     for pattern, label in UNITS:
-        match = re.match(pattern, name)
+        match = re.match(pattern, name.removeprefix(WRAPPER))
         if match:
             return label.format(*match.groups())
     return "logic without a unit name"
