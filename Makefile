@@ -8,12 +8,14 @@ TOP_PARAMETERS := LANES=2
 DESIGN := design.json
 FLOW_DIR ?= build/flow
 HOLD_BUFFER_MAX ?= 400
+DOC_SUFFIX :=
 else ifeq ($(TOP),render_engine_l3)
 LANES := 3
 TOP_PARAMETERS :=
 DESIGN := designs/render_engine_l3.json
 FLOW_DIR ?= build/flow_l3
 HOLD_BUFFER_MAX ?= 600
+DOC_SUFFIX := _l3
 else
 $(error TOP is $(TOP), and the levels are render_engine and render_engine_l3)
 endif
@@ -103,7 +105,7 @@ run_stage = mkdir -p $(LOG_DIR) && $(PNR_RUN) -log $(LOG_DIR)/$(1).log flow/$(or
     if grep -E '$(UNMATCHED)' $(LOG_DIR)/$(1).log; then echo "constraints match nothing in the $(1) stage"; exit 1; fi
 
 floorplan: $(FLOW_DIR)/floorplan.odb
-$(SUM_DIR)/floorplan.sum: flow/setup.tcl flow/floorplan.tcl flow/outline_$(TOP).tcl $(SDC) $(NETLIST) FORCE
+$(SUM_DIR)/floorplan.sum: flow/setup.tcl flow/floorplan.tcl flow/level_$(TOP).tcl $(SDC) $(NETLIST) FORCE
 	$(sum_inputs)
 $(FLOW_DIR)/floorplan.odb: $(SUM_DIR)/floorplan.sum
 	$(call run_stage,floorplan)
@@ -133,7 +135,7 @@ $(FLOW_DIR)/place.odb: $(SUM_DIR)/place.sum
 	$(call run_stage,place)
 
 cts: $(FLOW_DIR)/cts.odb
-$(SUM_DIR)/cts.sum: flow/setup.tcl flow/cts.tcl $(SDC) $(FLOW_DIR)/place.def FORCE
+$(SUM_DIR)/cts.sum: flow/setup.tcl flow/cts.tcl flow/level_$(TOP).tcl $(SDC) $(FLOW_DIR)/place.def FORCE
 	$(sum_inputs)
 $(FLOW_DIR)/cts.odb: export CORNERS = slow fast
 $(FLOW_DIR)/cts.odb: $(SUM_DIR)/cts.sum
@@ -210,15 +212,15 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 # Placed-cell breakdown of the final layout for the Implementation document
 RECORD ?= signoff_final
 cell-breakdown: $(FLOW_DIR)/final.def scripts/cell_breakdown.py
-	python3 scripts/cell_breakdown.py --def $(FLOW_DIR)/final.def --record $(RECORD) --out doc/cell_breakdown.rst
+	python3 scripts/cell_breakdown.py --def $(FLOW_DIR)/final.def --record $(RECORD) --out doc/cell_breakdown$(DOC_SUFFIX).rst
 
 # Power tables from sign-off's power reports, each run given as NAME=FOLDER
 # The folder is a sign-off output folder of a whole run or of --only power, such as
 # build/signoff/render_engine.
 POWER_RUNS ?= release_1_0=build/release_1_0/signoff/render_engine $(RECORD)=build/signoff/$(TOP)
-POWER_OUT ?= doc/power.rst
+POWER_OUT ?= doc/power$(DOC_SUFFIX).rst
 power-table: scripts/power_table.py
-	python3 scripts/power_table.py $(addprefix --run ,$(POWER_RUNS)) --out $(POWER_OUT)
+	python3 scripts/power_table.py --limits signoff/$(TOP).limits.toml $(addprefix --run ,$(POWER_RUNS)) --out $(POWER_OUT)
 
 # Run a probe script in the flow's setting, on the stages of FLOW_DIR
 probe:
@@ -253,9 +255,9 @@ check-hold-buffers: $(FLOW_DIR)/final.def scripts/check_hold_buffers.py
 
 # Floorplan and scan targets on the stitched and on the final layout
 check-place: $(FLOW_DIR)/stitch.def
-	python3 scripts/check_floorplan.py --stage placed --def $<
+	python3 scripts/check_floorplan.py --level $(TOP) --stage placed --def $<
 check-final: $(FLOW_DIR)/final.def
-	python3 scripts/check_floorplan.py --stage placed --def $<
+	python3 scripts/check_floorplan.py --level $(TOP) --stage placed --def $<
 
 # Layout picture of a stage, and of the routed block with its wires
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/image.tcl
@@ -275,7 +277,7 @@ SIGNOFF_ARGS ?=
 signoff: $(MACRO_LIBS) $(FLOW_DIR)/final.gds
 	@status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
-	python3 scripts/check_floorplan.py --stage placed --def $(FLOW_DIR)/final.def || status=1; \
+	python3 scripts/check_floorplan.py --level $(TOP) --stage placed --def $(FLOW_DIR)/final.def || status=1; \
 	for target in $(SIGNOFF_EXTRA); do \
 	    if $(MAKE) -n $$target > /dev/null 2>&1; then $(MAKE) --no-print-directory $$target || status=1; \
 	    else echo "NOT RUN: make has no target $$target"; status=1; fi; \
@@ -318,7 +320,7 @@ ci-early: $(MACRO_LIBS) ci-results
 
 # Floorplan and scan targets on the placed DEF, and the check's own bad input
 ci-floorplan: ci-results
-	python3 scripts/check_floorplan.py --stage global --def $(CI_DIR)/global.def
+	python3 scripts/check_floorplan.py --level $(TOP) --stage global --def $(CI_DIR)/global.def
 	python3 -m pytest -q tests/floorplan
 
 include flow/views.mk

@@ -18,10 +18,11 @@ set_propagated_clock [all_clocks]
 # Clock each SRAM ahead of its input registers
 # A macro input holds for 50 ps after the clock, while the wrapper's registers launch on a leaf of
 # the same tree, so a balanced macro clock left every input pin about 25 ps short of hold. The
-# wrapper's clock gate is moved two levels up the tree, about 40 ps earlier, which meets that hold
-# with wire alone. The write paths into the macro are short, and its read path gains the time.
+# wrapper's clock gate is moved up the tree by the level's count of buffer levels, about 40 ps
+# earlier, which meets that hold with wire alone. The write paths into the macro are short, and its
+# read path gains the time.
 set block [ord::get_db_block]
-set sram_gate_levels 2
+source flow/level_$::env(TOP).tcl
 proc clock_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getInst] }

@@ -20,8 +20,8 @@ proc find_macro {master pattern} {
     }
     return [lindex $found 0]
 }
-# Read the level's outline and macro positions
-source flow/outline_$::env(TOP).tcl
+# Read the level's settings
+source flow/level_$::env(TOP).tcl
 
 # Find every macro of the level by master and instance name
 set macros {}
@@ -125,13 +125,14 @@ foreach inst [$block getInsts] {
 puts "kept $control_count cells of the sequencer and register interface at the south edge"
 
 # Reserve a third of the M7 tracks for the processor's tile distribution buses
-# Each period of 192 tracks keeps its first 64 free of routing, across the whole die.
+# Each period of 192 tracks keeps its first 64 free of routing, across the whole die, from the
+# level's origin.
 set m7 [[ord::get_db_tech] findLayer M7]
 set m7_pitch [expr {[$m7 getPitch] / double($dbu)}]
 set reserve_period [expr {192 * $m7_pitch}]
 set reserve_width [expr {64 * $m7_pitch}]
 set stripe_count 0
-for {set x 0.0} {$x + $reserve_width <= $die_width} {set x [expr {$x + $reserve_period}]} {
+for {set x $stripe_origin} {$x + $reserve_width <= $die_width} {set x [expr {$x + $reserve_period}]} {
     odb::dbObstruction_create $block $m7 [expr {round($x * $dbu)}] 0 \
         [expr {round(($x + $reserve_width) * $dbu)}] [expr {round($die_height * $dbu)}]
     incr stripe_count

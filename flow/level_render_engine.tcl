@@ -1,4 +1,4 @@
-# Two-lane outline
+# Two-lane level settings
 
 # Fix the outline
 # The die, core and macro positions are those derived in the Implementation document, at 52%
@@ -31,3 +31,10 @@ set macro_places {
     {fakeram_256x128 {g_lane\W+1\W.*u_corner_turn} 119.010 2.160 R0}
     {fakeram_256x128 {u_detect_accumulate} 170.552 51.120 R0}
 }
+
+# Start the reserved M7 stripes at the west edge
+set stripe_origin 0.0
+
+# Clock each SRAM from two buffer levels above its first branch, about 40 ps ahead of its input
+# registers
+set sram_gate_levels 2

@@ -76,10 +76,10 @@ $(TABLE_DIR)/clock_%.txt: $(FLOW_DIR)/final.odb $(FLOW_DIR)/undriven.sdc flow/se
 	CORNERS=$(call corner_of,$*) CLOCK_CORNER=$* CLOCK_OUT=$@ SDC=$(FLOW_DIR)/undriven.sdc \
 	    $(PNR_RUN) -log $(LOG_DIR)/clock_$*.log flow/clock_insertion.tcl > /dev/null || { tail -30 $(LOG_DIR)/clock_$*.log; exit 1; }
 integration-tables: $(FLOW_DIR)/final.def $(ARC_CORNERS:%=$(TABLE_DIR)/clock_%.txt) $(ARC_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.lib) $(ARC_TABLE)
-	python3 scripts/pin_table.py --def $(FLOW_DIR)/final.def --record $(RECORD) --out doc/pins.rst
+	python3 scripts/pin_table.py --def $(FLOW_DIR)/final.def --record $(RECORD) --out doc/pins$(DOC_SUFFIX).rst
 	python3 scripts/layout_figures.py --def $(FLOW_DIR)/final.def --clock $(ARC_CORNERS:%=$(TABLE_DIR)/clock_%.txt) \
 	    --liberty $(foreach corner,$(ARC_CORNERS),$(corner)=$(VIEW_DIR)/$(TOP)_$(corner).lib) \
-	    --arcs $(ARC_TABLE) --record $(RECORD) --out doc/layout_figures.rst
+	    --arcs $(ARC_TABLE) --record $(RECORD) --out doc/layout_figures$(DOC_SUFFIX).rst
 
 # Layout picture with the cells coloured by unit
 unit-picture: $(FLOW_DIR)/units.png

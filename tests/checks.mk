@@ -2,21 +2,45 @@
 
 include tests/dft.mk
 include tests/mutants.mk
+include tests/bench.mk
 
-.PHONY: check check-model check-unit check-four-state check-function
+.PHONY: check check-steps check-model check-unit check-four-state check-function
 
-CHECK_STEPS := check-model check-unit check-mutant-proofs check-four-state check-function ci-flow ci-equiv ci-floorplan ci-early
+# Steps that do not depend on the level, and the steps of each level
+COMMON_STEPS := check-model check-bench-derivation check-unit check-mutant-proofs
+LEVEL_STEPS := check-four-state check-function ci-flow ci-equiv ci-floorplan ci-early
+CHECK_DIR := build/check
 
-# Run every step, count passes and failures, and fail if any step failed
+# Run the common steps and each level's steps side by side, count passes and failures, and fail if
+# any step failed
 check:
+	@rm -rf $(CHECK_DIR) && mkdir -p $(CHECK_DIR)
+	@( $(MAKE) --no-print-directory check-steps STEPS="$(COMMON_STEPS)" CHECK_NAME=common 2>&1 | sed -u 's/^/[common] /' ) & \
+	for level in $(LEVELS); do \
+	    ( $(MAKE) --no-print-directory check-steps TOP=$$level STEPS="$(LEVEL_STEPS)" CHECK_NAME=$$level 2>&1 \
+	        | sed -u "s/^/[$$level] /" ) & \
+	done; \
+	wait
 	@passed=0; failed=0; \
-	for step in $(CHECK_STEPS); do \
-	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+	for name in common $(LEVELS); do \
+	    if [ -f $(CHECK_DIR)/$$name.count ]; then read step_passed step_failed < $(CHECK_DIR)/$$name.count; \
+	    else echo "=== $$name left no count"; step_passed=0; step_failed=1; fi; \
+	    echo "=== $$name: $$step_passed passed, $$step_failed failed"; \
+	    passed=$$((passed + step_passed)); failed=$$((failed + step_failed)); \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Run a list of steps in order, and write the counts
+check-steps:
+	@passed=0; failed=0; \
+	for step in $(STEPS); do \
+	    echo "=== $$step"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed in $$(($$(date +%s) - start)) s"; \
+	    else failed=$$((failed + 1)); echo "=== $$step failed in $$(($$(date +%s) - start)) s"; fi; \
+	done; \
+	echo "$$passed $$failed" > $(CHECK_DIR)/$(CHECK_NAME).count
 
 check-model:
 	python3 -m pytest -q tests/model
@@ -26,8 +50,13 @@ check-unit:
 	sh tests/unit/ahb/run.sh
 	sh tests/unit/core/run.sh
 
+# The two-lane bench runs through its locked script, the three-lane bench through the project's own
 check-four-state:
-	sh tb/run_four_state.sh
+ifeq ($(TOP),render_engine)
+	sh tb/run_four_state.sh build/tb/four_state
+else
+	$(MAKE) --no-print-directory check-four-state-l3
+endif
 
 check-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/ci/function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/ci/$(TOP)/function

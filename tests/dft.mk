@@ -2,7 +2,7 @@
 
 DFT_NETLIST ?= $(FLOW_DIR)/final.v
 DFT_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
-DFT_DIR ?= build/dft
+DFT_DIR ?= build/dft/$(TOP)
 
 .PHONY: scan-sim scan-sim-self-test reset-sim reset-sim-self-test
 

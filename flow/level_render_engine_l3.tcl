@@ -1,4 +1,4 @@
-# Three-lane outline
+# Three-lane level settings
 
 # Fix the outline
 # The core is near square at 52% starting utilization of the first three-lane synthesis
@@ -65,3 +65,14 @@ set macro_places [list \
 foreach place $macro_places {
     puts "macro [lindex $place 1] at [lrange $place 2 end]"
 }
+
+# Start the reserved M7 stripes 67 tracks in from the west edge
+# Eighteen stripes span 212.992 um of the 221.616 um die, and this origin splits the rest between
+# the two ends, so that neither end leaves more free M7 than the gap between two stripes.
+set stripe_origin 4.288
+
+# Clock each SRAM from three buffer levels above its first branch
+# The larger tree of three lanes runs its upper levels on longer wires, so two levels up gave the
+# macros only 15 to 27 ps of lead on their write-data registers at FF, and 839 hold cells went to
+# the macros' inputs. A third level brings the lead back to the two-lane block's 40 ps or so.
+set sram_gate_levels 3
