@@ -8,6 +8,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gate_netlist  # noqa: E402
 from gate_netlist import NetlistError, say  # noqa: E402
+from scan_shift import write_design_top  # noqa: E402
 
 TESTBENCH = os.path.join(gate_netlist.ROOT, "tests", "reset", "reset_x_tb.sv")
 PORTS = ("tile_in_ready", "image_out_valid", "ahb_readyout", "ahb_resp", "scan_out")
@@ -33,6 +34,9 @@ def run(netlist_path, build_dir):
     say(f"  {count} cell models in {models}")
     file_list = os.path.join(build_dir, "files.f")
     gate_netlist.write_file_list(file_list, netlist_path, models, TESTBENCH)
+    write_design_top(netlist, os.path.join(build_dir, "design_top.svh"))
+    with open(file_list, "a") as handle:
+        handle.write(f"+incdir+{os.path.abspath(build_dir)}\n")
 
     # Reset and watch
     say("simulating both resets")

@@ -95,6 +95,12 @@ def write_probes(chains, path):
         handle.write("\n".join(lines) + "\n")
 
 
+def write_design_top(netlist, path):
+    """Name the netlist's module for the testbench, which serves both levels."""
+    with open(path, "w") as handle:
+        handle.write(f"`define DESIGN_TOP {netlist.modules[0]}\n")
+
+
 def run(netlist_path, chains_path, build_dir):
     """Simulate a shift through every chain; return a list of faults, empty on a pass."""
     os.makedirs(build_dir, exist_ok=True)
@@ -116,6 +122,7 @@ def run(netlist_path, chains_path, build_dir):
     count = gate_netlist.write_cell_wrappers(netlist.masters(), wrappers)
     say(f"  {count} cell wrappers in {wrappers}")
     write_probes(chains, os.path.join(build_dir, "scan_probes.svh"))
+    write_design_top(netlist, os.path.join(build_dir, "design_top.svh"))
     file_list = os.path.join(build_dir, "files.f")
     gate_netlist.write_file_list(file_list, netlist_path, wrappers, TESTBENCH)
     with open(file_list, "a") as handle:

@@ -2,6 +2,9 @@
 
 `timescale 1ns/1ps
 
+// Module of the netlist under test, written by the script
+`include "design_top.svh"
+
 module reset_x_tb;
 
   localparam realtime CLK_PERIOD = 1.0;
@@ -32,7 +35,7 @@ module reset_x_tb;
   wire [63:0] image_out_data;
   wire [7:0] scan_out;
 
-  render_engine dut (
+  `DESIGN_TOP dut (
     .clk(clk),
     .rst_n(rst_n),
     .hclk(hclk),

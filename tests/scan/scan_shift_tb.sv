@@ -2,6 +2,9 @@
 
 `timescale 1ns/1ps
 
+// Module of the netlist under test, written by the script
+`include "design_top.svh"
+
 module scan_shift_tb;
 
   localparam int CHAINS = 8;
@@ -22,7 +25,7 @@ module scan_shift_tb;
   wire ahb_resp;
   wire [31:0] ahb_rdata;
 
-  render_engine dut (
+  `DESIGN_TOP dut (
     .clk(clk),
     .rst_n(1'b1),
     .hclk(hclk),
