@@ -8,11 +8,12 @@ load_stage place
 set_wire_rc -clock -layer M5
 
 # Build the trees of clk and hclk
-# The skew bound keeps the port registers within the spread that the port budgets allow. The leaves
-# are BUFx8, which draws a fifth of BUFx12f's power at the same load: left to choose, the builder
-# drove half of the ungated leaves with BUFx12f, which cost 0.8 mW.
+# The level's skew bound keeps the port registers within the spread that the port budgets allow.
+# The leaves are BUFx8, which draws a fifth of BUFx12f's power at the same load: left to choose,
+# the builder drove half of the ungated leaves with BUFx12f, which cost 0.8 mW.
+source flow/level_$::env(TOP).tcl
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -max_skew 30 -sink_clustering_buffer BUFx8_ASAP7_75t_L
+    -max_skew $clock_max_skew -sink_clustering_buffer BUFx8_ASAP7_75t_L
 set_propagated_clock [all_clocks]
 
 # Clock each SRAM ahead of its input registers
@@ -22,7 +23,6 @@ set_propagated_clock [all_clocks]
 # earlier, which meets that hold with wire alone. The write paths into the macro are short, and its
 # read path gains the time.
 set block [ord::get_db_block]
-source flow/level_$::env(TOP).tcl
 proc clock_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getInst] }

@@ -35,6 +35,9 @@ set macro_places {
 # Start the reserved M7 stripes at the west edge
 set stripe_origin 0.0
 
+# Bound the skew of the clock tree
+set clock_max_skew 30
+
 # Clock each SRAM from two buffer levels above its first branch, about 40 ps ahead of its input
 # registers
 set sram_gate_levels 2

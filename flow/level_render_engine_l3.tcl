@@ -71,6 +71,12 @@ foreach place $macro_places {
 # the two ends, so that neither end leaves more free M7 than the gap between two stripes.
 set stripe_origin 4.288
 
+# Bound the skew of the clock tree more tightly than at two lanes
+# With the two-lane bound of 30 ps the gated branches of the larger tree clocked their registers up
+# to 30 ps after the leaves that feed them at FF, and 714 hold cells padded those paths. A bound of
+# 20 ps balances them closer, for 577 hold cells and about a fifth more clock buffers.
+set clock_max_skew 20
+
 # Clock each SRAM from three buffer levels above its first branch
 # The larger tree of three lanes runs its upper levels on longer wires, so two levels up gave the
 # macros only 15 to 27 ps of lead on their write-data registers at FF, and 839 hold cells went to
