@@ -62,8 +62,8 @@ Kernels are assigned round-robin. In inverse round ``r`` (0 to 3 at two
 lanes), lane ``L`` renders kernel ``k = r x LANES + L``. A lane with no kernel
 left (kernel 8 at three lanes) is fed zeros and contributes zero. All lanes
 run in lockstep, so one mask-spectrum read feeds every lane's kernel
-multiplier. Lane 1 is fed no samples during the forward round, and its outputs
-are not used then.
+multiplier. Only lane 0 is fed samples during the forward round, and the
+other lanes' outputs are not used then.
 
 The tile's output drains from the accumulator while lane 0 runs the next
 tile's forward round. The drain must finish reading before the next tile's
@@ -317,7 +317,8 @@ Units
        ``reset_synchronizer``
      - the only modules that name kit cells or macros
 
-``LANES`` is a parameter of ``render_engine``, 2 or 3, and is 2. The FFT is a
+``LANES`` is a parameter of ``render_engine``, 2 or 3. It is 2 in the
+block itself and 3 in the three-lane derivative. The FFT is a
 radix-2^2 single-path delay feedback pipeline with delay lines of 64, 32, 16,
 8 and 4 samples in flip-flops. A delay line is a head register and a ring of
 the other entries with a write pointer, each entry behind its own clock gate,
@@ -396,3 +397,123 @@ distribution buses. M8 and M9 carry only the power mesh, and the block's supply
 pins are its M9 straps. Static IR drop stays within 3% per rail, with each
 256x128 at 1.5 mW and each 256x32 at 0.5 mW. SLVT cells stay at or under 32%
 of all cells.
+
+Three-lane derivative
+---------------------
+
+The three-lane derivative, ``render_engine_l3``, is a second hard macro for a
+processor that serves the same 1.6 Gpixel/s scanner stream with 25 engines
+instead of 32. Each engine then takes a 64 Mpixel/s share, so a tile is due
+every 576 pixels / 64 Mpixel/s = 9.0 us, which is 9,000 cycles of the core
+clock. Its top module instantiates ``render_engine`` with ``LANES`` = 3 as
+``u_render_engine`` and contains nothing else, so every instance name inside
+it begins with ``u_render_engine.``. Its ports, pin edges, clocks, resets,
+modes, port budgets, register map and arithmetic are those of
+``render_engine``, and its output is bit-identical to the same reference
+model, which does not depend on the lane count. Everything above holds for
+it, apart from what this section gives.
+
+Kernels
+~~~~~~~
+
+Kernel ``k`` lies in lane ``k % 3`` as that lane's kernel ``k / 3``, so lanes
+0 and 1 bank three kernels and lane 2 two:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - bank words 0 to 63
+     - words 64 to 127
+     - words 128 to 191
+   * - 0
+     - kernel 0
+     - kernel 3
+     - kernel 6
+   * - 1
+     - kernel 1
+     - kernel 4
+     - kernel 7
+   * - 2
+     - kernel 2
+     - kernel 5
+     - none
+
+You load kernels through the same kernel window as at two lanes, and the
+engine finds the lane and the words itself. Words 192 to 255 of every bank,
+and words 128 to 191 of lane 2's, hold no kernel and are never written, so
+their contents are undefined. In the third inverse round (inverse 2 below)
+lane 2 has no kernel (``k = 8``). It is fed zeros, its eigenvalue is taken as
+zero, and its term adds nothing to the sum, whatever its unused words hold.
+
+Schedule
+~~~~~~~~
+
+A tile takes one forward round and three inverse rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - lane 0
+     - lane 1
+     - lane 2
+   * - forward
+     - the tile
+     - not fed
+     - not fed
+   * - inverse 0
+     - kernel 0
+     - kernel 1
+     - kernel 2
+   * - inverse 1
+     - kernel 3
+     - kernel 4
+     - kernel 5
+   * - inverse 2
+     - kernel 6
+     - kernel 7
+     - zeros
+
+The lanes, the FFT and the corner turn are those of the two-lane block, so a
+round takes the same ``2048 + G = 2,174`` cycles. The sustained tile period is
+``4 x 2,174 + 1 = 8,697`` cycles, one cycle more than the four rounds, as at
+two lanes (run ``sustained`` of the derivative's bench). It must not exceed
+9,000, which bounds ``G`` to 201.
+
+Energy per tile is the power over the steady window of the sustained run (from
+the bench's figure ``steady_from_ns`` to ``steady_to_ns``) times the tile
+period. The derivative's energy per tile must stay within 10% of the two-lane
+block's, measured the same way.
+
+Macros
+~~~~~~
+
+The derivative holds ten macros: the two 256x32 tile buffers and eight
+256x128, which are the mask spectrum, the accumulator, and a corner turn and a
+kernel bank for each lane. One mask-spectrum read feeds all three kernel
+multipliers. Static IR drop counts 8 x 1.5 + 2 x 0.5 = 13 mW of macros.
+
+Floorplan
+~~~~~~~~~
+
+The derivative's outline comes from its own first synthesis (68,254 cells,
+21,757 of them registers, 11,622 um2 of cells and 11,938 um2 of macro
+outlines) at 52.0% starting utilization. The core is 212.976 x 212.760 um and
+the die 221.616 x 217.080 um, an aspect ratio of 1.021. The Implementation
+document derives these sizes.
+
+The core is kept near square because lane 2 runs in the band between the north
+and south macros. Lane 0's macros stand on the north edge and lane 1's on the
+south edge, as at two lanes, which leaves a band of about 44.7 um between
+them. A core of the least height that the west stack allows (about 182 um)
+would leave about 14 um. The mask spectrum and the accumulator stand on the
+horizontal centre line, the mask spectrum with a tile buffer above and below
+it on the west edge. Lane 2's kernel bank and corner turn stand on the same
+line, east of the mask spectrum and clear in x of the north and south macros.
+Its kernel multiplier lies in the band west of its bank, on the spectrum's
+broadcast, and its FFT in the band between its two macros.
+
+The reserved M7 stripes have the same width and pitch as at two lanes. The
+die holds 18 of them, and they start 4.288 um in from the west edge, so that
+neither end leaves more free M7 than the gap between two stripes.
