@@ -286,3 +286,78 @@ as in the Verification document.
        unchanged, since the pointer never takes that code.
      - Every bench run, bit-exact; the FFT unit test; the equivalence of the
        final netlist with the RTL's x kept.
+
+Three-lane derivative
+---------------------
+
+The three-lane derivative, ``render_engine_l3``, was reviewed against the
+requirements and the released two-lane block in one part, covering
+operation, limits and mode changes, and the budgets. It found one serious
+fault, D1. Row R12 is the plan's row worked again at three lanes. Row F1 is a
+change of the derivative's flow, made for a figure of its first layout. Bench
+runs are those of the derivative's bench (``tb/tb_render_engine_l3.sv``),
+which is the two-lane bench with only the module under test and the
+tile-period limit changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - D1
+     - high
+     - Energy per tile was to be sign-off's power times the tile period, but
+       that power averages the whole sustained run, and about 46% of it (57
+       of 125 us) is the kernel load with the datapath idle. The two-lane
+       baseline of 232 nJ then understates a rendered tile (about 268 nJ
+       estimated), and a derivative whose tile costs about 291 nJ would pass
+       a bound of 260 nJ, because rendering takes a smaller share of its run.
+     - Power is taken over the steady window of the sustained run
+       (``steady_from_ns`` to ``steady_to_ns``) at both levels, and energy
+       per tile is that power times the tile period. On release 1.2's layout
+       the two-lane block draws 23.69 mW over the window, against 21.375 mW
+       over the whole run, so a tile takes 23.69 mW x 10,871 ns = 257.5 nJ
+       (run ``power_window``). The derivative may take at most 1.10 times
+       that, 283.3 nJ, which is 32.6 mW over the window at 8,697 cycles. The
+       energy bound is a sign-off goal of the derivative's configuration, and
+       its 9,000-cycle tile period is in its locked limits.
+     - Sign-off's power over the window at both levels; the cross-check run
+       ``power_window``, which sets the windowed figure against the energy
+       difference of sustained runs of two lengths.
+   * - R12
+     - medium
+     - At three lanes a third band of upright 84 um macros needs a core about
+       262 um tall, missing either 52% or 1.5:1.
+     - Lane 2's corner turn and kernel bank stand on the centre line east of
+       the mask spectrum, clear in x of the north and south macros, in the
+       band of about 44.7 um that a near-square core (212.976 x 212.760 um
+       at 52.0%) leaves between them.
+     - The floorplan check at the derivative's level,
+       ``python3 scripts/check_floorplan.py --level render_engine_l3``, which
+       fails when lane 2's macros leave the centre line or overlap the north
+       or south macros in x.
+   * - F1
+     - medium
+     - With each SRAM's clock gate moved two buffer levels up the tree, as at
+       two lanes, the derivative's larger tree clocked the macros only 15 to
+       27 ps ahead of their write-data registers at FF. The hold repair put
+       839 hold cells at the macros' inputs, 1,190 in all.
+     - The derivative's flow moves each SRAM's clock gate three levels up
+       (``flow/level_render_engine_l3.tcl``). The hold cells at the macros'
+       inputs fell to 66, 714 in all.
+     - The hold cell classes of the final DEF; record ``l3_first_layout``.
+
+The review also checked these and found them sound: the kernel placement
+(lanes 0 and 1 bank kernels 0, 3 and 6 and 1, 4 and 7, lane 2 banks 2 and 5);
+the absent ninth kernel, zeroed by both its samples and its eigenvalue; the
+30-bit lane sum; the spectrum broadcast and the copies of the registered
+ready, each within a cycle at the expected distances; the skid buffer's peak
+of two beats; resets, enable falling and kernel loads, which depend on the
+lane count only through ``k mod 3`` and ``k div 3``; the tile period of
+4 x 2,174 + 1 = 8,697 cycles; the outline at 52% with a near-square core; M7
+capacity; static IR drop of about 1%; and the SLVT share. Routed congestion at
+lane 2's macro columns and a bump map for the larger die were not checked.
