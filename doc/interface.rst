@@ -8,6 +8,11 @@ engine renders one tile while it receives the next. This document gives what
 is seen at every port and register, in enough detail to verify the block from.
 The arithmetic is in the Specification.
 
+The three-lane derivative, ``render_engine_l3``, has exactly the same ports,
+edges, registers, responses and resets, so everything below holds for it as
+written. Only its sustained tile period differs, at most 9,000 cycles where the
+Image output section gives 11,520.
+
 Ports
 -----
 
