@@ -219,3 +219,82 @@ with ``scan_en`` cleared it (run record ``signoff_second``).
 The shift is simulated at zero delay, so it shows connectivity and order only.
 Setup and hold of the shift paths are left to the timing checks of the shift
 mode at sign-off.
+
+Three-lane derivative
+---------------------
+
+The derivative ``render_engine_l3`` is scanned in the same way, with the same
+eight chains, scan ports and clock gate test enables, and the same five reset
+synchronizer flops are left out of the chains. Every instance name begins
+with ``u_render_engine.``. Its chains are longer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+   * - 0 to 5
+     - ``clk``
+     - 3,069 each
+   * - 6
+     - ``clk``
+     - 3,066
+   * - 7
+     - ``hclk``
+     - 272
+
+These are the lengths of the derivative's chain listing
+(``build/flow_l3/scan_chains.txt``) on the layout named under its results
+below, 21,752 scan flops in all. Chains 0 to 5 have an odd length and invert
+what they shift, and chains 6 and 7 do not. ``test_mode`` drives the test
+enable of 469 clock gates.
+
+You run the simulations and their self-tests at this level with::
+
+    make TOP=render_engine_l3 scan-sim
+    make TOP=render_engine_l3 reset-sim
+    make TOP=render_engine_l3 scan-sim-self-test
+    make TOP=render_engine_l3 reset-sim-self-test
+
+They read ``build/flow_l3/final.v`` and ``build/flow_l3/scan_chains.txt`` and
+write under ``build/dft/render_engine_l3``. Both testbenches instantiate the
+module that the scripts read from the netlist, so one testbench serves both
+levels. The shift takes 6,298 cycles, twice the longest chain plus 160.
+
+The runs below were made on the layout that was current when they ran, built
+with the flow settings of commit ``352e8a7`` (SRAM clock gates three levels up,
+714 hold cells), from its final netlist (SHA-256 beginning c531b18bc38e) and
+chain listing (SHA-256 beginning 9cd71f96dc2c). Each self-test also passed
+the check on that netlist again, the shift in 192 s and the reset in 9 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - time
+   * - scan shift, final netlist
+     - pass. Every chain's first known output came at its length, and 3,229
+       bits a chain were checked with none wrong or unknown.
+     - 225 s
+   * - scan shift, chain 3 cut
+     - fails as it must (unknown states from flop 1534, unknown output from
+       cycle 3,069)
+     - 168 s
+   * - scan shift, chain 5 misordered
+     - fails as it must (flop 1023, the first of the two, unknown where a
+       known bit was due)
+     - 165 s
+   * - reset, final netlist
+     - pass. 623 ``clk`` and 156 ``hclk`` cycles checked with no unknown
+       output. STATUS read 0x00000004 (core in reset) in the first ``hclk``
+       cycle after release and 0x00000002 at the end.
+     - 14 s
+   * - reset, ``ahb_readyout`` register without reset
+     - fails as it must (``ahb_readyout`` unknown in all 188 ``hclk``
+       cycles, both STATUS reads unanswered)
+     - 9 s
+
+As at two lanes, the shift shows connectivity and order only, and the shift
+mode's timing is left to sign-off.
