@@ -2,11 +2,13 @@
 
 `timescale 1ns / 1ps
 
-module accumulator_range_tb;
+module accumulator_range_tb #(
+  parameter int LANES = 2,
+  parameter string NAME = "accumulator_range_tb"
+);
 
-  localparam int LANES = 2;
   localparam int ROUND_BITS = 2;
-  localparam int ROUNDS = 4;
+  localparam int ROUNDS = (8 + LANES - 1) / LANES;
   localparam int READ_LATENCY = 3;
   localparam longint SATURATED = 64'hFFFF_FFFF;
 
@@ -36,6 +38,7 @@ module accumulator_range_tb;
   int checked = 0;
   int errors = 0;
   int high_sums = 0;
+  int absent_fields = 0;
   int unsigned state = 32'd11;
 
   detect_accumulate #(
@@ -68,7 +71,7 @@ module accumulator_range_tb;
 
   initial begin
     #2000000;
-    $fatal(1, "accumulator_range_tb: FAIL, watchdog expired");
+    $fatal(1, "%s: FAIL, watchdog expired", NAME);
   end
 
   function automatic int unsigned draw(input int unsigned range);
@@ -154,10 +157,18 @@ module accumulator_range_tb;
         end
         for (int lane = 0; lane < LANES; lane++) begin
           longint intensity;
+          int     kernel;
           fft_re[lane] = field();
           fft_im[lane] = field();
           intensity = longint'(fft_re[lane]) * fft_re[lane] + longint'(fft_im[lane]) * fft_im[lane];
-          expected[address][slot] += weigh(intensity, longint'(eigenvalues[16 * (round * LANES + lane) +: 16]));
+          kernel = round * LANES + lane;
+
+          // Feed a lane without a kernel a full field too, which must add nothing
+          if (kernel < 8) begin
+            expected[address][slot] += weigh(intensity, longint'(eigenvalues[16 * kernel +: 16]));
+          end else if (intensity != 0) begin
+            absent_fields++;
+          end
         end
         if (expected[address][slot] > SATURATED) begin
           expected[address][slot] = SATURATED;
@@ -188,7 +199,7 @@ module accumulator_range_tb;
         if (got != expected[address][slot]) begin
           errors++;
           if (errors <= 10) begin
-            $display("accumulator_range_tb: word %0d slot %0d: got %0d, expected %0d", address, slot, got,
+            $display("%s: word %0d slot %0d: got %0d, expected %0d", NAME, address, slot, got,
                      expected[address][slot]);
           end
         end
@@ -196,12 +207,13 @@ module accumulator_range_tb;
     end
     drain_active = 1'b0;
 
-    if (errors == 0 && checked == 1024 && high_sums > 0) begin
-      $display("accumulator_range_tb: PASS, %0d sums checked, %0d of them at 2^26 or more", checked, high_sums);
+    if (errors == 0 && checked == 1024 && high_sums > 0 && (absent_fields > 0) == (LANES * ROUNDS > 8)) begin
+      $display("%s: PASS, %0d sums checked, %0d of them at 2^26 or more, %0d fields without a kernel", NAME, checked,
+               high_sums, absent_fields);
     end else begin
-      $display("accumulator_range_tb: FAIL, %0d mismatching sums of %0d checked, %0d of them at 2^26 or more",
-               errors, checked, high_sums);
-      $fatal(1, "accumulator_range_tb: FAIL");
+      $display("%s: FAIL, %0d mismatching sums of %0d checked, %0d of them at 2^26 or more, %0d fields without a kernel",
+               NAME, errors, checked, high_sums, absent_fields);
+      $fatal(1, "%s: FAIL", NAME);
     end
     $finish;
   end

@@ -3,7 +3,9 @@
 
 set -u
 cd "$(dirname "$0")/../.."
+lanes=${PROOF_LANES:-2}
 build=${MUTANT_BUILD_DIR:-build/mutants}/command_capture_proof
+[ "$lanes" = 2 ] || build=${build}_l$lanes
 level_steps=${LEVEL_STEPS:-4}
 longest=${MAX_LEVEL_STEPS-4}
 registers=${REGISTER_INTERFACE:-rtl/ahb_registers.sv}
@@ -26,6 +28,8 @@ mkdir -p "$build"
 check $? "no build folder"
 [ -f "$registers" ]
 check $? "no file $registers"
+[ "$lanes" -eq 2 ] || [ "$lanes" -eq 3 ]
+check $? "PROOF_LANES must be 2 or 3"
 [ "$level_steps" -gt 0 ]
 check $? "LEVEL_STEPS must be at least 1, because the capture is found from the clk edges"
 [ "$window" -ge 0 ] && [ "$window" -le 30 ]
@@ -53,7 +57,7 @@ if [ -n "$longest" ]; then
 else
   clocks="hclk levels of at least $level_steps steps"
 fi
-echo "command capture proof: $registers, $synchronizers synchronizers, $clocks, window $window steps"
+echo "command capture proof: $lanes lanes, $registers, $synchronizers synchronizers, $clocks, window $window steps"
 
 # Build the design with the check around it
 # The datapath units are cut out and their outputs left free. The capture
@@ -61,7 +65,7 @@ echo "command capture proof: $registers, $synchronizers synchronizers, $clocks, 
 # input that the check leaves unconnected becomes free. Every register starts
 # at zero, and the resets are free inputs.
 cat > "$build/design.ys" <<SCRIPT
-read_slang --threads 1 --keep-hierarchy --ignore-assertions --top render_engine -Irtl $files $models
+read_slang --threads 1 --keep-hierarchy --ignore-assertions --top render_engine -G LANES=$lanes -Irtl $files $models
 hierarchy -top render_engine
 cd render_engine
 select -set cut t:lane\$* t:mask_spectrum\$* t:tile_buffer\$* t:detect_accumulate\$* t:output_stage\$*
@@ -146,7 +150,7 @@ seconds=$(($(date +%s) - start))
 
 # Decide on the result line
 if grep -q "^Property proved" "$build/pdr.log"; then
-  echo "PASS command capture proof: no command change within $window steps of a capture, $clocks, $synchronizers synchronizers ($seconds s)"
+  echo "PASS command capture proof: no command change within $window steps of a capture, $lanes lanes, $clocks, $synchronizers synchronizers ($seconds s)"
   exit 0
 fi
 if grep -q "was asserted in frame" "$build/pdr.log"; then

@@ -3,7 +3,9 @@
 
 set -u
 cd "$(dirname "$0")/../.."
+lanes=${PROOF_LANES:-2}
 build=${MUTANT_BUILD_DIR:-build/mutants}/kernel_lane_proof
+[ "$lanes" = 2 ] || build=${build}_l$lanes
 level_steps=${LEVEL_STEPS:-3}
 longest=${MAX_LEVEL_STEPS:-}
 registers=${REGISTER_INTERFACE:-rtl/ahb_registers.sv}
@@ -25,6 +27,8 @@ mkdir -p "$build"
 check $? "no build folder"
 [ -f "$registers" ]
 check $? "no file $registers"
+[ "$lanes" -eq 2 ] || [ "$lanes" -eq 3 ]
+check $? "PROOF_LANES must be 2 or 3"
 
 # List the sources of both sides
 files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -53,14 +57,14 @@ elif [ -n "$longest" ]; then
 else
   clocks="hclk levels of at least $level_steps steps"
 fi
-echo "kernel lane proof: $registers, $synchronizers synchronizers, $clocks"
+echo "kernel lane proof: $lanes lanes, $registers, $synchronizers synchronizers, $clocks"
 
 # Cut out the datapath units and free their outputs
 # The late synchronizers leave their choice of a missed edge undriven. It is
 # made an input of each side here, so that the miter gives both the same one.
 side() {
   printf '%s\n' \
-    "read_slang --keep-hierarchy --ignore-assertions --top render_engine -Irtl $1 $models" \
+    "read_slang --keep-hierarchy --ignore-assertions --top render_engine -G LANES=$lanes -Irtl $1 $models" \
     "hierarchy -top render_engine" \
     "cd render_engine" \
     "select -set cut t:lane\$* t:mask_spectrum\$* t:tile_buffer\$* t:detect_accumulate\$* t:output_stage\$*" \
@@ -147,7 +151,7 @@ seconds=$(($(date +%s) - start))
 
 # Decide on the result line
 if grep -q "^Property proved" "$build/pdr.log"; then
-  echo "PASS kernel lane proof: mutant 100 unobservable, $clocks ($seconds s)"
+  echo "PASS kernel lane proof: mutant 100 unobservable, $lanes lanes, $clocks ($seconds s)"
   exit 0
 fi
 if grep -q "was asserted in frame" "$build/pdr.log"; then

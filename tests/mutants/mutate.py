@@ -4,9 +4,10 @@
 Writes a copy of one RTL file with one mutant applied, so that a test or
 proof can be run against it. A number is the one that the sign-off mutants
 check gives the surviving mutant for the release 1.1 RTL. "clamp" is a
-survivor of release 1.0's draw that the check no longer draws. Each edit must
-match exactly once in the current RTL, so that a changed line stops the run
-instead of leaving the copy unmutated.
+survivor of release 1.0's draw that the check no longer draws. The "absent_"
+mutants drop one of the two guards that keep the absent ninth kernel out at
+three lanes. Each edit must match exactly once in the current RTL, so that a
+changed line stops the run instead of leaving the copy unmutated.
 
 Usage: mutate.py MUTANT OUTPUT_DIR [RTL_DIR]
 """
@@ -60,6 +61,14 @@ MUTANTS = {
     "106": ("tile_buffer.sv", [
         ("        issuing <= 1'b1;\n        reading <= 1'b1;",
          "        issuing <= 1'b1;\n        reading <= 1'b0;"),
+    ]),
+    "absent_eigenvalue": ("detect_accumulate.sv", [
+        ("lane_eigenvalue[lane] <= shadow[16*kernel[2:0] +: 16] & {16{kernel < 8}};",
+         "lane_eigenvalue[lane] <= shadow[16*kernel[2:0] +: 16];"),
+    ]),
+    "absent_weight": ("kernel_multiplier.sv", [
+        ("w_re <= kernel_re & {14{kernel_present}};\n    w_im <= kernel_im & {14{kernel_present}};",
+         "w_re <= kernel_re;\n    w_im <= kernel_im;"),
     ]),
     "clamp": ("complex_multiplier.sv", [
         ("z_im <= round_saturate(sum_im);",

@@ -22,6 +22,10 @@ fail() {
   failed=$((failed + 1))
 }
 
+# Verdict lines of the next kill checks, where a testbench has no NAME: PASS line
+pass_line=
+fail_line=
+
 # Run one testbench on the RTL and on MUTANT, which replaces FILE
 kill_check() {
   name=$1
@@ -31,6 +35,8 @@ kill_check() {
   list=$5
   shift 5
   work="$build/$name"
+  passed_line=${pass_line:-"^$top: PASS,"}
+  failed_line=${fail_line:-"^$top: FAIL,"}
   mkdir -p "$work"
   echo "mutants: $name, mutant $mutant"
 
@@ -38,7 +44,7 @@ kill_check() {
   printf '%s\n' $list > "$work/original.f"
   start=$(date +%s)
   if sh "$simulate" "$work/original.f" "$top" "$@" > "$work/original.log" 2>&1 \
-      && grep -q "^$top: PASS," "$work/original.log"; then
+      && grep -q "$passed_line" "$work/original.log"; then
     pass "$name on the RTL ($(($(date +%s) - start)) s)"
   else
     fail "$name on the RTL, see $work/original.log"
@@ -60,8 +66,8 @@ kill_check() {
   start=$(date +%s)
   sh "$simulate" "$work/mutant.f" "$top" "$@" > "$work/mutant.log" 2>&1
   status=$?
-  if [ "$status" -ne 0 ] && grep -q "^$top: FAIL," "$work/mutant.log"; then
-    pass "$name kills mutant $mutant ($(($(date +%s) - start)) s): $(grep "^$top: FAIL," "$work/mutant.log")"
+  if [ "$status" -ne 0 ] && grep -q "$failed_line" "$work/mutant.log"; then
+    pass "$name kills mutant $mutant ($(($(date +%s) - start)) s): $(grep "$failed_line" "$work/mutant.log" | head -n 1)"
   else
     fail "$name does not kill mutant $mutant, see $work/mutant.log"
   fi
@@ -83,12 +89,29 @@ kill_check accumulator_range 24 detect_accumulate.sv accumulator_range_tb \
   "tests/mutants/accumulator_range_tb.sv rtl/detect_accumulate.sv $wide $gate" \
   +seed=3 +stall=25
 
+# Mutant 24 at three lanes, and the eigenvalue of the absent ninth kernel taken as EIGENVALUE0
+three_lane_sum="tests/mutants/accumulator_range_tb.sv tests/mutants/accumulator_range_l3_tb.sv rtl/detect_accumulate.sv"
+kill_check accumulator_range_l3 24 detect_accumulate.sv accumulator_range_l3_tb "$three_lane_sum $wide $gate" \
+  +seed=3 +stall=25
+kill_check absent_eigenvalue_l3 absent_eigenvalue detect_accumulate.sv accumulator_range_l3_tb "$three_lane_sum $wide $gate" \
+  +seed=3 +stall=25
+
 # Mutant 106: tile buffer never marks a tile as being read
 for stall in 0 25; do
   kill_check "tile_buffer_stall$stall" 106 tile_buffer.sv tile_buffer_tb \
     "tests/mutants/tile_buffer_tb.sv rtl/tile_buffer.sv rtl/transpose_4x4.sv $narrow $gate" \
     +seed=3 "+stall=$stall"
 done
+
+# The absent kernel's weight, by the three-lane bring-up test
+design=$(python3 -c 'import json; print(" ".join(json.load(open("designs/render_engine_l3.json"))["files"]))')
+core="$design rtl/sim/ICGx1_ASAP7_75t_L.v rtl/sim/fakeram7_256x32.v rtl/sim/fakeram_256x128.v"
+core="$core tests/unit/core/core_tb.sv tests/unit/core/core_tb_l3.sv"
+pass_line="^BENCH PASS$"
+fail_line="nonzero products in the round without a kernel"
+kill_check core_absent_weight_l3 absent_weight kernel_multiplier.sv core_tb_l3 "$core" +case=tests/cases/random_2
+pass_line=
+fail_line=
 
 # Upper clamp of the imaginary product, a survivor of release 1.0's draw
 kill_check multiplier_clamp clamp complex_multiplier.sv multiplier_clamp_tb \
