@@ -174,7 +174,7 @@ $(FLOW_DIR)/eco.odb: $(SUM_DIR)/eco.sum
 
 # The last hold repairs, one corner a session as sign-off times them
 hold_fast: $(FLOW_DIR)/hold_fast.odb
-$(SUM_DIR)/hold_fast.sum: flow/setup.tcl flow/checks.tcl flow/eco.tcl $(SDC) $(FLOW_DIR)/eco.def FORCE
+$(SUM_DIR)/hold_fast.sum: flow/setup.tcl flow/checks.tcl flow/eco.tcl flow/level_$(TOP).tcl $(SDC) $(FLOW_DIR)/eco.def FORCE
 	$(sum_inputs)
 $(FLOW_DIR)/hold_fast.odb: export CORNERS = fast
 $(FLOW_DIR)/hold_fast.odb: export ECO_STAGE = hold_fast

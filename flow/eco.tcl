@@ -42,7 +42,9 @@ if {"hold" in $::env(ECO_REPAIR)} {
     # The flow's extraction loads a tile input's net about 10% more than sign-off's, which read one
     # input 5 ps closer to its window than the flow did (+3.4 ps against +8.5 ps at FF).
     set_input_delay {*}$::core_clock -min -5 $::tile_inputs
-    repair_hold -hold_margin 5 -hold_missed_only
+    source flow/level_$::env(TOP).tcl
+    set hold_margin [expr {$stage eq "hold_fast" ? $fast_hold_margin : 5}]
+    repair_hold -hold_margin $hold_margin -hold_missed_only
     read_sdc $::env(SDC)
 }
 

@@ -41,3 +41,6 @@ set clock_max_skew 30
 # Clock each SRAM from two buffer levels above its first branch, about 40 ps ahead of its input
 # registers
 set sram_gate_levels 2
+
+# Pad hold at FF to 5 ps in the last pass at that corner
+set fast_hold_margin 5

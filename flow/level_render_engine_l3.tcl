@@ -82,3 +82,8 @@ set clock_max_skew 20
 # macros only 15 to 27 ps of lead on their write-data registers at FF, and 839 hold cells went to
 # the macros' inputs. A third level brings the lead back to the two-lane block's 40 ps or so.
 set sram_gate_levels 3
+
+# Pad hold at FF to 6 ps in the last pass at that corner
+# Sign-off's extraction read the kernel banks' read-merge-write path 1.5 ps worse than the flow's
+# (+3.7 ps against +5.2 ps at FF), below the goal of +4 ps, so the derivative keeps 1 ps more.
+set fast_hold_margin 6

@@ -1,6 +1,14 @@
 include = "signoff/render_engine_l3.limits.toml"
 design = "designs/render_engine_l3.json"
 
+# Energy per tile over the steady window, power times the tile period at 1 ns a cycle: at most
+# 1.10 times the two-lane block's 23.69 mW x 10,871 cycles = 257.5 nJ at release 1.2's layout
+# (run power_window)
+[[goal]]
+figure = "energy_per_tile_nj"
+value = "power_mw * bench_tile_cycles / 1000"
+max = 283.3
+
 # Setup at SS in the functional mode: the margin that the two-lane block gives the processor's flat timing
 [[goal]]
 figure = "setup_slack_func_SS_ns"

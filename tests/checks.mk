@@ -6,23 +6,27 @@ include tests/bench.mk
 
 .PHONY: check check-steps check-model check-unit check-four-state check-function
 
-# Steps that do not depend on the level, and the steps of each level
+# Steps that do not depend on the level, and each level's function and layout steps
 COMMON_STEPS := check-model check-bench-derivation check-unit check-mutant-proofs
-LEVEL_STEPS := check-four-state check-function ci-flow ci-equiv ci-floorplan ci-early
+FUNCTION_STEPS := check-four-state check-function
+LAYOUT_STEPS := ci-flow ci-equiv ci-floorplan ci-early
 CHECK_DIR := build/check
+CHECK_STREAMS := common $(foreach level,$(LEVELS),$(level)-function $(level)-layout)
 
-# Run the common steps and each level's steps side by side, count passes and failures, and fail if
-# any step failed
+# Run the common steps and each level's function and layout steps side by side, count passes and
+# failures, and fail if any step failed
 check:
 	@rm -rf $(CHECK_DIR) && mkdir -p $(CHECK_DIR)
 	@( $(MAKE) --no-print-directory check-steps STEPS="$(COMMON_STEPS)" CHECK_NAME=common 2>&1 | sed -u 's/^/[common] /' ) & \
 	for level in $(LEVELS); do \
-	    ( $(MAKE) --no-print-directory check-steps TOP=$$level STEPS="$(LEVEL_STEPS)" CHECK_NAME=$$level 2>&1 \
-	        | sed -u "s/^/[$$level] /" ) & \
+	    ( $(MAKE) --no-print-directory check-steps TOP=$$level STEPS="$(FUNCTION_STEPS)" CHECK_NAME=$$level-function 2>&1 \
+	        | sed -u "s/^/[$$level function] /" ) & \
+	    ( $(MAKE) --no-print-directory check-steps TOP=$$level STEPS="$(LAYOUT_STEPS)" CHECK_NAME=$$level-layout 2>&1 \
+	        | sed -u "s/^/[$$level layout] /" ) & \
 	done; \
 	wait
 	@passed=0; failed=0; \
-	for name in common $(LEVELS); do \
+	for name in $(CHECK_STREAMS); do \
 	    if [ -f $(CHECK_DIR)/$$name.count ]; then read step_passed step_failed < $(CHECK_DIR)/$$name.count; \
 	    else echo "=== $$name left no count"; step_passed=0; step_failed=1; fi; \
 	    echo "=== $$name: $$step_passed passed, $$step_failed failed"; \
