@@ -5,9 +5,10 @@ Writes a top module that drives the miter's clocks from the formal tool's
 global clock and leaves every other input free. clk toggles at every step.
 hclk keeps each level for at least LEVEL_STEPS steps and for at most
 MAX_LEVEL_STEPS where that is given. With LEVEL_STEPS 0 both clocks are free
-inputs.
+inputs. A miter of a unit on clk alone has no hclk to drive. Each input named
+with --low is held at 0 instead of left free.
 
-Usage: clock_harness.py MITER_IL OUTPUT_V LEVEL_STEPS [MAX_LEVEL_STEPS]
+Usage: clock_harness.py [--low NAME]... MITER_IL OUTPUT_V LEVEL_STEPS [MAX_LEVEL_STEPS]
 """
 
 import re
@@ -15,10 +16,15 @@ import sys
 
 
 def main():
-    if len(sys.argv) not in (4, 5):
+    arguments = sys.argv[1:]
+    held_low = []
+    while len(arguments) >= 2 and arguments[0] == "--low":
+        held_low.append("in_" + arguments[1])
+        arguments = arguments[2:]
+    if len(arguments) not in (3, 4):
         sys.exit(__doc__.strip().splitlines()[-1])
-    miter, output, level_steps = sys.argv[1], sys.argv[2], int(sys.argv[3])
-    longest = int(sys.argv[4]) if len(sys.argv) == 5 else 0
+    miter, output, level_steps = arguments[0], arguments[1], int(arguments[2])
+    longest = int(arguments[3]) if len(arguments) == 4 else 0
     if not 0 <= level_steps <= 15:
         sys.exit("clock_harness: LEVEL_STEPS must lie between 0 and 15")
     if longest and not max(level_steps, 1) <= longest <= 15:
@@ -31,14 +37,26 @@ def main():
         if match:
             inputs.append((match.group(2), int(match.group(1) or 1)))
     names = [name for name, _ in inputs]
-    for clock in ("in_clk", "in_hclk"):
-        if clock not in names:
-            sys.exit(f"clock_harness: the miter has no input {clock}")
+    if "in_clk" not in names:
+        sys.exit("clock_harness: the miter has no input in_clk")
+    for name in held_low:
+        if name not in names:
+            sys.exit(f"clock_harness: the miter has no input {name} to hold low")
+    with_hclk = "in_hclk" in names
 
     lines = ["module proof_top;", ""]
 
     # Drive the clocks
-    if level_steps > 0:
+    if not with_hclk:
+        lines += [
+            "  reg clk = 1'b0;",
+            "",
+            "  always @($global_clock) begin",
+            "    clk <= !clk;",
+            "  end",
+            "",
+        ]
+    elif level_steps > 0:
         toggle = "hclk_toggle"
         if longest:
             toggle = f"(hclk_toggle || level_count >= 4'd{longest - 1})"
@@ -69,6 +87,8 @@ def main():
             ports.append(f"    .\\{name} (clk)")
         elif name == "in_hclk":
             ports.append(f"    .\\{name} (hclk)")
+        elif name in held_low:
+            ports.append(f"    .\\{name} ({width}'d0)")
         else:
             lines.append(f"  (* anyseq *) wire [{width - 1}:0] free_{index};")
             ports.append(f"    .\\{name} (free_{index})")
@@ -77,12 +97,16 @@ def main():
 
     with open(output, "w") as handle:
         handle.write("\n".join(lines))
-    if level_steps == 0:
+    if not with_hclk:
+        clocks = "clk alone"
+    elif level_steps == 0:
         clocks = "both clocks free"
     elif longest:
         clocks = f"hclk levels of {level_steps} to {longest} steps"
     else:
         clocks = f"hclk levels of at least {level_steps} steps"
+    if held_low:
+        clocks += ", " + ", ".join(name[3:] for name in held_low) + " low"
     print(f"clock harness: {len(inputs)} miter inputs, {clocks}")
 
 

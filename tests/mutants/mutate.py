@@ -4,10 +4,11 @@
 Writes a copy of one RTL file with one mutant applied, so that a test or
 proof can be run against it. A number is the one that the sign-off mutants
 check gives the surviving mutant for the release 1.1 RTL. "clamp" is a
-survivor of release 1.0's draw that the check no longer draws. The "absent_"
-mutants drop one of the two guards that keep the absent ninth kernel out at
-three lanes. Each edit must match exactly once in the current RTL, so that a
-changed line stops the run instead of leaving the copy unmutated.
+survivor of release 1.0's draw that the check no longer draws. "l3_N" is
+survivor N of the three-lane level's draw, and the "absent_" mutants drop one
+of the two guards that keep the absent ninth kernel out at three lanes. Each
+edit must match exactly once in the current RTL, so that a changed line stops
+the run instead of leaving the copy unmutated.
 
 Usage: mutate.py MUTANT OUTPUT_DIR [RTL_DIR]
 """
@@ -69,6 +70,33 @@ MUTANTS = {
     "absent_weight": ("kernel_multiplier.sv", [
         ("w_re <= kernel_re & {14{kernel_present}};\n    w_im <= kernel_im & {14{kernel_present}};",
          "w_re <= kernel_re;\n    w_im <= kernel_im;"),
+    ]),
+    "l3_0": ("fft_butterfly_stage.sv", [
+        ("    if (rounded > 16'sd8191) begin",
+         "    if (((biased ^ 16'sd64) >>> 1) > 16'sd8191) begin"),
+    ]),
+    "l3_15": ("mask_spectrum.sv", [
+        ("    end else if (!stall) begin\n      mask_valid <= valid_pipe[2];",
+         "    end else begin\n      mask_valid <= stall ? 1'b0 : valid_pipe[2];"),
+    ]),
+    "l3_90": ("output_stage.sv", [
+        ("      rounding  <= output_shift != 5'd0;\n    end\n",
+         "    end\n    rounding <= output_shift != 5'd0;\n"),
+    ]),
+    "l3_93": ("detect_accumulate.sv", [
+        ("      tile_end[1]    <= tile_end_in;\n",
+         "      tile_end[1]    <= tile_end_in;\n    end\n    slot[STAGES] <= slot[STAGES-1];\n    if (!stall) begin\n"),
+    ]),
+    "l3_97": ("fft_twiddle.sv", [
+        ("      inverse    <= next_inverse;\n", ""),
+    ]),
+    "l3_104": ("ahb_registers.sv", [
+        ("assign kernel_open = configuration_open && !core_reset;",
+         "assign kernel_open = configuration_open;"),
+    ]),
+    "l3_105": ("detect_accumulate.sv", [
+        ("      assign stage_enable[stage] = active[stage-1];",
+         "      assign stage_enable[stage] = (stage == 4) ? 1'b1 : active[stage-1];"),
     ]),
     "clamp": ("complex_multiplier.sv", [
         ("z_im <= round_saturate(sum_im);",

@@ -103,11 +103,28 @@ for stall in 0 25; do
     +seed=3 "+stall=$stall"
 done
 
-# The absent kernel's weight, by the three-lane bring-up test
+# Survivors of the three-lane draw, each with holds that the schedule never puts on its unit
+kill_check mask_spectrum_stall25 l3_15 mask_spectrum.sv mask_spectrum_tb \
+  "tests/mutants/mask_spectrum_tb.sv rtl/mask_spectrum.sv $wide $gate" +seed=3 +stall=25
+kill_check accumulator_slot_l3 l3_93 detect_accumulate.sv accumulator_range_l3_tb "$three_lane_sum $wide $gate" \
+  +seed=3 +stall=25
+fft="rtl/fft_pipeline.sv rtl/fft_butterfly_stage.sv rtl/fft_twiddle.sv rtl/complex_multiplier.sv"
+kill_check fft_twiddle_inverse l3_97 fft_twiddle.sv fft_pipeline_tb "tests/unit/fft/fft_pipeline_tb.sv $fft $gate" \
+  +seed=1
+
+# Survivor 104 of the three-lane draw, by the register interface unit test with stopped held through a core reset
+pass_line="^[0-9]* passed, 0 failed$"
+fail_line="FAIL core reset seen while stopped is still high"
+kill_check ahb_core_reset_l3 l3_104 ahb_registers.sv ahb_registers_tb \
+  "tests/unit/ahb/ahb_registers_tb.sv tests/unit/ahb/core_responder.sv rtl/ahb_registers.sv rtl/synchronizer.sv rtl/reset_synchronizer.sv"
+
+# Survivor 90 of the three-lane draw and the absent kernel's weight, by the three-lane bring-up test
 design=$(python3 -c 'import json; print(" ".join(json.load(open("designs/render_engine_l3.json"))["files"]))')
 core="$design rtl/sim/ICGx1_ASAP7_75t_L.v rtl/sim/fakeram7_256x32.v rtl/sim/fakeram_256x128.v"
 core="$core tests/unit/core/core_tb.sv tests/unit/core/core_tb_l3.sv"
 pass_line="^BENCH PASS$"
+fail_line="image beats checked, [1-9][0-9]* failures"
+kill_check core_fabric_reset_l3 l3_90 output_stage.sv core_tb_l3 "$core" +case=tests/cases/shift_saturation +fabric_reset
 fail_line="nonzero products in the round without a kernel"
 kill_check core_absent_weight_l3 absent_weight kernel_multiplier.sv core_tb_l3 "$core" +case=tests/cases/random_2
 pass_line=

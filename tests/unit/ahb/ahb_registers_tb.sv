@@ -912,6 +912,35 @@ module ahb_registers_tb;
     end_section();
   endtask
 
+  // Hold stopped high through a core reset, as it is for a cycle or two while
+  // it crosses, and refuse kernel accesses on core_reset alone
+  task automatic test_core_reset_before_stopped_falls();
+    response_t response;
+    logic [31:0] status;
+    begin_section("core reset seen while stopped is still high");
+    wait_status(1, 1'b1, "stopped");
+    force core_stopped = 1'b1;
+    rst_n = 1'b0;
+    wait_status(2, 1'b1, "core_reset");
+    read_status(status);
+    check(status[2:1] == 2'b11, $sformatf("STATUS 0x%08h, expected core_reset and stopped", status));
+    access(read_of(kernel_address(3, 77)), response);
+    expect_error(response, "kernel read with core_reset and stopped high");
+    access(write_of(kernel_address(3, 77), 32'h0123_0456), response);
+    expect_error(response, "kernel write with core_reset and stopped high");
+    wait_cycles(20);
+    check(kernel_request === 1'b0, "request raised in the core reset");
+
+    // Release and check that nothing reached the core
+    release core_stopped;
+    rst_n = 1'b1;
+    wait_status(2, 1'b0, "core out of reset");
+    wait_status(1, 1'b1, "stopped after the core reset");
+    check_commands("after the core reset with stopped held");
+    check_banks("after the core reset with stopped held");
+    end_section();
+  endtask
+
   task automatic test_fabric_reset_in_kernel_write();
     transfer_t transfers[$];
     response_t response;
@@ -1446,6 +1475,7 @@ module ahb_registers_tb;
     test_kernel_after_disable();
     test_core_reset();
     test_core_reset_while_queued();
+    test_core_reset_before_stopped_falls();
     test_fabric_reset_in_kernel_write();
     test_fabric_reset_in_acknowledge();
     test_fabric_reset_in_queue();

@@ -381,48 +381,67 @@ module core_tb #(
       failures++;
     end
 
-    // Sustained run with the output always ready
-    $display("sustained run: %0d tiles, output always ready", tiles);
-    @(negedge clk);
-    tile_limit = tiles * TILE_BEATS;
-    wait_images(tiles * IMAGE_BEATS);
-    longest = 0;
-    for (int i = 1; i < completion.size(); i++) begin
-      $display("tile %0d completed %0d cycles after tile %0d", i, completion[i] - completion[i-1], i - 1);
-      if (i > 1 && completion[i] - completion[i-1] > longest) begin
-        longest = completion[i] - completion[i-1];
+    if ($test$plusargs("fabric_reset")) begin
+      // Reset the fabric side while tile 0 renders, which the core must finish with its shadow copies
+      $display("fabric reset while tile 0 renders, OUTPUT_SHIFT %0d", config_words[8]);
+      @(negedge clk);
+      tile_limit = TILE_BEATS;
+      wait (tile_beat == TILE_BEATS);
+      repeat (1000) @(posedge clk);
+      @(negedge hclk);
+      hresetn = 1'b0;
+      repeat (2) @(negedge hclk);
+      hresetn = 1'b1;
+      wait_images(IMAGE_BEATS);
+
+      // Check the register defaults and the finished tile
+      repeat (10) @(posedge hclk);
+      ahb_read_checked(OUTPUT_SHIFT, 32'd0);
+      ahb_read_checked(STATUS, {16'd1, 16'b010});
+    end else begin
+      // Sustained run with the output always ready
+      $display("sustained run: %0d tiles, output always ready", tiles);
+      @(negedge clk);
+      tile_limit = tiles * TILE_BEATS;
+      wait_images(tiles * IMAGE_BEATS);
+      longest = 0;
+      for (int i = 1; i < completion.size(); i++) begin
+        $display("tile %0d completed %0d cycles after tile %0d", i, completion[i] - completion[i-1], i - 1);
+        if (i > 1 && completion[i] - completion[i-1] > longest) begin
+          longest = completion[i] - completion[i-1];
+        end
       end
-    end
-    $display("FIGURE tile_cycles %0d", longest);
-    if (longest > PERIOD_LIMIT) begin
-      $error("tile period %0d is over %0d cycles", longest, PERIOD_LIMIT);
-      failures++;
-    end
+      $display("FIGURE tile_cycles %0d", longest);
+      if (longest > PERIOD_LIMIT) begin
+        $error("tile period %0d is over %0d cycles", longest, PERIOD_LIMIT);
+        failures++;
+      end
 
-    // Same tiles with the output ready in three cycles of four
-    $display("held run: output ready in a random three quarters of cycles");
-    @(negedge clk);
-    ready_percent = 75;
-    tile_limit = 2 * tiles * TILE_BEATS;
-    wait_images(2 * tiles * IMAGE_BEATS);
-    ready_percent = 100;
+      // Same tiles with the output ready in three cycles of four
+      $display("held run: output ready in a random three quarters of cycles");
+      @(negedge clk);
+      ready_percent = 75;
+      tile_limit = 2 * tiles * TILE_BEATS;
+      wait_images(2 * tiles * IMAGE_BEATS);
+      ready_percent = 100;
 
-    // Count the tiles, then stop
-    $display("checking the status, then disabling");
-    repeat (10) @(posedge hclk);
-    ahb_read_checked(STATUS, {16'(2 * tiles), 16'b000});
-    ahb_write_checked(CONTROL, 32'd0);
-    repeat (10) @(posedge hclk);
-    ahb_read_checked(STATUS, {16'(2 * tiles), 16'b010});
+      // Count the tiles, then stop
+      $display("checking the status, then disabling");
+      repeat (10) @(posedge hclk);
+      ahb_read_checked(STATUS, {16'(2 * tiles), 16'b000});
+      ahb_write_checked(CONTROL, 32'd0);
+      repeat (10) @(posedge hclk);
+      ahb_read_checked(STATUS, {16'(2 * tiles), 16'b010});
+    end
 
     // Check that lane 2 added nothing in the round without a kernel
     if (LANES == 3) begin
       $display("lane 2: %0d passes, %0d of them without a kernel, %0d products there, %0d nonzero", lane2_groups / 8,
                absent_passes, absent_products, absent_nonzero);
-      if (lane2_groups != 8 * 2 * tiles * ROUNDS || absent_passes != 2 * tiles
+      if (lane2_groups != 8 * ROUNDS * image_beat / IMAGE_BEATS || absent_passes != image_beat / IMAGE_BEATS
           || absent_products < 1024 * absent_passes) begin
         $error("lane 2 ran %0d groups and %0d products without a kernel, expected %0d groups", lane2_groups,
-               absent_products, 8 * 2 * tiles * ROUNDS);
+               absent_products, 8 * ROUNDS * image_beat / IMAGE_BEATS);
         failures++;
       end
       if ($test$plusargs("force_present") ? absent_nonzero == 0 : absent_nonzero != 0) begin

@@ -7,7 +7,9 @@
 # always ready and then with ready low in a quarter of cycles, and checks every
 # beat. At three lanes the unused bank slot of lane 2 holds nonzero data, and
 # the run with +force_present also lets lane 2 multiply by it, so that only the
-# zero eigenvalue keeps its term out.
+# zero eigenvalue keeps its term out. The runs with +fabric_reset reset the
+# register interface while a tile renders, and the tile must still leave with
+# the OUTPUT_SHIFT of its shadow copy.
 set -u
 cd "$(dirname "$0")/../../.."
 work=build/core/unit
@@ -50,6 +52,8 @@ for case in random_6 shift_saturation random_3_defocus annular edge line_space o
   run "${case}_l3" core_tb_l3 "+case=tests/cases/$case"
 done
 run random_6_l3_force_present core_tb_l3 +case=tests/cases/random_6 +force_present
+run shift_saturation_l2_fabric_reset core_tb +case=tests/cases/shift_saturation +fabric_reset
+run shift_saturation_l3_fabric_reset core_tb_l3 +case=tests/cases/shift_saturation +fabric_reset
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]

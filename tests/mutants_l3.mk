@@ -1,0 +1,25 @@
+# Three-lane mutant proofs
+
+.PHONY: check-mutant-proofs-l3 check-survivor-0-proof-l3 check-survivor-105-proof-l3
+
+# Run the lane-dependent proofs at three lanes and the proofs of the three-lane draw's survivors,
+# and fail if any fails
+check-mutant-proofs-l3:
+	@status=0; \
+	MUTANT_BUILD_DIR=$(MUTANT_BUILD_DIR) PROOF_LANES=3 PROOF_TIME_LIMIT=600 sh tests/mutants/kernel_lane_proof.sh || status=1; \
+	MUTANT_BUILD_DIR=$(MUTANT_BUILD_DIR) PROOF_LANES=3 sh tests/mutants/command_capture_proof.sh || status=1; \
+	$(MAKE) --no-print-directory check-survivor-0-proof-l3 || status=1; \
+	exit $$status
+
+# About 50 seconds, one proof for each stage of the FFT
+check-survivor-0-proof-l3:
+	@status=0; \
+	for stage in "DELAY=64" "DELAY=32 ROTATE=1 EARLY_FIRST=1" "DELAY=16" "DELAY=8 ROTATE=1 EARLY_FIRST=1" \
+	    "DELAY=4 EARLY_FIRST=1"; do \
+	    MUTANT_BUILD_DIR=$(MUTANT_BUILD_DIR) sh tests/mutants/unit_proof.sh l3_0 fft_butterfly_stage $$stage || status=1; \
+	done; \
+	exit $$status
+
+# Undecided after 1,500 s of PDR, so it stays out of check-mutant-proofs-l3
+check-survivor-105-proof-l3:
+	MUTANT_BUILD_DIR=$(MUTANT_BUILD_DIR) PROOF_TIME_LIMIT=1500 sh tests/mutants/unit_proof.sh l3_105 detect_accumulate LANES=3
