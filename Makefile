@@ -163,7 +163,7 @@ $(FLOW_DIR)/route.odb: $(SUM_DIR)/route.sum
 	$(call run_stage,route)
 
 eco: $(FLOW_DIR)/eco.odb
-$(SUM_DIR)/eco.sum: flow/setup.tcl flow/checks.tcl flow/eco.tcl $(SDC) $(FLOW_DIR)/route.def FORCE
+$(SUM_DIR)/eco.sum: flow/setup.tcl flow/checks.tcl flow/eco.tcl flow/level_$(TOP).tcl $(SDC) $(FLOW_DIR)/route.def FORCE
 	$(sum_inputs)
 $(FLOW_DIR)/eco.odb: export CORNERS = slow fast
 $(FLOW_DIR)/eco.odb: export ECO_STAGE = eco
@@ -184,7 +184,7 @@ $(FLOW_DIR)/hold_fast.odb: $(SUM_DIR)/hold_fast.sum
 	$(call run_stage,hold_fast,eco)
 
 hold_slow: $(FLOW_DIR)/hold_slow.odb
-$(SUM_DIR)/hold_slow.sum: flow/setup.tcl flow/checks.tcl flow/eco.tcl $(SDC) $(FLOW_DIR)/hold_fast.def FORCE
+$(SUM_DIR)/hold_slow.sum: flow/setup.tcl flow/checks.tcl flow/eco.tcl flow/level_$(TOP).tcl $(SDC) $(FLOW_DIR)/hold_fast.def FORCE
 	$(sum_inputs)
 $(FLOW_DIR)/hold_slow.odb: export CORNERS = slow
 $(FLOW_DIR)/hold_slow.odb: export ECO_STAGE = hold_slow

@@ -42,9 +42,13 @@ if {"hold" in $::env(ECO_REPAIR)} {
     # The flow's extraction loads a tile input's net about 10% more than sign-off's, which read one
     # input 5 ps closer to its window than the flow did (+3.4 ps against +8.5 ps at FF).
     set_input_delay {*}$::core_clock -min -5 $::tile_inputs
+
+    # Add the level's hold uncertainty on registers whose paths sign-off reads worse
     source flow/level_$::env(TOP).tcl
-    set hold_margin [expr {$stage eq "hold_fast" ? $fast_hold_margin : 5}]
-    repair_hold -hold_margin $hold_margin -hold_missed_only
+    foreach {pins extra} $hold_extra_uncertainty {
+        set_clock_uncertainty -hold [expr {8 + $extra}] [get_pins -hierarchical $pins]
+    }
+    repair_hold -hold_margin 5 -hold_missed_only
     read_sdc $::env(SDC)
 }
 

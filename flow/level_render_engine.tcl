@@ -42,5 +42,5 @@ set clock_max_skew 30
 # registers
 set sram_gate_levels 2
 
-# Pad hold at FF to 5 ps in the last pass at that corner
-set fast_hold_margin 5
+# Add no hold uncertainty in the ECO's hold repair
+set hold_extra_uncertainty {}

@@ -83,7 +83,8 @@ set clock_max_skew 20
 # the macros' inputs. A third level brings the lead back to the two-lane block's 40 ps or so.
 set sram_gate_levels 3
 
-# Pad hold at FF to 6 ps in the last pass at that corner
-# Sign-off's extraction read the kernel banks' read-merge-write path 1.5 ps worse than the flow's
-# (+3.7 ps against +5.2 ps at FF), below the goal of +4 ps, so the derivative keeps 1 ps more.
-set fast_hold_margin 6
+# Add 2 ps of hold uncertainty at the kernel banks' write-data registers in the ECO's hold repair
+# Sign-off's extraction read the banks' read-merge-write path 1.5 ps worse than the flow's
+# (+3.7 ps against +5.2 ps at FF), below the goal of +4 ps. A margin of 6 ps on every end met it
+# but took 604 hold cells.
+set hold_extra_uncertainty {{*u_kernel_multiplier.u_bank.write_data_q*/CLK} 2}

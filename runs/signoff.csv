@@ -11,7 +11,7 @@ render_engine,exceptions,16
 render_engine,hold_slack_ns,0.004383
 render_engine,max_delays_ns,1
 render_engine,period_ns,1
-render_engine,power_mw,21.3751
+render_engine,power_mw,23.6909
 render_engine,setup_slack_ns,0.056127
 render_engine,synth_cells,47775
 render_engine,timed_endpoints,63900
