@@ -1,19 +1,21 @@
 # Render engine build
 
 # Level: the two-lane render_engine, or the three-lane derivative render_engine_l3 (make TOP=render_engine_l3)
+# The level's folders and sources are set, not defaulted, so that a make of one level called from a
+# make of the other takes its own, and only the command line overrides them.
 TOP ?= render_engine
 ifeq ($(TOP),render_engine)
 LANES := 2
 TOP_PARAMETERS := LANES=2
 DESIGN := design.json
-FLOW_DIR ?= build/flow
+FLOW_DIR := build/flow
 HOLD_BUFFER_MAX ?= 400
 DOC_SUFFIX :=
 else ifeq ($(TOP),render_engine_l3)
 LANES := 3
 TOP_PARAMETERS :=
 DESIGN := designs/render_engine_l3.json
-FLOW_DIR ?= build/flow_l3
+FLOW_DIR := build/flow_l3
 HOLD_BUFFER_MAX ?= 600
 DOC_SUFFIX := _l3
 else
@@ -56,7 +58,7 @@ MACRO_LIB_DIR := build/flow/lib
 MACRO_LIBS := $(MACROS:%=$(MACRO_LIB_DIR)/%.lib)
 
 # Design sources, from the design description
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 SDC := constraints/func.sdc
 NETLIST := $(SYNTH_DIR)/synth.v
 

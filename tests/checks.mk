@@ -17,6 +17,7 @@ CHECK_STREAMS := common $(foreach level,$(LEVELS),$(level)-function $(level)-lay
 # failures, and fail if any step failed
 check:
 	@rm -rf $(CHECK_DIR) && mkdir -p $(CHECK_DIR)
+	@$(MAKE) --no-print-directory macro-libs
 	@( $(MAKE) --no-print-directory check-steps STEPS="$(COMMON_STEPS)" CHECK_NAME=common 2>&1 | sed -u 's/^/[common] /' ) & \
 	for level in $(LEVELS); do \
 	    ( $(MAKE) --no-print-directory check-steps TOP=$$level STEPS="$(FUNCTION_STEPS)" CHECK_NAME=$$level-function 2>&1 \
