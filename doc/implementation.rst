@@ -358,8 +358,153 @@ output leaves through an AND gate with ``scan_en``, so that it is 0 in
 functional mode. Clock gates take ``test_mode`` as their test enable. The Test
 document describes the scan shift and reset simulations.
 
+Three-lane derivative
+---------------------
+
+The derivative ``render_engine_l3`` is built by the same flow with
+``make TOP=render_engine_l3``, in ``build/flow_l3``. Its settings that differ
+from the two-lane block's stand in ``flow/level_render_engine_l3.tcl``, and
+the two-lane block's in ``flow/level_render_engine.tcl``.
+
+Size
+~~~~
+
+The first synthesis of the three-lane level gave 68,254 cells, 21,757 of them
+registers, with 11,622 um2 of standard cells, against 47,775 cells and 15,332
+registers at two lanes. The routed layout holds 73,803 placed cells with the
+clock tree, repairs and port buffers, and 7,044 taps and end caps (record
+``l3_first_layout``). That is within 2% of the planned 75,000 placed cells, so
+the planned size stands. The figure of 75,346 cells that the plan quotes came
+from the RTL before the power changes of release 1.1.
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - derivation
+   * - cell and macro area
+     - 23,560 um2
+     - 11,622 um2 of cells and 11,938 um2 of macro outlines, eight 256x128
+       and two 256x32
+   * - core area
+     - 45,313 um2
+     - area / 0.52, near square on the row and site grid
+   * - core
+     - 212.976 x 212.760 um
+     - 3,944 sites by 788 rows
+   * - die
+     - 221.616 x 217.080 um, 48,108 um2
+     - the two-lane block's margins of 4.32 um west and east and 2.16 um south
+       and north
+   * - aspect ratio
+     - 1.021
+     - at most 1.5
+   * - band for lane 2
+     - 44.7 um
+     - between the north macros (bottom at 130.896 um) and the south macros
+       (top at 86.160 um)
+
+A core of the least height that the west stack allows would close lane 2's
+band to about 14 um, so the core is kept square. The starting utilization is
+52.0%.
+
+The macros are placed by rule in ``flow/level_render_engine_l3.tcl``. The
+mask spectrum, lane 2's two macros and the accumulator stand on the centre
+line, the tile buffers above and below the mask spectrum, lane 0's macros on
+the north edge and lane 1's on the south edge. The kernel banks of lanes 0
+and 1 keep the two-lane block's 25.5 um for their multipliers east of the
+west stack. Lane 2's kernel bank stands one channel of 8.64 um (two pin
+strips) east of them, and lane 2's corner turn one channel west of the
+corner turns of lanes 0 and 1, which leave 30.8 um for detect and accumulate
+west of the accumulator. Every y lies on the 48 nm pin grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - x (um)
+     - y (um)
+     - orientation
+   * - tile buffer ping 0
+     - 4.320
+     - 151.488
+     - MY
+   * - mask spectrum
+     - 4.320
+     - 66.528
+     - MY
+   * - tile buffer ping 1
+     - 4.320
+     - 23.568
+     - MY
+   * - kernel bank, lane 0
+     - 46.576
+     - 130.896
+     - R0
+   * - corner turn, lane 0
+     - 153.056
+     - 130.896
+     - R0
+   * - kernel bank, lane 1
+     - 46.576
+     - 2.160
+     - R0
+   * - corner turn, lane 1
+     - 153.056
+     - 2.160
+     - R0
+   * - kernel bank, lane 2
+     - 71.936
+     - 66.528
+     - R0
+   * - corner turn, lane 2
+     - 127.696
+     - 66.528
+     - R0
+   * - accumulator
+     - 200.576
+     - 66.528
+     - R0
+
+The pins keep their edges and the two-lane block's rules: ``tile_in_*`` along
+the west stack, ``image_out_*`` beside the accumulator and the south group
+about the die's centre line. Eighteen M7 stripes of 4.096 um every 12.288 um
+start 4.288 um from the west edge, so that neither end of the die leaves more
+free M7 than the gap between two stripes. The M8 and M9 mesh and the M7
+straps between the stripes follow the two-lane rules.
+
+Clock tree and hold
+~~~~~~~~~~~~~~~~~~~
+
+The derivative's tree is larger, and its upper levels run on longer wires.
+With the two-lane settings, an SRAM's clock gate moved two buffer levels up
+the tree clocked the macro only 15 to 27 ps ahead of its write-data registers
+at FF, against 37 to 54 ps at two lanes, and the first layout held 1,190 hold
+cells, 839 of them at SRAM inputs. The derivative moves its SRAM gates three
+levels up, which left 714, mostly on wide words passed from ungated leaves
+into gated branches (the corner turns' and the accumulator's write data, the
+skid buffer and the transposes). A skew bound of 20 ps, where the two-lane
+block has 30, balances those branches more closely and leaves 577 hold cells,
+within the derivative's limit of 600, for 1,401 clock buffers against 1,157.
+Moving the late gates themselves up the tree took 1,716 (record
+``l3_first_layout``).
+
+Power
+~~~~~
+
+Sign-off's power over the steady window of the sustained run is the power
+document's subject. At three lanes the window spans five tile periods of
+8,697 cycles, and the energy per tile is the windowed power times that
+period.
+
 Hierarchy
 ---------
 
-The block is flat, so there is no level below it and no flat timing across a
-hierarchy to check. Sign-off times the one level.
+Each block is flat, so there is no level below it and no flat timing across a
+hierarchy to check. The derivative's top instantiates ``render_engine`` as
+``u_render_engine`` and nothing else, and its configuration names no hardened
+block, so sign-off reads the whole derivative as one flat level.
