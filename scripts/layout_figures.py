@@ -102,7 +102,9 @@ def main():
     # Outline
     die = layout["die"]
     rows = layout["rows"]
-    row_pitch = min(b[1] - a[1] for a, b in zip(sorted(rows, key=lambda row: row[1]), sorted(rows, key=lambda row: row[1])[1:]))
+    # Take the pitch between distinct row positions, because the rows split at the macros repeat a y
+    heights = sorted({row[1] for row in rows})
+    row_pitch = min(b - a for a, b in zip(heights, heights[1:]))
     core = (min(row[0] for row in rows), min(row[1] for row in rows), max(row[2] for row in rows), max(row[1] for row in rows) + row_pitch)
     text += [".. part outline", ""]
     text += table(("box", "lower left x (um)", "lower left y (um)", "upper right x (um)", "upper right y (um)"),
