@@ -7,7 +7,11 @@ east edge, and has its clocks, resets, AHB-Lite slave and scan ports on its
 south edge. Its supply pins are M9 straps across the whole block. You place it
 as one block, join its supply straps to the processor's grid, route the tile
 distribution buses through the M7 stripes that it leaves open, and time it
-with its Liberty views.
+with its Liberty views. Release 1.3 adds a three-lane derivative,
+``render_engine_l3``, with the same ports on a larger die, and changes nothing
+at the two-lane block's boundary. The rules of this document hold for the
+derivative too, and its own figures are given in the section Three-lane
+derivative.
 
 Every figure below names the run record that made it. The figures of record
 ``release_1_2`` come from the layout of release 1.2, those of
@@ -369,7 +373,7 @@ each clock port in the block's constraints, and gives 260 ps on ``clk`` and
 The Liberty views give the insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk`` and ``hclk``, tabulated against the
 clock's input slew. They hold the earliest and latest arrival without the
-derate (the last two columns, at zero slew): 153.36 ps / 0.95 = 161.43 ps.
+derate (the last two columns, at zero slew): 145.89 ps / 0.95 = 153.57 ps.
 The earliest arrivals are at the eight SRAM macros, whose clock gates hang two
 levels up the tree so that the macros are clocked ahead of their input
 registers (Implementation document, Hold buffers). The flip-flops spread far
@@ -385,7 +389,7 @@ Because the port budgets count from the mean arrival at the block's registers,
 the block's registers must be clocked at the same time as the rasterizer's and
 the comparator's. Balance your tree so that the edge reaches the block's
 ``clk`` pin earlier than those registers' clock pins by the mean insertion,
-about 233 ps at SS and 145 ps at FF. The same holds for ``hclk`` and the
+about 245 ps at SS and 149 ps at FF. The same holds for ``hclk`` and the
 AHB-Lite master.
 
 Liberty views against the routed timing
@@ -545,3 +549,250 @@ Pin table
 ---------
 
 .. include:: pins.rst
+
+Three-lane derivative
+---------------------
+
+The derivative ``render_engine_l3`` renders with three lanes for a processor
+that serves the same scanner stream with 25 engines, so that each engine must
+deliver a tile every 9,000 cycles. Its ports, pin edges and layers, registers,
+clocks, resets, modes, scan ports and port budgets are those of
+``render_engine``. Its die is larger, and its pins, M7 stripes and M9 straps
+lie at other positions, so it does not fit the two-lane block's place in your
+floorplan, and none of the two-lane block's views serve it.
+
+You build its views with ``make TOP=render_engine_l3 views``. They are the
+files listed under Hand-off views, named ``render_engine_l3`` instead of
+``render_engine`` (``render_engine_l3.lef``, ``render_engine_l3_SS.lib`` and
+so on), in ``build/flow_l3/views``.
+``make TOP=render_engine_l3 views-self-test`` runs the same checks on bad
+inputs, and ``make TOP=render_engine_l3 integration-tables`` writes the
+generated tables of this section. On the derivative's release layout (record ``release_1_3``)
+the abstract and the GDS agree on the outline and all 246 pins, every
+Liberty arc lies within 0.6 ps of the routed timing, and both self-tests fail
+on their bad inputs as they must.
+
+Against the two-lane block
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two-lane figures are those of record ``release_1_2`` and the derivative's
+those of record ``release_1_3``, unless a run is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - ``render_engine``
+     - ``render_engine_l3``
+   * - lanes and macros
+     - 2 lanes, eight macros (two 256x32, six 256x128)
+     - 3 lanes, ten macros (two 256x32, eight 256x128)
+   * - die
+     - 191.592 x 186.300 um, 35,693.6 um2, aspect 1.028
+     - 221.616 x 217.080 um, 48,108.4 um2, aspect 1.021
+   * - signal pins
+     - 244 (66 west, 112 south, 66 east)
+     - 244, with the same names, order, layers and sizes
+   * - M7 stripes kept free
+     - 16, the first at x = 0
+     - 18, the first at x = 4.288 um
+   * - M9 straps
+     - 9 for each net
+     - 10 for each net
+   * - tile period, output always ready
+     - 10,871 cycles (at most 11,520)
+     - 8,697 cycles (at most 9,000)
+   * - power over the steady window, TT
+     - 23.69 mW (run ``power_window``), *estimate*
+     - 34.01 mW (run ``l3_skew_20``), *estimate*
+   * - energy per tile
+     - 257.5 nJ
+     - 295.8 nJ
+   * - mean clock insertion on ``clk``, SS and FF
+     - 244.96 ps and 149.31 ps
+     - 267.04 ps and 170.98 ps
+   * - scan chains on ``clk`` and ``hclk``
+     - six of 2,151, one of 2,149 and one of 272 flip-flops
+     - six of 3,069, one of 3,066 and one of 272 flip-flops
+
+Power is sign-off's power at TT in mode ``func`` over the steady window of
+the sustained run, from the bench's ``steady_from_ns`` to ``steady_to_ns``,
+with each 256x128 macro counted at 1.5 mW and each 256x32 at 0.5 mW. The
+window leaves out the kernel load at the start of the run, while the datapath
+is idle, so the two-lane figure is higher than the 21.38 mW over the whole
+run given under Power. The two-lane figure was measured on release 1.2's
+layout. The derivative's was measured on the layout of run ``l3_skew_20``
+(record ``l3_first_layout``), which differs from the release layout only in
+its last hold repair (577 hold cells against 579). Energy per tile is the
+power times the tile period at 1 ns a cycle. The derivative's 295.8 nJ
+misses its goal of 283.3 nJ (1.10 times the two-lane block's) by 4.4%.
+Budget the processor's power with these figures, because the Liberty views
+hold no power.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die and the LEF have their origin at the lower left corner (record
+``release_1_3``):
+
+.. include:: layout_figures_l3.rst
+   :start-after: .. part outline
+   :end-before: .. end outline
+
+Every pin keeps its edge, layer, order and pitch. The west and east groups lie
+about 15.4 um higher, and the south group about 15.0 um further east, than on
+the two-lane block. The pin table at the end of this section gives every
+position. Place the block upright (orientation N), as the two-lane block.
+
+The M7 stripes have the two-lane block's width and pitch and run across the
+whole die. Route the tile distribution buses only in them (record
+``release_1_3``):
+
+.. include:: layout_figures_l3.rst
+   :start-after: .. part stripes
+   :end-before: .. end stripes
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The supply pins are M9 straps from south to north, ten for each net (record
+``release_1_3``):
+
+.. include:: layout_figures_l3.rst
+   :start-after: .. part straps
+   :end-before: .. end straps
+
+Your M9 grid meets them by the two-lane rule, with VSS centres at
+``X + 8.32 + 21.6 k`` and VDD centres at ``X + 11.52 + 21.6 k`` (um), here
+for ``k`` from 0 to 9.
+
+The derivative takes the same share of the 3% limit as the two-lane block,
+1.5% (10.5 mV at 0.7 V) from its M9 straps to its cells, and leaves 1.5% to
+the processor's grid, bumps and package. Sign-off's static IR check covers
+the block alone. It feeds each rail at assumed bump points on the M9 straps
+and computes the drop from there to every cell and macro, with the power of
+the steady window and 13 mW of macros (eight 256x128 at 1.5 mW and two
+256x32 at 0.5 mW). The bumps are assumed as for the two-lane block, 16 um on a
+50 um grid for each rail, the two grids offset by 25 um, each bump moved onto
+the nearest M9 strap of its rail and feeding it at the middle and both ends
+of its pad. On this die that gives 48 feed points for each rail. The check's
+own limit is the specification's 3% for the whole path, so a drop that passes
+it must still be held to the block's share of 1.5%. This document gives no
+IR drop of the derivative yet. Its figure comes from the derivative's release
+sign-off run.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The insertion is measured as for the two-lane block, at 21,493 registers on
+``clk``, the ten SRAM macros among them, and 274 on ``hclk`` (record
+``release_1_3``):
+
+.. include:: layout_figures_l3.rst
+   :start-after: .. part clocks
+   :end-before: .. end clocks
+
+The earliest arrivals are at the ten SRAM macros, from 178 to 193 ps at SS,
+whose clock gates hang three levels up the tree, one more than at two lanes
+(Implementation document, Three-lane derivative). The latest are at lane 2's
+FFT. The mean arrival on ``clk`` is about 22 ps later than the two-lane
+block's at both corners. Balance your tree so that the edge reaches the
+derivative's ``clk`` pin about 267 ps at SS and 171 ps at FF before it
+reaches the rasterizer's and the comparator's registers, and its ``hclk`` pin
+about 75 ps at SS and 47 ps at FF before the AHB-Lite master's. The Liberty
+views give the insertion as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs, as for the two-lane block.
+
+Boundary arcs
+~~~~~~~~~~~~~
+
+The derivative's Liberty views against its routed timing, measured as
+described under Liberty views against the routed timing (record
+``release_1_3``):
+
+.. include:: layout_figures_l3.rst
+   :start-after: .. part arcs
+   :end-before: .. end arcs
+
+Against the two-lane block, the arcs of the worst pin of each group differ by
+up to 24 ps (records ``release_1_2`` and ``release_1_3``, the views' arc
+tables, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - arc
+     - SS, two lanes
+     - SS, three lanes
+     - FF, two lanes
+     - FF, three lanes
+   * - ``image_out_data``
+     - clock to output, max
+     - 604.23
+     - 593.29
+     - 354.74
+     - 372.52
+   * - ``image_out_data``
+     - clock to output, min
+     - 342.26
+     - 342.42
+     - 202.15
+     - 208.09
+   * - ``tile_in_data``
+     - setup
+     - -43.32
+     - -64.37
+     - -44.54
+     - -62.24
+   * - ``tile_in_data``
+     - hold
+     - 197.80
+     - 213.69
+     - 122.64
+     - 143.15
+   * - ``ahb_rdata``
+     - clock to output, max
+     - 250.77
+     - 265.98
+     - 131.24
+     - 140.48
+   * - ``ahb_rdata``
+     - clock to output, min
+     - 174.72
+     - 190.83
+     - 97.20
+     - 106.56
+   * - ``ahb_addr``
+     - setup
+     - 498.25
+     - 474.08
+     - 270.06
+     - 252.13
+   * - ``ahb_addr``
+     - hold
+     - 27.39
+     - 37.86
+     - 22.64
+     - 30.39
+
+Most of the difference is the later tree. Counted from the edge at the clock
+port, the tile inputs may arrive 18 to 21 ps later and must hold 16 to 21 ps
+longer, and the AHB-Lite arcs move by 8 to 24 ps the same way. Only the
+longest clock-to-output of ``image_out_data`` at SS is shorter, by 11 ps. The
+layout's own timing at the end of the flow, with the same port budgets
+counted from the mean arrival, has no negative setup or hold slack at SS or
+FF. Time the processor with the derivative's own views.
+
+Scan
+~~~~
+
+The chains keep their ports, clocks and scan enables. Chains 0 to 5 hold
+3,069 flip-flops each and chain 6 holds 3,066, all on ``clk``, and chain 7
+holds 272 on ``hclk``. Chain 6 has an even length, so unlike the others it
+does not invert what it shifts.
+
+Pin table of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: pins_l3.rst
