@@ -493,6 +493,31 @@ within the derivative's limit of 600, for 1,401 clock buffers against 1,157.
 Moving the late gates themselves up the tree took 1,716 (record
 ``l3_first_layout``).
 
+Layout pictures
+~~~~~~~~~~~~~~~
+
+.. image:: units_l3.png
+   :width: 600
+   :alt: Placement of the three-lane derivative's units, macros and M7 stripes
+
+The placed cells of the derivative coloured by unit, without the wires (record
+``release_1_3``, ``make TOP=render_engine_l3 unit-picture``). The tile
+buffers and the mask spectrum stand on the west edge, lane 0 fills the
+north-west and lane 1 the south. Lane 2 lies in the band between its two
+macros on the centre line and reaches north between lane 0's macro columns
+and into the north-east corner. Detect and accumulate lies west of the accumulator,
+with the output stage beside it, and the control logic at the centre of the
+south edge.
+
+.. image:: layout_l3.png
+   :width: 500
+   :alt: Routed layout of the three-lane derivative
+
+The routed derivative with the wires of M2 to M7 (record ``release_1_3``,
+``make TOP=render_engine_l3 pictures``). The pins line the west, east and
+south edges, and the 18 M7 stripes kept free for the processor's buses run
+from south to north across the whole die.
+
 Power
 ~~~~~
 
