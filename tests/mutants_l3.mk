@@ -9,6 +9,7 @@ check-mutant-proofs-l3:
 	MUTANT_BUILD_DIR=$(MUTANT_BUILD_DIR) PROOF_LANES=3 PROOF_TIME_LIMIT=600 sh tests/mutants/kernel_lane_proof.sh || status=1; \
 	MUTANT_BUILD_DIR=$(MUTANT_BUILD_DIR) PROOF_LANES=3 sh tests/mutants/command_capture_proof.sh || status=1; \
 	$(MAKE) --no-print-directory check-survivor-0-proof-l3 || status=1; \
+	$(MAKE) --no-print-directory check-survivor-105-proof-l3 || status=1; \
 	exit $$status
 
 # About 50 seconds, one proof for each stage of the FFT
@@ -20,6 +21,8 @@ check-survivor-0-proof-l3:
 	done; \
 	exit $$status
 
-# Undecided after 1,500 s of PDR, so it stays out of check-mutant-proofs-l3
+# About 20 seconds. Stage 4 is compared where stage 5 reads it, because PDR leaves the comparison
+# at the ports undecided after 1,500 s.
 check-survivor-105-proof-l3:
-	MUTANT_BUILD_DIR=$(MUTANT_BUILD_DIR) PROOF_TIME_LIMIT=1500 sh tests/mutants/unit_proof.sh l3_105 detect_accumulate LANES=3
+	MUTANT_BUILD_DIR=$(MUTANT_BUILD_DIR) PROBE=tests/mutants/stage_four_probe.py \
+	    sh tests/mutants/unit_proof.sh l3_105 detect_accumulate LANES=3

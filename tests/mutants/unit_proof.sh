@@ -13,8 +13,9 @@ shift 2
 parameters=$*
 label=$(echo "$unit $parameters" | sed "s/ *$//; s/[ =]/_/g")
 named="$unit${parameters:+ $parameters}"
-build=${MUTANT_BUILD_DIR:-build/mutants}/unit_proof/$mutant/$label
 test_mode=${TEST_MODE:-low}
+probe=${PROBE:-}
+build=${MUTANT_BUILD_DIR:-build/mutants}/unit_proof/$mutant/$label${probe:+_probe}_test_mode_$test_mode
 time_limit=${PROOF_TIME_LIMIT:-240}
 export TMPDIR=${TMPDIR:-/tmp}
 start=$(date +%s)
@@ -44,12 +45,24 @@ check $? "design.json gives no source list"
 mutated=$(echo "$files" | sed "s#rtl/$changed#$build/mutant/$changed#")
 [ "$mutated" != "$files" ]
 check $? "rtl/$changed is not a source of the design"
+
+# Give both copies the probe port, which alone is then compared
+seen="the ports"
+if [ -n "$probe" ]; then
+  mkdir -p "$build/gold" "$build/gate"
+  python3 "$probe" "rtl/$changed" "$build/gold/$changed" > "$build/probe.log" 2>&1 \
+    && python3 "$probe" "$build/mutant/$changed" "$build/gate/$changed" >> "$build/probe.log" 2>&1
+  check $? "$probe could not add its probe"
+  files=$(echo "$files" | sed "s#rtl/$changed#$build/gold/$changed#")
+  mutated=$(echo "$mutated" | sed "s#$build/mutant/$changed#$build/gate/$changed#")
+  seen="the probe"
+fi
 models="rtl/sim/ICGx1_ASAP7_75t_L.v rtl/sim/fakeram7_256x32.v rtl/sim/fakeram_256x128.v"
 overrides=""
 for parameter in $parameters; do
   overrides="$overrides -G $parameter"
 done
-echo "unit proof: mutant $mutant in rtl/$changed, unit $named, test_mode $test_mode"
+echo "unit proof: mutant $mutant in rtl/$changed, unit $named, test_mode $test_mode, comparing $seen"
 
 # Cut out any macro of each side
 # Its inputs become outputs of the side, compared at every step, and its read
@@ -64,6 +77,8 @@ side() {
     "select -set macro t:fakeram*" \
     "expose @macro %ci1 w:* %i" \
     "delete @macro" \
+    ${probe:+"delete -output o:*"} \
+    ${probe:+"expose w:probe"} \
     "hierarchy -top $unit" \
     "setundef -undriven -expose" \
     "rename $unit $2"
@@ -162,12 +177,12 @@ seconds=$(($(date +%s) - start))
 
 # Decide on the result line
 if grep -q "^Property proved" "$build/pdr.log"; then
-  echo "PASS unit proof: mutant $mutant unobservable at the ports of $named, test_mode $test_mode ($seconds s)"
+  echo "PASS unit proof: mutant $mutant unobservable at $seen of $named, test_mode $test_mode ($seconds s)"
   exit 0
 fi
 if grep -q "was asserted in frame" "$build/pdr.log"; then
   step=$(sed -n 's/^.*was asserted in frame \([0-9]*\).*$/\1/p' "$build/pdr.log")
-  echo "FAIL unit proof: mutant $mutant changes the ports of $named at step $step, test_mode $test_mode ($seconds s)"
+  echo "FAIL unit proof: mutant $mutant changes $seen of $named at step $step, test_mode $test_mode ($seconds s)"
 
   # Replay the counterexample into a waveform
   if yosys-witness aiw2yw "$build/trace.aiw" "$build/model.ywa" "$build/trace.yw" > "$build/replay.log" 2>&1 \
