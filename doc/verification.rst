@@ -1034,6 +1034,204 @@ a copy of ``rtl/ahb_registers.sv`` whose command registers load in every
 With a window of 0 steps the new write data loads on the very step at which
 the core takes the command, in a trace with ``clk`` inverted.
 
+Three-lane derivative
+---------------------
+
+The three-lane level ``render_engine_l3`` is verified with the same bench,
+cases and runs as the two-lane block. Its bench,
+``tb/tb_render_engine_l3.sv``, is generated from ``tb/tb_render_engine.sv``
+by ``scripts/derive_bench.py``, which changes only the module under test and
+the tile period limit, 9,000 cycles. To change the bench, you edit the
+two-lane bench and run the script again, never the generated copy. The runs
+are the ``bench`` entries of ``designs/render_engine_l3.json``. You run the
+checks of the level with these commands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it does
+   * - ``make check-bench-derivation``
+     - fails if the generated bench is not current, then runs
+       ``tests/bench/test_derive_bench.py``, which shows that the check fails
+       on a stale copy, on a changed two-lane bench and on a change that no
+       longer matches exactly one line
+   * - ``make check-four-state-l3``
+     - runs every bench entry of the level in the four-state simulator with
+       ``tests/bench/run_four_state_level.py``, judged as
+       ``tb/run_four_state.sh`` judges the two-lane runs. Logs are in
+       ``build/tb/four_state_l3``.
+   * - ``make check-unit``
+     - runs the bring-up test ``core_tb`` at two lanes and ``core_tb_l3`` at
+       three, on every rendered case
+   * - ``make check-mutant-proofs``
+     - runs the unit kills of ``tests/mutants/run.sh``, the three-lane ones
+       included
+   * - ``make check-mutant-proofs-l3``
+     - runs the kernel lane and command capture proofs with
+       ``PROOF_LANES=3`` and the proofs of survivors 0 and 105 below, about
+       six minutes
+
+The units whose behaviour depends on ``LANES`` (kernel access, detect and
+accumulate, the sequencer and the lane) are tested at three lanes as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - testbench
+     - checks at three lanes
+   * - ``core_tb_l3``
+     - ``render_engine`` with ``LANES`` = 3. All 2,048 bins are written over
+       AHB and read back, and each is found in the bank of lane k mod 3 at
+       slot k div 3 by a hierarchical read of the macro models. Words that
+       hold no kernel must stay unwritten. Before the load, slot 2 of lane 2
+       (words 128 to 191) is filled with nonzero data. Every case renders
+       bit-exact with ready always high and with ready low in a quarter of
+       the cycles, and every product of lane 2 in round 3 must be zero.
+   * - ``core_tb_l3 +force_present``
+     - the same with lane 2's ``kernel_present`` forced high. Lane 2 then
+       multiplies by the filled slot (2,592 nonzero products in
+       ``random_6``), and the images stay bit-exact because the ninth
+       eigenvalue is taken as zero. Each of the two guards alone keeps the
+       absent kernel out.
+   * - ``core_tb_l3 +fabric_reset``
+     - ``hresetn`` falls while tile 0 of ``shift_saturation`` renders, and
+       the tile must leave with the captured ``OUTPUT_SHIFT`` of 1
+   * - ``accumulator_range_l3_tb``
+     - detect and accumulate over three rounds with fields near full scale
+       and holds in a quarter of the cycles. Lane 2 gets a full field in
+       round 3 as well, which must add nothing.
+   * - ``kernel_lane_proof.sh``, ``command_capture_proof.sh``
+     - the proofs of the two-lane block, built with ``LANES`` = 3
+
+Results
+~~~~~~~
+
+These results come from the RTL and bench of commit ``3425018``, which later
+commits leave as they are, and the tests of commit ``9ce8800``, on a machine
+busy with other jobs. The sign-off run is
+
+.. code-block:: sh
+
+   signoff run signoff/render_engine_l3.toml --only lock,design,bench,coverage,mutants --out build/verif/function_l3
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench derivation test
+     - 7 passed, 0.9 s
+   * - four-state runs
+     - 10 passed, 0 failed, 26 s, ``FIGURE tile_cycles 8697``
+   * - sign-off lock, design, bench
+     - pass. The ten runs take 66 s in Verilator, against the 40 s that the
+       command advises for its mutant runs, so the mutant check took 999 s.
+   * - sign-off coverage
+     - lines 99.2% (713 of 719), branches 99.4% (335 of 337), the same
+       points as at two lanes
+   * - sign-off mutants
+     - 28 of 30 caught (bar 26), one more proved equivalent; 15 of 20 in
+       control logic (bar 14)
+   * - ``tests/unit/core/run.sh``
+     - 19 passed, 0 failed, 24 s. Each three-lane render checks lane 2 in
+       round 3 (12,288 products in ``random_6``, none nonzero).
+   * - ``tests/mutants/run.sh``
+     - 28 passed, 0 failed, 29 s
+   * - kernel lane proof, three lanes
+     - proved, 260 s (30 s at two lanes). With late synchronizers and
+       ``hclk`` levels of exactly 4 steps it differs at step 103, as at two
+       lanes (step 95).
+   * - command capture proof, three lanes
+     - proved, 4 s
+   * - proofs of survivors 0 and 105
+     - proved, 3 to 24 s for each FFT stage and 17 s
+
+The sustained run's tile period is 8,697 cycles, 4 x 2,174 + 1, against the
+level's 9,000.
+
+Survivors
+~~~~~~~~~
+
+The three-lane draw is not the two-lane draw. It holds none of the changes
+of the two-lane survivors, so 98 and 100 have no counterpart there. Seven
+mutants survive the bench. The unit kills run in ``tests/mutants/run.sh``
+and are keyed ``l3_N`` in ``tests/mutants/mutate.py``. Most survive for the
+same reason. ``image_out_ready`` holds the datapath only while the output
+holds a beat, and beats leave only during the drain, which lies inside the next
+tile's forward round. Lanes 1 and 2, the broadcast and the detect pipeline
+therefore never see a hold while they work, and a unit test with holds in a
+quarter of the cycles is needed to see a fault in their hold logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - survivor
+     - answer
+     - why the bench cannot see it
+   * - 0, ``fft_butterfly_stage`` (lane 2, stage 3): bit 6 of the biased sum
+       inverted in the upper clamp's comparison
+     - proved invisible at the ports of all five stage settings,
+       ``tests/mutants/unit_proof.sh``, 3 to 24 s each
+     - The halved value exceeds 8,191 only at 8,192. Inverting its bit 5
+       moves a value by 32 and never carries it across that boundary.
+   * - 15, ``mask_spectrum``: ``mask_valid`` cleared during a hold
+     - ``mask_spectrum_tb`` with holds, which takes 2,341 of 3,072 samples,
+       2,049 of them wrong
+     - no hold during a broadcast
+   * - 90, ``output_stage``: the rounding flag loaded in every cycle from
+       ``OUTPUT_SHIFT`` instead of at enable
+     - ``core_tb_l3 +fabric_reset``, with all 144 beats wrong
+     - ``OUTPUT_SHIFT`` changes only while the core is stopped, or by a
+       fabric reset. The bench's ``fabric_reset`` run renders ``annular``,
+       whose shift is already 0.
+   * - 93, ``detect_accumulate``: the slot tag of stage 8 moves during a
+       hold
+     - ``accumulator_range_l3_tb`` with holds, with 548 of 1,024 sums wrong
+     - no hold while the detect pipeline works
+   * - 97, ``fft_twiddle`` (lane 1, second twiddle): ``inverse`` never
+       loads
+     - ``fft_pipeline_tb``, which mixes forward and inverse groups from an
+       unknown start, with 5,421 wrong cycles
+     - Lane 1 runs only inverse groups, and the mutant check starts every
+       register at 1.
+   * - 104, ``ahb_registers``: a kernel access admitted while
+       ``core_reset`` is 1
+     - ``ahb_registers_tb``, case "core reset seen while stopped is still
+       high", in which the ERROR comes after one wait state
+     - Between ``core_reset`` crossing and ``stopped`` falling, for a cycle
+       or two, the access is queued and then refused. No bench access falls
+       in that window.
+   * - 105, ``detect_accumulate``: the clock gate of stage 4 always enabled
+     - proved invisible where stage 5 reads stage 4, with ``test_mode`` low,
+       17 s, see below
+     - Stage 5 reads stage 4 only after a load that ``active[3]`` allowed,
+       so the extra loads are never read.
+
+Mutant 105 is a power-saving enable whose extra loads nothing reads. Its
+proof (``make check-survivor-105-proof-l3``) compares a probe instead of the
+ports. ``tests/mutants/stage_four_probe.py`` adds the probe to both copies of
+``rtl/detect_accumulate.sv``. It shows ``active[4]`` and, while that is high,
+every pair product of stage 4. Stage 5 is the only reader of those registers, and it
+loads them only at an edge with ``active[4]`` high and no hold, so two copies
+whose probes agree feed stage 5 alike. The same probe finds a stage 4 that
+never loads at step 7 and one that ignores the hold at step 9. The proof
+holds ``test_mode`` low. With ``test_mode`` free the comparison at the ports
+differs at step 17, because ``test_mode`` high lets stage 5 load at every
+edge. At the ports with ``test_mode`` low, PDR gave no answer within 1,500 s
+at one lane. The two copies' stage 4 registers differ wherever ``active[4]``
+is low, so signal correspondence cannot merge them, and the 2,790 registers
+left at one lane (6,182 at three) are too many for PDR.
+
+The sign-off gate-level runs were not made at three lanes for this section,
+and the scan shift and reset simulations are reported in the Test document.
+Coverage cannot show which branches lane 2 reached, because the command
+counts the three lane instances as one module. The bench never holds the
+datapath during an inverse round, so the hold logic of lanes 1 and 2 and of
+the detect pipeline is checked only by the unit testbenches.
+
 Limits
 ------
 
