@@ -1070,7 +1070,7 @@ checks of the level with these commands:
    * - ``make check-mutant-proofs-l3``
      - runs the kernel lane and command capture proofs with
        ``PROOF_LANES=3`` and the proofs of survivors 0 and 105 below, about
-       six minutes
+       five minutes
 
 The units whose behaviour depends on ``LANES`` (kernel access, detect and
 accumulate, the sequencer and the lane) are tested at three lanes as follows:
