@@ -12,7 +12,7 @@
 # the OUTPUT_SHIFT of its shadow copy.
 set -u
 cd "$(dirname "$0")/../../.."
-work=build/core/unit
+work=${CORE_BUILD_DIR:-build/core/unit}
 mkdir -p "$work"
 
 # List the design's sources, the macro and cell models and the testbenches
