@@ -294,7 +294,9 @@ The three-lane derivative, ``render_engine_l3``, was reviewed against the
 requirements and the released two-lane block in one part, covering
 operation, limits and mode changes, and the budgets. It found one serious
 fault, D1. Row R12 is the plan's row worked again at three lanes. Row F1 is a
-change of the derivative's flow, made for a figure of its first layout. Bench
+change of the derivative's flow, made for a figure of its first layout. Rows
+R13 and R14 are RTL changes that only ``LANES`` = 3 reaches, each made for a
+failing run of the derivative. Bench
 runs are those of the derivative's bench (``tb/tb_render_engine_l3.sv``),
 which is the two-lane bench with only the module under test and the
 tile-period limit changed.
@@ -350,10 +352,21 @@ tile-period limit changed.
        (``flow/level_render_engine_l3.tcl``). The hold cells at the macros'
        inputs fell to 66, 714 in all.
      - The hold cell classes of the final DEF; record ``l3_first_layout``.
+   * - R13
+     - medium
+     - The kernel access keeps the selected lane in two bits at three lanes,
+       and its read-data multiplexer read an x at the fourth code. The
+       equivalence check of the derivative's placed netlist with the RTL's x
+       kept ended without an answer after 1,200 s.
+     - The fourth code reads the last lane, so the read is defined at every
+       code. The lane number comes from ``k mod 3`` and never takes that
+       code, and at two lanes the multiplexer is unchanged.
+     - The equivalence of the derivative's netlists with the RTL's x kept;
+       the two-lane synthesized netlist equal to release 1.2's.
 
 The review also checked these and found them sound: the kernel placement
 (lanes 0 and 1 bank kernels 0, 3 and 6 and 1, 4 and 7, lane 2 banks 2 and 5);
-the absent ninth kernel, zeroed by both its samples and its eigenvalue; the
+the absent ninth kernel, zeroed by its eigenvalue; the
 30-bit lane sum; the spectrum broadcast and the copies of the registered
 ready, each within a cycle at the expected distances; the skid buffer's peak
 of two beats; resets, enable falling and kernel loads, which depend on the

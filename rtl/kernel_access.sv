@@ -102,9 +102,16 @@ module kernel_access #(
     end
   end
 
+  // A lane number past the last lane never comes from the index, but at
+  // three lanes the two-bit number has a fourth code, which would read
+  // outside the array; it is taken to the last lane
+  logic [LANE_BITS-1:0] read_lane;
+
+  assign read_lane = (32'(selected_lane) < LANES) ? selected_lane : LANE_BITS'(LANES - 1);
+
   always_ff @(posedge clk) begin
     if (state == READING && wait_count == 3'd3) begin
-      read_data <= access_result[selected_lane];
+      read_data <= access_result[read_lane];
     end
   end
 
