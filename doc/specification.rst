@@ -443,8 +443,9 @@ You load kernels through the same kernel window as at two lanes, and the
 engine finds the lane and the words itself. Words 192 to 255 of every bank,
 and words 128 to 191 of lane 2's, hold no kernel and are never written, so
 their contents are undefined. In the third inverse round (inverse 2 below)
-lane 2 has no kernel (``k = 8``). It is fed zeros, its eigenvalue is taken as
-zero, and its term adds nothing to the sum, whatever its unused words hold.
+lane 2 has no kernel (``k = 8``). Its eigenvalue is taken as zero, and its
+term adds nothing to the sum, whatever the lane outputs and whatever its unused
+words hold.
 
 Schedule
 ~~~~~~~~
@@ -473,13 +474,27 @@ A tile takes one forward round and three inverse rounds:
    * - inverse 2
      - kernel 6
      - kernel 7
-     - zeros
+     - held
 
 The lanes, the FFT and the corner turn are those of the two-lane block, so a
 round takes the same ``2048 + G = 2,174`` cycles. The sustained tile period is
 ``4 x 2,174 + 1 = 8,697`` cycles, one cycle more than the four rounds, as at
 two lanes (run ``sustained`` of the derivative's bench). It must not exceed
 9,000, which bounds ``G`` to 201.
+
+A lane with no work in a round is held, as the stall of the image port holds
+it, so that its registers and its macros keep their state and their clocks are
+gated. Lanes 1 and 2 are held in the forward round and lane 2 in inverse 2.
+The sequencer asserts a lane's hold 255 cycles after the round starts, when the
+last round's pass 2 has left the lane's FFT (at most 18 samples to feed and
+the FFT's 135 cycles), and releases it in the cycle after the start of the
+next round that has a kernel in that lane, before its first mask sample
+arrives. A lane that is held or has no kernel in the round gets neither the
+mask spectrum nor a pass-2 start. No lane is held while no tile is running, so
+the kernel window reaches every bank once the core has stopped. The image
+port's stall and the hold are ORed into the same registered stall copy, so the
+hold adds no logic stage in front of the lane. The hold changes neither the
+output nor the tile period. At two lanes no lane is held.
 
 Energy per tile is the power over the steady window of the sustained run (from
 the bench's figure ``steady_from_ns`` to ``steady_to_ns``) times the tile

@@ -19,6 +19,7 @@ module output_stage #(
 
   output logic                    tile_completed,
   output logic [STALL_COPIES-1:0] stall,
+  input  logic [STALL_COPIES-1:0] hold,
 
   output logic                    image_out_valid,
   input  logic                    image_out_ready,
@@ -38,7 +39,8 @@ module output_stage #(
 
   assign pop = not_empty && image_out_ready;
 
-  // Register the stall at the port, one copy for each held unit
+  // Register the stall at the port, one copy for each held unit, with the
+  // hold of each unit that has no work (lanes at three lanes) added
   logic stall_drain;
 
   always_ff @(posedge clk) begin
@@ -46,7 +48,7 @@ module output_stage #(
       stall       <= '0;
       stall_drain <= 1'b0;
     end else begin
-      stall       <= {STALL_COPIES{not_empty && !image_out_ready}};
+      stall       <= {STALL_COPIES{not_empty && !image_out_ready}} | hold;
       stall_drain <= not_empty && !image_out_ready;
     end
   end

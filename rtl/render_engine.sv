@@ -138,6 +138,7 @@ module render_engine #(
   logic [1:0]            inverse_kernel;
   logic [LANES-1:0]      kernel_present;
   logic [LANES-1:0]      pass2_start;
+  logic [LANES-1:0]      lane_hold_next;
   logic                  pass2_inverse;
   logic                  pass1_written;
   logic                  output_forward;
@@ -169,6 +170,7 @@ module render_engine #(
     .inverse_kernel    (inverse_kernel),
     .kernel_present    (kernel_present),
     .pass2_start       (pass2_start),
+    .lane_hold_next    (lane_hold_next),
     .pass2_inverse     (pass2_inverse),
     .pass1_written     (pass1_written),
     .output_forward    (output_forward),
@@ -266,7 +268,7 @@ module render_engine #(
       .tile_valid    ((lane_index == 0) ? tile_valid : 1'b0),
       .tile_first    ((lane_index == 0) ? tile_first : 1'b0),
       .tile_pixel    ((lane_index == 0) ? tile_pixel : 8'd0),
-      .mask_valid    (mask_valid),
+      .mask_valid    (mask_valid && (LANES != 3 || kernel_present[lane_index])),
       .mask_first    (mask_first),
       .mask_slot     (mask_slot),
       .mask_re       (mask_re),
@@ -344,6 +346,7 @@ module render_engine #(
     .accumulator_data(accumulator_data),
     .tile_completed  (tile_completed),
     .stall           (stall),
+    .hold            (STALL_COPIES'(lane_hold_next)),
     .image_out_valid (image_out_valid),
     .image_out_ready (image_out_ready),
     .image_out_data  (image_out_data)

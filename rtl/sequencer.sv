@@ -21,6 +21,7 @@ module sequencer #(
   output logic [1:0]            inverse_kernel,
   output logic [LANES-1:0]      kernel_present,
   output logic [LANES-1:0]      pass2_start,
+  output logic [LANES-1:0]      lane_hold_next,
   output logic                  pass2_inverse,
   input  logic                  pass1_written,
 
@@ -56,6 +57,13 @@ module sequencer #(
   localparam int FORWARD_LEAD = 18;
   localparam int INVERSE_LEAD = 10;
   localparam int PASS2_LEAD = 18;
+
+  // Cycles from the start of a round to the end of the last round's work in
+  // a lane: its pass 2 has at most 18 samples left to feed, then the FFT's
+  // 135 cycles and the lane's input and output registers; 255 leaves about
+  // 90 cycles over, and the stalls of the image port hold the count as they
+  // hold the lane
+  localparam logic [7:0] DRAIN = 8'd255;
 
   // Pass-2 count at which the next pass 1 is started so that it follows at once
   localparam logic [10:0] NEXT_FORWARD = 11'(1024 + PASS2_LEAD - FORWARD_LEAD - 1);
@@ -116,6 +124,7 @@ module sequencer #(
   logic        next_round;
   logic        round_done;
   logic        launch;
+  logic [LANES-1:0] pass2_lanes;
 
   assign round_last = round == 3'(ROUNDS);
   assign next_round = counting && !round_last && pass2_count == NEXT_INVERSE;
@@ -144,7 +153,7 @@ module sequencer #(
         waiting     <= 1'b0;
         counting    <= 1'b1;
         pass2_count <= '0;
-        pass2_start <= (round == 3'd0) ? LANES'(1) : {LANES{1'b1}};
+        pass2_start <= (round == 3'd0) ? LANES'(1) : pass2_lanes;
       end else if (counting) begin
         pass2_count <= pass2_count + 11'd1;
       end
@@ -187,6 +196,59 @@ module sequencer #(
         kernel_present[lane] <= 32'(round) * LANES + lane < 8;
       end
     end
+  end
+
+  // Lane hold, at three lanes only
+  // Lane 2 has no kernel in the last inverse round and lanes 1 and 2 have no
+  // work in the forward round. Each such lane is held, as the image port's
+  // stall holds it, once the last round's work has left it, and let go when
+  // a round that has its kernel starts. Its pass 2 is not started and the
+  // broadcast mask spectrum is kept from it, so it starts no work while held.
+  // The register interface reaches the kernel banks only when the core has
+  // stopped, and no lane is held unless a tile is running.
+  if (LANES == 3) begin : g_lane_hold
+    logic [LANES-1:0] lane_hold;
+    logic [LANES-1:0] drain_lanes;
+    logic [7:0]       drain_count;
+
+    assign pass2_lanes = kernel_present;
+
+    always_comb begin
+      lane_hold_next = lane_hold;
+      if (!running) begin
+        lane_hold_next = '0;
+      end else if (!stall) begin
+        if (inverse_start) begin
+          lane_hold_next = lane_hold & ~kernel_present;
+        end else if (drain_count == 8'd1) begin
+          lane_hold_next = lane_hold | drain_lanes;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        lane_hold   <= '0;
+        drain_lanes <= '0;
+        drain_count <= '0;
+      end else begin
+        lane_hold <= lane_hold_next;
+        if (!stall) begin
+          if (forward_start) begin
+            drain_lanes <= ~LANES'(1);
+            drain_count <= DRAIN;
+          end else if (inverse_start) begin
+            drain_lanes <= ~kernel_present;
+            drain_count <= DRAIN;
+          end else if (drain_count != 8'd0) begin
+            drain_count <= drain_count - 8'd1;
+          end
+        end
+      end
+    end
+  end else begin : g_no_lane_hold
+    assign pass2_lanes = {LANES{1'b1}};
+    assign lane_hold_next = '0;
   end
 
   // Kernel access from the register interface
