@@ -5,10 +5,12 @@ Writes a copy of one RTL file with one mutant applied, so that a test or
 proof can be run against it. A number is the one that the sign-off mutants
 check gives the surviving mutant for the release 1.1 RTL. "clamp" is a
 survivor of release 1.0's draw that the check no longer draws. "l3_N" is
-survivor N of the three-lane level's draw, and the "absent_" mutants drop one
-of the two guards that keep the absent ninth kernel out at three lanes. Each
-edit must match exactly once in the current RTL, so that a changed line stops
-the run instead of leaving the copy unmutated.
+survivor N of the three-lane level's draw, and "absent_eigenvalue" drops the
+guard that gives the absent ninth kernel a zero eigenvalue at three lanes. The
+"hold_" mutants each break one rule of the lane hold, so that every check of
+the hold in the bring-up test is seen to fail. Each edit must match exactly
+once in the current RTL, so that a changed line stops the run instead of
+leaving the copy unmutated.
 
 Usage: mutate.py MUTANT OUTPUT_DIR [RTL_DIR]
 """
@@ -67,10 +69,6 @@ MUTANTS = {
         ("lane_eigenvalue[lane] <= shadow[16*kernel[2:0] +: 16] & {16{kernel < 8}};",
          "lane_eigenvalue[lane] <= shadow[16*kernel[2:0] +: 16];"),
     ]),
-    "absent_weight": ("kernel_multiplier.sv", [
-        ("w_re <= kernel_re & {14{kernel_present}};\n    w_im <= kernel_im & {14{kernel_present}};",
-         "w_re <= kernel_re;\n    w_im <= kernel_im;"),
-    ]),
     "l3_0": ("fft_butterfly_stage.sv", [
         ("    if (rounded > 16'sd8191) begin",
          "    if (((biased ^ 16'sd64) >>> 1) > 16'sd8191) begin"),
@@ -97,6 +95,38 @@ MUTANTS = {
     "l3_105": ("detect_accumulate.sv", [
         ("      assign stage_enable[stage] = active[stage-1];",
          "      assign stage_enable[stage] = (stage == 4) ? 1'b1 : active[stage-1];"),
+    ]),
+    "hold_never": ("sequencer.sv", [
+        ("          lane_hold_next = lane_hold | drain_lanes;",
+         "          lane_hold_next = lane_hold;"),
+    ]),
+    "hold_early": ("sequencer.sv", [
+        ("localparam logic [7:0] DRAIN = 8'd255;",
+         "localparam logic [7:0] DRAIN = 8'd254;"),
+    ]),
+    "hold_soon": ("sequencer.sv", [
+        ("localparam logic [7:0] DRAIN = 8'd255;",
+         "localparam logic [7:0] DRAIN = 8'd5;"),
+    ]),
+    "hold_kept": ("sequencer.sv", [
+        ("          lane_hold_next = lane_hold & ~kernel_present;",
+         "          lane_hold_next = lane_hold;"),
+    ]),
+    "hold_idle": ("sequencer.sv", [
+        ("      if (!running) begin\n        lane_hold_next = '0;",
+         "      if (1'b0) begin\n        lane_hold_next = '0;"),
+    ]),
+    "hold_pass2": ("sequencer.sv", [
+        ("pass2_start <= (round == 3'd0) ? LANES'(1) : pass2_lanes;",
+         "pass2_start <= (round == 3'd0) ? LANES'(1) : {LANES{1'b1}};"),
+    ]),
+    "hold_two_lanes": ("sequencer.sv", [
+        ("    assign lane_hold_next = '0;",
+         "    assign lane_hold_next = {LANES{inverse_start}};"),
+    ]),
+    "hold_mask": ("render_engine.sv", [
+        (".mask_valid    (mask_valid && (LANES != 3 || kernel_present[lane_index])),",
+         ".mask_valid    (mask_valid),"),
     ]),
     "clamp": ("complex_multiplier.sv", [
         ("z_im <= round_saturate(sum_im);",

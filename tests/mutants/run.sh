@@ -118,15 +118,38 @@ fail_line="FAIL core reset seen while stopped is still high"
 kill_check ahb_core_reset_l3 l3_104 ahb_registers.sv ahb_registers_tb \
   "tests/unit/ahb/ahb_registers_tb.sv tests/unit/ahb/core_responder.sv rtl/ahb_registers.sv rtl/synchronizer.sv rtl/reset_synchronizer.sv"
 
-# Survivor 90 of the three-lane draw and the absent kernel's weight, by the three-lane bring-up test
+# Survivor 90 of the three-lane draw, by the three-lane bring-up test
 design=$(python3 -c 'import json; print(" ".join(json.load(open("designs/render_engine_l3.json"))["files"]))')
 core="$design rtl/sim/ICGx1_ASAP7_75t_L.v rtl/sim/fakeram7_256x32.v rtl/sim/fakeram_256x128.v"
 core="$core tests/unit/core/core_tb.sv tests/unit/core/core_tb_l3.sv"
 pass_line="^BENCH PASS$"
 fail_line="image beats checked, [1-9][0-9]* failures"
 kill_check core_fabric_reset_l3 l3_90 output_stage.sv core_tb_l3 "$core" +case=tests/cases/shift_saturation +fabric_reset
-fail_line="nonzero products in the round without a kernel"
-kill_check core_absent_weight_l3 absent_weight kernel_multiplier.sv core_tb_l3 "$core" +case=tests/cases/random_2
+
+# Lane hold checks of the bring-up test, each on a mutant that breaks one rule of the hold
+fail_line="where the schedule gives 1"
+kill_check core_hold_never_l3 hold_never sequencer.sv core_tb_l3 "$core" +case=tests/cases/random_2
+fail_line="lane [12] stall is 1 in round [03] where the schedule gives 0"
+kill_check core_hold_early_l3 hold_early sequencer.sv core_tb_l3 "$core" +case=tests/cases/random_2
+fail_line="lane [12] stall is 1 in round 1 where the schedule gives 0"
+kill_check core_hold_kept_l3 hold_kept sequencer.sv core_tb_l3 "$core" +case=tests/cases/random_2
+fail_line="took a mask sample (1)"
+kill_check core_hold_mask_l3 hold_mask render_engine.sv core_tb_l3 "$core" +case=tests/cases/random_2
+fail_line="or a pass-2 start (1) while held"
+kill_check core_hold_pass2_l3 hold_pass2 sequencer.sv core_tb_l3 "$core" +case=tests/cases/random_2
+fail_line="still held after the last tile left"
+kill_check core_hold_idle_l3 hold_idle sequencer.sv core_tb_l3 "$core" +case=tests/cases/random_2
+fail_line="tile [0-9]* beat [0-9]*: got"
+kill_check core_hold_soon_l3 hold_soon sequencer.sv core_tb_l3 "$core" +case=tests/cases/random_2
+kill_check core_absent_eigenvalue_l3 absent_eigenvalue detect_accumulate.sv core_tb_l3 "$core" \
+  +case=tests/cases/random_2 +force_output
+
+# No lane is held at two lanes
+two_lane_design=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+core_two_lanes="$two_lane_design rtl/sim/ICGx1_ASAP7_75t_L.v rtl/sim/fakeram7_256x32.v rtl/sim/fakeram_256x128.v"
+core_two_lanes="$core_two_lanes tests/unit/core/core_tb.sv"
+fail_line="lane [01] stall is 1 in round [0-9] where the schedule gives 0"
+kill_check core_hold_two_lanes hold_two_lanes sequencer.sv core_tb "$core_two_lanes" +case=tests/cases/random_2
 pass_line=
 fail_line=
 

@@ -190,57 +190,155 @@ module core_tb #(
     end
   end
 
-  // Lane 2's products in the round that has no ninth kernel
-  int absent_passes = 0;
-  int absent_products = 0;
-  int absent_nonzero = 0;
-  int lane2_groups = 0;
-
-  if (LANES == 3) begin : g_absent
-    logic first_before = 1'b0;
-    logic in_absent = 1'b0;
-    logic valid;
-    logic first;
-    logic signed [13:0] product_re;
-    logic signed [13:0] product_im;
-
-    assign valid = dut.g_lane[2].u_lane.u_kernel_multiplier.product_valid;
-    assign first = dut.g_lane[2].u_lane.u_kernel_multiplier.product_first;
-    assign product_re = dut.g_lane[2].u_lane.u_kernel_multiplier.product_re;
-    assign product_im = dut.g_lane[2].u_lane.u_kernel_multiplier.product_im;
-
-    // Fill slot 2 of lane 2's bank, which no AHB address reaches
+  // Fill slot 2 of lane 2's bank, which no AHB address reaches
+  if (LANES == 3) begin : g_spare
     always @(preload_spare) begin
       for (int word = 0; word < 64; word++) begin
         dut.g_lane[2].u_lane.u_kernel_multiplier.u_bank.u_macro.memory[128 + word] = spare[word];
       end
     end
+  end
 
-    // Let lane 2 multiply by that slot, so that only the eigenvalue keeps its term out
-    initial begin
-      if ($test$plusargs("force_present")) begin
-        $display("lane 2 is told it has a kernel in every round");
-        force dut.g_lane[2].u_lane.kernel_present = 1'b1;
-      end
+  logic force_output;
+
+  initial begin
+    force_output = $test$plusargs("force_output");
+  end
+
+  // Lane holds
+  // The schedule moves only in cycles that the image port does not stall, so
+  // the model counts only those. A hold reaches the lane through the
+  // registered stall copy, one cycle after the sequencer asserts it.
+  localparam int HOLD_DELAY = 255;
+  localparam int PASS_SAMPLES = 1024;
+
+  logic [LANES-1:0] lane_stall;
+  logic [LANES-1:0] lane_mask;
+  logic [LANES-1:0] lane_pass2;
+  logic             port_stall = 1'b0;
+  logic             hold_checking = 1'b0;
+  logic [LANES-1:0] hold_model = '0;
+  logic [LANES-1:0] idle_lanes = '0;
+  logic             tail = 1'b0;
+  int               round = 0;
+  int               hold_countdown = 0;
+  int               feed_left = 0;
+  int               hold_failures = 0;
+  int               hold_cycles [LANES];
+  int               mask_taken [LANES];
+  int               pass2_taken [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_probe
+    assign lane_stall[lane] = dut.g_lane[lane].u_lane.stall;
+    assign lane_mask[lane] = dut.g_lane[lane].u_lane.mask_valid;
+    assign lane_pass2[lane] = dut.g_lane[lane].u_lane.pass2_start;
+  end
+
+  // Kernels that lane L renders in a tile, from kernel k in lane k mod LANES
+  function automatic int lane_kernels(input int lane);
+    return (8 - lane + LANES - 1) / LANES;
+  endfunction
+
+  // Work of a lane in round r: the tile for lane 0 in the forward round, else a kernel
+  function automatic logic lane_has_work(input int lane, input int r);
+    if (r == 0) begin
+      return lane == 0;
     end
+    return (r - 1) * LANES + lane < 8;
+  endfunction
 
-    // Count groups of 128 products by their first, eight to a pass, and check every product of round 3
-    always @(posedge clk) begin
-      logic absent;
-      absent = in_absent;
-      if (valid && first && !first_before) begin
-        absent = (lane2_groups / 8) % ROUNDS == ROUNDS - 1;
-        absent_passes += int'(absent && lane2_groups % 8 == 0);
-        lane2_groups++;
-      end
-      if (valid && absent) begin
-        absent_products++;
-        if (product_re !== 14'sd0 || product_im !== 14'sd0) begin
-          absent_nonzero++;
+  initial begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      hold_cycles[lane] = 0;
+      mask_taken[lane] = 0;
+      pass2_taken[lane] = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    logic [LANES-1:0] held;
+    if (hold_checking) begin
+      held = lane_stall & ~{LANES{port_stall}};
+
+      // Compare each lane with the schedule
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (tail && !held[lane] && !port_stall) begin
+          hold_model[lane] = 1'b0;
+        end
+        if (lane_stall[lane] !== (port_stall || hold_model[lane])) begin
+          $error("lane %0d stall is %b in round %0d where the schedule gives %b (image port stall %b)", lane,
+                 lane_stall[lane], round, port_stall || hold_model[lane], port_stall);
+          hold_failures++;
+        end
+        if (held[lane] && (lane_mask[lane] || lane_pass2[lane])) begin
+          $error("lane %0d took a mask sample (%b) or a pass-2 start (%b) while held", lane, lane_mask[lane],
+                 lane_pass2[lane]);
+          hold_failures++;
+        end
+        if (!lane_stall[lane]) begin
+          mask_taken[lane] += int'(lane_mask[lane]);
+          pass2_taken[lane] += int'(lane_pass2[lane]);
+        end
+        hold_cycles[lane] += int'(held[lane]);
+
+        // Once the last tile's last beat leaves, no tile runs
+        if (tail && held[lane] && image_out_valid && image_out_ready && image_beat % IMAGE_BEATS == IMAGE_BEATS - 1) begin
+          $error("lane %0d still held after the last tile left", lane);
+          hold_failures++;
         end
       end
-      in_absent <= absent;
-      first_before <= valid && first;
+
+      // Step the schedule to the next cycle
+      if (!port_stall) begin
+        if (feed_left > 0) begin
+          feed_left--;
+          tail = feed_left == 0;
+        end
+        if (dut.forward_start || dut.inverse_start) begin
+          round = dut.forward_start ? 0 : round + 1;
+          tail = 1'b0;
+          for (int lane = 0; lane < LANES; lane++) begin
+            idle_lanes[lane] = LANES == 3 && !lane_has_work(lane, round);
+            if (lane_has_work(lane, round)) begin
+              hold_model[lane] = 1'b0;
+            end
+          end
+          hold_countdown = HOLD_DELAY;
+        end else if (hold_countdown > 0) begin
+          hold_countdown--;
+          if (hold_countdown == 0) begin
+            hold_model |= idle_lanes;
+          end
+        end
+        if (lane_pass2[0] && round == ROUNDS) begin
+          feed_left = PASS_SAMPLES - 1;
+        end
+      end
+    end
+    port_stall <= image_out_valid && !image_out_ready;
+  end
+
+  // Drive lane 2's output to full scale while it is held, at three lanes
+  // with +force_output, so that only the zero eigenvalue of the absent ninth
+  // kernel keeps its term out of the sum
+  int forced_reads = 0;
+
+  if (LANES == 3) begin : g_held_output
+    logic forcing = 1'b0;
+
+    always @(posedge clk) begin
+      if (force_output && hold_checking) begin
+        if (lane_stall[2] && !port_stall && !forcing) begin
+          force dut.g_lane[2].u_lane.fft_re = 14'sd8191;
+          force dut.g_lane[2].u_lane.fft_im = -14'sd8192;
+          forcing = 1'b1;
+        end else if (!lane_stall[2] && forcing) begin
+          release dut.g_lane[2].u_lane.fft_re;
+          release dut.g_lane[2].u_lane.fft_im;
+          forcing = 1'b0;
+        end
+        forced_reads += int'(forcing && dut.fft_valid[0] && dut.pass2_inverse && !port_stall);
+      end
     end
   end
 
@@ -283,11 +381,57 @@ module core_tb #(
     return lines;
   endfunction
 
+  // Load every kernel bin over AHB XOR FLIP, read each back and find it
+  // in lane k mod LANES at bank slot k div LANES
+  task automatic load_kernels(input logic [31:0] flip);
+    for (int b = 0; b < 2048; b++) begin
+      ahb_write_checked(KERNEL + 16'(1024 * (b / 256)) + 16'(4 * (b % 256)), kernels[b] ^ flip);
+    end
+
+    // Read back every bin
+    for (int b = 0; b < 2048; b++) begin
+      ahb_read_checked(KERNEL + 16'(1024 * (b / 256)) + 16'(4 * (b % 256)), (kernels[b] ^ flip) & SLOT_BITS);
+    end
+    $display("kernels loaded and read back, %0d failures", failures);
+
+    // Find each bin in its lane and slot
+    -> copy_banks;
+    @(posedge clk);
+    for (int b = 0; b < 2048; b++) begin
+      int          kernel;
+      logic [31:0] stored;
+      kernel = b / 256;
+      stored = bank[kernel % LANES][64 * (kernel / LANES) + (b % 256) / 4][32 * (b % 4) +: 32];
+      if (stored !== ((kernels[b] ^ flip) & SLOT_BITS)) begin
+        $error("kernel %0d bin %0d: lane %0d holds %h, expected %h", kernel, b % 256, kernel % LANES, stored,
+               (kernels[b] ^ flip) & SLOT_BITS);
+        failures++;
+      end
+    end
+
+    // Check that no write reached a word that holds no kernel
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int word = 64 * lane_kernels(lane); word < 256; word++) begin
+        if (LANES == 3 && lane == 2 && word >= 128 && word < 192) begin
+          if (bank[lane][word] !== spare[word - 128]) begin
+            $error("lane 2 word %0d changed from %h to %h", word, spare[word - 128], bank[lane][word]);
+            failures++;
+          end
+        end else if (bank[lane][word] !== 'x) begin
+          $error("lane %0d word %0d holds no kernel but was written with %h", lane, word, bank[lane][word]);
+          failures++;
+        end
+      end
+    end
+    $display("kernel banks checked for %0d lanes, %0d failures", LANES, failures);
+  endtask
+
   // Run
   initial begin
     logic [31:0] ignored;
     logic        error;
     longint      longest;
+    int          rendered;
 
     if (!$value$plusargs("case=%s", case_dir)) begin
       case_dir = "tests/cases/random_6";
@@ -316,6 +460,9 @@ module core_tb #(
     rst_n = 1'b1;
     repeat (4) @(posedge hclk);
 
+    // Check the lane holds from here on
+    hold_checking = 1'b1;
+
     // Fill the spare slot at three lanes
     if (LANES == 3) begin
       for (int word = 0; word < 64; word++) begin
@@ -332,46 +479,7 @@ module core_tb #(
       ahb_write_checked(EIGENVALUE + 16'(4 * i), {16'd0, config_words[i]});
     end
     ahb_write_checked(OUTPUT_SHIFT, {16'd0, config_words[8]});
-    for (int b = 0; b < 2048; b++) begin
-      ahb_write_checked(KERNEL + 16'(1024 * (b / 256)) + 16'(4 * (b % 256)), kernels[b]);
-    end
-
-    // Read back every bin
-    for (int b = 0; b < 2048; b++) begin
-      ahb_read_checked(KERNEL + 16'(1024 * (b / 256)) + 16'(4 * (b % 256)), kernels[b] & SLOT_BITS);
-    end
-    $display("kernels loaded and read back, %0d failures", failures);
-
-    // Find each bin in lane k mod LANES, bank slot k div LANES
-    -> copy_banks;
-    @(posedge clk);
-    for (int b = 0; b < 2048; b++) begin
-      int          kernel;
-      logic [31:0] stored;
-      kernel = b / 256;
-      stored = bank[kernel % LANES][64 * (kernel / LANES) + (b % 256) / 4][32 * (b % 4) +: 32];
-      if (stored !== (kernels[b] & SLOT_BITS)) begin
-        $error("kernel %0d bin %0d: lane %0d holds %h, expected %h", kernel, b % 256, kernel % LANES, stored,
-               kernels[b] & SLOT_BITS);
-        failures++;
-      end
-    end
-
-    // Check that no write reached a word that holds no kernel
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int word = 64 * ((8 - lane + LANES - 1) / LANES); word < 256; word++) begin
-        if (LANES == 3 && lane == 2 && word >= 128 && word < 192) begin
-          if (bank[lane][word] !== spare[word - 128]) begin
-            $error("lane 2 word %0d changed from %h to %h", word, spare[word - 128], bank[lane][word]);
-            failures++;
-          end
-        end else if (bank[lane][word] !== 'x) begin
-          $error("lane %0d word %0d holds no kernel but was written with %h", lane, word, bank[lane][word]);
-          failures++;
-        end
-      end
-    end
-    $display("kernel banks checked for %0d lanes, %0d failures", LANES, failures);
+    load_kernels(32'd0);
 
     // A kernel access while enabled must get ERROR
     ahb_write_checked(CONTROL, 32'd1);
@@ -379,6 +487,9 @@ module core_tb #(
     if (!error) begin
       $error("kernel access while enabled was answered OKAY");
       failures++;
+    end
+    if (force_output) begin
+      $display("lane 2 is driven to full scale while it is held");
     end
 
     if ($test$plusargs("fabric_reset")) begin
@@ -434,23 +545,39 @@ module core_tb #(
       ahb_read_checked(STATUS, {16'(2 * tiles), 16'b010});
     end
 
-    // Check that lane 2 added nothing in the round without a kernel
-    if (LANES == 3) begin
-      $display("lane 2: %0d passes, %0d of them without a kernel, %0d products there, %0d nonzero", lane2_groups / 8,
-               absent_passes, absent_products, absent_nonzero);
-      if (lane2_groups != 8 * ROUNDS * image_beat / IMAGE_BEATS || absent_passes != image_beat / IMAGE_BEATS
-          || absent_products < 1024 * absent_passes) begin
-        $error("lane 2 ran %0d groups and %0d products without a kernel, expected %0d groups", lane2_groups,
-               absent_products, 8 * ROUNDS * image_beat / IMAGE_BEATS);
-        failures++;
+    // Reach every bank again once the tiles have left
+    $display("reloading the kernels after the tiles");
+    load_kernels(32'h1555_2AAA);
+
+    // Check the holds, mask samples and pass-2 starts against the schedule
+    rendered = image_beat / IMAGE_BEATS;
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("lane %0d: held %0d cycles, %0d mask samples, %0d pass-2 starts", lane, hold_cycles[lane],
+               mask_taken[lane], pass2_taken[lane]);
+      if (mask_taken[lane] != rendered * PASS_SAMPLES * lane_kernels(lane)
+          || pass2_taken[lane] != rendered * (lane_kernels(lane) + int'(lane == 0))) begin
+        $error("lane %0d took %0d mask samples and %0d pass-2 starts in %0d tiles, expected %0d and %0d", lane,
+               mask_taken[lane], pass2_taken[lane], rendered, rendered * PASS_SAMPLES * lane_kernels(lane),
+               rendered * (lane_kernels(lane) + int'(lane == 0)));
+        hold_failures++;
       end
-      if ($test$plusargs("force_present") ? absent_nonzero == 0 : absent_nonzero != 0) begin
-        $error("lane 2 gave %0d nonzero products in the round without a kernel", absent_nonzero);
+      if ((LANES == 3 && lane > 0) != (hold_cycles[lane] > 0)) begin
+        $error("lane %0d was held for %0d cycles at %0d lanes", lane, hold_cycles[lane], LANES);
+        hold_failures++;
+      end
+    end
+    $display("lane holds checked, %0d failures", hold_failures);
+
+    // Check that lane 2's forced output reached the sum in the round without a kernel
+    if (force_output) begin
+      $display("lane 2: %0d full-scale samples read in the round without a kernel", forced_reads);
+      if (forced_reads < rendered * PASS_SAMPLES) begin
+        $error("lane 2 gave %0d full-scale samples, expected at least %0d", forced_reads, rendered * PASS_SAMPLES);
         failures++;
       end
     end
 
-    failures += monitor_failures;
+    failures += monitor_failures + hold_failures;
     $display("%0d image beats checked, %0d failures", image_beat, failures);
     if (failures == 0) begin
       $display("BENCH PASS");
