@@ -77,6 +77,10 @@ MUTANTS = {
         ("    end else if (!stall) begin\n      mask_valid <= valid_pipe[2];",
          "    end else begin\n      mask_valid <= stall ? 1'b0 : valid_pipe[2];"),
     ]),
+    "l3_30": ("output_stage.sv", [
+        ("        phase <= !phase;",
+         "        phase <= 1'b0;"),
+    ]),
     "l3_90": ("output_stage.sv", [
         ("      rounding  <= output_shift != 5'd0;\n    end\n",
          "    end\n    rounding <= output_shift != 5'd0;\n"),
@@ -88,11 +92,11 @@ MUTANTS = {
     "l3_97": ("fft_twiddle.sv", [
         ("      inverse    <= next_inverse;\n", ""),
     ]),
-    "l3_104": ("ahb_registers.sv", [
+    "l3_105": ("ahb_registers.sv", [
         ("assign kernel_open = configuration_open && !core_reset;",
          "assign kernel_open = configuration_open;"),
     ]),
-    "l3_105": ("detect_accumulate.sv", [
+    "l3_106": ("detect_accumulate.sv", [
         ("      assign stage_enable[stage] = active[stage-1];",
          "      assign stage_enable[stage] = (stage == 4) ? 1'b1 : active[stage-1];"),
     ]),

@@ -112,10 +112,10 @@ fft="rtl/fft_pipeline.sv rtl/fft_butterfly_stage.sv rtl/fft_twiddle.sv rtl/compl
 kill_check fft_twiddle_inverse l3_97 fft_twiddle.sv fft_pipeline_tb "tests/unit/fft/fft_pipeline_tb.sv $fft $gate" \
   +seed=1
 
-# Survivor 104 of the three-lane draw, by the register interface unit test with stopped held through a core reset
+# Survivor 105 of the three-lane draw, by the register interface unit test with stopped held through a core reset
 pass_line="^[0-9]* passed, 0 failed$"
 fail_line="FAIL core reset seen while stopped is still high"
-kill_check ahb_core_reset_l3 l3_104 ahb_registers.sv ahb_registers_tb \
+kill_check ahb_core_reset_l3 l3_105 ahb_registers.sv ahb_registers_tb \
   "tests/unit/ahb/ahb_registers_tb.sv tests/unit/ahb/core_responder.sv rtl/ahb_registers.sv rtl/synchronizer.sv rtl/reset_synchronizer.sv"
 
 # Survivor 90 of the three-lane draw, by the three-lane bring-up test
@@ -125,6 +125,10 @@ core="$core tests/unit/core/core_tb.sv tests/unit/core/core_tb_l3.sv"
 pass_line="^BENCH PASS$"
 fail_line="image beats checked, [1-9][0-9]* failures"
 kill_check core_fabric_reset_l3 l3_90 output_stage.sv core_tb_l3 "$core" +case=tests/cases/shift_saturation +fabric_reset
+
+# Survivor 30 of the three-lane draw, a drain read in every cycle, by the macro access count of the bring-up test
+fail_line="accumulator asked for [34] accesses in four cycles"
+kill_check core_drain_rate_l3 l3_30 output_stage.sv core_tb_l3 "$core" +case=tests/cases/random_2
 
 # Lane hold checks of the bring-up test, each on a mutant that breaks one rule of the hold
 fail_line="where the schedule gives 1"

@@ -318,6 +318,53 @@ module core_tb #(
     port_stall <= image_out_valid && !image_out_ready;
   end
 
+  // Macro accesses
+  // No single-port 256x128 may be asked for more than two accesses in any four
+  // cycles. An access takes place at an edge where the wrapper's registered
+  // request is up and its hold is low.
+  localparam int MACROS = 2 * LANES + 2;
+
+  logic [MACROS-1:0] macro_access;
+  logic [3:0]        macro_window [MACROS];
+  int                macro_failures = 0;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_macro_probe
+    assign macro_access[2*lane] = dut.g_lane[lane].u_lane.u_corner_turn.u_ram.access_q
+                                  && !dut.g_lane[lane].u_lane.u_corner_turn.u_ram.hold;
+    assign macro_access[2*lane+1] = dut.g_lane[lane].u_lane.u_kernel_multiplier.u_bank.access_q
+                                    && !dut.g_lane[lane].u_lane.u_kernel_multiplier.u_bank.hold;
+  end
+  assign macro_access[2*LANES] = dut.u_mask_spectrum.u_ram.access_q && !dut.u_mask_spectrum.u_ram.hold;
+  assign macro_access[2*LANES+1] = dut.u_detect_accumulate.u_ram.access_q && !dut.u_detect_accumulate.u_ram.hold;
+
+  function automatic string macro_name(input int index);
+    if (index == 2 * LANES) begin
+      return "mask spectrum";
+    end
+    if (index == 2 * LANES + 1) begin
+      return "accumulator";
+    end
+    return $sformatf("lane %0d %s", index / 2, (index % 2 == 0) ? "corner turn" : "kernel bank");
+  endfunction
+
+  initial begin
+    for (int index = 0; index < MACROS; index++) begin
+      macro_window[index] = '0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (hold_checking) begin
+      for (int index = 0; index < MACROS; index++) begin
+        macro_window[index] = {macro_window[index][2:0], macro_access[index]};
+        if ($countones(macro_window[index]) > 2) begin
+          $error("%s asked for %0d accesses in four cycles", macro_name(index), $countones(macro_window[index]));
+          macro_failures++;
+        end
+      end
+    end
+  end
+
   // Drive lane 2's output to full scale while it is held, at three lanes
   // with +force_output, so that only the zero eigenvalue of the absent ninth
   // kernel keeps its term out of the sum
@@ -577,7 +624,8 @@ module core_tb #(
       end
     end
 
-    failures += monitor_failures + hold_failures;
+    $display("macro accesses checked, %0d failures", macro_failures);
+    failures += monitor_failures + hold_failures + macro_failures;
     $display("%0d image beats checked, %0d failures", image_beat, failures);
     if (failures == 0) begin
       $display("BENCH PASS");
