@@ -2,12 +2,13 @@
 
 include tests/dft.mk
 include tests/mutants.mk
+include tests/mutants_l3.mk
 include tests/bench.mk
 
 .PHONY: check check-steps check-model check-unit check-four-state check-function
 
 # Steps that do not depend on the level, and each level's function and layout steps
-COMMON_STEPS := check-model check-bench-derivation check-unit check-mutant-proofs
+COMMON_STEPS := check-model check-bench-derivation check-unit check-mutant-proofs check-mutant-proofs-l3
 FUNCTION_STEPS := check-four-state check-function
 LAYOUT_STEPS := ci-flow ci-equiv ci-floorplan ci-early
 CHECK_DIR := build/check
