@@ -108,6 +108,10 @@ MUTANTS = {
         ("localparam logic [7:0] DRAIN = 8'd255;",
          "localparam logic [7:0] DRAIN = 8'd254;"),
     ]),
+    "hold_drain": ("sequencer.sv", [
+        ("localparam logic [7:0] DRAIN = 8'd255;",
+         "localparam logic [7:0] DRAIN = 8'd100;"),
+    ]),
     "hold_soon": ("sequencer.sv", [
         ("localparam logic [7:0] DRAIN = 8'd255;",
          "localparam logic [7:0] DRAIN = 8'd5;"),

@@ -143,6 +143,8 @@ fail_line="or a pass-2 start (1) while held"
 kill_check core_hold_pass2_l3 hold_pass2 sequencer.sv core_tb_l3 "$core" +case=tests/cases/random_2
 fail_line="still held after the last tile left"
 kill_check core_hold_idle_l3 hold_idle sequencer.sv core_tb_l3 "$core" +case=tests/cases/random_2
+fail_line="held while its FFT still gives samples"
+kill_check core_hold_drain_l3 hold_drain sequencer.sv core_tb_l3 "$core" +case=tests/cases/random_2
 fail_line="tile [0-9]* beat [0-9]*: got"
 kill_check core_hold_soon_l3 hold_soon sequencer.sv core_tb_l3 "$core" +case=tests/cases/random_2
 kill_check core_absent_eigenvalue_l3 absent_eigenvalue detect_accumulate.sv core_tb_l3 "$core" \

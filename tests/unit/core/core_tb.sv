@@ -215,6 +215,7 @@ module core_tb #(
   logic [LANES-1:0] lane_stall;
   logic [LANES-1:0] lane_mask;
   logic [LANES-1:0] lane_pass2;
+  logic [LANES-1:0] lane_output;
   logic             port_stall = 1'b0;
   logic             hold_checking = 1'b0;
   logic [LANES-1:0] hold_model = '0;
@@ -232,6 +233,7 @@ module core_tb #(
     assign lane_stall[lane] = dut.g_lane[lane].u_lane.stall;
     assign lane_mask[lane] = dut.g_lane[lane].u_lane.mask_valid;
     assign lane_pass2[lane] = dut.g_lane[lane].u_lane.pass2_start;
+    assign lane_output[lane] = dut.g_lane[lane].u_lane.fft_valid;
   end
 
   // Kernels that lane L renders in a tile, from kernel k in lane k mod LANES
@@ -273,6 +275,10 @@ module core_tb #(
         if (held[lane] && (lane_mask[lane] || lane_pass2[lane])) begin
           $error("lane %0d took a mask sample (%b) or a pass-2 start (%b) while held", lane, lane_mask[lane],
                  lane_pass2[lane]);
+          hold_failures++;
+        end
+        if (held[lane] && lane_output[lane]) begin
+          $error("lane %0d held while its FFT still gives samples", lane);
           hold_failures++;
         end
         if (!lane_stall[lane]) begin
