@@ -1066,11 +1066,15 @@ checks of the level with these commands:
        three, on every rendered case
    * - ``make check-mutant-proofs``
      - runs the unit kills of ``tests/mutants/run.sh``, the three-lane ones
-       included
+       and the self-tests of the lane hold checks included
    * - ``make check-mutant-proofs-l3``
      - runs the kernel lane and command capture proofs with
-       ``PROOF_LANES=3`` and the proofs of survivors 0 and 105 below, about
-       five minutes
+       ``PROOF_LANES=3`` and the proofs of survivors 0 and 106 below, about
+       six minutes
+
+``make check`` runs the derivation test, the unit tests and both proof
+targets in its common stream, and the four-state runs in the derivative's
+function stream.
 
 The units whose behaviour depends on ``LANES`` (kernel access, detect and
 accumulate, the sequencer and the lane) are tested at three lanes as follows:
@@ -1088,13 +1092,17 @@ accumulate, the sequencer and the lane) are tested at three lanes as follows:
        hold no kernel must stay unwritten. Before the load, slot 2 of lane 2
        (words 128 to 191) is filled with nonzero data. Every case renders
        bit-exact with ready always high and with ready low in a quarter of
-       the cycles, and every product of lane 2 in round 3 must be zero.
-   * - ``core_tb_l3 +force_present``
-     - the same with lane 2's ``kernel_present`` forced high. Lane 2 then
-       multiplies by the filled slot (2,592 nonzero products in
-       ``random_6``), and the images stay bit-exact because the ninth
-       eigenvalue is taken as zero. Each of the two guards alone keeps the
-       absent kernel out.
+       the cycles. Once the tiles have left and the engine is disabled, every
+       bin is written and read back again with other values, so the kernel
+       window must reach all three banks after the lanes have been held. The
+       lane hold and the macro accesses are checked in every cycle, as the
+       next two sections describe.
+   * - ``core_tb_l3 +force_output``
+     - the same with lane 2's FFT output forced to full scale (8,191 and
+       -8,192) while lane 2 is held. The forced value is read by detect and
+       accumulate in the round without a ninth kernel (33,804 samples in
+       ``random_6``), and the images stay bit-exact because its eigenvalue
+       is taken as zero.
    * - ``core_tb_l3 +fabric_reset``
      - ``hresetn`` falls while tile 0 of ``shift_saturation`` renders, and
        the tile must leave with the captured ``OUTPUT_SHIFT`` of 1
@@ -1103,18 +1111,138 @@ accumulate, the sequencer and the lane) are tested at three lanes as follows:
        and holds in a quarter of the cycles. Lane 2 gets a full field in
        round 3 as well, which must add nothing.
    * - ``kernel_lane_proof.sh``, ``command_capture_proof.sh``
-     - the proofs of the two-lane block, built with ``LANES`` = 3
+     - the proofs of the two-lane block, built with ``LANES`` = 3. Both cut
+       out the output stage by its type and free its outputs, so the image
+       port's stall reaches the sequencer and the lanes as a free input and
+       the new ``hold`` input of the output stage needs no change to either
+       script.
+
+Lane hold
+~~~~~~~~~
+
+``core_tb`` models the lane hold of the specification (section
+"Three-lane derivative", "Schedule") and compares it with each lane's stall
+input in every cycle. The model counts only the cycles that the image port
+does not stall, because the schedule stops with the port. It takes the start
+of a round from the sequencer's start pulses and the image port's stall from
+the ports, as the registered copy of ``image_out_valid`` high and
+``image_out_ready`` low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - rule
+     - check
+   * - a lane with no work in the round is held, 255 cycles after the round
+       starts
+     - The lane's stall must equal the port stall ORed with the modelled
+       hold. The hold rises in the 256th cycle, one cycle after the sequencer
+       asserts it, because it passes through the registered stall copy.
+   * - the hold is released in the cycle after the start of the next round
+       that has the lane's kernel
+     - The same comparison, in the cycle after each inverse start.
+   * - a held lane has finished its last round's work
+     - A held lane's FFT output must not be valid.
+   * - a held lane, or one with no kernel in the round, gets neither the mask
+       spectrum nor a pass-2 start
+     - A held lane must see neither ``mask_valid`` nor ``pass2_start``. At
+       the end, each lane must have taken 1,024 mask samples per kernel that
+       it banks and one pass-2 start per kernel, and lane 0 one more for the
+       forward round.
+   * - no lane is held while no tile runs
+     - From 1,024 cycles after the last round's pass-2 start, when that
+       pass has been fed, a hold may fall without a round start, and
+       no lane may still be held when the tile's last beat leaves. The
+       kernels are then loaded and read back through all three banks.
+   * - at two lanes no lane is held
+     - ``core_tb`` runs the same model with no hold, and no lane may be held
+       in any cycle.
+
+The specification gives no cycle for the release at the end of a tile, so
+the model accepts it anywhere between the end of the last pass 2 and the
+tile's last beat. The RTL releases lane 2 1,025 cycles after that pass-2
+start.
+
+Each check was seen to fail on a mutant that breaks one rule, and these
+self-tests stay in ``tests/mutants/run.sh`` as kills of the ``hold_``
+mutants of ``tests/mutants/mutate.py``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - check that fails (``random_2``)
+   * - ``hold_never``, the hold never set
+     - the hold comparison, and the count of held cycles (0 for lanes 1 and
+       2)
+   * - ``hold_early``, set one cycle early
+     - the hold comparison, 10 errors
+   * - ``hold_drain``, set 100 cycles after the round starts
+     - held while the FFT output is valid (16,792 errors). The images stay
+       bit-exact.
+   * - ``hold_soon``, set 5 cycles after the round starts
+     - the image comparison
+   * - ``hold_kept``, never released
+     - the hold comparison and a held lane taking mask samples
+   * - ``hold_mask``, the mask spectrum not gated by ``kernel_present``
+     - a held lane taking mask samples, the count (9,196 of 8,192 for lane
+       2), and the images
+   * - ``hold_pass2``, every lane started in pass 2
+     - a held lane taking a pass-2 start
+   * - ``hold_idle``, the hold kept while no tile runs
+     - lane 2 still held after the last tile, and the reload of lane 2's
+       bank
+   * - ``hold_two_lanes``, at two lanes a hold on every inverse start
+     - the hold comparison at two lanes
+   * - ``absent_eigenvalue`` with ``+force_output``
+     - the image comparison, every beat saturated
+
+Two more were seen to fail once by hand: lane 2 denied its pass-2 starts
+(the count, 0 of 8) and ``+force_output`` on ``hold_never`` (no forced sample
+read).
+
+The images alone say little about the hold's timing. A hold 100 cycles, and
+even 12 cycles, after the round start still renders ``random_2`` bit-exact,
+and only a hold 5 cycles after it changes an image. The margin of the
+255-cycle count over the FFT's drain is therefore held by the exact hold
+comparison and by the check on the FFT output, not by the image comparison.
+
+Since the hold, lane 2 takes no mask spectrum in the round without a ninth
+kernel, and its operand register loads only with ``mask_valid``. The weight
+guard of the kernel multiplier (``w_re`` and ``w_im`` ANDed with
+``kernel_present``) can then no longer be seen, so the former kill of that
+guard by ``core_tb_l3 +force_present`` is gone. The absent kernel is kept out
+by the hold, the gated mask spectrum and the zero eigenvalue.
+
+Macro accesses
+~~~~~~~~~~~~~~
+
+``core_tb`` also counts the accesses of every 256x128 macro (each lane's
+corner turn and kernel bank, the mask spectrum and the accumulator) in a
+sliding window of four cycles. An access is counted at an edge where the
+wrapper's registered request is high and its hold is low. More than two in
+any four cycles fails the run, as the specification's section "Memories"
+requires. The tile buffers are not counted. Their fill writes a word in every
+cycle while the input streams at one beat every second cycle (a peak of four
+accesses in four cycles in ``random_6``), which the traffic row of the same
+section allows and its closing sentence does not. This check kills survivor
+30 below.
 
 Results
 ~~~~~~~
 
-These results come from the RTL and bench of commit ``3425018``, which later
-commits leave as they are, and the tests of commit ``9ce8800``, on a machine
-busy with other jobs. The sign-off run is
+These results come from the RTL of commit ``3de6b9a`` and the tests of
+commit ``dbe3a31``, on a machine busy with other jobs. The sign-off runs are
 
 .. code-block:: sh
 
-   signoff run signoff/render_engine_l3.toml --only lock,design,bench,coverage,mutants --out build/verif/function_l3
+   signoff run signoff/render_engine_l3.toml --only lock,design,bench,coverage,mutants --out build/function_l3 -j 4
+   signoff run signoff/render_engine.toml --only lock,design,bench,coverage,mutants --out build/function_l2 -j 4
+
+The lock check had no locked copy to compare in the work tree used, and
+reported not applicable.
 
 .. list-table::
    :header-rows: 1
@@ -1122,46 +1250,61 @@ busy with other jobs. The sign-off run is
    * - check
      - result
    * - bench derivation test
-     - 7 passed, 0.9 s
-   * - four-state runs
-     - 10 passed, 0 failed, 26 s, ``FIGURE tile_cycles 8697``
-   * - sign-off lock, design, bench
-     - pass. The ten runs take 66 s in Verilator, against the 40 s that the
-       command advises for its mutant runs, so the mutant check took 999 s.
-   * - sign-off coverage
-     - lines 99.2% (713 of 719), branches 99.4% (335 of 337), the same
-       points as at two lanes
-   * - sign-off mutants
-     - 28 of 30 caught (bar 26), one more proved equivalent; 15 of 20 in
-       control logic (bar 14)
+     - 7 passed, 2 s
+   * - four-state runs (``make check-four-state TOP=render_engine_l3``)
+     - 10 passed, 0 failed, 16 s, ``FIGURE tile_cycles 8697``
+   * - sign-off design and bench, ``function_l3``
+     - pass. The ten runs take 60 s in Verilator, against the 40 s that the
+       command advises for its mutant runs.
+   * - sign-off coverage, ``function_l3``
+     - lines 99.2% (739 of 745), branches 99.2% (350 of 353), 191 s
+   * - sign-off mutants, ``function_l3``
+     - 27 of 30 caught (bar 26), one more proved equivalent; 15 of 20 in
+       control logic (bar 14); 937 s
+   * - sign-off coverage, ``function_l2``
+     - lines 99.2% (714 of 720), branches 99.4% (336 of 338), 188 s
+   * - sign-off mutants, ``function_l2``
+     - 28 of 30 (bar 26), 17 of 20 in control logic (bar 14), with the
+       survivors 0, 24, 98, 100 and 106 of the two-lane section above; 725 s
    * - ``tests/unit/core/run.sh``
-     - 19 passed, 0 failed, 24 s. Each three-lane render checks lane 2 in
-       round 3 (12,288 products in ``random_6``, none nonzero).
+     - 19 passed, 0 failed, 46 s
    * - ``tests/mutants/run.sh``
-     - 28 passed, 0 failed, 29 s
+     - 48 passed, 0 failed, 70 s
+   * - ``make check-mutant-proofs``
+     - passed, 105 s, the two-lane proofs of mutants 98 and 100 and the
+       command capture proof included
    * - kernel lane proof, three lanes
-     - proved, 260 s (30 s at two lanes). With late synchronizers and
-       ``hclk`` levels of exactly 4 steps it differs at step 103, as at two
-       lanes (step 95).
+     - proved, 316 s
    * - command capture proof, three lanes
-     - proved, 4 s
-   * - proofs of survivors 0 and 105
-     - proved, 3 to 24 s for each FFT stage and 17 s
+     - proved, 3 s
+   * - proofs of survivors 0 and 106
+     - proved, 2 to 16 s for each FFT stage and 15 s
+   * - ``make check-mutant-proofs-l3``
+     - passed, 364 s
 
 The sustained run's tile period is 8,697 cycles, 4 x 2,174 + 1, against the
 level's 9,000.
+
+The lines and branches that the three-lane runs miss are those that the
+two-lane runs miss, and one more branch: the fallback of the kernel access's
+read multiplexer for the fourth code of its two-bit lane number
+(``rtl/kernel_access.sv``, ``read_lane``). The lane number comes from
+``k mod 3`` and never takes that code.
 
 Survivors
 ~~~~~~~~~
 
 The three-lane draw is not the two-lane draw. It holds none of the changes
-of the two-lane survivors, so 98 and 100 have no counterpart there. Seven
-mutants survive the bench. The unit kills run in ``tests/mutants/run.sh``
-and are keyed ``l3_N`` in ``tests/mutants/mutate.py``. Most survive for the
-same reason. ``image_out_ready`` holds the datapath only while the output
-holds a beat, and beats leave only during the drain, which lies inside the next
-tile's forward round. Lanes 1 and 2, the broadcast and the detect pipeline
-therefore never see a hold while they work, and a unit test with holds in a
+of the two-lane survivors, so 98 and 100 have no counterpart there. The lane
+hold changed the text of the output stage, the sequencer and the top, so the
+draw moved. Eight mutants survive the bench: the earlier 0, 15, 90, 93 and
+97 under their numbers, the earlier 104 and 105 as 105 and 106, and a new
+30. The unit kills run in ``tests/mutants/run.sh`` and are keyed ``l3_N`` in
+``tests/mutants/mutate.py``. Most survive for the same reason.
+``image_out_ready`` holds the datapath only while the output holds a beat,
+and beats leave only during the drain, which lies inside the next tile's
+forward round. Lanes 1 and 2, the broadcast and the detect pipeline therefore
+never see a port stall while they work, and a unit test with holds in a
 quarter of the cycles is needed to see a fault in their hold logic.
 
 .. list-table::
@@ -1174,13 +1317,20 @@ quarter of the cycles is needed to see a fault in their hold logic.
    * - 0, ``fft_butterfly_stage`` (lane 2, stage 3): bit 6 of the biased sum
        inverted in the upper clamp's comparison
      - proved invisible at the ports of all five stage settings,
-       ``tests/mutants/unit_proof.sh``, 3 to 24 s each
+       ``tests/mutants/unit_proof.sh``, 2 to 16 s each
      - The halved value exceeds 8,191 only at 8,192. Inverting its bit 5
        moves a value by 32 and never carries it across that boundary.
    * - 15, ``mask_spectrum``: ``mask_valid`` cleared during a hold
      - ``mask_spectrum_tb`` with holds, which takes 2,341 of 3,072 samples,
        2,049 of them wrong
      - no hold during a broadcast
+   * - 30, ``output_stage``: the drain's ``phase`` stuck at 0, so the drain
+       reads the accumulator in every cycle
+     - ``core_tb_l3``, whose macro access count finds three accesses in four
+       cycles of the accumulator (2,347 errors in ``random_2``)
+     - The drain then ends twice as early and still gives every beat in
+       order, at most one every four cycles. Only the accumulator's access
+       rate changes.
    * - 90, ``output_stage``: the rounding flag loaded in every cycle from
        ``OUTPUT_SHIFT`` instead of at enable
      - ``core_tb_l3 +fabric_reset``, with all 144 beats wrong
@@ -1197,21 +1347,21 @@ quarter of the cycles is needed to see a fault in their hold logic.
        unknown start, with 5,421 wrong cycles
      - Lane 1 runs only inverse groups, and the mutant check starts every
        register at 1.
-   * - 104, ``ahb_registers``: a kernel access admitted while
+   * - 105, ``ahb_registers``: a kernel access admitted while
        ``core_reset`` is 1
      - ``ahb_registers_tb``, case "core reset seen while stopped is still
        high", in which the ERROR comes after one wait state
      - Between ``core_reset`` crossing and ``stopped`` falling, for a cycle
        or two, the access is queued and then refused. No bench access falls
        in that window.
-   * - 105, ``detect_accumulate``: the clock gate of stage 4 always enabled
+   * - 106, ``detect_accumulate``: the clock gate of stage 4 always enabled
      - proved invisible where stage 5 reads stage 4, with ``test_mode`` low,
-       17 s, see below
+       15 s, see below. The proof at the ports is undecided.
      - Stage 5 reads stage 4 only after a load that ``active[3]`` allowed,
        so the extra loads are never read.
 
-Mutant 105 is a power-saving enable whose extra loads nothing reads. Its
-proof (``make check-survivor-105-proof-l3``) compares a probe instead of the
+Mutant 106 is a power-saving enable whose extra loads nothing reads. Its
+proof (``make check-survivor-106-proof-l3``) compares a probe instead of the
 ports. ``tests/mutants/stage_four_probe.py`` adds the probe to both copies of
 ``rtl/detect_accumulate.sv``. It shows ``active[4]`` and, while that is high,
 every pair product of stage 4. Stage 5 is the only reader of those registers, and it
@@ -1225,12 +1375,22 @@ at one lane. The two copies' stage 4 registers differ wherever ``active[4]``
 is low, so signal correspondence cannot merge them, and the 2,790 registers
 left at one lane (6,182 at three) are too many for PDR.
 
+What is not checked
+~~~~~~~~~~~~~~~~~~~
+
 The sign-off gate-level runs were not made at three lanes for this section,
 and the scan shift and reset simulations are reported in the Test document.
 Coverage cannot show which branches lane 2 reached, because the command
-counts the three lane instances as one module. The bench never holds the
-datapath during an inverse round, so the hold logic of lanes 1 and 2 and of
-the detect pipeline is checked only by the unit testbenches.
+counts the three lane instances as one module. The bench never stalls the
+datapath at the port during an inverse round, so the stall logic of lanes 1
+and 2 and of the detect pipeline is checked only by the unit testbenches.
+The lane hold is checked only by ``core_tb``. The bench sees it through the
+images and the tile period alone, which a hold up to about 240 cycles early
+leaves unchanged. ``core_tb`` never resets the core while a lane is held, so
+a hold across a core reset is checked only through the bench's
+``core_reset`` run, bit-exact. The release of the hold at the end of a tile
+is checked within a window, not at a cycle. The proof at the ports of
+mutant 106 stays undecided.
 
 Limits
 ------
