@@ -287,7 +287,7 @@ module core_tb #(
         end
         hold_cycles[lane] += int'(held[lane]);
 
-        // Once the last tile's last beat leaves, no tile runs
+        // Fail a hold that outlasts the last tile
         if (tail && held[lane] && image_out_valid && image_out_ready && image_beat % IMAGE_BEATS == IMAGE_BEATS - 1) begin
           $error("lane %0d still held after the last tile left", lane);
           hold_failures++;
