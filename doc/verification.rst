@@ -1179,6 +1179,8 @@ mutants of ``tests/mutants/mutate.py``:
        2)
    * - ``hold_early``, set one cycle early
      - the hold comparison, 10 errors
+   * - ``hold_count_stall``, the count run on through port stalls
+     - the hold comparison (20 errors in ``random_6``, none in ``edge``)
    * - ``hold_drain``, set 100 cycles after the round starts
      - held while the FFT output is valid (16,792 errors). The images stay
        bit-exact.
@@ -1269,7 +1271,7 @@ reported not applicable.
    * - ``tests/unit/core/run.sh``
      - 19 passed, 0 failed, 46 s
    * - ``tests/mutants/run.sh``
-     - 48 passed, 0 failed, 70 s
+     - 50 passed, 0 failed, 81 s
    * - ``make check-mutant-proofs``
      - passed, 105 s, the two-lane proofs of mutants 98 and 100 and the
        command capture proof included
@@ -1389,7 +1391,10 @@ images and the tile period alone, which a hold up to about 240 cycles early
 leaves unchanged. ``core_tb`` never resets the core while a lane is held, so
 a hold across a core reset is checked only through the bench's
 ``core_reset`` run, bit-exact. The release of the hold at the end of a tile
-is checked within a window, not at a cycle. The proof at the ports of
+is checked within a window, not at a cycle. Port stalls fall only during the
+drain, so they meet a hold's count in a few cycles of the forward round (20
+in ``random_6``) and never in the cycle of a round start or of the hold's
+rise, even with ready high in only a tenth of the cycles. The proof at the ports of
 mutant 106 stays undecided.
 
 Limits

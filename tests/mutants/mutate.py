@@ -116,6 +116,10 @@ MUTANTS = {
         ("localparam logic [7:0] DRAIN = 8'd255;",
          "localparam logic [7:0] DRAIN = 8'd5;"),
     ]),
+    "hold_count_stall": ("sequencer.sv", [
+        ("        lane_hold <= lane_hold_next;\n        if (!stall) begin",
+         "        lane_hold <= lane_hold_next;\n        if (1'b1) begin"),
+    ]),
     "hold_kept": ("sequencer.sv", [
         ("          lane_hold_next = lane_hold & ~kernel_present;",
          "          lane_hold_next = lane_hold;"),
