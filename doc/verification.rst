@@ -1236,7 +1236,8 @@ Results
 ~~~~~~~
 
 These results come from the RTL of commit ``3de6b9a`` and the tests of
-commit ``dbe3a31``, on a machine busy with other jobs. The sign-off runs are
+commit ``cedb8dd``, on a machine busy with other jobs. The sign-off runs use
+only the bench, which these commits leave as it is. The sign-off runs are
 
 .. code-block:: sh
 
@@ -1273,7 +1274,7 @@ reported not applicable.
    * - ``tests/mutants/run.sh``
      - 50 passed, 0 failed, 81 s
    * - ``make check-mutant-proofs``
-     - passed, 105 s, the two-lane proofs of mutants 98 and 100 and the
+     - passed, 145 s, the two-lane proofs of mutants 98 and 100 and the
        command capture proof included
    * - kernel lane proof, three lanes
      - proved, 316 s
