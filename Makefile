@@ -151,7 +151,7 @@ $(FLOW_DIR)/stitch.odb: $(SUM_DIR)/stitch.sum
 	$(call run_stage,stitch)
 
 grt: $(FLOW_DIR)/grt.odb
-$(SUM_DIR)/grt.sum: flow/setup.tcl flow/checks.tcl flow/grt.tcl $(SDC) $(FLOW_DIR)/stitch.def FORCE
+$(SUM_DIR)/grt.sum: flow/setup.tcl flow/checks.tcl flow/grt.tcl flow/level_$(TOP).tcl $(SDC) $(FLOW_DIR)/stitch.def FORCE
 	$(sum_inputs)
 $(FLOW_DIR)/grt.odb: export CORNERS = slow fast
 $(FLOW_DIR)/grt.odb: $(SUM_DIR)/grt.sum
@@ -165,7 +165,7 @@ $(FLOW_DIR)/route.odb: $(SUM_DIR)/route.sum
 	$(call run_stage,route)
 
 eco: $(FLOW_DIR)/eco.odb
-$(SUM_DIR)/eco.sum: flow/setup.tcl flow/checks.tcl flow/eco.tcl flow/level_$(TOP).tcl $(SDC) $(FLOW_DIR)/route.def FORCE
+$(SUM_DIR)/eco.sum: flow/setup.tcl flow/checks.tcl flow/eco.tcl flow/reset_gate.tcl flow/level_$(TOP).tcl $(SDC) $(FLOW_DIR)/route.def FORCE
 	$(sum_inputs)
 $(FLOW_DIR)/eco.odb: export CORNERS = slow fast
 $(FLOW_DIR)/eco.odb: export ECO_STAGE = eco

@@ -28,14 +28,26 @@ foreach inst [$block getInsts] {
     set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Repair setup to 30 ps, then hold with a margin of 5 ps
+# Repair setup and hold to the level's margins (30 ps and 5 ps at two lanes)
 # The margin is for the processor's flat timing, which read hold a few ps worse than the block
 # alone. Ends that meet it are left as they are. The last hold passes run one corner a session,
 # because the port delays count from a register that the constraints pick for the corners loaded,
 # and with both corners that register's arrival is not either corner's mean.
+source flow/level_$::env(TOP).tcl
 global_route -start_incremental
 if {"setup" in $::env(ECO_REPAIR)} {
-    repair_timing -setup -skip_pin_swap -setup_margin 30
+    if {[llength $reset_gate_outputs]} {
+        source flow/reset_gate.tcl
+    }
+
+    # Bound the level's reset-to-handshake paths more tightly for the repair alone
+    if {$reset_path_margin > 0} {
+        set_max_delay [expr {1000 - $reset_path_margin}] -ignore_clock_latency -from [get_ports rst_n]
+    }
+    repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+    if {$reset_path_margin > 0} {
+        read_sdc $::env(SDC)
+    }
 }
 if {"hold" in $::env(ECO_REPAIR)} {
     # Open the tile inputs' hold window 5 ps early for the repair alone
@@ -44,11 +56,10 @@ if {"hold" in $::env(ECO_REPAIR)} {
     set_input_delay {*}$::core_clock -min -5 $::tile_inputs
 
     # Add the level's hold uncertainty on registers whose paths sign-off reads worse
-    source flow/level_$::env(TOP).tcl
     foreach {pins extra} $hold_extra_uncertainty {
         set_clock_uncertainty -hold [expr {8 + $extra}] [get_pins -hierarchical $pins]
     }
-    repair_hold -hold_margin 5 -hold_missed_only
+    repair_hold -hold_margin $hold_margin -hold_missed_only
     read_sdc $::env(SDC)
 }
 

@@ -15,14 +15,23 @@ report_worst_slack -min
 
 # Repair limits, setup and hold on global-route wires at both corners
 # A small hold margin covers the changes of detailed routing, and the ECO stage pads the rest. Setup
-# is repaired to 30 ps, because the clock skew between gated branches moves the worst endpoints by
-# up to 20 ps from one layout to the next.
+# is repaired to the level's margin (30 ps at two lanes), because the clock skew between gated
+# branches moves the worst endpoints by up to 20 ps from one layout to the next.
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 30
+
+# Bound the level's reset-to-handshake paths more tightly for the repair alone
+source flow/level_$::env(TOP).tcl
+if {$reset_path_margin > 0} {
+    set_max_delay [expr {1000 - $reset_path_margin}] -ignore_clock_latency -from [get_ports rst_n]
+}
+repair_timing -setup -setup_margin $setup_margin
 repair_hold -hold_margin 3 -hold_missed_only
+if {$reset_path_margin > 0} {
+    read_sdc $::env(SDC)
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/grt_congestion.rpt

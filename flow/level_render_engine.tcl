@@ -42,5 +42,11 @@ set clock_max_skew 30
 # registers
 set sram_gate_levels 2
 
-# Add no hold uncertainty in the ECO's hold repair
+# Add no hold uncertainty in the ECO's hold repair, and repair hold to 5 ps and setup to 30 ps
 set hold_extra_uncertainty {}
+set hold_margin 5
+set setup_margin 30
+
+# Time the reset-to-handshake paths as sign-off does in the setup repairs
+set reset_path_margin 0
+set reset_gate_outputs {}

@@ -88,3 +88,25 @@ set sram_gate_levels 3
 # (+3.7 ps against +5.2 ps at FF), below the goal of +4 ps. A margin of 6 ps on every end met it
 # but took 604 hold cells.
 set hold_extra_uncertainty {{*u_kernel_multiplier.u_bank.write_data_q*/CLK} 2}
+
+# Repair hold to 7 ps in the ECO
+# Sign-off read the scan shift paths between neighbouring flops (QN straight to SI) up to 2.2 ps
+# worse than the flow at FF (+3.0 ps against +5.2 ps), below the goal of +4 ps.
+set hold_margin 7
+
+# Repair setup to 45 ps at global routing and in the ECO
+# Sign-off read five register paths of the FFT twiddle multipliers between +38.3 and +39.7 ps at SS,
+# below the goal of +40 ps, where the repair to 30 ps had left them.
+set setup_margin 45
+
+# Bound rst_n's paths to the stream handshakes 15 ps tighter in the setup repairs at global routing
+# and in the ECO
+# They start at the clock's mean arrival, which the larger tree puts later than at two lanes, and
+# sign-off read rst_n to image_out_valid at +33.8 ps at SS, below the goal of +40 ps, where the
+# flow's repair to 30 ps had left it.
+set reset_path_margin 15
+
+# Rebuild image_out_valid's gate in the ECO so that rst_n passes one NOR2 to the port buffer
+# The repairs only resized the OR4 of synthesis's INV(OR4(~rst_n, ...)), the slowest gate on the
+# path (41 to 47 ps at SS), and gained under 1 ps (flow/reset_gate.tcl).
+set reset_gate_outputs {image_out_valid}
