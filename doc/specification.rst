@@ -232,7 +232,9 @@ Kernel ``k`` lies in lane ``k % LANES`` as that lane's kernel ``k / LANES``.
 A kernel takes 64 words, so a bank holds four kernels at two lanes and three at
 three lanes.
 
-No single-port macro is asked for more than two accesses in any four cycles.
+No 256x128 macro is asked for more than two accesses in any four cycles. A
+tile buffer can take a write in every cycle while it fills, and it is read
+only once it holds a whole tile.
 Where a read and a write stream overlap (corner turn at a pass boundary, mask
 spectrum between the forward round and the first inverse round, accumulator
 read-modify-write), they use different cycles of the four-cycle slot.
