@@ -70,7 +70,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan power scan global place cts stitch grt route eco hold_fast hold_slow final gds views pictures
 .PHONY: check-place check-final check-hold-buffers signoff signoff-timing macro-libs clean-flow versions
-.PHONY: ci-flow ci-results ci-equiv ci-early ci-floorplan equiv equiv-final probe cell-breakdown power-table
+.PHONY: ci-flow ci-results ci-equiv ci-early ci-floorplan equiv equiv-final probe cell-breakdown power-table power-window
 .DELETE_ON_ERROR:
 
 all: gds
@@ -223,6 +223,31 @@ POWER_RUNS ?= release_1_0=build/release_1_0/signoff/render_engine $(RECORD)=buil
 POWER_OUT ?= doc/power$(DOC_SUFFIX).rst
 power-table: scripts/power_table.py
 	python3 scripts/power_table.py --limits signoff/$(TOP).limits.toml $(addprefix --run ,$(POWER_RUNS)) --out $(POWER_OUT)
+
+# Power over tiles 2 to 5 of the sustained run, from a netlist run and an extraction of its own,
+# against sign-off's power over the bench's steady window
+# POWER_SIGNOFF is a sign-off output folder of a whole run or of --only power. The sign-off folder is
+# checked first, so that a run that did not measure the window fails before the simulation. The
+# layout is not a prerequisite, so that the check never rebuilds it.
+POWER_SIGNOFF ?= build/signoff/$(TOP)
+POWER_WINDOW_DIR := $(FLOW_DIR)/power_window
+POWER_WINDOW_TOLERANCE ?= 0.03
+power-window:
+	python3 scripts/power_window.py signoff --signoff $(POWER_SIGNOFF) --layout $(FLOW_DIR)/final.def
+	$(MAKE) --no-print-directory $(POWER_WINDOW_DIR)/power.txt
+	python3 scripts/power_window.py compare --build $(POWER_WINDOW_DIR) --signoff $(POWER_SIGNOFF) --layout $(FLOW_DIR)/final.def \
+	    --limits signoff/$(TOP).limits.toml --tolerance $(POWER_WINDOW_TOLERANCE)
+
+$(POWER_WINDOW_DIR)/window.json: $(FLOW_DIR)/final.v $(DESIGN) $(RTL_FILES) $(wildcard rtl/sim/*.v tb/*.sv) \
+    scripts/power_window.py scripts/gate_netlist.py tools/gate_activity.sh tools/simulate.sh
+	python3 scripts/power_window.py activity --design $(DESIGN) --netlist $(FLOW_DIR)/final.v --build $(POWER_WINDOW_DIR)
+
+$(POWER_WINDOW_DIR)/power.txt: $(POWER_WINDOW_DIR)/window.json flow/power_window.tcl flow/setup.tcl $(FLOW_DIR)/final.spef \
+    $(MACRO_LIBS)
+	mkdir -p $(LOG_DIR) && CORNERS=typical WINDOW_DIR=$(POWER_WINDOW_DIR) \
+	    $(PNR_RUN) -log $(LOG_DIR)/power_window.log flow/power_window.tcl > /dev/null || \
+	    { tail -20 $(LOG_DIR)/power_window.log; exit 1; }
+	@grep -E "^(Total|Sequential|Combinational|Clock|Macro)" $@
 
 # Run a probe script in the flow's setting, on the stages of FLOW_DIR
 probe:
