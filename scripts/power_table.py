@@ -140,13 +140,50 @@ def trace_clocks(instances):
     return clock_cells, gate_loads, root_loads
 
 
-def gather(name, folder, macro_power):
+# Read the figures that the bench printed in the workload's run
+def read_bench_figures(path):
+    figures = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"^FIGURE (\w+) (\S+)$", line.strip())
+            if match:
+                figures[match.group(1)] = float(match.group(2))
+    return figures
+
+
+# Tell a whole-run measurement from one over the bench's steady window
+# A window gives the energy of one tile, the power times the tile period. A whole run averages in
+# the kernel load, when the datapath is idle, so it gives none.
+def measured_span(name, figures, bench, period_ns):
+    for key in ("tile_cycles", "steady_from_ns", "steady_to_ns"):
+        if key not in bench:
+            fail("%s: the workload's run printed no FIGURE %s" % (name, key))
+    length = figures["workload_ns"]
+    start = bench["steady_from_ns"]
+    end = bench["steady_to_ns"]
+    if abs(length - (end - start)) <= period_ns:
+        label = "steady window"
+        text = "%s to %s ns" % (format(int(round(start)), ","), format(int(round(end)), ","))
+        energy = figures["power_mw"] * bench["tile_cycles"] * period_ns / 1000.0
+    elif length > end:
+        label = "whole run"
+        text = "0 to %s ns" % format(int(round(length)), ",")
+        energy = None
+    else:
+        fail("%s: the power covers %.0f ns, neither the whole run nor the steady window" % (name, length))
+    print("power table: %s: %s, %s, %.3f mW" % (name, label, text, figures["power_mw"]))
+    return {"label": label, "text": text, "energy": energy}
+
+
+def gather(name, folder, macro_power, period_ns):
     report = json.load(open(os.path.join(folder, "report.json")))
     figures = report["figures"]
     for key in ("power_mw", "sequential_power_mw", "clock_power_mw", "combinational_power_mw",
-                "macro_power_mw", "leakage_power_mw"):
+                "macro_power_mw", "leakage_power_mw", "workload_ns"):
         if key not in figures:
             fail("%s: report.json gives no %s" % (name, key))
+    bench = read_bench_figures(os.path.join(folder, "activity", "run.log"))
+    span = measured_span(name, figures, bench, period_ns)
     cells, power = read_instances(os.path.join(folder, "power", "instances.tsv"))
     rates = read_activity(os.path.join(folder, "activity", "activity.tcl"))
     instances = read_netlist(os.path.join(folder, "layout", "final.v"))
@@ -201,7 +238,7 @@ def gather(name, folder, macro_power):
     traced = sum(row["registers"] for row in gates.values())
     if traced != register_count:
         fail("%s: %d registers, of which %d were reached from the clock ports" % (name, register_count, traced))
-    return {"figures": figures, "units": units, "gates": gates, "registers": register_count}
+    return {"figures": figures, "units": units, "gates": gates, "registers": register_count, "span": span}
 
 
 def table(rows, header):
@@ -217,12 +254,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", action="append", required=True, help="NAME=SIGNOFF_FOLDER")
     parser.add_argument("--limits", default="signoff/render_engine.limits.toml")
+    parser.add_argument("--design", default="design.json")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     # Read the specified macro power
     limits = tomllib.load(open(arguments.limits, "rb"))
     macro_power = limits["power"]["macro_mw"]
+    period_ns = json.load(open(arguments.design))["clocks"][0]["period_ns"]
 
     # Gather each run
     runs = []
@@ -230,7 +269,7 @@ def main():
         name, _, folder = item.partition("=")
         if not folder or not os.path.isdir(folder):
             fail("no sign-off folder for %s" % item)
-        runs.append((name, gather(name, folder, macro_power)))
+        runs.append((name, gather(name, folder, macro_power, period_ns)))
     names = [name for name, _ in runs]
 
     # Write the groups
@@ -239,8 +278,12 @@ def main():
     groups = [("registers", "sequential_power_mw"), ("clock network", "clock_power_mw"),
               ("combinational logic", "combinational_power_mw"), ("macros, as specified", "macro_power_mw"),
               ("total", "power_mw"), ("leakage, included above", "leakage_power_mw")]
-    rows = [[label] + ["%.2f" % data["figures"][key] for _, data in runs] for label, key in groups]
-    text.append(table(rows, ["group, mW"] + ["run ``%s``" % name for name in names]))
+    rows = [["measured over"] + [data["span"]["text"] for _, data in runs]]
+    rows += [[label] + ["%.2f" % data["figures"][key] for _, data in runs] for label, key in groups]
+    rows.append(["energy per tile, nJ"] + ["%.1f" % data["span"]["energy"] if data["span"]["energy"] else ""
+                                           for _, data in runs])
+    text.append(table(rows, ["group, mW"] + ["run ``%s``, %s" % (name, data["span"]["label"])
+                                             for name, data in runs]))
 
     # Write the units
     labels = []
@@ -257,8 +300,9 @@ def main():
             row += ["%.2f" % sum(unit.values()), "%.2f" % unit["registers"]]
         rows.append(row)
     header = ["unit, mW"]
-    for name in names:
-        header += ["``%s``, all" % name, "``%s``, registers" % name]
+    for name, data in runs:
+        header += ["``%s``, %s, all" % (name, data["span"]["label"]),
+                   "``%s``, %s, registers" % (name, data["span"]["label"])]
     text.append("")
     text.append(table(rows, header))
 
@@ -270,7 +314,7 @@ def main():
             rows.append([group.replace("*", "\\*"), row["gates"] or "", row["registers"], row["macros"] or "",
                          "%.1f%%" % (100.0 * share), "%.3f" % row["power"]])
         text.append("")
-        text.append("Clock gates of run ``%s`` (%d registers):" % (name, data["registers"]))
+        text.append("Clock gates of run ``%s``, %s (%d registers):" % (name, data["span"]["label"], data["registers"]))
         text.append("")
         text.append(table(rows, ["gates", "count", "registers behind", "macros behind", "edges passed",
                                  "register power, mW"]))
