@@ -220,7 +220,7 @@ cell-breakdown: $(FLOW_DIR)/final.def scripts/cell_breakdown.py
 # The folder is a sign-off output folder of a whole run or of --only power, such as
 # build/signoff/render_engine.
 POWER_RUNS ?= release_1_0=build/release_1_0/signoff/render_engine $(RECORD)=build/signoff/$(TOP)
-POWER_OUT ?= doc/power$(DOC_SUFFIX).rst
+POWER_OUT ?= doc/power_tables$(DOC_SUFFIX).rst
 power-table: scripts/power_table.py
 	python3 scripts/power_table.py --limits signoff/$(TOP).limits.toml $(addprefix --run ,$(POWER_RUNS)) --out $(POWER_OUT)
 

@@ -261,21 +261,31 @@ Power
 -----
 
 Sign-off's power check runs the bench's ``sustained`` run (seed 1) on the
-routed netlist, takes the activity of the whole run, and gives the power at
-TT in mode ``func``, with each 256x128 macro counted at 1.5 mW and each
-256x32 at 0.5 mW as specified. ``make power-table`` reads that report and
-writes the tables below: power by group and by unit, and for each clock gate
-the registers and macros behind it and the share of clock edges that it
-passes on the workload. Release 1.0 (record ``release_1_0``) is the baseline,
-release 1.1 (record ``release_1_1``) recovered the power, and release 1.2
-(record ``release_1_2``) is the current layout. To build the tables again you
-need a sign-off folder of each run, for the older releases from checkouts of
-``6a5c143`` and ``c6c28df``:
+routed netlist and gives the power at TT in mode ``func``, with each 256x128
+macro counted at 1.5 mW and each 256x32 at 0.5 mW as specified. It counts the
+activity over the steady window that the bench prints, from the completion of
+the first of six tiles to that of the last (``steady_from_ns`` to
+``steady_to_ns``, five tile periods), and the energy per tile is that power
+times the tile period. Releases 1.0 to 1.2 were signed off over the whole
+run.
+
+``make power-table`` reads sign-off's reports and writes the tables below
+(``doc/power_tables.rst``): power by group and by unit, and for
+each clock gate the registers and macros behind it and the share of clock
+edges that it passes on the workload. Each column names its run and whether
+it was measured over the whole run or over the steady window. Release 1.0
+(record ``release_1_0``) is the baseline, release 1.1 (record
+``release_1_1``) recovered the power, release 1.2 (record ``release_1_2``) is
+the current layout, and run ``power_window`` measured that layout over the
+window (record ``power_window``). To build the tables again you need a
+sign-off folder of each run, for the releases from checkouts of ``6a5c143``,
+``c6c28df`` and ``3d88f13``:
 
 .. code-block:: sh
 
-   make power-table RECORD=release_1_2 POWER_RUNS="release_1_0=OLD/build/signoff/render_engine \
-       release_1_1=PREVIOUS/build/signoff/render_engine release_1_2=build/signoff/render_engine"
+   make power-table POWER_RUNS="release_1_0=OLD/build/signoff/render_engine \
+       release_1_1=PREVIOUS/build/signoff/render_engine release_1_2=RELEASE/build/signoff/render_engine \
+       power_window=build/signoff/render_engine"
 
 .. include:: power.rst
 
@@ -324,8 +334,9 @@ read multiplexers of the rings add about 0.4 mW of combinational logic. The
 logic besides the macros fell from 24.70 to 11.40 mW, against release
 1.1's goal of 29.0 mW in all.
 
-Release 1.2 draws 21.38 mW, within the sign-off goal of 21.4 mW, release
-1.1's figure. Its netlist gave a new placement, on which the tree builder
+Over the whole run release 1.2 drew 21.38 mW, within release 1.1's 21.4 mW,
+and over the steady window it draws 23.69 mW, within the windowed goal of
+23.72 mW. Its netlist gave a new placement, on which the tree builder
 first drove half of the ungated leaves with BUFx12f and sized half of the
 clock gates to SLVT, for 22.17 mW. The flow now builds the leaves from BUFx8
 and bars SLVT clock gates (Clock tree, record ``closure_1_2``).
