@@ -327,9 +327,15 @@ tile-period limit changed.
        that, 283.3 nJ, which is 32.6 mW over the window at 8,697 cycles. The
        energy bound is a sign-off goal of the derivative's configuration, and
        its 9,000-cycle tile period is in its locked limits.
-     - Sign-off's power over the window at both levels; the cross-check run
-       ``power_window``, which sets the windowed figure against the energy
-       difference of sustained runs of two lengths.
+     - Sign-off's power over the window at both levels. ``make
+       power-window`` measures the window again apart from sign-off: it runs
+       the routed netlist in the four-state simulator at zero delay over tiles
+       2 to 5 of the sustained run, reads that activity with the flow's
+       extraction at TT, adds the specified macro power, and fails on a
+       difference over 3% from sign-off's figure or on a sign-off run that did
+       not measure the window. On release 1.2's layout it gave 24.26 mW
+       against 23.69 mW, +2.4% (record ``power_window``). It has been run at
+       two lanes only.
    * - R12
      - medium
      - At three lanes a third band of upright 84 um macros needs a core about

@@ -269,3 +269,14 @@ is in this folder, named in the first column.
      - none
      - 0
      - 57.3%
+   * - ``power_window``
+     - release 1.2's layout (``3d88f13``)
+     - sign-off power only, over the steady window and over the whole run,
+       and ``make power-window``
+     - 51,718 placed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
