@@ -334,8 +334,8 @@ tile-period limit changed.
        extraction at TT, adds the specified macro power, and fails on a
        difference over 3% from sign-off's figure or on a sign-off run that did
        not measure the window. On release 1.2's layout it gave 24.26 mW
-       against 23.69 mW, +2.4% (record ``power_window``). It has been run at
-       two lanes only.
+       against 23.69 mW, +2.4% (record ``power_window``). At three lanes it
+       has passed only on a layout with uncommitted flow settings (+2.5%).
    * - R12
      - medium
      - At three lanes a third band of upright 84 um macros needs a core about

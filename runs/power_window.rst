@@ -172,6 +172,26 @@ A missing sign-off folder, a power report with a row cut short, an
 annotation report with an unknown line, a missing power report and a
 sign-off folder that read another DEF each failed the same way.
 
+Three-lane level
+----------------
+
+The target takes the level from ``TOP``. It was run at three lanes on a
+layout from a build folder of the current RTL whose clock tree and ECO
+settings (``flow/level_render_engine_l3.tcl``, ``flow/eco.tcl``) are not
+committed, so the figures below stand for no recorded layout and only show
+that the check works at that level (run ``power_window_l3``). Sign-off's power
+check over the window took 24:00 of wall time, and the target's simulation
+and power steps 17:43 beside it, 17.3 minutes of that in the netlist run,
+with at most 3.2 GB in one process::
+
+    PASS  power        4 of 4 items passed, 1434 s
+            note: activity is counted from 68251 to 111732 ns of the run's 111957
+    figures: power_mw=31.071
+    power window: 324241 of 324241 pins take their activity from the window
+      macros, as specified     13.000 mW (2 fakeram7_256x32, 8 fakeram_256x128)
+      total                    31.831 mW
+    PASS power window: 31.831 mW over tiles 2 to 5, sign-off 31.071 mW, difference +2.45% (at most 3.0%)
+
 Goals
 -----
 
@@ -196,7 +216,8 @@ What was not checked
   columns of the power tables are carried over from the committed tables. The
   whole run of both is taken to last 125,000 ns, since the bench and the tile
   period (10,871 cycles) are the same.
-- ``make power-window`` has not been run on a recorded three-lane layout.
+- ``make power-window`` has not been run on a recorded three-lane layout,
+  and the three-lane difference was not split into its causes.
 - Only the power check ran. The goals check, the IR drop at the higher
   windowed power (0.71% over the whole run) and the record of the other
   figures wait for the next full sign-off.
