@@ -369,6 +369,23 @@ tile-period limit changed.
        code, and at two lanes the multiplexer is unchanged.
      - The equivalence of the derivative's netlists with the RTL's x kept;
        the two-lane synthesized netlist equal to release 1.2's.
+   * - R14
+     - medium
+     - Lanes with no work kept running at three lanes: lanes 1 and 2 through
+       the forward round and lane 2 through the last inverse round, where it
+       has no kernel. Their clock and register power put the derivative's
+       energy per tile at 34.006 mW x 8,697 ns = 295.8 nJ over the steady
+       window (run ``l3_skew_20``), 4.4% over the goal of 283.3 nJ.
+     - The sequencer holds such a lane through the image port's registered
+       stall copies, 255 cycles after the round starts and until the next
+       round that has its kernel, and neither the mask spectrum nor a pass-2
+       start reaches it (Specification, Three-lane derivative, Schedule). At
+       two lanes no lane is held. The energy fell to 31.071 mW x 8,697 ns =
+       270.2 nJ (run ``l3_lane_hold``), with the tile period and output
+       unchanged.
+     - All ten runs of the derivative's bench, bit-exact; the three-lane core
+       unit test's checks of the hold; sign-off's power over the window and
+       the energy goal.
 
 The review also checked these and found them sound: the kernel placement
 (lanes 0 and 1 bank kernels 0, 3 and 6 and 1, 4 and 7, lane 2 banks 2 and 5);
