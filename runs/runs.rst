@@ -280,3 +280,75 @@ is in this folder, named in the first column.
      - 
      - 
      - 
+   * - ``l3_first_layout``
+     - ``3425018``, run ``l3_base``
+     - derivative routed, sign-off timing only
+     - 68,254 synthesized
+     - +45.2
+     - 0
+     - +3.5
+     - none
+     - 0 (router)
+     - 
+   * - ``l3_first_layout``
+     - run ``l3_skew_20``
+     - derivative routed, sign-off timing and power only
+     - 73,803 placed
+     - +42.5
+     - 0
+     - +3.7
+     - none
+     - 0 (router)
+     - 
+   * - ``l3_lane_hold``
+     - ``3de6b9a``, run ``l3_lane_hold``
+     - derivative routed, sign-off timing and power only
+     - 68,202 synthesized
+     - +33.8
+     - 0
+     - +3.0
+     - none
+     - 0 (router)
+     - 
+   * - ``l3_lane_hold``
+     - run ``l3_reset_gate``
+     - derivative routed, sign-off timing and power only
+     - 68,202 synthesized
+     - +38.3
+     - 0
+     - +5.6
+     - none
+     - 0 (router)
+     - 
+   * - ``l3_lane_hold``
+     - ``25240c4``, run ``l3_setup_45``
+     - derivative routed, sign-off timing and power only
+     - 68,202 synthesized
+     - +49.6
+     - 0
+     - +5.3
+     - none
+     - 0 (router)
+     - 
+   * - ``release_1_3``
+     - ``95014cb``, ``render_engine``
+     - clean checkout to GDS, views and full sign-off with ``--record``,
+       ``SIGNOFF PASS``; DEF equal to release 1.2's
+     - 51,718 placed
+     - +56.1
+     - 0
+     - +4.4
+     - none
+     - 0
+     - 57.3%
+   * - ``release_1_3``
+     - ``95014cb``, ``render_engine_l3``
+     - clean checkout to GDS, views and full sign-off with ``--record``,
+       ``SIGNOFF PASS``
+     - 73,609 placed
+     - +49.6
+     - 0
+     - +5.3
+     - none
+     - 0
+     - 57.8%

@@ -16,3 +16,21 @@ render_engine,setup_slack_ns,0.056127
 render_engine,synth_cells,47775
 render_engine,timed_endpoints,63900
 render_engine,wire_length_um,394538
+render_engine_l3,bench_steady_from_ns,68251
+render_engine_l3,bench_steady_to_ns,111732
+render_engine_l3,bench_tile_cycles,8697
+render_engine_l3,cell_area_um2,14060.5
+render_engine_l3,core_area_um2,45312.8
+render_engine_l3,die_area_um2,48108.4
+render_engine_l3,die_aspect_ratio,1.0209
+render_engine_l3,energy_per_tile_nj,268.208
+render_engine_l3,excepted_endpoints,980
+render_engine_l3,exceptions,16
+render_engine_l3,hold_slack_ns,0.005319
+render_engine_l3,max_delays_ns,1
+render_engine_l3,period_ns,1
+render_engine_l3,power_mw,30.8391
+render_engine_l3,setup_slack_ns,0.049564
+render_engine_l3,synth_cells,68192
+render_engine_l3,timed_endpoints,90462
+render_engine_l3,wire_length_um,577579
