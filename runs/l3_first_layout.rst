@@ -108,6 +108,8 @@ gated branches closer and kept the SRAM lead, for 244 more clock buffers.
 
 On ``l3_skew_20`` sign-off read hold at FF as +3.7 ps, on a kernel bank's
 read-merge-write path (``read_data[110]`` to ``write_data_q[110]``), where
-the flow's extraction read +5.2 ps. The derivative's last hold pass at FF
-therefore pads to 6 ps instead of 5. The release run's figures are in record
-``release_1_3``.
+the flow's extraction read +5.2 ps. A pad of 6 ps on every end met it but
+took 604 hold cells, so the derivative's ECO gave the kernel banks' write-data
+registers 2 ps more hold uncertainty instead (579 hold cells). The lane hold
+and the margins that followed are in record ``l3_lane_hold``, and the release
+run's figures in record ``release_1_3``.
