@@ -8,4 +8,6 @@ set -eu
 list=$1
 top=$2
 shift 2
-exec poppy sim -f "$list" --top "$top" "$@"
+# Pin the simulator's threads, so that a run takes the same share of the
+# machine beside the other check streams
+exec poppy sim --threads 2 --build-threads 2 -f "$list" --top "$top" "$@"
