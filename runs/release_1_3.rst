@@ -101,7 +101,7 @@ estimates, as is every slack of a path through a macro.
    * - hold at SS, TT and FF (ps)
      - +13.6, +9.6, +4.4
      - +17.3, +11.5, +5.3
-   * - mean clock arrival on ``clk``, SS and FF (ps)
+   * - clock arrival on ``clk`` in sign-off's report, SS and FF (ps)
      - 260.0, 157.0
      - 308.9, 187.2
    * - power over the steady window
