@@ -294,7 +294,8 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/image.tcl
 	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_SMALL=$(FLOW_DIR)/final_small.png IMAGE_LAYERS="M2 M3 M4 M5 M6 M7" \
 	    $(IMAGE_RUN) flow/image.tcl
 $(FLOW_DIR)/grt_congestion.png: $(FLOW_DIR)/grt.def flow/congestion.tcl
-	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_CSV=$(FLOW_DIR)/grt_congestion.csv $(IMAGE_RUN) flow/congestion.tcl
+	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_CSV=$(FLOW_DIR)/grt_congestion.csv IMAGE_SMALL=$(FLOW_DIR)/grt_congestion_small.png \
+	    $(IMAGE_RUN) flow/congestion.tcl
 
 # Sign-off of the whole block from its sources, with the project's own checks
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.

@@ -20,3 +20,8 @@ lappend options -display_option {{Heat Maps/Routing Congestion} true} -display_o
 save_image -resolution 0.1 {*}$options $::env(IMAGE_PNG)
 gui::dump_heatmap Routing $::env(IMAGE_CSV)
 save_image -resolution 0.1 {*}$options $::env(IMAGE_PNG)
+
+# Save a small copy for the documents
+if {[info exists ::env(IMAGE_SMALL)]} {
+    save_image -width 600 {*}$options $::env(IMAGE_SMALL)
+}
