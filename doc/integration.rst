@@ -567,10 +567,11 @@ files listed under Hand-off views, named ``render_engine_l3`` instead of
 so on), in ``build/flow_l3/views``.
 ``make TOP=render_engine_l3 views-self-test`` runs the same checks on bad
 inputs, and ``make TOP=render_engine_l3 integration-tables`` writes the
-generated tables of this section. On the derivative's release layout (record ``release_1_3``)
-the abstract and the GDS agree on the outline and all 246 pins, every
-Liberty arc lies within 0.6 ps of the routed timing, and both self-tests fail
-on their bad inputs as they must.
+generated tables of this section. On the derivative's release layout (record
+``release_1_3``) the abstract and the GDS agree on the outline and all 246
+pins, and every Liberty arc lies within 0.5 ps of the routed timing. Both
+self-tests, run on a copy of that release build, fail on their bad inputs as
+they must.
 
 Against the two-lane block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -596,7 +597,7 @@ those of record ``release_1_3``, unless a run is named.
    * - M7 stripes kept free
      - 16, the first at x = 0
      - 18, the first at x = 4.288 um
-   * - M9 straps
+   * - M9 straps, 1.6 um on a pitch of 21.6 um
      - 9 for each net
      - 10 for each net
    * - tile period, output always ready
@@ -604,16 +605,22 @@ those of record ``release_1_3``, unless a run is named.
      - 8,697 cycles (at most 9,000)
    * - power over the steady window, TT
      - 23.69 mW (run ``power_window``), *estimate*
-     - 34.01 mW (run ``l3_skew_20``), *estimate*
+     - 30.84 mW, *estimate*
    * - energy per tile
      - 257.5 nJ
-     - 295.8 nJ
+     - 268.2 nJ
+   * - static IR drop in the block over the steady window, VDD and VSS
+     - 0.57% and 0.75% (record ``release_1_3``), against a share of 1.5%
+     - 0.68% and 0.70%, against a share of 1.5%
    * - mean clock insertion on ``clk``, SS and FF
      - 244.96 ps and 149.31 ps
-     - 267.04 ps and 170.98 ps
+     - 287.00 ps and 176.37 ps
+   * - boundary arcs, Liberty against routed timing
+     - within 0.6 ps
+     - within 0.5 ps
    * - scan chains on ``clk`` and ``hclk``
      - six of 2,151, one of 2,149 and one of 272 flip-flops
-     - six of 3,069, one of 3,066 and one of 272 flip-flops
+     - six of 3,071, one of 3,068 and one of 272 flip-flops
 
 Power is sign-off's power at TT in mode ``func`` over the steady window of
 the sustained run, from the bench's ``steady_from_ns`` to ``steady_to_ns``,
@@ -621,13 +628,13 @@ with each 256x128 macro counted at 1.5 mW and each 256x32 at 0.5 mW. The
 window leaves out the kernel load at the start of the run, while the datapath
 is idle, so the two-lane figure is higher than the 21.38 mW over the whole
 run given under Power. The two-lane figure was measured on release 1.2's
-layout. The derivative's was measured on the layout of run ``l3_skew_20``
-(record ``l3_first_layout``), which differs from the release layout only in
-its last hold repair (577 hold cells against 579). Energy per tile is the
-power times the tile period at 1 ns a cycle. The derivative's 295.8 nJ
-misses its goal of 283.3 nJ (1.10 times the two-lane block's) by 4.4%.
-Budget the processor's power with these figures, because the Liberty views
-hold no power.
+layout, and the derivative's on its release layout, in which the lanes that
+have no work in a round are held (Design review, R14). Energy per tile is the
+power times the tile period at 1 ns a cycle. The derivative's 268.2 nJ is
+1.04 times the two-lane block's 257.5 nJ, within its goal of 283.3 nJ (1.10
+times). The two-lane block's IR drop over the window was measured by the
+release 1.3 sign-off of its unchanged layout. Budget the processor's power
+with these figures, because the Liberty views hold no power.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -677,14 +684,30 @@ the steady window and 13 mW of macros (eight 256x128 at 1.5 mW and two
 the nearest M9 strap of its rail and feeding it at the middle and both ends
 of its pad. On this die that gives 48 feed points for each rail. The check's
 own limit is the specification's 3% for the whole path, so a drop that passes
-it must still be held to the block's share of 1.5%. This document gives no
-IR drop of the derivative yet. Its figure comes from the derivative's release
-sign-off run.
+it must still be held to the block's share of 1.5%. The derivative stays
+within that share on both rails (record ``release_1_3``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - drop in the block
+     - share of the block
+   * - VDD
+     - 4.75 mV (0.68%)
+     - 1.5%
+   * - VSS
+     - 4.87 mV (0.70%)
+     - 1.5%
+
+As for the two-lane block, the drops rest on the assumed bumps. With your
+bump map in the ``[power]`` sources of the derivative's sign-off
+configuration, sign-off gives them again.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-The insertion is measured as for the two-lane block, at 21,493 registers on
+The insertion is measured as for the two-lane block, at 21,507 registers on
 ``clk``, the ten SRAM macros among them, and 274 on ``hclk`` (record
 ``release_1_3``):
 
@@ -692,14 +715,15 @@ The insertion is measured as for the two-lane block, at 21,493 registers on
    :start-after: .. part clocks
    :end-before: .. end clocks
 
-The earliest arrivals are at the ten SRAM macros, from 178 to 193 ps at SS,
+The earliest arrivals are at the ten SRAM macros, from 162 to 214 ps at SS,
 whose clock gates hang three levels up the tree, one more than at two lanes
-(Implementation document, Three-lane derivative). The latest are at lane 2's
-FFT. The mean arrival on ``clk`` is about 22 ps later than the two-lane
-block's at both corners. Balance your tree so that the edge reaches the
-derivative's ``clk`` pin about 267 ps at SS and 171 ps at FF before it
+(Implementation document, Three-lane derivative). The latest at SS are in
+lane 0's FFT. The mean arrival on ``clk`` is about 42 ps later than the two-lane
+block's at SS and 27 ps later at FF, and on ``hclk`` it is within 1.5 ps of
+the two-lane block's. Balance your tree so that the edge reaches the
+derivative's ``clk`` pin about 287 ps at SS and 176 ps at FF before it
 reaches the rasterizer's and the comparator's registers, and its ``hclk`` pin
-about 75 ps at SS and 47 ps at FF before the AHB-Lite master's. The Liberty
+about 64 ps at SS and 39 ps at FF before the AHB-Lite master's. The Liberty
 views give the insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs, as for the two-lane block.
 
@@ -715,7 +739,7 @@ described under Liberty views against the routed timing (record
    :end-before: .. end arcs
 
 Against the two-lane block, the arcs of the worst pin of each group differ by
-up to 24 ps (records ``release_1_2`` and ``release_1_3``, the views' arc
+up to 37 ps (records ``release_1_2`` and ``release_1_3``, the views' arc
 tables, ps):
 
 .. list-table::
@@ -730,65 +754,67 @@ tables, ps):
    * - ``image_out_data``
      - clock to output, max
      - 604.23
-     - 593.29
+     - 608.69
      - 354.74
-     - 372.52
+     - 359.29
    * - ``image_out_data``
      - clock to output, min
      - 342.26
-     - 342.42
+     - 363.36
      - 202.15
-     - 208.09
+     - 213.33
    * - ``tile_in_data``
      - setup
      - -43.32
-     - -64.37
+     - -80.56
      - -44.54
-     - -62.24
+     - -72.26
    * - ``tile_in_data``
      - hold
      - 197.80
-     - 213.69
+     - 233.99
      - 122.64
-     - 143.15
+     - 146.47
    * - ``ahb_rdata``
      - clock to output, max
      - 250.77
-     - 265.98
+     - 252.57
      - 131.24
-     - 140.48
+     - 132.24
    * - ``ahb_rdata``
      - clock to output, min
      - 174.72
-     - 190.83
+     - 182.96
      - 97.20
-     - 106.56
+     - 101.16
    * - ``ahb_addr``
      - setup
      - 498.25
-     - 474.08
+     - 513.81
      - 270.06
-     - 252.13
+     - 271.35
    * - ``ahb_addr``
      - hold
      - 27.39
-     - 37.86
+     - 28.19
      - 22.64
-     - 30.39
+     - 21.24
 
-Most of the difference is the later tree. Counted from the edge at the clock
-port, the tile inputs may arrive 18 to 21 ps later and must hold 16 to 21 ps
-longer, and the AHB-Lite arcs move by 8 to 24 ps the same way. Only the
-longest clock-to-output of ``image_out_data`` at SS is shorter, by 11 ps. The
-layout's own timing at the end of the flow, with the same port budgets
-counted from the mean arrival, has no negative setup or hold slack at SS or
-FF. Time the processor with the derivative's own views.
+Most of the difference is the later tree on ``clk``. Counted from the edge at
+the clock port, the tile inputs may arrive 28 to 37 ps later and must hold 24
+to 36 ps longer, and ``image_out_data`` changes 4 to 21 ps later. The
+``hclk`` tree has nearly the two-lane block's insertion, so the AHB-Lite
+arcs move by at most 16 ps, most on the setup of ``ahb_addr`` at SS. Only
+the hold of ``ahb_addr`` at FF is shorter, by 1.4 ps. The layout's own
+timing at the end of the flow, with the same port budgets counted from the
+mean arrival, has no negative setup or hold slack at SS or FF. Time the
+processor with the derivative's own views.
 
 Scan
 ~~~~
 
 The chains keep their ports, clocks and scan enables. Chains 0 to 5 hold
-3,069 flip-flops each and chain 6 holds 3,066, all on ``clk``, and chain 7
+3,071 flip-flops each and chain 6 holds 3,068, all on ``clk``, and chain 7
 holds 272 on ``hclk``. Chain 6 has an even length, so unlike the others it
 does not invert what it shifts.
 
