@@ -386,7 +386,9 @@ registers at two lanes. The routed layout holds 73,803 placed cells with the
 clock tree, repairs and port buffers, and 7,044 taps and end caps (record
 ``l3_first_layout``). That is within 2% of the planned 75,000 placed cells, so
 the planned size stands. The figure of 75,346 cells that the plan quotes came
-from the RTL before the power changes of release 1.1.
+from the RTL before the power changes of release 1.1. The RTL of release 1.3,
+with the lane hold, synthesizes to 68,192 cells, and its routed layout holds
+73,609 placed cells and 7,044 taps and end caps (record ``release_1_3``).
 
 Outline
 ~~~~~~~
@@ -503,6 +505,58 @@ block has 30, balances those branches more closely and leaves 577 hold cells,
 within the derivative's limit of 600, for 1,401 clock buffers against 1,157.
 Moving the late gates themselves up the tree took 1,716 (record
 ``l3_first_layout``).
+
+The lane hold (Design review, R14) changed the netlist. With the same tree
+settings the release layout holds 318 hold cells and 1,274 clock tree
+buffers. The hold cells fall into these classes of endpoint, counted at FF on
+the flow's extraction (record ``release_1_3``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - hold cells
+     - endpoints
+   * - SRAM input
+     - 19
+     - 10
+   * - other register
+     - 88
+     - 87
+   * - port
+     - 84
+     - 68
+   * - scan shift
+     - 127
+     - 99
+   * - total
+     - 318
+     - 264
+
+The derivative's sign-off goals ask for 40 ps of setup slack at SS and 4 ps
+of hold slack, and sign-off reads some of its paths a few ps worse than the
+flow does, so its repairs keep wider margins than the two-lane block's. Setup
+is repaired to 45 ps at global routing and in the ECO, because the repair to
+30 ps left five paths into the FFT twiddle multipliers below 40 ps. Hold is
+repaired to 7 ps in every ECO pass, with 2 ps more hold uncertainty at the
+kernel banks' write-data registers, because sign-off read the scan shift
+paths between neighbouring flops up to 2.2 ps worse than the flow, and the
+banks' read-merge-write path 1.5 ps worse (records ``l3_first_layout`` and
+``l3_lane_hold``).
+
+The path from ``rst_n`` to ``image_out_valid`` starts at the clock's mean
+arrival, which the larger tree puts later than at two lanes. The setup
+repairs therefore bound ``rst_n``'s paths 15 ps tighter, and the ECO rebuilds
+the gate that synthesis builds at ``image_out_valid``, INV(OR4(~rst_n, ...)),
+as NOR2(~rst_n, OR3(...)). That leaves one NOR2 between the reset's inverter
+and the port buffer, where the repairs had only resized the OR4 (record
+``l3_lane_hold``). These settings are the derivative's own, and the two-lane
+block's final DEF stays equal to release 1.2's.
+
+At sign-off the worst setup slack is +49.6 ps at SS, from an eigenvalue
+register of detect and accumulate to one of its lane 0 products, and
+``rst_n`` reaches ``image_out_valid`` with +60.9 ps. The worst hold slack is
++5.3 ps at FF, on a scan path in lane 0's FFT (record ``release_1_3``).
 
 Layout pictures
 ~~~~~~~~~~~~~~~
