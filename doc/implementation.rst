@@ -568,11 +568,11 @@ Layout pictures
 The placed cells of the derivative coloured by unit, without the wires (record
 ``release_1_3``, ``make TOP=render_engine_l3 unit-picture``). The tile
 buffers and the mask spectrum stand on the west edge, lane 0 fills the
-north-west and lane 1 the south. Lane 2 lies in the band between its two
-macros on the centre line and reaches north between lane 0's macro columns
-and into the north-east corner. Detect and accumulate lies west of the accumulator,
-with the output stage beside it, and the control logic at the centre of the
-south edge.
+north-west and the north-east corner, and lane 1 the south. Lane 2 lies in
+the band between its two macros on the centre line and reaches north between
+lane 0's macro columns, with a small group beside the lower tile buffer.
+Detect and accumulate lies west of the accumulator, with the output stage
+beside it, and the control logic at the centre of the south edge.
 
 .. image:: layout_l3.png
    :width: 500
@@ -582,6 +582,19 @@ The routed derivative with the wires of M2 to M7 (record ``release_1_3``,
 ``make TOP=render_engine_l3 pictures``). The pins line the west, east and
 south edges, and the 18 M7 stripes kept free for the processor's buses run
 from south to north across the whole die.
+
+.. image:: congestion_l3.png
+   :width: 500
+   :alt: Routing congestion of the three-lane derivative after global routing
+
+The use of the routing resources in each routing cell of the derivative,
+from a global route of the layout that the flow's global routing stage
+leaves (record ``release_1_3``, ``make TOP=render_engine_l3 pictures``). The
+macros block the lower layers and show at the top of the scale. The flow's
+first global routes were 2,222 tracks short on 1,766 gcell edges, and its
+routes after repair had no overflow. The tightest spot, at (60.4, 75.2) um
+in the multiplier band west of lane 2's kernel bank, was at 113% of what
+detailed routing can fill, and 0.1% of the die was above 100%.
 
 Power
 ~~~~~
