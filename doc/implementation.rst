@@ -599,10 +599,35 @@ detailed routing can fill, and 0.1% of the die was above 100%.
 Power
 ~~~~~
 
-Sign-off's power over the steady window of the sustained run is the power
-document's subject. At three lanes the window spans five tile periods of
-8,697 cycles, and the energy per tile is the windowed power times that
-period.
+Sign-off measures the derivative's power as it does the two-lane block's,
+over the steady window of the sustained run, which at three lanes spans five
+tile periods of 8,697 cycles (68,251 to 111,732 ns). The energy per tile is
+the windowed power times that period. The first layout drew 34.01 mW, or
+295.8 nJ a tile against the goal of 283.3 nJ, because lanes 1 and 2 ran
+through the forward round with no work and lane 2 through the last inverse
+round with no kernel (run ``l3_skew_20``). The sequencer now holds such a
+lane from 255 cycles after the round starts (Design review, R14). The
+release layout draws 30.84 mW, so a tile takes 30.84 mW x 8,697 ns =
+268.2 nJ, 1.04 times the two-lane block's 257.5 nJ (record
+``release_1_3``).
+
+The hold shows in the clock gates. The FFT stage gates pass 78.8% of the
+edges, where at two lanes they pass every edge, and lane 2's FFT draws
+1.21 mW against 2.04 and 1.58 mW in lanes 0 and 1. The clock tree buffers
+draw 6.05 mW against 4.16 mW at two lanes, for the larger tree. The macros'
+13.0 mW are the specified figures, so every figure here is an estimate.
+
+``make TOP=render_engine_l3 power-window`` measured the same layout again
+over tiles 2 to 5 and gave 31.59 mW, +2.43% from sign-off's figure, within
+its 3% (record ``power_window``). The tables below split sign-off's figure by
+group, by unit and by clock gate. They are written from the sign-off folder
+of the release run:
+
+.. code-block:: sh
+
+   make TOP=render_engine_l3 power-table POWER_RUNS=release_1_3=build/signoff/render_engine_l3
+
+.. include:: power_tables_l3.rst
 
 Hierarchy
 ---------
