@@ -334,8 +334,10 @@ tile-period limit changed.
        extraction at TT, adds the specified macro power, and fails on a
        difference over 3% from sign-off's figure or on a sign-off run that did
        not measure the window. On release 1.2's layout it gave 24.26 mW
-       against 23.69 mW, +2.4% (record ``power_window``). At three lanes it
-       has passed only on a layout with uncommitted flow settings (+2.5%).
+       against 23.69 mW, +2.4%, and on the derivative's release layout
+       (record ``release_1_3``) 31.59 mW against 30.84 mW, +2.4% (record
+       ``power_window``). On that layout sign-off's energy goal passes at
+       268.2 nJ against 283.3 nJ.
    * - R12
      - medium
      - At three lanes a third band of upright 84 um macros needs a core about

@@ -175,22 +175,62 @@ sign-off folder that read another DEF each failed the same way.
 Three-lane level
 ----------------
 
-The target takes the level from ``TOP``. It was run at three lanes on a
-layout from a build folder of the current RTL whose clock tree and ECO
-settings (``flow/level_render_engine_l3.tcl``, ``flow/eco.tcl``) are not
-committed, so the figures below stand for no recorded layout and only show
-that the check works at that level (run ``power_window_l3``). Sign-off's power
-check over the window took 24:00 of wall time, and the target's simulation
-and power steps 17:43 beside it, 17.3 minutes of that in the netlist run,
-with at most 3.2 GB in one process::
+The target takes the level from ``TOP``. It was run at three lanes on the
+derivative's release layout (record ``release_1_3``), in a copy of that
+run's build folder, against the release run's own sign-off folder, at 4
+threads::
 
-    PASS  power        4 of 4 items passed, 1434 s
-            note: activity is counted from 68251 to 111732 ns of the run's 111957
-    figures: power_mw=31.071
-    power window: 324241 of 324241 pins take their activity from the window
+    make power-window TOP=render_engine_l3 THREADS=4 POWER_SIGNOFF=build/signoff/render_engine_l3
+
+The sign-off folder is the target's default, given here by name. The
+netlist ran every tile at the RTL run's cycle with no error::
+
+    power window: sign-off measured the steady window, 68251 to 111732 ns
+      6 tiles done at cycles 68250, 76947, 85643, 94339, 103035, 111731
+    power window: tiles 2 to 5, 85643.5 to 111731.5 ns, 26088 cycles
+        gate_activity: stopped at 111731500 ps with no error
+    power window: 324592 of 324592 pins take their activity from the window
+      Sequential                8.327 mW
+      Combinational             3.376 mW
+      Clock                     6.881 mW
+      Macro                     0.006 mW
+      Pad                       0.000 mW
       macros, as specified     13.000 mW (2 fakeram7_256x32, 8 fakeram_256x128)
-      total                    31.831 mW
-    PASS power window: 31.831 mW over tiles 2 to 5, sign-off 31.071 mW, difference +2.45% (at most 3.0%)
+      total                    31.590 mW
+    power window: sign-off's power 30.839 mW over 43481 ns
+    PASS power window: 31.590 mW over tiles 2 to 5, sign-off 30.839 mW, difference +2.43% (at most 3.0%)
+
+The whole target took 15:14 of wall time, 14.7 minutes of it in the netlist
+run, and at most 4.5 GB in one process.
+
+An earlier trial (run ``power_window_l3``) ran the target on a layout whose
+clock tree and ECO settings were never committed, before the lane hold. Its
+figures stand for no recorded layout and only showed that the check works
+at three lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - sign-off, steady window (mW)
+     - ``make power-window``, tiles 2 to 5 (mW)
+     - difference
+   * - release 1.2, two lanes
+     - 23.691
+     - 24.255
+     - +2.38%
+   * - trial at three lanes, run ``power_window_l3``
+     - 31.071
+     - 31.831
+     - +2.45%
+   * - release 1.3, three lanes (record ``release_1_3``)
+     - 30.839
+     - 31.590
+     - +2.43%
+
+At both levels the second measurement reads about 2.4% above sign-off's. Its
+window is shorter and its extraction is the flow's, which at two lanes
+explained the difference.
 
 Goals
 -----
@@ -216,11 +256,12 @@ What was not checked
   columns of the power tables are carried over from the committed tables. The
   whole run of both is taken to last 125,000 ns, since the bench and the tile
   period (10,871 cycles) are the same.
-- ``make power-window`` has not been run on a recorded three-lane layout,
-  and the three-lane difference was not split into its causes.
-- Only the power check ran. The goals check, the IR drop at the higher
-  windowed power (0.71% over the whole run) and the record of the other
-  figures wait for the next full sign-off.
+- The three-lane difference was not split into its causes by probes, as the
+  two-lane one was.
+- Only the power check ran on release 1.2's layout. The release run (record
+  ``release_1_3``) then signed off both levels in full over the window, goals
+  included, and the two-lane layout's IR drop at the windowed power came to
+  0.57% on VDD and 0.75% on VSS.
 - Both measurements leave glitch power out, since both simulations run
   without cell delays, and the macro power is the specified figure, so the
   windowed power and the energy per tile are estimates.
