@@ -236,17 +236,17 @@ with ``u_render_engine.``. Its chains are longer:
      - flops
    * - 0 to 5
      - ``clk``
-     - 3,069 each
+     - 3,071 each
    * - 6
      - ``clk``
-     - 3,066
+     - 3,068
    * - 7
      - ``hclk``
      - 272
 
 These are the lengths of the derivative's chain listing
 (``build/flow_l3/scan_chains.txt``) on the layout named under its results
-below, 21,752 scan flops in all. Chains 0 to 5 have an odd length and invert
+below, 21,766 scan flops in all. Chains 0 to 5 have an odd length and invert
 what they shift, and chains 6 and 7 do not. ``test_mode`` drives the test
 enable of 469 clock gates.
 
@@ -260,13 +260,14 @@ You run the simulations and their self-tests at this level with::
 They read ``build/flow_l3/final.v`` and ``build/flow_l3/scan_chains.txt`` and
 write under ``build/dft/render_engine_l3``. Both testbenches instantiate the
 module that the scripts read from the netlist, so one testbench serves both
-levels. The shift takes 6,298 cycles, twice the longest chain plus 160.
+levels. The shift takes 6,302 cycles, twice the longest chain plus 160.
 
-The runs below were made on the layout that was current when they ran, built
-with the flow settings of commit ``352e8a7`` (SRAM clock gates three levels up,
-714 hold cells), from its final netlist (SHA-256 beginning c531b18bc38e) and
-chain listing (SHA-256 beginning 9cd71f96dc2c). Each self-test also passed
-the check on that netlist again, the shift in 192 s and the reset in 9 s.
+The runs below were made on the derivative's release layout (record
+``release_1_3``), from its final netlist (SHA-256 beginning c2ae07327864) and
+chain listing (SHA-256 beginning ffde23070bf5). The two runs on the final
+netlist are those of the release run's ``make signoff``, and the self-tests
+ran on a copy of its build folder, where each passed the check on that
+netlist again, the shift in 82 s and the reset in 7 s.
 
 .. list-table::
    :header-rows: 1
@@ -275,26 +276,26 @@ the check on that netlist again, the shift in 192 s and the reset in 9 s.
      - result
      - time
    * - scan shift, final netlist
-     - pass. Every chain's first known output came at its length, and 3,229
+     - pass. Every chain's first known output came at its length, and 3,231
        bits a chain were checked with none wrong or unknown.
-     - 225 s
+     - 118 s
    * - scan shift, chain 3 cut
-     - fails as it must (unknown states from flop 1534, unknown output from
-       cycle 3,069)
-     - 168 s
+     - fails as it must (unknown states from flop 1535, unknown output from
+       cycle 3,071)
+     - 85 s
    * - scan shift, chain 5 misordered
      - fails as it must (flop 1023, the first of the two, unknown where a
        known bit was due)
-     - 165 s
+     - 98 s
    * - reset, final netlist
      - pass. 623 ``clk`` and 156 ``hclk`` cycles checked with no unknown
        output. STATUS read 0x00000004 (core in reset) in the first ``hclk``
        cycle after release and 0x00000002 at the end.
-     - 14 s
+     - 7 s
    * - reset, ``ahb_readyout`` register without reset
      - fails as it must (``ahb_readyout`` unknown in all 188 ``hclk``
        cycles, both STATUS reads unanswered)
-     - 9 s
+     - 7 s
 
 As at two lanes, the shift shows connectivity and order only, and the shift
 mode's timing is left to sign-off.
