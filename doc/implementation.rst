@@ -386,7 +386,9 @@ registers at two lanes. The routed layout holds 73,803 placed cells with the
 clock tree, repairs and port buffers, and 7,044 taps and end caps (record
 ``l3_first_layout``). That is within 2% of the planned 75,000 placed cells, so
 the planned size stands. The figure of 75,346 cells that the plan quotes came
-from the RTL before the power changes of release 1.1.
+from the RTL before the power changes of release 1.1. The RTL of release 1.3,
+with the lane hold, synthesizes to 68,192 cells, and its routed layout holds
+73,609 placed cells and 7,044 taps and end caps (record ``release_1_3``).
 
 Outline
 ~~~~~~~
@@ -504,6 +506,58 @@ within the derivative's limit of 600, for 1,401 clock buffers against 1,157.
 Moving the late gates themselves up the tree took 1,716 (record
 ``l3_first_layout``).
 
+The lane hold (Design review, R14) changed the netlist. With the same tree
+settings the release layout holds 318 hold cells and 1,274 clock tree
+buffers. The hold cells fall into these classes of endpoint, counted at FF on
+the flow's extraction (record ``release_1_3``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - hold cells
+     - endpoints
+   * - SRAM input
+     - 19
+     - 10
+   * - other register
+     - 88
+     - 87
+   * - port
+     - 84
+     - 68
+   * - scan shift
+     - 127
+     - 99
+   * - total
+     - 318
+     - 264
+
+The derivative's sign-off goals ask for 40 ps of setup slack at SS and 4 ps
+of hold slack, and sign-off reads some of its paths a few ps worse than the
+flow does, so its repairs keep wider margins than the two-lane block's. Setup
+is repaired to 45 ps at global routing and in the ECO, because the repair to
+30 ps left five paths into the FFT twiddle multipliers below 40 ps. Hold is
+repaired to 7 ps in every ECO pass, with 2 ps more hold uncertainty at the
+kernel banks' write-data registers, because sign-off read the scan shift
+paths between neighbouring flops up to 2.2 ps worse than the flow, and the
+banks' read-merge-write path 1.5 ps worse (records ``l3_first_layout`` and
+``l3_lane_hold``).
+
+The path from ``rst_n`` to ``image_out_valid`` starts at the clock's mean
+arrival, which the larger tree puts later than at two lanes. The setup
+repairs therefore bound ``rst_n``'s paths 15 ps tighter, and the ECO rebuilds
+the gate that synthesis builds at ``image_out_valid``, INV(OR4(~rst_n, ...)),
+as NOR2(~rst_n, OR3(...)). That leaves one NOR2 between the reset's inverter
+and the port buffer, where the repairs had only resized the OR4 (record
+``l3_lane_hold``). These settings are the derivative's own, and the two-lane
+block's final DEF stays equal to release 1.2's.
+
+At sign-off the worst setup slack is +49.6 ps at SS, from an eigenvalue
+register of detect and accumulate to one of its lane 0 products, and
+``rst_n`` reaches ``image_out_valid`` with +60.9 ps. The worst hold slack is
++5.3 ps at FF, on a scan path in lane 0's FFT (record ``release_1_3``).
+
 Layout pictures
 ~~~~~~~~~~~~~~~
 
@@ -514,11 +568,11 @@ Layout pictures
 The placed cells of the derivative coloured by unit, without the wires (record
 ``release_1_3``, ``make TOP=render_engine_l3 unit-picture``). The tile
 buffers and the mask spectrum stand on the west edge, lane 0 fills the
-north-west and lane 1 the south. Lane 2 lies in the band between its two
-macros on the centre line and reaches north between lane 0's macro columns
-and into the north-east corner. Detect and accumulate lies west of the accumulator,
-with the output stage beside it, and the control logic at the centre of the
-south edge.
+north-west and the north-east corner, and lane 1 the south. Lane 2 lies in
+the band between its two macros on the centre line and reaches north between
+lane 0's macro columns, with a small group beside the lower tile buffer.
+Detect and accumulate lies west of the accumulator, with the output stage
+beside it, and the control logic at the centre of the south edge.
 
 .. image:: layout_l3.png
    :width: 500
@@ -529,13 +583,51 @@ The routed derivative with the wires of M2 to M7 (record ``release_1_3``,
 south edges, and the 18 M7 stripes kept free for the processor's buses run
 from south to north across the whole die.
 
+.. image:: congestion_l3.png
+   :width: 500
+   :alt: Routing congestion of the three-lane derivative after global routing
+
+The use of the routing resources in each routing cell of the derivative,
+from a global route of the layout that the flow's global routing stage
+leaves (record ``release_1_3``, ``make TOP=render_engine_l3 pictures``). The
+macros block the lower layers and show at the top of the scale. The flow's
+first global routes were 2,222 tracks short on 1,766 gcell edges, and its
+routes after repair had no overflow. The tightest spot, at (60.4, 75.2) um
+in the multiplier band west of lane 2's kernel bank, was at 113% of what
+detailed routing can fill, and 0.1% of the die was above 100%.
+
 Power
 ~~~~~
 
-Sign-off's power over the steady window of the sustained run is the power
-document's subject. At three lanes the window spans five tile periods of
-8,697 cycles, and the energy per tile is the windowed power times that
-period.
+Sign-off measures the derivative's power as it does the two-lane block's,
+over the steady window of the sustained run, which at three lanes spans five
+tile periods of 8,697 cycles (68,251 to 111,732 ns). The energy per tile is
+the windowed power times that period. The first layout drew 34.01 mW, or
+295.8 nJ a tile against the goal of 283.3 nJ, because lanes 1 and 2 ran
+through the forward round with no work and lane 2 through the last inverse
+round with no kernel (run ``l3_skew_20``). The sequencer now holds such a
+lane from 255 cycles after the round starts (Design review, R14). The
+release layout draws 30.84 mW, so a tile takes 30.84 mW x 8,697 ns =
+268.2 nJ, 1.04 times the two-lane block's 257.5 nJ (record
+``release_1_3``).
+
+The hold shows in the clock gates. The FFT stage gates pass 78.8% of the
+edges, where at two lanes they pass every edge, and lane 2's FFT draws
+1.21 mW against 2.04 and 1.58 mW in lanes 0 and 1. The clock tree buffers
+draw 6.05 mW against 4.16 mW at two lanes, for the larger tree. The macros'
+13.0 mW are the specified figures, so every figure here is an estimate.
+
+``make TOP=render_engine_l3 power-window`` measured the same layout again
+over tiles 2 to 5 and gave 31.59 mW, +2.43% from sign-off's figure, within
+its 3% (record ``power_window``). The tables below split sign-off's figure by
+group, by unit and by clock gate. They are written from the sign-off folder
+of the release run:
+
+.. code-block:: sh
+
+   make TOP=render_engine_l3 power-table POWER_RUNS=release_1_3=build/signoff/render_engine_l3
+
+.. include:: power_tables_l3.rst
 
 Hierarchy
 ---------
