@@ -162,6 +162,9 @@ sign-off shared the machine::
     === render_engine_l3-layout: 4 passed, 0 failed
     17 passed, 0 failed
 
+It passed again on commit ``33931a3``, which adds the release documents, 17
+steps of 17 in 752 s with the machine to itself.
+
 The derivative's final DEF is equal byte for byte to that of the working
 tree's last run (record ``l3_lane_hold``, run ``l3_setup_45``).
 
