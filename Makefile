@@ -211,6 +211,33 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 	python3 flow/gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --cells $(GDS_CELLS) --out $@
 
+# Spare cell ECO on the released layout, in a build folder of its own
+# The released database must be the one signed off in release 1.3, byte for byte.
+SPARE_DIR := $(subst flow,spares,$(FLOW_DIR))
+SPARE_LEFS := $(CELL_LEFS) $(MACRO_LEFS)
+.PHONY: spares spare-plan check-base check-spares
+check-base: $(FLOW_DIR)/final.def
+	grep -F " $(FLOW_DIR)/final.def" runs/release_1_3.sha256 | sha256sum --check --strict -
+
+spare-plan: $(SPARE_DIR)/plan.tcl
+$(SPARE_DIR)/sums/plan.sum: $(FLOW_DIR)/final.def scripts/spare_plan.py flow/spares.toml FORCE
+	$(sum_inputs)
+$(SPARE_DIR)/plan.tcl: $(SPARE_DIR)/sums/plan.sum
+	python3 scripts/spare_plan.py --def $(FLOW_DIR)/final.def --lef $(SPARE_LEFS) --settings flow/spares.toml \
+	    --level $(TOP) --tcl $@ --report $(SPARE_DIR)/plan.txt
+
+spares: $(SPARE_DIR)/final.odb
+$(SPARE_DIR)/sums/spares.sum: flow/setup.tcl flow/spares.tcl $(SDC) $(SPARE_DIR)/plan.tcl $(FLOW_DIR)/final.def FORCE
+	$(sum_inputs)
+$(SPARE_DIR)/final.odb: export CORNERS = slow fast
+$(SPARE_DIR)/final.odb: $(SPARE_DIR)/sums/spares.sum
+	mkdir -p $(SPARE_DIR)/logs && SPARE_DIR=$(SPARE_DIR) SPARE_PLAN=$(SPARE_DIR)/plan.tcl \
+	    $(PNR_RUN) -log $(SPARE_DIR)/logs/spares.log flow/spares.tcl > /dev/null || { tail -30 $(SPARE_DIR)/logs/spares.log; exit 1; }
+$(SPARE_DIR)/final.def $(SPARE_DIR)/final.v $(SPARE_DIR)/final.spef: $(SPARE_DIR)/final.odb ;
+$(SPARE_DIR)/final.gds: $(SPARE_DIR)/final.def flow/gds.py
+	python3 flow/gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --cells $(GDS_CELLS) --out $@
+
 # Placed-cell breakdown of the final layout for the Implementation document
 RECORD ?= signoff_final
 cell-breakdown: $(FLOW_DIR)/final.def scripts/cell_breakdown.py

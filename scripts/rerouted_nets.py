@@ -1,0 +1,75 @@
+#!/usr/bin/env python3
+"""Nets whose wiring differs between a released DEF and an ECO's DEF."""
+import argparse
+import re
+import sys
+
+
+def read_nets(path):
+    """Return {net: text of its entry} from the NETS section of a DEF."""
+    nets = {}
+    inside = False
+    name = None
+    lines = []
+    with open(path) as handle:
+        for line in handle:
+            if not inside:
+                inside = line.startswith("NETS ")
+                continue
+            if line.startswith("END NETS"):
+                break
+            match = re.match(r"\s*-\s+(\S+)", line)
+            if match:
+                name = match.group(1).replace("\\", "")
+                lines = []
+            lines.append(line.strip())
+            if line.rstrip().endswith(";") and name is not None:
+                nets[name] = " ".join(lines)
+                name = None
+    if not nets:
+        sys.exit(f"{path}: no NETS section")
+    return nets
+
+
+def wiring(text):
+    """Return the routing part of a net's entry, without its connections."""
+    start = text.find("+ ROUTED")
+    return text[start:] if start >= 0 else ""
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--before", required=True)
+    parser.add_argument("--after", required=True)
+    parser.add_argument("--added", default="spare_", help="start of the names of nets that the ECO adds")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    print(f"reading {args.before}")
+    before = read_nets(args.before)
+    print(f"reading {args.after}")
+    after = read_nets(args.after)
+    removed = sorted(set(before) - set(after))
+    added = sorted(set(after) - set(before))
+    foreign = [name for name in added if not name.startswith(args.added)]
+    rerouted = sorted(name for name in before if name in after and wiring(before[name]) != wiring(after[name]))
+    reconnected = sorted(name for name in before if name in after
+                         and before[name].split("+ ROUTED")[0] != after[name].split("+ ROUTED")[0])
+    with open(args.out, "w") as handle:
+        handle.write(f"nets before {len(before)}, after {len(after)}, added {len(added)}, removed {len(removed)}\n")
+        handle.write(f"rerouted {len(rerouted)}, reconnected {len(reconnected)}\n")
+        for name in rerouted:
+            handle.write(f"rerouted {name}\n")
+        for name in reconnected:
+            handle.write(f"reconnected {name}\n")
+        for name in removed:
+            handle.write(f"removed {name}\n")
+        for name in foreign:
+            handle.write(f"added, not a spare net {name}\n")
+    print(open(args.out).read(), end="")
+    if removed or foreign or reconnected:
+        sys.exit("the ECO removed, reconnected or added nets other than its own")
+
+
+if __name__ == "__main__":
+    main()
