@@ -215,7 +215,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 # The released database must be the one signed off in release 1.3, byte for byte.
 SPARE_DIR := $(subst flow,spares,$(FLOW_DIR))
 SPARE_LEFS := $(CELL_LEFS) $(MACRO_LEFS)
-.PHONY: spares spare-plan check-base check-spares
+.PHONY: spares spare-plan check-base check-spares rerouted-nets
 check-base: $(FLOW_DIR)/final.def
 	grep -F " $(FLOW_DIR)/final.def" runs/release_1_3.sha256 | sha256sum --check --strict -
 
@@ -238,15 +238,28 @@ $(SPARE_DIR)/final.gds: $(SPARE_DIR)/final.def flow/gds.py
 	python3 flow/gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --cells $(GDS_CELLS) --out $@
 
+# Hand-off layout: the spare ECO's (release 1.4), or the released flow's with HANDOFF=released
+HANDOFF ?= spares
+ifeq ($(HANDOFF),spares)
+LAYOUT_DIR := $(SPARE_DIR)
+SIGNOFF_CONFIG := $(TOP)_spares
+else ifeq ($(HANDOFF),released)
+LAYOUT_DIR := $(FLOW_DIR)
+SIGNOFF_CONFIG := $(TOP)
+else
+$(error HANDOFF is $(HANDOFF), and the hand-off layouts are spares and released)
+endif
+LAYOUT_LOG_DIR = $(LAYOUT_DIR)/logs
+
 # Placed-cell breakdown of the final layout for the Implementation document
 RECORD ?= signoff_final
-cell-breakdown: $(FLOW_DIR)/final.def scripts/cell_breakdown.py
-	python3 scripts/cell_breakdown.py --def $(FLOW_DIR)/final.def --record $(RECORD) --out doc/cell_breakdown$(DOC_SUFFIX).rst
+cell-breakdown: $(LAYOUT_DIR)/final.def scripts/cell_breakdown.py
+	python3 scripts/cell_breakdown.py --def $(LAYOUT_DIR)/final.def --record $(RECORD) --out doc/cell_breakdown$(DOC_SUFFIX).rst
 
 # Power tables from sign-off's power reports, each run given as NAME=FOLDER
 # The folder is a sign-off output folder of a whole run or of --only power, such as
 # build/signoff/render_engine.
-POWER_RUNS ?= release_1_0=build/release_1_0/signoff/render_engine $(RECORD)=build/signoff/$(TOP)
+POWER_RUNS ?= release_1_0=build/release_1_0/signoff/render_engine $(RECORD)=build/signoff/$(SIGNOFF_CONFIG)
 POWER_OUT ?= doc/power_tables$(DOC_SUFFIX).rst
 power-table: scripts/power_table.py
 	python3 scripts/power_table.py --limits signoff/$(TOP).limits.toml $(addprefix --run ,$(POWER_RUNS)) --out $(POWER_OUT)
@@ -256,24 +269,24 @@ power-table: scripts/power_table.py
 # POWER_SIGNOFF is a sign-off output folder of a whole run or of --only power. The sign-off folder is
 # checked first, so that a run that did not measure the window fails before the simulation. The
 # layout is not a prerequisite, so that the check never rebuilds it.
-POWER_SIGNOFF ?= build/signoff/$(TOP)
-POWER_WINDOW_DIR := $(FLOW_DIR)/power_window
+POWER_SIGNOFF ?= build/signoff/$(SIGNOFF_CONFIG)
+POWER_WINDOW_DIR := $(LAYOUT_DIR)/power_window
 POWER_WINDOW_TOLERANCE ?= 0.03
 power-window:
-	python3 scripts/power_window.py signoff --signoff $(POWER_SIGNOFF) --layout $(FLOW_DIR)/final.def
+	python3 scripts/power_window.py signoff --signoff $(POWER_SIGNOFF) --layout $(LAYOUT_DIR)/final.def
 	$(MAKE) --no-print-directory $(POWER_WINDOW_DIR)/power.txt
-	python3 scripts/power_window.py compare --build $(POWER_WINDOW_DIR) --signoff $(POWER_SIGNOFF) --layout $(FLOW_DIR)/final.def \
+	python3 scripts/power_window.py compare --build $(POWER_WINDOW_DIR) --signoff $(POWER_SIGNOFF) --layout $(LAYOUT_DIR)/final.def \
 	    --limits signoff/$(TOP).limits.toml --tolerance $(POWER_WINDOW_TOLERANCE)
 
-$(POWER_WINDOW_DIR)/window.json: $(FLOW_DIR)/final.v $(DESIGN) $(RTL_FILES) $(wildcard rtl/sim/*.v tb/*.sv) \
+$(POWER_WINDOW_DIR)/window.json: $(LAYOUT_DIR)/final.v $(DESIGN) $(RTL_FILES) $(wildcard rtl/sim/*.v tb/*.sv) \
     scripts/power_window.py scripts/gate_netlist.py tools/gate_activity.sh tools/simulate.sh
-	python3 scripts/power_window.py activity --design $(DESIGN) --netlist $(FLOW_DIR)/final.v --build $(POWER_WINDOW_DIR)
+	python3 scripts/power_window.py activity --design $(DESIGN) --netlist $(LAYOUT_DIR)/final.v --build $(POWER_WINDOW_DIR)
 
-$(POWER_WINDOW_DIR)/power.txt: $(POWER_WINDOW_DIR)/window.json flow/power_window.tcl flow/setup.tcl $(FLOW_DIR)/final.spef \
+$(POWER_WINDOW_DIR)/power.txt: $(POWER_WINDOW_DIR)/window.json flow/power_window.tcl flow/setup.tcl $(LAYOUT_DIR)/final.spef \
     $(MACRO_LIBS)
-	mkdir -p $(LOG_DIR) && CORNERS=typical WINDOW_DIR=$(POWER_WINDOW_DIR) \
-	    $(PNR_RUN) -log $(LOG_DIR)/power_window.log flow/power_window.tcl > /dev/null || \
-	    { tail -20 $(LOG_DIR)/power_window.log; exit 1; }
+	mkdir -p $(LAYOUT_LOG_DIR) && CORNERS=typical WINDOW_DIR=$(POWER_WINDOW_DIR) FLOW_DIR=$(LAYOUT_DIR) \
+	    $(PNR_RUN) -log $(LAYOUT_LOG_DIR)/power_window.log flow/power_window.tcl > /dev/null || \
+	    { tail -20 $(LAYOUT_LOG_DIR)/power_window.log; exit 1; }
 	@grep -E "^(Total|Sequential|Combinational|Clock|Macro)" $@
 
 # Run a probe script in the flow's setting, on the stages of FLOW_DIR
@@ -304,35 +317,36 @@ $(FLOW_DIR)/final_clock_gates_%.txt: flow/clock_gates.tcl
 	cat $@
 
 # Hold buffers in the routed layout, at most the level's target
-check-hold-buffers: $(FLOW_DIR)/final.def scripts/check_hold_buffers.py
-	python3 scripts/check_hold_buffers.py --def $(FLOW_DIR)/final.def --max $(HOLD_BUFFER_MAX)
+check-hold-buffers: $(LAYOUT_DIR)/final.def scripts/check_hold_buffers.py
+	python3 scripts/check_hold_buffers.py --def $(LAYOUT_DIR)/final.def --max $(HOLD_BUFFER_MAX)
 
 # Floorplan and scan targets on the stitched and on the final layout
 check-place: $(FLOW_DIR)/stitch.def
 	python3 scripts/check_floorplan.py --level $(TOP) --stage placed --def $<
-check-final: $(FLOW_DIR)/final.def
+check-final: $(LAYOUT_DIR)/final.def
 	python3 scripts/check_floorplan.py --level $(TOP) --stage placed --def $<
 
 # Layout picture of a stage, and of the routed block with its wires
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/image.tcl
 	IMAGE_DEF=$< IMAGE_PNG=$@ $(IMAGE_RUN) flow/image.tcl
-pictures: $(FLOW_DIR)/final.png $(FLOW_DIR)/grt_congestion.png
-$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/image.tcl
-	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_SMALL=$(FLOW_DIR)/final_small.png IMAGE_LAYERS="M2 M3 M4 M5 M6 M7" \
+pictures: $(LAYOUT_DIR)/final.png $(FLOW_DIR)/grt_congestion.png
+$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.def flow/image.tcl
+	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_SMALL=$(LAYOUT_DIR)/final_small.png IMAGE_LAYERS="M2 M3 M4 M5 M6 M7" \
 	    $(IMAGE_RUN) flow/image.tcl
 $(FLOW_DIR)/grt_congestion.png: $(FLOW_DIR)/grt.def flow/congestion.tcl
 	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_CSV=$(FLOW_DIR)/grt_congestion.csv IMAGE_SMALL=$(FLOW_DIR)/grt_congestion_small.png \
 	    $(IMAGE_RUN) flow/congestion.tcl
 
-# Sign-off of the whole block from its sources, with the project's own checks
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
-SIGNOFF_EXTRA := scan-sim reset-sim equiv-final check-hold-buffers
+# Sign-off of the hand-off layout from its sources, with the project's own checks
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. The spare ECO's sign-off first
+# shows that the released layout it starts from is release 1.3's.
+SIGNOFF_EXTRA := scan-sim reset-sim equiv-final check-hold-buffers $(if $(filter spares,$(HANDOFF)),check-base check-spares rerouted-nets)
 SIGNOFF_ARGS ?=
 # Every step runs, and the target fails if any of them failed.
-signoff: $(MACRO_LIBS) $(FLOW_DIR)/final.gds
+signoff: $(MACRO_LIBS) $(LAYOUT_DIR)/final.gds
 	@status=0; \
-	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
-	python3 scripts/check_floorplan.py --level $(TOP) --stage placed --def $(FLOW_DIR)/final.def || status=1; \
+	signoff run signoff/$(SIGNOFF_CONFIG).toml $(SIGNOFF_ARGS) || status=1; \
+	python3 scripts/check_floorplan.py --level $(TOP) --stage placed --def $(LAYOUT_DIR)/final.def || status=1; \
 	for target in $(SIGNOFF_EXTRA); do \
 	    if $(MAKE) -n $$target > /dev/null 2>&1; then $(MAKE) --no-print-directory $$target || status=1; \
 	    else echo "NOT RUN: make has no target $$target"; status=1; fi; \
@@ -340,8 +354,21 @@ signoff: $(MACRO_LIBS) $(FLOW_DIR)/final.gds
 	exit $$status
 
 # Timing and limits only, between layouts
-signoff-timing: $(MACRO_LIBS) $(FLOW_DIR)/final.gds
-	signoff run signoff/$(TOP).toml --only slack,electrical --out build/signoff_timing/$(TOP)
+signoff-timing: $(MACRO_LIBS) $(LAYOUT_DIR)/final.gds
+	signoff run signoff/$(SIGNOFF_CONFIG).toml --only slack,electrical --out build/signoff_timing/$(SIGNOFF_CONFIG)
+
+# Nets of the released layout that the spare ECO's route moved, and their slack before and after at
+# SS and FF on the flow's extraction
+rerouted-nets: $(FLOW_DIR)/final.def $(SPARE_DIR)/final.def scripts/rerouted_nets.py flow/net_timing.tcl
+	python3 scripts/rerouted_nets.py --before $(FLOW_DIR)/final.def --after $(SPARE_DIR)/final.def --out $(SPARE_DIR)/rerouted.txt
+	@for side in before after; do for corner in slow fast; do \
+	    layout=$(FLOW_DIR); if [ $$side = after ]; then layout=$(SPARE_DIR); fi; \
+	    echo "timing the rerouted nets $$side the ECO at the $$corner corner"; \
+	    FLOW_DIR=$$layout CORNERS=$$corner NET_LIST=$(SPARE_DIR)/rerouted.txt NET_OUT=$(SPARE_DIR)/rerouted_$${side}_$$corner.txt \
+	        $(PNR_RUN) -log $(SPARE_DIR)/logs/net_timing_$${side}_$$corner.log flow/net_timing.tcl > /dev/null || exit 1; \
+	done; done
+	python3 scripts/rerouted_nets.py --before $(FLOW_DIR)/final.def --after $(SPARE_DIR)/final.def --out $(SPARE_DIR)/rerouted.txt \
+	    --timing $(SPARE_DIR)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/sums $(FLOW_DIR)/logs $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def \
@@ -382,7 +409,7 @@ include flow/views.mk
 
 # Equivalence of the hand-off netlist, written from the final DEF as sign-off reads it, with the RTL
 equiv-final: EQUIV_NETLIST = $(VIEW_DIR)/$(TOP).v
-equiv-final: EQUIV_DIR = $(FLOW_DIR)/equiv_final
+equiv-final: EQUIV_DIR = $(LAYOUT_DIR)/equiv_final
 equiv-final: $(VIEW_DIR)/$(TOP).v
 	$(EQUIV_RUN)
 

@@ -1,10 +1,10 @@
 # Hand-off views
 
-VIEW_DIR := $(FLOW_DIR)/views
+VIEW_DIR := $(LAYOUT_DIR)/views
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEWS := $(addprefix $(VIEW_DIR)/$(TOP), .gds .lef .v .pg.v .spef $(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc))
-ARC_DIR := $(FLOW_DIR)/arcs
+ARC_DIR := $(LAYOUT_DIR)/arcs
 ARC_CORNERS := SS FF
 ARC_TABLE := $(VIEW_DIR)/$(TOP)_arcs.txt
 .PHONY: views views-self-test integration-tables unit-picture
@@ -12,49 +12,49 @@ ARC_TABLE := $(VIEW_DIR)/$(TOP)_arcs.txt
 views: $(VIEWS) $(ARC_TABLE)
 
 corner_of = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
-view_run = mkdir -p $(LOG_DIR) $(VIEW_DIR) && VIEW_DIR=$(VIEW_DIR) $(2) $(PNR_RUN) -log $(LOG_DIR)/views_$(1).log \
-    flow/views.tcl > /dev/null || { tail -30 $(LOG_DIR)/views_$(1).log; exit 1; }
+view_run = mkdir -p $(LAYOUT_LOG_DIR) $(VIEW_DIR) && FLOW_DIR=$(LAYOUT_DIR) VIEW_DIR=$(VIEW_DIR) $(2) $(PNR_RUN) -log $(LAYOUT_LOG_DIR)/views_$(1).log \
+    flow/views.tcl > /dev/null || { tail -30 $(LAYOUT_LOG_DIR)/views_$(1).log; exit 1; }
 
-$(VIEW_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
+$(VIEW_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
 # The kit has one set of extraction rules, so one SPEF serves every corner.
-$(VIEW_DIR)/$(TOP).spef: $(FLOW_DIR)/final.odb
+$(VIEW_DIR)/$(TOP).spef: $(LAYOUT_DIR)/final.odb
 	@mkdir -p $(@D)
-	cp $(FLOW_DIR)/final.spef $@
+	cp $(LAYOUT_DIR)/final.spef $@
 
 # The netlist is the one that sign-off exports from the final DEF for its equivalence and LVS
 # checks. OpenROAD writes it, because the router orders the macros' pins differently, and the
 # copy is then equal to sign-off's byte for byte.
 NETLIST_RUN = openroad -no_splash -exit -threads $(THREADS)
-$(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).pg.v &: $(FLOW_DIR)/final.odb flow/view_netlist.tcl
-	@mkdir -p $(LOG_DIR) $(VIEW_DIR)
-	VIEW_DIR=$(VIEW_DIR) $(NETLIST_RUN) -log $(LOG_DIR)/views_netlist.log flow/view_netlist.tcl > /dev/null \
-	    || { tail -30 $(LOG_DIR)/views_netlist.log; exit 1; }
+$(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).pg.v &: $(LAYOUT_DIR)/final.odb flow/view_netlist.tcl
+	@mkdir -p $(LAYOUT_LOG_DIR) $(VIEW_DIR)
+	FLOW_DIR=$(LAYOUT_DIR) VIEW_DIR=$(VIEW_DIR) $(NETLIST_RUN) -log $(LAYOUT_LOG_DIR)/views_netlist.log flow/view_netlist.tcl > /dev/null \
+	    || { tail -30 $(LAYOUT_LOG_DIR)/views_netlist.log; exit 1; }
 
 # The timing views take the constraints without set_driving_cell, which would count the clock
 # port's driver into every arc.
-$(FLOW_DIR)/undriven.sdc: $(SDC)
+$(LAYOUT_DIR)/undriven.sdc: $(SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
-$(VIEW_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/undriven.sdc flow/views.tcl
-	$(call view_run,$*,CORNERS=$(call corner_of,$*) SDC=$(FLOW_DIR)/undriven.sdc VIEW_CORNER=$*)
-$(VIEW_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/final.odb constraints/%.sdc flow/views.tcl
+$(VIEW_DIR)/$(TOP)_%.lib: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/undriven.sdc flow/views.tcl
+	$(call view_run,$*,CORNERS=$(call corner_of,$*) SDC=$(LAYOUT_DIR)/undriven.sdc VIEW_CORNER=$*)
+$(VIEW_DIR)/$(TOP)_%.sdc: $(LAYOUT_DIR)/final.odb constraints/%.sdc flow/views.tcl
 	$(call view_run,$*,CORNERS=slow SDC=constraints/$*.sdc VIEW_MODE=$*)
 
 # The abstract keeps the reserved M7 stripes open and must agree with the GDS.
-$(VIEW_DIR)/$(TOP).lef: $(FLOW_DIR)/final.odb $(VIEW_DIR)/$(TOP).gds flow/views.tcl flow/open_stripes.py flow/check_abstract.py
-	$(call view_run,abstract,CORNERS=slow VIEW_ABSTRACT=$(FLOW_DIR)/abstract.lef)
-	python3 flow/open_stripes.py --lef $(FLOW_DIR)/abstract.lef --def $(FLOW_DIR)/final.def --out $@
+$(VIEW_DIR)/$(TOP).lef: $(LAYOUT_DIR)/final.odb $(VIEW_DIR)/$(TOP).gds flow/views.tcl flow/open_stripes.py flow/check_abstract.py
+	$(call view_run,abstract,CORNERS=slow VIEW_ABSTRACT=$(LAYOUT_DIR)/abstract.lef)
+	python3 flow/open_stripes.py --lef $(LAYOUT_DIR)/abstract.lef --def $(LAYOUT_DIR)/final.def --out $@
 	python3 flow/check_abstract.py --lef $@ --gds $(VIEW_DIR)/$(TOP).gds --top $(TOP)
 
 # Boundary arcs, one session for each corner and source
-arc_run = mkdir -p $(LOG_DIR) $(ARC_DIR) && ARC_CORNER=$(1) ARC_SOURCE=$(2) ARC_OUT=$(3) SDC=$(FLOW_DIR)/undriven.sdc $(4) \
-    $(PNR_RUN) -log $(LOG_DIR)/arcs_$(2)_$(1).log flow/view_arcs.tcl > /dev/null || { tail -30 $(LOG_DIR)/arcs_$(2)_$(1).log; exit 1; }
-$(ARC_DIR)/layout_%.txt: $(FLOW_DIR)/final.odb $(FLOW_DIR)/undriven.sdc flow/setup.tcl flow/view_arcs.tcl
+arc_run = mkdir -p $(LAYOUT_LOG_DIR) $(ARC_DIR) && FLOW_DIR=$(LAYOUT_DIR) ARC_CORNER=$(1) ARC_SOURCE=$(2) ARC_OUT=$(3) SDC=$(LAYOUT_DIR)/undriven.sdc $(4) \
+    $(PNR_RUN) -log $(LAYOUT_LOG_DIR)/arcs_$(2)_$(1).log flow/view_arcs.tcl > /dev/null || { tail -30 $(LAYOUT_LOG_DIR)/arcs_$(2)_$(1).log; exit 1; }
+$(ARC_DIR)/layout_%.txt: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/undriven.sdc flow/setup.tcl flow/view_arcs.tcl
 	$(call arc_run,$*,layout,$@,CORNERS=$(call corner_of,$*))
-$(ARC_DIR)/liberty_%.txt: $(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/$(TOP).lef $(FLOW_DIR)/undriven.sdc flow/view_arcs.tcl
+$(ARC_DIR)/liberty_%.txt: $(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/$(TOP).lef $(LAYOUT_DIR)/undriven.sdc flow/view_arcs.tcl
 	$(call arc_run,$*,liberty,$@,ARC_LIBERTY=$< ARC_LEF=$(VIEW_DIR)/$(TOP).lef)
 
 # A Liberty arc may differ from the routed layout's by 5 ps, below the 8 ps of hold uncertainty.
@@ -65,23 +65,31 @@ $(ARC_TABLE): $(ARC_CORNERS:%=$(ARC_DIR)/layout_%.txt) $(ARC_CORNERS:%=$(ARC_DIR
 
 # Each view check on a bad input of its own, which it must fail
 views-self-test: $(VIEWS) $(ARC_DIR)/layout_FF.txt
-	VIEW_DIR=$(VIEW_DIR) ARC_TOLERANCE=$(ARC_TOLERANCE) PNR_RUN="$(PNR_RUN)" bash flow/views_self_test.sh
+	FLOW_DIR=$(LAYOUT_DIR) VIEW_DIR=$(VIEW_DIR) ARC_TOLERANCE=$(ARC_TOLERANCE) PNR_RUN="$(PNR_RUN)" bash flow/views_self_test.sh
 
-# Tables of the integration notes, from the layout in FLOW_DIR
+# Tables of the integration notes, from the hand-off layout
 # RECORD names the run record that the layout belongs to, which the tables cite.
 RECORD ?= signoff_final
-TABLE_DIR := $(FLOW_DIR)/tables
-$(TABLE_DIR)/clock_%.txt: $(FLOW_DIR)/final.odb $(FLOW_DIR)/undriven.sdc flow/setup.tcl flow/clock_insertion.tcl
-	@mkdir -p $(LOG_DIR) $(@D)
-	CORNERS=$(call corner_of,$*) CLOCK_CORNER=$* CLOCK_OUT=$@ SDC=$(FLOW_DIR)/undriven.sdc \
-	    $(PNR_RUN) -log $(LOG_DIR)/clock_$*.log flow/clock_insertion.tcl > /dev/null || { tail -30 $(LOG_DIR)/clock_$*.log; exit 1; }
-integration-tables: $(FLOW_DIR)/final.def $(ARC_CORNERS:%=$(TABLE_DIR)/clock_%.txt) $(ARC_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.lib) $(ARC_TABLE)
-	python3 scripts/pin_table.py --def $(FLOW_DIR)/final.def --record $(RECORD) --out doc/pins$(DOC_SUFFIX).rst
-	python3 scripts/layout_figures.py --def $(FLOW_DIR)/final.def --clock $(ARC_CORNERS:%=$(TABLE_DIR)/clock_%.txt) \
+TABLE_DIR := $(LAYOUT_DIR)/tables
+$(TABLE_DIR)/clock_%.txt: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/undriven.sdc flow/setup.tcl flow/clock_insertion.tcl
+	@mkdir -p $(LAYOUT_LOG_DIR) $(@D)
+	FLOW_DIR=$(LAYOUT_DIR) CORNERS=$(call corner_of,$*) CLOCK_CORNER=$* CLOCK_OUT=$@ SDC=$(LAYOUT_DIR)/undriven.sdc \
+	    $(PNR_RUN) -log $(LAYOUT_LOG_DIR)/clock_$*.log flow/clock_insertion.tcl > /dev/null || { tail -30 $(LAYOUT_LOG_DIR)/clock_$*.log; exit 1; }
+integration-tables: $(LAYOUT_DIR)/final.def $(ARC_CORNERS:%=$(TABLE_DIR)/clock_%.txt) $(ARC_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.lib) $(ARC_TABLE)
+	python3 scripts/pin_table.py --def $(LAYOUT_DIR)/final.def --record $(RECORD) --out doc/pins$(DOC_SUFFIX).rst
+	python3 scripts/layout_figures.py --def $(LAYOUT_DIR)/final.def --clock $(ARC_CORNERS:%=$(TABLE_DIR)/clock_%.txt) \
 	    --liberty $(foreach corner,$(ARC_CORNERS),$(corner)=$(VIEW_DIR)/$(TOP)_$(corner).lib) \
 	    --arcs $(ARC_TABLE) --record $(RECORD) --out doc/layout_figures$(DOC_SUFFIX).rst
 
 # Layout picture with the cells coloured by unit
-unit-picture: $(FLOW_DIR)/units.png
-$(FLOW_DIR)/units.png: $(FLOW_DIR)/final.def scripts/unit_picture.py
+unit-picture: $(LAYOUT_DIR)/units.png
+$(LAYOUT_DIR)/units.png: $(LAYOUT_DIR)/final.def scripts/unit_picture.py
 	python3 scripts/unit_picture.py --def $< --lef $(CELL_LEFS) $(MACRO_LEFS) --out $@
+
+# Boundary of the hand-off views against the released layout, whose abstract is built with HANDOFF=released
+# Outline, pins, pin order, supply pins and straps must be equal; obstructions may change.
+RELEASED_LEF := $(FLOW_DIR)/views/$(TOP).lef
+.PHONY: check-boundary
+check-boundary: $(VIEW_DIR)/$(TOP).lef $(LAYOUT_DIR)/final.def scripts/compare_boundary.py
+	$(MAKE) --no-print-directory HANDOFF=released $(RELEASED_LEF)
+	python3 scripts/compare_boundary.py --lef $(RELEASED_LEF) $(VIEW_DIR)/$(TOP).lef --def $(FLOW_DIR)/final.def $(LAYOUT_DIR)/final.def

@@ -37,12 +37,39 @@ def wiring(text):
     return text[start:] if start >= 0 else ""
 
 
+def write_timing(folder, rerouted):
+    """Return a table of each rerouted net's worst setup slack at SS and hold slack at FF, in ps."""
+    slack = {}
+    for side in ("before", "after"):
+        for corner, kind in (("slow", "setup"), ("fast", "hold")):
+            path = f"{folder}/rerouted_{side}_{corner}.txt"
+            with open(path) as handle:
+                for line in handle:
+                    words = line.split()
+                    if len(words) != 6:
+                        sys.exit(f"{path}: unparsed line {line.strip()}")
+                    value = words[words.index(kind) + 1]
+                    slack[(words[0], side, kind)] = value
+    lines = ["net setup_SS_before setup_SS_after hold_FF_before hold_FF_after (ps)"]
+    for name in rerouted:
+        figures = []
+        for kind in ("setup", "hold"):
+            for side in ("before", "after"):
+                value = slack.get((name, side, kind))
+                if value is None:
+                    sys.exit(f"{name}: no {kind} slack {side} the ECO")
+                figures.append(value if value == "untimed" else f"{float(value):.1f}")
+        lines.append(f"{name} " + " ".join(figures))
+    return "\n".join(lines) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--before", required=True)
     parser.add_argument("--after", required=True)
     parser.add_argument("--added", default="spare_", help="start of the names of nets that the ECO adds")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--timing", help="folder with rerouted_{before,after}_{slow,fast}.txt of flow/net_timing.tcl")
     args = parser.parse_args()
 
     print(f"reading {args.before}")
@@ -60,6 +87,8 @@ def main():
         handle.write(f"rerouted {len(rerouted)}, reconnected {len(reconnected)}\n")
         for name in rerouted:
             handle.write(f"rerouted {name}\n")
+        if args.timing:
+            handle.write(write_timing(args.timing, rerouted))
         for name in reconnected:
             handle.write(f"reconnected {name}\n")
         for name in removed:

@@ -1,6 +1,6 @@
 # Scan and reset simulations of the netlist
 
-DFT_NETLIST ?= $(FLOW_DIR)/final.v
+DFT_NETLIST ?= $(LAYOUT_DIR)/final.v
 DFT_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 DFT_DIR ?= build/dft/$(TOP)
 
