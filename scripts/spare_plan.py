@@ -90,6 +90,46 @@ def nearest_open(x, y, reach, blocked, scale, core):
     return None
 
 
+def pin_bands(macros, keepout):
+    """Return each macro's box and the band in front of its pins, keepout wide, in database units."""
+    # The SRAMs' pins lie on one edge: west when placed N, east when placed FN.
+    blocked = []
+    for name, master, x0, y0, x1, y1, orient in macros:
+        blocked.append((x0, y0, x1, y1))
+        if orient in ("N", "FS"):
+            blocked.append((x0 - keepout, y0, x0, y1))
+        else:
+            blocked.append((x1, y0, x1 + keepout, y1))
+    return blocked
+
+
+def core_of(rows, height):
+    """Return the box that the rows cover, in database units."""
+    step = rows[0]["step"]
+    return (min(row["x"] for row in rows), min(row["y"] for row in rows),
+            max(row["x"] + row["count"] * step for row in rows), max(row["y"] for row in rows) + height)
+
+
+def grid_points(core, level, blocked, scale):
+    """Return (module, x, y, lattice x, lattice y) in um for every lattice point that finds an open place."""
+    core_x0, core_y0, core_x1, core_y1 = core
+    pitch = level["pitch_um"]
+    origin = level.get("origin_um", [pitch / 2, pitch / 2])
+    points = []
+    columns = int((core_x1 - core_x0) / scale // pitch)
+    lines = int((core_y1 - core_y0) / scale // pitch)
+    for column in range(columns + 1):
+        for line in range(lines + 1):
+            x = core_x0 / scale + origin[0] + column * pitch
+            y = core_y0 / scale + origin[1] + line * pitch
+            if x > core_x1 / scale or y > core_y1 / scale:
+                continue
+            point = nearest_open(x, y, pitch / 2, blocked, scale, core)
+            if point:
+                points.append((f"spare_g{column:02d}_{line:02d}", *point, x, y))
+    return points
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="released routed DEF")
@@ -159,15 +199,7 @@ def main():
                 marks[site] = 1
 
     # Keep modules out of the macros and the band in front of their pins
-    # The SRAMs' pins lie on one edge: west when placed N, east when placed FN.
-    keepout = round(placement["pin_keepout_um"] * scale)
-    blocked = []
-    for name, master, x0, y0, x1, y1, orient in macros:
-        blocked.append((x0, y0, x1, y1))
-        if orient in ("N", "FS"):
-            blocked.append((x0 - keepout, y0, x0, y1))
-        else:
-            blocked.append((x1, y0, x1 + keepout, y1))
+    blocked = pin_bands(macros, round(placement["pin_keepout_um"] * scale))
     for box in blocked:
         for row in rows:
             if row["y"] + height <= box[1] or row["y"] >= box[3]:
@@ -178,26 +210,11 @@ def main():
                 row["taken"][site] = 1
 
     # Lay the grid over the core
-    core_x0 = min(row["x"] for row in rows)
-    core_y0 = min(row["y"] for row in rows)
-    core_x1 = max(row["x"] + row["count"] * step for row in rows)
-    core_y1 = max(row["y"] for row in rows) + height
+    core = core_of(rows, height)
     pitch = level["pitch_um"]
     if pitch > 30.0:
         sys.exit(f"pitch {pitch} um is over 30 um")
-    origin = level.get("origin_um", [pitch / 2, pitch / 2])
-    points = []
-    columns = int((core_x1 - core_x0) / scale // pitch)
-    lines = int((core_y1 - core_y0) / scale // pitch)
-    for column in range(columns + 1):
-        for line in range(lines + 1):
-            x = core_x0 / scale + origin[0] + column * pitch
-            y = core_y0 / scale + origin[1] + line * pitch
-            if x > core_x1 / scale or y > core_y1 / scale:
-                continue
-            point = nearest_open(x, y, pitch / 2, blocked, scale, (core_x0, core_y0, core_x1, core_y1))
-            if point:
-                points.append((f"spare_g{column:02d}_{line:02d}", *point))
+    points = [point[:3] for point in grid_points(core, level, blocked, scale)]
     for index, (x, y) in enumerate(level["dense"]):
         points.append((f"spare_d{index:02d}", x, y))
     print(f"{len(points)} modules: pitch {pitch} um, {len(level['dense'])} beside the register interface")
@@ -285,7 +302,7 @@ def main():
         handle.write("}\n")
 
     # Report the plan
-    core_area = (core_x1 - core_x0) * (core_y1 - core_y0) / scale ** 2
+    core_area = (core[2] - core[0]) * (core[3] - core[1]) / scale ** 2
     spare_area = sum(lef[master][0] * lef[master][1] for _, master, *_ in placed)
     with open(args.report, "w") as handle:
         handle.write(f"spare plan of {args.level} from {args.def_path}\n")
