@@ -215,7 +215,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 # The released database must be the one signed off in release 1.3, byte for byte.
 SPARE_DIR := $(subst flow,spares,$(FLOW_DIR))
 SPARE_LEFS := $(CELL_LEFS) $(MACRO_LEFS)
-.PHONY: spares spare-plan check-base check-spares
+.PHONY: spares spare-plan check-base check-spares ci-spares
 check-base: $(FLOW_DIR)/final.def
 	grep -F " $(FLOW_DIR)/final.def" runs/release_1_3.sha256 | sha256sum --check --strict -
 
@@ -237,6 +237,16 @@ $(SPARE_DIR)/final.def $(SPARE_DIR)/final.v $(SPARE_DIR)/final.spef: $(SPARE_DIR
 $(SPARE_DIR)/final.gds: $(SPARE_DIR)/final.def flow/gds.py
 	python3 flow/gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --cells $(GDS_CELLS) --out $@
+
+# Spares of the ECO layout by module and type, their places, ties and open outputs, the SLVT share and
+# the coverage. The layouts are not prerequisites, so that the check never rebuilds them.
+check-spares: scripts/check_spares.py
+	python3 scripts/check_spares.py --def $(SPARE_DIR)/final.def --lef $(SPARE_LEFS) --settings flow/spares.toml \
+	    --level $(TOP) --chains $(FLOW_DIR)/scan_chains.txt
+
+# The spare check on its small case and on bad copies of it
+ci-spares:
+	python3 -m pytest -q tests/spares
 
 # Placed-cell breakdown of the final layout for the Implementation document
 RECORD ?= signoff_final
