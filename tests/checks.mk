@@ -8,7 +8,7 @@ include tests/bench.mk
 .PHONY: check check-steps check-model check-unit check-four-state check-function
 
 # Steps that do not depend on the level, and each level's function and layout steps
-COMMON_STEPS := check-model check-bench-derivation check-unit check-mutant-proofs check-mutant-proofs-l3
+COMMON_STEPS := check-model check-bench-derivation check-unit check-mutant-proofs check-mutant-proofs-l3 ci-spares
 FUNCTION_STEPS := check-four-state check-function
 LAYOUT_STEPS := ci-flow ci-equiv ci-floorplan ci-early
 CHECK_DIR := build/check
