@@ -299,3 +299,87 @@ netlist again, the shift in 82 s and the reset in 7 s.
 
 As at two lanes, the shift shows connectivity and order only, and the shift
 mode's timing is left to sign-off.
+
+Spare cells
+-----------
+
+Both blocks carry spare modules, which the spare ECO places on each released
+layout with their inputs tied and their outputs open (``make spares``). Since
+no spare has a clock or a scan input, the chains above are those of the
+released layouts. The spare check holds an ECO layout to its settings
+(``flow/spares.toml``) and to the released chain listing. You run it on each
+level with::
+
+    make check-spares
+    make TOP=render_engine_l3 check-spares
+
+It reads ``build/spares/final.def`` or ``build/spares_l3/final.def``, which it
+never rebuilds, recomputes the grid from the layout's rows and macros as the
+spare plan does, and prints one line for each check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fails on
+   * - spare count
+     - a module that holds other than the settings' content with one tie-low
+       and one tie-high cell, a module at no grid or dense point, a point
+       without a module, a cell whose name does not give its type
+   * - spare places
+     - a cell beyond the settings' spread from its module's point (the far
+       edge may reach one cell width further), a grid point or module centre
+       more than half a pitch from its lattice point, a spare on a macro or in
+       the keep-out band in front of a macro's pins, a spare not FIXED
+   * - tied inputs
+     - an input that is open or on a net other than its own module's ``_low``
+       and ``_high`` nets, a tie net that its module's tie cell does not drive
+       or that holds a pin of another cell
+   * - open outputs
+     - a logic output on a net, a spare pin on a clock net (by its use, its
+       name, or a clock buffer or gate driving it), a spare in the chain
+       listing
+   * - SLVT share
+     - SLVT cells above the specification's share of the placed cells, the
+       spares counted
+   * - coverage
+     - a logic cell more than 30 um from the nearest module. The share of
+       cells within 20 um is reported.
+
+Coverage is measured from the centre of each module's cells, where the plan
+measures from its point, so the two can differ by a few tenths. A missing
+file, a level that the settings do not hold or a master in no LEF fails the
+check. Legal placement and the routing of the ties are left to sign-off.
+
+``make ci-spares``, one of the common steps of ``make check``, runs the check
+on a small case in ``tests/spares`` and on 13 bad inputs, each of which must
+fail at its fault. The case holds one 256x32 macro, two grid modules (one of
+them moved out of the macro's pin band) and one dense module, with settings
+and a chain listing of its own, and ``tests/spares/make_case.py`` generates
+its layout. The bad inputs are a module moved off its point, a module in the
+pin band, a spare not fixed, a spare output on a net, an input on another
+module's net, an input left open, a tie net without its tie cell, a missing
+cell type, a missing module, a spare in the chain listing, a spare input on a
+clock net, spares made SLVT and a missing chain listing. The step takes about
+5 s.
+
+The runs below were made on the spare ECO layouts whose final DEFs have a
+SHA-256 beginning 923ac2107f93 (two lanes) and 7027ee0fc2c5 (three lanes),
+with the released chain listings (d8218ead4066 and ffde23070bf5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - result
+     - time
+   * - ``render_engine``
+     - pass. 861 cells in 41 modules (37 on the grid, 4 dense), 1,640 inputs
+       tied, 779 outputs open, SLVT 13.2% of 52,579 cells, farthest logic
+       cell 25.5 um from a module, 98.6% within 20 um
+     - 5 s
+   * - ``render_engine_l3``
+     - pass. 1,134 cells in 54 modules (49 on the grid, 5 dense), 2,160 inputs
+       tied, 1,026 outputs open, SLVT 13.6% of 74,743 cells, farthest logic
+       cell 26.2 um, 99.0% within 20 um
+     - 11 s
