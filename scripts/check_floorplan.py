@@ -67,7 +67,7 @@ LEVELS = {
     "render_engine_l3": {
         "prefix": "u_render_engine.",
         "lanes": 3,
-        "max_die_area": None,
+        "max_die_area": 48110.0,
         "die": (0.0, 0.0, 221.616, 217.080),
         "core": (4.320, 2.160, 217.296, 214.920),
         "places": {
