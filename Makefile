@@ -238,6 +238,33 @@ $(SPARE_DIR)/final.gds: $(SPARE_DIR)/final.def flow/gds.py
 	python3 flow/gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --cells $(GDS_CELLS) --out $@
 
+# ID register mapped onto the spares on paper
+# id-taps screens the released netlist's tap nets and the change by random bus cycles. id-paths times
+# the released layout's bus paths into the read data and response registers at SS and FF, one corner
+# a session, adds the spare gates and their wire, and counts the modules within reach of the
+# register interface in the spare ECO's DEF.
+# Neither layout is a prerequisite, so that the reports never rebuild a released database.
+ID_DIR := $(subst flow,id,$(FLOW_DIR))
+ID_LIBS = $(filter %_INVBUF_LVT_$(1)_nldm_220122.lib.gz %_SIMPLE_LVT_$(1)_nldm_211120.lib.gz \
+    %_AO_LVT_$(1)_nldm_211120.lib.gz %_OA_LVT_$(1)_nldm_211120.lib.gz,$($(2)_LIBS))
+.PHONY: id-paths id-taps
+id-taps: scripts/id_taps.py flow/id_register.toml
+	@test -f $(FLOW_DIR)/final.v || { echo "$(FLOW_DIR)/final.v is missing: build or copy the released layout first"; exit 1; }
+	python3 scripts/id_taps.py --netlist $(FLOW_DIR)/final.v --lib $(SLOW_LIBS) --level $(TOP) --settings flow/id_register.toml
+id-paths: $(ID_DIR)/paths_SS.txt $(ID_DIR)/paths_FF.txt scripts/id_budget.py flow/id_register.toml
+	@test -f $(SPARE_DIR)/final.def || { echo "$(SPARE_DIR)/final.def is missing: run make spares first"; exit 1; }
+	python3 scripts/id_budget.py --level $(TOP) --settings flow/id_register.toml --spares flow/spares.toml \
+	    --def $(SPARE_DIR)/final.def --paths-ss $(ID_DIR)/paths_SS.txt --paths-ff $(ID_DIR)/paths_FF.txt \
+	    --lib-ss $(call ID_LIBS,SS,SLOW) --lib-ff $(call ID_LIBS,FF,FAST) --rc $(PLATFORM_DIR)/setRC.tcl \
+	    --out $(ID_DIR)/budget.txt
+$(ID_DIR)/paths_%.txt: flow/id_paths.tcl flow/setup.tcl flow/id_register.toml $(SDC)
+	@for file in $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef; do \
+	    test -f $$file || { echo "$$file is missing: build or copy the released layout first"; exit 1; }; done
+	mkdir -p $(ID_DIR)/logs && CORNERS=$(if $(filter FF,$*),fast,slow) ID_SPEF=$(FLOW_DIR)/final.spef ID_OUT=$@ \
+	    ID_THROUGH="$$(python3 -c 'import tomllib; print(tomllib.load(open("flow/id_register.toml", "rb"))["$(TOP)"]["taps"]["read_hits"])')" \
+	    $(PNR_RUN) -log $(ID_DIR)/logs/paths_$*.log flow/id_paths.tcl > /dev/null || { tail -20 $(ID_DIR)/logs/paths_$*.log; exit 1; }
+	cat $@
+
 # Placed-cell breakdown of the final layout for the Implementation document
 RECORD ?= signoff_final
 cell-breakdown: $(FLOW_DIR)/final.def scripts/cell_breakdown.py

@@ -1,0 +1,344 @@
+#!/usr/bin/env python3
+"""ID register budget on the spare cells of a render engine level."""
+import argparse
+import bisect
+import gzip
+import math
+import re
+import sys
+import tomllib
+
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+).*\+\s+(PLACED|FIXED|FIRM)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+
+
+def read_liberty(paths, masters):
+    """Return {master: {"caps": {pin: fF}, "arcs": {(pin, table): (index_1, index_2, values)}}}."""
+    cells = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = pin = related = table = None
+        index_1 = index_2 = None
+        values = []
+        with opener(path, "rt") as handle:
+            for line in handle:
+                words = line.strip()
+                match = re.match(r"cell\s*\(\s*\"?(\w+)\"?\s*\)", words)
+                if match:
+                    cell = match.group(1) if match.group(1) in masters else None
+                    if cell:
+                        cells[cell] = {"caps": {}, "arcs": {}}
+                    continue
+                if cell is None:
+                    continue
+                match = re.match(r"pin\s*\(\s*\"?(\w+)\"?\s*\)", words)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r"capacitance\s*:\s*([\d.eE+-]+)", words)
+                if match and pin:
+                    cells[cell]["caps"][pin] = float(match.group(1))
+                    continue
+                match = re.match(r"related_pin\s*:\s*\"(\w+)\"", words)
+                if match:
+                    related = match.group(1)
+                    continue
+                match = re.match(r"(cell_rise|cell_fall|rise_transition|fall_transition)\s*\(", words)
+                if match:
+                    table = match.group(1)
+                    values = []
+                    continue
+                if table:
+                    match = re.match(r"index_([12])\s*\(\s*\"([^\"]*)\"", words)
+                    if match:
+                        numbers = [float(value) for value in match.group(2).split(",")]
+                        if match.group(1) == "1":
+                            index_1 = numbers
+                        else:
+                            index_2 = numbers
+                        continue
+                    values += [float(value) for value in re.findall(r"-?[\d.]+(?:[eE][+-]?\d+)?", words.replace("values", ""))
+                               if words.startswith(("values", "\""))]
+                    if words.endswith(");"):
+                        rows = [values[i:i + len(index_2)] for i in range(0, len(values), len(index_2))]
+                        cells[cell]["arcs"][(related, table)] = (index_1, index_2, rows)
+                        table = None
+    missing = [master for master in masters if master not in cells]
+    if missing:
+        sys.exit(f"no Liberty view of {', '.join(missing)}")
+    return cells
+
+
+def lookup(table, slew, load):
+    """Interpolate a Liberty table at an input slew and a load, extrapolating at the edges."""
+    index_1, index_2, rows = table
+
+    def bracket(axis, value):
+        i = min(max(bisect.bisect_left(axis, value) - 1, 0), len(axis) - 2)
+        return i, (value - axis[i]) / (axis[i + 1] - axis[i])
+
+    i, u = bracket(index_1, slew)
+    j, v = bracket(index_2, load)
+    low = rows[i][j] + v * (rows[i][j + 1] - rows[i][j])
+    high = rows[i + 1][j] + v * (rows[i + 1][j + 1] - rows[i + 1][j])
+    return low + u * (high - low)
+
+
+def gate_delay(cell, slew, load, late):
+    """Delay and output slew of a gate, the worst arc when late, the best when early."""
+    pick = max if late else min
+    results = []
+    for (pin, table), data in cell["arcs"].items():
+        if table not in ("cell_rise", "cell_fall"):
+            continue
+        transition = "rise_transition" if table == "cell_rise" else "fall_transition"
+        results.append((lookup(data, slew, load), lookup(cell["arcs"][(pin, transition)], slew, load)))
+    return pick(results)
+
+
+def first_input(cell):
+    return min(pin for pin, _ in cell["arcs"])
+
+
+def chain_delay(chain, cells, slew, end_load, wire_um, rc, late):
+    """Delay of a chain of gates, the route shared out evenly over its nets, with Elmore wire delay."""
+    segment = wire_um / (len(chain) + 1)
+    resistance, capacitance = rc
+    total = resistance * capacitance * segment * segment / 2
+    for index, master in enumerate(chain):
+        cell = cells[master]
+        if index + 1 < len(chain):
+            following = cells[chain[index + 1]]
+            pin_load = following["caps"][first_input(following)]
+        else:
+            pin_load = end_load
+        wire_load = capacitance * segment
+        delay, slew = gate_delay(cell, slew, pin_load + wire_load, late)
+        total += delay + resistance * segment * (wire_load / 2 + pin_load)
+    return total
+
+
+def read_paths(path):
+    """Return the header, {(start, end): row} and {(tap, end): row} of a report of flow/id_paths.tcl."""
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if len(lines) < 3 or not lines[0].startswith("level "):
+        sys.exit(f"{path} is not a bus path report")
+    rows = {}
+    through = {}
+    for line in lines[2:]:
+        words = line.split()
+        if not words or words[0] == "through":
+            continue
+        if len(words) < 6 or words[2] == "none":
+            sys.exit(f"{path}: no path from {words[0]} to {words[1]}")
+        if len(words) == 7:
+            through[(words[0], words[1])] = {"slack": float(words[2]), "arrival": float(words[3]), "tap": float(words[4]),
+                                             "cells": int(words[5]), "endpoint": words[6]}
+            continue
+        rows[(words[0], words[1])] = {"slack": float(words[2]), "arrival": float(words[3]), "required": float(words[4]),
+                                      "clock": float(words[5]), "buffered": float(words[6]), "cells": int(words[7]),
+                                      "wire": float(words[8]), "endpoint": words[9]}
+    return lines[0], rows, through
+
+
+def read_def(path):
+    """Return the spare cells by module and the register interface's cells, in um."""
+    modules = {}
+    interface = []
+    scale = None
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                scale = int(line.split()[3])
+            elif line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                match = COMPONENT.match(line)
+                if not match:
+                    continue
+                name, master = match.group(1).replace("\\", ""), match.group(2)
+                x, y = int(match.group(4)) / scale, int(match.group(5)) / scale
+                if name.startswith("spare_"):
+                    parts = name.split("_")
+                    module = "_".join(parts[:3] if parts[1].startswith("g") else parts[:2])
+                    modules.setdefault(module, []).append((master, x, y))
+                elif re.match(r"^(\w+\.)?u_ahb_registers\.", name):
+                    interface.append((name, x, y))
+    if not modules or not interface:
+        sys.exit(f"{path}: no spare modules or no register interface cells")
+    return modules, interface
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--settings", required=True, help="ID register settings (TOML)")
+    parser.add_argument("--spares", required=True, help="spare cell settings (TOML)")
+    parser.add_argument("--def", dest="def_path", required=True, help="spare ECO DEF")
+    parser.add_argument("--paths-ss", required=True)
+    parser.add_argument("--paths-ff", required=True)
+    parser.add_argument("--lib-ss", nargs="+", required=True)
+    parser.add_argument("--lib-ff", nargs="+", required=True)
+    parser.add_argument("--rc", required=True, help="the kit's wire RC settings")
+    parser.add_argument("--reach", type=float, help="reach from the register interface in um")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    with open(args.settings, "rb") as handle:
+        settings = tomllib.load(handle)
+    with open(args.spares, "rb") as handle:
+        spares = tomllib.load(handle)
+    if args.level not in settings:
+        sys.exit(f"{args.settings} has no section for {args.level}")
+    level = settings[args.level]
+    budget = settings["budget"]
+    reach = args.reach if args.reach is not None else budget["reach_um"]
+    lines = []
+
+    def say(text=""):
+        print(text)
+        lines.append(text)
+
+    # Compose the ID value and the gates of the change
+    major, minor = settings["value"]["release"]
+    value = level["lanes"] | settings["value"]["metal_revision"] << 4 | minor << 8 | major << 12
+    ones = bin(value).count("1")
+    need = dict((master, count) for master, count in level["gates"])
+    bit_gate = settings["value"]["bit_gate"]
+    need[bit_gate] = need.get(bit_gate, 0) + ones
+    say(f"ID register of {args.level}: value 0x{value:08X}, {ones} bits read 1, {sum(need.values())} gates")
+
+    # Read the wire RC of signal nets
+    with open(args.rc) as handle:
+        match = re.search(r"set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)", handle.read())
+    if not match:
+        sys.exit(f"{args.rc} sets no signal wire RC")
+    rc = (float(match.group(1)), float(match.group(2)))
+
+    # Read the spare masters at both corners
+    masters = set(need) | {budget["pad_buffer"]}
+    for path in level["paths"]:
+        masters |= set(path["chain"])
+    libraries = {"slow": read_liberty(args.lib_ss, masters), "fast": read_liberty(args.lib_ff, masters)}
+    print(f"read {len(masters)} masters at SS and FF")
+
+    # Count the modules and cells within reach of the register interface
+    modules, interface = read_def(args.def_path)
+    module_content = {master: count for master, count in spares["module"]["cells"]}
+    near = []
+    for module, cells in sorted(modules.items()):
+        centre_x = sum(x for _, x, _ in cells) / len(cells)
+        centre_y = sum(y for _, _, y in cells) / len(cells)
+        distance = min(math.hypot(centre_x - x, centre_y - y) for _, x, y in interface)
+        if distance <= reach:
+            near.append((distance, module, centre_x, centre_y, cells))
+    near.sort()
+    have = {}
+    for _, _, _, _, cells in near:
+        for master, _, _ in cells:
+            have[master] = have.get(master, 0) + 1
+    say(f"{len(near)} of {len(modules)} modules within {reach:g} um of the {len(interface)} register interface cells: "
+        + ", ".join(f"{module} ({distance:.1f} um)" for distance, module, _, _, _ in near))
+
+    say()
+    say(f"{'master':24s} {'change':>6s} {'in reach':>8s} {'cover':>6s} {'with stand-ins':>14s}")
+    covered = True
+    for master, count in sorted(need.items()):
+        if master not in module_content:
+            sys.exit(f"{master} is not in a spare module")
+        spare_extra = 0
+        for substitute in settings["substitutes"].get(master, []):
+            spare_extra += max(0, have.get(substitute, 0) - 2 * need.get(substitute, 0))
+        strict = have.get(master, 0) / count
+        total = (have.get(master, 0) + spare_extra) / count
+        covered &= total >= 2.0
+        say(f"{master:24s} {count:6d} {have.get(master, 0):8d} {strict:6.1f} {total:14.1f}")
+    buffers = sum(have.get(master, 0) for master in module_content if master.startswith("BUF"))
+    say(f"buffers in reach for hold padding: {buffers}")
+
+    # Time each new path from the released layout's bus paths
+    header_ss, slow, slow_through = read_paths(args.paths_ss)
+    header_ff, fast, fast_through = read_paths(args.paths_ff)
+    hits_net = level["taps"]["read_hits"]
+    for header, corner, delay in ((header_ss, "slow", "max"), (header_ff, "fast", "min")):
+        if f"level {args.level}," not in header or f"corner {corner}, {delay} paths" not in header:
+            sys.exit(f"expected {delay} paths of {args.level} at the {corner} corner, got: {header}")
+    registers = {}
+    for name, x, y in interface:
+        group = "read_data" if ".ahb_rdata" in name else "phase" if ".phase" in name else \
+            "response" if re.search(r"\.ahb_(resp|readyout)\$", name) else None
+        if group:
+            registers.setdefault(group, []).append((x, y))
+    say()
+    say(f"{'master':24s} {'SS late':>8s} {'FF early':>8s}  delay in ps into a like gate's pin, with 10 um of wire at SS")
+    for master in sorted(masters):
+        late_cell, early_cell = libraries["slow"][master], libraries["fast"][master]
+        late, _ = gate_delay(late_cell, budget["slew_ps"]["slow"],
+                             late_cell["caps"][first_input(late_cell)] + rc[1] * 10.0, True)
+        early, _ = gate_delay(early_cell, budget["slew_ps"]["fast"], early_cell["caps"][first_input(early_cell)], False)
+        say(f"{master:24s} {late * budget['derate']['late']:8.1f} {early * budget['derate']['early']:8.1f}")
+    pad = libraries["fast"][budget["pad_buffer"]]
+    pad_delay, _ = gate_delay(pad, budget["slew_ps"]["fast"], pad["caps"][first_input(pad)] + rc[1] * 2.0, False)
+    pad_delay *= budget["derate"]["early"]
+    say()
+    say("new paths, setup at SS and a lower bound of hold at FF, in ps, on the flow's extraction")
+    say(f"{'path':22s} {'end':10s} {'gates':>5s} {'wire_um':>7s} {'SS add':>7s} {'setup':>7s} {'FF add':>7s} "
+        f"{'hold':>6s} {'pads':>4s}")
+    worst_setup = worst_hold = None
+    for path in level["paths"]:
+        for end in path["ends"]:
+            key = (path["start"], end)
+            if key not in slow or key not in fast:
+                sys.exit(f"the reports have no path from {path['start']} to {end}")
+
+            # Route out to the farthest end register from the module nearest the group and back
+            middle_x = sum(x for x, _ in registers[end]) / len(registers[end])
+            middle_y = sum(y for _, y in registers[end]) / len(registers[end])
+            centre_x, centre_y = min(((x, y) for _, _, x, y, _ in near),
+                                     key=lambda centre: math.hypot(centre[0] - middle_x, centre[1] - middle_y))
+            farthest = max(abs(centre_x - x) + abs(centre_y - y) for x, y in registers[end])
+            wire = 2 * farthest + spares["placement"]["spread_um"] * (len(path["chain"]) - 1)
+
+            added_ss = budget["derate"]["late"] * chain_delay(path["chain"], libraries["slow"], budget["slew_ps"]["slow"],
+                                                              budget["end_load_ff"], wire, rc, True)
+            added_ff = budget["derate"]["early"] * chain_delay(path["chain"], libraries["fast"], budget["slew_ps"]["fast"],
+                                                               budget["end_load_ff"], 0.0, rc, False)
+            if path.get("through"):
+                if (hits_net, end) not in slow_through or (hits_net, end) not in fast_through:
+                    sys.exit(f"the reports have no path through {hits_net} to {end}")
+                late, early = slow_through[(hits_net, end)], fast_through[(hits_net, end)]
+                setup = late["slack"] - added_ss
+                hold = early["slack"] - (early["tap"] - fast[key]["buffered"]) + added_ff
+            else:
+                setup = slow[key]["required"] - slow[key]["arrival"] - added_ss
+                hold = fast[key]["buffered"] + added_ff - fast[key]["required"]
+            pads = max(0, math.ceil((budget["hold_goal_ps"] - hold) / pad_delay))
+            worst_setup = setup if worst_setup is None else min(worst_setup, setup)
+            worst_hold = hold if worst_hold is None else min(worst_hold, hold)
+            say(f"{path['name']:22s} {end:10s} {len(path['chain']):5d} {wire:7.1f} {added_ss:7.1f} {setup:7.1f} "
+                f"{added_ff:7.1f} {hold:6.1f} {pads:4d}")
+    say(f"a {budget['pad_buffer']} pads hold by {pad_delay:.1f} ps at FF")
+    say(f"worst new setup slack {worst_setup:.1f} ps at SS, worst new hold slack {worst_hold:.1f} ps at FF "
+        f"(lower bound, goal {budget['hold_goal_ps']:g} ps)")
+
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    faults = []
+    if not covered:
+        faults.append(f"the modules within {reach:g} um do not cover the change twice")
+    if worst_setup < 0:
+        faults.append("a new path misses setup at SS")
+    if worst_hold < 0:
+        faults.append("a new path misses hold at FF before padding")
+    for fault in faults:
+        print(f"FAIL: {fault}")
+    if faults:
+        sys.exit(1)
+    print(f"pass: the change fits the spares within reach twice over and meets both bounds, see {args.out}")
+
+
+if __name__ == "__main__":
+    main()
