@@ -636,3 +636,526 @@ Each block is flat, so there is no level below it and no flat timing across a
 hierarchy to check. The derivative's top instantiates ``render_engine`` as
 ``u_render_engine`` and nothing else, and its configuration names no hardened
 block, so sign-off reads the whole derivative as one flat level.
+
+Spare cells
+-----------
+
+Release 1.4 lays spare cells into both released layouts, so that a later
+logic change can be made in the metal and via layers alone. The spares go in
+as an ECO on each level's routed database of release 1.3, and ``make
+check-base`` checks that the level's final DEF is the one signed off, byte
+for byte. ``make spare-plan`` derives the plan from the released DEF and
+``flow/spares.toml``, and ``make spares`` takes filler out under each planned
+cell, places the spares fixed, ties their inputs, routes the ties and fills
+again. No signed-off cell moves,
+resizes or goes, and the clock tree, hold cells and signal wires stay as
+signed off. Add ``TOP=render_engine_l3`` for the derivative. The figures
+below come from the plans of that ECO (record ``spare_eco``).
+
+Module content
+~~~~~~~~~~~~~~
+
+Each module holds 19 logic cells and a tie-low and a tie-high cell, a small
+mix of what a control fix needs. Every master is the kit's LVT cell
+(``_ASAP7_75t_L``), the Vt of most of the logic, so the spares lower the
+SLVT share a little.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - drive
+     - in a module
+   * - inverter (INV)
+     - x1, x3
+     - 2, 1
+   * - buffer (BUF)
+     - x2, x4
+     - 2, 1
+   * - NAND2, NOR2
+     - x1
+     - 2 each
+   * - AND2, OR2
+     - x2
+     - 1 each
+   * - AOI21, OAI21, AOI22, OAI22
+     - x1
+     - 1 each
+   * - XOR2, XNOR2
+     - x1
+     - 1 each
+   * - AO22, the two-input multiplexer with a select and its inverse
+     - x1
+     - 1
+   * - tie-low, tie-high
+     - x1
+     - 1 each
+
+Every input of a module's logic cells is tied to the module's own tie nets
+(``spare_<module>_low`` and ``spare_<module>_high``) and every output is
+left open, so a spare draws only leakage, loads no clock and starts no timed
+path. Modules are named ``spare_gCC_RR`` for grid column CC and line RR and
+``spare_dNN`` for the group beside the register interface, and their cells
+``spare_<module>_<type>_<k>``.
+
+There are no spare flip-flops. A register with its clock tied off is an
+unclocked register to the flow's constraint check and to sign-off's, and the
+chain stitcher stops on a flop clocked from neither clock. Clocked from
+``clk``, two flip-flops a module (about 80 at two lanes) would draw about
+0.08 mW, where the power goal leaves 0.03 mW, and would have to join the
+scan chains (Design review, E1). A change
+that needs a new register is therefore not metal-only. It needs a new
+netlist and layout from placement on, and its own sign-off.
+
+Amount and grid
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - ``render_engine``
+     - ``render_engine_l3``
+   * - grid pitch
+     - 26 um
+     - 30 um
+   * - grid points
+     - 49 (7 x 7)
+     - 49 (7 x 7)
+   * - points moved off a macro or pin band
+     - 10, by up to 8 um
+     - 26, by up to 18 um
+   * - points left out
+     - 12
+     - none
+   * - grid modules
+     - 37
+     - 49
+   * - modules beside the register interface
+     - 4
+     - 5
+   * - modules
+     - 41
+     - 54
+   * - spare cells
+     - 861
+     - 1,134
+   * - inputs tied
+     - 1,640
+     - 2,160
+   * - share of the placed cells
+     - 1.7% of 51,718
+     - 1.5% of 73,609
+
+The grid starts half a pitch inside the core's lower left corner and runs at
+the pitch in x and y. A point that falls in a macro, or in the 8 um band in
+front of a macro's pin edge, moves to the nearest open place within half a
+pitch in x and in y that stays 3 um clear of those areas and of the core
+edge. A point with no such place is left out: at two lanes these are six
+points in the corner turns' column and three each in the columns of the mask
+spectrum and the accumulator. Each cell of a module then takes a run of
+filler sites within 6 um of its point in x and y, with one free site on each
+side so that its pins keep their access. The sites of every macro and of its
+pin band are barred, so no module stands under or between the pins of a
+macro.
+
+The denser group stands beside the register interface and the sequencer at
+the south edge centre, where a control change is likeliest. Its points are
+(80, 9), (92, 9), (104, 9) and (92, 20) um at two lanes, and (96, 9), (108,
+9), (120, 9), (108, 20) and (96, 20) um at three, among the register
+interface's registers, which span x = 76 to 113 um and 91 to 129 um and y =
+3 to 17 um at either level.
+
+Sites and coverage
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - ``render_engine``
+     - ``render_engine_l3``
+   * - filler sites taken
+     - 5,699
+     - 7,506
+   * - spare cell area
+     - 83.1 um2
+     - 109.4 um2
+   * - filler cells taken out, and placed again in the gaps
+     - 3,329 and 757
+     - 4,388 and 1,045
+   * - utilization before and after
+     - 56.85% and 57.10%
+     - 57.38% and 57.62%
+   * - farthest logic cell from a module's point
+     - 25.5 um
+     - 26.1 um
+   * - logic cells within 20 um of a module's point
+     - 98.7% of 51,718
+     - 99.1% of 73,609
+
+The plan's utilization counts the logic cells and macros against the core,
+without taps, end caps and fill, so it reads below the routed utilization of
+the release (57.3% and 57.8%). The spares add 0.25 and 0.24 points. The
+cells farther than 20 um from a module's point lie beside the macros, where
+grid points were moved away or left out: at two lanes west of the corner
+turns and of the accumulator, and at three lanes mostly west of lane 2's
+kernel bank.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change rewires spares and nets only. It moves, resizes, swaps,
+adds and removes no cell, and routes the changed nets on M1 to M7 outside
+the reserved M7 stripes. To use a spare, you disconnect its inputs from the
+module's tie nets and connect them and its output to the nets of the change.
+Since no hold cell can be added, a new path that misses hold can only
+be padded with spare buffers (Design review, E3).
+
+ID register on the spares
+-------------------------
+
+Release 1.5 adds a read-only ID register at offset 0x000C, now unmapped, as
+the first metal-only change on the spare ECO's databases, so that software
+can tell the two blocks apart. A word read there gets OKAY with no wait state
+and the value below. A write gets ERROR, as for STATUS, and any other access
+at 0x000C gets ERROR as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - ``render_engine``
+     - ``render_engine_l3``
+   * - 3:0
+     - lane count
+     - 2
+     - 3
+   * - 7:4
+     - metal revision
+     - 0
+     - 0
+   * - 11:8
+     - release, minor
+     - 5
+     - 5
+   * - 15:12
+     - release, major
+     - 1
+     - 1
+   * - 31:16
+     - zero
+     - 0
+     - 0
+   * - 
+     - value
+     - 0x0000_1502
+     - 0x0000_1503
+
+The mapping below was made on paper before the change, from the register
+interface's RTL and the released netlists (run ``id_register_map``). The
+change adds no register, which is what lets it be metal-only.
+
+Gates
+~~~~~
+
+In the RTL, 0x000C joins the list of read hits (CONTROL, STATUS,
+OUTPUT_SHIFT and the eigenvalues), so that a read there loads the read data
+instead of raising the error, and the read data takes the value there. Both
+released netlists keep that list as one net, the OR of the four hits, which
+drives two loads: the load of the read data and the error of an unmapped
+read. One AO22 ORs the new decode into that net and takes over both loads,
+which makes it the error qualifier as well. The read data multiplexer then
+gives zero in every bit, since no existing hit is set, and a data term sets
+the bits that read 1 through one OR2 at each bit's D input. The data term
+takes the fabric reset, because those OR2 sit behind the registers' own
+synchronous reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - gates
+     - inputs
+     - ``render_engine``
+     - ``render_engine_l3``
+   * - read decode of 0x000C
+     - NAND2, NAND2, NOR2
+     - address bits 3 and 2, the zero decodes of bits 15:8 and 7:4
+     - 3
+     - 3
+   * - hit list and error qualifier
+     - AO22
+     - the decode, the zero decode of bits 1:0, the OR of the read hits
+     - 1
+     - 1
+   * - data term
+     - NAND2 and NOR2, and an AND2 at three lanes
+     - the default-phase read term, the decode, the fabric reset
+     - 2
+     - 3
+   * - read data bits that read 1
+     - OR2 each
+     - the data term, the bit's existing D input
+     - 4
+     - 5
+   * - all
+     - 
+     - 
+     - 10
+     - 12
+
+By master the change takes 3 NAND2, 2 NOR2, 1 AO22 and 4 OR2 at two lanes,
+and 3 NAND2, 2 NOR2, 1 AND2, 1 AO22 and 5 OR2 at three, where the
+derivative's netlist keeps the default-phase read term as two nets.
+
+``flow/id_register.toml`` names the nets of each released netlist that the
+change taps. ``make id-taps`` (with ``TOP`` for the level) reads the netlist,
+simulates the logic in front of the response, phase and read data registers
+over 8,192 random bus cycles, and checks that each tap net carries its
+function and that the change on those nets gives what the RTL with the ID
+register gives at every one of those registers. Both levels pass, with 47 ID
+reads among the cycles. This is a screen, not a proof: the equivalence check
+of the release 1.5 configurations proves the change.
+
+Timing
+~~~~~~
+
+The new paths start at ``ahb_addr``, which arrives 1.8 ns after the clock's
+mean arrival at the registers, so in the 4 ns ``hclk`` cycle less 120 ps of
+uncertainty and the registers' setup they have about 2.04 ns. At FF the
+address has no input delay. The released layouts' own paths from the ports
+into those registers are the base (``make id-paths``, on the flow's
+extraction of each release layout, one corner a session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - from, to
+     - setup at SS
+     - cells, wire
+     - hold at FF
+     - cells, wire
+   * - ``render_engine``
+     - ``ahb_addr``, read data
+     - +1,502.0 ps
+     - 16, 72 um
+     - +44.6 ps
+     - 4, 38 um
+   * - 
+     - ``ahb_addr``, response
+     - +1,565.9 ps
+     - 14, 105 um
+     - +79.6 ps
+     - 8, 37 um
+   * - 
+     - ``ahb_addr``, phase
+     - +1,551.0 ps
+     - 14, 107 um
+     - +62.0 ps
+     - 5, 71 um
+   * - 
+     - ``hresetn``, read data
+     - +1,617.5 ps
+     - 14, 115 um
+     - +75.6 ps
+     - 7, 91 um
+   * - ``render_engine_l3``
+     - ``ahb_addr``, read data
+     - +1,485.9 ps
+     - 16, 73 um
+     - +54.0 ps
+     - 6, 57 um
+   * - 
+     - ``ahb_addr``, response
+     - +1,593.4 ps
+     - 11, 67 um
+     - +69.8 ps
+     - 7, 41 um
+   * - 
+     - ``ahb_addr``, phase
+     - +1,582.5 ps
+     - 12, 67 um
+     - +70.3 ps
+     - 7, 41 um
+   * - 
+     - ``hresetn``, read data
+     - +1,649.2 ps
+     - 12, 94 um
+     - +87.5 ps
+     - 6, 112 um
+
+Each new path is a chain of spare gates between a tap and a register. Its
+gates' delays come from the kit's LVT tables at SS and FF, with the next
+gate's pin and its share of the route as load and the constraints' derates.
+One gate into a like gate's pin takes these delays (10 um of wire at SS,
+none at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - SS, late
+     - FF, early
+   * - NAND2x1
+     - 35.1 ps
+     - 5.7 ps
+   * - NOR2x1
+     - 29.4 ps
+     - 7.2 ps
+   * - AND2x2
+     - 36.9 ps
+     - 11.2 ps
+   * - OR2x2
+     - 38.3 ps
+     - 11.8 ps
+   * - AO22x1
+     - 46.3 ps
+     - 11.4 ps
+   * - BUFx2
+     - 34.8 ps
+     - 11.3 ps
+
+For setup, the chain is added to the latest arrival at its registers, from
+the port or through the net of the read hits, with a route from the module
+nearest those registers out to the farthest of them and back. For hold, it is
+added without wire to the arrival behind the port's input buffer, where every
+new path starts, and to the least delay from the read hits' net onwards.
+Both are bounds whatever logic stands in front of a tap. The table gives the
+worst end of each path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - new path
+     - gates
+     - route
+     - setup at SS
+     - hold at FF, at least
+   * - ``render_engine``
+     - decode to hit list
+     - 3
+     - 57 um
+     - +1,375.5 ps
+     - +67.0 ps
+   * - 
+     - bits 1:0 to hit list
+     - 1
+     - 45 um
+     - +1,441.4 ps
+     - +57.5 ps
+   * - 
+     - decode to data
+     - 5
+     - 69 um
+     - +1,323.9 ps
+     - +27.4 ps
+   * - 
+     - read term to data
+     - 3
+     - 57 um
+     - +1,384.8 ps
+     - +16.0 ps
+   * - 
+     - reset to data
+     - 2
+     - 51 um
+     - +1,537.2 ps
+     - +6.5 ps
+   * - ``render_engine_l3``
+     - decode to hit list
+     - 3
+     - 42 um
+     - +1,374.0 ps
+     - +56.5 ps
+   * - 
+     - bits 1:0 to hit list
+     - 1
+     - 30 um
+     - +1,432.7 ps
+     - +47.0 ps
+   * - 
+     - decode to data
+     - 4
+     - 48 um
+     - +1,354.6 ps
+     - +27.7 ps
+   * - 
+     - read term to data
+     - 4
+     - 48 um
+     - +1,354.6 ps
+     - +27.7 ps
+   * - 
+     - reset to data
+     - 3
+     - 42 um
+     - +1,552.3 ps
+     - +18.2 ps
+
+Setup keeps more than 1.3 ns at either level, since the existing bus paths
+take about 0.54 ns of the 2.04 ns and the longest chain adds 178 ps. The
+extra load on the tap nets, one gate pin and its wire each, is small against
+that.
+
+Hold padding
+~~~~~~~~~~~~
+
+A metal-only change adds no hold cell, so the only padding for a new path is
+the spare buffers beside the register interface: 21 BUFx2 and BUFx4 at two
+lanes and 24 at three lie in the modules within reach. One BUFx2 delays a
+path by 11.7 ps at FF with the early derate, so a path needs one buffer for
+each 11.7 ps, or part of it, by which its hold falls short of the 4 ps goal.
+On paper no path falls short. The lowest bound is +6.5 ps, on the reset to
+data path at two lanes, and it leaves out the reset's inverter in front of
+the tap and every wire, so the change's own timing at FF will read more.
+
+Modules within reach
+~~~~~~~~~~~~~~~~~~~~
+
+``make id-paths`` also counts, in the spare ECO's DEF, the modules whose
+centre lies within 25 um of a register of the register interface: at two
+lanes 7 of 41 (``spare_d00`` to ``spare_d03``, ``spare_g02_00``,
+``spare_g03_00`` and ``spare_g03_01``), and at three lanes 8 of 54
+(``spare_d00`` to ``spare_d04``, ``spare_g02_00``, ``spare_g03_00`` and
+``spare_g04_00``). The plan asks that they cover the change at least twice
+over.
+
+.. list-table::
+   :header-rows: 1
+
+   * - master
+     - in the change, two and three lanes
+     - in reach at two lanes, times over
+     - in reach at three lanes, times over
+   * - NAND2x1
+     - 3, 3
+     - 14, 4.7
+     - 16, 5.3
+   * - NOR2x1
+     - 2, 2
+     - 14, 7.0
+     - 16, 8.0
+   * - AND2x2
+     - none, 1
+     - 7
+     - 8, 8.0
+   * - AO22x1
+     - 1, 1
+     - 7, 7.0
+     - 8, 8.0
+   * - OR2x2
+     - 4, 5
+     - 7, 1.8 (3.0 with AO22)
+     - 8, 1.6 (2.8 with AO22)
+
+Every master but the OR2 is covered at least 4.7 times. A module holds one
+OR2, so by master alone the OR2 are covered only 1.8 times at two lanes and
+1.6 times at three, short of twice over. An AO22 with one input of each pair
+tied high is an OR2, and the AO22 left once the change's own AO22 are
+covered twice bring the OR2 to 3.0 and 2.8 times. The change fits the
+modules within reach on that count, and ``make id-paths`` fails when it
+does not.
