@@ -399,3 +399,79 @@ lane count only through ``k mod 3`` and ``k div 3``; the tile period of
 4 x 2,174 + 1 = 8,697 cycles; the outline at 52% with a near-square core; M7
 capacity; static IR drop of about 1%; and the SLVT share. Routed congestion at
 lane 2's macro columns and a bump map for the larger die were not checked.
+
+Spare cells and metal-only changes
+----------------------------------
+
+The spare cells of release 1.4 and the metal-only change of release 1.5, the
+ID register, were reviewed against the requirements, the released layouts
+and flow, and sign-off's frozen, equivalence and constraint checks, in one
+part covering operation, limits and mode changes, and the budgets. It found
+three serious faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - high
+     - Two spare flip-flops a module, about 80 at two lanes, with their
+       clocks tied off are unclocked registers. The flow's constraint check
+       stops at global placement, sign-off's constraint check fails in every
+       mode with nothing to allow them by, the chain stitcher stops on a flop
+       clocked from neither clock, and the floorplan check finds scan flops
+       outside the chains. Clocked from ``clk`` they would draw about
+       0.08 mW, where the two-lane power goal leaves 0.03 mW.
+     - No spare flip-flops. A change that needs a new register is not
+       metal-only, and the Implementation document says so.
+     - The constraint checks of the flow and of sign-off on the spare ECO's
+       databases; the floorplan check's count of spares by type.
+   * - E2
+     - high
+     - Spares fixed before global placement re-implement both signed-off
+       blocks, with a new placement, tree and repair. The two-lane block's
+       margins are small (23.69 mW against a goal of 23.72 mW, 380 hold cells
+       against 400, hold +4.4 ps against +4 ps), and tree settings alone have
+       moved the hold cells from 544 to 2,485 and the power by 0.9 mW on one
+       placement. It also edits the layout scripts of released designs, which
+       an ECO keeps as they are.
+     - The spares go in as an ECO on each released database of release 1.3:
+       filler out near each grid point, a module in, its ties routed and the
+       gaps filled again, under a frozen table that keeps the placement,
+       clock tree, pins, pin order and outline, with exceptions only for the
+       spares, their ties and the replaced filler. Timing and power move only
+       by the ties' wiring and the spares' leakage.
+     - Sign-off of ``render_engine_spares`` and ``render_engine_l3_spares``
+       with the frozen table and the released goals; hold cell counts equal
+       to release 1.3's.
+   * - E3
+     - medium
+     - The ID register's new paths were given a whole ``hclk`` cycle, but
+       they decode ``ahb_addr``, which arrives 1.8 ns into the 4 ns cycle,
+       so they have about 2 ns less 120 ps of uncertainty. At FF they start
+       with no input delay, the block already pads its bus inputs with hold
+       cells, and a metal-only change can add none.
+     - The paths are budgeted from the port. The paper mapping gives each
+       new path's setup at SS and hold at FF, and the spare buffers beside
+       the register interface are the only hold padding. On the release
+       layouts the new paths keep at least +1,324 ps of setup and +6.5 ps
+       of hold, so none needs padding (run ``id_register_map``).
+     - The ID register budget in the Implementation document (``make
+       id-paths``); sign-off of ``render_engine_id`` and
+       ``render_engine_l3_id``.
+
+The review also checked these and found them sound: the spares' area, about
+0.3 points of starting utilization at either level; the SLVT share, at most
+14.7% even if every spare were SLVT; the hold cell check, which counts only
+hold cells; ASAP7's lack of antenna rules for the ECO's routes; the M7
+stripes, which stay obstructed in the database and open in the LEF; offset
+0x000C, which is unmapped and already answers a write with ERROR, so that
+only the read decode, the error qualifier and the read data change and no
+register is added; tie cells with about 20 loads each and no fanout limit;
+the frozen table's kinds and exceptions; and a byte-equal rebuild of a
+released database, which release 1.3 showed for the two-lane block.
