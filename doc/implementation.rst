@@ -674,10 +674,10 @@ SLVT share a little.
      - 2, 1
    * - NAND2, NOR2
      - x1
-     - 2 each
+     - 2, 1
    * - AND2, OR2
      - x2
-     - 1 each
+     - 1, 2
    * - AOI21, OAI21, AOI22, OAI22
      - x1
      - 1 each
@@ -1137,8 +1137,8 @@ over.
      - 16, 5.3
    * - NOR2x1
      - 2, 2
-     - 14, 7.0
-     - 16, 8.0
+     - 7, 3.5
+     - 8, 4.0
    * - AND2x2
      - none, 1
      - 7
@@ -1149,13 +1149,16 @@ over.
      - 8, 8.0
    * - OR2x2
      - 4, 5
-     - 7, 1.8 (3.0 with AO22)
-     - 8, 1.6 (2.8 with AO22)
+     - 14, 3.5
+     - 16, 3.2
 
-Every master but the OR2 is covered at least 4.7 times. A module holds one
-OR2, so by master alone the OR2 are covered only 1.8 times at two lanes and
-1.6 times at three, short of twice over. An AO22 with one input of each pair
-tied high is an OR2, and the AO22 left once the change's own AO22 are
-covered twice bring the OR2 to 3.0 and 2.8 times. The change fits the
-modules within reach on that count, and ``make id-paths`` fails when it
-does not.
+Every master is covered at least 3.2 times by master alone. The first plan
+gave each module one OR2 and two NOR2, and the modules within reach then
+covered the OR2 only 1.8 times at two lanes and 1.6 times at three, short of
+twice over (record ``id_register_map``). A constant read term takes one OR2
+for each bit that reads 1, so the plan was changed before the spares were
+placed: each module now holds two OR2 and one NOR2, with the same 21 cells on
+the same sites. An AO22 with one input of each pair tied high can also stand
+in for an OR2, which ``make id-paths`` reports as a second figure, but the
+plan does not rest on it. ``make id-paths`` fails when the modules within
+reach cover the change less than twice over.

@@ -104,13 +104,30 @@ failed as it must::
     FAIL: the modules within 3 um do not cover the change twice
     expected max paths of render_engine at the slow corner, got: level render_engine, corner fast, ...
 
+Plan changed
+------------
+
+With one OR2 a module, the modules within reach covered the change's OR2
+only 1.8 and 1.6 times by master, short of the plan's twice over. The plan
+was changed before the spares were placed for release 1.4: each module now
+holds two OR2 and one NOR2, 21 cells on the same sites (``flow/spares.toml``).
+The same commands on the spare ECO's new DEFs then gave, at two and three
+lanes::
+
+    master                   change in reach  cover with stand-ins
+    NOR2x1_ASAP7_75t_L            2        7    3.5            3.5
+    OR2x2_ASAP7_75t_L             4       14    3.5            4.8
+    pass: the change fits the spares within reach twice over and meets both bounds
+
+    NOR2x1_ASAP7_75t_L            2        8    4.0            4.0
+    OR2x2_ASAP7_75t_L             5       16    3.2            4.4
+    pass: the change fits the spares within reach twice over and meets both bounds
+
+The paths' figures did not change, since the new modules stand on the same
+sites.
+
 What is weak or unchecked
 -------------------------
-
-A module holds one OR2, so by master the modules within reach cover the
-change's OR2 less than twice. The plan counts the AO22 left over as OR2,
-with one input of each pair tied high. A second OR2 beside the register
-interface would make the cover hold by master.
 
 The tap check is a simulation of random bus cycles, not a proof, and the
 hold figures are lower bounds, not timing of the changed layout. The
