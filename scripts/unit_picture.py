@@ -21,11 +21,15 @@ UNITS = [
     ("u_ahb_registers", "AHB registers", 0xe377c2),
 ]
 CLOCK_TREE = ("clock tree", 0x202020)
+SPARE = ("spare cells", 0xff00ff)
 OTHER = ("other", 0xb0b0b0)
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 
 # Instance of the block in the three-lane top, which prefixes every unit's cells
 WRAPPER = "u_render_engine."
+
+# Spare cells are named spare_<module>_<type>_<k>, in modules spare_gCC_RR and spare_dNN
+SPARE_MODULE = re.compile(r"^(spare_(?:g\d+_\d+|d\d+))_")
 
 # Nets that join units without belonging to one
 SKIPPED_PINS = {"SI", "SE"}
@@ -92,6 +96,8 @@ def unit_of(name):
     """Return the unit label of an instance name, or None."""
     if name.startswith(("clkbuf", "clkload")):
         return CLOCK_TREE[0]
+    if SPARE_MODULE.match(name):
+        return SPARE[0]
     first = name.removeprefix(WRAPPER).split(".")[0]
     for prefix, label, _ in UNITS:
         if first == prefix:
@@ -115,6 +121,7 @@ def label_cells(cells, nets):
             votes = collections.Counter(labels.get(other) for other in neighbours[name])
             votes.pop(None, None)
             votes.pop(CLOCK_TREE[0], None)
+            votes.pop(SPARE[0], None)
             if votes:
                 found[name] = votes.most_common(1)[0][0]
         if not found:
@@ -152,18 +159,30 @@ def main():
     top = layout.create_cell("units")
     # Give layers only to the units that hold cells. An empty layer moves the others in the drawing
     # order, so lane 2's entry would otherwise change the two-lane picture.
-    entries = [entry for entry in UNITS + [("", *CLOCK_TREE), ("", *OTHER)] if counts.get(entry[1])]
+    entries = [entry for entry in UNITS + [("", *CLOCK_TREE), ("", *OTHER), ("", *SPARE)] if counts.get(entry[1])]
     layers = {label: layout.layer(index + 1, 0) for index, (_, label, _) in enumerate(entries)}
     macro_layer = layout.layer(100, 0)
     stripe_layer = layout.layer(101, 0)
     outline_layer = layout.layer(102, 0)
     text_layer = layout.layer(103, 0)
+    module_layer = layout.layer(104, 0)
+    modules = {}
     for name, (master, x, y, orientation) in cells.items():
         width, height = sizes[master]
         if orientation in ("E", "W", "FE", "FW"):
             width, height = height, width
         box = db.Box(x, y, x + round(width * units), y + round(height * units))
         top.shapes(macro_layer if name in macros else layers[labels[name]]).insert(box)
+        module = SPARE_MODULE.match(name)
+        if module:
+            modules[module.group(1)] = modules.get(module.group(1), db.Box()) + box
+
+    # Frame each spare module, whose cells alone are too small to see at this scale
+    margin = round(1.5 * units)
+    for box in modules.values():
+        top.shapes(module_layer).insert(box.enlarged(margin, margin))
+    if modules:
+        print(f"  {len(modules)} spare modules")
     for x0, y0, x1, y1 in stripes:
         top.shapes(stripe_layer).insert(db.Box(x0, y0, x1, y1))
     top.shapes(outline_layer).insert(db.Box(*die))
@@ -194,14 +213,15 @@ def main():
     for key, layer, colour, pattern in (
             [(label, layers[label], colour, 0) for _, label, colour in entries]
             + [("macros", macro_layer, 0x606060, 5), ("stripes", stripe_layer, 0x5b7fd0, 9),
-               ("outline", outline_layer, 0x000000, 1), ("text", text_layer, 0x000000, 1)]):
+               ("outline", outline_layer, 0x000000, 1), ("text", text_layer, 0x000000, 1),
+               ("modules", module_layer, SPARE[1], 1)]):
         properties = lay.LayerProperties()
         properties.source = f"{layout.get_info(layer).layer}/0@{index + 1}"
         properties.fill_color = colour
         properties.frame_color = colour
         properties.dither_pattern = pattern
         properties.transparent = key == "stripes"
-        properties.width = 2 if key in ("outline", "macros") else 0
+        properties.width = 2 if key in ("outline", "macros", "modules") else 0
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
     margin = step // 4
