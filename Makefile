@@ -370,6 +370,17 @@ rerouted-nets: $(FLOW_DIR)/final.def $(SPARE_DIR)/final.def scripts/rerouted_net
 	python3 scripts/rerouted_nets.py --before $(FLOW_DIR)/final.def --after $(SPARE_DIR)/final.def --out $(SPARE_DIR)/rerouted.txt \
 	    --timing $(SPARE_DIR)
 
+# Spare cells of the hand-off layout with their area and power at TT and SS, one corner a session
+# Their inputs are tied and their outputs open, so leakage is all that they draw.
+.PHONY: spare-power
+SPARE_POWER_CORNERS := TT SS
+spare-power: $(SPARE_POWER_CORNERS:%=$(LAYOUT_DIR)/spare_power_%.txt)
+	@head -4 -q $^
+$(LAYOUT_DIR)/spare_power_%.txt: $(LAYOUT_DIR)/final.odb flow/setup.tcl flow/spare_power.tcl
+	mkdir -p $(LAYOUT_LOG_DIR) && FLOW_DIR=$(LAYOUT_DIR) CORNERS=$(call corner_of,$*) SPARE_CORNER=$* SPARE_POWER_OUT=$@ \
+	    $(PNR_RUN) -log $(LAYOUT_LOG_DIR)/spare_power_$*.log flow/spare_power.tcl > /dev/null || \
+	    { tail -20 $(LAYOUT_LOG_DIR)/spare_power_$*.log; exit 1; }
+
 clean-flow:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/sums $(FLOW_DIR)/logs $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def \
 	    $(FLOW_DIR)/*.gds $(FLOW_DIR)/*.spef $(VIEW_DIR)

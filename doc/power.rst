@@ -76,6 +76,63 @@ another one:
    signoff run signoff/render_engine.toml --only power -j 4 --out build/signoff_power
    make power-window POWER_SIGNOFF=build/signoff_power
 
+From release 1.4 both blocks carry spare cells (Integration notes, Spare
+cells). Every spare input is tied to its module's tie cells and every output
+is open, so no spare toggles and a spare draws leakage alone. ``make
+spare-power`` reads the hand-off layout with the flow's extraction at TT and
+at SS, one corner a session, and reports the spares' count, area and power by
+type. At both corners and both levels the spares' internal and switching
+power is zero. Their leakage is under 1% of the block's leakage in the same
+session (``make spare-power`` and ``make TOP=render_engine_l3 spare-power`` on
+the layouts of record ``spare_eco``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - corner
+     - spare cells
+     - spare area, um2
+     - spare leakage, uW
+     - block leakage, uW
+     - spares' share
+   * - ``render_engine``
+     - TT
+     - 861
+     - 83.1
+     - 1.12
+     - 134.6
+     - 0.84%
+   * - ``render_engine``
+     - SS
+     - 861
+     - 83.1
+     - 10.54
+     - 1,086.9
+     - 0.97%
+   * - ``render_engine_l3``
+     - TT
+     - 1,134
+     - 109.4
+     - 1.48
+     - 203.9
+     - 0.73%
+   * - ``render_engine_l3``
+     - SS
+     - 1,134
+     - 109.4
+     - 13.88
+     - 1,624.3
+     - 0.85%
+
+The SS corner is at 100 C and 0.63 V, where the spares leak 9.4 times as much
+as at TT (25 C, 0.7 V). At TT they add 1.1 uW to the two-lane block's
+23.69 mW over the steady window and 1.5 uW to the derivative's 30.84 mW, under
+0.01% of either. The block's leakage in these sessions rests on the power
+command's default activity at the ports, not on the bench, and so differs
+from sign-off's leakage row in the tables below. The spares' figure does not
+depend on activity, because their inputs are constant.
+
 The tables below split the sign-off figures by group, by unit and by clock
 gate. Each column names its run and what it was measured over.
 
