@@ -11,7 +11,9 @@ with its Liberty views. Release 1.3 adds a three-lane derivative,
 ``render_engine_l3``, with the same ports on a larger die, and changes nothing
 at the two-lane block's boundary. The rules of this document hold for the
 derivative too, and its own figures are given in the section Three-lane
-derivative.
+derivative. Release 1.4 lays spare cells into both blocks for later
+metal-only changes and keeps both boundaries as released in 1.3 (section
+Spare cells).
 
 Every figure below names the run record that made it. The figures of record
 ``release_1_2`` come from the layout of release 1.2, those of
@@ -23,8 +25,11 @@ Hand-off views
 --------------
 
 ``make views`` builds the views from a clean checkout into
-``build/flow/views`` (the flow's stages first). ``make views-self-test`` then
-runs the checks of the views on bad inputs of their own.
+``build/spares/views``, from the layout of release 1.4 with its spare cells
+(the flow's stages and the spare ECO first). With ``HANDOFF=released`` it
+builds release 1.3's views into ``build/flow/views``. ``make
+views-self-test`` then runs the checks of the views on bad inputs of their
+own.
 
 .. list-table::
    :header-rows: 1
@@ -517,6 +522,130 @@ chain. Each scan output is gated with ``scan_en``, so it reads 0 in functional
 mode. No chain crosses between the clocks, and the chains contain no lockup
 latches. The Test document describes the shift simulation.
 
+Spare cells
+-----------
+
+From release 1.4 both blocks carry spare cells, so that a later logic fix can
+be made in the metal and via layers alone, with every cell, its master and
+its place kept. The spares were laid into the routed layouts of release 1.3
+as an ECO. Filler was taken out near each point of a regular grid, a module
+of spares placed there, its inputs tied and the ties routed, and the gaps
+filled again. No signed-off cell was moved, resized or removed, so the clock
+tree's cells and the hold cells are those of release 1.3. The tie routes
+pushed 18 existing nets aside at two lanes and 25 at three. The worst setup
+slack at SS and hold slack at FF through them changed by at most 1.5 ps at
+two lanes and 2.1 ps at three (``make rerouted-nets`` on the layouts of
+record ``spare_eco``).
+One of the 25 is a leaf net of the ``hclk`` tree, which that report does not
+time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - modules
+     - spare cells
+     - grid pitch
+     - modules beside the register interface
+   * - ``render_engine``
+     - 41
+     - 861
+     - 26 um
+     - 4, ``spare_d00`` to ``spare_d03``
+   * - ``render_engine_l3``
+     - 54
+     - 1,134
+     - 30 um
+     - 5, ``spare_d00`` to ``spare_d04``
+
+The grid starts half a pitch inside the lower left corner of the core. A
+grid point that falls on a macro or in the 8 um band in front of a macro's
+pins moves to the nearest open place within half a pitch, or is left out,
+and each module's cells stand within 6 um of its point. The denser group
+stands at the centre of the south edge, beside the register interface and the
+sequencer, where a control fix is likeliest. Its points lie at x = 80 to
+104 um and y = 9 to 20 um at two lanes, and at x = 96 to 120 um at the same
+heights at three lanes. At two lanes 98.7% of the logic cells have a module
+within 20 um and the farthest is 25.5 um from one, and at three lanes 99.1%
+are within 20 um and the farthest is 26.1 um away (the report of ``make
+spare-plan``).
+
+Every module holds the same 21 LVT cells (masters ``<cell>_ASAP7_75t_L``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in a module
+   * - ``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``
+     - 2 each
+   * - ``INVx3``, ``BUFx4``
+     - 1 each
+   * - ``AND2x2``, ``OR2x2``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``,
+       ``OAI22x1``, ``XOR2x1``, ``XNOR2x1``, ``AO22x1``
+     - 1 each
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+
+``AO22x1`` with one of the inverters makes a two-input multiplexer. The
+spares follow these names:
+
+.. list-table::
+   :header-rows: 1
+
+   * - object
+     - name
+     - example
+   * - grid module, column ``CC`` and row ``RR``
+     - ``spare_gCC_RR``
+     - ``spare_g03_02``
+   * - module beside the register interface
+     - ``spare_dNN``
+     - ``spare_d01``
+   * - spare cell, the ``k``-th of its type in the module
+     - ``spare_<module>_<type>_<k>``
+     - ``spare_g03_02_nand2x1_1``
+   * - tie cells
+     - ``spare_<module>_tielo``, ``spare_<module>_tiehi``
+     - ``spare_d01_tiehi``
+   * - tie nets
+     - ``spare_<module>_low``, ``spare_<module>_high``
+     - ``spare_d01_low``
+
+Each spare's inputs are tied to its own module's tie nets, in the order of
+the cell's LEF pins the first to ``_low``, the second to ``_high`` and so on,
+and its output is left open. The spares are placed FIXED. No clock reaches them, they start and end no timed
+path, and they draw leakage alone, 1.1 uW at TT at two lanes and 1.5 uW at
+three (Implementation document, Power). The netlist and GDS views contain
+them like any other cell, and LVS includes them. If your own checks of the
+block's netlist report unconnected logic, allow ``spare_*`` by name.
+
+A metal-only change can:
+
+- rewire spare gates, inverters and buffers into new logic, and connect
+  existing nets to them, on M1 to M7 outside the reserved stripes
+- pad the hold of a short path with spare buffers, which are its only hold
+  padding, because a metal-only change adds no hold cell
+
+It cannot:
+
+- add a register or a flip-flop, since there are no spare flip-flops, so a
+  change that needs a new register needs a new layout
+- use more gates of a type near one place than the modules there hold
+- resize, swap or move a cell, spares included
+
+The spare ECO keeps each block's boundary as released in 1.3: the outline,
+the pins and their order, the LEF pins, the supply straps and the boundary
+arcs. The pin tables of this document hold for release 1.4 unchanged.
+``make check-boundary`` (with ``TOP=render_engine_l3`` for the derivative)
+compares the hand-off abstract and DEF with those of release 1.3. The outline,
+pins, pin order, supply pins, straps and supply grid must be equal, and only
+the LEF obstructions may differ. On the layouts of record ``spare_eco`` it
+passes with no difference at both levels. At two lanes the boundary arcs of
+the views' arc tables, worst pin of each group, moved by at most 0.01 ps
+against release 1.3's. Time the processor with the views of release 1.4 all
+the same, since they are the views of the layout that you receive.
+
 Checks of the views
 -------------------
 
@@ -564,7 +693,8 @@ floorplan, and none of the two-lane block's views serve it.
 You build its views with ``make TOP=render_engine_l3 views``. They are the
 files listed under Hand-off views, named ``render_engine_l3`` instead of
 ``render_engine`` (``render_engine_l3.lef``, ``render_engine_l3_SS.lib`` and
-so on), in ``build/flow_l3/views``.
+so on), in ``build/spares_l3/views``, or in ``build/flow_l3/views`` for
+release 1.3 with ``HANDOFF=released``.
 ``make TOP=render_engine_l3 views-self-test`` runs the same checks on bad
 inputs, and ``make TOP=render_engine_l3 integration-tables`` writes the
 generated tables of this section. On the derivative's release layout (record
