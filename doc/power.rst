@@ -131,7 +131,10 @@ as at TT (25 C, 0.7 V). At TT they add 1.1 uW to the two-lane block's
 0.01% of either. The block's leakage in these sessions rests on the power
 command's default activity at the ports, not on the bench, and so differs
 from sign-off's leakage row in the tables below. The spares' figure does not
-depend on activity, because their inputs are constant.
+depend on activity, because their inputs are constant. For a sign-off run of
+a spare ECO layout, ``make power-table`` gives the spares as a unit and their
+leakage in uW as a row of the group table. The tables below come from
+release runs without spares and have neither.
 
 The tables below split the sign-off figures by group, by unit and by clock
 gate. Each column names its run and what it was measured over.

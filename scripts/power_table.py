@@ -28,6 +28,7 @@ UNITS = [
     (r"^u_sequencer\.", "sequencer"),
     (r"^u_ahb_registers\.", "register interface"),
     (r"^(clkbuf|clkload)", "clock tree buffers"),
+    (r"^spare_", "spare cells"),
     (r"^(hold|rebuffer|split|input|output|wire|max_length|place|repair)\d*", "buffers added in layout"),
 ]
 
@@ -204,6 +205,7 @@ def gather(name, folder, macro_power, period_ns):
             row["registers"] += values[3] * 1e3
         else:
             row["logic"] += values[3] * 1e3
+    spare_leakage = sum(values[2] for instance, values in power.items() if unit_of(instance) == "spare cells") * 1e3
     total = sum(sum(row.values()) for row in units.values())
     if abs(total - figures["power_mw"]) > 0.005 * figures["power_mw"]:
         fail("%s: the instances and macros sum to %.3f mW, the report gives %.3f mW" %
@@ -238,7 +240,8 @@ def gather(name, folder, macro_power, period_ns):
     traced = sum(row["registers"] for row in gates.values())
     if traced != register_count:
         fail("%s: %d registers, of which %d were reached from the clock ports" % (name, register_count, traced))
-    return {"figures": figures, "units": units, "gates": gates, "registers": register_count, "span": span}
+    return {"figures": figures, "units": units, "gates": gates, "registers": register_count, "span": span,
+            "spare_leakage": spare_leakage}
 
 
 def table(rows, header):
@@ -280,6 +283,12 @@ def main():
               ("total", "power_mw"), ("leakage, included above", "leakage_power_mw")]
     rows = [["measured over"] + [data["span"]["text"] for _, data in runs]]
     rows += [[label] + ["%.2f" % data["figures"][key] for _, data in runs] for label, key in groups]
+
+    # Add the spare cells' leakage in uW, where a run has spares
+    if any("spare cells" in data["units"] for _, data in runs):
+        rows.append(["spare cells' leakage, included above, uW"] +
+                    ["%.2f" % (data["spare_leakage"] * 1e3) if "spare cells" in data["units"] else ""
+                     for _, data in runs])
     rows.append(["energy per tile, nJ"] + ["%.1f" % data["span"]["energy"] if data["span"]["energy"] else ""
                                            for _, data in runs])
     text.append(table(rows, ["group, mW"] + ["run ``%s``, %s" % (name, data["span"]["label"])
