@@ -215,7 +215,9 @@ by ``make cell-breakdown`` (fill cells left out, macros apart):
    :width: 500
    :alt: Routed layout of the render engine
 
-The routed block of record ``release_1_2``, with the wires of M2 to M7: the
+The routed block with its spare modules (record ``release_1_4``, ``make
+pictures``), with the wires of M2 to M7 and a white square on each spare
+module. The cells and wires of release 1.2 are unchanged under them: the
 tile buffers and mask spectrum on the west edge, the lanes' macros in two
 columns, the accumulator on the east edge and the control logic at the
 centre of the south edge. The M7 stripes kept free for the processor's buses run
@@ -566,7 +568,8 @@ Layout pictures
    :alt: Placement of the three-lane derivative's units, macros and M7 stripes
 
 The placed cells of the derivative coloured by unit, without the wires (record
-``release_1_3``, ``make TOP=render_engine_l3 unit-picture``). The tile
+``release_1_4``, ``make TOP=render_engine_l3 unit-picture``), with the spare
+cells in magenta and a frame round each module. The tile
 buffers and the mask spectrum stand on the west edge, lane 0 fills the
 north-west and the north-east corner, and lane 1 the south. Lane 2 lies in
 the band between its two macros on the centre line and reaches north between
@@ -578,8 +581,9 @@ beside it, and the control logic at the centre of the south edge.
    :width: 500
    :alt: Routed layout of the three-lane derivative
 
-The routed derivative with the wires of M2 to M7 (record ``release_1_3``,
-``make TOP=render_engine_l3 pictures``). The pins line the west, east and
+The routed derivative with the wires of M2 to M7 and a white square on each
+spare module (record ``release_1_4``, ``make TOP=render_engine_l3
+pictures``). The pins line the west, east and
 south edges, and the 18 M7 stripes kept free for the processor's buses run
 from south to north across the whole die.
 
