@@ -19,6 +19,14 @@ set handle [open $::env(NET_OUT) w]
 foreach name $names {
     set net [get_nets -quiet $name]
     if {$net eq ""} { error "net $name is not in the design" }
+    # Report a clock net by the latest and earliest clock arrival at its loads
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] && [sta::is_clock [lindex $loads 0]]} {
+        set late [tcl::mathfunc::max {*}[lmap pin $loads { get_property $pin arrival_max_rise }]]
+        set early [tcl::mathfunc::min {*}[lmap pin $loads { get_property $pin arrival_min_rise }]]
+        puts $handle [format "%s %s late %.4f early %.4f" $name [lindex $corners 0] $late $early]
+        continue
+    }
     set slacks {}
     foreach delay {max min} {
         set paths [find_timing_paths -through $net -path_delay $delay]

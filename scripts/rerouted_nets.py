@@ -48,9 +48,14 @@ def write_timing(folder, rerouted):
                     words = line.split()
                     if len(words) != 6:
                         sys.exit(f"{path}: unparsed line {line.strip()}")
-                    value = words[words.index(kind) + 1]
+                    if words[2] == "late":
+                        value = words[3] if kind == "setup" else words[5]
+                        slack[(words[0], "clock")] = True
+                    else:
+                        value = words[words.index(kind) + 1]
                     slack[(words[0], side, kind)] = value
-    lines = ["net setup_SS_before setup_SS_after hold_FF_before hold_FF_after (ps)"]
+    lines = ["net setup_SS_before setup_SS_after hold_FF_before hold_FF_after (ps); for a clock net the latest",
+             "arrival at its loads at SS and the earliest at FF"]
     for name in rerouted:
         figures = []
         for kind in ("setup", "hold"):
@@ -59,7 +64,8 @@ def write_timing(folder, rerouted):
                 if value is None:
                     sys.exit(f"{name}: no {kind} slack {side} the ECO")
                 figures.append(value if value == "untimed" else f"{float(value):.1f}")
-        lines.append(f"{name} " + " ".join(figures))
+        label = f"{name} (clock)" if slack.get((name, "clock")) else name
+        lines.append(f"{label} " + " ".join(figures))
     return "\n".join(lines) + "\n"
 
 
