@@ -34,3 +34,38 @@ render_engine_l3,setup_slack_ns,0.049564
 render_engine_l3,synth_cells,68192
 render_engine_l3,timed_endpoints,90462
 render_engine_l3,wire_length_um,577579
+render_engine_l3_spares,bench_steady_from_ns,68251
+render_engine_l3_spares,bench_steady_to_ns,111732
+render_engine_l3_spares,bench_tile_cycles,8697
+render_engine_l3_spares,cell_area_um2,14170
+render_engine_l3_spares,core_area_um2,45312.8
+render_engine_l3_spares,die_area_um2,48108.4
+render_engine_l3_spares,die_aspect_ratio,1.0209
+render_engine_l3_spares,energy_per_tile_nj,268.226
+render_engine_l3_spares,excepted_endpoints,980
+render_engine_l3_spares,exceptions,16
+render_engine_l3_spares,hold_slack_ns,0.005428
+render_engine_l3_spares,max_delays_ns,1
+render_engine_l3_spares,period_ns,1
+render_engine_l3_spares,power_mw,30.8412
+render_engine_l3_spares,setup_slack_ns,0.049562
+render_engine_l3_spares,synth_cells,68192
+render_engine_l3_spares,timed_endpoints,90462
+render_engine_l3_spares,wire_length_um,578645
+render_engine_spares,bench_steady_from_ns,70425
+render_engine_spares,bench_steady_to_ns,124776
+render_engine_spares,bench_tile_cycles,10871
+render_engine_spares,cell_area_um2,9882.78
+render_engine_spares,core_area_um2,33293.6
+render_engine_spares,die_area_um2,35693.6
+render_engine_spares,die_aspect_ratio,1.02841
+render_engine_spares,excepted_endpoints,972
+render_engine_spares,exceptions,16
+render_engine_spares,hold_slack_ns,0.004383
+render_engine_spares,max_delays_ns,1
+render_engine_spares,period_ns,1
+render_engine_spares,power_mw,23.6926
+render_engine_spares,setup_slack_ns,0.056124
+render_engine_spares,synth_cells,47775
+render_engine_spares,timed_endpoints,63900
+render_engine_spares,wire_length_um,395273
