@@ -624,12 +624,14 @@ draw 6.05 mW against 4.16 mW at two lanes, for the larger tree. The macros'
 ``make TOP=render_engine_l3 power-window`` measured the same layout again
 over tiles 2 to 5 and gave 31.59 mW, +2.43% from sign-off's figure, within
 its 3% (record ``power_window``). The tables below split sign-off's figure by
-group, by unit and by clock gate. They are written from the sign-off folder
-of the release run:
+group, by unit and by clock gate, for the release 1.3 layout and for the
+spare ECO's layout of release 1.4. They are written from the sign-off folders
+of the two release runs:
 
 .. code-block:: sh
 
-   make TOP=render_engine_l3 power-table POWER_RUNS=release_1_3=build/signoff/render_engine_l3
+   make TOP=render_engine_l3 power-table \
+       POWER_RUNS="release_1_3=RELEASE_1_3/signoff/render_engine_l3 release_1_4=build/signoff/render_engine_l3_spares"
 
 .. include:: power_tables_l3.rst
 

@@ -133,8 +133,19 @@ command's default activity at the ports, not on the bench, and so differs
 from sign-off's leakage row in the tables below. The spares' figure does not
 depend on activity, because their inputs are constant. For a sign-off run of
 a spare ECO layout, ``make power-table`` gives the spares as a unit and their
-leakage in uW as a row of the group table. The tables below come from
-release runs without spares and have neither.
+leakage in uW as a row of the group table. Sign-off's own figure for the
+spares, from the release run of record ``release_1_4``, is 1.15 uW at two
+lanes and 1.51 uW at three.
+
+The two-lane block's tables of release 1.4 set the spare ECO's layout beside
+release 1.3's, both over the steady window (``make power-table
+POWER_RUNS="release_1_3=FOLDER release_1_4=FOLDER"
+POWER_OUT=doc/power_tables_1_4.rst``, with each run's sign-off folder):
+
+.. include:: power_tables_1_4.rst
+
+The tables of releases 1.0 to 1.2 and of the window's first measurement
+follow, as generated then.
 
 The tables below split the sign-off figures by group, by unit and by clock
 gate. Each column names its run and what it was measured over.
