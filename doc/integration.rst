@@ -532,12 +532,11 @@ as an ECO. Filler was taken out near each point of a regular grid, a module
 of spares placed there, its inputs tied and the ties routed, and the gaps
 filled again. No signed-off cell was moved, resized or removed, so the clock
 tree's cells and the hold cells are those of release 1.3. The tie routes
-pushed 18 existing nets aside at two lanes and 25 at three. The worst setup
+pushed 17 existing nets aside at two lanes and 25 at three. The worst setup
 slack at SS and hold slack at FF through them changed by at most 1.5 ps at
 two lanes and 2.1 ps at three (``make rerouted-nets`` on the layouts of
-record ``spare_eco``).
-One of the 25 is a leaf net of the ``hclk`` tree, which that report does not
-time.
+record ``spare_eco``). One of the 25 is a leaf net of the ``hclk`` tree,
+whose loads' clock arrival moved by 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -641,9 +640,9 @@ arcs. The pin tables of this document hold for release 1.4 unchanged.
 compares the hand-off abstract and DEF with those of release 1.3. The outline,
 pins, pin order, supply pins, straps and supply grid must be equal, and only
 the LEF obstructions may differ. On the layouts of record ``spare_eco`` it
-passes with no difference at both levels. At two lanes the boundary arcs of
-the views' arc tables, worst pin of each group, moved by at most 0.01 ps
-against release 1.3's. Time the processor with the views of release 1.4 all
+passes with no difference at both levels (record ``release_1_4``). The
+boundary arcs of the views' arc tables, worst pin of each group, moved by at
+most 0.01 ps at two lanes and 0.24 ps at three against release 1.3's. Time the processor with the views of release 1.4 all
 the same, since they are the views of the layout that you receive.
 
 Checks of the views

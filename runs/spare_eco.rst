@@ -221,8 +221,9 @@ Boundary
 1.3's and the new DEF with the released one. Both levels passed with no
 difference in outline, pins, pin order, supply pins and straps, or supply
 grid; only the obstructions may change. The Liberty views' boundary arcs
-agree with the routed layout within 5 ps, and at two lanes the arc table
-moved by 0.01 ps at most against release 1.3's.
+agree with the routed layout within 5 ps, and the arc tables moved by at most
+0.01 ps at two lanes and 0.24 ps at three (the derivative's ``ahb_addr``
+setup at SS) against release 1.3's.
 
 What was not checked
 --------------------
