@@ -5,6 +5,118 @@ Each release of the render engine is one commit, rebuilt from a clean
 checkout by ``make signoff`` and ``make views`` with an empty build folder and
 an empty ``HOME``. The newest comes first.
 
+Release 1.4
+-----------
+
+Release 1.4 is commit ``a8fe300``. Both blocks now carry spare cells, so that
+a later logic fix can be made in the metal and via layers alone. The spares
+were laid into the released layouts of release 1.3 by an ECO, and the
+hand-off databases are the ECO's: ``build/spares/final.odb``, ``.def`` and
+``.gds`` for ``render_engine`` and ``build/spares_l3/final.*`` for
+``render_engine_l3``. The RTL, benches, constraints and layout scripts of
+both levels are those of release 1.3, and ``make`` rebuilds each released
+database byte-equal to release 1.3's before the ECO runs on it.
+
+Changes
+~~~~~~~
+
+- Spare modules of 21 LVT cells (two inverters and a stronger one, two
+  buffers and a stronger one, NAND2, NOR2, AND2, OR2, AOI21, OAI21, AOI22,
+  OAI22, XOR2, XNOR2, AO22, a tie-low and a tie-high cell) on a grid of
+  26 um at two lanes and 30 um at three, with a denser group beside the
+  register interface and sequencer: 41 modules and 861 cells at two lanes,
+  54 and 1,134 at three. There are no spare flip-flops, so a change that
+  needs a new register is not metal-only (Design review, E1).
+- ``make spares`` is the ECO on the released database (``flow/spares.tcl``,
+  on the plan of ``scripts/spare_plan.py`` and ``flow/spares.toml``). It
+  moves, resizes and removes no signed-off cell, and the frozen check of
+  sign-off confirms it (Design review, E2).
+- Sign-off configurations ``render_engine_spares`` and
+  ``render_engine_l3_spares`` include the locked limits, the goals of release
+  1.3 and a frozen table against the released DEF. ``make signoff`` and
+  ``make views`` now work on the ECO's layout; ``HANDOFF=released`` gives
+  release 1.3's.
+- New project checks: ``make check-base`` (the released DEF's SHA-256),
+  ``make check-spares`` (spares by type and module, places against the grid,
+  ties, open outputs, SLVT share, reach), ``make rerouted-nets`` (nets that
+  the ECO's route moved, with their slack before and after) and ``make
+  check-boundary`` (abstract, pins, pin order, straps and die against
+  release 1.3's). The test command runs the spare check and the boundary
+  comparison on small cases and bad inputs.
+- The ID register of release 1.5 is mapped onto the spares on paper in the
+  Implementation document (``make id-paths``, ``make id-taps``, Design
+  review, E3). The modules within 25 um of the register interface hold its
+  gates at least 3.2 times over.
+
+Views
+~~~~~
+
+``make views`` writes the same views as in release 1.3 from the ECO's layout,
+into ``build/spares/views`` and ``build/spares_l3/views``. The outline, pins,
+pin order, LEF pins, supply straps and pin tables equal release 1.3's, and
+the Liberty arcs moved by at most 0.01 ps at two lanes and 0.24 ps at three.
+The LEF obstructions change where the spares' tie wires run.
+
+Sign-off run
+~~~~~~~~~~~~
+
+The run of record ``release_1_4`` built this commit from a clean checkout
+beside the locked limits, with an empty build folder and an empty ``HOME``,
+and ended with ``SIGNOFF PASS`` for both spare configurations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - specification or goal
+     - ``render_engine_spares``
+     - ``render_engine_l3_spares``
+   * - setup slack at SS, TT and FF
+     - no negative slack; at least +40 ps at SS
+     - +56.1, +192.2 and +251.3 ps
+     - +49.6, +170.0 and +229.9 ps
+   * - hold slack at SS, TT and FF
+     - no negative slack; at least +4 ps
+     - +13.6, +9.6 and +4.4 ps
+     - +17.3, +11.5 and +5.4 ps
+   * - hold cells
+     - as released, 380 and 318
+     - 380
+     - 318
+   * - power over the steady window at TT
+     - at most 23.72 mW; energy per tile at most 283.3 nJ
+     - 23.69 mW, of it 1.15 uW the spares' leakage
+     - 30.84 mW, 268.2 nJ a tile, of it 1.51 uW the spares' leakage
+   * - spare cells, placed cells
+     - about 1.5% of the placed cells
+     - 861, 52,579
+     - 1,134, 74,743
+   * - die
+     - at most 35,700 and 48,110 um2
+     - 35,693.6 um2
+     - 48,108.4 um2
+   * - frozen against release 1.3
+     - placement, clock tree, pins, pin order, outline
+     - no change; 861 cells added
+     - no change; 1,134 cells added
+   * - static IR drop, DRC, LVS, router
+     - at most 3%; clean
+     - 0.75%, 0, clean, 0
+     - 0.70%, 0, clean, 0
+
+Open and assumed
+~~~~~~~~~~~~~~~~
+
+- Every item of release 1.3 below still stands for both blocks.
+- The farthest logic cell lies 25.5 um from a spare module at two lanes and
+  26.2 um at three, beside macros, where the plan aims at about 20 um. At two
+  lanes the spares are 1.7% of the placed cells.
+- The ECO's route moved the wires of 17 and 25 existing nets, one of them a
+  leaf of the ``hclk`` tree. Their slack moved by at most 2.1 ps (record
+  ``spare_eco``).
+- The ID register's mapping is on paper: its hold figures are lower bounds
+  and its wires estimates, on the flow's extraction.
+
 Release 1.3
 -----------
 
