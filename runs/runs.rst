@@ -352,3 +352,27 @@ is in this folder, named in the first column.
      - none
      - 0
      - 57.8%
+   * - ``release_1_4``
+     - ``a8fe300``, ``render_engine_spares``
+     - clean checkout, DEF equal to release 1.3's, spare ECO (record
+       ``spare_eco``), views and full sign-off with ``--record``,
+       ``SIGNOFF PASS``
+     - 52,579 placed, 861 of them spares
+     - +56.1
+     - 0
+     - +4.4
+     - none
+     - 0
+     - 57.6%
+   * - ``release_1_4``
+     - ``a8fe300``, ``render_engine_l3_spares``
+     - clean checkout, DEF equal to release 1.3's, spare ECO (record
+       ``spare_eco``), views and full sign-off with ``--record``,
+       ``SIGNOFF PASS``
+     - 74,743 placed, 1,134 of them spares
+     - +49.6
+     - 0
+     - +5.4
+     - none
+     - 0
+     - 58.1%
