@@ -400,6 +400,16 @@ pins are its M9 straps. Static IR drop stays within 3% per rail, with each
 256x128 at 1.5 mW and each 256x32 at 0.5 mW. SLVT cells stay at or under 32%
 of all cells.
 
+Both blocks carry spare cells from release 1.4, laid into the routed layout by
+an ECO that keeps every signed-off cell, the clock tree, the pins and the
+outline. A module of about 20 combinational cells with its own tie-low and
+tie-high cells stands near each point of a grid of at most 30 um over the
+standard-cell area, with a denser group beside the register interface and
+sequencer, about 1.5% of the placed cells in all. Spare inputs are tied and
+outputs open, no module stands under or between a macro's pins, and no spare
+is a flip-flop, so a fix that needs a new register is not metal-only. The
+Implementation document derives the plan.
+
 Three-lane derivative
 ---------------------
 
