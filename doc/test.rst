@@ -363,9 +363,11 @@ cell type, a missing module, a spare in the chain listing, a spare input on a
 clock net, spares made SLVT and a missing chain listing. The step takes about
 5 s.
 
-The runs below were made on the spare ECO layouts whose final DEFs have a
-SHA-256 beginning 923ac2107f93 (two lanes) and 7027ee0fc2c5 (three lanes),
-with the released chain listings (d8218ead4066 and ffde23070bf5).
+The runs below were made in the release run of record ``release_1_4``, on
+the spare ECO layouts whose final DEFs have a SHA-256 beginning c58f4ef8b34e
+(two lanes) and 61ab898145ce (three lanes), with the released chain listings
+(d8218ead4066 and ffde23070bf5). The first plan's layouts, with one OR2 and
+two NOR2 in a module on the same sites, gave the same lines.
 
 .. list-table::
    :header-rows: 1
@@ -377,9 +379,9 @@ with the released chain listings (d8218ead4066 and ffde23070bf5).
      - pass. 861 cells in 41 modules (37 on the grid, 4 dense), 1,640 inputs
        tied, 779 outputs open, SLVT 13.2% of 52,579 cells, farthest logic
        cell 25.5 um from a module, 98.6% within 20 um
-     - 5 s
+     - 6 s
    * - ``render_engine_l3``
      - pass. 1,134 cells in 54 modules (49 on the grid, 5 dense), 2,160 inputs
        tied, 1,026 outputs open, SLVT 13.6% of 74,743 cells, farthest logic
        cell 26.2 um, 99.0% within 20 um
-     - 11 s
+     - 8 s
