@@ -158,6 +158,21 @@ What was checked beside sign-off
 
 The spare check's pytest cases and bad inputs, and the boundary comparison's,
 run in the test command (``make ci-spares``), which CI runs on every landing.
+The test command (``.ci/run``) passed on commit ``ff0b81c``, which adds the
+spare ECO's record and power tables, in another clean clone with an empty
+``HOME``, 18 steps of 18 in 798 s with the machine to itself::
+
+    === common: 6 passed, 0 failed
+    === render_engine-function: 2 passed, 0 failed
+    === render_engine-layout: 4 passed, 0 failed
+    === render_engine_l3-function: 2 passed, 0 failed
+    === render_engine_l3-layout: 4 passed, 0 failed
+    18 passed, 0 failed
+
+In the release run ``make rerouted-nets`` read the derivative's rerouted
+clock leaf ``clknet_leaf_5_hclk`` as untimed. The report now gives a clock
+net's arrival at its loads, and on the working tree's build, whose spare DEFs
+equal the release's, it moved by 0.1 ps (record ``spare_eco``).
 The paper mapping of the ID register (record ``id_register_map``) ran on the
 working tree's build of this commit, whose spare DEFs equal the release's.
 
