@@ -567,7 +567,8 @@ sequencer, where a control fix is likeliest. Its points lie at x = 80 to
 heights at three lanes. At two lanes 98.7% of the logic cells have a module
 within 20 um and the farthest is 25.5 um from one, and at three lanes 99.1%
 are within 20 um and the farthest is 26.1 um away (the report of ``make
-spare-plan``).
+spare-plan``, measured from the modules' points; ``make check-spares``
+measures from their cells and reads 98.6% and 99.0%).
 
 Every module holds the same 21 LVT cells (masters ``<cell>_ASAP7_75t_L``):
 
@@ -576,11 +577,11 @@ Every module holds the same 21 LVT cells (masters ``<cell>_ASAP7_75t_L``):
 
    * - cell
      - in a module
-   * - ``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``
+   * - ``INVx1``, ``BUFx2``, ``NAND2x1``, ``OR2x2``
      - 2 each
    * - ``INVx3``, ``BUFx4``
      - 1 each
-   * - ``AND2x2``, ``OR2x2``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``,
+   * - ``NOR2x1``, ``AND2x2``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``,
        ``OAI22x1``, ``XOR2x1``, ``XNOR2x1``, ``AO22x1``
      - 1 each
    * - ``TIELOx1``, ``TIEHIx1``
@@ -613,7 +614,8 @@ spares follow these names:
 
 Each spare's inputs are tied to its own module's tie nets, in the order of
 the cell's LEF pins the first to ``_low``, the second to ``_high`` and so on,
-and its output is left open. The spares are placed FIXED. No clock reaches them, they start and end no timed
+and its output is left open. The spares are placed FIXED. No clock reaches
+them, they start and end no timed
 path, and they draw leakage alone, 1.1 uW at TT at two lanes and 1.5 uW at
 three (Implementation document, Power). The netlist and GDS views contain
 them like any other cell, and LVS includes them. If your own checks of the
@@ -639,11 +641,12 @@ arcs. The pin tables of this document hold for release 1.4 unchanged.
 ``make check-boundary`` (with ``TOP=render_engine_l3`` for the derivative)
 compares the hand-off abstract and DEF with those of release 1.3. The outline,
 pins, pin order, supply pins, straps and supply grid must be equal, and only
-the LEF obstructions may differ. On the layouts of record ``spare_eco`` it
+the LEF obstructions may differ. On the spare ECO's layouts it
 passes with no difference at both levels (record ``release_1_4``). The
 boundary arcs of the views' arc tables, worst pin of each group, moved by at
-most 0.01 ps at two lanes and 0.24 ps at three against release 1.3's. Time the processor with the views of release 1.4 all
-the same, since they are the views of the layout that you receive.
+most 0.01 ps at two lanes and 0.24 ps at three against release 1.3's. Time
+the processor with the views of release 1.4 all the same, since they are the
+views of the layout that you receive.
 
 Checks of the views
 -------------------
