@@ -84,7 +84,7 @@ at SS, one corner a session, and reports the spares' count, area and power by
 type. At both corners and both levels the spares' internal and switching
 power is zero. Their leakage is under 1% of the block's leakage in the same
 session (``make spare-power`` and ``make TOP=render_engine_l3 spare-power`` on
-the layouts of record ``spare_eco``):
+the layouts of record ``release_1_4``):
 
 .. list-table::
    :header-rows: 1
@@ -100,32 +100,32 @@ the layouts of record ``spare_eco``):
      - TT
      - 861
      - 83.1
-     - 1.12
+     - 1.15
      - 134.6
-     - 0.84%
+     - 0.85%
    * - ``render_engine``
      - SS
      - 861
      - 83.1
-     - 10.54
+     - 10.57
      - 1,086.9
      - 0.97%
    * - ``render_engine_l3``
      - TT
      - 1,134
      - 109.4
-     - 1.48
+     - 1.51
      - 203.9
-     - 0.73%
+     - 0.74%
    * - ``render_engine_l3``
      - SS
      - 1,134
      - 109.4
-     - 13.88
+     - 13.92
      - 1,624.3
-     - 0.85%
+     - 0.86%
 
-The SS corner is at 100 C and 0.63 V, where the spares leak 9.4 times as much
+The SS corner is at 100 C and 0.63 V, where the spares leak 9.2 times as much
 as at TT (25 C, 0.7 V). At TT they add 1.1 uW to the two-lane block's
 23.69 mW over the steady window and 1.5 uW to the derivative's 30.84 mW, under
 0.01% of either. The block's leakage in these sessions rests on the power
