@@ -429,8 +429,9 @@ three serious faults.
        0.08 mW, where the two-lane power goal leaves 0.03 mW.
      - No spare flip-flops. A change that needs a new register is not
        metal-only, and the Implementation document says so.
-     - The constraint checks of the flow and of sign-off on the spare ECO's
-       databases; the floorplan check's count of spares by type.
+     - Sign-off's constraint and structure checks on the spare ECO's
+       databases (record ``release_1_4``); the spare check's count of spares
+       by type (``make check-spares``).
    * - E2
      - high
      - Spares fixed before global placement re-implement both signed-off
@@ -443,12 +444,15 @@ three serious faults.
      - The spares go in as an ECO on each released database of release 1.3:
        filler out near each grid point, a module in, its ties routed and the
        gaps filled again, under a frozen table that keeps the placement,
-       clock tree, pins, pin order and outline, with exceptions only for the
-       spares, their ties and the replaced filler. Timing and power move only
-       by the ties' wiring and the spares' leakage.
+       clock tree, pins, pin order and outline. Exceptions were allowed only
+       for the spares, their ties and the replaced filler, and none was
+       needed, because sign-off's frozen check sees added cells and removed
+       filler as no change of those kinds. Timing and power move only by the
+       ties' wiring, the wires that the ties push aside and the spares'
+       leakage.
      - Sign-off of ``render_engine_spares`` and ``render_engine_l3_spares``
        with the frozen table and the released goals; hold cell counts equal
-       to release 1.3's.
+       to release 1.3's (records ``spare_eco`` and ``release_1_4``).
    * - E3
      - medium
      - The ID register's new paths were given a whole ``hclk`` cycle, but
