@@ -169,6 +169,9 @@ spare ECO's record and power tables, in another clean clone with an empty
     === render_engine_l3-layout: 4 passed, 0 failed
     18 passed, 0 failed
 
+It passed again on commit ``38f5a3d``, which adds the release documents, 18
+steps of 18 in 812 s.
+
 In the release run ``make rerouted-nets`` read the derivative's rerouted
 clock leaf ``clknet_leaf_5_hclk`` as untimed. The report now gives a clock
 net's arrival at its loads, and on the working tree's build, whose spare DEFs
