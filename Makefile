@@ -288,6 +288,15 @@ $(ID_DIR)/paths_%.txt: flow/id_paths.tcl flow/setup.tcl flow/id_register.toml $(
 	    $(PNR_RUN) -log $(ID_DIR)/logs/paths_$*.log flow/id_paths.tcl > /dev/null || { tail -20 $(ID_DIR)/logs/paths_$*.log; exit 1; }
 	cat $@
 
+# Release 1.5: the ID register as a metal-only change on the spare ECO's databases
+# The patched RTL and benches are copies in build/eco (eco/eco.mk). The patched RTL's synthesis, in the
+# ID build folder, is the reference of the equivalence checks and never a layout's netlist.
+include eco/eco.mk
+ID_DESIGN := designs/$(TOP)_id.json
+.PHONY: id-synth
+id-synth: eco-rtl
+	$(MAKE) --no-print-directory synth FLOW_DIR=$(ID_DIR) DESIGN=$(ID_DESIGN)
+
 # Placed-cell breakdown of the final layout for the Implementation document
 RECORD ?= signoff_final
 cell-breakdown: $(LAYOUT_DIR)/final.def scripts/cell_breakdown.py
