@@ -11,7 +11,8 @@ The arithmetic is in the Specification.
 The three-lane derivative, ``render_engine_l3``, has exactly the same ports,
 edges, registers, responses and resets, so everything below holds for it as
 written. Only its sustained tile period differs, at most 9,000 cycles where the
-Image output section gives 11,520.
+Image output section gives 11,520, and from release 1.5 the lane count that
+the ID register gives.
 
 Ports
 -----
@@ -187,6 +188,11 @@ accepted. A transfer is taken when ``ahb_sel``, ``ahb_trans[1]`` and
      - RW
      - 0
      - [4:0] right shift of the sum
+   * - 0x000C
+     - ID (release 1.5)
+     - RO
+     - constant
+     - [3:0] lanes, [7:4] metal revision, [15:8] release
    * - 0x0010 + 4i
      - EIGENVALUE0 to 7
      - RW
@@ -217,6 +223,60 @@ high. After a fabric reset ``stopped`` reads 0 until the core's flag has
 passed the synchronizer, two to three ``hclk`` cycles. Each field lags the core
 by two to three ``hclk`` cycles.
 
+ID register
+~~~~~~~~~~~
+
+ID tells software which block and which layout revision it talks to. It is a
+constant of the layout, so it reads the same in every state of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - ``render_engine``
+     - ``render_engine_l3``
+   * - 3:0
+     - lane count
+     - 2
+     - 3
+   * - 7:4
+     - metal revision, 0 for the layout of release 1.5
+     - 0
+     - 0
+   * - 11:8
+     - release, minor number
+     - 5
+     - 5
+   * - 15:12
+     - release, major number
+     - 1
+     - 1
+   * - 31:16
+     - reserved, read 0
+     - 0
+     - 0
+   * - 31:0
+     - value
+     - 0x0000_1502
+     - 0x0000_1503
+
+A word read of ID gets OKAY with no wait state, like a STATUS read, with the
+value in its data phase. A read in the first ``hclk`` cycle after ``hresetn``
+is released, a read while ``rst_n`` holds the core in reset, and a read while
+the core renders all return the value above. While ``hresetn`` is low the
+interface is held in reset and answers every data phase with OKAY and read
+data 0, for ID as for every register. A write of ID gets
+ERROR and changes nothing, as a write of STATUS does, and a byte or halfword
+access of it gets ERROR, as for every register.
+
+The metal revision counts metal-only changes made after release 1.5 on the
+same cells. Such a change sets it without a new release number, so you
+should compare the lane count and the release, and read the metal revision
+only to tell revisions of one release apart. Releases 1.4 and earlier have
+no ID register: 0x000C is unmapped there, so a read or write of it gets
+ERROR, and a driver can tell those layouts by that response.
+
 Responses
 ~~~~~~~~~
 
@@ -228,9 +288,10 @@ Responses
    * - any access with ``ahb_size`` other than word, ``ahb_addr[1:0]`` not 0,
        or an unmapped address
      - ERROR
-   * - write to STATUS
+   * - write to STATUS or ID
      - ERROR
-   * - read of CONTROL, STATUS, OUTPUT_SHIFT or an eigenvalue; write of CONTROL
+   * - read of CONTROL, STATUS, OUTPUT_SHIFT, ID or an eigenvalue; write of
+       CONTROL
      - OKAY, no wait state
    * - write of OUTPUT_SHIFT or an eigenvalue while enable is 1 or
        ``stopped`` is 0
