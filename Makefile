@@ -297,6 +297,30 @@ ID_DESIGN := designs/$(TOP)_id.json
 id-synth: eco-rtl
 	$(MAKE) --no-print-directory synth FLOW_DIR=$(ID_DIR) DESIGN=$(ID_DESIGN)
 
+# The plan: which spares the change takes, and every pin that it rewires
+.PHONY: id-plan id-eco
+id-plan: $(ID_DIR)/plan.tcl
+$(ID_DIR)/sums/plan.sum: $(SPARE_DIR)/final.def scripts/id_plan.py flow/id_register.toml FORCE
+	$(sum_inputs)
+$(ID_DIR)/plan.tcl: $(ID_DIR)/sums/plan.sum
+	python3 scripts/id_plan.py --def $(SPARE_DIR)/final.def --lef $(SPARE_LEFS) --settings flow/id_register.toml \
+	    --level $(TOP) --tcl $@ --json $(ID_DIR)/plan.json --report $(ID_DIR)/plan.txt > /dev/null
+	@head -2 $(ID_DIR)/plan.txt
+$(ID_DIR)/plan.json $(ID_DIR)/plan.txt: $(ID_DIR)/plan.tcl ;
+
+# The ECO on the spare ECO's database, in the ID build folder
+id-eco: $(ID_DIR)/final.odb
+$(ID_DIR)/sums/id_eco.sum: flow/setup.tcl flow/checks.tcl flow/id_eco.tcl $(SDC) $(ID_DIR)/plan.tcl $(SPARE_DIR)/final.def FORCE
+	$(sum_inputs)
+$(ID_DIR)/final.odb: export CORNERS = slow fast
+$(ID_DIR)/final.odb: $(ID_DIR)/sums/id_eco.sum
+	mkdir -p $(ID_DIR)/logs && FLOW_DIR=$(SPARE_DIR) ID_DIR=$(ID_DIR) ID_PLAN=$(ID_DIR)/plan.tcl \
+	    $(PNR_RUN) -log $(ID_DIR)/logs/id_eco.log flow/id_eco.tcl > /dev/null || { tail -30 $(ID_DIR)/logs/id_eco.log; exit 1; }
+$(ID_DIR)/final.def $(ID_DIR)/final.v $(ID_DIR)/final.spef: $(ID_DIR)/final.odb ;
+$(ID_DIR)/final.gds: $(ID_DIR)/final.def flow/gds.py
+	python3 flow/gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --cells $(GDS_CELLS) --out $@
+
 # Placed-cell breakdown of the final layout for the Implementation document
 RECORD ?= signoff_final
 cell-breakdown: $(LAYOUT_DIR)/final.def scripts/cell_breakdown.py
