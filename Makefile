@@ -215,9 +215,30 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 # The released database must be the one signed off in release 1.3, byte for byte.
 SPARE_DIR := $(subst flow,spares,$(FLOW_DIR))
 SPARE_LEFS := $(CELL_LEFS) $(MACRO_LEFS)
+# Hand-off layout: the ID register's metal-only ECO (release 1.5), the spare ECO's with HANDOFF=spares
+# (release 1.4), or the released flow's with HANDOFF=released (release 1.3)
+ID_DIR := $(subst flow,id,$(FLOW_DIR))
+HANDOFF ?= id
+ifeq ($(HANDOFF),id)
+LAYOUT_DIR := $(ID_DIR)
+SIGNOFF_CONFIG := $(TOP)_id
+else ifeq ($(HANDOFF),spares)
+LAYOUT_DIR := $(SPARE_DIR)
+SIGNOFF_CONFIG := $(TOP)_spares
+else ifeq ($(HANDOFF),released)
+LAYOUT_DIR := $(FLOW_DIR)
+SIGNOFF_CONFIG := $(TOP)
+else
+$(error HANDOFF is $(HANDOFF), and the hand-off layouts are id, spares and released)
+endif
+LAYOUT_LOG_DIR = $(LAYOUT_DIR)/logs
+
 .PHONY: spares spare-plan check-base check-spares ci-spares rerouted-nets
-check-base: $(FLOW_DIR)/final.def
+check-base: $(FLOW_DIR)/final.def $(if $(filter id,$(HANDOFF)),$(SPARE_DIR)/final.def)
 	grep -F " $(FLOW_DIR)/final.def" runs/release_1_3.sha256 | sha256sum --check --strict -
+ifeq ($(HANDOFF),id)
+	grep -F " $(SPARE_DIR)/final.def" runs/release_1_4.sha256 | sha256sum --check --strict -
+endif
 
 spare-plan: $(SPARE_DIR)/plan.tcl
 $(SPARE_DIR)/sums/plan.sum: $(FLOW_DIR)/final.def scripts/spare_plan.py flow/spares.toml FORCE
@@ -248,33 +269,21 @@ check-spares: scripts/check_spares.py
 ci-spares:
 	python3 -m pytest -q tests/spares tests/boundary
 
-# Hand-off layout: the spare ECO's (release 1.4), or the released flow's with HANDOFF=released
-HANDOFF ?= spares
-ifeq ($(HANDOFF),spares)
-LAYOUT_DIR := $(SPARE_DIR)
-SIGNOFF_CONFIG := $(TOP)_spares
-else ifeq ($(HANDOFF),released)
-LAYOUT_DIR := $(FLOW_DIR)
-SIGNOFF_CONFIG := $(TOP)
-else
-$(error HANDOFF is $(HANDOFF), and the hand-off layouts are spares and released)
-endif
-LAYOUT_LOG_DIR = $(LAYOUT_DIR)/logs
 
 # ID register mapped onto the spares on paper
-# id-taps screens the released netlist's tap nets and the change by random bus cycles. id-paths times
+# id-taps screens the released netlist's tap nets and the change by random bus cycles. id-budget times
 # the released layout's bus paths into the read data and response registers at SS and FF, one corner
 # a session, adds the spare gates and their wire, and counts the modules within reach of the
-# register interface in the spare ECO's DEF.
+# register interface in the spare ECO's DEF. id-paths gives that budget and then the routed ECO
+# layout's own paths (id-routed-paths).
 # Neither layout is a prerequisite, so that the reports never rebuild a released database.
-ID_DIR := $(subst flow,id,$(FLOW_DIR))
 ID_LIBS = $(filter %_INVBUF_LVT_$(1)_nldm_220122.lib.gz %_SIMPLE_LVT_$(1)_nldm_211120.lib.gz \
     %_AO_LVT_$(1)_nldm_211120.lib.gz %_OA_LVT_$(1)_nldm_211120.lib.gz,$($(2)_LIBS))
-.PHONY: id-paths id-taps
+.PHONY: id-paths id-budget id-taps
 id-taps: scripts/id_taps.py flow/id_register.toml
 	@test -f $(FLOW_DIR)/final.v || { echo "$(FLOW_DIR)/final.v is missing: build or copy the released layout first"; exit 1; }
 	python3 scripts/id_taps.py --netlist $(FLOW_DIR)/final.v --lib $(SLOW_LIBS) --level $(TOP) --settings flow/id_register.toml
-id-paths: $(ID_DIR)/paths_SS.txt $(ID_DIR)/paths_FF.txt scripts/id_budget.py flow/id_register.toml
+id-budget: $(ID_DIR)/paths_SS.txt $(ID_DIR)/paths_FF.txt scripts/id_budget.py flow/id_register.toml
 	@test -f $(SPARE_DIR)/final.def || { echo "$(SPARE_DIR)/final.def is missing: run make spares first"; exit 1; }
 	python3 scripts/id_budget.py --level $(TOP) --settings flow/id_register.toml --spares flow/spares.toml \
 	    --def $(SPARE_DIR)/final.def --paths-ss $(ID_DIR)/paths_SS.txt --paths-ff $(ID_DIR)/paths_FF.txt \
@@ -295,7 +304,7 @@ include eco/eco.mk
 ID_DESIGN := designs/$(TOP)_id.json
 .PHONY: id-synth
 id-synth: eco-rtl
-	$(MAKE) --no-print-directory synth FLOW_DIR=$(ID_DIR) DESIGN=$(ID_DESIGN)
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ID_DIR)/synth LOG_DIR=$(ID_DIR)/logs SUM_DIR=$(ID_DIR)/sums DESIGN=$(ID_DESIGN)
 
 # The plan: which spares the change takes, and every pin that it rewires
 .PHONY: id-plan id-eco
@@ -320,6 +329,28 @@ $(ID_DIR)/final.def $(ID_DIR)/final.v $(ID_DIR)/final.spef: $(ID_DIR)/final.odb 
 $(ID_DIR)/final.gds: $(ID_DIR)/final.def flow/gds.py
 	python3 flow/gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --cells $(GDS_CELLS) --out $@
+
+# The new paths of the routed ECO layout, through every pin of the change, at SS and FF one corner a
+# session, beside the paper budget. Sign-off's extraction is taken where a sign-off run of the ID
+# layout left it, and the ECO's own otherwise.
+ID_SPEF_DIR ?= build/signoff/$(TOP)_id/parasitics
+id_spef = $(or $(wildcard $(ID_SPEF_DIR)/$(1).spef),$(ID_DIR)/final.spef)
+.PHONY: id-routed-paths
+id-paths: id-budget id-routed-paths
+id-routed-paths: scripts/id_routed_paths.py flow/id_routed_paths.tcl
+	@for file in $(ID_DIR)/final.odb $(ID_DIR)/plan.tcl; do \
+	    test -f $$file || { echo "$$file is missing: run make id-eco first"; exit 1; }; done
+	@for corner in SS FF; do \
+	    spef=$(call id_spef,SS); if [ $$corner = FF ]; then spef=$(call id_spef,FF); fi; \
+	    echo "timing the ID register's paths at $$corner on $$spef"; \
+	    CORNERS=$$( [ $$corner = FF ] && echo fast || echo slow ) FLOW_DIR=$(ID_DIR) ID_SPEF=$$spef \
+	        ID_GATES=$(ID_DIR)/plan.tcl ID_OUT=$(ID_DIR)/routed_paths_$$corner.txt \
+	        $(PNR_RUN) -log $(ID_DIR)/logs/routed_paths_$$corner.log flow/id_routed_paths.tcl > /dev/null || \
+	        { tail -20 $(ID_DIR)/logs/routed_paths_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/id_routed_paths.py --level $(TOP) --plan $(ID_DIR)/plan.json --settings flow/id_register.toml \
+	    --slow $(ID_DIR)/routed_paths_SS.txt --fast $(ID_DIR)/routed_paths_FF.txt --paper $(ID_DIR)/budget.txt \
+	    --out $(ID_DIR)/routed_paths.txt
 
 # Placed-cell breakdown of the final layout for the Implementation document
 RECORD ?= signoff_final
@@ -410,10 +441,12 @@ $(FLOW_DIR)/grt_congestion.png: $(FLOW_DIR)/grt.def flow/congestion.tcl
 # Sign-off of the hand-off layout from its sources, with the project's own checks
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. The spare ECO's sign-off first
 # shows that the released layout it starts from is release 1.3's.
-SIGNOFF_EXTRA := scan-sim reset-sim equiv-final check-hold-buffers $(if $(filter spares,$(HANDOFF)),check-base check-spares rerouted-nets)
+SIGNOFF_EXTRA := scan-sim reset-sim equiv-final check-hold-buffers \
+    $(if $(filter spares,$(HANDOFF)),check-base check-spares rerouted-nets) \
+    $(if $(filter id,$(HANDOFF)),check-base check-spares check-id-connections id-rerouted-nets id-paths)
 SIGNOFF_ARGS ?=
 # Every step runs, and the target fails if any of them failed.
-signoff: $(MACRO_LIBS) $(LAYOUT_DIR)/final.gds
+signoff: $(MACRO_LIBS) $(LAYOUT_DIR)/final.gds $(if $(filter id,$(HANDOFF)),id-synth eco-sources)
 	@status=0; \
 	signoff run signoff/$(SIGNOFF_CONFIG).toml $(SIGNOFF_ARGS) || status=1; \
 	python3 scripts/check_floorplan.py --level $(TOP) --stage placed --def $(LAYOUT_DIR)/final.def || status=1; \
@@ -489,6 +522,11 @@ ci-floorplan: ci-results
 include flow/views.mk
 
 # Equivalence of the hand-off netlist, written from the final DEF as sign-off reads it, with the RTL
+# The ID layout is proved against the patched RTL, with the released synthesis's stages as hints.
+ifeq ($(HANDOFF),id)
+equiv-final: RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ID_DESIGN)"))["files"]))')
+equiv-final: eco-rtl
+endif
 equiv-final: EQUIV_NETLIST = $(VIEW_DIR)/$(TOP).v
 equiv-final: EQUIV_DIR = $(LAYOUT_DIR)/equiv_final
 equiv-final: $(VIEW_DIR)/$(TOP).v

@@ -249,7 +249,16 @@ def main():
             handle.write(f"    {{{tcl_word(entry['cell'])} {entry['pin']} {tcl_word(entry['to'])}}}\n")
         handle.write("}\n")
         handle.write("set id_changed_nets {" + " ".join(tcl_word(net) for net in changed_nets) + "}\n")
-    plan = {"level": args.level, "value": value, "revision": revision, "scale": scale,
+        handle.write("set id_gates {\n")
+        for gate in gates:
+            pins = [pin for pin, (kind, _) in sorted(gate["inputs"].items()) if kind != "tie"]
+            handle.write(f"    {{{gate['name']} {gate['spare']} {{{' '.join(pins + [lef[gate['master']][3][0]])}}}}}\n")
+        handle.write("}\n")
+    blocked = []
+    for gate in gates:
+        if "bit" in gate and gate["bit"] in eco["revision_bits"] and not value >> gate["bit"] & 1:
+            blocked.append(f"{gate['spare']}/{eco['revision_bit']['term']}")
+    plan = {"level": args.level, "value": value, "revision": revision, "scale": scale, "blocked": blocked,
             "gates": [{"name": gate["name"], "master": gate["master"], "spare": gate["spare"],
                        "module": gate["module"], "reach_um": round(gate["reach"], 2)} for gate in gates],
             "connections": connections, "changes": changes, "changed_nets": changed_nets, "new_nets": new_nets}
