@@ -3,6 +3,7 @@
 import argparse
 import collections
 import glob
+import json
 import math
 import os
 import re
@@ -300,7 +301,7 @@ def check_places(report, modules, spares, points, lattice, centres, bands, fault
                  f"{plural(macros, 'macro')} and pin bands of {placement['pin_keepout_um']} um")
 
 
-def check_ties(report, modules, nets, net_of, lef, tie_low, tie_high):
+def check_ties(report, modules, nets, net_of, lef, tie_low, tie_high, used=()):
     faults = []
     tied = 0
     inputs = 0
@@ -320,7 +321,7 @@ def check_ties(report, modules, nets, net_of, lef, tie_low, tie_high):
             if strangers:
                 faults.append(f"{net} holds {plural(len(strangers), 'pin')} of other cells, such as {strangers[0]}")
         for name, (master, status, box) in sorted(members.items()):
-            if is_tie(name):
+            if is_tie(name) or name in used:
                 continue
             for pin in lef[master][2]:
                 inputs += 1
@@ -335,11 +336,11 @@ def check_ties(report, modules, nets, net_of, lef, tie_low, tie_high):
                  f"{plural(tie_nets, 'tie net')}")
 
 
-def check_outputs(report, spares, nets, net_of, cells, lef, chains_path):
+def check_outputs(report, spares, nets, net_of, cells, lef, chains_path, used=()):
     faults = []
     outputs = 0
     for name, (master, status, box) in sorted(spares.items()):
-        if is_tie(name):
+        if is_tie(name) or name in used:
             continue
         for pin in lef[master][3]:
             outputs += 1
@@ -367,6 +368,92 @@ def check_outputs(report, spares, nets, net_of, cells, lef, chains_path):
         faults.append(f"the chain listing names {plural(len(listed), 'spare')}, such as {listed[0]}")
     report.check("open outputs", faults, f"{plural(outputs, 'logic output')} and {plural(len(nets), 'net')} "
                  f"with spare pins, {len(chained)} flops in {plural(chains, 'chain')}")
+
+
+def read_plan(path, level, spares):
+    """Return the spares that an ECO plan uses, the net that it gives each of their pins, and its faults."""
+    try:
+        with open(path) as handle:
+            plan = json.load(handle)
+        gates = [(gate["name"], gate["master"], gate["spare"].replace("\\", "")) for gate in plan["gates"]]
+        connections = [(entry["cell"].replace("\\", ""), entry["pin"], (entry["to"] or "").replace("\\", ""))
+                       for entry in plan["connections"]]
+    except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
+        return None, None, [f"{path} can't be read as a plan: {error!r}"]
+    faults = []
+    if plan.get("level") != level:
+        faults.append(f"{path} is the plan of {plan.get('level')}, not of {level}")
+    used = {}
+    for gate, master, spare in gates:
+        if spare not in spares:
+            faults.append(f"gate {gate} takes {spare}, which is not a spare of the layout")
+        elif is_tie(spare) or spares[spare][0] != master:
+            faults.append(f"gate {gate} takes {spare}, a {spares[spare][0]}, as a {master}")
+        elif spare in used:
+            faults.append(f"{spare} is taken by two gates")
+        else:
+            used[spare] = master
+    planned = {}
+    for cell, pin, net in connections:
+        if cell in used:
+            if (cell, pin) in planned and planned[(cell, pin)] != net:
+                faults.append(f"the plan puts {cell} {pin} on both {planned[(cell, pin)]} and {net}")
+            planned[(cell, pin)] = net
+    return used, planned, faults
+
+
+def check_used(report, modules, used, planned, net_of, lef, faults):
+    pins = 0
+    kept = 0
+    wired = []
+    for module, members in sorted(modules.items()):
+        for name, (master, status, box) in sorted(members.items()):
+            if is_tie(name):
+                continue
+            ties = ([f"{module}_low"], [f"{module}_high"])
+
+            # Hold each used spare's pins to the plan
+            if name in used:
+                for pin in sorted(pin for cell, pin in planned if cell == name):
+                    if pin not in lef[master][2] + lef[master][3]:
+                        faults.append(f"the plan connects {name} {pin}, which a {master} lacks")
+                for pin in lef[master][2] + lef[master][3]:
+                    pins += 1
+                    on = net_of.get((name, pin), [])
+                    if (name, pin) in planned:
+                        wanted = planned[(name, pin)]
+                        good = on == ([wanted] if wanted else [])
+                        where = wanted or "no net"
+                    elif pin in lef[master][2]:
+                        good = on in ties
+                        where = "its own module's tie nets"
+                    else:
+                        good = not on
+                        where = "no net"
+                    if good:
+                        kept += 1
+                    else:
+                        faults.append(f"{name} {pin} is on {' '.join(on) or 'no net'}, where the plan puts it on {where}")
+                continue
+
+            # Find spares wired outside the plan
+            loose = [f"{pin} on {' '.join(net_of.get((name, pin), [])) or 'no net'}" for pin in lef[master][2]
+                     if net_of.get((name, pin), []) not in ties]
+            loose += [f"{pin} drives {' '.join(net_of[(name, pin)])}" for pin in lef[master][3]
+                      if net_of.get((name, pin))]
+            if loose:
+                wired.append(name)
+                faults.append(f"{name} is wired but not in the plan: {', '.join(loose)}")
+    by_module = collections.Counter(module_of(name) for name in used)
+    report.check("used spares", faults, f"{plural(len(used), 'spare')} of the plan in "
+                 f"{plural(len(by_module), 'module')}, {kept} of {plural(pins, 'pin')} as planned, "
+                 f"{plural(len(wired), 'other spare')} wired")
+    for master, count in sorted(collections.Counter(used.values()).items()):
+        print(f"     {master:24s} {count:5d}")
+    for module, count in sorted(by_module.items()):
+        masters = collections.Counter(used[name] for name in used if module_of(name) == module)
+        print(f"     {module:24s} {count:5d}  " + ", ".join(f"{master.split('_')[0]} {number}"
+                                                        for master, number in sorted(masters.items())))
 
 
 def check_vt(report, cells, spares, lef, scale, height):
@@ -408,9 +495,10 @@ def main():
     parser.add_argument("--settings", default="flow/spares.toml", help="spare settings (TOML)")
     parser.add_argument("--level", required=True, help="section of the settings, such as render_engine")
     parser.add_argument("--chains", required=True, help="scan chain listing of the released layout")
+    parser.add_argument("--plan", help="metal-only ECO plan (JSON) whose spares are used")
     args = parser.parse_args()
     lefs = args.lef or default_lefs()
-    for path in [args.def_path, args.settings, args.chains] + lefs:
+    for path in [args.def_path, args.settings, args.chains] + lefs + ([args.plan] if args.plan else []):
         if not os.path.isfile(path):
             print(f"FAIL: {path} is missing")
             return 1
@@ -491,8 +579,17 @@ def main():
     bands, faults = macro_bands(macros, edges, round(placement["pin_keepout_um"] * scale))
     check_places(report, modules, spares, points, lattice, centres, bands, faults, level, placement, scale,
                  design["rows"][0]["step"] / scale)
-    check_ties(report, modules, design["nets"], net_of, lef, tie_low, tie_high)
-    check_outputs(report, spares, design["nets"], net_of, cells, lef, args.chains)
+    used = {}
+    if args.plan:
+        used, planned, faults = read_plan(args.plan, args.level, spares)
+        if used is None:
+            print(f"FAIL: {faults[0]}")
+            return 1
+        print(f"plan {args.plan}: {plural(len(used), 'spare')} used, with {plural(len(planned), 'pin')} connected")
+    check_ties(report, modules, design["nets"], net_of, lef, tie_low, tie_high, used)
+    check_outputs(report, spares, design["nets"], net_of, cells, lef, args.chains, used)
+    if args.plan:
+        check_used(report, modules, used, planned, net_of, lef, faults)
     check_vt(report, cells, spares, lef, scale, height)
     check_coverage(report, logic, centres, scale)
     print(f"{report.passed} passed, {report.failed} failed in {time.time() - started:.0f} s")
