@@ -261,13 +261,15 @@ $(SPARE_DIR)/final.gds: $(SPARE_DIR)/final.def flow/gds.py
 
 # Spares of the ECO layout by module and type, their places, ties and open outputs, the SLVT share and
 # the coverage. The layouts are not prerequisites, so that the check never rebuilds them.
+# On the ID layout the spares that its plan uses are held to the plan, and every other spare to the rules.
 check-spares: scripts/check_spares.py
-	python3 scripts/check_spares.py --def $(SPARE_DIR)/final.def --lef $(SPARE_LEFS) --settings flow/spares.toml \
-	    --level $(TOP) --chains $(FLOW_DIR)/scan_chains.txt
+	python3 scripts/check_spares.py --def $(if $(filter id,$(HANDOFF)),$(ID_DIR),$(SPARE_DIR))/final.def \
+	    --lef $(SPARE_LEFS) --settings flow/spares.toml --level $(TOP) --chains $(FLOW_DIR)/scan_chains.txt \
+	    $(if $(filter id,$(HANDOFF)),--plan $(ID_DIR)/plan.json)
 
 # The spare check and the boundary comparison on their small cases and on bad copies of them
 ci-spares:
-	python3 -m pytest -q tests/spares tests/boundary
+	python3 -m pytest -q tests/spares tests/boundary tests/id
 
 
 # ID register mapped onto the spares on paper
@@ -351,6 +353,22 @@ id-routed-paths: scripts/id_routed_paths.py flow/id_routed_paths.tcl
 	python3 scripts/id_routed_paths.py --level $(TOP) --plan $(ID_DIR)/plan.json --settings flow/id_register.toml \
 	    --slow $(ID_DIR)/routed_paths_SS.txt --fast $(ID_DIR)/routed_paths_FF.txt --paper $(ID_DIR)/budget.txt \
 	    --out $(ID_DIR)/routed_paths.txt
+
+# Every pin that the ID ECO rewired against its plan, the changed nets' wire, and the nets that its
+# route moved without a pin change, timed before and after at SS and FF on the flow's extraction
+.PHONY: check-id-connections id-rerouted-nets
+check-id-connections: scripts/check_id_connections.py
+	python3 scripts/check_id_connections.py --before $(SPARE_DIR)/final.def --after $(ID_DIR)/final.def \
+	    --plan $(ID_DIR)/plan.json --rerouted $(ID_DIR)/rerouted.txt
+id-rerouted-nets: scripts/rerouted_nets.py flow/net_timing.tcl
+	@test -f $(ID_DIR)/rerouted.txt || { echo "$(ID_DIR)/rerouted.txt is missing: run make check-id-connections first"; exit 1; }
+	@if grep -q "^rerouted " $(ID_DIR)/rerouted.txt; then for side in before after; do for corner in slow fast; do \
+	    layout=$(SPARE_DIR); if [ $$side = after ]; then layout=$(ID_DIR); fi; \
+	    echo "timing the rerouted nets $$side the ECO at the $$corner corner"; \
+	    FLOW_DIR=$$layout CORNERS=$$corner NET_LIST=$(ID_DIR)/rerouted.txt NET_OUT=$(ID_DIR)/rerouted_$${side}_$$corner.txt \
+	        $(PNR_RUN) -log $(ID_DIR)/logs/net_timing_$${side}_$$corner.log flow/net_timing.tcl > /dev/null || exit 1; \
+	done; done; fi
+	python3 scripts/rerouted_nets.py --list $(ID_DIR)/rerouted.txt --timing $(ID_DIR) --out $(ID_DIR)/rerouted_timing.txt
 
 # Placed-cell breakdown of the final layout for the Implementation document
 RECORD ?= signoff_final

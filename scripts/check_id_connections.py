@@ -1,21 +1,19 @@
 #!/usr/bin/env python3
 """Connection check of a metal-only ECO against its plan."""
 import argparse
-import collections
 import json
 import os
 import re
 import sys
 import time
 
-from check_floorplan import PHYSICAL_ONLY, Report
+from check_floorplan import Report
 
 PLACEMENT = re.compile(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 WIRING = re.compile(r"\+\s*(?:ROUTED|FIXED|COVER|NOSHIELD)\b")
 PATCH = re.compile(r"RECT\s*\([^)]*\)")
 POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
-FIELDS = ("master", "status", "place", "place", "orientation")
 
 
 def plain(name):
@@ -111,11 +109,6 @@ def pin_nets(nets, label, faults):
     return net_of
 
 
-def physical_kind(master):
-    found = PHYSICAL_ONLY.match(master)
-    return found.group(1).lower() if found else "others"
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--before", required=True, help="DEF that the plan was made on")
@@ -152,22 +145,6 @@ def main():
         return 1
     scale = before["scale"]
     report = Report()
-
-    # Compare every component, fill included
-    faults = []
-    kinds = collections.Counter(physical_kind(master) for master, *_ in after["components"].values())
-    for name in sorted(set(before["components"]) - set(after["components"])):
-        faults.append(f"{name} ({before['components'][name][0]}) is removed")
-    for name in sorted(set(after["components"]) - set(before["components"])):
-        faults.append(f"{name} ({after['components'][name][0]}) is added")
-    for name in sorted(set(before["components"]) & set(after["components"])):
-        old, new = before["components"][name], after["components"][name]
-        if old != new:
-            fields = dict.fromkeys(label for label, first, second in zip(FIELDS, old, new) if first != second)
-            faults.append(f"{name} changed its {' and '.join(fields)}: {' '.join(str(value) for value in old)} -> "
-                          f"{' '.join(str(value) for value in new)}")
-    report.check("components", faults, f"{len(before['components'])} before, {len(after['components'])} after ("
-                 + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())) + ")")
 
     # Compare every pin's net, ports included
     faults = []

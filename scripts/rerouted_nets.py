@@ -71,12 +71,28 @@ def write_timing(folder, rerouted):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--before", required=True)
-    parser.add_argument("--after", required=True)
+    parser.add_argument("--before")
+    parser.add_argument("--after")
+    parser.add_argument("--list", help="rerouted nets listed by another check, one 'rerouted NAME' a line, in place of "
+                                       "comparing the DEFs")
     parser.add_argument("--added", default="spare_", help="start of the names of nets that the ECO adds")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timing", help="folder with rerouted_{before,after}_{slow,fast}.txt of flow/net_timing.tcl")
     args = parser.parse_args()
+
+    # Time the nets of a given list only
+    if args.list:
+        with open(args.list) as handle:
+            names = [line.split()[1] for line in handle if line.startswith("rerouted ") and len(line.split()) == 2]
+        text = f"{len(names)} nets rerouted without a change of their pins\n"
+        if names and args.timing:
+            text += write_timing(args.timing, names)
+        with open(args.out, "w") as handle:
+            handle.write(text)
+        print(text, end="")
+        return
+    if not args.before or not args.after:
+        sys.exit("give --before and --after, or --list")
 
     print(f"reading {args.before}")
     before = read_nets(args.before)

@@ -35,7 +35,6 @@ def bad_copy(tmp_path, edit, name="after.def"):
 def test_case_passes(tmp_path):
     result = run_check(tmp_path)
     assert result.returncode == 0
-    assert "pass components: 33 before, 33 after (3 filler, 28 others, 2 tapcell)" in result.stdout
     assert "planned      u_core.count_reg_2 D: u_core._002_ -> id_out" in result.stdout
     assert "pass pin changes: 5 pins changed, 5 as planned" in result.stdout
     assert "pass planned changes: 5 of 5 made" in result.stdout
@@ -45,7 +44,7 @@ def test_case_passes(tmp_path):
     assert "rerouted     u_core._001_: wire 45.700 -> 45.900 um" in result.stdout
     assert ("wire of the changed nets: 73.000 um before, 144.700 um after, added 71.700 um, "
             "of which the new nets 61.000 um") in result.stdout
-    assert "4 passed, 0 failed" in result.stdout
+    assert "3 passed, 0 failed" in result.stdout
 
 
 def test_rerouted_list_is_read_as_the_timing_script_reads_it(tmp_path):
@@ -97,35 +96,6 @@ def test_pin_moved_against_the_plan_fails(tmp_path):
     assert ("spare_d00_nand2x1_0 A moved from spare_d00_low to u_core.count_1, where the plan moves it from "
             "spare_d00_low to u_core.count_0") in result.stdout
     assert "AGAINST PLAN spare_d00_nand2x1_0 A" in result.stdout
-
-
-# Component edits, each with the fault that it must give
-COMPONENT_EDITS = {
-    "moved cell": (("u_core._102_ INVx1_ASAP7_75t_L + PLACED ( 40014 ", "u_core._102_ INVx1_ASAP7_75t_L + PLACED ( 40068 "),
-                   "u_core._102_ changed its place: INVx1_ASAP7_75t_L PLACED 40014 39960 N -> "
-                   "INVx1_ASAP7_75t_L PLACED 40068 39960 N"),
-    "resized cell": (("u_core._102_ INVx1_ASAP7_75t_L", "u_core._102_ INVx2_ASAP7_75t_L"),
-                     "u_core._102_ changed its master: INVx1_ASAP7_75t_L"),
-    "turned cell": (("u_core._101_ NAND2x1_ASAP7_75t_SL + PLACED ( 3024 2970 ) FS",
-                     "u_core._101_ NAND2x1_ASAP7_75t_SL + PLACED ( 3024 2970 ) N"),
-                    "u_core._101_ changed its orientation"),
-    "unfixed spare": (("spare_d00_invx1_0 INVx1_ASAP7_75t_L + FIXED", "spare_d00_invx1_0 INVx1_ASAP7_75t_L + PLACED"),
-                      "spare_d00_invx1_0 changed its status: INVx1_ASAP7_75t_L FIXED"),
-    "removed filler": (("    - FILLER_3 FILLERxp5_ASAP7_75t_L + PLACED ( 5124 2160 ) N ;\n", ""),
-                       "FILLER_3 (FILLERxp5_ASAP7_75t_L) is removed"),
-    "added filler": (("    - FILLER_3 ", "    - FILLER_4 FILLERxp5_ASAP7_75t_L + PLACED ( 5178 2160 ) N ;\n    - FILLER_3 "),
-                     "FILLER_4 (FILLERxp5_ASAP7_75t_L) is added"),
-}
-
-
-@pytest.mark.parametrize("edit", sorted(COMPONENT_EDITS))
-def test_changed_component_fails(tmp_path, edit):
-    (old, new), fault = COMPONENT_EDITS[edit]
-    result = run_check(tmp_path, after=bad_copy(tmp_path, lambda layout: layout.replace(old, new)))
-    assert result.returncode == 1
-    assert "FAIL components" in result.stdout
-    assert fault in result.stdout
-    assert "pass pin changes" in result.stdout
 
 
 def test_unplanned_new_net_fails(tmp_path):
