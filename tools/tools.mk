@@ -40,3 +40,6 @@ endef
 
 # Versions of the four tools
 TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
+
+# Synthesis that writes its choices, or follows those of an earlier build (SYNTH_LIKE), into folder $(1)
+SYNTH_LIKE_RUN = gatesyn --run-record $(1)/run.json tools/synth_like.tcl
