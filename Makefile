@@ -304,9 +304,32 @@ $(ID_DIR)/paths_%.txt: flow/id_paths.tcl flow/setup.tcl flow/id_register.toml $(
 # ID build folder, is the reference of the equivalence checks and never a layout's netlist.
 include eco/eco.mk
 ID_DESIGN := designs/$(TOP)_id.json
+ID_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ID_DESIGN)"))["files"]))')
+ID_NETLIST := $(ID_DIR)/synth/synth.v
+ID_CHOICES := $(ID_DIR)/base_synth/choices.txt
 .PHONY: id-synth
 id-synth: eco-rtl
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ID_DIR)/synth LOG_DIR=$(ID_DIR)/logs SUM_DIR=$(ID_DIR)/sums DESIGN=$(ID_DESIGN)
+	@$(MAKE) --no-print-directory $(ID_NETLIST)
+
+# The released RTL built again, writing the choices of its build, which must give the released netlist
+# byte for byte; then the patched RTL built like it, so that equivalence with the ECO netlist, which is
+# the released one rewired, stays within reach of a proof.
+$(ID_DIR)/sums/base_synth.sum: $(RTL_FILES) $(SDC) tools/synth_like.tcl $(MACRO_LIBS) FORCE
+	$(sum_inputs)
+$(ID_CHOICES): $(ID_DIR)/sums/base_synth.sum $(NETLIST)
+	@mkdir -p $(ID_DIR)/logs $(@D)
+	rm -rf $(@D)/stages
+	SYNTH_DIR=$(@D) $(call SYNTH_LIKE_RUN,$(@D)) > $(ID_DIR)/logs/base_synth.log 2>&1 || { tail -20 $(ID_DIR)/logs/base_synth.log; exit 1; }
+	@cmp -s $(@D)/synth.v $(NETLIST) || { echo "the released RTL built again differs from $(NETLIST)"; rm -f $@; exit 1; }
+	@echo "the released RTL built again gives $(NETLIST) byte for byte"
+$(ID_DIR)/sums/synth.sum: $(ID_RTL_FILES) $(SDC) tools/synth_like.tcl $(MACRO_LIBS) $(ID_CHOICES) FORCE
+	$(sum_inputs)
+$(ID_NETLIST): $(ID_DIR)/sums/synth.sum
+	@mkdir -p $(ID_DIR)/logs $(@D)
+	rm -rf $(@D)/stages
+	SYNTH_DIR=$(@D) RTL_FILES="$(ID_RTL_FILES)" SYNTH_LIKE=$(ID_CHOICES) $(call SYNTH_LIKE_RUN,$(@D)) \
+	    > $(ID_DIR)/logs/synth.log 2>&1 || { tail -20 $(ID_DIR)/logs/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack)" $(ID_DIR)/logs/synth.log
 
 # The plan: which spares the change takes, and every pin that it rewires
 .PHONY: id-plan id-eco

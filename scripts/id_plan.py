@@ -278,6 +278,26 @@ def main():
     for gate in gates:
         by_master[gate["master"]] = by_master.get(gate["master"], 0) + 1
     lines += ["", "spares used by master: " + ", ".join(f"{master} {count}" for master, count in sorted(by_master.items()))]
+
+    # Spares left for later metal fixes in the modules within reach of the register interface
+    members = {}
+    for cell in spares:
+        members.setdefault(SPARE.match(cell).group(1), []).append(cell)
+    near = sorted(module for module, cells in members.items()
+                  if min(distance((sum(centre(cell)[0] for cell in cells) / len(cells),
+                                   sum(centre(cell)[1] for cell in cells) / len(cells)), point)
+                         for point in interface) <= reach)
+    left = {}
+    for module in near:
+        for cell in members[module]:
+            if cell not in used:
+                left[spares[cell]] = left.get(spares[cell], 0) + 1
+    lines += [f"modules within {reach:g} um of the register interface: {len(near)} ({', '.join(near)})",
+              "spares left in them by master: " + ", ".join(f"{master} {count}" for master, count in sorted(left.items()))]
+    plan["modules_in_reach"] = near
+    plan["left_in_reach"] = left
+    with open(args.json, "w") as handle:
+        json.dump(plan, handle, indent=1)
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
