@@ -81,10 +81,11 @@ integration-tables: $(LAYOUT_DIR)/final.def $(ARC_CORNERS:%=$(TABLE_DIR)/clock_%
 	    --liberty $(foreach corner,$(ARC_CORNERS),$(corner)=$(VIEW_DIR)/$(TOP)_$(corner).lib) \
 	    --arcs $(ARC_TABLE) --record $(RECORD) --out doc/layout_figures$(DOC_SUFFIX).rst
 
-# Layout picture with the cells coloured by unit
+# Layout picture with the cells coloured by unit, and on the ID layout the spares that its plan uses
+UNIT_PLAN := $(if $(filter id,$(HANDOFF)),$(ID_DIR)/plan.json)
 unit-picture: $(LAYOUT_DIR)/units.png
-$(LAYOUT_DIR)/units.png: $(LAYOUT_DIR)/final.def scripts/unit_picture.py
-	python3 scripts/unit_picture.py --def $< --lef $(CELL_LEFS) $(MACRO_LEFS) --out $@
+$(LAYOUT_DIR)/units.png: $(LAYOUT_DIR)/final.def $(UNIT_PLAN) scripts/unit_picture.py
+	python3 scripts/unit_picture.py --def $< --lef $(CELL_LEFS) $(MACRO_LEFS) $(if $(UNIT_PLAN),--plan $(UNIT_PLAN)) --out $@
 
 # Boundary of the hand-off views against the released layout, whose abstract is built with HANDOFF=released
 # Outline, pins, pin order, supply pins and straps must be equal; obstructions may change.

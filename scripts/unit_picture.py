@@ -2,6 +2,7 @@
 """Layout picture with the cells coloured by unit."""
 import argparse
 import collections
+import json
 import re
 import sys
 
@@ -22,6 +23,8 @@ UNITS = [
 ]
 CLOCK_TREE = ("clock tree", 0x202020)
 SPARE = ("spare cells", 0xff00ff)
+UNUSED_SPARE = ("unused spare cells", 0xff00ff)
+USED_SPARE = ("used spare cells", 0x0000ff)
 OTHER = ("other", 0xb0b0b0)
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 
@@ -130,11 +133,30 @@ def label_cells(cells, nets):
     return {name: label or OTHER[0] for name, label in labels.items()}
 
 
+def read_plan(path, cells):
+    """Return the spare cells that a metal-only change uses, by module, from its plan."""
+    with open(path) as handle:
+        plan = json.load(handle)
+    used = collections.defaultdict(list)
+    for gate in plan["gates"]:
+        spare, module = gate["spare"], gate["module"]
+        if spare not in cells:
+            sys.exit(f"FAIL: {path} uses spare {spare}, which the layout lacks")
+        match = SPARE_MODULE.match(spare)
+        if not match or match.group(1) != module:
+            sys.exit(f"FAIL: {path} puts spare {spare} in module {module}")
+        used[module].append(spare)
+    if not used:
+        sys.exit(f"FAIL: {path} uses no spare cell")
+    return dict(sorted(used.items()))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files of the cells and macros")
     parser.add_argument("--width", type=int, default=600, help="picture width in pixels")
+    parser.add_argument("--plan", help="plan of a metal-only change, whose spares are drawn apart")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -146,8 +168,16 @@ def main():
         sys.exit(f"FAIL: no LEF size for {' '.join(missing[:5])}")
     print(f"{arguments.def_file}: {len(cells)} cells, {len(stripes)} M7 stripes, {len(nets)} nets for the labels")
 
-    # Label every cell with its unit
+    # Label every cell with its unit, and the spares that the plan uses apart from the others
     labels = label_cells(cells, nets)
+    spare_entries = [("", *SPARE)]
+    used = {}
+    if arguments.plan:
+        used = read_plan(arguments.plan, cells)
+        spare_entries = [("", *UNUSED_SPARE), ("", *USED_SPARE)]
+        labels = {name: UNUSED_SPARE[0] if label == SPARE[0] else label for name, label in labels.items()}
+        for spares in used.values():
+            labels.update((spare, USED_SPARE[0]) for spare in spares)
     macros = {name for name, (master, *_) in cells.items() if master.startswith("fakeram")}
     counts = collections.Counter(label for name, label in labels.items() if name not in macros)
     for label, count in counts.most_common():
@@ -159,13 +189,14 @@ def main():
     top = layout.create_cell("units")
     # Give layers only to the units that hold cells. An empty layer moves the others in the drawing
     # order, so lane 2's entry would otherwise change the two-lane picture.
-    entries = [entry for entry in UNITS + [("", *CLOCK_TREE), ("", *OTHER), ("", *SPARE)] if counts.get(entry[1])]
+    entries = [entry for entry in UNITS + [("", *CLOCK_TREE), ("", *OTHER)] + spare_entries if counts.get(entry[1])]
     layers = {label: layout.layer(index + 1, 0) for index, (_, label, _) in enumerate(entries)}
     macro_layer = layout.layer(100, 0)
     stripe_layer = layout.layer(101, 0)
     outline_layer = layout.layer(102, 0)
     text_layer = layout.layer(103, 0)
     module_layer = layout.layer(104, 0)
+    used_module_layer = layout.layer(105, 0)
     modules = {}
     for name, (master, x, y, orientation) in cells.items():
         width, height = sizes[master]
@@ -179,27 +210,31 @@ def main():
 
     # Frame each spare module, whose cells alone are too small to see at this scale
     margin = round(1.5 * units)
-    for box in modules.values():
-        top.shapes(module_layer).insert(box.enlarged(margin, margin))
+    for module, box in modules.items():
+        top.shapes(used_module_layer if module in used else module_layer).insert(box.enlarged(margin, margin))
     if modules:
         print(f"  {len(modules)} spare modules")
+    for module, spares in used.items():
+        print(f"  {module}: {len(spares)} used spare cells")
     for x0, y0, x1, y1 in stripes:
         top.shapes(stripe_layer).insert(db.Box(x0, y0, x1, y1))
     top.shapes(outline_layer).insert(db.Box(*die))
 
-    # Put the legend to the right of the die
-    size = die[3] - die[1]
-    step = size // 14
-    left = die[2] + step // 2
+    # Put the legend to the right of the die, with the modules of the used spares below their entry
     legend = [(label, label) for _, label, _ in entries]
+    legend += [(f"{module}: {len(spares)} used", "used modules") for module, spares in used.items()]
     legend += [("SRAM macros", "macros"), ("reserved M7 stripes", "stripes")]
+    size = die[3] - die[1]
+    step = size // max(14, len(legend))
+    left = die[2] + step // 2
     for row, (text, key) in enumerate(legend):
         bottom = die[3] - (row + 1) * step
         square = db.Box(left, bottom, left + step * 6 // 10, bottom + step * 6 // 10)
-        layer = {"macros": macro_layer, "stripes": stripe_layer}.get(key, layers.get(key))
+        layer = {"macros": macro_layer, "stripes": stripe_layer, "used modules": used_module_layer}.get(key, layers.get(key))
         top.shapes(layer).insert(square)
         top.shapes(text_layer).insert(db.Text(text, db.Trans(left + step, bottom + step // 10)))
-    right = left + step * 9
+    # Keep the legend as wide as with the usual 14 rows, since the font does not scale with the rows
+    right = left + size // 14 * 9
 
     # Colour the layers and save the picture
     view = lay.LayoutView()
@@ -214,14 +249,14 @@ def main():
             [(label, layers[label], colour, 0) for _, label, colour in entries]
             + [("macros", macro_layer, 0x606060, 5), ("stripes", stripe_layer, 0x5b7fd0, 9),
                ("outline", outline_layer, 0x000000, 1), ("text", text_layer, 0x000000, 1),
-               ("modules", module_layer, SPARE[1], 1)]):
+               ("modules", module_layer, SPARE[1], 1), ("used modules", used_module_layer, USED_SPARE[1], 1)]):
         properties = lay.LayerProperties()
         properties.source = f"{layout.get_info(layer).layer}/0@{index + 1}"
         properties.fill_color = colour
         properties.frame_color = colour
         properties.dither_pattern = pattern
         properties.transparent = key == "stripes"
-        properties.width = 2 if key in ("outline", "macros", "modules") else 0
+        properties.width = 2 if key in ("outline", "macros", "modules", "used modules") else 0
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
     margin = step // 4
