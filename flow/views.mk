@@ -87,6 +87,13 @@ unit-picture: $(LAYOUT_DIR)/units.png
 $(LAYOUT_DIR)/units.png: $(LAYOUT_DIR)/final.def $(UNIT_PLAN) scripts/unit_picture.py
 	python3 scripts/unit_picture.py --def $< --lef $(CELL_LEFS) $(MACRO_LEFS) $(if $(UNIT_PLAN),--plan $(UNIT_PLAN)) --out $@
 
+# Routed close-up of the ID register's spares and rewired pins at the register interface
+# It fails on a layout that lacks the plan's nets, such as the spare ECO's.
+.PHONY: id-closeup
+id-closeup: $(LAYOUT_DIR)/id_closeup.png
+$(LAYOUT_DIR)/id_closeup.png: $(LAYOUT_DIR)/final.def $(ID_DIR)/plan.json flow/id_closeup.tcl
+	CLOSEUP_DEF=$< CLOSEUP_PLAN=$(ID_DIR)/plan.json CLOSEUP_PNG=$@ $(IMAGE_RUN) flow/id_closeup.tcl
+
 # Boundary of the hand-off views against the released layout, whose abstract is built with HANDOFF=released
 # Outline, pins, pin order, supply pins and straps must be equal; obstructions may change.
 RELEASED_LEF := $(FLOW_DIR)/views/$(TOP).lef
