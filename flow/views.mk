@@ -94,10 +94,21 @@ id-closeup: $(LAYOUT_DIR)/id_closeup.png
 $(LAYOUT_DIR)/id_closeup.png: $(LAYOUT_DIR)/final.def $(ID_DIR)/plan.json flow/id_closeup.tcl
 	CLOSEUP_DEF=$< CLOSEUP_PLAN=$(ID_DIR)/plan.json CLOSEUP_PNG=$@ $(IMAGE_RUN) flow/id_closeup.tcl
 
-# Boundary of the hand-off views against the released layout, whose abstract is built with HANDOFF=released
+# Boundary of the hand-off views against the layout before the last change: the ID layout against the
+# spare ECO's (release 1.4), and the spare ECO's against the released flow's (release 1.3), whose
+# abstracts are built with their own HANDOFF
 # Outline, pins, pin order, supply pins and straps must be equal; obstructions may change.
-RELEASED_LEF := $(FLOW_DIR)/views/$(TOP).lef
-.PHONY: check-boundary
+BASE_HANDOFF := $(if $(filter id,$(HANDOFF)),spares,released)
+BASE_DIR := $(if $(filter id,$(HANDOFF)),$(SPARE_DIR),$(FLOW_DIR))
+RELEASED_LEF := $(BASE_DIR)/views/$(TOP).lef
+.PHONY: check-boundary id-arcs
 check-boundary: $(VIEW_DIR)/$(TOP).lef $(LAYOUT_DIR)/final.def scripts/compare_boundary.py
-	$(MAKE) --no-print-directory HANDOFF=released $(RELEASED_LEF)
-	python3 scripts/compare_boundary.py --lef $(RELEASED_LEF) $(VIEW_DIR)/$(TOP).lef --def $(FLOW_DIR)/final.def $(LAYOUT_DIR)/final.def
+	$(MAKE) --no-print-directory HANDOFF=$(BASE_HANDOFF) $(RELEASED_LEF)
+	python3 scripts/compare_boundary.py --lef $(RELEASED_LEF) $(VIEW_DIR)/$(TOP).lef --def $(BASE_DIR)/final.def $(LAYOUT_DIR)/final.def
+
+# The bus interface's arcs in the ID layout's Liberty views against the spare ECO's, at every corner
+ID_ARC_CORNERS := SS TT FF
+id-arcs: $(ID_ARC_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.lib) scripts/compare_liberty_arcs.py
+	$(MAKE) --no-print-directory HANDOFF=spares $(ID_ARC_CORNERS:%=$(SPARE_DIR)/views/$(TOP)_%.lib)
+	python3 scripts/compare_liberty_arcs.py --before $(ID_ARC_CORNERS:%=$(SPARE_DIR)/views/$(TOP)_%.lib) \
+	    --after $(ID_ARC_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.lib) --pins 'ahb_*' --out $(VIEW_DIR)/$(TOP)_ahb_arcs.txt
