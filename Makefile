@@ -460,7 +460,8 @@ $(FLOW_DIR)/final_clock_gates_%.txt: flow/clock_gates.tcl
 
 # Hold buffers in the routed layout, at most the level's target
 check-hold-buffers: $(LAYOUT_DIR)/final.def scripts/check_hold_buffers.py
-	python3 scripts/check_hold_buffers.py --def $(LAYOUT_DIR)/final.def --max $(HOLD_BUFFER_MAX)
+	python3 scripts/check_hold_buffers.py --def $(LAYOUT_DIR)/final.def --max $(HOLD_BUFFER_MAX) \
+	    $(if $(filter id,$(HANDOFF)),--base $(SPARE_DIR)/final.def)
 
 # Floorplan and scan targets on the stitched and on the final layout
 check-place: $(FLOW_DIR)/stitch.def

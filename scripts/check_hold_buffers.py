@@ -33,15 +33,17 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--max", type=int, required=True)
+    parser.add_argument("--base", help="layout that the change started from, whose count must stay")
     args = parser.parse_args()
 
     try:
         count = count_hold_buffers(args.def_path)
+        base = count_hold_buffers(args.base) if args.base else None
     except (OSError, ValueError) as error:
         print(f"FAIL hold buffers: {error}")
         return 1
-    status = "PASS" if count <= args.max else "FAIL"
-    print(f"{status} hold buffers: {count} (at most {args.max})")
+    status = "PASS" if count <= args.max and (base is None or count == base) else "FAIL"
+    print(f"{status} hold buffers: {count} (at most {args.max}" + (f", and {base} as in {args.base})" if args.base else ")"))
     return 0 if status == "PASS" else 1
 
 

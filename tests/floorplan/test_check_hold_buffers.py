@@ -40,3 +40,23 @@ def test_no_components(tmp_path):
     layout.write_text("VERSION 5.8 ;\nEND DESIGN\n")
     result = run(layout, 400)
     assert result.returncode == 1
+
+
+def test_count_kept_from_base(tmp_path):
+    base, layout = tmp_path / "base.def", tmp_path / "eco.def"
+    write_def(base, ["hold1", "hold2"])
+    write_def(layout, ["hold1", "hold2", "spare_d00_bufx2_0"])
+    result = subprocess.run([sys.executable, str(SCRIPT), "--def", str(layout), "--max", "4", "--base", str(base)],
+                            capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout
+    assert "PASS hold buffers: 2 (at most 4, and 2 as in" in result.stdout
+
+
+def test_count_changed_from_base_fails(tmp_path):
+    base, layout = tmp_path / "base.def", tmp_path / "eco.def"
+    write_def(base, ["hold1", "hold2"])
+    write_def(layout, ["hold1", "hold2", "hold3"])
+    result = subprocess.run([sys.executable, str(SCRIPT), "--def", str(layout), "--max", "4", "--base", str(base)],
+                            capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "FAIL hold buffers: 3 (at most 4, and 2 as in" in result.stdout
