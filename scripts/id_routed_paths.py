@@ -72,7 +72,8 @@ def main():
     lines = [f"ID register paths of {args.level}, routed ECO layout, setup at SS ({slow_spef}) and hold at FF ({fast_spef}), in ps",
              f"{'gate':16} {'pin':4} {'spare':24} {'setup':>8} {'hold':>8}  start -> end at FF"]
     setup_worst = hold_worst = None
-    for (gate, pin), (spare, setup, _start, _end) in slow.items():
+    port_setup = port_hold = None
+    for (gate, pin), (spare, setup, slow_start, _end) in slow.items():
         _, hold, start, end = fast[(gate, pin)]
         if spare != planned.get(gate):
             faults.append(f"{gate}/{pin}: spare {spare} is not the plan's {planned.get(gate)}")
@@ -90,6 +91,10 @@ def main():
         lines.append(f"{gate:16} {pin:4} {spare:24} {setup:8.1f} {hold:8.1f}  {start} -> {end}")
         setup_worst = setup if setup_worst is None else min(setup_worst, setup)
         hold_worst = hold if hold_worst is None else min(hold_worst, hold)
+        if re.match(r"^(ahb_|hresetn)", slow_start):
+            port_setup = setup if port_setup is None else min(port_setup, setup)
+        if re.match(r"^(ahb_|hresetn)", start):
+            port_hold = hold if port_hold is None else min(port_hold, hold)
         if setup < budget["setup_goal_ps"]:
             faults.append(f"{name}: setup {setup:.1f} ps under the goal of {budget['setup_goal_ps']} ps")
         if hold < budget["hold_goal_ps"]:
@@ -99,6 +104,9 @@ def main():
     if setup_worst is not None:
         lines.append(f"routed: worst setup {setup_worst:.1f} ps at SS, worst hold {hold_worst:.1f} ps at FF, "
                      f"over every path through the change")
+        if port_setup is not None and port_hold is not None:
+            lines.append(f"routed: worst setup {port_setup:.1f} ps at SS, worst hold {port_hold:.1f} ps at FF, "
+                         f"over the worst paths that start at a bus port or hresetn")
     paper = paper_bounds(args.paper) if args.paper else None
     if args.paper and paper is None:
         faults.append(f"{args.paper}: no paper figures to compare with")
