@@ -1168,3 +1168,175 @@ the same sites. An AO22 with one input of each pair tied high can also stand
 in for an OR2, which ``make id-paths`` reports as a second figure, but the
 plan does not rest on it. ``make id-paths`` fails when the modules within
 reach cover the change less than twice over.
+
+Metal-only ECO of the ID register
+---------------------------------
+
+Release 1.5 makes the ID register on the spare ECO's databases of release
+1.4, as the first metal-only change. Every cell of those layouts keeps its
+master, place and orientation, fill included, and only wires and vias
+change. ``make signoff`` still rebuilds both 1.4 databases first, and ``make
+check-base`` shows their DEFs byte-equal to release 1.4's
+(``runs/release_1_4.sha256``) as well as the flow's to release 1.3's.
+
+Patches and reference netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL change is a patch in ``eco/rtl.patch``: the register interface
+decodes 0x000C, adds it to the read hits and returns the ``ID`` parameter
+there, and the top sets that parameter from the lane count, the release and
+a metal revision of 0. The bench change is ``eco/tb_render_engine.patch``,
+and the derivative's bench is derived from the patched two-lane bench by
+``scripts/derive_bench.py`` and then given ``eco/tb_render_engine_l3.patch``,
+which sets its lane count. ``make eco-sources`` applies them to copies in
+``build/eco`` with ``scripts/apply_patch.py``, which fails and writes nothing
+when a hunk does not match at the line that it names. The released files in
+``rtl/`` and ``tb/`` stay as they are.
+
+The patched RTL's synthesis is the reference of the equivalence checks. A
+plain build of it rebuilds the FFT multipliers in another form, which left 23
+of the two-lane block's 15,340 registers undecided in sign-off's equivalence
+check against the ECO netlist. ``make id-synth`` therefore first builds the
+released RTL again with the synthesis script ``tools/synth_like.tcl``, which
+writes the build's choices and must give the released netlist byte for byte,
+and then builds the patched RTL following those choices (181 of 182
+operators as before at two lanes).
+
+Mapping
+~~~~~~~
+
+``make id-plan`` writes the plan (``build/id/plan.txt`` and ``plan.json``)
+from the spare ECO's DEF and ``flow/id_register.toml``. Each gate of the
+paper mapping, and an AO22 for each of the four metal revision bits, takes
+the free spare of its master nearest the cells that it joins, read data
+gates first. Every gate lies within 5.4 um of a register interface cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``render_engine``
+     - ``render_engine_l3``
+   * - spare gates used
+     - 14 in 5 modules
+     - 16 in 5 modules
+   * - by master
+     - 3 NAND2, 2 NOR2, 5 AO22, 4 OR2
+     - 3 NAND2, 2 NOR2, 1 AND2, 5 AO22, 5 OR2
+   * - pins rewired
+     - 53
+     - 60
+   * - nets changed, of which new
+     - 40, 14
+     - 44, 16
+   * - modules used
+     - ``spare_d00`` to ``spare_d03``, ``spare_g03_00``
+     - ``spare_d00`` to ``spare_d03``, ``spare_g03_00``
+
+The revision bits cost four AO22 more than the paper mapping. Each bit's AO22
+ORs the data term, gated by the revision bit's tie, into the bit's D input:
+its first pair is the revision bit (A1, on the module's tie-low net for 0)
+and the data term, its second pair the bit's D net and the module's tie-high
+net. A later revision step sets a bit by moving that one A1 pin from the
+module's tie-low net to its tie-high net, and needs no other gate and no new
+path (Integration notes, Spare cells). The existing read hits and the D nets
+keep a load each, so no signed-off gate loses its load.
+
+Route
+~~~~~
+
+``make id-eco`` runs ``flow/id_eco.tcl`` on each level's ``final.odb`` of
+the spare ECO. It creates the new nets, rewires the plan's pins (lifting
+each spare's ``dont_touch`` for the edit and setting it back), takes the
+wires off every changed net and routes them incrementally on M2 to M7 with
+M1 for pin access, outside the reserved M7 stripes. The detailed route runs
+without timing, so that no repeater can cure an antenna, and the script
+stops if any cell's master, place, orientation or status has changed. It
+takes under a minute at either level.
+
+``make check-id-connections`` compares both DEFs pin by pin with the plan:
+every changed pin is planned, and every planned change is made. At two lanes
+the router moved no other net. At three lanes it moved the pin access of
+three nets that the change does not touch (``_058891_``, ``_059016_`` and
+``net2461``) by up to 36 nm, and ``make id-rerouted-nets`` times them before
+and after. Their setup slack at SS moved by 35 to 131 ps on the flow's
+extraction, more than their wire explains, because they lie on paths that now
+run through the new gates. Routing the changed nets first
+(``detailed_route -first_nets``) moved two other nets at three lanes and one
+at two, so the script keeps the plain route.
+
+The change adds 285.7 um of wire at two lanes and 292.1 um at three, of
+which the new nets take 164.9 um and 184.1 um.
+
+Timing of the change
+~~~~~~~~~~~~~~~~~~~~
+
+``make id-paths`` gives the paper budget and then times the routed layout
+through every pin of every gate of the change, setup at SS and hold at FF in
+sessions of one corner, on sign-off's extraction where a sign-off run of the
+ID layout has left it (``flow/id_routed_paths.tcl``,
+``scripts/id_routed_paths.py``). It fails if a path misses the setup goal of
+40 ps or the hold goal of 4 ps, or if a revision AO22's tied-off pin carries
+a timed path. On the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``render_engine``
+     - ``render_engine_l3``
+   * - paper: worst new setup, least hold bound
+     - +1,323.9 ps, +6.5 ps
+     - +1,354.6 ps, +18.2 ps
+   * - routed: worst setup and hold of paths from the bus ports and ``hresetn``
+     - +1,376.8 ps, +49.9 ps
+     - +1,354.1 ps, +57.9 ps
+   * - routed: worst setup of any path through the change
+     - +587.9 ps
+     - +570.2 ps
+   * - spare buffers used as hold padding
+     - none
+     - none
+
+The routed hold is far above the paper's bound, which left out every wire
+and the input buffers in front of the taps. The worst setup of any path
+through the change is an existing path into a read data bit's D input, the
+kernel read data from the core's domain, which now also passes the bit's
+OR2 or AO22.
+
+Spares left near the register interface
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The modules within 25 um of the register interface (7 at two lanes, 8 at
+three) keep these spares for a later metal fix, from the plan's report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - masters
+     - ``render_engine``
+     - ``render_engine_l3``
+   * - ``INVx1``, ``BUFx2``
+     - 14 each
+     - 16 each
+   * - ``INVx3``, ``BUFx4``, ``AND2x2``, ``AOI21x1``, ``OAI21x1``,
+       ``AOI22x1``, ``OAI22x1``, ``XOR2x1``, ``XNOR2x1``
+     - 7 each
+     - 8 each (``AND2x2`` 7)
+   * - ``NAND2x1``
+     - 11
+     - 13
+   * - ``OR2x2``
+     - 10
+     - 11
+   * - ``NOR2x1``
+     - 5
+     - 6
+   * - ``AO22x1``
+     - 2
+     - 3
+
+That is enough for another decode of about the ID register's size, or for
+hold padding of its paths with up to 14 and 16 buffers, but no longer twice
+over for AO22. A fix that needs more AO22 near the register interface can use
+an AOI22 with an inverter, or reach modules farther out.

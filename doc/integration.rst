@@ -13,7 +13,10 @@ at the two-lane block's boundary. The rules of this document hold for the
 derivative too, and its own figures are given in the section Three-lane
 derivative. Release 1.4 lays spare cells into both blocks for later
 metal-only changes and keeps both boundaries as released in 1.3 (section
-Spare cells).
+Spare cells). Release 1.5 adds a read-only ID register at 0x000C as a
+metal-only change on those spares, and keeps the outline, pins, pin order
+and supply straps of release 1.4; only the bus interface's arcs move
+(section ID register).
 
 Every figure below names the run record that made it. The figures of record
 ``release_1_2`` come from the layout of release 1.2, those of
@@ -25,9 +28,10 @@ Hand-off views
 --------------
 
 ``make views`` builds the views from a clean checkout into
-``build/spares/views``, from the layout of release 1.4 with its spare cells
-(the flow's stages and the spare ECO first). With ``HANDOFF=released`` it
-builds release 1.3's views into ``build/flow/views``. ``make
+``build/id/views``, from the layout of release 1.5 with its ID register (the
+flow's stages, the spare ECO and the ID ECO first). With ``HANDOFF=spares``
+it builds release 1.4's views into ``build/spares/views``, and with
+``HANDOFF=released`` release 1.3's into ``build/flow/views``. ``make
 views-self-test`` then runs the checks of the views on bad inputs of their
 own.
 
@@ -648,6 +652,82 @@ most 0.01 ps at two lanes and 0.24 ps at three against release 1.3's. Time
 the processor with the views of release 1.4 all the same, since they are the
 views of the layout that you receive.
 
+ID register
+-----------
+
+Release 1.5 makes the ID register of the Interface document (offset 0x000C,
+value 0x0000_1502 at two lanes and 0x0000_1503 at three) from spare cells of
+release 1.4. No cell was added, removed, moved, resized or swapped, fill
+included, and only the wires and vias of the changed nets differ. The change
+takes 14 spare gates at two lanes and 16 at three, all in modules
+``spare_d00`` to ``spare_d03`` and ``spare_g03_00`` beside the register
+interface (Implementation document, Metal-only ECO of the ID register).
+
+``make check-boundary`` compares the ID layout's abstract and DEF with
+release 1.4's, and finds the outline, pins, pin order, LEF pins, supply pins,
+straps and supply grid equal at both levels (record ``release_1_5``). The
+new decode of ``ahb_addr`` lengthens the bus inputs' paths into the read
+data and response registers, so their setup arcs grow, and ``make id-arcs``
+gives each bus group's largest move in the Liberty views against release
+1.4's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc, worst pin
+     - ``render_engine`` SS, TT, FF
+     - ``render_engine_l3`` SS, TT, FF
+   * - ``ahb_addr`` setup
+     - +124.6, +87.6, +62.6 ps
+     - +131.9, +91.0, +68.2 ps
+   * - ``ahb_addr`` hold
+     - -6.1, -4.1, -3.5 ps
+     - -7.6, -5.0, -3.7 ps
+   * - ``ahb_wdata`` setup
+     - +67.5, +46.2, +34.5 ps
+     - +64.9, +44.4, +33.3 ps
+   * - ``ahb_sel``, ``ahb_ready``, ``ahb_trans``, ``ahb_size``,
+       ``ahb_write`` setup
+     - up to +60.8, +41.8, +30.6 ps
+     - up to +60.9, +42.6, +30.1 ps
+   * - ``ahb_rdata``, ``ahb_resp``, ``ahb_readyout`` clock to output
+     - within 0.4 ps
+     - within 2.7 ps
+
+``ahb_addr`` arrives 1.8 ns into the 4 ns ``hclk`` cycle, and its largest
+setup arc at SS is still under 0.7 ns, so the budget of the AHB-Lite port
+holds with more than 1.2 ns to spare. Time the processor with the views of
+release 1.5, since they are the views of the layout that you receive.
+
+A later metal fix sets the metal revision field one bit at a time. Each bit
+of ID[7:4] comes from an AO22 whose A1 input is the revision bit, tied to its
+module's tie-low net for 0. Moving that one pin to the module's tie-high net
+sets the bit, and touches no other cell, no timed path and no other net than
+the two tie nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID bit
+     - cell, both levels
+     - pin, from and to
+   * - 4
+     - ``spare_g03_00_ao22x1_0``
+     - A1, ``spare_g03_00_low`` to ``spare_g03_00_high``
+   * - 5
+     - ``spare_d02_ao22x1_0``
+     - A1, ``spare_d02_low`` to ``spare_d02_high``
+   * - 6
+     - ``spare_d03_ao22x1_0``
+     - A1, ``spare_d03_low`` to ``spare_d03_high``
+   * - 7
+     - ``spare_d01_ao22x1_0``
+     - A1, ``spare_d01_low`` to ``spare_d01_high``
+
+The RTL follows by the ``METAL_REVISION`` parameter of the top in
+``eco/rtl.patch``. The modules near the register interface keep the spares
+that the Implementation document lists for a further fix.
+
 Checks of the views
 -------------------
 
@@ -695,8 +775,9 @@ floorplan, and none of the two-lane block's views serve it.
 You build its views with ``make TOP=render_engine_l3 views``. They are the
 files listed under Hand-off views, named ``render_engine_l3`` instead of
 ``render_engine`` (``render_engine_l3.lef``, ``render_engine_l3_SS.lib`` and
-so on), in ``build/spares_l3/views``, or in ``build/flow_l3/views`` for
-release 1.3 with ``HANDOFF=released``.
+so on), in ``build/id_l3/views``, or in ``build/spares_l3/views`` for
+release 1.4 with ``HANDOFF=spares`` and ``build/flow_l3/views`` for release
+1.3 with ``HANDOFF=released``.
 ``make TOP=render_engine_l3 views-self-test`` runs the same checks on bad
 inputs, and ``make TOP=render_engine_l3 integration-tables`` writes the
 generated tables of this section. On the derivative's release layout (record

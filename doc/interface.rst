@@ -264,9 +264,10 @@ constant of the layout, so it reads the same in every state of the block.
 A word read of ID gets OKAY with no wait state, like a STATUS read, with the
 value in its data phase. A read in the first ``hclk`` cycle after ``hresetn``
 is released, a read while ``rst_n`` holds the core in reset, and a read while
-the core renders all return the value above. While ``hresetn`` is low the
-interface is held in reset and answers every data phase with OKAY and read
-data 0, for ID as for every register. A write of ID gets
+the core renders all return the value above. The interface takes ``hresetn``
+at a rising ``hclk`` edge, for ID as for every register. The data phase under
+way when ``hresetn`` falls keeps its response until that edge, and from that
+edge until release every data phase gets OKAY with read data 0. A write of ID gets
 ERROR and changes nothing, as a write of STATUS does, and a byte or halfword
 access of it gets ERROR, as for every register.
 
@@ -384,8 +385,10 @@ Resets
        their tiles at a tile boundary, because the streams carry no framing.
    * - ``hresetn`` low alone
      - registers return to their reset values, so enable is 0 and the core
-       finishes every tile whose first beat it took and then stops. A kernel
-       access in its data phase gets no response. A kernel access that the
+       finishes every tile whose first beat it took and then stops. From the
+       first rising ``hclk`` edge with ``hresetn`` low, every data phase gets
+       OKAY with read data 0, so a kernel access in its data phase gets no
+       response of its own. A kernel access that the
        core has taken is completed, and its command, address and data
        registers are not reset, so it writes the word that it was given.
    * - ``hresetn`` high again
