@@ -307,9 +307,26 @@ ID_DESIGN := designs/$(TOP)_id.json
 ID_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ID_DESIGN)"))["files"]))')
 ID_NETLIST := $(ID_DIR)/synth/synth.v
 ID_CHOICES := $(ID_DIR)/base_synth/choices.txt
-.PHONY: id-synth
+ID_SYNTH_PATCHED := $(ID_DIR)/eco_synth/synth.v
+.PHONY: id-synth id-synth-equiv
 id-synth: eco-rtl
-	@$(MAKE) --no-print-directory $(ID_NETLIST)
+	@$(MAKE) --no-print-directory $(ID_NETLIST) $(ID_SYNTH_PATCHED)
+
+# The change made on the released synthesis netlist as the ECO makes it on the layout: the reference of
+# sign-off's equivalence check, proved against the patched RTL by id-synth-equiv. The patched RTL's own
+# build rebuilds an FFT multiplier in another form, which sign-off's check could not decide.
+$(ID_DIR)/sums/eco_synth.sum: $(NETLIST) $(SPARE_DIR)/final.v scripts/id_synth_patch.py scripts/id_plan.py flow/id_register.toml FORCE
+	$(sum_inputs)
+$(ID_SYNTH_PATCHED): $(ID_DIR)/sums/eco_synth.sum
+	@mkdir -p $(@D)
+	python3 scripts/id_synth_patch.py --netlist $(NETLIST) --layout $(SPARE_DIR)/final.v --settings flow/id_register.toml \
+	    --level $(TOP) --out $@
+id-synth-equiv: EQUIV_NETLIST = $(ID_SYNTH_PATCHED)
+id-synth-equiv: EQUIV_DIR = $(ID_DIR)/equiv_synth
+id-synth-equiv: SYNTH_DIR = $(ID_DIR)/synth
+id-synth-equiv: RTL_FILES = $(ID_RTL_FILES)
+id-synth-equiv: id-synth
+	$(EQUIV_RUN)
 
 # The released RTL built again, writing the choices of its build, which must give the released netlist
 # byte for byte; then the patched RTL built like it, so that equivalence with the ECO netlist, which is
@@ -485,7 +502,7 @@ $(FLOW_DIR)/grt_congestion.png: $(FLOW_DIR)/grt.def flow/congestion.tcl
 # shows that the released layout it starts from is release 1.3's.
 SIGNOFF_EXTRA := scan-sim reset-sim equiv-final check-hold-buffers \
     $(if $(filter spares,$(HANDOFF)),check-base check-spares rerouted-nets) \
-    $(if $(filter id,$(HANDOFF)),check-base check-spares check-id-connections id-rerouted-nets id-paths)
+    $(if $(filter id,$(HANDOFF)),id-synth-equiv check-base check-spares check-id-connections id-rerouted-nets id-paths)
 SIGNOFF_ARGS ?=
 # Every step runs, and the target fails if any of them failed.
 signoff: $(MACRO_LIBS) $(LAYOUT_DIR)/final.gds $(if $(filter id,$(HANDOFF)),id-synth eco-sources)
@@ -564,9 +581,10 @@ ci-floorplan: ci-results
 include flow/views.mk
 
 # Equivalence of the hand-off netlist, written from the final DEF as sign-off reads it, with the RTL
-# The ID layout is proved against the patched RTL, with the released synthesis's stages as hints.
+# The ID layout is proved against the patched RTL, with the stages of the patched RTL's build as hints.
 ifeq ($(HANDOFF),id)
 equiv-final: RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ID_DESIGN)"))["files"]))')
+equiv-final: SYNTH_DIR = $(ID_DIR)/synth
 equiv-final: eco-rtl
 endif
 equiv-final: EQUIV_NETLIST = $(VIEW_DIR)/$(TOP).v

@@ -1193,14 +1193,21 @@ which sets its lane count. ``make eco-sources`` applies them to copies in
 when a hunk does not match at the line that it names. The released files in
 ``rtl/`` and ``tb/`` stay as they are.
 
-The patched RTL's synthesis is the reference of the equivalence checks. A
-plain build of it rebuilds the FFT multipliers in another form, which left 23
-of the two-lane block's 15,340 registers undecided in sign-off's equivalence
-check against the ECO netlist. ``make id-synth`` therefore first builds the
-released RTL again with the synthesis script ``tools/synth_like.tcl``, which
-writes the build's choices and must give the released netlist byte for byte,
-and then builds the patched RTL following those choices (181 of 182
-operators as before at two lanes).
+Sign-off's equivalence check compares the ECO netlist with a reference
+netlist of the patched RTL. A fresh build of the patched RTL rebuilds one FFT
+multiplier of the two-lane block (lane 0's first twiddle product) in another
+form, and the check then left its 23 product registers undecided, also with
+three times its time. The reference is therefore the released synthesis
+netlist with the same change made on it (``scripts/id_synth_patch.py``,
+``build/id/eco_synth/synth.v``): the gates of the plan as new cells, their
+taps named as in that netlist (the layout's input buffers traced back to the
+ports), and the same loads moved. ``make id-synth-equiv`` proves that
+reference equal to the patched RTL with the project's equivalence checker,
+and ``make equiv-final`` proves the hand-off netlist equal to it as well.
+Both take their hints from a build of the patched RTL, which ``make
+id-synth`` makes after building the released RTL again with its choices
+written (``tools/synth_like.tcl``), a build that must give the released
+netlist byte for byte.
 
 Mapping
 ~~~~~~~

@@ -71,6 +71,27 @@ def distance(first, second):
     return math.hypot(first[0] - second[0], first[1] - second[1])
 
 
+def change_gates(settings, level_name, revision):
+    """Return the ID value and the gates of the change, each with its master and its pins' sources."""
+    level = settings[level_name]
+    eco = settings["eco"]
+    major, minor = settings["value"]["release"]
+    value = level["lanes"] | revision << 4 | minor << 8 | major << 12
+    gates = [dict(gate) for gate in level["eco"]["gates"]]
+    for bit in range(32):
+        if bit in eco["revision_bits"]:
+            pins = eco["revision_bit"]
+            tie = "high" if value >> bit & 1 else "low"
+            gates.append({"name": f"read_data_{bit}", "master": pins["master"], pins["revision"]: tie,
+                          pins["term"]: "gate:" + eco["term"], pins["data"]: f"data:{bit}", pins["high"]: "high",
+                          "bit": bit})
+        elif value >> bit & 1:
+            pins = eco["set_bit"]
+            gates.append({"name": f"read_data_{bit}", "master": pins["master"], pins["data"]: f"data:{bit}",
+                          pins["term"]: "gate:" + eco["term"], "bit": bit})
+    return value, gates
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="spare ECO DEF")
@@ -108,9 +129,6 @@ def main():
         return found[0] if found else None
 
     # Value, and the gates of each read data bit
-    revision = settings["value"]["metal_revision"] if args.revision is None else args.revision
-    major, minor = settings["value"]["release"]
-    value = level["lanes"] | revision << 4 | minor << 8 | major << 12
     flops = {}
     for cell in components:
         match = READ_DATA.match(plain(cell))
@@ -118,18 +136,8 @@ def main():
             flops[int(match.group(1))] = cell
     if sorted(flops) != list(range(32)):
         sys.exit(f"found read data registers {sorted(flops)}, expected bits 0 to 31")
-    gates = [dict(gate) for gate in level["eco"]["gates"]]
-    for bit in range(32):
-        if bit in eco["revision_bits"]:
-            pins = eco["revision_bit"]
-            tie = "high" if value >> bit & 1 else "low"
-            gates.append({"name": f"read_data_{bit}", "master": pins["master"], pins["revision"]: tie,
-                          pins["term"]: "gate:" + eco["term"], pins["data"]: f"data:{bit}", pins["high"]: "high",
-                          "bit": bit})
-        elif value >> bit & 1:
-            pins = eco["set_bit"]
-            gates.append({"name": f"read_data_{bit}", "master": pins["master"], pins["data"]: f"data:{bit}",
-                          pins["term"]: "gate:" + eco["term"], "bit": bit})
+    revision = settings["value"]["metal_revision"] if args.revision is None else args.revision
+    value, gates = change_gates(settings, args.level, revision)
 
     # Resolve each input to an existing net, a new net or a tie
     taps = level["taps"]

@@ -19,7 +19,7 @@ figure = "hold_slack_ns"
 min = 0.004
 
 [files]
-synth = "build/id/synth/synth.v"
+synth = "build/id/eco_synth/synth.v"
 def = "build/id/final.def"
 gds = "build/id/final.gds"
 

@@ -20,7 +20,7 @@ figure = "hold_slack_ns"
 min = 0.004
 
 [files]
-synth = "build/id_l3/synth/synth.v"
+synth = "build/id_l3/eco_synth/synth.v"
 def = "build/id_l3/final.def"
 gds = "build/id_l3/final.gds"
 
