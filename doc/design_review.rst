@@ -465,9 +465,11 @@ three serious faults.
        the register interface are the only hold padding. On the release
        layouts the new paths keep at least +1,324 ps of setup and +6.5 ps
        of hold, so none needs padding (run ``id_register_map``).
-     - The ID register budget in the Implementation document (``make
-       id-paths``); sign-off of ``render_engine_id`` and
-       ``render_engine_l3_id``.
+     - The ID register budget in the Implementation document and the
+       routed layouts' own paths (``make id-paths``: at least +1,354 ps of
+       setup and +49.9 ps of hold from the bus ports); sign-off of
+       ``render_engine_id`` and ``render_engine_l3_id`` (record
+       ``release_1_5``).
 
 The review also checked these and found them sound: the spares' area, about
 0.3 points of starting utilization at either level; the SLVT share, at most
@@ -479,3 +481,54 @@ only the read decode, the error qualifier and the read data change and no
 register is added; tie cells with about 20 loads each and no fanout limit;
 the frozen table's kinds and exceptions; and a byte-equal rebuild of a
 released database, which release 1.3 showed for the two-lane block.
+
+ID register change
+------------------
+
+The ID register of release 1.5 was reviewed once more, by a reviewer new to
+it, given the requirements, the register map of the Interface document, the
+RTL patch, the ECO plan and script, and the routed ECO netlists. The review
+reported only faults shown by a failing case, each run as a simulation of its
+own bench (not part of the repository) on the patched RTL in the four-state
+simulator and in Verilator, and on both ECO netlists with the kit's cell
+models, at both levels and three seeds. It found one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - I1
+     - low
+     - ``hresetn`` falls 0.1 ns after the rising ``hclk`` edge that starts
+       the data phase of an ID read or write. The Interface document said
+       that every data phase answers OKAY with read data 0 while
+       ``hresetn`` is low, but the read still returns the ID value and the
+       write its first ERROR cycle until the next edge, at both levels, in
+       the RTL and in both ECO netlists.
+     - The design is right: the register interface takes ``hresetn`` at a
+       rising ``hclk`` edge, and a master in reset ignores the response.
+       The Interface document now says that the data phase under way keeps
+       its response until that edge, and the Resets table agrees.
+     - The review's case 3e, which failed against the old wording at both
+       levels and showed in every run the behaviour that the new wording
+       gives. The review's bench is not part of the repository.
+
+Cases that passed: writes of ID with six data values, back to back and
+behind another slave's wait states, each the two-cycle ERROR with every
+register unchanged; ID and STATUS read back to back in both orders, and ID in
+the data phase of a CONTROL write; ``hresetn`` falling in the address phase
+and in the data phase of ID reads and writes; ID reads in the first ``hclk``
+cycle after ``hresetn`` and while ``rst_n`` holds the core in reset; the 16
+addresses one bit away from 0x000C, misaligned and narrow accesses, and 600
+random transfers, each with its own response and none returning the ID value;
+and the revision step, with the four revision ties moved in copies of the ECO
+netlists for revisions 1, 2, 4, 8 and 15, each reading its new value. The
+review's bench failed as it must on the released RTL, on an RTL that decodes
+only ``ahb_addr[7:0]``, on one that accepts writes of ID, on one that
+ignores ``ahb_ready``, on the release 1.4 netlist and on a netlist of another
+revision. Scan mode and the new paths' delays were not simulated.
