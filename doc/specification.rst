@@ -410,6 +410,15 @@ outputs open, no module stands under or between a macro's pins, and no spare
 is a flip-flop, so a fix that needs a new register is not metal-only. The
 Implementation document derives the plan.
 
+Release 1.5 makes the first metal-only change on those spares, a read-only ID
+register at 0x000C that gives the lane count, the release and a metal
+revision (Interface document, ID register). Every cell of the release 1.4
+layout keeps its master, place and orientation, fill included. The change
+takes 14 spare gates at two lanes and 16 at three from the modules beside the
+register interface, and those modules keep enough spares for another change
+of about its size. Each metal revision bit is set by one tie connection, so a
+later metal fix can count itself in ID without another gate.
+
 Three-lane derivative
 ---------------------
 
@@ -421,7 +430,7 @@ clock. Its top module instantiates ``render_engine`` with ``LANES`` = 3 as
 ``u_render_engine`` and contains nothing else, so every instance name inside
 it begins with ``u_render_engine.``. Its ports, pin edges, clocks, resets,
 modes, port budgets, register map and arithmetic are those of
-``render_engine``, and its output is bit-identical to the same reference
+``render_engine``, the ID register's lane count aside, and its output is bit-identical to the same reference
 model, which does not depend on the lane count. Everything above holds for
 it, apart from what this section gives.
 
