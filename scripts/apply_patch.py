@@ -67,6 +67,10 @@ def parse(text):
             continue
         if line.strip():
             raise ValueError(f"line {index + 1}: unexpected text between hunks: {line.rstrip()!r}")
+
+        # A blank context line left over by a hunk count one short is part of no hunk
+        if files and line.startswith(" "):
+            raise ValueError(f"line {index + 1}: a context line beyond the counts of the hunk before it")
         index += 1
     if not files:
         raise ValueError("the diff names no file")
