@@ -4,6 +4,7 @@ include tests/dft.mk
 include tests/mutants.mk
 include tests/mutants_l3.mk
 include tests/bench.mk
+include tests/eco.mk
 
 .PHONY: check check-steps check-model check-unit check-four-state check-function
 

@@ -1,0 +1,12 @@
+# Release 1.5 ID register checks
+
+.PHONY: check-eco-patches check-function-id
+
+# Apply the ECO patches exactly, and fail on each bad patch
+check-eco-patches:
+	python3 -m pytest -q tests/eco
+	$(MAKE) --no-print-directory eco-sources
+
+# Run sign-off's function checks on the patched copies of the level
+check-function-id: eco-sources
+	signoff run signoff/$(TOP)_id.toml --only lock,design,bench,coverage,mutants --out build/ci/$(TOP)_id/function -j 4
