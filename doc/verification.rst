@@ -1398,6 +1398,66 @@ in ``random_6``) and never in the cycle of a round start or of the hold's
 rise, even with ready high in only a tenth of the cycles. The proof at the ports of
 mutant 106 stays undecided.
 
+ID register
+-----------
+
+Release 1.5 verifies the ID register with a patched copy of each level's
+bench. ``eco/tb_render_engine.patch`` adds the reads to the two-lane bench,
+the derivative's copy is derived from the patched one by
+``scripts/derive_bench.py``, and ``eco/tb_render_engine_l3.patch`` then sets
+its lane count to 3. ``make eco-sources`` writes both copies to
+``build/eco/tb``, beside the patched RTL, and the design files
+``designs/render_engine_id.json`` and ``designs/render_engine_l3_id.json``
+name them. The released benches stay as they are.
+
+A task checks each field of an ID read apart (lane count, metal revision,
+release minor and major numbers, reserved bits), each with its own message.
+The patched runs add:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ID accesses
+   * - ``registers``
+     - reads back to back with each other and with STATUS; writes of all ones
+       and of zero, each the two-cycle ERROR, with ID unchanged after them;
+       byte, halfword and doubleword accesses, each ERROR; 0x000C taken out
+       of the unmapped reads only, every other unmapped read and write kept
+   * - ``fabric_reset``
+     - a read whose data phase is under way when ``hresetn`` falls, which
+       keeps the ID value; two reads in reset, OKAY with data 0; a read in
+       the first cycle after each release
+   * - ``core_reset``
+     - a read while ``rst_n`` holds the core in reset, and one at the first
+       ``hclk`` edge after ``rst_n`` rises
+   * - ``sustained`` and ``render``
+     - ID and STATUS read back to back twice with STATUS showing busy, once
+       in the first tile and once while an image drains
+
+Every run stays bit-exact, and the tile period stays at 10,871 cycles at two
+lanes and 8,697 at three. ``make check-bench-id`` (with ``TOP`` for the
+level) runs the patched bench in the four-state simulator in about 20 s, and
+the test command runs it at both levels. Against the released RTL the patched
+bench fails, each ID read answered with ERROR.
+
+Sign-off's function checks of the ID configurations (``make
+check-function-id``) give the released figures: lines and branches 99.17% and
+99.41% at two lanes and 99.20% and 99.16% at three, mutants 28 of 30 and 17
+of 20 at two lanes and 27 of 30 and 15 of 20 at three, with the released
+survivors. Neither default draw puts a mutant into the new read term, so
+three faults planted in it are sign-off faults of the ID configurations
+(``tests/faults/id_*.patch``): the decode moved to 0x000D, 0x000C left out of
+the read hits, and one bit of the ID value inverted. The bench must catch
+each.
+
+An extra draw of the mutant check (seed 2) put one mutant into the read-hit
+list: its condition stuck at 1 for the load of the read data. It survives,
+because it only changes ``ahb_rdata`` in the data phase of an ERROR response,
+where AHB-Lite and the Interface document leave the read data undefined. The
+same draw leaves mutant 107, on ``ahb_write`` in the same branch, for the same
+reason. Both stay listed here as survivors of that draw.
+
 Limits
 ------
 

@@ -9,8 +9,9 @@ include tests/eco.mk
 .PHONY: check check-steps check-model check-unit check-four-state check-function
 
 # Steps that do not depend on the level, and each level's function and layout steps
-COMMON_STEPS := check-model check-bench-derivation check-unit check-mutant-proofs check-mutant-proofs-l3 ci-spares
-FUNCTION_STEPS := check-four-state check-function
+COMMON_STEPS := check-model check-bench-derivation check-unit check-mutant-proofs check-mutant-proofs-l3 ci-spares \
+    check-eco-patches
+FUNCTION_STEPS := check-four-state check-function check-bench-id
 LAYOUT_STEPS := ci-flow ci-equiv ci-floorplan ci-early
 CHECK_DIR := build/check
 CHECK_STREAMS := common $(foreach level,$(LEVELS),$(level)-function $(level)-layout)
@@ -20,6 +21,7 @@ CHECK_STREAMS := common $(foreach level,$(LEVELS),$(level)-function $(level)-lay
 check:
 	@rm -rf $(CHECK_DIR) && mkdir -p $(CHECK_DIR)
 	@$(MAKE) --no-print-directory macro-libs
+	@$(MAKE) --no-print-directory eco-sources
 	@( $(MAKE) --no-print-directory check-steps STEPS="$(COMMON_STEPS)" CHECK_NAME=common 2>&1 | sed -u 's/^/[common] /' ) & \
 	for level in $(LEVELS); do \
 	    ( $(MAKE) --no-print-directory check-steps TOP=$$level STEPS="$(FUNCTION_STEPS)" CHECK_NAME=$$level-function 2>&1 \
