@@ -162,3 +162,17 @@ sources.VSS = [
     ["M9", 159.52, 92.0], ["M9", 159.52, 100.0], ["M9", 159.52, 108.0],
     ["M9", 159.52, 142.0], ["M9", 159.52, 150.0], ["M9", 159.52, 158.0],
 ]
+
+# Faults in the ID register's read term, planted in the patched copy of the RTL, which the patched
+# bench must catch
+[[fault]]
+patch = "tests/faults/id_decode.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/id_hits.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/id_value.patch"
+fails = "bench"

@@ -170,3 +170,17 @@ sources.VSS = [
     ["M9", 202.72, 142.0], ["M9", 202.72, 150.0], ["M9", 202.72, 158.0],
     ["M9", 202.72, 192.0], ["M9", 202.72, 200.0], ["M9", 202.72, 208.0],
 ]
+
+# Faults in the ID register's read term, planted in the patched copy of the RTL, which the patched
+# bench must catch
+[[fault]]
+patch = "tests/faults/id_decode.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/id_hits.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/id_value.patch"
+fails = "bench"
