@@ -385,3 +385,44 @@ two NOR2 in a module on the same sites, gave the same lines.
        tied, 1,026 outputs open, SLVT 13.6% of 74,743 cells, farthest logic
        cell 26.2 um, 99.0% within 20 um
      - 8 s
+
+ID register ECO
+---------------
+
+The ID register of release 1.5 rewires spare cells only, so the chains and
+the scan flops are those of the released layouts, and ``make scan-sim`` and
+``make reset-sim`` run unchanged on the ID layout's netlist. Three project
+checks hold the ECO to its plan (``build/id/plan.json``, written by ``make
+id-plan``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - fails on
+   * - ``make check-spares``, on the ID layout
+     - every rule above for the spares that the plan does not use; a wired
+       spare that the plan does not name; a used spare whose pins differ from
+       the plan's connections
+   * - ``make check-id-connections``
+     - a changed pin connection that the plan does not name, a planned change
+       that is missing, a net added that the plan does not add; it also lists
+       the nets whose wires moved without a pin change, and gives the wire of
+       the changed nets before and after
+   * - ``make check-hold-buffers``
+     - a hold cell count other than the spare ECO layout's
+
+``make ci-spares`` runs both checks on a small generated case in
+``tests/id`` (``tests/id/make_case.py``) and on its bad copies: an unplanned
+connection change, a missing planned change, a pin moved against the plan,
+an unplanned new net, a plan of another layout, a wired spare outside the
+plan, a used spare wired against the plan or with its output left open, a
+plan naming a missing spare or another level, and an ECO case run without its
+plan. Sign-off's frozen check, not these, compares the cells and fill of the
+two layouts.
+
+On the work tree's build of the ID layouts both checks passed at both levels
+(record ``id_eco``): 14 and 16 used spares in five modules with 52 and 58
+pins as planned and no other spare wired, 1,602 and 2,118 inputs still tied,
+and 53 and 60 pins rewired on 40 and 44 nets, every one as planned.
+
