@@ -567,9 +567,10 @@ Layout pictures
    :width: 600
    :alt: Placement of the three-lane derivative's units, macros and M7 stripes
 
-The placed cells of the derivative coloured by unit, without the wires (record
-``release_1_4``, ``make TOP=render_engine_l3 unit-picture``), with the spare
-cells in magenta and a frame round each module. The tile
+The placed cells of the derivative coloured by unit, without the wires, on
+the ID layout of release 1.5 (record ``id_eco``, ``make TOP=render_engine_l3
+unit-picture``), with the spare cells in magenta and a frame round each
+module, and the cells and modules that the ID register uses in blue. The tile
 buffers and the mask spectrum stand on the west edge, lane 0 fills the
 north-west and the north-east corner, and lane 1 the south. Lane 2 lies in
 the band between its two macros on the centre line and reaches north between
@@ -1274,6 +1275,23 @@ at two, so the script keeps the plain route.
 
 The change adds 285.7 um of wire at two lanes and 292.1 um at three, of
 which the new nets take 164.9 um and 184.1 um.
+
+.. image:: id_closeup.png
+   :width: 600
+   :alt: Routed close-up of the two-lane block's register interface with the ID register's nets
+
+The two-lane block's register interface after the change (record ``id_eco``,
+``make id-closeup``), about 33 by 29 um at the centre of the south edge, with
+the wires of M1 to M7 in grey. The new nets are yellow, the rewired existing
+nets cyan (the tie nets of the used modules among them), and each used spare
+is marked in magenta with its module's count.
+
+.. image:: id_closeup_l3.png
+   :width: 600
+   :alt: Routed close-up of the derivative's register interface with the ID register's nets
+
+The same close-up of the derivative (``make TOP=render_engine_l3
+id-closeup``).
 
 Timing of the change
 ~~~~~~~~~~~~~~~~~~~~
