@@ -144,6 +144,20 @@ With the released build's stages as its hints it ended undecided (exit 2,
 no relation between the registers found within its budget); with the
 patched build's stages it passed in about 3 minutes.
 
+Patches
+-------
+
+``make eco-sources`` wrote the patched RTL and both patched benches. In a
+scratch clone with the third hunk of ``eco/rtl.patch`` moved down one line,
+``make eco-rtl`` failed and wrote nothing::
+
+    FAIL eco/rtl.patch: rtl/ahb_registers.sv: hunk at line 136 does not match line 136: expected "  assign hit_control = ahb_addr == 16'h0000;", found "  assign hit_status = ahb_addr == 16'h0004;"
+
+The test command applies the committed patches and runs
+``tests/eco/test_apply_patch.py``, whose bad patches (an offset hunk, changed
+context, a removed line, hunk counts too large and one short, a missing file)
+each fail with nothing written.
+
 What failed on the way
 ----------------------
 
