@@ -158,6 +158,20 @@ The test command applies the committed patches and runs
 context, a removed line, hunk counts too large and one short, a missing file)
 each fail with nothing written.
 
+Sign-off
+--------
+
+In the release run (record ``release_1_5``) sign-off's frozen check found no
+change of the base layers, pins, pin order or outline against the spare ECO's
+DEFs, with no cell added, removed, moved or resized, and 40 nets rerouted at
+two lanes and 47 at three: the changed nets, and at three lanes also the
+three above. Its timing, power and leakage equal release 1.4's to the
+reported digits (setup +56.1 and +49.6 ps, hold +4.4 and +5.4 ps, 23.693 mW
+and 30.841 mW, leakage 162.6 and 245.5 uW); ``runs/signoff.csv`` gives the
+two-lane power as 23.6928 mW against 23.6926. On sign-off's extraction ``make
+id-paths`` gave the new paths from the bus ports +1,390.1 and +1,369.9 ps of
+setup at SS and +48.8 and +57.1 ps of hold at FF.
+
 What failed on the way
 ----------------------
 

@@ -376,3 +376,47 @@ is in this folder, named in the first column.
      - none
      - 0
      - 58.1%
+   * - ``id_eco``
+     - work tree of ``12ad15b``, ``render_engine``
+     - ID register ECO on the spare ECO's layout, routed, flow's extraction
+     - 52,579 placed, 14 spares rewired
+     - 0 (ID paths +1,376.8)
+     - 0
+     - +5.1 (ID paths +49.9)
+     - none
+     - 0 (router)
+     - 57.6%
+   * - ``id_eco``
+     - work tree of ``12ad15b``, ``render_engine_l3``
+     - ID register ECO on the spare ECO's layout, routed, flow's extraction
+     - 74,743 placed, 16 spares rewired
+     - 0 (ID paths +1,354.1)
+     - 0
+     - +7.2 (ID paths +57.9)
+     - none
+     - 0 (router)
+     - 58.1%
+   * - ``release_1_5``
+     - ``12ad15b``, ``render_engine_id``
+     - clean checkout, DEFs equal to releases 1.3 and 1.4, ID ECO (record
+       ``id_eco``), views and full sign-off with ``--record``,
+       ``SIGNOFF PASS``
+     - 52,579 placed, 14 spares rewired
+     - +56.1
+     - 0
+     - +4.4
+     - none
+     - 0
+     - 57.6%
+   * - ``release_1_5``
+     - ``12ad15b``, ``render_engine_l3_id``
+     - clean checkout, DEFs equal to releases 1.3 and 1.4, ID ECO (record
+       ``id_eco``), views and full sign-off with ``--record``,
+       ``SIGNOFF PASS``
+     - 74,743 placed, 16 spares rewired
+     - +49.6
+     - 0
+     - +5.4
+     - none
+     - 0
+     - 58.1%

@@ -16,6 +16,23 @@ render_engine,setup_slack_ns,0.056127
 render_engine,synth_cells,47775
 render_engine,timed_endpoints,63900
 render_engine,wire_length_um,394538
+render_engine_id,bench_steady_from_ns,70425
+render_engine_id,bench_steady_to_ns,124776
+render_engine_id,bench_tile_cycles,10871
+render_engine_id,cell_area_um2,9882.78
+render_engine_id,core_area_um2,33293.6
+render_engine_id,die_area_um2,35693.6
+render_engine_id,die_aspect_ratio,1.02841
+render_engine_id,excepted_endpoints,972
+render_engine_id,exceptions,16
+render_engine_id,hold_slack_ns,0.004383
+render_engine_id,max_delays_ns,1
+render_engine_id,period_ns,1
+render_engine_id,power_mw,23.6928
+render_engine_id,setup_slack_ns,0.056124
+render_engine_id,synth_cells,47789
+render_engine_id,timed_endpoints,63900
+render_engine_id,wire_length_um,395559
 render_engine_l3,bench_steady_from_ns,68251
 render_engine_l3,bench_steady_to_ns,111732
 render_engine_l3,bench_tile_cycles,8697
@@ -34,6 +51,24 @@ render_engine_l3,setup_slack_ns,0.049564
 render_engine_l3,synth_cells,68192
 render_engine_l3,timed_endpoints,90462
 render_engine_l3,wire_length_um,577579
+render_engine_l3_id,bench_steady_from_ns,68251
+render_engine_l3_id,bench_steady_to_ns,111732
+render_engine_l3_id,bench_tile_cycles,8697
+render_engine_l3_id,cell_area_um2,14170
+render_engine_l3_id,core_area_um2,45312.8
+render_engine_l3_id,die_area_um2,48108.4
+render_engine_l3_id,die_aspect_ratio,1.0209
+render_engine_l3_id,energy_per_tile_nj,268.227
+render_engine_l3_id,excepted_endpoints,980
+render_engine_l3_id,exceptions,16
+render_engine_l3_id,hold_slack_ns,0.005428
+render_engine_l3_id,max_delays_ns,1
+render_engine_l3_id,period_ns,1
+render_engine_l3_id,power_mw,30.8413
+render_engine_l3_id,setup_slack_ns,0.049562
+render_engine_l3_id,synth_cells,68208
+render_engine_l3_id,timed_endpoints,90462
+render_engine_l3_id,wire_length_um,578937
 render_engine_l3_spares,bench_steady_from_ns,68251
 render_engine_l3_spares,bench_steady_to_ns,111732
 render_engine_l3_spares,bench_tile_cycles,8697
