@@ -137,6 +137,14 @@ leakage in uW as a row of the group table. Sign-off's own figure for the
 spares, from the release run of record ``release_1_4``, is 1.15 uW at two
 lanes and 1.51 uW at three.
 
+Release 1.5 rewires 14 spares at two lanes and 16 at three into the ID
+register, whose gates switch only with the bus address and a read of ID. Over
+the steady window sign-off's power is 23.693 mW and 30.841 mW, as in release
+1.4, and ``runs/signoff.csv`` gives the two-lane figure as 23.6928 mW against
+release 1.4's 23.6926 mW (record ``release_1_5``). The spares that stay tied
+leak as before, less the share of the 14 and 16 rewired cells, which now
+switch as logic.
+
 The two-lane block's tables of release 1.4 set the spare ECO's layout beside
 release 1.3's, both over the steady window (``make power-table
 POWER_RUNS="release_1_3=FOLDER release_1_4=FOLDER"
