@@ -5,6 +5,124 @@ Each release of the render engine is one commit, rebuilt from a clean
 checkout by ``make signoff`` and ``make views`` with an empty build folder and
 an empty ``HOME``. The newest comes first.
 
+Release 1.5
+-----------
+
+Release 1.5 is commit ``12ad15b``. It adds a read-only ID register at 0x000C
+to both blocks as the first metal-only change on the spare cells of release
+1.4 (Interface document, ID register). It reads 0x0000_1502 at two lanes and
+0x0000_1503 at three: the lane count, metal revision 0 and release 1.5. Every
+cell of the release 1.4 layouts keeps its master, place and orientation, fill
+included, and only the wires and vias of the changed nets differ. The hand-off
+databases are ``build/id/final.*`` for ``render_engine`` and
+``build/id_l3/final.*`` for ``render_engine_l3``.
+
+Changes
+~~~~~~~
+
+- The RTL change and the bench changes are patches in ``eco/``, which ``make
+  eco-sources`` applies exactly to copies in ``build/eco``. The released RTL,
+  benches, cases and layout scripts of releases 1.3 and 1.4 are unchanged,
+  and ``make`` rebuilds both earlier databases byte-equal to their releases
+  (``make check-base``).
+- ``make id-plan`` maps the change onto the spares nearest its loads, and
+  ``make id-eco`` (``flow/id_eco.tcl``) rewires 53 pins at two lanes and 60
+  at three, and routes only the changed nets. A revision bit of ID is set
+  later by moving one tie pin (Integration notes, ID register).
+- Sign-off configurations ``render_engine_id`` and ``render_engine_l3_id``
+  name the patched copies in design files of their own, keep the base layers,
+  pins, pin order and outline of release 1.4 by the frozen check, compare the
+  layout with the released synthesis carrying the same change (proved equal
+  to the patched RTL by ``make id-synth-equiv``), and plant three faults in
+  the new read term that the patched bench must catch.
+- New project checks: ``make check-id-connections`` (every rewired pin and
+  net against the plan), ``make check-spares`` with the plan's used spares,
+  ``make id-paths`` on the routed layout, ``make id-rerouted-nets``, ``make
+  id-arcs`` (the bus arcs against release 1.4's), and the hold-cell count
+  held to release 1.4's. ``HANDOFF`` now defaults to ``id``; ``spares`` gives
+  release 1.4's layout and ``released`` release 1.3's.
+
+Views
+~~~~~
+
+``make views`` writes the same views as in release 1.4 from the ID layout,
+into ``build/id/views`` and ``build/id_l3/views``. The outline, pins, pin
+order, LEF pins, supply straps and pin tables equal release 1.4's. The bus
+inputs' setup arcs grow with the new decode, by up to 124.6 ps at SS at two
+lanes and 131.9 ps at three, and their hold arcs shrink by up to 7.6 ps;
+the other arcs move by less than 3 ps (``make id-arcs``).
+
+Sign-off run
+~~~~~~~~~~~~
+
+The run of record ``release_1_5`` built this commit from a clean checkout
+beside the locked limits, with an empty build folder and an empty ``HOME``,
+and ended with ``SIGNOFF PASS`` for both ID configurations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - specification or goal
+     - ``render_engine_id``
+     - ``render_engine_l3_id``
+   * - setup slack at SS, TT and FF
+     - no negative slack; at least +40 ps at SS
+     - +56.1, +192.2 and +251.3 ps
+     - +49.6, +170.0 and +229.9 ps
+   * - hold slack at SS, TT and FF
+     - no negative slack; at least +4 ps
+     - +13.6, +9.6 and +4.4 ps
+     - +17.3, +11.5 and +5.4 ps
+   * - hold cells
+     - as in release 1.4, 380 and 318
+     - 380
+     - 318
+   * - power over the steady window at TT
+     - at most 23.72 mW; energy per tile at most 283.3 nJ
+     - 23.69 mW
+     - 30.84 mW, 268.2 nJ a tile
+   * - frozen against release 1.4
+     - base layers, pins, pin order, outline
+     - no change; 40 nets rerouted
+     - no change; 47 nets rerouted
+   * - new paths from the bus ports, setup at SS and hold at FF
+     - at least +40 ps and +4 ps
+     - +1,390.1 and +48.8 ps
+     - +1,369.9 and +57.1 ps
+   * - static IR drop, DRC, LVS, router
+     - at most 3%; clean
+     - 0.75%, 0, clean, 0
+     - 0.70%, 0, clean, 0
+   * - coverage, mutants
+     - 90% of lines and branches; 85% and 70%
+     - 99.2% and 99.4%; 28 of 30 and 17 of 20
+     - 99.2% and 99.2%; 27 of 30 and 15 of 20
+   * - faults in the ID read term
+     - each caught
+     - 3 of 3
+     - 3 of 3
+
+Open and assumed
+~~~~~~~~~~~~~~~~
+
+- Every item of release 1.4 below still stands for both blocks.
+- The equivalence reference of sign-off is the released synthesis netlist
+  with the change made on it, proved equal to the patched RTL by the
+  project's checker. A fresh build of the patched RTL maps one FFT
+  multiplier otherwise, and sign-off's check left 23 of its registers
+  undecided against the ECO netlist (record ``id_eco``).
+- At three lanes the ECO's route moved the pin access of three nets that the
+  change does not touch (record ``id_eco``).
+- The modules beside the register interface keep only 2 and 3 AO22, so a
+  later fix that needs AO22 there must use AOI22 with an inverter or reach
+  farther modules.
+- A mutant of the read-hit list that an extra draw of the mutant check puts
+  in survives, because it changes the read data only in ERROR data phases,
+  which AHB-Lite leaves undefined (Verification document, ID register).
+- The revision step was simulated on copies of the ECO netlists with moved
+  ties, not routed (Design review, ID register change).
+
 Release 1.4
 -----------
 
