@@ -514,9 +514,11 @@ models, at both levels and three seeds. It found one.
        rising ``hclk`` edge, and a master in reset ignores the response.
        The Interface document now says that the data phase under way keeps
        its response until that edge, and the Resets table agrees.
-     - The review's case 3e, which failed against the old wording at both
-       levels and showed in every run the behaviour that the new wording
-       gives. The review's bench is not part of the repository.
+     - The patched bench's ``fabric_reset`` run, which drops ``hresetn`` in
+       the data phase of an ID read and expects the read to keep its value
+       and the reads after it OKAY with 0 (both levels, record
+       ``release_1_5``); and the review's case 3e, whose bench is not part
+       of the repository.
 
 Cases that passed: writes of ID with six data values, back to back and
 behind another slave's wait states, each the two-cycle ERROR with every
