@@ -208,6 +208,9 @@ steps of 21 in 687 s with the machine to itself::
     === render_engine_l3-layout: 4 passed, 0 failed
     21 passed, 0 failed
 
+It passed again on commit ``557348d``, which adds the release's records and
+documents, 21 steps of 21 in 710 s.
+
 What was not checked
 --------------------
 
