@@ -1,0 +1,12 @@
+// TIEHIx1_ASAP7_75t_L simulation model
+
+// The kit ships no Verilog model of the LVT flavour.
+module TIEHIx1_ASAP7_75t_L (
+  H
+);
+
+  output H;
+
+  assign H = 1'b1;
+
+endmodule

@@ -1,0 +1,12 @@
+// TIELOx1_ASAP7_75t_L simulation model
+
+// The kit ships no Verilog model of the LVT flavour.
+module TIELOx1_ASAP7_75t_L (
+  L
+);
+
+  output L;
+
+  assign L = 1'b0;
+
+endmodule
