@@ -5,6 +5,7 @@ include tests/mutants.mk
 include tests/mutants_l3.mk
 include tests/bench.mk
 include tests/eco.mk
+include tests/grade.mk
 
 .PHONY: check check-steps check-model check-unit check-four-state check-function
 
