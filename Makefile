@@ -1,25 +1,43 @@
 # Render engine build
 
-# Level: the two-lane render_engine, or the three-lane derivative render_engine_l3 (make TOP=render_engine_l3)
+# Level: the two-lane render_engine, the three-lane derivative render_engine_l3 (make TOP=render_engine_l3), or
+# the two-lane block's 1.1 GHz speed grade render_engine_1100, whose module keeps the two-lane block's name,
+# so that it replaces that block in place
 # The level's folders and sources are set, not defaulted, so that a make of one level called from a
 # make of the other takes its own, and only the command line overrides them.
 TOP ?= render_engine
 ifeq ($(TOP),render_engine)
+MODULE := render_engine
 LANES := 2
 TOP_PARAMETERS := LANES=2
 DESIGN := design.json
 FLOW_DIR := build/flow
 HOLD_BUFFER_MAX ?= 400
 DOC_SUFFIX :=
+SDC := constraints/func.sdc
+LEVEL_FLOORPLAN_INPUTS :=
 else ifeq ($(TOP),render_engine_l3)
+MODULE := render_engine_l3
 LANES := 3
 TOP_PARAMETERS :=
 DESIGN := designs/render_engine_l3.json
 FLOW_DIR := build/flow_l3
 HOLD_BUFFER_MAX ?= 600
 DOC_SUFFIX := _l3
+SDC := constraints/func.sdc
+LEVEL_FLOORPLAN_INPUTS :=
+else ifeq ($(TOP),render_engine_1100)
+MODULE := render_engine
+LANES := 2
+TOP_PARAMETERS := LANES=2
+DESIGN := designs/render_engine_1100.json
+FLOW_DIR := build/flow_1100
+HOLD_BUFFER_MAX ?= 400
+DOC_SUFFIX := _1100
+SDC := constraints/render_engine_1100/func.sdc
+LEVEL_FLOORPLAN_INPUTS := flow/render_engine_1100_pins.tcl
 else
-$(error TOP is $(TOP), and the levels are render_engine and render_engine_l3)
+$(error TOP is $(TOP), and the levels are render_engine, render_engine_l3 and render_engine_1100)
 endif
 LEVELS := render_engine render_engine_l3
 THREADS ?= 8
@@ -59,10 +77,9 @@ MACRO_LIBS := $(MACROS:%=$(MACRO_LIB_DIR)/%.lib)
 
 # Design sources, from the design description
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
-SDC := constraints/func.sdc
 NETLIST := $(SYNTH_DIR)/synth.v
 
-export TOP TOP_PARAMETERS LANES THREADS SYNTH_EFFORT FLOW_DIR SYNTH_DIR PLATFORM_DIR SLOW_LIBS FAST_LIBS TYPICAL_LIBS
+export TOP MODULE TOP_PARAMETERS LANES THREADS SYNTH_EFFORT FLOW_DIR SYNTH_DIR PLATFORM_DIR SLOW_LIBS FAST_LIBS TYPICAL_LIBS
 export SLOW_DRIVER_LIB FAST_DRIVER_LIB TYPICAL_DRIVER_LIB
 export TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS RTL_FILES SDC NETLIST
 
@@ -107,7 +124,7 @@ run_stage = mkdir -p $(LOG_DIR) && $(PNR_RUN) -log $(LOG_DIR)/$(1).log flow/$(or
     if grep -E '$(UNMATCHED)' $(LOG_DIR)/$(1).log; then echo "constraints match nothing in the $(1) stage"; exit 1; fi
 
 floorplan: $(FLOW_DIR)/floorplan.odb
-$(SUM_DIR)/floorplan.sum: flow/setup.tcl flow/floorplan.tcl flow/level_$(TOP).tcl $(SDC) $(NETLIST) FORCE
+$(SUM_DIR)/floorplan.sum: flow/setup.tcl flow/floorplan.tcl flow/level_$(TOP).tcl $(LEVEL_FLOORPLAN_INPUTS) $(SDC) $(NETLIST) FORCE
 	$(sum_inputs)
 $(FLOW_DIR)/floorplan.odb: $(SUM_DIR)/floorplan.sum
 	$(call run_stage,floorplan)
@@ -218,8 +235,17 @@ SPARE_LEFS := $(CELL_LEFS) $(MACRO_LEFS)
 # Hand-off layout: the ID register's metal-only ECO (release 1.5), the spare ECO's with HANDOFF=spares
 # (release 1.4), or the released flow's with HANDOFF=released (release 1.3)
 ID_DIR := $(subst flow,id,$(FLOW_DIR))
+ifeq ($(TOP),render_engine_1100)
+HANDOFF ?= grade
+else
 HANDOFF ?= id
-ifeq ($(HANDOFF),id)
+endif
+ifeq ($(HANDOFF)$(TOP),graderender_engine_1100)
+LAYOUT_DIR := $(SPARE_DIR)
+SIGNOFF_CONFIG := $(TOP)
+else ifneq ($(filter grade,$(HANDOFF))$(filter render_engine_1100,$(TOP)),)
+$(error the 1.1 GHz grade's hand-off layout is HANDOFF=grade, of TOP=render_engine_1100 alone)
+else ifeq ($(HANDOFF),id)
 LAYOUT_DIR := $(ID_DIR)
 SIGNOFF_CONFIG := $(TOP)_id
 else ifeq ($(HANDOFF),spares)
@@ -229,7 +255,7 @@ else ifeq ($(HANDOFF),released)
 LAYOUT_DIR := $(FLOW_DIR)
 SIGNOFF_CONFIG := $(TOP)
 else
-$(error HANDOFF is $(HANDOFF), and the hand-off layouts are id, spares and released)
+$(error HANDOFF is $(HANDOFF), and the hand-off layouts are id, spares, released and grade)
 endif
 LAYOUT_LOG_DIR = $(LAYOUT_DIR)/logs
 
@@ -303,8 +329,9 @@ $(ID_DIR)/paths_%.txt: flow/id_paths.tcl flow/setup.tcl flow/id_register.toml $(
 # The patched RTL and benches are copies in build/eco (eco/eco.mk). The patched RTL's synthesis, in the
 # ID build folder, is the reference of the equivalence checks and never a layout's netlist.
 include eco/eco.mk
+include eco/grade.mk
 ID_DESIGN := designs/$(TOP)_id.json
-ID_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ID_DESIGN)"))["files"]))')
+ID_RTL_FILES = $(if $(wildcard $(ID_DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ID_DESIGN)"))["files"]))'))
 ID_NETLIST := $(ID_DIR)/synth/synth.v
 ID_CHOICES := $(ID_DIR)/base_synth/choices.txt
 ID_SYNTH_PATCHED := $(ID_DIR)/eco_synth/synth.v
@@ -502,6 +529,7 @@ $(FLOW_DIR)/grt_congestion.png: $(FLOW_DIR)/grt.def flow/congestion.tcl
 # shows that the released layout it starts from is release 1.3's.
 SIGNOFF_EXTRA := scan-sim reset-sim equiv-final check-hold-buffers \
     $(if $(filter spares,$(HANDOFF)),check-base check-spares rerouted-nets) \
+    $(if $(filter grade,$(HANDOFF)),check-spares check-boundary) \
     $(if $(filter id,$(HANDOFF)),id-synth-equiv check-base check-spares check-id-connections id-rerouted-nets id-paths)
 SIGNOFF_ARGS ?=
 # Every step runs, and the target fails if any of them failed.

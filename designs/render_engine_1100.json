@@ -1,5 +1,5 @@
 {
-  "top": "render_engine_1100",
+  "top": "render_engine",
   "files": [
     "rtl/clock_gate.sv",
     "rtl/synchronizer.sv",

@@ -18,3 +18,9 @@ grade-rtl: eco-rtl
 grade-bench: eco-bench
 	@python3 scripts/apply_patch.py eco/tb_render_engine_1100.patch --out $(GRADE_SOURCE_DIR) \
 	    --source tb/tb_render_engine.sv=$(ECO_DIR)/tb/tb_render_engine.sv
+
+# The copies that the grade's design file names, for the rules that read them
+GRADE_RTL_COPIES := $(addprefix $(GRADE_SOURCE_DIR)/rtl/,ahb_registers.sv output_stage.sv render_engine.sv)
+GRADE_BENCH_COPIES := $(GRADE_SOURCE_DIR)/tb/tb_render_engine.sv
+$(GRADE_RTL_COPIES): grade-rtl ;
+$(GRADE_BENCH_COPIES): grade-bench ;

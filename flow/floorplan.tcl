@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 read_verilog $::env(NETLIST)
-link_design $::env(TOP)
+link_design $::env(MODULE)
 read_sdc $::env(SDC)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -184,6 +184,12 @@ place_ports $ahb_ports south [expr {$centre_x - 24}] [expr {$centre_x + 24}]
 place_ports {hclk hresetn clk rst_n} south [expr {$centre_x - 26}] [expr {$centre_x - 24}]
 place_ports [concat scan_en [bits scan_in 8]] south [expr {$centre_x - 36}] [expr {$centre_x - 26}]
 place_ports [concat test_mode [bits scan_out 8]] south [expr {$centre_x + 24}] [expr {$centre_x + 34}]
+
+# Move every pin to its place in a released layout, for a level that keeps that boundary
+if {[info exists pin_file]} {
+    source $pin_file
+    puts "pins placed as in $pin_file"
+}
 
 # Insert taps and end caps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \

@@ -2,7 +2,7 @@
 #
 # Times a routed layout at the slow corner with the constraints in SDC and the parasitics in
 # PATHS_SPEF (sign-off's extraction of that layout), and writes one line per endpoint whose worst
-# path on clk has less than PATHS_BOUND ps of slack: slack, clock arrivals, data delay, logic depth,
+# path on clk has less than PATHS_BOUND ps of slack: slack, clock arrivals, the pessimism that the common clock path gives back, data delay, logic depth,
 # buffers, LVT cells, start and end pins and the scopes that the path passes. PATHS_FULL gets the full reports
 # of the PATHS_FULL_COUNT worst paths. Run with CORNERS=slow. Writes PATHS_OUT.
 
@@ -49,7 +49,7 @@ set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_p
 set out [open $::env(PATHS_OUT) w]
 puts $out "# corner $::env(CORNERS), parasitics [file tail $::env(PATHS_SPEF)], stage $::env(PATHS_STAGE),\
     constraints [file tail [file dirname $::env(SDC)]]/[file tail $::env(SDC)], endpoints under $::env(PATHS_BOUND) ps"
-puts $out "# slack launch capture data depth buffers lvt start end start_master end_master scopes (ps; tab-separated)"
+puts $out "# slack launch capture crpr data depth buffers lvt start end start_master end_master scopes (ps; tab-separated)"
 set listed 0
 foreach pe $ends {
     if {![$pe is_check] && ![$pe is_output_delay] && ![$pe is_path_delay]} continue
@@ -59,14 +59,18 @@ foreach pe $ends {
     set start_pin [[$path start_path] pin]
     set launch [launch_of $start_pin]
     set capture [expr {[$pe is_check] ? [$pe target_clk_delay] * 1e12 : 0.0}]
+    set crpr [expr {[$pe is_check] ? [$pe check_crpr] * 1e12 : 0.0}]
     set data [expr {[$pe data_arrival_time] * 1e12 - $launch}]
+    # Cells from the launching register or port on, without the clock tree before it
+    set start_inst [instance_of $start_pin]
     set cells {}
+    set started [expr {$start_inst eq ""}]
     foreach pin [lreverse [$path pins]] {
         set name [instance_of $pin]
-        if {$name eq "" || [lindex $cells end] eq $name} continue
+        if {!$started && $name eq $start_inst} { set started 1 }
+        if {!$started || $name eq "" || [lindex $cells end] eq $name} continue
         lappend cells $name
     }
-    set start_inst [instance_of $start_pin]
     set end_inst [instance_of [$pe pin]]
     set inner $cells
     if {$start_inst ne "" && [lindex $inner 0] eq $start_inst} { set inner [lrange $inner 1 end] }
@@ -82,7 +86,7 @@ foreach pe $ends {
         set scope [scope_of $name]
         if {[lsearch -exact $scopes $scope] < 0} { lappend scopes $scope }
     }
-    puts $out [join [list [format %.1f [expr {[$pe slack] * 1e12}]] [format %.1f $launch] [format %.1f $capture] \
+    puts $out [join [list [format %.1f [expr {[$pe slack] * 1e12}]] [format %.1f $launch] [format %.1f $capture] [format %.1f $crpr] \
         [format %.1f $data] [llength $inner] $buffers $lvt [get_full_name $start_pin] [get_full_name [$pe pin]] \
         [expr {$start_inst eq "" ? "port" : [master_of $start_inst]}] \
         [expr {$end_inst eq "" ? "port" : [master_of $end_inst]}] [join $scopes " "]] "\t"]

@@ -3,7 +3,7 @@
 # Measure one corner, on the routed layout with its parasitics or on a Liberty view
 set view_corner $::env(ARC_CORNER)
 set source $::env(ARC_SOURCE)
-set top $::env(TOP)
+set top $::env(MODULE)
 if {$source eq "layout"} {
     source flow/setup.tcl
     read_db $::env(FLOW_DIR)/final.odb

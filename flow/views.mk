@@ -47,7 +47,7 @@ $(VIEW_DIR)/$(TOP)_%.sdc: $(LAYOUT_DIR)/final.odb constraints/%.sdc flow/views.t
 $(VIEW_DIR)/$(TOP).lef: $(LAYOUT_DIR)/final.odb $(VIEW_DIR)/$(TOP).gds flow/views.tcl flow/open_stripes.py flow/check_abstract.py
 	$(call view_run,abstract,CORNERS=slow VIEW_ABSTRACT=$(LAYOUT_DIR)/abstract.lef)
 	python3 flow/open_stripes.py --lef $(LAYOUT_DIR)/abstract.lef --def $(LAYOUT_DIR)/final.def --out $@
-	python3 flow/check_abstract.py --lef $@ --gds $(VIEW_DIR)/$(TOP).gds --top $(TOP)
+	python3 flow/check_abstract.py --lef $@ --gds $(VIEW_DIR)/$(TOP).gds --top $(MODULE)
 
 # Boundary arcs, one session for each corner and source
 arc_run = mkdir -p $(LAYOUT_LOG_DIR) $(ARC_DIR) && FLOW_DIR=$(LAYOUT_DIR) ARC_CORNER=$(1) ARC_SOURCE=$(2) ARC_OUT=$(3) SDC=$(LAYOUT_DIR)/undriven.sdc $(4) \
@@ -98,12 +98,19 @@ $(LAYOUT_DIR)/id_closeup.png: $(LAYOUT_DIR)/final.def $(ID_DIR)/plan.json flow/i
 # spare ECO's (release 1.4), and the spare ECO's against the released flow's (release 1.3), whose
 # abstracts are built with their own HANDOFF
 # Outline, pins, pin order, supply pins and straps must be equal; obstructions may change.
-BASE_HANDOFF := $(if $(filter id,$(HANDOFF)),spares,released)
+# The 1.1 GHz grade is held to the two-lane block of release 1.5, the ID layout.
+ifeq ($(HANDOFF),grade)
+BASE_ARGS := TOP=render_engine HANDOFF=id
+BASE_DIR := build/id
+RELEASED_LEF := $(BASE_DIR)/views/render_engine.lef
+else
+BASE_ARGS := HANDOFF=$(if $(filter id,$(HANDOFF)),spares,released)
 BASE_DIR := $(if $(filter id,$(HANDOFF)),$(SPARE_DIR),$(FLOW_DIR))
 RELEASED_LEF := $(BASE_DIR)/views/$(TOP).lef
+endif
 .PHONY: check-boundary id-arcs
 check-boundary: $(VIEW_DIR)/$(TOP).lef $(LAYOUT_DIR)/final.def scripts/compare_boundary.py
-	$(MAKE) --no-print-directory HANDOFF=$(BASE_HANDOFF) $(RELEASED_LEF)
+	$(MAKE) --no-print-directory $(BASE_ARGS) $(RELEASED_LEF)
 	python3 scripts/compare_boundary.py --lef $(RELEASED_LEF) $(VIEW_DIR)/$(TOP).lef --def $(BASE_DIR)/final.def $(LAYOUT_DIR)/final.def
 
 # The bus interface's arcs in the ID layout's Liberty views against the spare ECO's, at every corner

@@ -9,7 +9,7 @@ set views $::env(VIEW_DIR)
 # Each corner takes a session of its own, because with several loaded every view gets the
 # slow corner's clock-to-output.
 if {[info exists ::env(VIEW_CORNER)]} {
-    write_timing_model -library_name $::env(TOP)_$::env(VIEW_CORNER) -cell_name $::env(TOP) \
+    write_timing_model -library_name $::env(TOP)_$::env(VIEW_CORNER) -cell_name $::env(MODULE) \
         $views/$::env(TOP)_$::env(VIEW_CORNER).lib
 }
 

@@ -42,11 +42,29 @@ for lane in range(3):
     MACRO_ROLES[f"turn{lane}"] = ("fakeram_256x128", rf"g_lane\W+{lane}\W.*u_corner_turn", "N")
 
 # Fixed outline and macro places of each level, lower left corners in um
-# The two-lane outline is the frozen one of the Implementation document. The three-lane level
+# The two-lane outline is the frozen one of the Implementation document, which the 1.1 GHz grade keeps. The three-lane level
 # wraps render_engine in u_render_engine, so its flat names carry that prefix, and lane 2's
 # macros stand on the centre line between the north and south macros.
 LEVELS = {
     "render_engine": {
+        "prefix": "",
+        "lanes": 2,
+        "max_die_area": 35700.0,
+        "die": (0.0, 0.0, 191.592, 186.30),
+        "core": (4.32, 2.16, 187.272, 184.14),
+        "places": {
+            "ping0": (4.320, 136.080),
+            "ping1": (4.320, 8.160),
+            "spectrum": (4.320, 51.120),
+            "bank0": (46.576, 100.128),
+            "bank1": (46.576, 2.160),
+            "turn0": (119.010, 100.128),
+            "turn1": (119.010, 2.160),
+            "accumulator": (170.552, 51.120),
+        },
+        "centre_line": (),
+    },
+    "render_engine_1100": {
         "prefix": "",
         "lanes": 2,
         "max_die_area": 35700.0,

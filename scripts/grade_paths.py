@@ -5,8 +5,9 @@ Each endpoint goes to the first group that it matches: ports (a path that starts
 port), complex multipliers (an end inside a complex multiplier), FFT butterflies (an end in an FFT
 stage or twiddle unit), corner turns and SRAM wrappers, the accumulator, and control (the rest).
 For each group the table gives the endpoints that fail (slack below 0), those below the goal, the
-worst slack, and the logic depth, buffers, LVT cells and clock skew (capture less launch arrival) of
-the worst path, with the mean skew over the failing endpoints. The worst paths follow, one line each.
+worst slack, and the logic depth, buffers, LVT cells and clock skew (capture less launch arrival, with the common path pessimism given back) of
+the worst path, with the mean skew over the failing endpoints. Skew counts the pessimism that the
+common part of the clock path gives back, as the slack does. The worst paths follow, one line each.
 
 Writes reStructuredText to --out, and fails on any line that it can't read.
 """
@@ -25,7 +26,7 @@ GROUPS = [
     ("control", re.compile(r"")),
 ]
 
-FIELDS = ["slack", "launch", "capture", "data", "depth", "buffers", "lvt", "start", "end",
+FIELDS = ["slack", "launch", "capture", "crpr", "data", "depth", "buffers", "lvt", "start", "end",
           "start_master", "end_master", "scopes"]
 
 
@@ -45,7 +46,7 @@ def read(path):
                 sys.exit(f"{path}:{number}: {len(parts)} fields, expected {len(FIELDS)}")
             row = dict(zip(FIELDS, parts))
             try:
-                for key in ("slack", "launch", "capture", "data"):
+                for key in ("slack", "launch", "capture", "crpr", "data"):
                     row[key] = float(row[key])
                 for key in ("depth", "buffers", "lvt"):
                     row[key] = int(row[key])
@@ -96,12 +97,12 @@ def main():
         worst = min(members, key=lambda row: row["slack"])
         failing = [row for row in members if row["slack"] < 0]
         below = [row for row in members if row["slack"] < args.goal]
-        skew = worst["capture"] - worst["launch"] if worst["end_master"] != "port" and worst["start_master"] != "port" \
+        skew = worst["capture"] + worst["crpr"] - worst["launch"] if worst["end_master"] != "port" and worst["start_master"] != "port" \
             else None
         mean = None
         inner = [row for row in failing if row["end_master"] != "port" and row["start_master"] != "port"]
         if inner:
-            mean = sum(row["capture"] - row["launch"] for row in inner) / len(inner)
+            mean = sum(row["capture"] + row["crpr"] - row["launch"] for row in inner) / len(inner)
         lines += [f"   * - {name}", f"     - {len(failing)}", f"     - {len(below)}", f"     - {worst['slack']:+.1f}",
                   f"     - {worst['depth']}", f"     - {worst['buffers']}", f"     - {worst['lvt']}",
                   "     - " + (f"{skew:+.1f}" if skew is not None else "port"),
@@ -113,7 +114,7 @@ def main():
     lines += [f"The {args.worst} worst endpoints:", "", ".. code-block:: text", ""]
     lines.append("   " + f"{'slack':>6} {'depth':>5} {'buf':>3} {'LVT':>3} {'skew':>6}  group / start -> end")
     for row in sorted(rows, key=lambda row: row["slack"])[:args.worst]:
-        skew = row["capture"] - row["launch"] if row["end_master"] != "port" and row["start_master"] != "port" else 0.0
+        skew = row["capture"] + row["crpr"] - row["launch"] if row["end_master"] != "port" and row["start_master"] != "port" else 0.0
         lines.append("   " + f"{row['slack']:+6.1f} {row['depth']:5d} {row['buffers']:3d} {row['lvt']:3d} {skew:+6.1f}  "
                      f"{group_of(row)} / {short(row['start'])} -> {short(row['end'])}")
     with open(args.out, "w") as handle:

@@ -75,10 +75,13 @@ set_output_delay {*}$fabric_clock -max 1600 [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric_clock -min 0 [get_ports {scan_out[7]}]
 
 # Core reset
-# The zero delay on clk only gives the port a place in the timing graph.
-set_input_delay {*}$core_clock 0 [get_ports rst_n]
+# rst_n has no clock, so its paths start at the port at the clock edge, with no tree latency. The
+# zero delay on clk only gives the port a place in the timing graph.
+set_input_delay -clock clk 0 [get_ports rst_n]
 # rst_n is asserted without a clock and also forces tile_in_ready and image_out_valid low through
 # gates, so its paths are bounded to one core period (909 ps) instead of being timed against a clock.
+# The bound ignores the latency at both ends: counting the input from the mean clock arrival, as the
+# two-lane block does, took the whole insertion delay (about 300 ps) off the port-to-port paths alone.
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n has no hold relation to any clock, because it is asynchronous.
 set_false_path -hold -from [get_ports rst_n]
