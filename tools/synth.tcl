@@ -2,7 +2,7 @@
 
 # Read the job from the environment
 set out_dir $::env(SYNTH_DIR)
-set top $::env(TOP)
+set top $::env(MODULE)
 set rtl_files $::env(RTL_FILES)
 file mkdir $out_dir
 set_thread_count $::env(THREADS)

@@ -14,7 +14,7 @@ IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREA
 # real folder with its inputs one folder below.
 define EQUIV_RUN
 	rm -rf $(EQUIV_DIR)/in && mkdir -p $(EQUIV_DIR)/in
-	gatesyn ref --top $(TOP) $(addprefix -G ,$(TOP_PARAMETERS)) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
+	gatesyn ref --top $(MODULE) $(addprefix -G ,$(TOP_PARAMETERS)) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
 	    --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/ref.found $(RTL_FILES)
 	python3 flow/drop_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v scan_out
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
@@ -22,8 +22,8 @@ define EQUIV_RUN
 	    "input_paths:" \
 	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
 	    "  - ['in/net.v', 'in/ref.v.boxes']" \
-	    "verilog_design1_top: '$(TOP)'" \
-	    "verilog_design2_top: '$(TOP)'" \
+	    "verilog_design1_top: '$(MODULE)'" \
+	    "verilog_design2_top: '$(MODULE)'" \
 	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(abspath $(lib))'))]" \
 	    "mode: replace" \
 	    "coarse_cells: true" \
