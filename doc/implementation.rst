@@ -1269,9 +1269,8 @@ three nets that the change does not touch (``_058891_``, ``_059016_`` and
 ``net2461``) by up to 36 nm, and ``make id-rerouted-nets`` times them before
 and after. Their setup slack at SS moved by 35 to 131 ps on the flow's
 extraction, more than their wire explains, because they lie on paths that now
-run through the new gates. Routing the changed nets first
-(``detailed_route -first_nets``) moved two other nets at three lanes and one
-at two, so the script keeps the plain route.
+run through the new gates. Routing the changed nets first moved two other
+nets at three lanes and one at two, so the script keeps the plain route.
 
 The change adds 285.7 um of wire at two lanes and 292.1 um at three, of
 which the new nets take 164.9 um and 184.1 um.

@@ -3,10 +3,11 @@ Clock tree
 
 The clock tree stage built ``clk`` and ``hclk`` from their south-edge ports and
 repaired setup at the slow corner and hold at the fast one, with the SDC read
-again after the tree so that port budgets count from the mean clock arrival::
+again after the tree so that port budgets count from the mean clock arrival.
+The tree's latency ran from 247.9 to 268.9 ps, a skew of 20.9 ps, and the hold
+repair inserted 7,149 buffers (the stage's log lines are in the Tools
+document, Log excerpts)::
 
-    [INFO CTS-0901]  Latency 247.9 - 268.9 ps, skew 20.9 ps, largest slew at a register 35.3 ps
-    [INFO RSZ-0032] Inserted 7149 hold buffers.
     wns max 0.00
     worst slack min 9.97
 

@@ -50,7 +50,7 @@ run (``signoff run ... --only power``).
      - +35.0
      - 
    * - ``gate_clones``
-     - the tree builder copies clock gates (``-clone_clock_gates``)
+     - the tree builder copies clock gates
      - 353
      - 544
      - +29.3

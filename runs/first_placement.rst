@@ -7,10 +7,10 @@ of the planned 50,000 cells, so ``LANES`` stays at 2 (three lanes synthesized
 to 75,346 cells). The outline was derived from this count at 52% starting
 utilization.
 
-After the scan swap, global placement missed the clock on the FFT twiddle
-multipliers::
+After the scan swap, global placement ended with an overflow of 0.0997 and
+missed the clock on the FFT twiddle multipliers (the placer's own lines are in
+the Tools document, Log excerpts)::
 
-    [INFO GPL-1019] Final overflow: 0.0997
     tns max -3044.20
     wns max -68.41
 

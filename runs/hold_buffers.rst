@@ -128,7 +128,8 @@ Two levels, about 40 ps earlier, meet the macro hold with wire and leave the
 rest of the tree as it was; three levels start to break the paths around the
 macros. The flow now moves the gate two levels up after the tree is built
 (``flow/cts.tcl``). The write paths into a macro are short and its read path
-gains the time. ``clock_tree_synthesis -useful_skew 30`` changed nothing.
+gains the time. Letting the tree builder skew the clock by up to 30 ps for
+timing changed nothing (Tools document, Steps).
 
 Register transposes, FFT delay lines and other registers. These are short
 register-to-register paths between branches behind different clock gates,
@@ -137,7 +138,7 @@ missed hold at the tree: on the same probe the transposes had 375 endpoints
 between 0 and 10 ps and none under 0. They were padded by the 10 ps margin,
 and again at global routing and at the ECO. The repairs now aim at 0 ps at the
 tree, 3 ps at global routing and 5 ps at the ECO, and pad only the endpoints
-that miss (``-hold_missed_only``). The 5 ps left at the ECO are for the
+that miss (Tools document, Steps). The 5 ps left at the ECO are for the
 processor's flat timing, which can read hold a few ps worse than the block
 alone. The remaining "other registers" are the mask spectrum's word collector
 (113 buffers), the output stage's pixel entries (65) and the detect squarers
@@ -186,12 +187,12 @@ the flow's and not the RTL's.
      - 24
      - +5.11
 
-Lines from the logs of ``hold_closure``::
+Lines from the logs of ``hold_closure``. Between the first and the second
+line a repair inserted 317 hold buffers, the detailed route ended with no
+violation and a later repair inserted 24 (the tool's own lines are in the
+Tools document, Log excerpts)::
 
     clock gate u_mask_spectrum.u_ram.u_clock_gate.u_cell moved to clknet_leaf_0_clk
-    [INFO RSZ-0032] Inserted 317 hold buffers.
-    [INFO DRT-0199]   Number of violations = 0.
-    [INFO RSZ-0032] Inserted 24 hold buffers.
     tns max 0.00
     wns max 0.00
     worst slack min 5.11

@@ -130,14 +130,11 @@ the patched RTL that follows the released build's choices
 The three-lane block passed with the fresh build. The reference is now the released
 synthesis netlist with the change made on it (``scripts/id_synth_patch.py``),
 and sign-off's check passed on it at both levels, in 74 s and 97 s.
-``make id-synth-equiv`` proves that reference equal to the patched RTL::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
-
-and fails as it must on the released netlist, which lacks the change::
-
-    [eqcheck] Found difference for PO: ahb_rdata[10] (index 0)
-    [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+``make id-synth-equiv`` proves that reference equal to the patched RTL at
+both levels. With the released synthesis netlist, which lacks the change, in
+place of the reference, the same job fails as it must and names read data
+bit 10, one of the bits that the ID value sets. The checker's own lines are
+in the Tools document (Log excerpts).
 
 ``make equiv-final`` proves the hand-off netlist equal to the patched RTL.
 With the released build's stages as its hints it ended undecided (exit 2,
@@ -181,8 +178,8 @@ What failed on the way
   every connection. The script now lifts it for each edit and sets it back.
 - Marking every other net ``dont_touch`` did not keep the router from
   moving the three nets at three lanes, and routing the changed nets first
-  (``-first_nets``) moved two at three lanes and one at two, so the script
-  keeps the plain route.
+  moved two at three lanes and one at two (Tools document, Steps), so the
+  script keeps the plain route.
 - The first reference netlist named its new cells as their output nets,
   which the sign-off's reader refuses; the cells now end in ``_gate``.
 - The exact patch application accepted a hunk whose counts ended one line

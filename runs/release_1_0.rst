@@ -24,7 +24,8 @@ minutes.
     die_aspect_ratio=1.0284
     SIGNOFF PASS render_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The project's checks on the same layout::
+The project's checks on the same layout, where the equivalence proof of the
+hand-off netlist passed as well (Tools document, Log excerpts)::
 
     pass outline: 191.592 x 186.300 um, 35693.6 um2, aspect 1.028
     pass SLVT share: 6187 of 57225 cells, 10.8%
@@ -32,7 +33,6 @@ The project's checks on the same layout::
     11 passed, 0 failed
     SCAN SHIFT PASS
     RESET SIMULATION PASS
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
     all 16 arcs agree within 5 ps
     2 passed, 0 failed   (view checks on their bad inputs)
 

@@ -27,7 +27,8 @@ ran beside it.
 
 The goals are the tile period (10,871 of at most 11,520 cycles), the aspect
 ratio, the die area and, new in this release, the power (21.404 of at most
-29 mW). The project's checks on the same layout::
+29 mW). The project's checks on the same layout, where the equivalence proof
+of the hand-off netlist passed as well (Tools document, Log excerpts)::
 
     pass outline: 191.592 x 186.300 um, 35693.6 um2, aspect 1.028
     pass utilization: 57.6% of a 33294 um2 core with taps and macros, floorplan stops above 55% at the start
@@ -36,7 +37,6 @@ ratio, the die area and, new in this release, the power (21.404 of at most
     11 passed, 0 failed
     SCAN SHIFT PASS
     RESET SIMULATION PASS
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
     all 16 arcs agree within 5 ps
     the outline and all 246 pins of the abstract agree with the GDS
     2 passed, 0 failed   (view checks on their bad inputs)
@@ -115,9 +115,9 @@ What failed on the way
 
 The first clean run of this release, on an earlier commit, was stopped when
 the working-tree run's equivalence job for the hand-off netlist ended without
-an answer after 1,200 s (``INCONCLUSIVE``, exit 2): the RTL reads an x at
+an answer after 1,200 s (exit 2), because the RTL reads an x at
 the ring pointers' unreachable codes. Naming both resets still found nothing
 within 10 minutes; taking an x of the RTL as any value proved both netlists
-in under 30 s, and a netlist with one wrong gate failed the same job
-(``tools/README.rst``). The flow of that stopped run had given a final DEF
+in under 30 s, and a netlist with one wrong gate failed the same job (Tools
+document, Equivalence). The flow of that stopped run had given a final DEF
 equal to the working tree's.

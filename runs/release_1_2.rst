@@ -8,7 +8,8 @@ and, in the ECO, a tile input window opened 5 ps early. A full sign-off in the
 working tree, with the command's own ``--record``, ended with
 ``SIGNOFF PASS`` (28 checks passed, the goals 6 of 6, the record written), and
 the project's floorplan check, scan shift and reset simulations, equivalence
-of the hand-off netlist and hold cell count passed::
+of the hand-off netlist and hold cell count passed (the equivalence job's
+verdict is in the Tools document, Log excerpts)::
 
     PASS  slack        42 of 42 items passed, 642 s
     PASS  power        4 of 4 items passed, 1576 s
@@ -17,7 +18,6 @@ of the hand-off netlist and hold cell count passed::
     11 passed, 0 failed
     SCAN SHIFT PASS
     RESET SIMULATION PASS
-    Verdict: EQUIVALENT (exit 0)
     PASS hold buffers: 380 (at most 400)
 
 The release commit ``3d88f13`` was then built from a clean checkout beside

@@ -8,13 +8,13 @@ commit beside the locked limits, with an empty build folder and an empty
 ``views-self-test`` at two lanes), the derivative with
 ``TOP=render_engine_l3``. The flow ran at 8 threads. Both sign-off runs
 ended with ``SIGNOFF PASS``, and the project's checks of ``make signoff``
-passed for both::
+passed for both, the equivalence proof of each hand-off netlist among them
+(Tools document, Log excerpts)::
 
     SIGNOFF PASS render_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     11 passed, 0 failed
     SCAN SHIFT PASS
     RESET SIMULATION PASS
-    Verdict: EQUIVALENT (exit 0)
     PASS hold buffers: 380 (at most 400)
 
     PASS  goals        5 of 5 items passed, 0 s
@@ -22,7 +22,6 @@ passed for both::
     11 passed, 0 failed
     SCAN SHIFT PASS
     RESET SIMULATION PASS
-    Verdict: EQUIVALENT (exit 0)
     PASS hold buffers: 318 (at most 600)
 
 The two-lane run took 89 minutes to its last check and the derivative's 134,

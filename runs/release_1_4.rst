@@ -17,7 +17,6 @@ checks passed for both::
     11 passed, 0 failed
     SCAN SHIFT PASS
     RESET SIMULATION PASS
-    Verdict: EQUIVALENT (exit 0)
     PASS hold buffers: 380 (at most 400)
     build/flow/final.def: OK
     6 passed, 0 failed in 6 s
@@ -26,16 +25,16 @@ checks passed for both::
     11 passed, 0 failed
     SCAN SHIFT PASS
     RESET SIMULATION PASS
-    Verdict: EQUIVALENT (exit 0)
     PASS hold buffers: 318 (at most 600)
     build/flow_l3/final.def: OK
     6 passed, 0 failed in 8 s
 
 The lines are, in order, sign-off's verdict, the floorplan check, the scan
-shift and reset simulations of the ECO's netlist, the equivalence of the
-hand-off netlist with the RTL with its x kept, the hold-cell count, the
+shift and reset simulations of the ECO's netlist, the hold-cell count, the
 released DEF's SHA-256 against release 1.3's (``make check-base``) and the
-spare check (``make check-spares``). The frozen check, which compares the
+spare check (``make check-spares``). Between the simulations and the hold-cell
+count, the equivalence of the hand-off netlist with the RTL, with its x kept,
+was proved at both levels (Tools document, Log excerpts). The frozen check, which compares the
 ECO's layout with the released DEF, now runs and passes, so each run has 29
 checks where release 1.3 had 28.
 

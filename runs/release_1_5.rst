@@ -18,9 +18,7 @@ passed for both::
     11 passed, 0 failed
     SCAN SHIFT PASS
     RESET SIMULATION PASS
-    Verdict: EQUIVALENT (exit 0)
     PASS hold buffers: 380 (at most 400, and 380 as in build/spares/final.def)
-    Verdict: EQUIVALENT (exit 0)
     build/flow/final.def: OK
     build/spares/final.def: OK
     7 passed, 0 failed in 3 s
@@ -34,9 +32,7 @@ passed for both::
     11 passed, 0 failed
     SCAN SHIFT PASS
     RESET SIMULATION PASS
-    Verdict: EQUIVALENT (exit 0)
     PASS hold buffers: 318 (at most 600, and 318 as in build/spares_l3/final.def)
-    Verdict: EQUIVALENT (exit 0)
     build/flow_l3/final.def: OK
     build/spares_l3/final.def: OK
     7 passed, 0 failed in 5 s
@@ -47,13 +43,15 @@ passed for both::
     pass: every path through the change meets setup 40.0 ps and hold 4.0 ps, and each tied-off pin carries none
 
 The lines are, in order, sign-off's verdict, the floorplan check, the scan
-shift and reset simulations of the ID netlist, the equivalence of the
-hand-off netlist with the patched RTL, the hold-cell count against release
-1.4's, the proof of sign-off's equivalence reference against the patched RTL
-(``make id-synth-equiv``), the release 1.3 and 1.4 DEFs' SHA-256 (``make
-check-base``), the spare check with the ID plan, the connection check, the
-timing of the nets moved without a pin change, the paper budget and the
-routed ID paths (``make id-paths``). Against release 1.4's 29 checks each run
+shift and reset simulations of the ID netlist, the hold-cell count against
+release 1.4's, the release 1.3 and 1.4 DEFs' SHA-256 (``make check-base``),
+the spare check with the ID plan, the connection check, the timing of the
+nets moved without a pin change, the paper budget and the routed ID paths
+(``make id-paths``). Two equivalence proofs passed at each level as well, one
+after the simulations and one after the hold-cell count: the hand-off netlist
+against the patched RTL, and sign-off's equivalence reference against the
+patched RTL (``make id-synth-equiv``). The checker's verdicts are in the Tools
+document (Log excerpts). Against release 1.4's 29 checks each run
 has 30: the faults check now runs, with three faults planted in the ID read
 term, and each was caught by the patched bench.
 

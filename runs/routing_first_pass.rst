@@ -7,9 +7,11 @@ tracks on its first routes and closed to none. Its tightest spot was at
 -7.86 ps before repair, and 1,635 hold buffers brought it to +10.00 ps, with
 WNS and TNS at 0 and 19,660 um2 of cell area.
 
-Detailed routing left one marker after 11 rounds::
+Detailed routing left one marker after 11 rounds. The router warned that one
+pin, ``u_tile_buffer.u_ping0.u_macro/rd_out[0]``, could be entered only
+through a routing blockage or too near one (Tools document, Log excerpts),
+and its report gave the marker::
 
-    [WARNING DRT-9934] 1 pins can be entered only through a routing blockage or too near one (first: u_tile_buffer.u_ping0.u_macro/rd_out[0]).
     violation type: Metal Spacing  srcs: net:_015920_ inst:u_mask_spectrum.u_ram.u_macro
     bbox = (12.6560, 134.3040) - (12.7550, 134.3520) on Layer M4
 

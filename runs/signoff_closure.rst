@@ -71,9 +71,10 @@ the layout that those fixes and the acknowledge change (``6818df1``) gave:
     SIGNOFF FAIL render_engine (not signed off): 28 passed; failed: record
     SCAN SHIFT PASS
     RESET SIMULATION PASS
-    Verdict: EQUIVALENT (exit 0)
 
-Every check but the record passed, and the floorplan check passed 11 of 11.
+Every check but the record passed, the floorplan check passed 11 of 11, and
+the equivalence proof of the hand-off netlist passed (Tools document, Log
+excerpts).
 The worst hold slack is +4.0 ps at FF, on a scan path that the functional mode
 times too, and the tile input's hold rose from +0.2 to over +5 ps. The figures
 of this run were recorded in ``runs/signoff.csv`` with ``make record-figures``
