@@ -7,6 +7,9 @@ import math
 import re
 import sys
 import tomllib
+from collections import Counter
+
+from id_plan import change_gates
 
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+).*\+\s+(PLACED|FIXED|FIRM)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 
@@ -172,6 +175,31 @@ def read_def(path):
     return modules, interface
 
 
+def paper_gates(settings, level_name):
+    """Return the ID value and the change's gates by master, with the revision AO22s, as the plan wires them."""
+    level = settings[level_name]
+    eco = settings["eco"]
+    major, minor = settings["value"]["release"]
+    value = level["lanes"] | settings["value"]["metal_revision"] << 4 | minor << 8 | major << 12
+    need = Counter(dict(level["gates"]))
+    ones = [bit for bit in range(32) if value >> bit & 1 and bit not in eco["revision_bits"]]
+    need[settings["value"]["bit_gate"]] += len(ones)
+    need[eco["revision_bit"]["master"]] += len(eco["revision_bits"])
+    return value, dict(need)
+
+
+def plan_differences(settings, level_name, need):
+    """Return how the budget's gate count differs from the plan's, master by master."""
+    _value, gates = change_gates(settings, level_name, settings["value"]["metal_revision"])
+    planned = Counter(gate["master"] for gate in gates)
+    differences = []
+    for master in sorted(set(planned) | set(need)):
+        if planned.get(master, 0) != need.get(master, 0):
+            differences.append(f"the budget counts {need.get(master, 0)} {master} and the plan "
+                               f"(scripts/id_plan.py) {planned.get(master, 0)}")
+    return differences
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True)
@@ -203,13 +231,21 @@ def main():
         lines.append(text)
 
     # Compose the ID value and the gates of the change
-    major, minor = settings["value"]["release"]
-    value = level["lanes"] | settings["value"]["metal_revision"] << 4 | minor << 8 | major << 12
+    value, need = paper_gates(settings, args.level)
     ones = bin(value).count("1")
-    need = dict((master, count) for master, count in level["gates"])
     bit_gate = settings["value"]["bit_gate"]
-    need[bit_gate] = need.get(bit_gate, 0) + ones
-    say(f"ID register of {args.level}: value 0x{value:08X}, {ones} bits read 1, {sum(need.values())} gates")
+    revision_gate = settings["eco"]["revision_bit"]["master"]
+    revision_bits = settings["eco"]["revision_bits"]
+    say(f"ID register of {args.level}: value 0x{value:08X}, {ones} bits read 1, {sum(need.values())} gates "
+        f"with {len(revision_bits)} revision {revision_gate.split('_')[0]}")
+
+    # Hold the count to the plan's own
+    faults = plan_differences(settings, args.level, need)
+    if faults:
+        for fault in faults:
+            print(f"FAIL: {fault}")
+        sys.exit(1)
+    print(f"the plan (scripts/id_plan.py) takes the same {sum(need.values())} gates by master")
 
     # Read the wire RC of signal nets
     with open(args.rc) as handle:
@@ -218,9 +254,17 @@ def main():
         sys.exit(f"{args.rc} sets no signal wire RC")
     rc = (float(match.group(1)), float(match.group(2)))
 
+    # At revision 0 a tie blocks the term's path through each revision AO22. A revision step only moves that
+    # tie, so the budget times the path as live.
+    paths = list(level["paths"])
+    for path in level["paths"]:
+        if path["ends"] == ["read_data"] and path["chain"][-1] == bit_gate:
+            name = path["name"].removesuffix(" to data") + " to revision"
+            paths.append(dict(path, name=name, chain=path["chain"][:-1] + [revision_gate]))
+
     # Read the spare masters at both corners
     masters = set(need) | {budget["pad_buffer"]}
-    for path in level["paths"]:
+    for path in paths:
         masters |= set(path["chain"])
     libraries = {"slow": read_liberty(args.lib_ss, masters), "fast": read_liberty(args.lib_ff, masters)}
     print(f"read {len(masters)} masters at SS and FF")
@@ -245,7 +289,7 @@ def main():
 
     say()
     say(f"{'master':24s} {'change':>6s} {'in reach':>8s} {'cover':>6s} {'with stand-ins':>14s}")
-    covered = True
+    short = []
     for master, count in sorted(need.items()):
         if master not in module_content:
             sys.exit(f"{master} is not in a spare module")
@@ -254,7 +298,8 @@ def main():
             spare_extra += max(0, have.get(substitute, 0) - 2 * need.get(substitute, 0))
         strict = have.get(master, 0) / count
         total = (have.get(master, 0) + spare_extra) / count
-        covered &= total >= 2.0
+        if total < 2.0:
+            short.append(f"{master} {total:.1f} times")
         say(f"{master:24s} {count:6d} {have.get(master, 0):8d} {strict:6.1f} {total:14.1f}")
     buffers = sum(have.get(master, 0) for master in module_content if master.startswith("BUF"))
     say(f"buffers in reach for hold padding: {buffers}")
@@ -288,7 +333,7 @@ def main():
     say(f"{'path':22s} {'end':10s} {'gates':>5s} {'wire_um':>7s} {'SS add':>7s} {'setup':>7s} {'FF add':>7s} "
         f"{'hold':>6s} {'pads':>4s}")
     worst_setup = worst_hold = None
-    for path in level["paths"]:
+    for path in paths:
         for end in path["ends"]:
             key = (path["start"], end)
             if key not in slow or key not in fast:
@@ -327,8 +372,8 @@ def main():
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     faults = []
-    if not covered:
-        faults.append(f"the modules within {reach:g} um do not cover the change twice")
+    if short:
+        faults.append(f"the modules within {reach:g} um do not cover the change twice: {', '.join(short)}")
     if worst_setup < 0:
         faults.append("a new path misses setup at SS")
     if worst_hold < 0:
