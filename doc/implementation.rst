@@ -862,7 +862,9 @@ at 0x000C gets ERROR as before.
 
 The mapping below was made on paper before the change, from the register
 interface's RTL and the released netlists (run ``id_register_map``). The
-change adds no register, which is what lets it be metal-only.
+change adds no register, which is what lets it be metal-only. The budget
+counts the four AO22 of the metal revision bits as well, as the plan wires
+them (run ``id_budget_1_5``).
 
 Gates
 ~~~~~
@@ -875,9 +877,10 @@ drives two loads: the load of the read data and the error of an unmapped
 read. One AO22 ORs the new decode into that net and takes over both loads,
 which makes it the error qualifier as well. The read data multiplexer then
 gives zero in every bit, since no existing hit is set, and a data term sets
-the bits that read 1 through one OR2 at each bit's D input. The data term
-takes the fabric reset, because those OR2 sit behind the registers' own
-synchronous reset.
+the bits that read 1 through one OR2 at each bit's D input. Each bit of the
+metal revision field takes an AO22 instead, whose tied input sets the bit
+(Mapping). The data term takes the fabric reset, because those gates sit
+behind the registers' own synchronous reset.
 
 .. list-table::
    :header-rows: 1
@@ -902,20 +905,28 @@ synchronous reset.
      - the default-phase read term, the decode, the fabric reset
      - 2
      - 3
-   * - read data bits that read 1
+   * - read data bits that read 1, outside bits 7:4
      - OR2 each
      - the data term, the bit's existing D input
      - 4
      - 5
+   * - metal revision bits 7:4
+     - AO22 each
+     - the data term, the bit's tie, the bit's existing D input
+     - 4
+     - 4
    * - all
      - 
      - 
-     - 10
-     - 12
+     - 14
+     - 16
 
-By master the change takes 3 NAND2, 2 NOR2, 1 AO22 and 4 OR2 at two lanes,
-and 3 NAND2, 2 NOR2, 1 AND2, 1 AO22 and 5 OR2 at three, where the
-derivative's netlist keeps the default-phase read term as two nets.
+By master the change takes 3 NAND2, 2 NOR2, 5 AO22 and 4 OR2 at two lanes,
+and 3 NAND2, 2 NOR2, 1 AND2, 5 AO22 and 5 OR2 at three, where the
+derivative's netlist keeps the default-phase read term as two nets. The
+paper mapping of run ``id_register_map`` left out the revision bits and
+counted 10 and 12 gates. ``make id-budget`` now stops when its count
+differs, master by master, from the plan's.
 
 ``flow/id_register.toml`` names the nets of each released netlist that the
 change taps. ``make id-taps`` (with ``TOP`` for the level) reads the netlist,
@@ -1030,8 +1041,10 @@ the port or through the net of the read hits, with a route from the module
 nearest those registers out to the farthest of them and back. For hold, it is
 added without wire to the arrival behind the port's input buffer, where every
 new path starts, and to the least delay from the read hits' net onwards.
-Both are bounds whatever logic stands in front of a tap. The table gives the
-worst end of each path:
+Both are bounds whatever logic stands in front of a tap. At revision 0 the
+tie of a revision AO22 blocks the data term's path through it, but a revision
+step only moves that tie, so the budget times these paths as live. The table
+gives the worst end of each path (run ``id_budget_1_5``):
 
 .. list-table::
    :header-rows: 1
@@ -1072,6 +1085,24 @@ worst end of each path:
      - 51 um
      - +1,537.2 ps
      - +6.5 ps
+   * - 
+     - decode to revision
+     - 5
+     - 69 um
+     - +1,315.6 ps
+     - +28.0 ps
+   * - 
+     - read term to revision
+     - 3
+     - 57 um
+     - +1,375.4 ps
+     - +16.6 ps
+   * - 
+     - reset to revision
+     - 2
+     - 51 um
+     - +1,526.7 ps
+     - +6.9 ps
    * - ``render_engine_l3``
      - decode to hit list
      - 3
@@ -1102,9 +1133,28 @@ worst end of each path:
      - 42 um
      - +1,552.3 ps
      - +18.2 ps
+   * - 
+     - decode to revision
+     - 4
+     - 48 um
+     - +1,346.9 ps
+     - +28.6 ps
+   * - 
+     - read term to revision
+     - 4
+     - 48 um
+     - +1,346.9 ps
+     - +28.6 ps
+   * - 
+     - reset to revision
+     - 3
+     - 42 um
+     - +1,544.3 ps
+     - +19.0 ps
 
 Setup keeps more than 1.3 ns at either level, since the existing bus paths
-take about 0.54 ns of the 2.04 ns and the longest chain adds 178 ps. The
+take about 0.54 ns of the 2.04 ns and the longest chain, the decode into a
+revision AO22, adds 186 ps. The
 extra load on the tap nets, one gate pin and its wire each, is small against
 that.
 
@@ -1151,24 +1201,33 @@ over.
      - 7
      - 8, 8.0
    * - AO22x1
-     - 1, 1
-     - 7, 7.0
-     - 8, 8.0
+     - 5, 5
+     - 7, 1.4
+     - 8, 1.6
    * - OR2x2
      - 4, 5
      - 14, 3.5
      - 16, 3.2
 
-Every master is covered at least 3.2 times by master alone. The first plan
-gave each module one OR2 and two NOR2, and the modules within reach then
-covered the OR2 only 1.8 times at two lanes and 1.6 times at three, short of
-twice over (record ``id_register_map``). A constant read term takes one OR2
-for each bit that reads 1, so the plan was changed before the spares were
-placed: each module now holds two OR2 and one NOR2, with the same 21 cells on
-the same sites. An AO22 with one input of each pair tied high can also stand
-in for an OR2, which ``make id-paths`` reports as a second figure, but the
-plan does not rest on it. ``make id-paths`` fails when the modules within
-reach cover the change less than twice over.
+Every master but AO22 is covered at least 3.2 times by master alone (run
+``id_budget_1_5``). The first plan gave each module one OR2 and two NOR2, and
+the modules within reach then covered the OR2 only 1.8 times at two lanes and
+1.6 times at three, short of twice over (record ``id_register_map``). A
+constant read term takes one OR2 for each bit that reads 1, so the plan was
+changed before the spares were placed: each module now holds two OR2 and one
+NOR2, with the same 21 cells on the same sites. An AO22 with one input of
+each pair tied high can also stand in for an OR2, which ``make id-paths``
+reports as a second figure, but the plan does not rest on it. ``make
+id-paths`` fails when the modules within reach cover the change less than
+twice over.
+
+The AO22 is covered only 1.4 times at two lanes and 1.6 at three, so ``make
+id-paths`` fails at both levels. The modules were sized on the paper
+mapping's one AO22, before the revision bits were counted. They are placed
+and signed off in release 1.4 and the change is built on them, so no
+metal-only step can add an AO22 within reach, and the figure stands. A later
+fix that needs an AO22 near the register interface uses an AOI22 with an
+inverter or a module farther out (Spares left near the register interface).
 
 Metal-only ECO of the ID register
 ---------------------------------
@@ -1309,13 +1368,14 @@ a timed path. On the flow's extraction:
    * - figure
      - ``render_engine``
      - ``render_engine_l3``
-   * - paper: worst new setup, least hold bound
-     - +1,323.9 ps, +6.5 ps
-     - +1,354.6 ps, +18.2 ps
-   * - routed: worst setup and hold of paths from the bus ports and ``hresetn``
+   * - paper, run ``id_budget_1_5``: worst new setup, least hold bound
+     - +1,315.6 ps, +6.5 ps
+     - +1,346.9 ps, +18.2 ps
+   * - routed, record ``id_eco``: worst setup and hold of paths from the bus
+       ports and ``hresetn``
      - +1,376.8 ps, +49.9 ps
      - +1,354.1 ps, +57.9 ps
-   * - routed: worst setup of any path through the change
+   * - routed, record ``id_eco``: worst setup of any path through the change
      - +587.9 ps
      - +570.2 ps
    * - spare buffers used as hold padding

@@ -420,3 +420,25 @@ is in this folder, named in the first column.
      - none
      - 0
      - 58.1%
+   * - ``id_budget_1_5``
+     - ``bc82b50`` on release 1.5's layouts, ``render_engine``
+     - ID register budget on paper with the four revision AO22s, fails on
+       their cover by the spares within reach (1.4 times)
+     - 14 spare gates of the change
+     - (new paths +1,315.6)
+     - 
+     - (bound +6.5)
+     - 
+     - 
+     - 
+   * - ``id_budget_1_5``
+     - ``bc82b50`` on release 1.5's layouts, ``render_engine_l3``
+     - ID register budget on paper with the four revision AO22s, fails on
+       their cover by the spares within reach (1.6 times)
+     - 16 spare gates of the change
+     - (new paths +1,346.9)
+     - 
+     - (bound +18.2)
+     - 
+     - 
+     - 
