@@ -18,11 +18,12 @@ metal-only change on those spares, and keeps the outline, pins, pin order
 and supply straps of release 1.4; only the bus interface's arcs move
 (section ID register).
 
-Every figure below names the run record that made it. The figures of record
-``release_1_2`` come from the layout of release 1.2, those of
-``release_1_1`` from release 1.1 and those of ``release_1_0`` from release
-1.0; all three passed sign-off. The generated tables
-are rebuilt from any layout with ``make integration-tables``.
+Every figure below names the run record that made it. Figures of record
+``release_1_5`` come from the ID layouts that you receive, and its sign-off
+figures are also in ``runs/signoff.csv``. Where a figure comes from an older
+record, the text says which check shows that it stands for release 1.5, or
+what the ID register has moved since. The generated tables are rebuilt from
+any layout with ``make integration-tables``.
 
 Hand-off views
 --------------
@@ -239,7 +240,12 @@ Outline and pins
 ----------------
 
 The die is a rectangle with its origin at the lower left corner, and the LEF
-has its origin at the same corner (record ``release_1_2``):
+has its origin at the same corner (record ``release_1_2``). The table stands
+for release 1.5, because ``make check-boundary`` found the ID layout's
+outline, pins and pin order equal to release 1.4's, and release 1.4's to
+release 1.3's, whose DEF is release 1.2's byte for byte (records
+``release_1_5``, ``release_1_4`` and ``release_1_3``). Sign-off's die area
+in record ``release_1_5`` is 35,693.6 um2 with an aspect of 1.028:
 
 .. include:: layout_figures.rst
    :start-after: .. part outline
@@ -276,7 +282,9 @@ buses, in stripes that run across the whole die from south to north. The LEF
 has no M7 obstruction inside them, and the block has no wire or via on M7
 there. Route the buses only in these stripes. M8 and M9 carry the block's
 power mesh, so no other signal of yours crosses the block (record
-``release_1_2``):
+``release_1_2``). The stripes stand for release 1.5, since the floorplan
+check, which holds them to a third of the M7 tracks with no wire or via in
+them, passed on the ID layout (record ``release_1_5``):
 
 .. include:: layout_figures.rst
    :start-after: .. part stripes
@@ -286,7 +294,9 @@ Power
 -----
 
 The block's supply pins are its M9 straps, which run from south to north
-(record ``release_1_2``):
+(record ``release_1_2``). They stand for release 1.5 for the reason given
+under Outline and pins, since the same check compares the supply pins, straps
+and supply grid:
 
 .. include:: layout_figures.rst
    :start-after: .. part straps
@@ -300,10 +310,13 @@ M2 rails, M5 and M6 straps, M7 straps between the reserved stripes, and an M8
 and M9 mesh) reaches every cell and macro from the M9 straps, so no connection
 below M9 is needed.
 
-The block draws 21.4 mW (21.38 mW) on the sustained workload at the typical
-corner, with each 256x128 macro counted at 1.5 mW and each 256x32 at 0.5 mW
-(record ``release_1_2``), as release 1.1 did, where release 1.0 drew
-34.7 mW. The static IR drop of each rail is limited to 3%, and the
+The block draws 23.69 mW (23.693 mW) at the typical corner over the steady
+window of the sustained workload, from the first to the last completed tile,
+with each 256x128 macro counted at 1.5 mW and each 256x32 at 0.5 mW (record
+``release_1_5``). Over the whole run, half of which loads the kernels with
+the datapath idle, release 1.2's layout drew 21.38 mW (record
+``release_1_2``), and the Power document sets the two kinds of figure side by
+side. The static IR drop of each rail is limited to 3%, and the
 drops of the block and the processor add. The block takes half of that limit,
 1.5% (10.5 mV at 0.7 V), from its M9 straps to its cells, and leaves 1.5% to
 the processor's grid, bumps and package up to the straps.
@@ -311,17 +324,19 @@ the processor's grid, bumps and package up to the straps.
 .. list-table::
    :header-rows: 1
 
-   * - rail
+   * - rail, over the steady window
      - drop in the block
      - share of the block
-   * - VDD
-     - 3.88 mV (0.55%)
+   * - worst rail (record ``release_1_5``)
+     - 0.75%
      - 1.5%
-   * - VSS
-     - 5.00 mV (0.71%)
+   * - VDD and VSS (record ``release_1_3``)
+     - 0.57% and 0.75% (5.25 mV)
      - 1.5%
 
-These drops (record ``release_1_2``) rest on assumed bumps: 16 um bumps on a
+Record ``release_1_5`` gives only the worst rail, the same 0.75% as record
+``release_1_3``, so the rails apart are taken from that record. These drops
+rest on assumed bumps: 16 um bumps on a
 50 um grid for each rail, the two grids offset by 25 um, each bump moved onto
 the nearest M9 strap of its rail and feeding it at the middle and both ends of
 its pad (48 VDD and 27 VSS feed points). If your bumps sit further from the
@@ -377,7 +392,10 @@ midway between the two, averaged over the registers (record
 
 Sign-off counts its mean arrival from the input of the BUFx2 cell that drives
 each clock port in the block's constraints, and gives 260 ps on ``clk`` and
-91 ps on ``hclk`` at SS (record ``release_1_2``).
+91 ps on ``hclk`` at SS (record ``release_1_2``). The table and these
+figures stand for release 1.5, because sign-off's frozen checks found the
+clock tree unchanged by the spare ECO (record ``release_1_4``) and only the
+ID change's own nets rerouted by the ID ECO (record ``release_1_5``).
 
 The Liberty views give the insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk`` and ``hclk``, tabulated against the
@@ -412,7 +430,13 @@ uncertainty set to 0, and port delays counted from the clock port. A
 clock-to-output arc is the latest or earliest arrival at the worst output
 after the edge at the clock port. A setup arc is how long before the
 capturing edge the data must arrive at the worst input, and a hold arc how
-long after the edge it must stay (record ``release_1_2``):
+long after the edge it must stay (record ``release_1_2``). The ``clk`` arcs
+stand for release 1.5, since the spare ECO moved no boundary arc by more than
+0.01 ps (record ``release_1_4``) and the ID ECO rerouted only the nets of the
+bus change (record ``release_1_5``). The ``ahb_addr`` arcs do not: the ID
+decode lengthens their setup by up to 124.6 ps at SS and shortens their hold
+by up to 6.1 ps (section ID register), and record ``release_1_5`` gives only
+that every arc of its views agrees with its routed timing within 5 ps:
 
 .. include:: layout_figures.rst
    :start-after: .. part arcs
@@ -426,10 +450,11 @@ derate of cell delays to the block as to every other cell. Without it the
 clock-to-output arcs come out 5% short (28 ps at SS on ``image_out_data``,
 record ``release_1_0``).
 
-The target fails when any arc differs by more than 5 ps. The measured
-differences are under 0.6 ps and come from the interpolation of the Liberty
-tables. A tolerance below the 8 ps of hold uncertainty keeps a model error
-from hiding a hold miss that the uncertainty does not cover. A relative
+The target fails when any arc differs by more than 5 ps. The differences
+measured on release 1.2's layout are under 0.6 ps and come from the
+interpolation of the Liberty tables. A tolerance below the 8 ps of hold
+uncertainty keeps a model error from hiding a hold miss that the uncertainty
+does not cover. A relative
 tolerance of 5% would allow 30 ps on the clock-to-output of ``image_out_data``,
 which is as large as the missing derate that the check must catch.
 
@@ -519,9 +544,10 @@ flip-flop. Hold ``scan_en`` and ``test_mode`` low in functional use.
      - ``scan_out[7]``
      - 272
 
-The chain lengths are those of record ``release_1_2``. The scan flip-flop
-has only an inverted output, so a chain of odd length (chains 0 to 6) inverts
-what it shifts. The five flip-flops of the two reset synchronizers are not on a
+The chain lengths are those of record ``release_1_2``, and they stand,
+because the spares hold no flip-flop and the ID ECO added none. The scan
+flip-flop has only an inverted output, so a chain of odd length (chains 0 to
+6) inverts what it shifts. The five flip-flops of the two reset synchronizers are not on a
 chain. Each scan output is gated with ``scan_en``, so it reads 0 in functional
 mode. No chain crosses between the clocks, and the chains contain no lockup
 latches. The Test document describes the shift simulation.
@@ -780,17 +806,19 @@ release 1.4 with ``HANDOFF=spares`` and ``build/flow_l3/views`` for release
 1.3 with ``HANDOFF=released``.
 ``make TOP=render_engine_l3 views-self-test`` runs the same checks on bad
 inputs, and ``make TOP=render_engine_l3 integration-tables`` writes the
-generated tables of this section. On the derivative's release layout (record
-``release_1_3``) the abstract and the GDS agree on the outline and all 246
-pins, and every Liberty arc lies within 0.5 ps of the routed timing. Both
-self-tests, run on a copy of that release build, fail on their bad inputs as
-they must.
+generated tables of this section. On the derivative's ID layout the views
+were built with their checks passed, every Liberty arc within 5 ps of the
+routed timing, and both self-tests failed on their bad inputs as they must
+(record ``release_1_5``). On its release 1.3 layout the arcs agreed within
+0.5 ps (record ``release_1_3``).
 
 Against the two-lane block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The two-lane figures are those of record ``release_1_2`` and the derivative's
-those of record ``release_1_3``, unless a run is named.
+The last column names each figure's record. A figure of an older record
+stands because neither ECO moved a cell, pin or strap or rewired a net of
+the ``clk`` tree, as the checks named under Outline and pins, Clock insertion
+and Scan show.
 
 .. list-table::
    :header-rows: 1
@@ -798,62 +826,85 @@ those of record ``release_1_3``, unless a run is named.
    * - quantity
      - ``render_engine``
      - ``render_engine_l3``
+     - record
    * - lanes and macros
      - 2 lanes, eight macros (two 256x32, six 256x128)
      - 3 lanes, ten macros (two 256x32, eight 256x128)
+     - 
    * - die
      - 191.592 x 186.300 um, 35,693.6 um2, aspect 1.028
      - 221.616 x 217.080 um, 48,108.4 um2, aspect 1.021
+     - ``release_1_5``
    * - signal pins
      - 244 (66 west, 112 south, 66 east)
      - 244, with the same names, order, layers and sizes
+     - ``release_1_2``, ``release_1_3``
    * - M7 stripes kept free
      - 16, the first at x = 0
      - 18, the first at x = 4.288 um
+     - ``release_1_2``, ``release_1_3``
    * - M9 straps, 1.6 um on a pitch of 21.6 um
      - 9 for each net
      - 10 for each net
+     - ``release_1_2``, ``release_1_3``
    * - tile period, output always ready
      - 10,871 cycles (at most 11,520)
      - 8,697 cycles (at most 9,000)
+     - ``release_1_5``
    * - power over the steady window, TT
-     - 23.69 mW (run ``power_window``), *estimate*
+     - 23.69 mW, *estimate*
      - 30.84 mW, *estimate*
+     - ``release_1_5``
    * - energy per tile
-     - 257.5 nJ
+     - 257.6 nJ
      - 268.2 nJ
-   * - static IR drop in the block over the steady window, VDD and VSS
-     - 0.57% and 0.75% (record ``release_1_3``), against a share of 1.5%
-     - 0.68% and 0.70%, against a share of 1.5%
+     - ``release_1_5``
+   * - static IR drop in the block over the steady window, worst rail
+     - 0.75%, against a share of 1.5%
+     - 0.70%, against a share of 1.5%
+     - ``release_1_5``
+   * - the same, VDD and VSS
+     - 0.57% and 0.75%
+     - 0.68% and 0.70%
+     - ``release_1_3``
    * - mean clock insertion on ``clk``, SS and FF
      - 244.96 ps and 149.31 ps
      - 287.00 ps and 176.37 ps
+     - ``release_1_2``, ``release_1_3``
    * - boundary arcs, Liberty against routed timing
-     - within 0.6 ps
-     - within 0.5 ps
+     - within 5 ps
+     - within 5 ps
+     - ``release_1_5``
    * - scan chains on ``clk`` and ``hclk``
      - six of 2,151, one of 2,149 and one of 272 flip-flops
      - six of 3,071, one of 3,068 and one of 272 flip-flops
+     - ``release_1_2``, ``release_1_3``
 
 Power is sign-off's power at TT in mode ``func`` over the steady window of
 the sustained run, from the bench's ``steady_from_ns`` to ``steady_to_ns``,
 with each 256x128 macro counted at 1.5 mW and each 256x32 at 0.5 mW. The
 window leaves out the kernel load at the start of the run, while the datapath
-is idle, so the two-lane figure is higher than the 21.38 mW over the whole
-run given under Power. The two-lane figure was measured on release 1.2's
-layout, and the derivative's on its release layout, in which the lanes that
-have no work in a round are held (Design review, R14). Energy per tile is the
-power times the tile period at 1 ns a cycle. The derivative's 268.2 nJ is
-1.04 times the two-lane block's 257.5 nJ, within its goal of 283.3 nJ (1.10
-times). The two-lane block's IR drop over the window was measured by the
-release 1.3 sign-off of its unchanged layout. Budget the processor's power
-with these figures, because the Liberty views hold no power.
+is idle, so the two-lane figure is higher than release 1.2's 21.38 mW over
+the whole run (Power). In the derivative the lanes that have no work in a
+round are held (Design review, R14). Energy per tile is the power times the
+tile period at 1 ns a cycle, which gives the two-lane figure from record
+``release_1_5``'s 23.693 mW. The derivative's 268.2 nJ is 1.04 times the
+two-lane block's 257.6 nJ, within its goal of 283.3 nJ. Record
+``release_1_5`` gives the IR drop of the worst rail alone, the same at both
+levels as in record ``release_1_3``, which gives the rails apart. The
+release 1.5 arcs agree within 5 ps, the check's own bound, where record
+``release_1_2`` measured 0.6 ps and record ``release_1_3`` 0.5 ps. Budget
+the processor's power with these figures, because the Liberty views hold no
+power.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
 The die and the LEF have their origin at the lower left corner (record
-``release_1_3``):
+``release_1_3``). The table stands for release 1.5, because ``make
+check-boundary`` found the outline, pins and pin order of release 1.4 equal
+to release 1.3's and those of release 1.5 equal to release 1.4's (records
+``release_1_4`` and ``release_1_5``):
 
 .. include:: layout_figures_l3.rst
    :start-after: .. part outline
@@ -866,7 +917,8 @@ position. Place the block upright (orientation N), as the two-lane block.
 
 The M7 stripes have the two-lane block's width and pitch and run across the
 whole die. Route the tile distribution buses only in them (record
-``release_1_3``):
+``release_1_3``). They stand for release 1.5, since the floorplan check
+passed on the ID layout (record ``release_1_5``), as for the two-lane block:
 
 .. include:: layout_figures_l3.rst
    :start-after: .. part stripes
@@ -876,7 +928,9 @@ Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The supply pins are M9 straps from south to north, ten for each net (record
-``release_1_3``):
+``release_1_3``). They stand for release 1.5 for the reason given under
+Outline and pins, since the same check compares the straps and the supply
+grid:
 
 .. include:: layout_figures_l3.rst
    :start-after: .. part straps
@@ -898,20 +952,23 @@ the nearest M9 strap of its rail and feeding it at the middle and both ends
 of its pad. On this die that gives 48 feed points for each rail. The check's
 own limit is the specification's 3% for the whole path, so a drop that passes
 it must still be held to the block's share of 1.5%. The derivative stays
-within that share on both rails (record ``release_1_3``):
+within that share on both rails:
 
 .. list-table::
    :header-rows: 1
 
-   * - rail
+   * - rail, over the steady window
      - drop in the block
      - share of the block
-   * - VDD
-     - 4.75 mV (0.68%)
+   * - worst rail (record ``release_1_5``)
+     - 0.70%
      - 1.5%
-   * - VSS
-     - 4.87 mV (0.70%)
+   * - VDD and VSS (record ``release_1_3``)
+     - 4.75 mV (0.68%) and 4.87 mV (0.70%)
      - 1.5%
+
+Record ``release_1_5`` gives only the worst rail, the same 0.70% as record
+``release_1_3``, so the rails apart are taken from that record.
 
 As for the two-lane block, the drops rest on the assumed bumps. With your
 bump map in the ``[power]`` sources of the derivative's sign-off
@@ -922,7 +979,10 @@ Clock insertion
 
 The insertion is measured as for the two-lane block, at 21,507 registers on
 ``clk``, the ten SRAM macros among them, and 274 on ``hclk`` (record
-``release_1_3``):
+``release_1_3``). The figures stand for release 1.5, because the spare ECO
+left the tree's cells as they were and moved the wires of one ``hclk`` leaf
+net, whose registers' arrival moved by 0.1 ps (record ``spare_eco``), and the
+ID ECO rerouted no clock net (record ``release_1_5``):
 
 .. include:: layout_figures_l3.rst
    :start-after: .. part clocks
@@ -945,7 +1005,12 @@ Boundary arcs
 
 The derivative's Liberty views against its routed timing, measured as
 described under Liberty views against the routed timing (record
-``release_1_3``):
+``release_1_3``). As at two lanes, the ``clk`` arcs stand for release 1.5,
+since the spare ECO moved no boundary arc by more than 0.24 ps (record
+``release_1_4``) and the ID ECO rerouted no net of those paths (record
+``release_1_5``), but the ``ahb_addr`` arcs do not: their setup grows by up
+to 131.9 ps at SS and their hold shrinks by up to 7.6 ps (section ID
+register):
 
 .. include:: layout_figures_l3.rst
    :start-after: .. part arcs
@@ -953,7 +1018,9 @@ described under Liberty views against the routed timing (record
 
 Against the two-lane block, the arcs of the worst pin of each group differ by
 up to 37 ps (records ``release_1_2`` and ``release_1_3``, the views' arc
-tables, ps):
+tables, ps). The rows of ``ahb_addr`` are those of the releases before the ID
+register, whose decode moves them at both levels as given above, and the
+other rows stand for release 1.5:
 
 .. list-table::
    :header-rows: 1
