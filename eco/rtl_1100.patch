@@ -99,18 +99,15 @@
        assert (!(push && count == 2'd3 && !pop)) else $error("image skid buffer overflow");
 --- a/rtl/render_engine.sv
 +++ b/rtl/render_engine.sv
-@@ -1,6 +1,8 @@
+@@ -1,5 +1,6 @@
 -// Render engine top
 +// Render engine top, 1.1 GHz grade
  
--module render_engine #(
-+// The grade's top keeps the released file name in its patched copy
-+/* verilator lint_off DECLFILENAME */
-+module render_engine_1100 #(
++// The grade keeps the two-lane module's name, so that it replaces that block in place
+ module render_engine #(
    // Two or three lanes, of which only two are verified
    parameter int LANES = 2
- ) (
-@@ -94,10 +96,16 @@
+@@ -94,10 +95,16 @@
    logic         core_stopped;
    logic [15:0]  core_tiles_gray;
  
@@ -131,7 +128,7 @@
  
    ahb_registers #(
      .ID (ID)
-@@ -128,7 +136,8 @@
+@@ -128,7 +135,8 @@
      .kernel_read_data  (kernel_read_data),
      .core_busy         (core_busy),
      .core_stopped      (core_stopped),
