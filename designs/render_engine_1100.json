@@ -52,6 +52,8 @@
   "bench": {
     "top": "tb_render_engine",
     "files": [
+      "eco/sim/TIEHIx1_ASAP7_75t_L.v",
+      "eco/sim/TIELOx1_ASAP7_75t_L.v",
       "build/eco_1100/tb/tb_render_engine.sv"
     ],
     "inc": [],
