@@ -16,6 +16,7 @@ HOLD_BUFFER_MAX ?= 400
 DOC_SUFFIX :=
 SDC := constraints/func.sdc
 LEVEL_FLOORPLAN_INPUTS :=
+SYNTH_EFFORT := medium
 else ifeq ($(TOP),render_engine_l3)
 MODULE := render_engine_l3
 LANES := 3
@@ -26,6 +27,7 @@ HOLD_BUFFER_MAX ?= 600
 DOC_SUFFIX := _l3
 SDC := constraints/func.sdc
 LEVEL_FLOORPLAN_INPUTS :=
+SYNTH_EFFORT := medium
 else ifeq ($(TOP),render_engine_1100)
 MODULE := render_engine
 LANES := 2
@@ -36,12 +38,12 @@ HOLD_BUFFER_MAX ?= 400
 DOC_SUFFIX := _1100
 SDC := constraints/render_engine_1100/func.sdc
 LEVEL_FLOORPLAN_INPUTS := flow/render_engine_1100_pins.tcl
+SYNTH_EFFORT := high
 else
 $(error TOP is $(TOP), and the levels are render_engine, render_engine_l3 and render_engine_1100)
 endif
 LEVELS := render_engine render_engine_l3
 THREADS ?= 8
-SYNTH_EFFORT ?= medium
 SYNTH_DIR = $(FLOW_DIR)/synth
 EQUIV_DIR = $(FLOW_DIR)/equiv
 EARLY_DIR = $(FLOW_DIR)/early

@@ -236,30 +236,46 @@ constant of the layout, so it reads the same in every state of the block.
      - field
      - ``render_engine``
      - ``render_engine_l3``
+     - ``render_engine_1100``
    * - 3:0
      - lane count
      - 2
      - 3
+     - 2
    * - 7:4
-     - metal revision, 0 for the layout of release 1.5
+     - metal revision, 0 for the layout of its first release
+     - 0
      - 0
      - 0
    * - 11:8
      - release, minor number
      - 5
      - 5
+     - 6
    * - 15:12
      - release, major number
      - 1
      - 1
-   * - 31:16
+     - 1
+   * - 19:16
+     - speed grade, 0 for 1.0 GHz and 1 for 1.1 GHz
+     - 0
+     - 0
+     - 1
+   * - 31:20
      - reserved, read 0
+     - 0
      - 0
      - 0
    * - 31:0
      - value
      - 0x0000_1502
      - 0x0000_1503
+     - 0x0001_1602
+
+The speed grade field tells the 1.1 GHz grade from the two-lane block whatever
+release both carry later. In the 1.0 GHz blocks bits 19:16 are the low bits of
+the reserved field of release 1.5, which read 0, so the field reads 0 there.
 
 A word read of ID gets OKAY with no wait state, like a STATUS read, with the
 value in its data phase. A read in the first ``hclk`` cycle after ``hresetn``
@@ -271,8 +287,8 @@ edge until release every data phase gets OKAY with read data 0. A write of ID ge
 ERROR and changes nothing, as a write of STATUS does, and a byte or halfword
 access of it gets ERROR, as for every register.
 
-The metal revision counts metal-only changes made after release 1.5 on the
-same cells. Such a change sets it without a new release number, so you
+The metal revision counts metal-only changes made after a block's first
+release (1.5 for the 1.0 GHz blocks, 1.6 for the grade) on the same cells. Such a change sets it without a new release number, so you
 should compare the lane count and the release, and read the metal revision
 only to tell revisions of one release apart. Releases 1.4 and earlier have
 no ID register: 0x000C is unmapped there, so a read or write of it gets

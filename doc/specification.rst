@@ -419,6 +419,99 @@ register interface, and those modules keep enough spares for another change
 of about its size. Each metal revision bit is set by one tie connection, so a
 later metal fix can count itself in ID without another gate.
 
+1.1 GHz speed grade
+-------------------
+
+The speed grade, ``render_engine_1100``, is the two-lane block closed at
+1.1 GHz for a processor member whose scanner stream is 1.76 Gpixel/s over 32
+engines. Each engine takes a 55 Mpixel/s share, so a tile is due every
+576 pixels / 55 Mpixel/s = 10.47 us, which is 11,520 cycles of a 0.909 ns
+clock. The tile period in cycles is the two-lane block's, and only the clock is
+faster. The grade replaces the 1.0 GHz block in place: its module keeps the name
+``render_engine``, and its outline (191.592 x 186.300 um), pins, pin order and
+layers, LEF obstructions with the open M7 stripes, and M9 supply straps are the
+two-lane block's of release 1.5. Only its Liberty arcs differ, by the amounts
+that the Integration notes give. Everything above holds for it, apart from what
+this section gives.
+
+Function
+~~~~~~~~
+
+The grade has release 1.5's function, the ID register included. ID reads
+0x0001_1602, with speed grade 1 in bits 19:16, where the 1.0 GHz blocks read 0
+(Interface document, ID register). The four metal revision bits come from
+tie-low cells in a wrapper, ``metal_revision``, that synthesis keeps, so that
+each bit reaches the read data through a gate and a revision step moves that
+gate's one input pin from the bit's tie-low net to the wrapper's tie-high net,
+as for the released blocks.
+
+``image_out_data`` leaves from a 64-bit output register with no logic after it.
+The register is loaded every cycle with the entry that will be the skid
+buffer's head after that cycle's push and pop, so the port shows the same beat
+in the same cycle as the 1.0 GHz block. The three-cycle stop after
+``image_out_ready`` falls and the three-beat skid buffer are unchanged. No stage
+is added inside a lane, so ``G`` stays 126 and the sustained period 10,871
+cycles, within the 11,520 that the grade allows.
+
+The grade's RTL is the released RTL with the ID register's patch and the
+grade's own patch, applied to copies in the build folder, and one file of its
+own, the wrapper. The released files are never edited, and the grade's design
+file names the copies that it reads.
+
+Clocks and ports
+~~~~~~~~~~~~~~~~
+
+``clk`` is 0.909 ns at SS (0.63 V, 100 C) in ``func``, with the two-lane
+block's uncertainty (30 ps setup, 8 ps hold). ``hclk`` stays 4.0 ns, and both
+clocks are 10 ns in ``shift``. The port budgets stay in nanoseconds (tile input
+400 ps, image output and ready 500 ps, AHB-Lite 1.8 ns), so a tile input path
+has 479 ps and an output path 379 ps after uncertainty.
+
+``rst_n`` is bounded to one core period, as in the two-lane block, but its
+paths count from the port at the clock edge, with no tree latency at either
+end. The two-lane block's constraints start ``rst_n`` at the mean clock arrival
+while a bound that ignores latency drops it from the output's required time,
+which leaves the path from ``rst_n`` to ``image_out_valid`` one period less
+the output budget and the whole insertion delay, 124 ps at 0.909 ns against
+409 ps for any other output path.
+
+Budgets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - bound
+   * - setup at SS, ``func``
+     - +20 ps, for the gap between the flow's extraction and sign-off's
+   * - hold, every corner and mode
+     - +4 ps
+   * - energy per tile at TT over the steady window
+     - 283.3 nJ, 1.10 times the 1.0 GHz block's 257.6 nJ
+   * - static IR drop per rail
+     - 3%
+   * - SLVT share of cells
+     - 32%
+   * - hold cells
+     - 400
+
+Energy per tile is the power over the steady window of the sustained run, with
+``clk`` at 0.909 ns and ``hclk`` at its own 4.0 ns, times the tile period in
+cycles and 0.909 ns. The macros count at 1.65 and 0.55 mW, their specified
+power taken to 1.1 GHz, so they take 108.7 nJ a tile as in the 1.0 GHz block,
+and the logic may take 174.6 nJ against 148.8 nJ there.
+
+Layout
+~~~~~~
+
+The grade is laid out again from its own synthesis, at its own clock, in the
+two-lane block's floorplan: the same macro places, regions, stripes, power
+mesh, scan chains and clock-tree settings, with the pins placed from the
+released DEF. It carries spare cells by the rules of release 1.4, laid by its
+own flow. Its timing table of the released layout at 0.909 ns, and what the
+grade changed in response, are in the Implementation document.
+
 Three-lane derivative
 ---------------------
 

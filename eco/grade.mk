@@ -24,3 +24,18 @@ GRADE_RTL_COPIES := $(addprefix $(GRADE_SOURCE_DIR)/rtl/,ahb_registers.sv output
 GRADE_BENCH_COPIES := $(GRADE_SOURCE_DIR)/tb/tb_render_engine.sv
 $(GRADE_RTL_COPIES): grade-rtl ;
 $(GRADE_BENCH_COPIES): grade-bench ;
+
+# Path table of the grade: the released two-lane layout timed at the grade's clock at SS, on the
+# extraction of a sign-off run of that layout, every clk endpoint under 150 ps grouped by unit
+GRADE_PATHS_LAYOUT ?= build/id
+GRADE_PATHS_SPEF ?= build/signoff/render_engine_id/parasitics/SS.spef
+GRADE_PATHS_DIR ?= build/grade_paths
+.PHONY: grade-paths
+grade-paths: flow/grade_paths.tcl scripts/grade_paths.py constraints/render_engine_1100/func.sdc
+	@for file in $(GRADE_PATHS_LAYOUT)/final.odb $(GRADE_PATHS_SPEF); do \
+	    test -f $$file || { echo "$$file is missing: build the released layout and run its sign-off first"; exit 1; }; done
+	mkdir -p $(GRADE_PATHS_DIR) && FLOW_DIR=$(GRADE_PATHS_LAYOUT) CORNERS=slow SDC=constraints/render_engine_1100/func.sdc \
+	    PATHS_STAGE=final PATHS_SPEF=$(GRADE_PATHS_SPEF) PATHS_BOUND=150 PATHS_OUT=$(GRADE_PATHS_DIR)/endpoints.tsv \
+	    PATHS_FULL=$(GRADE_PATHS_DIR)/worst_paths.txt \
+	    $(PNR_RUN) -log $(GRADE_PATHS_DIR)/grade_paths.log flow/grade_paths.tcl > /dev/null || { tail -20 $(GRADE_PATHS_DIR)/grade_paths.log; exit 1; }
+	python3 scripts/grade_paths.py $(GRADE_PATHS_DIR)/endpoints.tsv --out $(GRADE_PATHS_DIR)/table.rst
