@@ -20,10 +20,11 @@ min = 0.020
 figure = "hold_slack_ns"
 min = 0.004
 
+# The grade's own synthesis, and its layout with the spares laid in by the rules of release 1.4
 [files]
-synth = "build/grade/synth/synth.v"
-def = "build/grade/final.def"
-gds = "build/grade/final.gds"
+synth = "build/flow_1100/synth/synth.v"
+def = "build/spares_1100/final.def"
+gds = "build/spares_1100/final.gds"
 
 [[mode]]
 name = "func"
