@@ -15,7 +15,8 @@ COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+).*\+\s+(PLACED|FIXED|FIRM)\s*\(\s*
 
 
 def read_liberty(paths, masters):
-    """Return {master: {"caps": {pin: fF}, "arcs": {(pin, table): (index_1, index_2, values)}}}."""
+    """Return {master: {"caps": {pin: fF}, "arcs": {(pin, table): (index_1, index_2, values)},
+    "inputs": [pin], "function": text}}."""
     cells = {}
     for path in paths:
         opener = gzip.open if path.endswith(".gz") else open
@@ -29,13 +30,20 @@ def read_liberty(paths, masters):
                 if match:
                     cell = match.group(1) if match.group(1) in masters else None
                     if cell:
-                        cells[cell] = {"caps": {}, "arcs": {}}
+                        cells[cell] = {"caps": {}, "arcs": {}, "inputs": [], "function": None}
                     continue
                 if cell is None:
                     continue
                 match = re.match(r"pin\s*\(\s*\"?(\w+)\"?\s*\)", words)
                 if match:
                     pin = match.group(1)
+                    continue
+                if re.match(r"direction\s*:\s*input\s*;", words) and pin:
+                    cells[cell]["inputs"].append(pin)
+                    continue
+                match = re.match(r"function\s*:\s*\"([^\"]*)\"", words)
+                if match and pin:
+                    cells[cell]["function"] = match.group(1)
                     continue
                 match = re.match(r"capacitance\s*:\s*([\d.eE+-]+)", words)
                 if match and pin:
@@ -100,6 +108,158 @@ def gate_delay(cell, slew, load, late):
 
 def first_input(cell):
     return min(pin for pin, _ in cell["arcs"])
+
+
+def evaluate(text, values):
+    """Value of a Liberty function for {pin: bool}: ! and ' invert, then ^, then * & and a space, then + |."""
+    tokens = re.findall(r"\w+|\S", text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take(expected=None):
+        nonlocal position
+        token = peek()
+        if token is None or expected and token != expected:
+            raise ValueError(f"bad Liberty function {text!r}")
+        position += 1
+        return token
+
+    def primary():
+        token = take()
+        if token == "!":
+            value = not primary()
+        elif token == "(":
+            value = either()
+            take(")")
+        elif token in ("0", "1"):
+            value = token == "1"
+        elif re.fullmatch(r"[A-Za-z_]\w*", token):
+            if token not in values:
+                raise ValueError(f"Liberty function {text!r} names {token}, which is not an input")
+            value = values[token]
+        else:
+            raise ValueError(f"bad Liberty function {text!r}")
+        while peek() == "'":
+            take()
+            value = not value
+        return value
+
+    def exclusive():
+        value = primary()
+        while peek() == "^":
+            take()
+            value = value != primary()
+        return value
+
+    def both():
+        value = exclusive()
+        while peek() is not None and peek() not in ("+", "|", ")"):
+            if peek() in ("*", "&"):
+                take()
+            value = exclusive() and value
+        return value
+
+    def either():
+        value = both()
+        while peek() in ("+", "|"):
+            take()
+            value = both() or value
+        return value
+
+    value = either()
+    if peek() is not None:
+        raise ValueError(f"bad Liberty function {text!r}")
+    return value
+
+
+def form_label(form):
+    names = " + ".join(gate["master"].split("_")[0] for gate in form["gates"])
+    tied = any(source in ("high", "low") for gate in form["gates"] for source in gate.values())
+    return f"{names}, tied" if tied else names
+
+
+def form_chain(form):
+    """Return the masters of the form's longest run of gates from an input to its output."""
+    depth = {}
+    before = {}
+    for gate in form["gates"]:
+        sources = [source.removeprefix("gate:") for pin, source in gate.items()
+                   if pin not in ("name", "master") and source.startswith("gate:")]
+        previous = max(sources, key=lambda name: depth[name], default=None)
+        depth[gate["name"]] = 1 + (depth[previous] if previous else 0)
+        before[gate["name"]] = previous
+    masters = {gate["name"]: gate["master"] for gate in form["gates"]}
+    chain = []
+    name = form["gates"][-1]["name"]
+    while name:
+        chain.insert(0, masters[name])
+        name = before[name]
+    return chain
+
+
+def form_faults(master, form, cells):
+    """Return why a form is not the master's function over every input, as read from the Liberty."""
+    gate_cell = cells[master]
+    label = f"{master} as {form_label(form)}"
+    if not gate_cell["function"] or not gate_cell["inputs"]:
+        return [f"{label}: the Liberty gives {master} no output function"]
+    faults = []
+    seen = set()
+    for gate in form["gates"]:
+        cell = cells[gate["master"]]
+        pins = {pin: source for pin, source in gate.items() if pin not in ("name", "master")}
+        if not cell["function"]:
+            faults.append(f"{label}: the Liberty gives {gate['master']} no output function")
+        if set(pins) != set(cell["inputs"]):
+            faults.append(f"{label}: gate {gate['name']} connects {', '.join(sorted(pins))}, and "
+                          f"{gate['master']} has the inputs {', '.join(sorted(cell['inputs']))}")
+        for pin, source in pins.items():
+            if not (source in ("high", "low") or source.startswith("pin:") and source[4:] in gate_cell["inputs"]
+                    or source.startswith("gate:") and source[5:] in seen):
+                faults.append(f"{label}: {gate['name']}/{pin} takes {source}, which is neither an input of "
+                              f"{master}, an earlier gate of the form nor a tie")
+        seen.add(gate["name"])
+    if faults:
+        return faults
+
+    # Compare every input combination
+    for combination in range(1 << len(gate_cell["inputs"])):
+        values = {pin: bool(combination >> bit & 1) for bit, pin in enumerate(gate_cell["inputs"])}
+        nets = {}
+        for gate in form["gates"]:
+            cell = cells[gate["master"]]
+            inputs = {}
+            for pin in cell["inputs"]:
+                source = gate[pin]
+                inputs[pin] = values[source[4:]] if source.startswith("pin:") else \
+                    nets[source[5:]] if source.startswith("gate:") else source == "high"
+            nets[gate["name"]] = evaluate(cell["function"], inputs)
+        expected = evaluate(gate_cell["function"], values)
+        if nets[form["gates"][-1]["name"]] != expected:
+            setting = " ".join(f"{pin}={int(value)}" for pin, value in values.items())
+            return [f"{label} is not equivalent: at {setting} {master} gives {int(expected)} and the form "
+                    f"{int(not expected)}"]
+    return []
+
+
+def module_supply(content, need, forms):
+    """Return {master: {form label: copies}} that one module's spares give, each cell used once, direct first."""
+    free = Counter(content)
+    supply = {master: {"direct": free[master]} for master in need}
+    for master in need:
+        free[master] = 0
+    for master, master_forms in forms.items():
+        if master not in need:
+            continue
+        for form in master_forms:
+            parts = Counter(gate["master"] for gate in form["gates"])
+            copies = min(free[part] // count for part, count in parts.items())
+            for part, count in parts.items():
+                free[part] -= copies * count
+            supply[master][form_label(form)] = supply[master].get(form_label(form), 0) + copies
+    return supply
 
 
 def chain_delay(chain, cells, slew, end_load, wire_um, rc, late):
@@ -247,13 +407,6 @@ def main():
         sys.exit(1)
     print(f"the plan (scripts/id_plan.py) takes the same {sum(need.values())} gates by master")
 
-    # Read the wire RC of signal nets
-    with open(args.rc) as handle:
-        match = re.search(r"set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)", handle.read())
-    if not match:
-        sys.exit(f"{args.rc} sets no signal wire RC")
-    rc = (float(match.group(1)), float(match.group(2)))
-
     # At revision 0 a tie blocks the term's path through each revision AO22. A revision step only moves that
     # tie, so the budget times the path as live.
     paths = list(level["paths"])
@@ -263,15 +416,41 @@ def main():
             paths.append(dict(path, name=name, chain=path["chain"][:-1] + [revision_gate]))
 
     # Read the spare masters at both corners
-    masters = set(need) | {budget["pad_buffer"]}
+    forms = settings.get("forms", {})
+    masters = set(need) | {budget["pad_buffer"]} | set(forms)
     for path in paths:
         masters |= set(path["chain"])
+    for master_forms in forms.values():
+        for form in master_forms:
+            masters |= {gate["master"] for gate in form["gates"]}
     libraries = {"slow": read_liberty(args.lib_ss, masters), "fast": read_liberty(args.lib_ff, masters)}
     print(f"read {len(masters)} masters at SS and FF")
 
+    # Check each equivalent form against its gate's function in the Liberty at both corners
+    module_content = {master: count for master, count in spares["module"]["cells"]}
+    faults = []
+    for master, master_forms in forms.items():
+        for form in master_forms:
+            faults += [f"{master} as {form_label(form)}: {gate['master']} is not a spare master"
+                       for gate in form["gates"] if gate["master"] not in module_content]
+            for cells in libraries.values():
+                faults += form_faults(master, form, cells)
+    if faults:
+        for fault in dict.fromkeys(faults):
+            print(f"FAIL: {fault}")
+        sys.exit(1)
+    print(f"{sum(len(master_forms) for master_forms in forms.values())} equivalent forms give their gates' "
+          f"Liberty functions at SS and FF")
+
+    # Read the wire RC of signal nets
+    with open(args.rc) as handle:
+        match = re.search(r"set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)", handle.read())
+    if not match:
+        sys.exit(f"{args.rc} sets no signal wire RC")
+    rc = (float(match.group(1)), float(match.group(2)))
+
     # Count the modules and cells within reach of the register interface
     modules, interface = read_def(args.def_path)
-    module_content = {master: count for master, count in spares["module"]["cells"]}
     near = []
     for module, cells in sorted(modules.items()):
         centre_x = sum(x for _, x, _ in cells) / len(cells)
@@ -287,22 +466,51 @@ def main():
     say(f"{len(near)} of {len(modules)} modules within {reach:g} um of the {len(interface)} register interface cells: "
         + ", ".join(f"{module} ({distance:.1f} um)" for distance, module, _, _, _ in near))
 
-    say()
-    say(f"{'master':24s} {'change':>6s} {'in reach':>8s} {'cover':>6s} {'with stand-ins':>14s}")
-    short = []
-    for master, count in sorted(need.items()):
+    # Supply the change from each module within reach, each spare cell once, the direct form first
+    for master in need:
         if master not in module_content:
             sys.exit(f"{master} is not in a spare module")
-        spare_extra = 0
-        for substitute in settings["substitutes"].get(master, []):
-            spare_extra += max(0, have.get(substitute, 0) - 2 * need.get(substitute, 0))
-        strict = have.get(master, 0) / count
-        total = (have.get(master, 0) + spare_extra) / count
-        if total < 2.0:
-            short.append(f"{master} {total:.1f} times")
-        say(f"{master:24s} {count:6d} {have.get(master, 0):8d} {strict:6.1f} {total:14.1f}")
+    supply = {master: Counter() for master in need}
+    for _, _, _, _, cells in near:
+        for master, copies in module_supply([cell for cell, _, _ in cells], need, forms).items():
+            supply[master].update(copies)
+    say()
+    say(f"{'master':24s} {'change':>6s} {'in reach':>8s} {'cover':>6s} {'forms':>6s} {'with forms':>10s}")
+    direct_cover = {}
+    form_cover = {}
+    for master, count in sorted(need.items()):
+        direct = supply[master]["direct"]
+        extra = sum(supply[master].values()) - direct
+        direct_cover[master] = direct / count
+        form_cover[master] = (direct + extra) / count
+        say(f"{master:24s} {count:6d} {direct:8d} {direct_cover[master]:6.1f} {extra:6d} {form_cover[master]:10.1f}")
+    counted = [(master, form) for master in forms if master in need for form in forms[master]
+               if supply[master][form_label(form)]]
+    idle = [(master, form) for master in forms if master in need for form in forms[master]
+            if not supply[master][form_label(form)]]
+    say("forms counted: " + ("; ".join(f"{master.split('_')[0]} as {form_label(form)}, "
+                                       f"{supply[master][form_label(form)]} copies" for master, form in counted)
+                             if counted else "none"))
+    if idle:
+        say("forms left without free cells in reach: "
+            + "; ".join(f"{master.split('_')[0]} as {form_label(form)}" for master, form in idle))
+    short = [f"{master} {cover:.1f} times" for master, cover in sorted(form_cover.items()) if cover < 2.0]
+    for title, covers in (("direct-form cover", direct_cover), ("cover with equivalent forms", form_cover)):
+        least = min(covers.values())
+        lowest = ", ".join(master for master, cover in sorted(covers.items()) if cover == least)
+        say(f"{title} {least:.1f} times ({lowest}), {'twice over' if least >= 2.0 else 'below twice over'}")
     buffers = sum(have.get(master, 0) for master in module_content if master.startswith("BUF"))
     say(f"buffers in reach for hold padding: {buffers}")
+
+    # Time each counted form in place of its gate on every path through one
+    timed = [(None, path) for path in paths]
+    for master, form in counted:
+        title = f"with {master.split('_')[0]} as {form_label(form)}"
+        chain = form_chain(form)
+        for path in paths:
+            if master in path["chain"]:
+                timed.append((title, dict(path, chain=[part for gate in path["chain"]
+                                                       for part in (chain if gate == master else [gate])])))
 
     # Time each new path from the released layout's bus paths
     header_ss, slow, slow_through = read_paths(args.paths_ss)
@@ -333,7 +541,11 @@ def main():
     say(f"{'path':22s} {'end':10s} {'gates':>5s} {'wire_um':>7s} {'SS add':>7s} {'setup':>7s} {'FF add':>7s} "
         f"{'hold':>6s} {'pads':>4s}")
     worst_setup = worst_hold = None
-    for path in paths:
+    heading = None
+    for title, path in timed:
+        if title != heading:
+            say(title)
+            heading = title
         for end in path["ends"]:
             key = (path["start"], end)
             if key not in slow or key not in fast:
