@@ -1032,6 +1032,12 @@ none at FF):
    * - AO22x1
      - 46.3 ps
      - 11.4 ps
+   * - AOI22x1
+     - 34.8 ps
+     - 6.2 ps
+   * - INVx1
+     - 27.8 ps
+     - 4.8 ps
    * - BUFx2
      - 34.8 ps
      - 11.3 ps
@@ -1152,11 +1158,87 @@ gives the worst end of each path (run ``id_budget_1_5``):
      - +1,544.3 ps
      - +19.0 ps
 
-Setup keeps more than 1.3 ns at either level, since the existing bus paths
+An AO22 can also be made as an AOI22 and an inverter of the same module
+(Modules within reach). The budget times every path through an AO22 that way
+as well, with the inverter and a further 6 um of route (run
+``id_budget_forms``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - new path, AO22 as AOI22 and INVx1
+     - gates
+     - route
+     - setup at SS
+     - hold at FF, at least
+   * - ``render_engine``
+     - decode to hit list
+     - 4
+     - 63 um
+     - +1,355.3 ps
+     - +66.6 ps
+   * - 
+     - bits 1:0 to hit list
+     - 2
+     - 51 um
+     - +1,420.6 ps
+     - +54.8 ps
+   * - 
+     - decode to revision
+     - 6
+     - 75 um
+     - +1,298.3 ps
+     - +27.7 ps
+   * - 
+     - read term to revision
+     - 4
+     - 63 um
+     - +1,355.2 ps
+     - +16.2 ps
+   * - 
+     - reset to revision
+     - 3
+     - 57 um
+     - +1,505.3 ps
+     - +6.8 ps
+   * - ``render_engine_l3``
+     - decode to hit list
+     - 4
+     - 48 um
+     - +1,359.1 ps
+     - +56.1 ps
+   * - 
+     - bits 1:0 to hit list
+     - 2
+     - 36 um
+     - +1,417.8 ps
+     - +44.3 ps
+   * - 
+     - decode to revision
+     - 5
+     - 54 um
+     - +1,335.5 ps
+     - +27.3 ps
+   * - 
+     - read term to revision
+     - 5
+     - 54 um
+     - +1,335.5 ps
+     - +27.3 ps
+   * - 
+     - reset to revision
+     - 4
+     - 48 um
+     - +1,531.8 ps
+     - +17.7 ps
+
+Setup keeps at least 1.29 ns at either level, since the existing bus paths
 take about 0.54 ns of the 2.04 ns and the longest chain, the decode into a
-revision AO22, adds 186 ps. The
-extra load on the tap nets, one gate pin and its wire each, is small against
-that.
+revision AO22 made as an AOI22 and an inverter, adds 204 ps, 17 ps more than
+with the AO22. The form is faster at FF than the AO22, so its hold bounds are
+up to 2.7 ps lower. The extra load on the tap nets, one gate pin and its wire
+each, is small against that.
 
 Hold padding
 ~~~~~~~~~~~~
@@ -1167,7 +1249,8 @@ lanes and 24 at three lie in the modules within reach. One BUFx2 delays a
 path by 11.7 ps at FF with the early derate, so a path needs one buffer for
 each 11.7 ps, or part of it, by which its hold falls short of the 4 ps goal.
 On paper no path falls short. The lowest bound is +6.5 ps, on the reset to
-data path at two lanes, and it leaves out the reset's inverter in front of
+data path at two lanes (+17.7 ps at three, on the reset's path into a revision
+AO22 made as an AOI22 and an inverter), and it leaves out the reset's inverter in front of
 the tap and every wire, so the change's own timing at FF will read more.
 
 Modules within reach
@@ -1181,53 +1264,71 @@ lanes 7 of 41 (``spare_d00`` to ``spare_d03``, ``spare_g02_00``,
 ``spare_g04_00``). The plan asks that they cover the change at least twice
 over.
 
+A gate of the change can take its own master or an equivalent form made of
+other spares of one module, which ``flow/id_register.toml`` lists: AO22 as an
+AOI22 followed by an INVx1, and OR2 and AND2 as an AO22 with tied inputs.
+``make id-budget`` evaluates each form against the Liberty functions of its
+masters over every input value and stops on one that is not equivalent. Each
+module within reach then gives the change its own masters first and builds
+the forms from the cells left, each cell used once. The budget reports both
+covers and fails when the cover with forms is below twice over (run
+``id_budget_forms``).
+
 .. list-table::
    :header-rows: 1
 
    * - master
      - in the change, two and three lanes
-     - in reach at two lanes, times over
-     - in reach at three lanes, times over
+     - two lanes, direct
+     - two lanes, with forms
+     - three lanes, direct
+     - three lanes, with forms
    * - NAND2x1
      - 3, 3
-     - 14, 4.7
-     - 16, 5.3
+     - 14, 4.7 times
+     - 14, 4.7 times
+     - 16, 5.3 times
+     - 16, 5.3 times
    * - NOR2x1
      - 2, 2
-     - 7, 3.5
-     - 8, 4.0
+     - 7, 3.5 times
+     - 7, 3.5 times
+     - 8, 4.0 times
+     - 8, 4.0 times
    * - AND2x2
      - none, 1
      - 7
-     - 8, 8.0
+     - 7
+     - 8, 8.0 times
+     - 8, 8.0 times
    * - AO22x1
      - 5, 5
-     - 7, 1.4
-     - 8, 1.6
+     - 7, 1.4 times
+     - 14, 2.8 times
+     - 8, 1.6 times
+     - 16, 3.2 times
    * - OR2x2
      - 4, 5
-     - 14, 3.5
-     - 16, 3.2
+     - 14, 3.5 times
+     - 14, 3.5 times
+     - 16, 3.2 times
+     - 16, 3.2 times
 
-Every master but AO22 is covered at least 3.2 times by master alone (run
-``id_budget_1_5``). The first plan gave each module one OR2 and two NOR2, and
-the modules within reach then covered the OR2 only 1.8 times at two lanes and
-1.6 times at three, short of twice over (record ``id_register_map``). A
-constant read term takes one OR2 for each bit that reads 1, so the plan was
-changed before the spares were placed: each module now holds two OR2 and one
-NOR2, with the same 21 cells on the same sites. An AO22 with one input of
-each pair tied high can also stand in for an OR2, which ``make id-paths``
-reports as a second figure, but the plan does not rest on it. ``make
-id-paths`` fails when the modules within reach cover the change less than
-twice over.
+In its own master the AO22 is covered only 1.4 times at two lanes and 1.6 at
+three. The modules were sized on the paper mapping's one AO22, before the
+revision bits were counted, and they are placed and signed off in release
+1.4, so no metal-only step can add an AO22 within reach. Each module also
+holds an AOI22 and two INVx1, which give a second AO22, so the cover with
+forms is 2.8 and 3.2 times and ``make id-budget`` passes at both levels. The
+tied AO22 adds nothing to the OR2 and AND2, because every AO22 within reach
+goes to the change's own AO22s first.
 
-The AO22 is covered only 1.4 times at two lanes and 1.6 at three, so ``make
-id-paths`` fails at both levels. The modules were sized on the paper
-mapping's one AO22, before the revision bits were counted. They are placed
-and signed off in release 1.4 and the change is built on them, so no
-metal-only step can add an AO22 within reach, and the figure stands. A later
-fix that needs an AO22 near the register interface uses an AOI22 with an
-inverter or a module farther out (Spares left near the register interface).
+The first plan gave each module one OR2 and two NOR2, and the modules within
+reach then covered the OR2 only 1.8 times at two lanes and 1.6 times at
+three, short of twice over (record ``id_register_map``). A constant read term
+takes one OR2 for each bit that reads 1, so the plan was changed before the
+spares were placed: each module now holds two OR2 and one NOR2, with the same
+21 cells on the same sites.
 
 Metal-only ECO of the ID register
 ---------------------------------
@@ -1368,9 +1469,9 @@ a timed path. On the flow's extraction:
    * - figure
      - ``render_engine``
      - ``render_engine_l3``
-   * - paper, run ``id_budget_1_5``: worst new setup, least hold bound
-     - +1,315.6 ps, +6.5 ps
-     - +1,346.9 ps, +18.2 ps
+   * - paper, run ``id_budget_forms``: worst new setup, least hold bound
+     - +1,298.3 ps, +6.5 ps
+     - +1,335.5 ps, +17.7 ps
    * - routed, record ``id_eco``: worst setup and hold of paths from the bus
        ports and ``hresetn``
      - +1,376.8 ps, +49.9 ps
@@ -1421,6 +1522,7 @@ three) keep these spares for a later metal fix, from the plan's report:
      - 3
 
 That is enough for another decode of about the ID register's size, or for
-hold padding of its paths with up to 14 and 16 buffers, but no longer twice
-over for AO22. A fix that needs more AO22 near the register interface can use
-an AOI22 with an inverter, or reach modules farther out.
+hold padding of its paths with up to 14 and 16 buffers. Only 2 and 3 AO22
+are left in their own master, but with an AOI22 and an inverter of each
+module 9 and 11 can be mapped there, which is more than another change with
+five AO22 needs.

@@ -117,8 +117,10 @@ Open and assumed
 - The modules beside the register interface keep only 2 and 3 AO22, so a
   later fix that needs AO22 there must use AOI22 with an inverter or reach
   farther modules. The ID budget, counted with the four revision AO22s,
-  finds the AO22 covered 1.4 and 1.6 times, short of the plan's twice over
-  (record ``id_budget_1_5``).
+  finds the AO22 covered 1.4 and 1.6 times in its own master, short of the
+  plan's twice over (record ``id_budget_1_5``). A later commit counts an
+  AOI22 with an inverter as an AO22, which covers it 2.8 and 3.2 times
+  (record ``id_budget_forms``).
 - A mutant of the read-hit list that an extra draw of the mutant check puts
   in survives, because it changes the read data only in ERROR data phases,
   which AHB-Lite leaves undefined (Verification document, ID register).

@@ -105,6 +105,10 @@ needs an AO22 near the register interface must use an AOI22 with an inverter
 runs ``make id-budget`` and ``make id-routed-paths`` as two steps, so that the
 budget's failure does not keep the routed layout's check from running.
 
+The budget later counted an AOI22 with an inverter of the same module as an
+AO22, which covers the change 2.8 and 3.2 times, and the item left the
+pending list (record ``id_budget_forms``).
+
 What was not checked
 --------------------
 

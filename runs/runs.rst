@@ -442,3 +442,25 @@ is in this folder, named in the first column.
      - 
      - 
      - 
+   * - ``id_budget_forms``
+     - ``d10ef71`` on release 1.5's layouts, ``render_engine``
+     - ID register budget on paper with equivalent forms, passes: AO22 cover
+       1.4 times direct and 2.8 times with an AOI22 and an inverter
+     - 14 spare gates of the change
+     - (new paths +1,298.3)
+     - 
+     - (bound +6.5)
+     - 
+     - 
+     - 
+   * - ``id_budget_forms``
+     - ``d10ef71`` on release 1.5's layouts, ``render_engine_l3``
+     - ID register budget on paper with equivalent forms, passes: AO22 cover
+       1.6 times direct and 3.2 times with an AOI22 and an inverter
+     - 16 spare gates of the change
+     - (new paths +1,335.5)
+     - 
+     - (bound +17.7)
+     - 
+     - 
+     - 
