@@ -34,6 +34,30 @@ proc clock_input {inst} {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
     }
 }
+
+# Return the clock net up the tree of a gate where the clock comes lead ps earlier at FF
+# A tree of another shape gives another lead for the same count of levels.
+proc climb_clock {gate lead_ps} {
+    if {![info exists ::parasitics_estimated]} {
+        estimate_parasitics -placement
+        set ::parasitics_estimated 1
+    }
+    set net [[$gate findITerm CLK] getNet]
+    set start [[get_pins "[$gate getName]/CLK"] arrival rise min]
+    set lead 0.0
+    set level 0
+    while {$lead < $lead_ps * 1e-12} {
+        set buffer [clock_driver $net]
+        if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]] || $level >= 6} {
+            error "[$gate getName] is never $lead_ps ps earlier up its clock path"
+        }
+        set net [clock_input $buffer]
+        set lead [expr {$start - [[get_pins "[$buffer getName]/A"] arrival rise min]}]
+        incr level
+    }
+    puts "clock gate [$gate getName] moved $level levels up, [format %.1f [expr {$lead * 1e12}]] ps earlier"
+    return $net
+}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set gate [clock_driver [[$inst findITerm clk] getNet]]
@@ -45,16 +69,35 @@ foreach inst [$block getInsts] {
     }
     set gate_clock [$gate findITerm CLK]
     set net [$gate_clock getNet]
-    for {set level 0} {$level < $sram_gate_levels} {incr level} {
-        set buffer [clock_driver $net]
-        if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]]} {
-            error "[$gate getName] has no clock buffer $level levels above it"
+    if {[info exists sram_gate_lead]} {
+        set net [climb_clock $gate $sram_gate_lead]
+    } else {
+        for {set level 0} {$level < $sram_gate_levels} {incr level} {
+            set buffer [clock_driver $net]
+            if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]]} {
+                error "[$gate getName] has no clock buffer $level levels above it"
+            }
+            set net [clock_input $buffer]
         }
-        set net [clock_input $buffer]
     }
     $gate_clock disconnect
     $gate_clock connect $net
     puts "clock gate [$gate getName] moved to [$net getName]"
+}
+
+# Clock the level's early gates ahead of the tree by their leads
+if {[info exists early_gates]} {
+    foreach {name lead_ps} $early_gates {
+        set gate [$block findInst $name]
+        if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+            error "$name is not a clock gate"
+        }
+        set net [climb_clock $gate $lead_ps]
+        set gate_clock [$gate findITerm CLK]
+        $gate_clock disconnect
+        $gate_clock connect $net
+        puts "clock gate $name moved to [$net getName]"
+    }
 }
 
 # Read the constraints again, so that the port delays count from the mean arrival of the tree

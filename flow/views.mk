@@ -119,3 +119,18 @@ id-arcs: $(ID_ARC_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.lib) scripts/compare_liberty_ar
 	$(MAKE) --no-print-directory HANDOFF=spares $(ID_ARC_CORNERS:%=$(SPARE_DIR)/views/$(TOP)_%.lib)
 	python3 scripts/compare_liberty_arcs.py --before $(ID_ARC_CORNERS:%=$(SPARE_DIR)/views/$(TOP)_%.lib) \
 	    --after $(ID_ARC_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.lib) --pins 'ahb_*' --out $(VIEW_DIR)/$(TOP)_ahb_arcs.txt
+
+# The grade's boundary arcs against the two-lane block of release 1.5, at every corner and port group
+# The last group takes the clocks, resets, scan and test ports.
+.PHONY: grade-arcs
+grade-arcs: $(ID_ARC_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.lib) scripts/compare_liberty_arcs.py
+	$(MAKE) --no-print-directory TOP=render_engine HANDOFF=id $(ID_ARC_CORNERS:%=build/id/views/render_engine_%.lib)
+	python3 scripts/compare_liberty_arcs.py --before $(ID_ARC_CORNERS:%=build/id/views/render_engine_%.lib) \
+	    --after $(ID_ARC_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.lib) --pins 'tile_in_*' --out $(VIEW_DIR)/$(TOP)_arcs_tile_in.txt
+	python3 scripts/compare_liberty_arcs.py --before $(ID_ARC_CORNERS:%=build/id/views/render_engine_%.lib) \
+	    --after $(ID_ARC_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.lib) --pins 'image_out_*' --out $(VIEW_DIR)/$(TOP)_arcs_image_out.txt
+	python3 scripts/compare_liberty_arcs.py --before $(ID_ARC_CORNERS:%=build/id/views/render_engine_%.lib) \
+	    --after $(ID_ARC_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.lib) --pins 'ahb_*' --out $(VIEW_DIR)/$(TOP)_arcs_ahb.txt
+	python3 scripts/compare_liberty_arcs.py --before $(ID_ARC_CORNERS:%=build/id/views/render_engine_%.lib) \
+	    --after $(ID_ARC_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.lib) --pins clk hclk rst_n hresetn 'scan_*' test_mode \
+	    --out $(VIEW_DIR)/$(TOP)_arcs_other.txt

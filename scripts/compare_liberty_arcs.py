@@ -63,21 +63,21 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--before", nargs="+", required=True, help="Liberty views of the earlier layout")
     parser.add_argument("--after", nargs="+", required=True, help="Liberty views of the new layout, in the same order")
-    parser.add_argument("--pins", default="ahb_*", help="pattern of the pins to compare")
+    parser.add_argument("--pins", nargs="+", default=["ahb_*"], help="patterns of the pins to compare")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     if len(args.before) != len(args.after):
         sys.exit("give as many views after as before")
 
-    lines = [f"arcs of pins {args.pins}: largest change of any table value, after less before, in the views' units"]
+    lines = [f"arcs of pins {' '.join(args.pins)}: largest change of any table value, after less before, in the views' units"]
     faults = []
     for before_path, after_path in zip(args.before, args.after):
         print(f"comparing {after_path} with {before_path}")
         before, before_cap = read_arcs(before_path)
         after, after_cap = read_arcs(after_path)
-        keys = sorted(key for key in set(before) | set(after) if fnmatch.fnmatch(key[0], args.pins))
+        keys = sorted(key for key in set(before) | set(after) if any(fnmatch.fnmatch(key[0], pattern) for pattern in args.pins))
         if not keys:
-            faults.append(f"{after_path}: no arc of a pin {args.pins}")
+            faults.append(f"{after_path}: no arc of a pin {' '.join(args.pins)}")
             continue
         worst = {}
         for key in keys:
@@ -94,10 +94,10 @@ def main():
             if group not in worst or abs(change) > abs(worst[group][0]):
                 worst[group] = (change, key[0], key[3])
         if not worst:
-            faults.append(f"{after_path}: no arc of a pin {args.pins} is in both views")
+            faults.append(f"{after_path}: no arc of a pin {' '.join(args.pins)} is in both views")
             continue
         capacitance = max((abs(after_cap.get(pin, 0.0) - before_cap.get(pin, 0.0)), pin)
-                          for pin in set(before_cap) | set(after_cap) if fnmatch.fnmatch(pin, args.pins))
+                          for pin in set(before_cap) | set(after_cap) if any(fnmatch.fnmatch(pin, pattern) for pattern in args.pins))
         lines.append("")
         lines.append(f"{after_path} against {before_path}")
         lines.append(f"{'bus':12} {'related':8} {'type':22} {'change':>8}  pin and table")

@@ -14,8 +14,13 @@ COMMON_STEPS := check-model check-bench-derivation check-unit check-mutant-proof
     check-eco-patches
 FUNCTION_STEPS := check-four-state check-function check-bench-id
 LAYOUT_STEPS := ci-flow ci-equiv ci-floorplan ci-early
+# The 1.1 GHz grade: its patches and output stage, its bench in the four-state simulator, and its
+# flow through global placement with the early sign-off
+GRADE := render_engine_1100
+GRADE_FUNCTION_STEPS := check-grade-patches check-grade-output-stage check-bench-1100
+GRADE_LAYOUT_STEPS := ci-flow ci-floorplan ci-early
 CHECK_DIR := build/check
-CHECK_STREAMS := common $(foreach level,$(LEVELS),$(level)-function $(level)-layout)
+CHECK_STREAMS := common $(foreach level,$(LEVELS) $(GRADE),$(level)-function $(level)-layout)
 
 # Run the common steps and each level's function and layout steps side by side, count passes and
 # failures, and fail if any step failed
@@ -23,6 +28,7 @@ check:
 	@rm -rf $(CHECK_DIR) && mkdir -p $(CHECK_DIR)
 	@$(MAKE) --no-print-directory macro-libs
 	@$(MAKE) --no-print-directory eco-sources
+	@$(MAKE) --no-print-directory TOP=$(GRADE) grade-sources
 	@( $(MAKE) --no-print-directory check-steps STEPS="$(COMMON_STEPS)" CHECK_NAME=common 2>&1 | sed -u 's/^/[common] /' ) & \
 	for level in $(LEVELS); do \
 	    ( $(MAKE) --no-print-directory check-steps TOP=$$level STEPS="$(FUNCTION_STEPS)" CHECK_NAME=$$level-function 2>&1 \
@@ -30,6 +36,10 @@ check:
 	    ( $(MAKE) --no-print-directory check-steps TOP=$$level STEPS="$(LAYOUT_STEPS)" CHECK_NAME=$$level-layout 2>&1 \
 	        | sed -u "s/^/[$$level layout] /" ) & \
 	done; \
+	( $(MAKE) --no-print-directory check-steps TOP=$(GRADE) STEPS="$(GRADE_FUNCTION_STEPS)" CHECK_NAME=$(GRADE)-function 2>&1 \
+	    | sed -u "s/^/[$(GRADE) function] /" ) & \
+	( $(MAKE) --no-print-directory check-steps TOP=$(GRADE) STEPS="$(GRADE_LAYOUT_STEPS)" CHECK_NAME=$(GRADE)-layout 2>&1 \
+	    | sed -u "s/^/[$(GRADE) layout] /" ) & \
 	wait
 	@passed=0; failed=0; \
 	for name in $(CHECK_STREAMS); do \
