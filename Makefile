@@ -39,6 +39,8 @@ DOC_SUFFIX := _1100
 SDC := constraints/render_engine_1100/func.sdc
 LEVEL_FLOORPLAN_INPUTS := flow/render_engine_1100_pins.tcl
 SYNTH_EFFORT := high
+# The grade's layouts were judged at 4 threads, and a run repeats exactly only at its thread count
+THREADS := 4
 else
 $(error TOP is $(TOP), and the levels are render_engine, render_engine_l3 and render_engine_1100)
 endif

@@ -15,3 +15,8 @@ set clock_max_skew 15
 # Clock each SRAM 40 ps ahead of its input registers at FF, however many buffer levels that takes
 # Two levels gave 10 to 28 ps in the grade's first tree, against 32 to 45 ps in the two-lane block's.
 set sram_gate_lead 40
+
+# Clock the tile input's beat registers ahead of the tree
+# They clocked 10 ps after the register that the port delays count from, and the early and late
+# derates add 25 ps more at the input's hold check, so each data bit took two hold cells.
+set early_gates {u_tile_buffer.u_beat_gate.u_cell 12}
