@@ -303,6 +303,7 @@ $(ID_DIR)/paths_%.txt: flow/id_paths.tcl flow/setup.tcl flow/id_register.toml $(
 # The patched RTL and benches are copies in build/eco (eco/eco.mk). The patched RTL's synthesis, in the
 # ID build folder, is the reference of the equivalence checks and never a layout's netlist.
 include eco/eco.mk
+include eco/grade.mk
 ID_DESIGN := designs/$(TOP)_id.json
 ID_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ID_DESIGN)"))["files"]))')
 ID_NETLIST := $(ID_DIR)/synth/synth.v
@@ -593,3 +594,4 @@ equiv-final: $(VIEW_DIR)/$(TOP).v
 	$(EQUIV_RUN)
 
 include tests/checks.mk
+include tests/grade_bench.mk
