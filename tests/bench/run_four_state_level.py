@@ -15,12 +15,20 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("design", nargs="?", default="designs/render_engine_l3.json")
     parser.add_argument("out", nargs="?", default="build/tb/four_state_l3")
+    parser.add_argument("--models", action="append", default=[],
+                        help="more simulation models, a glob, beside those in rtl/sim (repeatable)")
     args = parser.parse_args()
 
     # Read the level's sources and bench entries
     design = json.loads((ROOT / args.design).read_text())
     bench = design["bench"]
     files = list(design["files"]) + sorted(glob.glob("rtl/sim/*.v", root_dir=ROOT))
+    for pattern in args.models:
+        matches = sorted(glob.glob(pattern, root_dir=ROOT))
+        if not matches:
+            print(f"FAIL no simulation model matches {pattern}")
+            return 1
+        files += matches
     for pattern in bench["files"]:
         matches = sorted(glob.glob(pattern, root_dir=ROOT))
         if not matches:
