@@ -628,3 +628,4 @@ equiv-final: $(VIEW_DIR)/$(TOP).v
 	$(EQUIV_RUN)
 
 include tests/checks.mk
+include tests/grade_bench.mk
