@@ -40,8 +40,10 @@ $(LAYOUT_DIR)/undriven.sdc: $(SDC)
 	grep -v set_driving_cell $< > $@
 $(VIEW_DIR)/$(TOP)_%.lib: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/undriven.sdc flow/views.tcl
 	$(call view_run,$*,CORNERS=$(call corner_of,$*) SDC=$(LAYOUT_DIR)/undriven.sdc VIEW_CORNER=$*)
-$(VIEW_DIR)/$(TOP)_%.sdc: $(LAYOUT_DIR)/final.odb constraints/%.sdc flow/views.tcl
-	$(call view_run,$*,CORNERS=slow SDC=constraints/$*.sdc VIEW_MODE=$*)
+# Each mode's constraints lie beside the level's functional ones.
+CONSTRAINT_DIR := $(dir $(SDC))
+$(VIEW_DIR)/$(TOP)_%.sdc: $(LAYOUT_DIR)/final.odb $(CONSTRAINT_DIR)%.sdc flow/views.tcl
+	$(call view_run,$*,CORNERS=slow SDC=$(CONSTRAINT_DIR)$*.sdc VIEW_MODE=$*)
 
 # The abstract keeps the reserved M7 stripes open and must agree with the GDS.
 $(VIEW_DIR)/$(TOP).lef: $(LAYOUT_DIR)/final.odb $(VIEW_DIR)/$(TOP).gds flow/views.tcl flow/open_stripes.py flow/check_abstract.py

@@ -32,7 +32,7 @@ sdc = ["constraints/render_engine_1100/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/render_engine_1100/shift.sdc"]
 
 # SRAM macros: the project's own models, and Liberty without internal power and leakage
 # (make macro-libs), so that the power counted for IR drop is the specification's per macro
@@ -159,3 +159,16 @@ sources.VSS = [
     ["M9", 159.52, 92.0], ["M9", 159.52, 100.0], ["M9", 159.52, 108.0],
     ["M9", 159.52, 142.0], ["M9", 159.52, 150.0], ["M9", 159.52, 158.0],
 ]
+
+# Faults in the grade's own changes, each of which the grade's bench must catch
+[[fault]]
+patch = "tests/faults/grade_output_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/grade_speed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/grade_revision.patch"
+fails = "bench"
