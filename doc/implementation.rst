@@ -1526,3 +1526,81 @@ hold padding of its paths with up to 14 and 16 buffers. Only 2 and 3 AO22
 are left in their own master, but with an AOI22 and an inverter of each
 module 9 and 11 can be mapped there, which is more than another change with
 five AO22 needs.
+
+1.1 GHz speed grade
+-------------------
+
+The grade is the two-lane block laid out again at 0.909 ns (Specification,
+1.1 GHz speed grade). Its build folders are ``build/flow_1100`` (synthesis to
+the routed and repaired layout) and ``build/spares_1100`` (the hand-off layout
+with spares); ``make TOP=render_engine_1100`` selects them.
+
+Path table
+~~~~~~~~~~
+
+The released two-lane layout timed at 0.909 ns on sign-off's extraction failed
+at 157 ``clk`` endpoints, by up to 34.9 ps (record ``grade_paths``, ``make
+grade-paths``). They lie in the complex multipliers (88 endpoints), the
+accumulator (61) and the FFT butterflies (8). Their paths are 22 to 29 cells
+deep, adder trees and carry networks that synthesis built for 1.0 ns, some as
+ripple chains of LVT full adders, and the clock tree takes 16 to 33 ps from
+the worst of them. No failing path carries more than one buffer, so placement
+and the floorplan are not the cause. Among the ports, ``image_out_data`` had
++20.4 ps through the skid buffer's three-way select.
+
+Changes
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - change
+   * - synthesis
+     - synthesis at the grade's clock, at high effort
+   * - sizing and Vt
+     - none in the scripts: synthesis and the repairs pick SLVT where the clock
+       asks (18.8% of the cells against 10.8% at 1.0 GHz)
+   * - clock tree
+     - skew bound 15 ps against 30 ps, and each SRAM's clock gate climbed up
+       the tree until it leads its input registers by 40 ps at FF
+   * - port hold
+     - the tile input's beat registers clocked 22 ps ahead of the tree
+   * - RTL
+     - ``image_out_data`` from an output register, with no stage added inside
+       a lane
+   * - constraints
+     - ``rst_n`` counted from the port edge, in both modes
+
+The skew bound and the SRAM lead came from the hold cells of the first layout
+(628 against the bound of 400), and the beat gate from the port cells of the
+second (record ``grade_first_layout``). The grade's layout is built at 4
+threads. A run from the floorplan on at 4 threads gave the same final DEF as
+the run that had placed at 8.
+
+Layout pictures
+~~~~~~~~~~~~~~~
+
+.. image:: layout_1100.png
+   :width: 600
+   :alt: Routed layout of the 1.1 GHz grade with spares
+
+The grade's hand-off layout with its spares, wires on M2 to M7 (``make
+TOP=render_engine_1100 pictures``, record ``grade_first_layout``, layout
+``grade_beat_gate``).
+
+.. image:: units_1100.png
+   :width: 600
+   :alt: Placement of the grade's units, macros, spares and M7 stripes
+
+Its placed cells coloured by unit (``make TOP=render_engine_1100
+unit-picture``). The units stand where the two-lane block's do, because the
+floorplan, regions and macros are that block's.
+
+.. image:: congestion_1100.png
+   :width: 600
+   :alt: Routing congestion of the grade's global routes
+
+Congestion of the global routes after repair. The busiest edge uses 102% of
+what detailed routing can fill, at the lane 0 kernel bank's pins, and the
+detailed router left no violation.
