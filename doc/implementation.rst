@@ -1560,7 +1560,7 @@ Changes
      - synthesis at the grade's clock, at high effort
    * - sizing and Vt
      - none in the scripts: synthesis and the repairs pick SLVT where the clock
-       asks (18.8% of the cells against 10.8% at 1.0 GHz)
+       asks (18.8% of the cells, against 13.2% in the 1.0 GHz block of release 1.4)
    * - clock tree
      - skew bound 15 ps against 30 ps, and each SRAM's clock gate climbed up
        the tree until it leads its input registers by 40 ps at FF
@@ -1602,5 +1602,5 @@ floorplan, regions and macros are that block's.
    :alt: Routing congestion of the grade's global routes
 
 Congestion of the global routes after repair. The busiest edge uses 102% of
-what detailed routing can fill, at the lane 0 kernel bank's pins, and the
+what detailed routing can fill, west of lane 1's kernel bank, and the
 detailed router left no violation.
