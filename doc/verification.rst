@@ -1458,6 +1458,70 @@ where AHB-Lite and the Interface document leave the read data undefined. The
 same draw leaves mutant 107, on ``ahb_write`` in the same branch, for the same
 reason. Both stay listed here as survivors of that draw.
 
+1.1 GHz speed grade
+-------------------
+
+The grade's bench is the two-lane bench with the ID register's patch and one
+more, ``eco/tb_render_engine_1100.patch``, which ``make TOP=render_engine_1100
+grade-sources`` applies to a copy in ``build/eco_1100/tb``. The grade's design
+file ``designs/render_engine_1100.json`` names that copy and the models of the
+two tie cells in ``eco/sim``, which the metal revision wrapper instantiates.
+The patch:
+
+- checks every ID field at the grade's values, speed grade 1 in bits 19:16
+  and bits 31:20 zero included, wherever the ID patch reads ID, and takes the
+  expected metal revision from ``+id_revision`` (0 by default);
+- runs ``clk`` at 0.909 ns (454 and 455 ps halves, so that edges stay on whole
+  picoseconds) and ``hclk`` at its own 4.0 ns, where the released bench derives
+  ``hclk`` from the core period (Design review, G1). Both periods are printed
+  at the start and can be changed with ``+period_ns`` and ``+hclk_period_ns``.
+  4,000 and 909 ps share no factor, so ``hclk`` edges meet every phase of
+  ``clk``, and the seed sets the start offset;
+- keeps the tile period bound of 11,520 cycles;
+- adds the run ``ready_stop_window``.
+
+``ready_stop_window`` drops ``image_out_ready`` at each offset of the stop
+window: 102 steps over four tiles, of 1 to 3 cycles and of 10 and 20, starting
+0 to 3 edges after a beat was offered, and it holds the first beat of tiles 1
+to 3 for 1, 2 and 3 edges. A model at the ports applies the Interface
+document's hold rule and must agree with ``image_out_valid`` at every edge. The
+run also checks that no beat is lost or repeated, that no more than three are
+held, and every image bit for bit.
+
+The drain offers one beat every eight cycles, and the stall is registered one
+edge after ``image_out_ready`` falls, so the skid buffer never holds a second
+beat in any run: the run requires states 0 and 1 and prints the counts of 2
+and 3, which are zero. The full ring, and a push into the next head's place,
+are reached only by the output stage's own test (``make
+check-grade-output-stage``), which compares the grade's output stage with the
+released one, cycle by cycle, on the same random traffic, over 200,000 cycles
+a seed, with the drain's beats and with a testbench that forces pushes into a
+full ring. Three bad copies must end in a mismatch: the output register loaded
+a cycle late, clocked only on a push, and the push into the next head left out.
+
+All 11 runs of the design file pass on the grade's RTL, in the four-state
+simulator (``make check-bench-1100``, 1.3 to 3.1 s a run) and in sign-off's
+bench check. The tile period is 10,871 cycles, as in the two-lane block, since
+no stage was added inside a lane.
+
+Sign-off's function checks of the grade: lines 98.9% (728 of 736) and
+branches 99.2% (350 of 353), mutants 28 of 30 and 17 of 20, with the released
+block's survivors (0, 24, 98, 100, 106) in unchanged files, whose unit tests
+and proofs still pass. The one new branch that the bench leaves is the push
+into the next head in the cycle of a pop, which the output stage's test
+covers. Three faults in the grade's changes are sign-off faults of
+``render_engine_1100`` (``tests/faults/grade_*.patch``): the output register
+keeping the held entry when a beat is taken, speed grade 0, and the revision
+bits inverted. The bench must catch each.
+
+Seen failing on bad copies of the grade's RTL: the output register a cycle
+late fails ``ready_stop_window``, ``random_ready`` and ``hold_phases``; a stall
+taken only once two beats wait fails ``ready_stop_window`` alone; a speed grade
+of 0 fails ``registers`` and ``sustained``. A datapath that stops one cycle
+later than specified passes every run, because the late stop is matched by a
+late restart and stays inside the three-cycle window, so the ports cannot show
+it; that difference is left to the stop's specification and is not checked.
+
 Limits
 ------
 
