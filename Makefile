@@ -531,11 +531,13 @@ $(FLOW_DIR)/grt_congestion.png: $(FLOW_DIR)/grt.def flow/congestion.tcl
 # Sign-off of the hand-off layout from its sources, with the project's own checks
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. The spare ECO's sign-off first
 # shows that the released layout it starts from is release 1.3's.
+# The grade's boundary is checked with its views (make check-boundary), since it needs the views of
+# the two-lane block's release 1.5 layout.
 # The ID budget and the routed ID paths run as two steps, so that a miss of the budget still lets the
 # routed layout's paths be checked.
 SIGNOFF_EXTRA := scan-sim reset-sim equiv-final check-hold-buffers \
     $(if $(filter spares,$(HANDOFF)),check-base check-spares rerouted-nets) \
-    $(if $(filter grade,$(HANDOFF)),check-spares check-boundary) \
+    $(if $(filter grade,$(HANDOFF)),check-spares) \
     $(if $(filter id,$(HANDOFF)),id-synth-equiv check-base check-spares check-id-connections id-rerouted-nets \
         id-budget id-routed-paths)
 SIGNOFF_ARGS ?=
