@@ -1510,9 +1510,15 @@ block's survivors (0, 24, 98, 100, 106) in unchanged files, whose unit tests
 and proofs still pass. The one new branch that the bench leaves is the push
 into the next head in the cycle of a pop, which the output stage's test
 covers. Three faults in the grade's changes are sign-off faults of
-``render_engine_1100`` (``tests/faults/grade_*.patch``): the output register
-keeping the held entry when a beat is taken, speed grade 0, and the revision
-bits inverted. The bench must catch each.
+``render_engine_1100`` (``tests/faults/grade_*.patch``): the port showing the
+output register a cycle late, speed grade 0, and the revision bits inverted.
+The bench must catch each. A fourth fault, the output register keeping the
+held entry when a beat is taken, passed the whole bench in a trial sign-off
+(``--only lock,design,bench,faults``): with one beat at most in the skid
+buffer, a taken beat always leaves it empty, and the next push writes the new
+head directly, so the taken-entry select never reaches the port in the block.
+Only the output stage's own test, which forces a full ring, catches it, and it
+is listed here rather than planted in sign-off.
 
 Seen failing on bad copies of the grade's RTL: the output register a cycle
 late fails ``ready_stop_window``, ``random_ready`` and ``hold_phases``; a stall
