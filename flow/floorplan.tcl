@@ -106,6 +106,8 @@ foreach inst [$block getInsts] {
 }
 
 # Keep the sequencer and the register interface at the centre of the south edge, by the AHB-Lite pins
+# A level with a metal revision wrapper keeps its tie cells there too, beside the ID read that they
+# feed, so that a revision step is a short route.
 set control_width 40.0
 set control_height 14.04
 set control_x0 [expr {$margin_x + ($core_width - $control_width) / 2}]
@@ -117,12 +119,12 @@ odb::dbBox_create $control_region [expr {round($control_x0 * $dbu)}] [expr {roun
 set control_group [odb::dbGroup_create $control_region south_control]
 set control_count 0
 foreach inst [$block getInsts] {
-    if {[regexp {^(u_render_engine\.)?(u_sequencer|u_ahb_registers)\.} [$inst getName]]} {
+    if {[regexp {^(u_render_engine\.)?(u_sequencer\.|u_ahb_registers\.|u_metal_revision/)} [$inst getName]]} {
         $control_group addInst $inst
         incr control_count
     }
 }
-puts "kept $control_count cells of the sequencer and register interface at the south edge"
+puts "kept $control_count cells of the sequencer, register interface and revision ties at the south edge"
 
 # Reserve a third of the M7 tracks for the processor's tile distribution buses
 # Each period of 192 tracks keeps its first 64 free of routing, across the whole die, from the
