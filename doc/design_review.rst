@@ -534,3 +534,123 @@ review's bench failed as it must on the released RTL, on an RTL that decodes
 only ``ahb_addr[7:0]``, on one that accepts writes of ID, on one that
 ignores ``ahb_ready``, on the release 1.4 netlist and on a netlist of another
 revision. Scan mode and the new paths' delays were not simulated.
+
+1.1 GHz speed grade
+-------------------
+
+The grade's plan was reviewed before it was built, against the requirements
+and the released two-lane block, in five findings (G1 to G5). Each is given
+here with the test or run that now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - finding
+     - fix
+     - covered by
+   * - G1
+     - high
+     - The released bench sets ``hclk`` from the core period, so a power run
+       at 0.909 ns would measure the fabric at 274 MHz and 1.0 GHz activity
+       in 1.0 ns cycles, and the fixed macro power understates the macros at
+       1.1 GHz. A grade over its energy bound could pass.
+     - The grade's bench patch runs ``clk`` at 0.909 ns and ``hclk`` at
+       4.0 ns, energy per tile is power times tile cycles times 0.909 ns, and
+       the grade's limits count the macros at 1.65 and 0.55 mW.
+     - Sign-off's energy goal of ``render_engine_1100`` (record
+       ``release_1_6``); the power run's log prints ``clk 0.909 ns, hclk
+       4.000 ns``.
+   * - G2
+     - medium
+     - The plan bounded the fill at 500 cycles, which the released block
+       already exceeds (631), so the rule hid the real headroom.
+     - The bound is the tile period, 10,240 + 5G + 1 within 11,520, so G may
+       grow to 255. The grade adds no stage, so G stays 126.
+     - ``bench_tile_cycles`` at most 11,520 in the grade's sign-off (10,871);
+       the Specification's schedule and grade sections.
+   * - G3
+     - medium
+     - A fresh synthesis folds the constant ID read, so the netlist would
+       hold no gate or tie pin for the metal revision bits.
+     - The revision bits come from four tie-low cells in a wrapper that
+       synthesis keeps (``eco/metal_revision.sv``), kept through the
+       placement repair and placed in the control region (V1 below).
+     - ``make grade-revision-step``: one tie pin moved on a copy of the
+       grade's hand-off netlist, read back by the grade's bench at gate level
+       (record ``grade_revision_step``); sign-off fault ``grade_revision``.
+   * - G4
+     - medium
+     - ``image_out_data`` left through a three-way select of the skid
+       entries, +20 ps at 0.909 ns before any other change.
+     - The head beat is held in an output register that drives the port,
+       with the stop and the skid buffer unchanged.
+     - The port group of the path table (record ``grade_paths``) and
+       sign-off's port budgets; ``ready_stop_window`` and ``random_ready``,
+       bit-exact; ``make check-grade-output-stage``; sign-off fault
+       ``grade_output_late``.
+   * - G5
+     - low
+     - ID would differ between the grade and the 1.0 GHz block only in its
+       release field, so a later release of both could not be told apart.
+     - Speed grade in ID bits 19:16, 1 for the grade and 0 in the 1.0 GHz
+       blocks; the grade reads 0x0001_1602.
+     - The grade's bench reads every ID field; the Interface document's ID
+       table; sign-off fault ``grade_speed``.
+
+The grade as built was then reviewed by a reviewer new to it, given the
+requirements, the grade's Specification section, the path table and the
+planned RTL, constraint and flow changes. The review reported only faults shown
+by a failing case, each run as a simulation of its own (not part of the
+repository) in the four-state simulator, the grade's RTL beside the released
+two-lane RTL with the ID patch and compared at every edge, or as timing queries
+on a copy of a grade layout. It found two, both low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - V1
+     - low
+     - In the routed grade, only ``u_low_0`` of the four revision tie-low
+       cells was left: the placement repair merged the other three into it,
+       so all four readers shared one tie net, and the wrapper's tie-high,
+       with no load, stood 223 um from them. A revision step would still
+       read back only its bit if a reader were moved, but the specified
+       one-pin step would need a long route, and the first step on that net
+       alone would have set all four bits.
+     - The placement stage sets the wrapper's cells ``dont_touch`` before its
+       repair, and the floorplan keeps them in the control region beside the
+       register interface.
+     - ``make grade-revision-step`` on the hand-off netlist, which fails if
+       a bit's tie net has no load of its own (record
+       ``grade_revision_step``).
+   * - V2
+     - low
+     - The Interface document's register table listed ID as lanes, metal
+       revision and release, with other bits 0, so a check written from it
+       fails on the grade's 0x0001_1602; its ports table gave ``clk`` as
+       1.0 GHz alone.
+     - The table gives the speed grade in bits 19:16, the ports table the
+       grade's clock, and the opening paragraph the grade.
+     - The Interface document.
+
+Cases that passed: the grade's output port against the released one at every
+edge, with ready taking all 16 four-cycle patterns across the stop window at
+12 offsets, the 11 runs of the grade's bench and seeds 4 to 13 of
+``random_ready`` and ``core_reset``, and an exhaustive test of the output stage
+alone (all 78,125 seven-step sequences of push, ready and an ``rst_n`` fall),
+which reached a full ring; every ID field around ``hresetn`` and ``rst_n``,
+writes and narrow accesses; the revision step of each bit on RTL copies and on
+a routed netlist; the grade's ``rst_n`` bound (409 ps to ``image_out_valid``,
+met by 173 ps), the crossings at 909 ps, and 32,075 endpoints timed under the
+grade's and the two-lane form of the constraints, of which only the five
+``rst_n`` recovery endpoints change bound; and the tile period and ``G``,
+10,871 cycles and 126 in both RTLs.

@@ -14,6 +14,12 @@ written. Only its sustained tile period differs, at most 9,000 cycles where the
 Image output section gives 11,520, and from release 1.5 the lane count that
 the ID register gives.
 
+The 1.1 GHz speed grade, ``render_engine_1100``, is the two-lane block with
+``clk`` at 0.909 ns. Its ports, edges, registers, responses, resets and tile
+period in cycles are the two-lane block's, so everything below holds for it as
+written, but for the core clock's period and the value that the ID register
+gives.
+
 Ports
 -----
 
@@ -31,7 +37,7 @@ Ports
      - 1
      - 
      - south
-     - core clock, 1.0 GHz
+     - core clock, 1.0 GHz (1.1 GHz, 0.909 ns, in the speed grade)
    * - ``rst_n``
      - in
      - 1
@@ -192,7 +198,7 @@ accepted. A transfer is taken when ``ahb_sel``, ``ahb_trans[1]`` and
      - ID (release 1.5)
      - RO
      - constant
-     - [3:0] lanes, [7:4] metal revision, [15:8] release
+     - [3:0] lanes, [7:4] metal revision, [15:8] release, [19:16] speed grade
    * - 0x0010 + 4i
      - EIGENVALUE0 to 7
      - RW
@@ -288,7 +294,8 @@ ERROR and changes nothing, as a write of STATUS does, and a byte or halfword
 access of it gets ERROR, as for every register.
 
 The metal revision counts metal-only changes made after a block's first
-release (1.5 for the 1.0 GHz blocks, 1.6 for the grade) on the same cells. Such a change sets it without a new release number, so you
+release (1.5 for the 1.0 GHz blocks, 1.6 for the grade) on the same cells.
+Such a change sets it without a new release number, so you
 should compare the lane count and the release, and read the metal revision
 only to tell revisions of one release apart. Releases 1.4 and earlier have
 no ID register: 0x000C is unmapped there, so a read or write of it gets
