@@ -10,6 +10,15 @@ load_stage global
 # otherwise leave the nets to the clock gates' test enables unbuffered.
 buffer_ports
 estimate_parasitics -placement
+
+# Keep the metal revision ties
+# The repair merges tie cells whose loads a neighbouring tie can serve. That would put the four
+# revision bits on one tie net, and a metal step of one bit would set all four.
+set revision_ties [get_cells -quiet u_metal_revision/*]
+if {[llength $revision_ties] > 0} {
+    set_dont_touch $revision_ties
+}
+
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
