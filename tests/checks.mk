@@ -6,6 +6,7 @@ include tests/mutants_l3.mk
 include tests/bench.mk
 include tests/eco.mk
 include tests/grade.mk
+include tests/grade_revision.mk
 
 .PHONY: check check-steps check-model check-unit check-four-state check-function
 
