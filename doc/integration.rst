@@ -754,6 +754,25 @@ The RTL follows by the ``METAL_REVISION`` parameter of the top in
 ``eco/rtl.patch``. The modules near the register interface keep the spares
 that the Implementation document lists for a further fix.
 
+The 1.1 GHz grade takes its revision bits from tie cells of its own, not from
+spares. Its wrapper ``u_metal_revision`` holds one tie-low cell
+(``TIELOx1_ASAP7_75t_L``) for each bit, ``u_low_0`` to ``u_low_3`` for ID bits
+4 to 7, and one tie-high cell (``TIEHIx1_ASAP7_75t_L``), ``u_high``, whose net
+has no load until the first step. To set revision bit k, you move every load
+pin of the net on ``u_low_k``'s pin L onto the net on ``u_high``'s pin H. In
+the grade's layout each bit has exactly one such load, the A input of an
+inverter in front of its read data register, and no cell is added, removed or
+moved. ``make grade-revision-step`` (``REVISION_BIT=k``, 0 by default) makes
+the step on a copy of the hand-off netlist and prints the moved pin with its
+place. It then reads ID at gate level with the grade's testbench: the copy must
+read the new revision and fail when the old one is expected, and the hand-off
+netlist must read 0 (record ``grade_revision_step``). Note that ``u_high`` is
+placed near the top right corner of the block, about 223 um from the four
+readers by the register interface, so the new wire of a step crosses most of
+the block. The flow makes the five cells ``dont_touch`` before the placement
+repair, which otherwise merges the four tie-low cells into one and leaves
+every bit on one net.
+
 Checks of the views
 -------------------
 

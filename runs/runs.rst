@@ -464,3 +464,26 @@ is in this folder, named in the first column.
      - 
      - 
      - 
+   * - ``grade_revision_step``
+     - hand-off before ``7016a0b``, ``render_engine_1100``
+     - metal revision step of bit 0 on the netlist, refused: the placement
+       repair had merged ``u_low_1`` to ``u_low_3`` into ``u_low_0``
+     - 53,529 placed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``grade_revision_step``
+     - ``3b48095``, ``render_engine_1100``
+     - rebuilt to the spare layout with the ties kept, step of bit 0 (one pin
+       moved), ID read at gate level 0x0001_1612 on the copy and 0x0001_1602
+       on the netlist, the copy fails with revision 0 expected, as it must
+     - 53,734 placed
+     - 0
+     - 0
+     - +5.1
+     - 
+     - 0 (router)
+     - 58%
