@@ -56,6 +56,12 @@ The layouts
      - 372 (2, 144, 42, 64, 120)
      - +46.3
      - +4.1, corner turn transposes
+   * - ``grade_ties``
+     - as ``grade_beat_gate``, with the revision ties kept and placed by the
+       register interface
+     - 355 (1, 154, 35, 101, 64)
+     - +64.3
+     - +4.2, a corner turn transpose
 
 Hold cells are counted by the class of their endpoint at FF on the flow's
 extraction (``make build/flow_1100/final_hold_classes.txt``). The bound is 400.
@@ -86,6 +92,18 @@ the total to 372. The transposes took 120 cells against 87; their branches
 move by a few ps from one tree to the next. This layout met every goal at
 sign-off's timing: setup +46.3 ps at SS, hold +4.1 ps at FF, SLVT 18.8% of the
 cells (10,051 of 53,413 with the 861 spares), utilization 58.0%.
+
+The placement repair of these layouts had merged three of the four revision
+tie-low cells into the first, and placed the wrapper's unloaded tie-high far
+from the readers (Design review, V1). ``grade_ties`` keeps the wrapper's cells
+``dont_touch`` through the repair and in the control region beside the
+register interface: all five ties stay, 15 um or less from the readers, and the
+layout took 355 hold cells (1, 154, 35, 101, 64). Sign-off's timing gave setup
++64.3 ps at SS and hold +4.2 ps at FF, and the SLVT share is 21.4% (11,507 of
+53,651 cells). This is the grade's layout of record. A skew bound of 10 ps gave the
+same layout byte for byte, since the tree's own skew, 16 ps, stays above either
+bound. The layout between, with the ties kept but not placed in the region,
+took 424.
 
 Sign-off's shift mode then failed by 2.6 ps on the path from ``rst_n`` to
 ``image_out_valid``, under the shared shift-mode constraints, which start the

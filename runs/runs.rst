@@ -487,3 +487,69 @@ is in this folder, named in the first column.
      - 
      - 0 (router)
      - 58%
+   * - ``grade_paths``
+     - ``1cd564d``, release 1.5's two-lane layout at 0.909 ns
+     - sign-off's SS extraction of release 1.5, timed at the grade's clock:
+       157 failing ``clk`` endpoints in the multipliers, accumulator and
+       butterflies
+     - 52,579
+     - -34.9
+     - 
+     - 
+     - 
+     - 
+     - 57%
+   * - ``grade_first_layout``
+     - ``1cd564d``, ``render_engine_1100``
+     - routed, spares; sign-off timing +59.6 setup at SS, +2.5 hold at FF;
+       628 hold cells
+     - 53,867
+     - 0
+     - 0
+     - +5.2
+     - one edge, then none
+     - 0 (router)
+     - 58%
+   * - ``grade_tree``
+     - ``a04a331``, ``render_engine_1100``
+     - routed, spares; skew bound 15 ps, SRAM gates 40 ps ahead; sign-off
+       +54.7 and +3.7; 427 hold cells
+     - 53,521
+     - 0
+     - 0
+     - +5.1
+     - one edge, then none
+     - 0 (router)
+     - 58%
+   * - ``grade_tree_skew30``
+     - ``a04a331`` with a 30 ps skew bound, ``render_engine_1100``
+     - routed; 639 hold cells
+     - 
+     - 0
+     - 0
+     - +5.1
+     - 
+     - 
+     - 
+   * - ``grade_beat_gate``
+     - ``11f8d19``, ``render_engine_1100``
+     - routed, spares; beat gate 22 ps ahead; sign-off +46.3 and +4.1;
+       372 hold cells
+     - 53,413
+     - 0
+     - 0
+     - +5.1
+     - one edge, then none
+     - 0 (router)
+     - 58%
+   * - ``grade_ties``
+     - ``0bd13fd``, ``render_engine_1100``
+     - routed, spares; revision ties kept and placed by the register
+       interface; sign-off +64.3 and +4.2; 355 hold cells
+     - 53,651
+     - 0
+     - 0
+     - +5.1
+     - one edge, then none
+     - 0 (router)
+     - 58%
