@@ -41,7 +41,7 @@ for start, end, replacement in spans:
 open(sys.argv[2], "w").write(text)
 PYTHON
 expect_failure abstract_swapped_pins "pin ahb_addr\[0\]: its M5 shape" \
-    python3 flow/check_abstract.py --lef "$work/swapped.lef" --gds "$views/$TOP.gds" --top "$TOP"
+    python3 flow/check_abstract.py --lef "$work/swapped.lef" --gds "$views/$TOP.gds" --top "$MODULE"
 
 # Slow-corner Liberty view measured as the fast one
 echo "=== measuring the SS view as FF"
