@@ -84,15 +84,20 @@ def main():
             if key not in before or key not in after:
                 faults.append(f"{after_path}: arc {' '.join(str(part) for part in key)} is only in one view")
                 continue
-            if len(before[key]) != len(after[key]):
-                faults.append(f"{after_path}: arc {' '.join(key)} has tables of different sizes")
-                continue
-            move = max(after[key][index] - before[key][index] for index in range(len(before[key])))
-            fall = min(after[key][index] - before[key][index] for index in range(len(before[key])))
+            table = key[3]
+            if len(before[key]) == len(after[key]):
+                move = max(after[key][index] - before[key][index] for index in range(len(before[key])))
+                fall = min(after[key][index] - before[key][index] for index in range(len(before[key])))
+            else:
+                # Views of two layouts may index a table at other slews and loads, so such tables are
+                # compared at their largest and smallest values
+                move = max(after[key]) - max(before[key])
+                fall = min(after[key]) - min(before[key])
+                table = f"{key[3]} (tables of {len(before[key])} and {len(after[key])} values, extremes compared)"
             change = move if abs(move) >= abs(fall) else fall
             group = (re.sub(r"\[\d+\]$", "", key[0]), key[1], key[2])
             if group not in worst or abs(change) > abs(worst[group][0]):
-                worst[group] = (change, key[0], key[3])
+                worst[group] = (change, key[0], table)
         if not worst:
             faults.append(f"{after_path}: no arc of a pin {' '.join(args.pins)} is in both views")
             continue

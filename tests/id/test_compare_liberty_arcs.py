@@ -70,3 +70,9 @@ def test_view_without_bus_arcs_fails(tmp_path):
     result = run(tmp_path, VIEW, VIEW.replace("ahb_", "bus_"))
     assert result.returncode == 1
     assert "FAIL" in result.stdout
+
+
+def test_tables_of_other_sizes_compare_at_extremes(tmp_path):
+    result = run(tmp_path, VIEW, VIEW.replace('values("250.0,251.0");', 'values("249.0,250.5,253.0");'))
+    assert result.returncode == 0
+    assert "largest change 2.00 on ahb_rdata[0] cell_rise (tables of 2 and 3 values, extremes compared)" in result.stdout
