@@ -75,7 +75,8 @@ def main():
         print(f"comparing {after_path} with {before_path}")
         before, before_cap = read_arcs(before_path)
         after, after_cap = read_arcs(after_path)
-        keys = sorted(key for key in set(before) | set(after) if any(fnmatch.fnmatch(key[0], pattern) for pattern in args.pins))
+        keys = sorted((key for key in set(before) | set(after) if any(fnmatch.fnmatch(key[0], pattern) for pattern in args.pins)),
+                      key=lambda key: tuple(part or "" for part in key))
         if not keys:
             faults.append(f"{after_path}: no arc of a pin {' '.join(args.pins)}")
             continue
@@ -106,8 +107,8 @@ def main():
         lines.append("")
         lines.append(f"{after_path} against {before_path}")
         lines.append(f"{'bus':12} {'related':8} {'type':22} {'change':>8}  pin and table")
-        for (bus, related, kind), (change, pin, table) in sorted(worst.items()):
-            lines.append(f"{bus:12} {related or '-':8} {kind:22} {change:8.2f}  {pin} {table}")
+        for (bus, related, kind), (change, pin, table) in sorted(worst.items(), key=lambda item: tuple(part or "" for part in item[0])):
+            lines.append(f"{bus:12} {related or '-':8} {kind or '-':22} {change:8.2f}  {pin} {table}")
         largest = max(worst.values(), key=lambda entry: abs(entry[0]))
         lines.append(f"largest change {largest[0]:.2f} on {largest[1]} {largest[2]}; "
                      f"largest pin capacitance change {capacitance[0]:.4f} on {capacitance[1]}")
