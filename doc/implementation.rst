@@ -1560,7 +1560,7 @@ Changes
      - synthesis at the grade's clock, at high effort
    * - sizing and Vt
      - none in the scripts: synthesis and the repairs pick SLVT where the clock
-       asks (18.8% of the cells, against 13.2% in the 1.0 GHz block of release 1.4)
+       asks (21.4% of the cells in release 1.6, against 13.2% in the 1.0 GHz block)
    * - clock tree
      - skew bound 15 ps against 30 ps, and each SRAM's clock gate climbed up
        the tree until it leads its input registers by 40 ps at FF
@@ -1574,7 +1574,10 @@ Changes
 
 The skew bound and the SRAM lead came from the hold cells of the first layout
 (628 against the bound of 400), and the beat gate from the port cells of the
-second (record ``grade_first_layout``). The grade's layout is built at 4
+second (record ``grade_first_layout``). The revision ties are kept through the
+placement repair and placed in the control region (Design review, V1). The
+layout of release 1.6 takes 355 hold cells, with setup +64.3 ps at SS and hold
++4.2 ps at FF at sign-off (record ``release_1_6``). The grade's layout is built at 4
 threads. A run from the floorplan on at 4 threads gave the same final DEF as
 the run that had placed at 8.
 
@@ -1586,15 +1589,15 @@ Layout pictures
    :alt: Routed layout of the 1.1 GHz grade with spares
 
 The grade's hand-off layout with its spares, wires on M2 to M7 (``make
-TOP=render_engine_1100 pictures``, record ``grade_first_layout``, layout
-``grade_beat_gate``).
+TOP=render_engine_1100 pictures``, record ``release_1_6``, the layout
+``grade_ties`` of record ``grade_first_layout``).
 
 .. image:: units_1100.png
    :width: 600
    :alt: Placement of the grade's units, macros, spares and M7 stripes
 
 Its placed cells coloured by unit (``make TOP=render_engine_1100
-unit-picture``). The units stand where the two-lane block's do, because the
+unit-picture``, record ``release_1_6``). The units stand where the two-lane block's do, because the
 floorplan, regions and macros are that block's.
 
 .. image:: congestion_1100.png

@@ -766,12 +766,12 @@ moved. ``make grade-revision-step`` (``REVISION_BIT=k``, 0 by default) makes
 the step on a copy of the hand-off netlist and prints the moved pin with its
 place. It then reads ID at gate level with the grade's testbench: the copy must
 read the new revision and fail when the old one is expected, and the hand-off
-netlist must read 0 (record ``grade_revision_step``). Note that ``u_high`` is
-placed near the top right corner of the block, about 223 um from the four
-readers by the register interface, so the new wire of a step crosses most of
-the block. The flow makes the five cells ``dont_touch`` before the placement
-repair, which otherwise merges the four tie-low cells into one and leaves
-every bit on one net.
+netlist must read 0 (record ``grade_revision_step``). The flow makes the five
+cells ``dont_touch`` before the placement repair, which otherwise merges the
+four tie-low cells into one and leaves every bit on one net, and the floorplan
+keeps them in the control region beside the register interface, so that the
+new wire of a step is short: bit 0's reader stands 21.0 um from ``u_high`` in the
+layout of release 1.6.
 
 Checks of the views
 -------------------
@@ -1121,3 +1121,127 @@ Pin table of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. include:: pins_l3.rst
+
+1.1 GHz speed grade
+-------------------
+
+The speed grade ``render_engine_1100`` is the two-lane block laid out again
+for a 0.909 ns core clock. Its module and every view's cell keep the name
+``render_engine``, and its outline, pins, pin order and layers, LEF
+obstructions with the open M7 stripes, and M9 supply straps are the two-lane
+block's of release 1.5: ``make TOP=render_engine_1100 check-boundary``
+compares its abstract and DEF with release 1.5's and finds no difference
+(record ``release_1_6``). To take the grade in place of the 1.0 GHz block you
+change the following, and nothing in your netlist or floorplan:
+
+- Views: take the files of ``build/spares_1100/views``, built by ``make
+  TOP=render_engine_1100 views``. They are named ``render_engine_1100.*``
+  (``render_engine_1100.lef``, ``render_engine_1100_SS.lib`` and so on) and
+  describe the cell ``render_engine``, so load them in place of the two-lane
+  block's, never beside them.
+- Clock: ``clk`` at 0.909 ns at SS, with the same uncertainty, and ``hclk``
+  at 4.0 ns as before. The port budgets stay in nanoseconds, so the
+  rasterizer and the comparator keep theirs, and each port path of the block
+  ends or starts at a register with no logic between. The grade's constraints
+  count ``rst_n``'s paths from the port edge (Specification, 1.1 GHz speed
+  grade).
+- Software: ID reads 0x0001_1602, with speed grade 1 in bits 19:16.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+Measured as for the two-lane block, on the grade's hand-off layout (record
+``release_1_6``, ``make TOP=render_engine_1100 integration-tables``):
+
+.. include:: layout_figures_1100.rst
+   :start-after: .. part clocks
+   :end-before: .. end clocks
+
+The mean arrival on ``clk`` is 241 ps at SS and 153 ps at FF, within 5 ps
+of the two-lane block's 245 and 149 ps, and on ``hclk`` 64 and 40 ps. The
+earliest arrivals are at the eight SRAM macros, whose clock gates climb the
+tree until they lead their input registers by 40 ps at FF, and at the tile
+input's beat registers, clocked about 25 ps ahead of the tree (Implementation
+document, 1.1 GHz speed grade). Balance your tree as for the two-lane block:
+the edge must reach the grade's ``clk`` pin about 241 ps at SS and 153 ps at
+FF before the rasterizer's and the comparator's registers, and its ``hclk`` pin
+about 64 and 40 ps before the AHB-Lite master's. Sign-off's mean arrival, from
+the input of each clock port's driver in the constraints, is 256 ps on ``clk``
+and 99 ps on ``hclk`` at SS (record ``release_1_6``).
+
+Power, energy and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade draws 27.29 mW at TT over the steady window of the sustained
+workload, run with ``clk`` at 0.909 ns and ``hclk`` at 4.0 ns, with each
+256x128 macro counted at 1.65 mW and each 256x32 at 0.55 mW, their specified
+power taken to 1.1 GHz. Over the tile period of 10,871 cycles at 0.909 ns that
+is 269.6 nJ a tile, against 257.6 nJ for the 1.0 GHz block and a bound of
+283.3 nJ. The macros take 11.00 mW of it, the clock tree 6.08 mW, registers
+7.35 mW, logic 2.85 mW and leakage 0.23 mW (record ``release_1_6``). The worst
+rail's static IR drop in the block is 0.85% (5.93 mV), against 0.75% for the
+1.0 GHz block, on the same assumed bump map; the block's share of the 3% limit
+stays 1.5%.
+
+Boundary arcs
+~~~~~~~~~~~~~
+
+The grade's Liberty views against the two-lane block's of release 1.5 at the
+specified port loads, from the tables of the Integration notes' generated
+figures (``doc/layout_figures_1100.rst`` against ``doc/layout_figures.rst``,
+record ``release_1_6``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - SS, 1.0 GHz block
+     - SS, grade
+     - FF, 1.0 GHz block
+     - FF, grade
+   * - ``image_out_data`` clock to output, latest
+     - 604.2 ps
+     - 468.9 ps
+     - 354.7 ps
+     - 273.9 ps
+   * - ``image_out_data`` clock to output, earliest
+     - 342.3 ps
+     - 315.5 ps
+     - 202.2 ps
+     - 192.8 ps
+   * - ``tile_in_data`` setup
+     - -43.3 ps
+     - +11.0 ps
+     - -44.5 ps
+     - -29.4 ps
+   * - ``tile_in_data`` hold
+     - 197.8 ps
+     - 197.5 ps
+     - 122.6 ps
+     - 130.6 ps
+   * - ``ahb_rdata`` clock to output, latest
+     - 250.8 ps
+     - 231.5 ps
+     - 131.2 ps
+     - 125.0 ps
+   * - ``ahb_addr`` setup
+     - 498.3 ps
+     - 538.0 ps
+     - 270.1 ps
+     - 282.4 ps
+
+The output register takes 135 ps off ``image_out_data``'s latest
+clock-to-output at SS. The tile input's setup grows by 54 ps at SS, because its
+beat registers are clocked ahead of the tree to spare hold cells; with the
+400 ps budget the path still has room (sign-off's port paths met with the rest).
+The bus address's setup grows by 40 ps, well inside the 1.8 ns budget. ``make
+TOP=render_engine_1100 grade-arcs`` compares every arc of every port group at
+SS, TT and FF and writes ``render_engine_1100_arcs_*.txt`` beside the views:
+the largest moves of any table value are at the tables' largest loads and
+slews, where the grade's stronger output cells are up to 314 ps faster.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+The grade's revision bits are set on its own tie cells, as described under ID
+register above.

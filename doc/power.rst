@@ -145,6 +145,48 @@ release 1.4's 23.6926 mW (record ``release_1_5``). The spares that stay tied
 leak as before, less the share of the 14 and 16 rewired cells, which now
 switch as logic.
 
+The 1.1 GHz grade is measured with its bench's ``clk`` at 0.909 ns and
+``hclk`` at its own 4.0 ns, which the power run's log prints (``clk 0.909 ns,
+hclk 4.000 ns``), and with the macros at 1.65 and 0.55 mW, their specified
+power taken to 1.1 GHz (Design review, G1). Over the steady window it draws
+27.29 mW, so a tile of 10,871 cycles at 0.909 ns takes 269.6 nJ, 1.05 times the
+1.0 GHz block's 257.6 nJ and within the bound of 283.3 nJ (record
+``release_1_6``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - 1.0 GHz block (mW)
+     - grade (mW)
+     - grade, nJ a tile
+   * - macros
+     - 10.00
+     - 11.00
+     - 108.7
+   * - clock tree
+     - 4.79
+     - 6.08
+     - 60.1
+   * - registers
+     - 6.44
+     - 7.35
+     - 72.6
+   * - logic
+     - 2.46
+     - 2.85
+     - 28.2
+   * - total, leakage included
+     - 23.69
+     - 27.29
+     - 269.6
+
+The logic, tree and registers take 160.9 nJ a tile against 148.8 nJ in the
+1.0 GHz block and a share of 174.6 nJ. Their energy a tile grows by 8%: the
+grade has 1,072 more placed cells, 21.4% of them SLVT against 13.2%, and a tree
+with more buffers for its 15 ps skew bound and climbed SRAM gates. Leakage is
+0.23 mW against 0.16 mW.
+
 The two-lane block's tables of release 1.4 set the spare ECO's layout beside
 release 1.3's, both over the steady window (``make power-table
 POWER_RUNS="release_1_3=FOLDER release_1_4=FOLDER"

@@ -5,6 +5,139 @@ Each release of the render engine is one commit, rebuilt from a clean
 checkout by ``make signoff`` and ``make views`` with an empty build folder and
 an empty ``HOME``. The newest comes first.
 
+Release 1.6
+-----------
+
+Release 1.6 is commit ``38f9a1b``. It adds the 1.1 GHz speed grade of the
+two-lane block, ``render_engine_1100``, for the processor member with 32
+engines on a 1.76 Gpixel/s stream, as a drop-in replacement: its module keeps
+the name ``render_engine``, and its outline, pins, pin order, pin layers, LEF
+obstructions and M9 straps are release 1.5's. Its ID reads 0x0001_1602, with
+speed grade 1 in bits 19:16 (Interface document, ID register). The hand-off
+database is ``build/spares_1100/final.*`` and the views are in
+``build/spares_1100/views``. Releases 1.3 to 1.5 are rebuilt from the same
+checkout, their DEFs byte-equal, and ``render_engine_id`` and
+``render_engine_l3_id`` signed off as before.
+
+Changes
+~~~~~~~
+
+- The grade's RTL is release 1.5's ID copy with ``eco/rtl_1100.patch``
+  (``make TOP=render_engine_1100 grade-sources``): ``image_out_data`` from an
+  output register, the revision bits from tie cells in a kept wrapper
+  (``eco/metal_revision.sv``), and the speed grade field. No stage is added
+  inside a lane, so ``G`` stays 126 and the tile period 10,871 cycles.
+- The grade's bench is release 1.5's with ``eco/tb_render_engine_1100.patch``:
+  ``clk`` at 0.909 ns, ``hclk`` at 4.0 ns, every ID field, the expected
+  revision from ``+id_revision``, and the run ``ready_stop_window``.
+- Constraints in ``constraints/render_engine_1100``: ``clk`` at 909 ps, and
+  ``rst_n`` counted from the port edge at both ends in both modes.
+- The grade's flow (``make TOP=render_engine_1100``, 4 threads): synthesis at
+  high effort at the grade's clock, the pins of release 1.5's DEF
+  (``flow/render_engine_1100_pins.tcl``, generated), a 15 ps skew bound, each
+  SRAM's clock gate 40 ps ahead at FF, the tile input's beat gate ahead, the
+  revision ties kept and placed by the register interface, and spares by the
+  rules of release 1.4.
+- Sign-off configuration ``render_engine_1100`` with the locked limits, the
+  energy goal at 0.909 ns a cycle, setup +20 ps and hold +4 ps goals, and three
+  faults in the grade's changes.
+- New project checks: ``make grade-paths`` (the path table), ``make
+  check-grade-output-stage``, ``make check-bench-1100``, ``make
+  grade-revision-step`` (a revision step on a copy of the hand-off netlist,
+  read back at gate level), ``make grade-arcs`` and ``make check-boundary``
+  against release 1.5's views.
+- Shared scripts: the level's module name comes from ``MODULE``, the SRAM gate
+  and early gate moves in ``flow/cts.tcl``, the revision ties in
+  ``flow/place.tcl`` and ``flow/floorplan.tcl``, and each mode's view from the
+  level's constraints folder. None of them changes a 1.0 GHz layout, as the
+  byte-equal DEFs show.
+- The ID budget of release 1.5 counts the four revision AO22s and equivalent
+  gate forms (records ``id_budget_1_5``, ``id_budget_forms``).
+
+Views
+~~~~~
+
+``make TOP=render_engine_1100 views`` writes the grade's views into
+``build/spares_1100/views``, named ``render_engine_1100.*`` and describing the
+cell ``render_engine``. Its abstract and DEF boundary equal release 1.5's
+two-lane block's (``make TOP=render_engine_1100 check-boundary``), and ``make
+TOP=render_engine_1100 grade-arcs`` compares its Liberty arcs with that
+block's by port group. ``image_out_data``'s latest clock-to-output falls by
+135 ps at SS, the tile input's setup grows by 54 ps and the bus address's by
+40 ps (Integration notes, 1.1 GHz speed grade). The 1.0 GHz blocks' views are
+release 1.5's.
+
+Sign-off run
+~~~~~~~~~~~~
+
+The run of record ``release_1_6`` built commit ``64a0960`` from a clean
+checkout beside the locked limits, with an empty build folder and an empty
+``HOME``, and ended with ``SIGNOFF PASS`` for all three configurations. Three
+scripts of the grade's views failed there and were mended in the commits up to
+``38f9a1b``, which touch no layout or sign-off input. The grade's views and
+self-test were run again at ``aeede35``, and its boundary check and arc
+comparison at ``38f9a1b``, in the same clone and build folder (record
+``release_1_6``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - specification or goal
+     - ``render_engine_1100``
+     - ``render_engine_id`` and ``render_engine_l3_id``
+   * - setup slack at SS, TT and FF
+     - at least +20 ps at SS at 0.909 ns (grade)
+     - +64.3, +179.0 and +220.5 ps
+     - as release 1.5
+   * - hold slack at SS, TT and FF
+     - at least +4 ps
+     - +11.7, +7.6 and +4.2 ps
+     - as release 1.5
+   * - hold cells
+     - at most 400
+     - 355
+     - 380 and 318
+   * - power and energy per tile at TT
+     - at most 283.3 nJ a tile (grade)
+     - 27.29 mW, 269.6 nJ
+     - 23.69 and 30.84 mW
+   * - tile period
+     - at most 11,520 cycles
+     - 10,871
+     - 10,871 and 8,697
+   * - SLVT share, utilization
+     - at most 32%
+     - 21.4%, 58.4%
+     - 13.2% and 13.6%
+   * - static IR drop, DRC, LVS, router
+     - at most 3%; clean
+     - 0.85%, 0, clean, 0
+     - 0.75% and 0.70%, clean
+   * - coverage, mutants
+     - 90%; 85% and 70%
+     - 98.9% and 99.2%; 28 of 30 and 17 of 20
+     - as release 1.5
+   * - faults planted, caught
+     - each caught
+     - 3 of 3
+     - 3 of 3 each
+
+Open items
+~~~~~~~~~~
+
+- The grade's hold cells vary by tens from one tree to the next; the layout of
+  record takes 355 of 400.
+- The grade's hold at FF is +4.2 ps, on the same flow-to-sign-off extraction
+  gap as the 1.0 GHz blocks.
+- A fault in the output register's select of a taken beat passes the block's
+  bench, because the skid buffer never holds two beats there; the output
+  stage's own test catches it.
+- The grade's revision step is simulated at gate level with zero delay on a
+  netlist copy, not routed or timed.
+- The 1.0 GHz blocks' constraints still start ``rst_n`` at the mean clock
+  arrival; only the grade's count it from the port edge.
+
 Release 1.5
 -----------
 

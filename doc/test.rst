@@ -426,3 +426,23 @@ On the work tree's build of the ID layouts both checks passed at both levels
 pins as planned and no other spare wired, 1,602 and 2,118 inputs still tied,
 and 53 and 60 pins rewired on 40 and 44 nets, every one as planned.
 
+
+1.1 GHz speed grade
+-------------------
+
+The grade has the two-lane block's scan architecture: 15,391 scan flops in
+eight chains stitched by clock leaf after its tree, chains 0 to 5 of 2,160
+flops, chain 6 of 2,159 on ``clk`` and chain 7 of 272 on ``hclk``, with the
+five reset synchronizer flops left out. Its 325 clock gates take ``test_mode``
+as their test enable, and shift mode keeps its 10 ns clocks. The scan shift
+through every chain and the reset from unknown state passed on the grade's
+hand-off netlist (``make TOP=render_engine_1100 scan-sim reset-sim``, in its
+``make signoff``, record ``release_1_6``).
+
+The grade's metal revision step is checked at gate level by ``make
+grade-revision-step``: one reader pin of revision bit 0 is moved from its
+tie-low net to the wrapper's tie-high net on a copy of the hand-off netlist,
+and the grade's bench reads ID on both netlists with the run ``registers``.
+The unchanged netlist must read 0x0001_1602, the copy 0x0001_1612, and the
+copy must fail when revision 0 is expected, which it does only on the
+revision field (record ``grade_revision_step``).
