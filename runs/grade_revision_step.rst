@@ -117,3 +117,46 @@ stepped by the script but not simulated. The rebuilt layout serves this step
 alone: its flow figures are in the table of runs, and sign-off was not run on
 it. The released levels were not rebuilt after the placement change, which
 matches no cell there (a probe showed the empty selection to be silent).
+
+Hand-off netlist of release 1.6
+-------------------------------
+
+The layout of release 1.6 (record ``release_1_6``) also keeps the five ties in
+the control region beside the register interface. Its netlist
+``build/spares_1100/final.v`` has SHA-256
+``591ddcde08535a7c883f336b2fad4ceafdc0076a5a2f8b583b12ff7804286f06``, and the same file of the work tree's layout
+``grade_ties``, byte-equal, was stepped by the same target
+(``REVISION_NETLIST`` pointing at it)::
+
+    u_metal_revision/u_low_0 at (101.736, 16.740) um, u_metal_revision/u_high at (87.426, 11.610) um
+    _055524_/A at (101.682, 18.360) um, 21.0 um from u_metal_revision/u_high
+    moved _055524_/A (INVx1_ASAP7_75t_L) from _019715_ to \u_metal_revision/_01_
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - expected revision
+     - ID read
+     - result
+     - time
+   * - hand-off, unchanged
+     - 0
+     - 0x0001_1602
+     - pass
+     - 609 s
+   * - stepped copy
+     - 1
+     - 0x0001_1612
+     - pass
+     - 585 s
+   * - stepped copy
+     - 0
+     - 0x0001_1612
+     - fails as required, on the revision field alone (5 errors)
+     - 533 s
+
+The new wire of the step is now about 21 um, where the layout without the
+region had 223 um. The release run made the same step on its own build of the same netlist:
+the hand-off passed in 492 s, the stepped copy in 364 s, and the copy with
+revision 0 expected failed as it must in 269 s (``revision rc 0``).

@@ -553,3 +553,15 @@ is in this folder, named in the first column.
      - one edge, then none
      - 0 (router)
      - 58%
+   * - ``release_1_6``
+     - ``64a0960`` (views scripts to ``38f9a1b``), ``render_engine_1100``
+     - whole sign-off from a clean checkout, ``SIGNOFF PASS`` with the
+       project's checks; setup +64.3 at SS, hold +4.2 at FF, 269.6 nJ a tile;
+       355 hold cells
+     - 53,651
+     - 0
+     - 0
+     - +4.2
+     - 
+     - 0, clean, 0
+     - 58.4%
