@@ -16,6 +16,24 @@ render_engine,setup_slack_ns,0.056127
 render_engine,synth_cells,47775
 render_engine,timed_endpoints,63900
 render_engine,wire_length_um,394538
+render_engine_1100,bench_steady_from_ns,69118
+render_engine_1100,bench_steady_to_ns,118523
+render_engine_1100,bench_tile_cycles,10871
+render_engine_1100,cell_area_um2,10150.7
+render_engine_1100,core_area_um2,33293.6
+render_engine_1100,die_area_um2,35693.6
+render_engine_1100,die_aspect_ratio,1.02841
+render_engine_1100,energy_per_tile_nj,269.626
+render_engine_1100,excepted_endpoints,972
+render_engine_1100,exceptions,16
+render_engine_1100,hold_slack_ns,0.004208
+render_engine_1100,max_delays_ns,0.909
+render_engine_1100,period_ns,0.909
+render_engine_1100,power_mw,27.2853
+render_engine_1100,setup_slack_ns,0.064279
+render_engine_1100,synth_cells,48359
+render_engine_1100,timed_endpoints,64158
+render_engine_1100,wire_length_um,416071
 render_engine_id,bench_steady_from_ns,70425
 render_engine_id,bench_steady_to_ns,124776
 render_engine_id,bench_tile_cycles,10871
