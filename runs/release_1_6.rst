@@ -214,3 +214,14 @@ The goals of the grade's configuration passed: setup at SS at least +20 ps,
 hold at least +4 ps, energy per tile at most 283.3 nJ, the tile period, the
 aspect ratio and the die area. ``--record`` added the grade's figures to
 ``runs/signoff.csv`` and renewed the others'.
+
+Test command
+------------
+
+The test command (``.ci/run``) passed on commit ``861dc33``, which has every
+input of the test command that the release commit has, in a clean clone with
+an empty ``HOME``: 27 steps of 27 in 874 s, while the release run finished
+beside it. The grade's streams (its patches, output stage test and
+four-state bench, and its flow through global placement with the floorplan
+check and the early sign-off) ran side by side with the others'. An earlier
+run, on ``2711542``, passed 27 of 27 in 1,168 s beside a sign-off.
