@@ -43,3 +43,6 @@ TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --
 
 # Synthesis that writes its choices, or follows those of an earlier build (SYNTH_LIKE), into folder $(1)
 SYNTH_LIKE_RUN = gatesyn --run-record $(1)/run.json tools/synth_like.tcl
+
+# Router commands that the flow scripts call, an input of every stage that calls them
+HOLD_REPAIR := tools/hold_repair.tcl
