@@ -158,7 +158,7 @@ $(FLOW_DIR)/place.odb: $(SUM_DIR)/place.sum
 	$(call run_stage,place)
 
 cts: $(FLOW_DIR)/cts.odb
-$(SUM_DIR)/cts.sum: flow/setup.tcl flow/cts.tcl flow/level_$(TOP).tcl $(SDC) $(FLOW_DIR)/place.def FORCE
+$(SUM_DIR)/cts.sum: flow/setup.tcl flow/cts.tcl $(HOLD_REPAIR) flow/level_$(TOP).tcl $(SDC) $(FLOW_DIR)/place.def FORCE
 	$(sum_inputs)
 $(FLOW_DIR)/cts.odb: export CORNERS = slow fast
 $(FLOW_DIR)/cts.odb: $(SUM_DIR)/cts.sum
@@ -172,7 +172,7 @@ $(FLOW_DIR)/stitch.odb: $(SUM_DIR)/stitch.sum
 	$(call run_stage,stitch)
 
 grt: $(FLOW_DIR)/grt.odb
-$(SUM_DIR)/grt.sum: flow/setup.tcl flow/checks.tcl flow/grt.tcl flow/level_$(TOP).tcl $(SDC) $(FLOW_DIR)/stitch.def FORCE
+$(SUM_DIR)/grt.sum: flow/setup.tcl flow/checks.tcl flow/grt.tcl $(HOLD_REPAIR) flow/level_$(TOP).tcl $(SDC) $(FLOW_DIR)/stitch.def FORCE
 	$(sum_inputs)
 $(FLOW_DIR)/grt.odb: export CORNERS = slow fast
 $(FLOW_DIR)/grt.odb: $(SUM_DIR)/grt.sum
@@ -186,7 +186,7 @@ $(FLOW_DIR)/route.odb: $(SUM_DIR)/route.sum
 	$(call run_stage,route)
 
 eco: $(FLOW_DIR)/eco.odb
-$(SUM_DIR)/eco.sum: flow/setup.tcl flow/checks.tcl flow/eco.tcl flow/reset_gate.tcl flow/level_$(TOP).tcl $(SDC) $(FLOW_DIR)/route.def FORCE
+$(SUM_DIR)/eco.sum: flow/setup.tcl flow/checks.tcl flow/eco.tcl $(HOLD_REPAIR) flow/reset_gate.tcl flow/level_$(TOP).tcl $(SDC) $(FLOW_DIR)/route.def FORCE
 	$(sum_inputs)
 $(FLOW_DIR)/eco.odb: export CORNERS = slow fast
 $(FLOW_DIR)/eco.odb: export ECO_STAGE = eco
@@ -197,7 +197,7 @@ $(FLOW_DIR)/eco.odb: $(SUM_DIR)/eco.sum
 
 # The last hold repairs, one corner a session as sign-off times them
 hold_fast: $(FLOW_DIR)/hold_fast.odb
-$(SUM_DIR)/hold_fast.sum: flow/setup.tcl flow/checks.tcl flow/eco.tcl flow/level_$(TOP).tcl $(SDC) $(FLOW_DIR)/eco.def FORCE
+$(SUM_DIR)/hold_fast.sum: flow/setup.tcl flow/checks.tcl flow/eco.tcl $(HOLD_REPAIR) flow/level_$(TOP).tcl $(SDC) $(FLOW_DIR)/eco.def FORCE
 	$(sum_inputs)
 $(FLOW_DIR)/hold_fast.odb: export CORNERS = fast
 $(FLOW_DIR)/hold_fast.odb: export ECO_STAGE = hold_fast
@@ -207,7 +207,7 @@ $(FLOW_DIR)/hold_fast.odb: $(SUM_DIR)/hold_fast.sum
 	$(call run_stage,hold_fast,eco)
 
 hold_slow: $(FLOW_DIR)/hold_slow.odb
-$(SUM_DIR)/hold_slow.sum: flow/setup.tcl flow/checks.tcl flow/eco.tcl flow/level_$(TOP).tcl $(SDC) $(FLOW_DIR)/hold_fast.def FORCE
+$(SUM_DIR)/hold_slow.sum: flow/setup.tcl flow/checks.tcl flow/eco.tcl $(HOLD_REPAIR) flow/level_$(TOP).tcl $(SDC) $(FLOW_DIR)/hold_fast.def FORCE
 	$(sum_inputs)
 $(FLOW_DIR)/hold_slow.odb: export CORNERS = slow
 $(FLOW_DIR)/hold_slow.odb: export ECO_STAGE = hold_slow

@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/checks.tcl
+source tools/hold_repair.tcl
 load_stage place
 
 # Estimate clock wires on M5, where the trunks will run
@@ -108,7 +109,7 @@ read_sdc $::env(SDC)
 # Padding is left to the routed stages, where the wires are known.
 estimate_parasitics -placement
 repair_timing -setup
-repair_hold -hold_margin 0 -hold_missed_only
+repair_hold_missed 0
 detailed_placement
 check_placement -verbose
 

@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/checks.tcl
+source tools/hold_repair.tcl
 set stage $::env(ECO_STAGE)
 load_stage $::env(ECO_FROM) 1
 set block [ord::get_db_block]
@@ -59,7 +60,7 @@ if {"hold" in $::env(ECO_REPAIR)} {
     foreach {pins extra} $hold_extra_uncertainty {
         set_clock_uncertainty -hold [expr {8 + $extra}] [get_pins -hierarchical $pins]
     }
-    repair_hold -hold_margin $hold_margin -hold_missed_only
+    repair_hold_missed $hold_margin
     read_sdc $::env(SDC)
 }
 

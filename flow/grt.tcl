@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/checks.tcl
+source tools/hold_repair.tcl
 load_stage stitch 1
 
 # Route on M2 to M7 around the reserved M7 stripes
@@ -28,7 +29,7 @@ if {$reset_path_margin > 0} {
     set_max_delay [expr {1000 - $reset_path_margin}] -ignore_clock_latency -from [get_ports rst_n]
 }
 repair_timing -setup -setup_margin $setup_margin
-repair_hold -hold_margin 3 -hold_missed_only
+repair_hold_missed 3
 if {$reset_path_margin > 0} {
     read_sdc $::env(SDC)
 }
