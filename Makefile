@@ -41,8 +41,21 @@ LEVEL_FLOORPLAN_INPUTS := flow/render_engine_1100_pins.tcl
 SYNTH_EFFORT := high
 # The grade's layouts were judged at 4 threads, and a run repeats exactly only at its thread count
 THREADS := 4
+else ifeq ($(TOP),render_engine_compact)
+MODULE := render_engine_compact
+LANES := 2
+TOP_PARAMETERS :=
+DESIGN := designs/render_engine_compact.json
+FLOW_DIR := build/flow_compact
+HOLD_BUFFER_MAX ?= 400
+DOC_SUFFIX := _compact
+SDC := constraints/render_engine_compact/func.sdc
+LEVEL_FLOORPLAN_INPUTS := flow/render_engine_compact_pins.tcl
+SYNTH_EFFORT := medium
+# The compact layouts are judged at 4 threads, two or three side by side
+THREADS := 4
 else
-$(error TOP is $(TOP), and the levels are render_engine, render_engine_l3 and render_engine_1100)
+$(error TOP is $(TOP), and the levels are render_engine, render_engine_l3, render_engine_1100 and render_engine_compact)
 endif
 LEVELS := render_engine render_engine_l3
 THREADS ?= 8
@@ -81,7 +94,8 @@ MACRO_LIBS := $(MACROS:%=$(MACRO_LIB_DIR)/%.lib)
 
 # Design sources, from the design description
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
-NETLIST := $(SYNTH_DIR)/synth.v
+# A trial layout may take another level's netlist (TRIAL_NETLIST), which it never synthesizes
+NETLIST := $(or $(TRIAL_NETLIST),$(SYNTH_DIR)/synth.v)
 
 export TOP MODULE TOP_PARAMETERS LANES THREADS SYNTH_EFFORT FLOW_DIR SYNTH_DIR PLATFORM_DIR SLOW_LIBS FAST_LIBS TYPICAL_LIBS
 export SLOW_DRIVER_LIB FAST_DRIVER_LIB TYPICAL_DRIVER_LIB
@@ -115,11 +129,13 @@ $(MACRO_LIB_DIR)/%.lib: $(KIT_LIB)/%.lib flow/strip_power.py
 synth: $(NETLIST)
 $(SUM_DIR)/synth.sum: $(RTL_FILES) $(SDC) tools/synth.tcl $(MACRO_LIBS) FORCE
 	$(sum_inputs)
+ifeq ($(TRIAL_NETLIST),)
 $(NETLIST): $(SUM_DIR)/synth.sum
 	@mkdir -p $(LOG_DIR) $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	$(SYNTH_RUN) > $(LOG_DIR)/synth.log 2>&1 || { tail -20 $(LOG_DIR)/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack)" $(LOG_DIR)/synth.log
+endif
 
 # Layout stages, each from the database of the one before
 # A stage fails on any constraint that names an object the design lacks, or selects nothing.
@@ -241,6 +257,8 @@ SPARE_LEFS := $(CELL_LEFS) $(MACRO_LEFS)
 ID_DIR := $(subst flow,id,$(FLOW_DIR))
 ifeq ($(TOP),render_engine_1100)
 HANDOFF ?= grade
+else ifeq ($(TOP),render_engine_compact)
+HANDOFF ?= compact
 else
 HANDOFF ?= id
 endif
@@ -249,6 +267,11 @@ LAYOUT_DIR := $(SPARE_DIR)
 SIGNOFF_CONFIG := $(TOP)
 else ifneq ($(filter grade,$(HANDOFF))$(filter render_engine_1100,$(TOP)),)
 $(error the 1.1 GHz grade's hand-off layout is HANDOFF=grade, of TOP=render_engine_1100 alone)
+else ifeq ($(HANDOFF)$(TOP),compactrender_engine_compact)
+LAYOUT_DIR := $(SPARE_DIR)
+SIGNOFF_CONFIG := $(TOP)
+else ifneq ($(filter compact,$(HANDOFF))$(filter render_engine_compact,$(TOP)),)
+$(error the compact block's hand-off layout is HANDOFF=compact, of TOP=render_engine_compact alone)
 else ifeq ($(HANDOFF),id)
 LAYOUT_DIR := $(ID_DIR)
 SIGNOFF_CONFIG := $(TOP)_id
@@ -334,6 +357,7 @@ $(ID_DIR)/paths_%.txt: flow/id_paths.tcl flow/setup.tcl flow/id_register.toml $(
 # ID build folder, is the reference of the equivalence checks and never a layout's netlist.
 include eco/eco.mk
 include eco/grade.mk
+include eco/compact.mk
 ID_DESIGN := designs/$(TOP)_id.json
 ID_RTL_FILES = $(if $(wildcard $(ID_DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ID_DESIGN)"))["files"]))'))
 ID_NETLIST := $(ID_DIR)/synth/synth.v
@@ -616,6 +640,7 @@ ci-floorplan: ci-results
 	python3 -m pytest -q tests/floorplan
 
 include flow/views.mk
+include flow/compact.mk
 
 # Equivalence of the hand-off netlist, written from the final DEF as sign-off reads it, with the RTL
 # The ID layout is proved against the patched RTL, with the stages of the patched RTL's build as hints.

@@ -49,8 +49,10 @@ if {$macro_count != [llength $macros]} {
 
 # Stop if the netlist no longer fits the outline
 # Above 55% at the start, the clock tree, repairs and port buffers, about 7 points in the runs so
-# far, would take the routed block past the 61% that routed clean.
-set max_utilization 0.55
+# far, would take the routed block past the 61% that routed clean. A level may set its own ceiling.
+if {![info exists max_utilization]} {
+    set max_utilization 0.55
+}
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -108,9 +110,16 @@ foreach inst [$block getInsts] {
 # Keep the sequencer and the register interface at the centre of the south edge, by the AHB-Lite pins
 # A level with a metal revision wrapper keeps its tie cells there too, beside the ID read that they
 # feed, so that a revision step is a short route.
-set control_width 40.0
-set control_height 14.04
-set control_x0 [expr {$margin_x + ($core_width - $control_width) / 2}]
+# A level whose middle channel is off the core's centre sets the region's centre and size.
+if {![info exists control_width]} {
+    set control_width 40.0
+    set control_height 14.04
+}
+if {[info exists control_centre_x]} {
+    set control_x0 [expr {$control_centre_x - $control_width / 2}]
+} else {
+    set control_x0 [expr {$margin_x + ($core_width - $control_width) / 2}]
+}
 set control_y0 [expr {$margin_y + $halo}]
 set control_region [odb::dbRegion_create $block south_control]
 $control_region setRegionType INCLUSIVE

@@ -1,0 +1,25 @@
+# Release 1.7: the compact block's trial layout and its pins
+
+# Trial of the compact outline: the two-lane block's synthesized netlist placed and globally routed
+# in the compact core with the compact block's macro places, pins and constraints, in a build folder
+# of its own. Its congestion map, overflow and worst paths set the channel widths.
+COMPACT_TRIAL_DIR ?= build/flow_compact_trial
+.PHONY: compact-trial compact-pins
+compact-trial:
+	$(MAKE) --no-print-directory TOP=render_engine synth
+	$(MAKE) --no-print-directory TOP=render_engine_compact MODULE=render_engine TRIAL_NETLIST=build/flow/synth/synth.v \
+	    FLOW_DIR=$(COMPACT_TRIAL_DIR) grt $(COMPACT_TRIAL_DIR)/grt_congestion.png $(COMPACT_TRIAL_DIR)/grt.png
+
+$(COMPACT_TRIAL_DIR)/grt.png: $(COMPACT_TRIAL_DIR)/grt.def flow/image.tcl
+	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_SMALL=$(COMPACT_TRIAL_DIR)/grt_small.png IMAGE_LAYERS="M2 M3 M4 M5 M6 M7" \
+	    $(IMAGE_RUN) flow/image.tcl
+
+# Pins of the compact block from release 1.5's two-lane DEF: west and east pins at their y, the south
+# group moved whole onto the middle channel's centre (the gap between the kernel banks at 53.760 um
+# and the corner turns at 94.760 um)
+COMPACT_PINS_DEF ?= build/id/final.def
+COMPACT_SOUTH_CENTRE ?= 74.26
+compact-pins:
+	python3 scripts/pins_from_def.py --def $(COMPACT_PINS_DEF) \
+	    --name "the compact block, from the two-lane block of release 1.5 (the ID register's layout)" \
+	    --die-width 159.732 --south-centre $(COMPACT_SOUTH_CENTRE) --out flow/render_engine_compact_pins.tcl
