@@ -7,6 +7,7 @@ include tests/bench.mk
 include tests/eco.mk
 include tests/grade.mk
 include tests/grade_revision.mk
+include tests/compact.mk
 
 .PHONY: check check-steps check-model check-unit check-four-state check-function
 
@@ -20,8 +21,13 @@ LAYOUT_STEPS := ci-flow ci-equiv ci-floorplan ci-early
 GRADE := render_engine_1100
 GRADE_FUNCTION_STEPS := check-grade-patches check-grade-output-stage check-bench-1100
 GRADE_LAYOUT_STEPS := ci-flow ci-floorplan ci-early
+# The compact block: its patches, its bench in the four-state simulator, and its flow through global
+# placement with the floorplan check and the early sign-off
+COMPACT := render_engine_compact
+COMPACT_FUNCTION_STEPS := check-compact-patches check-bench-compact
+COMPACT_LAYOUT_STEPS := ci-flow ci-floorplan ci-early
 CHECK_DIR := build/check
-CHECK_STREAMS := common $(foreach level,$(LEVELS) $(GRADE),$(level)-function $(level)-layout)
+CHECK_STREAMS := common $(foreach level,$(LEVELS) $(GRADE) $(COMPACT),$(level)-function $(level)-layout)
 
 # Run the common steps and each level's function and layout steps side by side, count passes and
 # failures, and fail if any step failed
@@ -30,6 +36,7 @@ check:
 	@$(MAKE) --no-print-directory macro-libs
 	@$(MAKE) --no-print-directory eco-sources
 	@$(MAKE) --no-print-directory TOP=$(GRADE) grade-sources
+	@$(MAKE) --no-print-directory TOP=$(COMPACT) compact-sources
 	@( $(MAKE) --no-print-directory check-steps STEPS="$(COMMON_STEPS)" CHECK_NAME=common 2>&1 | sed -u 's/^/[common] /' ) & \
 	for level in $(LEVELS); do \
 	    ( $(MAKE) --no-print-directory check-steps TOP=$$level STEPS="$(FUNCTION_STEPS)" CHECK_NAME=$$level-function 2>&1 \
@@ -41,6 +48,10 @@ check:
 	    | sed -u "s/^/[$(GRADE) function] /" ) & \
 	( $(MAKE) --no-print-directory check-steps TOP=$(GRADE) STEPS="$(GRADE_LAYOUT_STEPS)" CHECK_NAME=$(GRADE)-layout 2>&1 \
 	    | sed -u "s/^/[$(GRADE) layout] /" ) & \
+	( $(MAKE) --no-print-directory check-steps TOP=$(COMPACT) STEPS="$(COMPACT_FUNCTION_STEPS)" CHECK_NAME=$(COMPACT)-function 2>&1 \
+	    | sed -u "s/^/[$(COMPACT) function] /" ) & \
+	( $(MAKE) --no-print-directory check-steps TOP=$(COMPACT) STEPS="$(COMPACT_LAYOUT_STEPS)" CHECK_NAME=$(COMPACT)-layout 2>&1 \
+	    | sed -u "s/^/[$(COMPACT) layout] /" ) & \
 	wait
 	@passed=0; failed=0; \
 	for name in $(CHECK_STREAMS); do \

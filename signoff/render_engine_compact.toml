@@ -1,0 +1,173 @@
+include = "signoff/render_engine_compact.limits.toml"
+design = "designs/render_engine_compact.json"
+
+# Power over the steady window of the sustained workload at TT: the two-lane block's budget
+[[goal]]
+figure = "power_mw"
+max = 23.72
+
+# Setup at SS in the functional mode: the margin that the two-lane block gives the processor's flat timing
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.040
+
+# Hold at SS, TT and FF in both modes, with room for the processor's flat timing
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.004
+
+# Static IR drop on each rail: the block's 1.5% share of the processor's limit (Integration notes)
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
+
+# The compact block's own synthesis, and its layout with the spares laid in by the rules of release 1.4
+[files]
+synth = "build/flow_compact/synth/synth.v"
+def = "build/spares_compact/final.def"
+gds = "build/spares_compact/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/render_engine_compact/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/render_engine_compact/shift.sdc"]
+
+# SRAM macros: the project's own models, and Liberty without internal power and leakage
+# (make macro-libs), so that the power counted for IR drop is the specification's per macro
+[[macro]]
+name = "fakeram7_256x32"
+lib = "build/flow/lib/fakeram7_256x32.lib"
+model = ["rtl/sim/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+lib = "build/flow/lib/fakeram_256x128.lib"
+model = ["rtl/sim/fakeram_256x128.v"]
+
+# Scan flops and chains are added in layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into eight chains after placement"
+
+# Core reset, caught by the reset synchronizers and retimed before any register reads it
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is an asynchronous pin, caught by a reset synchronizer on each clock and retimed by a two-stage synchronizer before any register reads it"
+
+# In shift mode the tester holds rst_n high
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "rst_n clears only the unscanned reset synchronizers, which the tester holds released through a shift, and scan_en holds every scanned flop on its scan input"
+
+# Bus inputs that no register reads
+[[allow]]
+what = "unread_input"
+names = ["ahb_trans[0]", "ahb_wdata[30]", "ahb_wdata[31]"]
+reason = "HTRANS[0] only tells SEQ from NONSEQ, which the slave treats alike, and no register or kernel slot is wider than 30 bits (kernel words use bits 29:16 and 13:0)"
+
+# Single bits and the Gray-coded tile count, each through a two-stage synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_render_engine.u_ahb_registers.enable", "u_render_engine.u_ahb_registers.kernel_request", "u_render_engine.u_sequencer.core_busy", "u_render_engine.u_sequencer.core_stopped", "u_render_engine.u_sequencer.core_tiles_gray", "u_render_engine.u_sequencer.u_kernel_access.acknowledge"]
+reason = "enable and the kernel request enter clk, and busy, stopped and the kernel acknowledge enter hclk, as single bits; the tile count enters hclk in Gray code, one bit changing at a time"
+
+# Kernel command and write data, held while the request is up
+[[crossing]]
+scheme = "qualified"
+from = ["u_render_engine.u_ahb_registers.kernel_write", "u_render_engine.u_ahb_registers.kernel_write_data", "u_render_engine.u_ahb_registers.kernel_bin", "u_render_engine.u_ahb_registers.kernel_index"]
+reason = "the register interface holds the command and data from before the request rises until the acknowledge falls, and the core takes them only after its synchronized request"
+
+# Configuration shadows, copied when the core sees enable rise
+[[crossing]]
+scheme = "qualified"
+from = ["u_render_engine.u_ahb_registers.output_shift", "u_render_engine.u_ahb_registers.eigenvalues"]
+reason = "OUTPUT_SHIFT and the eigenvalues take no write while the engine is enabled or busy, and the core copies them only when its synchronized enable rises"
+
+# Kernel read data and error, held while the acknowledge is up
+[[crossing]]
+scheme = "qualified"
+from = ["u_render_engine.u_sequencer.u_kernel_access.read_data", "u_render_engine.u_sequencer.u_kernel_access.error"]
+reason = "the core holds the read word and the error flag from before the acknowledge rises until the request falls, and the register interface takes them only after its synchronized acknowledge"
+
+# Budgets of the ports that the specification leaves open: the fabric reset takes the AHB-Lite
+# budget, and the clocks, resets and scan ports, and every port in shift mode, at least the
+# 400 ps of the tile input, the smallest budget of the specification
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.8]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Power over the steady window of the sustained workload, fed at the bumps
+# Each rail has bumps of 16 um on a 50 um grid, the two grids offset by 25 um and each bump moved
+# onto the nearest M9 strap of its rail, as in the two-lane block. The map is clipped to the narrower
+# die, which loses the VDD column at x = 175 um, and the VSS column at x = 150 um moves to the strap
+# at 137.92 um. A bump feeds its strap at the middle and both ends of its pad.
+[power]
+workload = "test=sustained,seed=1"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
+sources.VDD = [
+    ["M9", 33.12, 17.0], ["M9", 33.12, 25.0], ["M9", 33.12, 33.0],
+    ["M9", 33.12, 67.0], ["M9", 33.12, 75.0], ["M9", 33.12, 83.0],
+    ["M9", 33.12, 117.0], ["M9", 33.12, 125.0], ["M9", 33.12, 133.0],
+    ["M9", 33.12, 167.0], ["M9", 33.12, 175.0], ["M9", 33.12, 183.0],
+    ["M9", 76.32, 17.0], ["M9", 76.32, 25.0], ["M9", 76.32, 33.0],
+    ["M9", 76.32, 67.0], ["M9", 76.32, 75.0], ["M9", 76.32, 83.0],
+    ["M9", 76.32, 117.0], ["M9", 76.32, 125.0], ["M9", 76.32, 133.0],
+    ["M9", 76.32, 167.0], ["M9", 76.32, 175.0], ["M9", 76.32, 183.0],
+    ["M9", 119.52, 17.0], ["M9", 119.52, 25.0], ["M9", 119.52, 33.0],
+    ["M9", 119.52, 67.0], ["M9", 119.52, 75.0], ["M9", 119.52, 83.0],
+    ["M9", 119.52, 117.0], ["M9", 119.52, 125.0], ["M9", 119.52, 133.0],
+    ["M9", 119.52, 167.0], ["M9", 119.52, 175.0], ["M9", 119.52, 183.0],
+]
+sources.VSS = [
+    ["M9", 51.52, 42.0], ["M9", 51.52, 50.0], ["M9", 51.52, 58.0],
+    ["M9", 51.52, 92.0], ["M9", 51.52, 100.0], ["M9", 51.52, 108.0],
+    ["M9", 51.52, 142.0], ["M9", 51.52, 150.0], ["M9", 51.52, 158.0],
+    ["M9", 94.72, 42.0], ["M9", 94.72, 50.0], ["M9", 94.72, 58.0],
+    ["M9", 94.72, 92.0], ["M9", 94.72, 100.0], ["M9", 94.72, 108.0],
+    ["M9", 94.72, 142.0], ["M9", 94.72, 150.0], ["M9", 94.72, 158.0],
+    ["M9", 137.92, 42.0], ["M9", 137.92, 50.0], ["M9", 137.92, 58.0],
+    ["M9", 137.92, 92.0], ["M9", 137.92, 100.0], ["M9", 137.92, 108.0],
+    ["M9", 137.92, 142.0], ["M9", 137.92, 150.0], ["M9", 137.92, 158.0],
+]
+
+# Faults in the compact block's own changes, each of which its bench must catch
+[[fault]]
+patch = "tests/faults/compact_outline.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/compact_release.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/compact_revision.patch"
+fails = "bench"
