@@ -641,6 +641,7 @@ ci-floorplan: ci-results
 
 include flow/views.mk
 include flow/compact.mk
+include tests/reset_forms.mk
 
 # Equivalence of the hand-off netlist, written from the final DEF as sign-off reads it, with the RTL
 # The ID layout is proved against the patched RTL, with the stages of the patched RTL's build as hints.

@@ -20,6 +20,11 @@ period in cycles are the two-lane block's, so everything below holds for it as
 written, but for the core clock's period and the value that the ID register
 gives.
 
+The compact block, ``render_engine_compact``, is the two-lane block in a
+narrower die. Its ports, edges, registers, responses, resets, clocks and tile
+period are the two-lane block's, so everything below holds for it as written,
+but for the value that the ID register gives.
+
 Ports
 -----
 
@@ -243,13 +248,16 @@ constant of the layout, so it reads the same in every state of the block.
      - ``render_engine``
      - ``render_engine_l3``
      - ``render_engine_1100``
+     - ``render_engine_compact``
    * - 3:0
      - lane count
      - 2
      - 3
      - 2
+     - 2
    * - 7:4
      - metal revision, 0 for the layout of its first release
+     - 0
      - 0
      - 0
      - 0
@@ -258,8 +266,10 @@ constant of the layout, so it reads the same in every state of the block.
      - 5
      - 5
      - 6
+     - 7
    * - 15:12
      - release, major number
+     - 1
      - 1
      - 1
      - 1
@@ -268,8 +278,17 @@ constant of the layout, so it reads the same in every state of the block.
      - 0
      - 0
      - 1
-   * - 31:20
+     - 0
+   * - 23:20
+     - outline variant, 0 for the released outlines and 1 for the compact
+       outline
+     - 0
+     - 0
+     - 0
+     - 1
+   * - 31:24
      - reserved, read 0
+     - 0
      - 0
      - 0
      - 0
@@ -278,10 +297,14 @@ constant of the layout, so it reads the same in every state of the block.
      - 0x0000_1502
      - 0x0000_1503
      - 0x0001_1602
+     - 0x0010_1702
 
 The speed grade field tells the 1.1 GHz grade from the two-lane block whatever
 release both carry later. In the 1.0 GHz blocks bits 19:16 are the low bits of
 the reserved field of release 1.5, which read 0, so the field reads 0 there.
+The outline variant field tells the compact die from the two-lane die in
+production test in the same way. Bits 23:20 were reserved in releases 1.5 and
+1.6, so every block released before 1.7 reads 0 there.
 
 A word read of ID gets OKAY with no wait state, like a STATUS read, with the
 value in its data phase. A read in the first ``hclk`` cycle after ``hresetn``
@@ -294,7 +317,8 @@ ERROR and changes nothing, as a write of STATUS does, and a byte or halfword
 access of it gets ERROR, as for every register.
 
 The metal revision counts metal-only changes made after a block's first
-release (1.5 for the 1.0 GHz blocks, 1.6 for the grade) on the same cells.
+release (1.5 for the 1.0 GHz blocks, 1.6 for the grade and 1.7 for the compact
+block) on the same cells.
 Such a change sets it without a new release number, so you
 should compare the lane count and the release, and read the metal revision
 only to tell revisions of one release apart. Releases 1.4 and earlier have

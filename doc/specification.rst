@@ -368,6 +368,23 @@ interface directly, so an access in the first cycle after it is taken. Every
 flip-flop has a synchronous reset or none, apart from the reset synchronizers,
 because no ASAP7 scan flop has an asynchronous one.
 
+``rst_n`` has no clock, so its paths are bounded to one core period and
+should start at the port at the clock edge (``set_input_delay -clock clk 0``),
+with no tree latency at either end. Each reset synchronizer pin then has one
+period and each output that ``rst_n`` forces low one period less its output
+budget. The 1.0 GHz blocks' constraints count the input from the mean clock
+arrival instead, while the bound drops the latency at the capture end alone,
+so the reference register's insertion delay comes off every ``rst_n`` path.
+On the released layouts that is 284.6 ps at SS and 167.7 ps at FF at two
+lanes, and 334.5 and 199.6 ps at three (record ``reset_forms``, on the flow's
+extraction): ``rst_n`` to ``image_out_valid`` at SS has +83.6 ps where the
+port-edge form gives +368.2 ps at two lanes, and +63.2 against +397.7 ps at
+three. The released form is too tight by exactly that delay and leaves no
+``rst_n`` path unchecked, because both forms time every end on the late side
+and the hold exception removes the early side in both. The speed grade and the
+compact block take the port-edge form. The 1.0 GHz blocks keep theirs, because
+a constraint change would change their released layouts.
+
 Configuration lives in the ``hclk`` domain and survives a core reset. When
 ``CONTROL.enable`` rises as seen through its synchronizer, the core copies
 ``OUTPUT_SHIFT`` and the eigenvalues into shadow registers, which the tiles
@@ -646,3 +663,167 @@ broadcast, and its FFT in the band between its two macros.
 The reserved M7 stripes have the same width and pitch as at two lanes. The
 die holds 18 of them, and they start 4.288 um in from the west edge, so that
 neither end leaves more free M7 than the gap between two stripes.
+
+Compact outline
+---------------
+
+The compact block, ``render_engine_compact``, is the two-lane 1.0 GHz block
+laid out again in less area, for a processor member that packs its 32 engines
+closer in the engine row. It has the two-lane block's function, clocks, modes,
+port budgets, pin edges and layers, and a die 15% smaller or more at the same
+height. Its top module instantiates ``render_engine`` with ``LANES`` = 2 as
+``u_render_engine`` and contains nothing else, so the processor's library can
+hold it beside the released block, and every instance name inside it begins
+with ``u_render_engine.``. Everything above holds for it, apart from what this
+section gives.
+
+Function
+~~~~~~~~
+
+The block has release 1.5's function, the ID register included. ID reads
+0x0010_1702, with outline variant 1 in bits 23:20, where every released block
+reads 0, and release 1.7 (Interface document, ID register). The metal revision
+bits come from the kept tie cells of the ``metal_revision`` wrapper, as in the
+speed grade. The ID value is a local parameter of ``render_engine``, so the
+value and the wrapper come from a patch of the compact block's own, applied to
+copies of the ID register's patched files. The released files are never
+edited, and the compact design file names the copies that it reads. The
+output stage is the 1.0 GHz block's, with no output register.
+
+Outline
+~~~~~~~
+
+The die keeps the engine row's height, 186.300 um. Its width is set by the
+reserved M7 stripes: 13 stripes of 4.096 um every 12.288 um keep exactly a
+third of the tracks at a width of 159.744 um, and a 14th would need
+163.840 um, over the area goal. The die is 159.732 um wide, 2,958 sites, the
+widest on the site grid under 159.744 um. That gives 29,758 um², 83.4% of the
+two-lane block's 35,693.6 um², and an aspect ratio of 1.166. With the two-lane
+block's margins (4.32 um east and west, 2.16 um north and south) the core is
+151.092 x 181.980 um, in which the two-lane synthesis starts at 62.6%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - two-lane block
+     - compact block
+   * - die, um
+     - 191.592 x 186.300
+     - 159.732 x 186.300
+   * - die area, um²
+     - 35,693.6
+     - 29,758.1
+   * - core, um
+     - 182.952 x 181.980
+     - 151.092 x 181.980
+   * - west channel (tile buffers to kernel banks), um
+     - 25.5
+     - 16.0
+   * - middle channel (kernel banks to corner turns), um
+     - 55.7
+     - 41.0
+   * - east channel (corner turns to accumulator), um
+     - 34.8
+     - 27.2
+   * - utilization at the start, ceiling
+     - 55%
+     - 64%
+   * - utilization placed, ceiling
+     - 72%
+     - under 72%
+
+The macros keep their columns, orientations and y places. Only the channels
+between the columns narrow, because the empty rows there are where the
+two-lane layout's area went (record ``area_breakdown``). The kernel banks stand
+at x = 37.040 um, the corner turns at 94.760 um and the accumulator at
+138.692 um, flush with the core's east edge. The west channel keeps more of
+its width than its cell area would give it, because both its edges are macro
+pin faces: a trial at 14.0 um overflowed there in global route (record
+``compact_trial``). Halos (1.08 um) and the soft 4.32 um strips along each
+macro's pin edge stay as in the two-lane block, because the hold and port
+buffers are placed there.
+
+The floorplan stops above 64% starting utilization, and the floorplan check
+holds the placed layout under 72%, the ceiling of every level. The released
+levels keep their 55% start, which was set when the clock tree, repairs and
+port buffers added about 7 points and the layouts routed clean up to 61%. The
+compact core cannot start there with the same netlist, so its ceiling is
+the trial's start plus one point.
+
+Pins
+~~~~
+
+Pin names, layers and their order along each edge are release 1.5's. The west
+(``tile_in_*``) and east (``image_out_*``) pins keep their y places, so the
+processor's stream wiring along the row is unchanged, and the east pins move
+with the east edge. The south group (AHB-Lite, clocks, resets, scan, 68.88 um
+long) keeps its order and its M5 track pitch, and is centred on the middle
+channel at x = 74.244 um (39.804 to 108.684 um). It is longer than the 41.0 um
+channel, so its two ends face lane 1's macros, which stand on the core's
+south edge. Facing lane 1's kernel bank (37.040 to 53.760 um) are 18 pins:
+``scan_en``, ``scan_in[7:0]``, ``hclk``, ``hresetn``, ``clk``, ``rst_n``,
+``ahb_sel``, ``ahb_write``, ``ahb_ready``, ``ahb_readyout`` and ``ahb_resp``.
+Facing its corner turn (94.760 to 111.480 um) are 17: ``ahb_rdata[7:0]``,
+``test_mode`` and ``scan_out[7:0]``. The macros block M1 to M4
+only, so the wires of these pins leave on M5 and turn onto M6 above the macro
+to reach the channel, at most 14 um away. The Integration notes give the pin
+table.
+
+Stripes and supply
+~~~~~~~~~~~~~~~~~~
+
+The 13 reserved M7 stripes have the two-lane block's width and pitch and start
+at x = 0, so the processor's tile distribution buses keep their pitch over the
+row. The east end leaves 8.180 um of free M7, less than the 8.192 um between
+two stripes. The M8 and M9 mesh keeps its pitch (21.6 um) and widths over the
+new width, with seven M9 straps of each rail. The assumed bump map keeps its
+50 um pitch and is clipped to the die, which loses the VDD column at 175 um,
+and the VSS column at 150 um moves onto the strap at 137.92 um. The straps
+nearest the accumulator are then about 20 um from a VDD bump.
+
+Budgets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - bound
+   * - setup at SS, ``func``
+     - +40 ps
+   * - hold, every corner and mode
+     - +4 ps
+   * - power over the steady window at TT
+     - 23.72 mW
+   * - static IR drop per rail
+     - 3%, and the block's 1.5% share as a goal, with the worst drop at the
+       accumulator reported
+   * - SLVT share of cells
+     - 32%
+   * - hold cells
+     - 400
+   * - tile period
+     - 11,520 cycles
+   * - die height, area
+     - 186.300 um, 30,340 um² (85% of the two-lane die)
+
+The budgets are the two-lane block's. It had only 0.03 mW of power headroom and
+20 hold cells of room in release 1.5, and clock tree settings alone have moved
+both, so release 1.2's clock gate placement and skew bound are kept for the
+first compact tree and power and hold cells are measured on it before routing.
+
+Layout
+~~~~~~
+
+The compact block is laid out from its own synthesis in its own build folder,
+with the flow of the two-lane block: scan, clock tree, placement, routing, the
+scripted ECO repair, spare cells by the rules of release 1.4 with the spare
+check, fill and GDS. Its constraints are the two-lane block's with ``rst_n``
+counted from the port edge (Clocks, resets and modes). It shares with the
+two-lane block the RTL apart from the ID patch, the bench apart from its own
+patch, the constraints apart from that ``rst_n`` line, the macro columns and
+orientations, the pin order, layers and west and east places, the stripes'
+width and pitch, the mesh and the budgets. The die width, the channel widths,
+the south pins' x, the control region's place, the number of stripes and
+straps, the bump columns and the utilization ceilings differ.
