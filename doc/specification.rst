@@ -741,8 +741,9 @@ at x = 37.040 um, the corner turns at 94.760 um and the accumulator at
 its width than its cell area would give it, because both its edges are macro
 pin faces: a trial at 14.0 um overflowed there in global route (record
 ``compact_trial``). Halos (1.08 um) and the soft 4.32 um strips along each
-macro's pin edge stay as in the two-lane block, because the hold and port
-buffers are placed there.
+macro's pin edge stay as in the two-lane block, which the floorplan check
+requires. The strips keep the macros' pin faces reachable, and the buffers
+that repair and hold padding put on macro inputs may still stand in them.
 
 The floorplan stops above 64% starting utilization, and the floorplan check
 holds the placed layout under 72%, the ceiling of every level. The released
@@ -765,9 +766,10 @@ south edge. Facing lane 1's kernel bank (37.040 to 53.760 um) are 18 pins:
 ``scan_en``, ``scan_in[7:0]``, ``hclk``, ``hresetn``, ``clk``, ``rst_n``,
 ``ahb_sel``, ``ahb_write``, ``ahb_ready``, ``ahb_readyout`` and ``ahb_resp``.
 Facing its corner turn (94.760 to 111.480 um) are 17: ``ahb_rdata[7:0]``,
-``test_mode`` and ``scan_out[7:0]``. The macros block M1 to M4
-only, so the wires of these pins leave on M5 and turn onto M6 above the macro
-to reach the channel, at most 14 um away. The Integration notes give the pin
+``test_mode`` and ``scan_out[7:0]``. Their wires leave the pin on M5 and
+turn onto M4 in the 2.16 um margin between the die's south edge and the
+macros, to reach the channel at most 14 um away (``ahb_sel``, ``clk`` and
+``rst_n`` do so in the first compact layout). The Integration notes give the pin
 table.
 
 Stripes and supply

@@ -111,9 +111,17 @@ BASE_DIR := $(if $(filter id,$(HANDOFF)),$(SPARE_DIR),$(FLOW_DIR))
 RELEASED_LEF := $(BASE_DIR)/views/$(TOP).lef
 endif
 .PHONY: check-boundary id-arcs
+ifeq ($(HANDOFF),compact)
+# The compact block is held to the two-lane block of release 1.5 at its edges: the west pins in
+# place, the east pins at their y and edge distance, the south group in order and pitch.
+check-boundary: $(LAYOUT_DIR)/final.def scripts/compare_edge_pins.py
+	$(MAKE) --no-print-directory TOP=render_engine HANDOFF=id build/id/final.def
+	python3 scripts/compare_edge_pins.py --released build/id/final.def --new $(LAYOUT_DIR)/final.def
+else
 check-boundary: $(VIEW_DIR)/$(TOP).lef $(LAYOUT_DIR)/final.def scripts/compare_boundary.py
 	$(MAKE) --no-print-directory $(BASE_ARGS) $(RELEASED_LEF)
 	python3 scripts/compare_boundary.py --lef $(RELEASED_LEF) $(VIEW_DIR)/$(TOP).lef --def $(BASE_DIR)/final.def $(LAYOUT_DIR)/final.def
+endif
 
 # The bus interface's arcs in the ID layout's Liberty views against the spare ECO's, at every corner
 ID_ARC_CORNERS := SS TT FF
@@ -122,10 +130,11 @@ id-arcs: $(ID_ARC_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.lib) scripts/compare_liberty_ar
 	python3 scripts/compare_liberty_arcs.py --before $(ID_ARC_CORNERS:%=$(SPARE_DIR)/views/$(TOP)_%.lib) \
 	    --after $(ID_ARC_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.lib) --pins 'ahb_*' --out $(VIEW_DIR)/$(TOP)_ahb_arcs.txt
 
-# The grade's boundary arcs against the two-lane block of release 1.5, at every corner and port group
+# The grade's and the compact block's boundary arcs against the two-lane block of release 1.5, at
+# every corner and port group
 # The last group takes the clocks, resets, scan and test ports.
-.PHONY: grade-arcs
-grade-arcs: $(ID_ARC_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.lib) scripts/compare_liberty_arcs.py
+.PHONY: grade-arcs compact-arcs
+grade-arcs compact-arcs: $(ID_ARC_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.lib) scripts/compare_liberty_arcs.py
 	$(MAKE) --no-print-directory TOP=render_engine HANDOFF=id $(ID_ARC_CORNERS:%=build/id/views/render_engine_%.lib)
 	python3 scripts/compare_liberty_arcs.py --before $(ID_ARC_CORNERS:%=build/id/views/render_engine_%.lib) \
 	    --after $(ID_ARC_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.lib) --pins 'tile_in_*' --out $(VIEW_DIR)/$(TOP)_arcs_tile_in.txt

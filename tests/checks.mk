@@ -13,7 +13,7 @@ include tests/compact.mk
 
 # Steps that do not depend on the level, and each level's function and layout steps
 COMMON_STEPS := check-model check-bench-derivation check-unit check-mutant-proofs check-mutant-proofs-l3 ci-spares \
-    check-eco-patches
+    check-eco-patches check-area-breakdown
 FUNCTION_STEPS := check-four-state check-function check-bench-id
 LAYOUT_STEPS := ci-flow ci-equiv ci-floorplan ci-early
 # The 1.1 GHz grade: its patches and output stage, its bench in the four-state simulator, and its
@@ -24,7 +24,7 @@ GRADE_LAYOUT_STEPS := ci-flow ci-floorplan ci-early
 # The compact block: its patches, its bench in the four-state simulator, and its flow through global
 # placement with the floorplan check and the early sign-off
 COMPACT := render_engine_compact
-COMPACT_FUNCTION_STEPS := check-compact-patches check-bench-compact
+COMPACT_FUNCTION_STEPS := check-compact-patches check-bench-compact check-edge-pin-cases
 COMPACT_LAYOUT_STEPS := ci-flow ci-floorplan ci-early
 CHECK_DIR := build/check
 CHECK_STREAMS := common $(foreach level,$(LEVELS) $(GRADE) $(COMPACT),$(level)-function $(level)-layout)
