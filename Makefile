@@ -561,7 +561,7 @@ $(FLOW_DIR)/grt_congestion.png: $(FLOW_DIR)/grt.def flow/congestion.tcl
 # routed layout's paths be checked.
 SIGNOFF_EXTRA := scan-sim reset-sim equiv-final check-hold-buffers \
     $(if $(filter spares,$(HANDOFF)),check-base check-spares rerouted-nets) \
-    $(if $(filter grade,$(HANDOFF)),check-spares) \
+    $(if $(filter grade compact,$(HANDOFF)),check-spares) \
     $(if $(filter id,$(HANDOFF)),id-synth-equiv check-base check-spares check-id-connections id-rerouted-nets \
         id-budget id-routed-paths)
 SIGNOFF_ARGS ?=
@@ -656,4 +656,5 @@ equiv-final: $(VIEW_DIR)/$(TOP).v
 	$(EQUIV_RUN)
 
 include tests/checks.mk
+include tests/area.mk
 include tests/grade_bench.mk

@@ -23,3 +23,15 @@ compact-pins:
 	python3 scripts/pins_from_def.py --def $(COMPACT_PINS_DEF) \
 	    --name "the compact block, from the two-lane block of release 1.5 (the ID register's layout)" \
 	    --die-width 159.732 --south-centre $(COMPACT_SOUTH_CENTRE) --out flow/render_engine_compact_pins.tcl
+
+# Power and hold cells of the first clock tree, before routing: the bench's window run on the tree's
+# netlist, and the power at TT on the placement's wire estimates
+TREE_POWER_DIR = $(FLOW_DIR)/tree_power
+.PHONY: tree-power
+tree-power: $(FLOW_DIR)/cts.odb $(MACRO_LIBS)
+	python3 scripts/power_window.py activity --design $(DESIGN) --netlist $(FLOW_DIR)/cts.v --build $(TREE_POWER_DIR)
+	mkdir -p $(LOG_DIR) && CORNERS=typical POWER_STAGE=cts WINDOW_DIR=$(TREE_POWER_DIR) FLOW_DIR=$(FLOW_DIR) \
+	    $(PNR_RUN) -log $(LOG_DIR)/tree_power.log flow/power_window.tcl > /dev/null || \
+	    { tail -20 $(LOG_DIR)/tree_power.log; exit 1; }
+	@grep -E "^(Total|Sequential|Combinational|Clock|Macro)" $(TREE_POWER_DIR)/power.txt
+	python3 scripts/check_hold_buffers.py --def $(FLOW_DIR)/cts.def --max $(HOLD_BUFFER_MAX)

@@ -14,7 +14,7 @@ estimate_parasitics -placement
 # Keep the metal revision ties
 # The repair merges tie cells whose loads a neighbouring tie can serve. That would put the four
 # revision bits on one tie net, and a metal step of one bit would set all four.
-set revision_ties [get_cells -quiet u_metal_revision/*]
+set revision_ties [get_cells -quiet {u_metal_revision/* u_render_engine.u_metal_revision/*}]
 if {[llength $revision_ties] > 0} {
     set_dont_touch $revision_ties
 }

@@ -1,10 +1,15 @@
 # Render engine power over a bench window
 
 source flow/setup.tcl
-load_stage final 1
 
-# Read the flow's extraction of the routed wires
-read_spef $::env(FLOW_DIR)/final.spef
+# Read the flow's extraction of the routed wires, or estimate the wires of an earlier stage
+set stage [expr {[info exists ::env(POWER_STAGE)] ? $::env(POWER_STAGE) : "final"}]
+load_stage $stage 1
+if {$stage eq "final"} {
+    read_spef $::env(FLOW_DIR)/final.spef
+} else {
+    estimate_parasitics -placement
+}
 
 # Read the toggles of the window from the netlist run
 set window_dir $::env(WINDOW_DIR)

@@ -198,8 +198,9 @@ def activity(arguments):
     models = os.path.join(build, "cells.v")
     count = gate_netlist.write_cell_wrappers(netlist.masters(), models)
     say(f"  {count} cell models in {models}")
+    # The bench is the last of its files, after any cell models that it needs
     file_list = os.path.join(build, "gate.f")
-    gate_netlist.write_file_list(file_list, arguments.netlist, models, os.path.join(ROOT, bench["files"][0]))
+    gate_netlist.write_file_list(file_list, arguments.netlist, models, os.path.join(ROOT, bench["files"][-1]))
 
     # Run the netlist to the end of the window, counting toggles inside it
     saif = os.path.join(build, "window.saif")
