@@ -12,8 +12,16 @@ set_wire_rc -clock -layer M5
 # The level's skew bound keeps the port registers within the spread that the port budgets allow.
 # The leaves are BUFx8, which draws a fifth of BUFx12f's power at the same load: left to choose,
 # the builder drove half of the ungated leaves with BUFx12f, which cost 0.8 mW.
+# A level may narrow the buffers that the builder chooses from, and the root buffer of every tree,
+# the gated ones included.
 source flow/level_$::env(TOP).tcl
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+if {![info exists clock_buffers]} {
+    set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+}
+if {![info exists clock_root_buffer]} {
+    set clock_root_buffer BUFx12f_ASAP7_75t_L
+}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -sink_clustering_buffer BUFx8_ASAP7_75t_L
 set_propagated_clock [all_clocks]
 
