@@ -203,7 +203,8 @@ accepted. A transfer is taken when ``ahb_sel``, ``ahb_trans[1]`` and
      - ID (release 1.5)
      - RO
      - constant
-     - [3:0] lanes, [7:4] metal revision, [15:8] release, [19:16] speed grade
+     - [3:0] lanes, [7:4] metal revision, [15:8] release, [19:16] speed grade,
+       [23:20] outline variant
    * - 0x0010 + 4i
      - EIGENVALUE0 to 7
      - RW

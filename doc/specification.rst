@@ -697,7 +697,10 @@ The die keeps the engine row's height, 186.300 um. Its width is set by the
 reserved M7 stripes: 13 stripes of 4.096 um every 12.288 um keep exactly a
 third of the tracks at a width of 159.744 um, and a 14th would need
 163.840 um, over the area goal. The die is 159.732 um wide, 2,958 sites, the
-widest on the site grid under 159.744 um. That gives 29,758 um², 83.4% of the
+widest on the site grid under 159.744 um. Engines abutted at that width would
+step the tile distribution buses' stripes by 12.276 um at each boundary, so
+the processor places compact engines at a pitch of 159.744 um, 2,496 M7 tracks,
+which leaves 0.012 um between neighbours (Integration notes). That gives 29,758 um², 83.4% of the
 two-lane block's 35,693.6 um², and an aspect ratio of 1.166. With the two-lane
 block's margins (4.32 um east and west, 2.16 um north and south) the core is
 151.092 x 181.980 um, in which the two-lane synthesis starts at 62.6%.
@@ -737,16 +740,25 @@ The macros keep their columns, orientations and y places. Only the channels
 between the columns narrow, because the empty rows there are where the
 two-lane layout's area went (record ``area_breakdown``). The kernel banks stand
 at x = 37.040 um, the corner turns at 94.760 um and the accumulator at
-138.692 um, flush with the core's east edge. The west channel keeps more of
-its width than its cell area would give it, because both its edges are macro
-pin faces: a trial at 14.0 um overflowed there in global route (record
-``compact_trial``). Halos (1.08 um) and the soft 4.32 um strips along each
+138.692 um, flush with the core's east edge. The west channel is the one that
+wires, not cells, fill: both its edges are macro pin faces, the mask
+spectrum's read bus facing east and the kernel banks' buses facing west. A
+trial at 14.0 um raised the first global route's overflow by 30%, put its
+tightest spot (115%) beside the channel and took 187 more hold buffers than
+the trial at 16.0 um (record ``compact_trial``). The logic that the narrower
+channels cannot hold spreads into the macro columns beside the small tile
+buffers and above and below the accumulator. Halos (1.08 um) and the soft 4.32 um strips along each
 macro's pin edge stay as in the two-lane block, which the floorplan check
 requires. The strips keep the macros' pin faces reachable, and the buffers
 that repair and hold padding put on macro inputs may still stand in them.
 
 The floorplan stops above 64% starting utilization, and the floorplan check
-holds the placed layout under 72%, the ceiling of every level. The released
+holds the placed layout under 72%, the ceiling of every level. The
+requirements' 52% starting utilization was derived for the two-lane outline:
+the same cells and macros (17,213 um²) need a 33,101 um² core at 52%, a die of
+99.5% of the two-lane die, which the compact block's area goal rules out. The
+compact block departs from it for that reason, and the README's table of
+targets gives both figures. The released
 levels keep their 55% start, which was set when the clock tree, repairs and
 port buffers added about 7 points and the layouts routed clean up to 61%. The
 compact core cannot start there with the same netlist, so its ceiling is
