@@ -654,3 +654,183 @@ met by 173 ps), the crossings at 909 ps, and 32,075 endpoints timed under the
 grade's and the two-lane form of the constraints, of which only the five
 ``rst_n`` recovery endpoints change bound; and the tile period and ``G``,
 10,871 cycles and 126 in both RTLs.
+
+Compact outline
+---------------
+
+The compact block's plan was reviewed before it was built, against the
+requirements, the released two-lane design and its floorplan and power
+scripts, in seven findings (C1 to C7). Each is given here with the test or run
+that now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - finding
+     - fix
+     - covered by
+   * - C1
+     - high
+     - A 162.8 um die gives a 154.16 x 181.98 um core, in which the released
+       synthesis starts at 61.8% and would route at about 68%, against the
+       61% that any layout of the project had routed clean. The floorplan
+       stopped above 55%, so the first compact run would fail before
+       placement.
+     - A trial first: release 1.5's netlist placed and globally routed in the
+       compact core with the planned macro places, whose overflow and channel
+       use set the channel widths. Utilization ceilings per level in the
+       floorplan and its check: 64% at the start and under 72% placed for the
+       compact block.
+     - Record ``compact_trial``; the floorplan check on the compact layout
+       and its failing case at 72.1% (``tests/floorplan``); routed overflow
+       and DRC at sign-off.
+   * - C2
+     - high
+     - 162.8 um is not a whole number of 12.288 um stripe periods: the 13th
+       stripe is cut by the east edge, the stripes reserve 32.7% of M7 and
+       leave 11.2 um free at the east end, and the floorplan check fails on
+       both.
+     - The die is 159.732 um wide, the widest site-grid width that holds 13
+       whole stripes at a third of the tracks: 29,758 um², 83.4% of the
+       released die, aspect ratio 1.166.
+     - The floorplan check's M7 reservation item on the compact layout (13
+       stripes, 33.3%, 8.180 um free at the east end); sign-off's die area,
+       height and aspect ratio goals.
+   * - C3
+     - medium
+     - The Integration notes give the block 1.5% of the 3% IR limit per
+       rail, but the plan held the compact block only to 3%. Clipped to the
+       narrower die, the bump map loses a column, and the straps nearest the
+       accumulator are about 20 um from a bump.
+     - The compact configuration holds 1.5% per rail as a goal and the
+       Integration notes report the worst drop at the accumulator; the bump
+       map keeps its pitch and is clipped to the die.
+     - Sign-off's ``ir_drop_pct`` goal of ``render_engine_compact``; the
+       Integration notes' IR table.
+   * - C4
+     - medium
+     - The 68.9 um south group, centred on the die, would stand in front of
+       lane 1's kernel bank and corner turn, and the middle channel that it
+       should face narrows.
+     - The group keeps order and pitch, centred on the middle channel, and the
+       Specification names the 35 pins that face a macro and how their wires
+       pass it.
+     - No overflow at the south edge in the trial's global route (record
+       ``compact_trial``); ``make TOP=render_engine_compact check-boundary``;
+       the pin table in the Integration notes.
+   * - C5
+     - medium
+     - The plan listed halos, buffering and sizing as area, but the floorplan
+       check requires 1.0 um halos and 4.0 um pin-edge strips, and the
+       released core holds about 14,100 um² of empty rows against 5,800 um²
+       that the compact core gives up.
+     - Halos and strips stay. The area comes from the channels' empty rows;
+       cells come out only where a report shows their cause.
+     - Record ``area_breakdown``; the floorplan check's keep-out items.
+   * - C6
+     - low
+     - The budgets kept 0.03 mW of power headroom and 20 hold cells, and
+       tree settings alone had moved hold cells by hundreds and power by
+       0.9 mW on one placement.
+     - Budgets kept. Release 1.2's clock gate placement and skew bound carry
+       over to the first compact tree, and power and hold cells are measured
+       on it before routing.
+     - ``make tree-power`` on the first compact tree (record
+       ``compact_first_layout``); sign-off's power goal.
+   * - C7
+     - low
+     - The ID value is a local parameter of ``render_engine``, so a top
+       module that only instantiates it reads 0x0000_1502.
+     - An ID patch of the compact block's own on a copy, with the revision
+       ties kept as in the grade; the compact bench reads every ID field,
+       bits 23:20 included.
+     - The compact bench on RTL and on sign-off's netlists; sign-off faults
+       ``compact_outline``, ``compact_release`` and ``compact_revision``.
+
+The plan, the area breakdown, the trial's record and the planned floorplan
+scripts were then reviewed by a reviewer new to them, given the requirements
+and those files alone. The review worked concrete cases (stripe and track
+positions across abutted engines, areas and densities, the spare grid on the
+compact macro places, the ID map) and reported only faults shown by a failing
+case. It found six, three medium and three low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - K1
+     - medium
+     - Thirteen stripe periods are 159.744 um and the die is 159.732 um, so
+       engines abutted in the row step the reserved stripes by 12.276 um at
+       each boundary: engine 31's stripes would stand 0.372 um (5.8 M7
+       tracks) off a uniform bus grid, over the engines' own M7 wires.
+     - The die stays on the site grid, and the processor places compact
+       engines at a pitch of 159.744 um (2,496 M7 tracks), 0.012 um apart.
+     - The Specification's outline section and the Integration notes'
+       compact block section.
+   * - K2
+     - medium
+     - The requirements give 52% starting utilization. The compact block
+       starts at 62.6%; at 52% its 17,213 um² of cells and macros would need
+       a die of 99.5% of the two-lane die, and the plan did not say that it
+       departs from the target.
+     - The Specification states the departure and its reason, and the
+       README's table of targets gives both figures.
+     - The Specification's outline section; the README.
+   * - K3
+     - medium
+     - The level settings bound the skew at 20 ps and narrowed the tree's
+       buffers, while the plan said that release 1.2's skew bound is kept,
+       and no record held the figures (30.7 ps, 516 hold cells) that the
+       settings cite.
+     - Record ``compact_first_layout`` gives each tree with its power and
+       hold cells, and the Specification's budgets and layout paragraphs give
+       the kept tree's settings and why.
+     - Record ``compact_first_layout``; sign-off's power and hold goals of
+       ``render_engine_compact``.
+   * - K4
+     - low
+     - With the 26 um spare grid on the compact macro places, a logic cell in
+       the mask spectrum's pin strip stands 30.3 um from the nearest module,
+       over the spare check's 30 um reach; the spare check of the second
+       compact layout failed at 30.1 um.
+     - The compact block's spare grid has a 24 um pitch.
+     - ``make TOP=render_engine_compact check-spares`` in its sign-off.
+   * - K5
+     - low
+     - The register map's row for 0x000C lists bits 3:0 to 19:16 and says
+       that unused bits read 0, so a bench written from it expects
+       0x0000_1702 from the compact block.
+     - The row gives bits 23:20, the outline variant.
+     - The Interface document; the compact bench's ID test, which reads bits
+       23:20.
+   * - K6
+     - low
+     - The Specification said that the 14.0 um trial overflowed in the west
+       channel, but it had no overflow after repair and its tightest spot
+       stood beside the channel; the trial record's densities divided by the
+       channel's full width, halos included, while calling it the row area;
+       and the level settings claimed equal densities in the three channels,
+       which the area breakdown does not give.
+     - The Specification and the settings give the figures that decided the
+       width (first overflow 30% higher, 187 more hold cells, tightest spot
+       115%), and the record names its density basis.
+     - Records ``compact_trial`` and ``area_breakdown``.
+
+The review also checked these and found them sound: the die and core sizes,
+the area and aspect ratio, the 13 stripes at exactly a third of the M7 tracks,
+the macro sizes, places, orientations and their y on the M4 track grid, the
+control region between the halo and the corner turn's pin strip, the 244 pins
+and the 35 that face lane 1's macros, the 45 free M4 tracks in the south
+margin, seven M9 straps of each rail and the clipped bump map, the constraints
+against the two-lane block's (only the ``rst_n`` lines differ), the limits, the
+ID patches in order giving 0x0010_1702, and a placed utilization of about
+70.5% with the spares, under the 72% ceiling.

@@ -824,8 +824,15 @@ Budgets
 
 The budgets are the two-lane block's. It had only 0.03 mW of power headroom and
 20 hold cells of room in release 1.5, and clock tree settings alone have moved
-both, so release 1.2's clock gate placement and skew bound are kept for the
-first compact tree and power and hold cells are measured on it before routing.
+both, so release 1.2's clock gate placement and skew bound were kept for the
+first compact tree and power and hold cells were measured on it before
+routing. That tree drew 0.6 mW more than the two-lane tree and took 516 hold
+cells by global route, so the compact tree differs from the two-lane block's
+in three settings (record ``compact_first_layout``): it is built from BUFx4f
+and BUFx8 alone, under the same 30 ps bound, each SRAM's clock gate climbs the
+tree until the macro leads its input registers by 40 ps at FF, and the tile
+input's beat registers are clocked 12 ps ahead of the tree, the last two as
+in the speed grade.
 
 Layout
 ~~~~~~
@@ -840,4 +847,7 @@ patch, the constraints apart from that ``rst_n`` line, the macro columns and
 orientations, the pin order, layers and west and east places, the stripes'
 width and pitch, the mesh and the budgets. The die width, the channel widths,
 the south pins' x, the control region's place, the number of stripes and
-straps, the bump columns and the utilization ceilings differ.
+straps, the bump columns, the utilization ceilings, the clock tree's buffers
+and gate leads, and the spare grid's pitch (24 um, because at 26 um a logic
+cell in the mask spectrum's pin strip stood 30.1 um from a spare module, over
+the 30 um reach of release 1.4's rules) differ.
