@@ -109,6 +109,91 @@ the tree until its macro is clocked 40 ps ahead of its input registers at FF
 setup +50.9 ps at SS on the flow's estimate and the tightest routing area at
 104%. It is the compact block's tree.
 
+Sign-off of the kept tree
+-------------------------
+
+The routed layout with spares on the sixth tree (commit ``aa1ec88``) passed
+every check of ``signoff run signoff/render_engine_compact.toml`` but one
+goal, and the project's checks passed (floorplan check, scan shift and reset
+simulations, equivalence with the RTL, 362 hold cells, spare reach 28.3 um on
+the 24 um grid)::
+
+    fail power_mw: 23.788 (at most 23.72)
+    figures: ... setup_slack_ns=0.064315 hold_slack_ns=0.004205 ... power_mw=23.788
+
+Sign-off's power of release 1.5's two-lane layout, run the same way
+(``--only power``), against the compact block's, by kind of cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - two-lane block (mW)
+     - compact block (mW)
+   * - flip-flops
+     - 6.439
+     - 6.541
+   * - clock buffers
+     - 4.156 (198 BUFx12f, 680 BUFx8)
+     - 4.232 (105 BUFx12f, 757 BUFx8, 81 BUFx4f)
+   * - clock gates
+     - 0.630
+     - 0.597
+   * - logic, hold cells
+     - 2.464
+     - 2.415
+   * - macros
+     - 10.003
+     - 10.003
+   * - total
+     - 23.693
+     - 23.788
+
+The flip-flops take 0.10 mW more, because the setup repairs upsized more of
+them on the longer wires of the narrower channels (129 SDFHx4 in SLVT against
+38; an SLVT SDFHx1 draws 3.6 times an LVT one), and the tree 0.08 mW more.
+
+Further attempts on power
+-------------------------
+
+Each was laid out from the sixth tree's placement in a copy of the scripts,
+through spares and GDS, and timed for power by sign-off alone (``--only
+power``). None was kept, and the scripts carry none of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - reason
+     - power (mW)
+     - hold cells
+   * - power recovery at global route, keeping 60 ps of setup
+     - spend spare slack on smaller and slower cells
+     - recovered nothing (area +0.0%)
+     - 
+   * - no SLVT flip-flop
+     - the SLVT flops draw 3.6 times the LVT ones
+     - 24.216
+     - 554
+   * - setup repair margin 20 ps instead of 30
+     - sign-off's setup of +64.3 ps has 24 ps over the goal, so fewer cells need
+       SLVT
+     - 23.873
+     - 368
+   * - no SDFHx4
+     - 129 SDFHx4 draw 0.29 mW
+     - 24.077
+     - 563
+   * - sink clusters of 30 registers
+     - fewer leaf buffers
+     - 23.816
+     - 865
+
+Every change of the placement moved the hold cells by hundreds and the power by
+about 0.1 mW either way, and none came under 23.72 mW. The kept layout's
+23.788 mW is 0.29% over the budget, which the two-lane block itself meets by
+0.03 mW. It stands as the compact block's one open item.
+
 Not run
 -------
 

@@ -565,3 +565,35 @@ is in this folder, named in the first column.
      - 
      - 0, clean, 0
      - 58.4%
+   * - ``compact_trial``
+     - ``193aeb3``, release 1.5's netlist in the compact core
+     - global route; 16.0 / 41.0 / 27.2 um channels, tightest 104%; at 14.0 um
+       west, tightest 115%
+     - 
+     - +40.7
+     - 0
+     - +3.5
+     - 1,763 on the first routes, then none
+     - 
+     - 62.6% at the start, 70%
+   * - ``compact_first_layout``
+     - ``1625027``, ``render_engine_compact``, 20 ps skew bound
+     - routed, spares; sign-off 24.89 mW, hold +3.7; 164 hold cells
+     - 52,035
+     - +55.7
+     - 0
+     - +3.7
+     - 2,905 on the first routes, then none
+     - 0 (router)
+     - 69.5%
+   * - ``compact_first_layout``
+     - ``aa1ec88``, ``render_engine_compact``
+     - routed, spares; BUFx4f and BUFx8 tree; sign-off 23.79 mW, setup +64.3,
+       hold +4.2; 362 hold cells
+     - 52,494
+     - +64.3
+     - 0
+     - +4.2
+     - 2,673 on the first routes, then none
+     - 0 (router)
+     - 69.6%
