@@ -35,3 +35,11 @@ tree-power: $(FLOW_DIR)/cts.odb $(MACRO_LIBS)
 	    { tail -20 $(LOG_DIR)/tree_power.log; exit 1; }
 	@grep -E "^(Total|Sequential|Combinational|Clock|Macro)" $(TREE_POWER_DIR)/power.txt
 	python3 scripts/check_hold_buffers.py --def $(FLOW_DIR)/cts.def --max $(HOLD_BUFFER_MAX)
+
+# Worst static IR drop at the accumulator, the macro farthest from a VDD bump column, from the
+# voltage tables of the level's sign-off run
+IR_SIGNOFF_DIR ?= build/signoff/$(SIGNOFF_CONFIG)/ir
+.PHONY: ir-accumulator
+ir-accumulator: scripts/ir_region.py
+	python3 scripts/ir_region.py --def $(LAYOUT_DIR)/final.def --lef $(MACRO_LEFS) --macro u_detect_accumulate \
+	    --supply 0.7 --power $(IR_SIGNOFF_DIR)/VDD.voltage.csv --ground $(IR_SIGNOFF_DIR)/VSS.voltage.csv

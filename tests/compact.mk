@@ -14,6 +14,6 @@ check-bench-compact: compact-sources
 	python3 tests/bench/run_four_state_level.py designs/render_engine_compact.json build/tb/four_state_compact \
 	    --models 'eco/sim/*.v'
 
-# Run the edge pin comparison on small layouts and on bad copies of them
+# Run the edge pin comparison and the IR drop by region on small layouts and on bad copies of them
 check-edge-pin-cases:
-	python3 -m pytest -q tests/boundary/test_compare_edge_pins.py
+	python3 -m pytest -q tests/boundary/test_compare_edge_pins.py tests/ir
