@@ -219,14 +219,18 @@ def report_layout(def_path, low, high, loads, low_net, high_net):
 
 
 def main():
+    global WRAPPER
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="the layout's Verilog netlist")
     parser.add_argument("--bit", type=int, default=0, help="revision bit to set, 0 to 3")
+    parser.add_argument("--wrapper", default=WRAPPER,
+                        help="hierarchical name of the metal revision wrapper in the flattened netlist")
     parser.add_argument("--out", required=True, help="the stepped copy")
     parser.add_argument("--def", dest="def_path", help="the layout's DEF, to check its nets and give the places")
     args = parser.parse_args()
 
     # Leave no copy behind from an earlier step
+    WRAPPER = args.wrapper
     if os.path.exists(args.out):
         os.remove(args.out)
     partial = None

@@ -17,3 +17,15 @@ check-bench-compact: compact-sources
 # Run the edge pin comparison and the IR drop by region on small layouts and on bad copies of them
 check-edge-pin-cases:
 	python3 -m pytest -q tests/boundary/test_compare_edge_pins.py tests/ir
+
+# Read every ID field, outline variant included, on the compact block's hand-off netlist at gate
+# level, and set one revision bit on a copy of it: the copy must read revision 1 and fail where
+# revision 0 is expected. The steps are the grade's revision step on the compact netlist and bench,
+# and, as there, the layout and bench are not prerequisites, so that the step never rebuilds them.
+.PHONY: compact-netlist-id
+compact-netlist-id:
+	@test -f $(COMPACT_SOURCE_DIR)/tb/tb_render_engine.sv || \
+	    { echo "$(COMPACT_SOURCE_DIR)/tb/tb_render_engine.sv is missing: run make TOP=render_engine_compact compact-sources"; exit 1; }
+	$(MAKE) --no-print-directory grade-revision-step REVISION_NETLIST=build/spares_compact/final.v \
+	    REVISION_BENCH=$(COMPACT_SOURCE_DIR)/tb/tb_render_engine.sv REVISION_DIR=build/revision_step_compact \
+	    REVISION_WRAPPER=u_render_engine.u_metal_revision

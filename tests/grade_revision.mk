@@ -3,6 +3,7 @@
 REVISION_NETLIST ?= build/spares_1100/final.v
 REVISION_DEF ?= $(REVISION_NETLIST:.v=.def)
 REVISION_BIT ?= 0
+REVISION_WRAPPER ?= u_metal_revision
 REVISION_DIR ?= build/revision_step
 REVISION_BENCH ?= $(GRADE_SOURCE_DIR)/tb/tb_render_engine.sv
 REVISION_TEST := +test=registers +seed=6
@@ -16,7 +17,7 @@ REVISION_RUN = python3 scripts/netlist_bench.py --bench $(REVISION_BENCH) --resu
 grade-revision-step: scripts/revision_step.py scripts/netlist_bench.py scripts/gate_netlist.py
 	@test -f $(REVISION_BENCH) || { echo "$(REVISION_BENCH) is missing: run make TOP=render_engine_1100 grade-bench"; exit 1; }
 	@mkdir -p $(REVISION_DIR) && rm -f $(REVISION_DIR)/results.txt
-	python3 scripts/revision_step.py --netlist $(REVISION_NETLIST) --def $(REVISION_DEF) --bit $(REVISION_BIT) \
+	python3 scripts/revision_step.py --netlist $(REVISION_NETLIST) --def $(REVISION_DEF) --bit $(REVISION_BIT) --wrapper $(REVISION_WRAPPER) \
 	    --out $(REVISION_DIR)/stepped.v
 	@value=$$((1 << $(REVISION_BIT))); failed=0; \
 	$(REVISION_RUN) --netlist $(REVISION_NETLIST) --build $(REVISION_DIR)/handoff --label "hand-off, revision 0" \
