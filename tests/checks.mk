@@ -3,6 +3,7 @@
 include tests/dft.mk
 include tests/mutants.mk
 include tests/mutants_l3.mk
+include tests/mutants_compact.mk
 include tests/bench.mk
 include tests/eco.mk
 include tests/grade.mk
@@ -21,10 +22,11 @@ LAYOUT_STEPS := ci-flow ci-equiv ci-floorplan ci-early
 GRADE := render_engine_1100
 GRADE_FUNCTION_STEPS := check-grade-patches check-grade-output-stage check-bench-1100
 GRADE_LAYOUT_STEPS := ci-flow ci-floorplan ci-early
-# The compact block: its patches, its bench in the four-state simulator, and its flow through global
-# placement with the floorplan check and the early sign-off
+# The compact block: its patches, its bench in the four-state simulator, the edge pin and IR region
+# checks, the proof of its draw's survivor 104, and its flow through global placement with the
+# floorplan check and the early sign-off
 COMPACT := render_engine_compact
-COMPACT_FUNCTION_STEPS := check-compact-patches check-bench-compact check-edge-pin-cases
+COMPACT_FUNCTION_STEPS := check-compact-patches check-bench-compact check-edge-pin-cases check-survivor-104-proof-compact
 COMPACT_LAYOUT_STEPS := ci-flow ci-floorplan ci-early
 CHECK_DIR := build/check
 CHECK_STREAMS := common $(foreach level,$(LEVELS) $(GRADE) $(COMPACT),$(level)-function $(level)-layout)

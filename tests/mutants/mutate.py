@@ -5,7 +5,8 @@ Writes a copy of one RTL file with one mutant applied, so that a test or
 proof can be run against it. A number is the one that the sign-off mutants
 check gives the surviving mutant for the release 1.1 RTL. "clamp" is a
 survivor of release 1.0's draw that the check no longer draws. "l3_N" is
-survivor N of the three-lane level's draw, and "absent_eigenvalue" drops the
+survivor N of the three-lane level's draw, "compact_N" of the compact block's,
+and "absent_eigenvalue" drops the
 guard that gives the absent ninth kernel a zero eigenvalue at three lanes. The
 "hold_" mutants each break one rule of the lane hold, so that every check of
 the hold in the bring-up test is seen to fail. Each edit must match exactly
@@ -100,6 +101,10 @@ MUTANTS = {
         ("      assign stage_enable[stage] = active[stage-1];",
          "      assign stage_enable[stage] = (stage == 4) ? 1'b1 : active[stage-1];"),
     ]),
+    "compact_29": ("fft_butterfly_stage.sv", [
+        ("      operand_re = negate_saturate(in_im);",
+         "      operand_re = negate_saturate({in_im[13], 1'b0, in_im[11:0]} == -14'sd8192 ? -14'sd8192 : in_im);"),
+    ]),
     "hold_never": ("sequencer.sv", [
         ("          lane_hold_next = lane_hold | drain_lanes;",
          "          lane_hold_next = lane_hold;"),
@@ -146,6 +151,13 @@ MUTANTS = {
         ("\nendmodule\n", CLAMP_FUNCTION),
     ]),
 }
+
+
+# Survivors of the compact block's draw that are the three-lane draw's under other numbers: the same
+# statement with the same fault, by the sign-off check's description of each
+for compact, three_lane in (("14", "15"), ("26", "30"), ("90", "90"), ("93", "93"), ("97", "97"),
+                            ("103", "105"), ("104", "106")):
+    MUTANTS[f"compact_{compact}"] = MUTANTS[f"l3_{three_lane}"]
 
 
 def main():

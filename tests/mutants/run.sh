@@ -158,6 +158,31 @@ core_two_lanes="$two_lane_design rtl/sim/ICGx1_ASAP7_75t_L.v rtl/sim/fakeram7_25
 core_two_lanes="$core_two_lanes tests/unit/core/core_tb.sv"
 fail_line="lane [01] stall is 1 in round [0-9] where the schedule gives 0"
 kill_check core_hold_two_lanes hold_two_lanes sequencer.sv core_tb "$core_two_lanes" +case=tests/cases/random_2
+
+# Survivors of the compact block's draw, at two lanes. 14, 93 and 97 are the three-lane draw's 15, 93
+# and 97 on units that take no lane count; 26 and 90 are its 30 and 90, here by the two-lane bring-up
+# test; 103 is its 105 on the register interface, whose line the ID patch leaves as it is; 104 has its
+# proof in tests/mutants_compact.mk; 29 is new.
+pass_line=
+fail_line=
+kill_check mask_spectrum_stall25_compact compact_14 mask_spectrum.sv mask_spectrum_tb \
+  "tests/mutants/mask_spectrum_tb.sv rtl/mask_spectrum.sv $wide $gate" +seed=3 +stall=25
+kill_check accumulator_slot_compact compact_93 detect_accumulate.sv accumulator_range_tb \
+  "tests/mutants/accumulator_range_tb.sv rtl/detect_accumulate.sv $wide $gate" +seed=3 +stall=25
+kill_check fft_twiddle_inverse_compact compact_97 fft_twiddle.sv fft_pipeline_tb \
+  "tests/unit/fft/fft_pipeline_tb.sv $fft $gate" +seed=1
+kill_check butterfly_rotate_compact compact_29 fft_butterfly_stage.sv butterfly_rotate_tb \
+  "tests/mutants/butterfly_rotate_tb.sv rtl/fft_butterfly_stage.sv $gate"
+pass_line="^[0-9]* passed, 0 failed$"
+fail_line="FAIL core reset seen while stopped is still high"
+kill_check ahb_core_reset_compact compact_103 ahb_registers.sv ahb_registers_tb \
+  "tests/unit/ahb/ahb_registers_tb.sv tests/unit/ahb/core_responder.sv rtl/ahb_registers.sv rtl/synchronizer.sv rtl/reset_synchronizer.sv"
+pass_line="^BENCH PASS$"
+fail_line="image beats checked, [1-9][0-9]* failures"
+kill_check core_fabric_reset_compact compact_90 output_stage.sv core_tb "$core_two_lanes" \
+  +case=tests/cases/shift_saturation +fabric_reset
+fail_line="accumulator asked for [34] accesses in four cycles"
+kill_check core_drain_rate_compact compact_26 output_stage.sv core_tb "$core_two_lanes" +case=tests/cases/random_2
 pass_line=
 fail_line=
 
