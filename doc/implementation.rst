@@ -1607,3 +1607,54 @@ floorplan, regions and macros are that block's.
 Congestion of the global routes after repair. The busiest edge uses 102% of
 what detailed routing can fill, west of lane 1's kernel bank, and the
 detailed router left no violation.
+
+Compact block
+-------------
+
+The compact block is the two-lane block laid out again in a die 159.732 um
+wide (Specification, Compact outline). Its build folders are
+``build/flow_compact`` (synthesis to the routed and repaired layout) and
+``build/spares_compact`` (the hand-off layout with spares); ``make
+TOP=render_engine_compact`` selects them, at 4 threads.
+
+Floorplan
+~~~~~~~~~
+
+The area breakdown of release 1.5's two-lane layout (record
+``area_breakdown``) found 12,897 um² of empty rows, 38.7% of the core, of
+which 8,779 um² lie in the three channels between the macro columns. The
+compact floorplan keeps the macro columns, orientations and halos and narrows
+the channels to
+16.0, 41.0 and 27.2 um (west, middle and east). The trial placed and globally
+routed release 1.5's synthesis in that core (record ``compact_trial``): 1,763
+overflowing tracks in the first routes and none after repair, with the
+tightest area at 104%. Moving 2 um from the west channel to the east one
+raised the first routes' overflow to 2,298 and the tightest area to 115%, so
+the first widths were kept. The control region moved onto the middle channel
+with the south pins.
+
+Clock tree and power
+~~~~~~~~~~~~~~~~~~~~
+
+Six clock trees were judged on power before routing and on hold cells by
+global route (record ``compact_first_layout``). The kept tree is built from
+BUFx4f and BUFx8 under the 30 ps bound, with the SRAM gates 40 ps ahead at FF
+and the tile input's beat gate 12 ps ahead. Its layout met every sign-off goal
+but power, 23.788 mW against 23.72 mW; five further attempts did not bring it
+under (Power, and the same record).
+
+Layout pictures
+~~~~~~~~~~~~~~~
+
+.. image:: layout_compact.png
+   :width: 500
+   :alt: Routed layout of the compact block with spares
+
+The compact block's hand-off layout with its spares, wires on M2 to M7 (``make
+TOP=render_engine_compact pictures``, record ``release_1_7``).
+
+.. image:: congestion_compact.png
+   :width: 500
+   :alt: Routing congestion of the compact block's global routes
+
+Congestion of its global routes after repair (same run).

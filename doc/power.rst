@@ -187,6 +187,51 @@ grade has 1,072 more placed cells, 21.4% of them SLVT against 13.2%, and a tree
 with more buffers for its 15 ps skew bound and climbed SRAM gates. Leakage is
 0.23 mW against 0.16 mW.
 
+The compact block is measured as the two-lane block, at 1.0 GHz with the
+macros at their specified power. Over the steady window it draws 23.79 mW
+(23.788 mW in ``runs/signoff.csv``), 258.6 nJ a tile, against the goal of
+23.72 mW: 0.07 mW over, its one open item (record ``release_1_7``, ``tb/pending``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - two-lane block (mW)
+     - compact block (mW)
+     - compact block, nJ a tile
+   * - macros
+     - 10.00
+     - 10.00
+     - 108.7
+   * - clock tree
+     - 4.79
+     - 4.83
+     - 52.5
+   * - registers
+     - 6.44
+     - 6.54
+     - 71.1
+   * - logic
+     - 2.46
+     - 2.41
+     - 26.2
+   * - total, leakage included
+     - 23.69
+     - 23.79
+     - 258.6
+
+The flip-flops draw 0.10 mW more and the clock buffers 0.08 mW more than the
+two-lane block's (6.541 against 6.439 mW and 4.232 against 4.156 mW, by kind
+of cell), while the logic and hold cells draw 0.05 mW less. The setup repairs
+upsized more flip-flops on the longer wires of the narrower channels: 129
+SDFHx4 in SLVT against 38, and an SLVT SDFHx1 draws 3.6 times an LVT one. The
+two-lane block met the goal
+by 0.03 mW. Five layouts with other trees and register settings were measured,
+none under the goal (record ``compact_first_layout``): power recovery in the
+repair, no SLVT flip-flops (24.216 mW), a setup margin of 20 ps in the repair
+(23.873 mW), no SDFHx4 flip-flops (24.077 mW) and sink clusters of 30 in the
+tree (23.816 mW).
+
 The two-lane block's tables of release 1.4 set the spare ECO's layout beside
 release 1.3's, both over the steady window (``make power-table
 POWER_RUNS="release_1_3=FOLDER release_1_4=FOLDER"

@@ -446,3 +446,19 @@ and the grade's bench reads ID on both netlists with the run ``registers``.
 The unchanged netlist must read 0x0001_1602, the copy 0x0001_1612, and the
 copy must fail when revision 0 is expected, which it does only on the
 revision field (record ``grade_revision_step``).
+
+
+Compact block
+-------------
+
+The compact block has the two-lane block's scan architecture and counts:
+15,327 scan flops in eight chains stitched by clock leaf after its tree,
+chains 0 to 5 of 2,151 flops, chain 6 of 2,149 on ``clk`` and chain 7 of 272
+on ``hclk``, with the five reset synchronizer flops left out, and 324 clock
+gates that take ``test_mode`` as their test enable. Shift mode keeps its 10 ns
+clocks. The scan shift through every chain and the reset from unknown state
+passed on the compact block's hand-off netlist (``make
+TOP=render_engine_compact scan-sim reset-sim``, in its ``make signoff``,
+record ``release_1_7``). Its ID is read at gate level on the same netlist, and
+on a copy with one revision bit set, by ``make compact-netlist-id``
+(Verification, Compact block).

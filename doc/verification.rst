@@ -1528,6 +1528,116 @@ later than specified passes every run, because the late stop is matched by a
 late restart and stays inside the three-cycle window, so the ports cannot show
 it; that difference is left to the stop's specification and is not checked.
 
+Compact block
+-------------
+
+The compact block's bench is the two-lane bench with the ID register's patch
+and one more, ``eco/tb_render_engine_compact.patch``, which ``make
+TOP=render_engine_compact compact-sources`` applies to a copy in
+``build/eco_compact/tb``. The compact design file
+``designs/render_engine_compact.json`` names that copy, the compact RTL copies,
+the top ``eco/render_engine_compact.sv`` and the models of the two tie cells
+in ``eco/sim``. The patch instantiates ``render_engine_compact`` and checks
+every ID field wherever the ID patch reads ID: two lanes, metal revision from
+``+id_revision`` (0 by default), release 1.7, speed grade 0, outline variant
+1 in bits 23:20 and bits 31:24 zero. It keeps the tile period bound of 11,520
+cycles and the released bench's clocks. ``make check-compact-patches``
+applies both compact patches exactly on the ID register's copies and shows
+each failing on the released sources, and checks the ID value that the RTL
+patch's concatenation gives, field by field.
+
+All 10 runs of the design file pass on the compact RTL in the four-state
+simulator (``make check-bench-compact``) and in sign-off's bench check, bit
+for bit against the model. The tile period is 10,871 cycles, as in the
+two-lane block, since the compact block changes no RTL beyond the ID value
+and the revision ties.
+
+Sign-off's function checks of the compact block (record ``release_1_7``):
+lines 99.17% (716 of 722) and branches 99.41% (338 of 340), mutants 27 of 30
+and 15 of 20. The coverage figures equal the two-lane ID configuration's; the
+branches left are the register interface's refusal of a queued kernel access
+at a core reset and the kernel port's stop branch. The compact block's draw is not the
+two-lane draw, because its design file adds the top and the tie wrapper, and
+eight mutants survive the bench. Each has a unit kill in
+``tests/mutants/run.sh`` or a proof, keyed ``compact_N`` in
+``tests/mutants/mutate.py``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - survivor
+     - answer
+     - why the bench cannot see it
+   * - 14, ``mask_spectrum``: ``mask_valid`` cleared during a hold (the
+       three-lane draw's 15)
+     - ``mask_spectrum_tb`` with holds, 2,049 wrong samples of 2,341
+     - no hold during a broadcast
+   * - 26, ``output_stage``: the drain's ``phase`` stuck at 0 (three-lane 30)
+     - ``core_tb`` at two lanes, whose macro access count finds three
+       accesses in four cycles of the accumulator
+     - Only the accumulator's access rate changes; every beat still leaves in
+       order.
+   * - 29, ``fft_butterfly_stage`` (lane 1, stage 4): bit 12 of the
+       saturating negation's comparison stuck at 0 on the inverse rotation,
+       so that -4,096 is taken for -8,192 and negated to 8,191
+     - ``butterfly_rotate_tb``: a forward and an inverse group of equal
+       samples with -4,096 in the rotated part, whose outputs must take only
+       the stage's values; the mutant gives 4,096 where 2,048 is due, 64 wrong
+       outputs
+     - No image brings exactly -4,096 to lane 1's fourth stage on a rotated
+       sample.
+   * - 90, ``output_stage``: the rounding flag loaded in every cycle
+       (three-lane 90)
+     - ``core_tb +fabric_reset`` at two lanes, all 144 beats wrong
+     - The bench's ``fabric_reset`` run renders a case whose shift is 0.
+   * - 93, ``detect_accumulate``: a slot tag moves during a hold, modelled
+       at the last stage as the three-lane draw's 93
+     - ``accumulator_range_tb`` with holds, 587 of 1,024 sums wrong
+     - no hold while the detect pipeline works
+   * - 97, ``fft_twiddle`` (lane 1, second twiddle): ``inverse`` never loads
+       (three-lane 97)
+     - ``fft_pipeline_tb``, 5,421 wrong cycles
+     - Lane 1 runs only inverse groups, and the mutant check starts every
+       register at 1.
+   * - 103, ``ahb_registers``: a kernel access admitted while ``core_reset``
+       is 1 (three-lane 105; the ID patch leaves the line as it is)
+     - ``ahb_registers_tb``, case "core reset seen while stopped is still
+       high"
+     - No bench access falls in the cycle or two between ``core_reset``
+       crossing and ``stopped`` falling.
+   * - 104, ``detect_accumulate``: the clock gate of stage 4 always enabled
+       (three-lane 106)
+     - proved invisible where stage 5 reads stage 4, at two lanes with
+       ``test_mode`` low (``make check-survivor-104-proof-compact``, 22 s)
+     - Stage 5 reads stage 4 only after a load that ``active[3]`` allowed.
+
+The pairs with the three-lane draw are read from sign-off's description of
+each mutant (file, line, statement and the stuck value), and each kill runs
+the mutant as ``tests/mutants/mutate.py`` writes it, not sign-off's own
+netlist mutant. The test command runs the kills and the proof.
+Three faults in the compact block's changes are sign-off faults of
+``render_engine_compact`` (``tests/faults/compact_*.patch``): outline variant
+0 as in the released blocks, release 1.6 in bits 15:8, and revision bit 2
+wired to the tie-high cell. The bench must catch each, and it did.
+
+On the hand-off netlist, ``make compact-netlist-id`` runs the compact bench's
+``registers`` run at gate level with zero delay: it reads 0x0010_1702, every
+field checked, after reset, after ID and STATUS reads, after a write of all
+ones and after byte and halfword accesses. It then moves the one reader pin of
+revision bit 0 from its tie-low net to the wrapper's tie-high net on a copy of
+the netlist, as the grade's revision step does: the copy reads 0x0010_1712
+with revision 1 expected, and fails with revision 0 expected, on the revision
+field alone (record ``release_1_7``)::
+
+    pass hand-off, revision 0: passed in 681 s
+    pass step, revision 1: passed in 660 s
+    pass step, revision 0: failed as expected in 455 s
+
+The step ran on the hand-off netlist of the release run's build folder, whose
+DEF has the run's SHA-256, at the commit that adds it. Five errors, each the
+revision field of one of the five ID reads, ended the failing run.
+
 Limits
 ------
 
