@@ -1245,3 +1245,213 @@ Metal revision
 
 The grade's revision bits are set on its own tie cells, as described under ID
 register above.
+
+Compact block
+-------------
+
+The compact block ``render_engine_compact`` is the two-lane block of release
+1.5 laid out again in a die 159.732 um wide, at the engine row's height of
+186.300 um, 83.4% of the two-lane die. Its function, ports, pin order and
+layers, clocks, modes, port budgets and register map are the two-lane
+block's, and its ID reads 0x0010_1702, with outline variant 1 in bits 23:20
+(Interface document). To take it in place of the two-lane block you change the
+following:
+
+- Views: take the files of ``build/spares_compact/views``, built by ``make
+  TOP=render_engine_compact views``. The cell is ``render_engine_compact``,
+  with the two-lane block's ports, so your netlist changes only the cell name
+  of each engine.
+- Floorplan: the new LEF. Place the engines upright (orientation N) at a pitch
+  of 159.744 um along the row, 0.012 um apart, so that the reserved M7
+  stripes of neighbouring engines keep the 12.288 um pitch of the tile
+  distribution buses and the M7 tracks stay on one grid (Design review, K1).
+- Pins: the west pins are where they were, and the east pins keep their y
+  and their distance from the east edge. The south group keeps its order and
+  pitch and moves 20.544 um west with respect to the die's origin, centred at
+  x = 74.244 um. ``make TOP=render_engine_compact check-boundary`` compares
+  every pin with release 1.5's DEF (record ``release_1_7``).
+- Supply: seven M9 straps of each rail, at the two-lane block's positions
+  within the narrower die (VSS at ``X + 8.32 + 21.6 k`` and VDD at
+  ``X + 11.52 + 21.6 k`` um, ``k`` from 0 to 6).
+- Constraints: the two-lane block's, with ``rst_n`` counted from the port edge
+  (Specification, Clocks, resets and modes), in
+  ``constraints/render_engine_compact``. The port budgets, clocks and
+  uncertainties are unchanged.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+.. include:: layout_figures_compact.rst
+   :start-after: .. part outline
+   :end-before: .. end outline
+
+.. include:: layout_figures_compact.rst
+   :start-after: .. part stripes
+   :end-before: .. end stripes
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+Measured as for the two-lane block, on the compact block's hand-off layout
+(record ``release_1_7``, ``make TOP=render_engine_compact integration-tables``):
+
+.. include:: layout_figures_compact.rst
+   :start-after: .. part clocks
+   :end-before: .. end clocks
+
+The mean arrival on ``clk`` is 268 ps at SS and 157 ps at FF, 23 and 8 ps
+later than the two-lane block's 245 and 149 ps, because the compact tree is
+built from BUFx4f and BUFx8 alone and has one more level; on ``hclk`` it is
+62 and 38 ps, as there. The earliest arrivals, 127 ps at SS, are at the SRAM
+macros, whose clock gates climb the tree until they lead their input
+registers by 40 ps at FF, and at the tile input's beat registers, clocked
+about 12 ps ahead of the tree (Specification, Compact outline). Balance your
+tree so that the edge reaches the compact block's ``clk`` pin about 268 ps at
+SS and 157 ps at FF, and its ``hclk`` pin about 62 and 38 ps, before the
+rasterizer's, the comparator's and the AHB-Lite master's registers. Engines of
+both outlines on one tree therefore need their own insertion delays.
+
+Power, energy and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact block draws 23.79 mW at TT over the steady window of the
+sustained workload, with each 256x128 macro at 1.5 mW and each 256x32 at
+0.5 mW: 258.6 nJ over the tile period of 10,871 cycles, against 23.69 mW and
+257.6 nJ for the two-lane block. That is 0.07 mW over the goal of 23.72 mW,
+the block's one open item (record ``compact_first_layout``). The macros take
+10.00 mW, the clock tree 4.83 mW, registers 6.54 mW, logic 2.41 mW and
+leakage 0.18 mW (record ``release_1_7``).
+
+The assumed bump map keeps its 50 um pitch and is clipped to the die, so each
+rail has three bump columns: VDD on the straps at 33.12, 76.32 and 119.52 um
+and VSS at 51.52, 94.72 and 137.92 um, with 36 and 27 feed points. The VDD column at
+175 um of the two-lane block falls outside the die, so the accumulator's
+straps are fed from 119.52 um. The block's share of the 3% limit stays 1.5%,
+which its sign-off configuration holds as a goal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail, over the steady window
+     - worst drop in the block
+     - worst within 10 um of the accumulator
+   * - VDD
+     - 5.39 mV (0.77%), south of the accumulator
+     - 5.36 mV (0.77%)
+   * - VSS
+     - 5.77 mV (0.82%), at lane 0's kernel bank gate
+     - 3.52 mV (0.50%)
+
+The accumulator figures come from ``make TOP=render_engine_compact
+ir-accumulator``, which reads sign-off's voltage of every supply pin (record
+``release_1_7``). With your bump map in the ``[power]`` sources of
+``signoff/render_engine_compact.toml``, sign-off gives the drops again.
+
+Area by part
+~~~~~~~~~~~~
+
+The compact block's hand-off layout against the two-lane block's of release
+1.5, by ``make area-breakdown`` on each (records ``area_breakdown`` and
+``release_1_7``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - two-lane block (um²)
+     - compact block (um²)
+   * - SRAM macros
+     - 9,129.1
+     - 9,129.1
+   * - logic cells
+     - 9,349.4
+     - 9,323.2
+   * - clock tree
+     - 171.6
+     - 169.4
+   * - hold buffers
+     - 27.9 (380 cells)
+     - 25.4 (362 cells)
+   * - repair buffers
+     - 233.5
+     - 270.5
+   * - port buffers and scan output gates
+     - 17.3
+     - 17.5
+   * - taps and end caps
+     - 154.5
+     - 130.6
+   * - spare cells
+     - 83.1 (861 cells)
+     - 85.1 (882 cells)
+   * - empty rows
+     - 12,897.1 (density of the rows 43.8%)
+     - 7,114.8 (58.5%)
+   * - halos and pin-edge margins outside the rows
+     - 1,230.2
+     - 1,230.2
+   * - core
+     - 33,293.6
+     - 27,495.7
+   * - die
+     - 35,693.6
+     - 29,758.1
+
+The compact core gives up 5,798 um², all of it empty rows: 5,782 um² of the
+rows' empty area went, and the cells are within 0.2% of the two-lane block's
+apart from 37 um² more of repair buffers on the longer wires and 24 um² fewer
+taps in the shorter rows.
+
+Boundary arcs
+~~~~~~~~~~~~~
+
+The Liberty arcs of the compact block at the specified loads and slews, from
+its views, against the two-lane block's of release 1.5 (``make
+TOP=render_engine_compact integration-tables``, record ``release_1_7``):
+
+.. include:: layout_figures_compact.rst
+   :start-after: .. part arcs
+   :end-before: .. end arcs
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc at SS, specified load
+     - two-lane block (ps)
+     - compact block (ps)
+   * - ``image_out_data`` clock to output, max and min
+     - 604.2, 342.3
+     - 595.3, 363.6
+   * - ``tile_in_data`` setup and hold
+     - -43.3, 197.8
+     - -80.6, 216.0
+   * - ``ahb_rdata`` clock to output, max and min
+     - 250.8, 174.7
+     - 251.3, 168.0
+   * - ``ahb_addr`` setup and hold
+     - 498.3, 27.4
+     - 543.2, 19.8
+
+The tile input's setup falls by 37 ps and its hold rises by 18 ps, because its
+beat registers are clocked 12 ps ahead of the tree and the tree is 23 ps later
+at SS; both stay inside the port budgets, which sign-off checks. The AHB-Lite
+address setup grows by 45 ps, which the 4.0 ns ``hclk`` takes. The image output
+moves by 9 ps at most.
+
+``make TOP=render_engine_compact compact-arcs`` compares every table value of
+every port group's arcs, at all loads and slews, with the two-lane block's
+views. Its largest moves, SS, TT and FF (record ``release_1_7``)::
+
+    tile_in_*   -109.44, -76.61, -73.26 ps on tile_in_data[0] fall_constraint (FF: tile_in_ready fall_transition)
+    image_out_* +172.96, -133.31, -164.27 ps on image_out_valid cell_rise and fall_transition
+    ahb_*       -121.08, -87.04, -65.05 ps on ahb_addr[4] and ahb_addr[5] fall_constraint
+    others      -226.26, -161.28, -121.62 ps on hresetn fall_constraint
+
+These are at the tables' extremes, at the largest loads and slews. Re-time the
+processor's paths to the compact block with its own Liberty views; the
+constraints are unchanged.
+
+Pin table of the compact block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: pins_compact.rst
