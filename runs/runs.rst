@@ -597,3 +597,15 @@ is in this folder, named in the first column.
      - 2,673 on the first routes, then none
      - 0 (router)
      - 69.6%
+   * - ``release_1_7``
+     - ``8dbeee8``, ``render_engine_compact``
+     - whole sign-off from a clean checkout, ``SIGNOFF OPEN`` on power alone
+       (23.79 mW against 23.72 mW), the project's checks passing; setup +64.3
+       at SS, hold +4.2 at FF; 362 hold cells
+     - 52,494
+     - +64.3
+     - 0
+     - +4.2
+     - 
+     - 0, clean, 0
+     - 69.6%

@@ -34,6 +34,23 @@ render_engine_1100,setup_slack_ns,0.064279
 render_engine_1100,synth_cells,48359
 render_engine_1100,timed_endpoints,64158
 render_engine_1100,wire_length_um,416071
+render_engine_compact,bench_steady_from_ns,70425
+render_engine_compact,bench_steady_to_ns,124776
+render_engine_compact,bench_tile_cycles,10871
+render_engine_compact,cell_area_um2,9891.01
+render_engine_compact,core_area_um2,27495.7
+render_engine_compact,die_area_um2,29758.1
+render_engine_compact,die_aspect_ratio,1.16633
+render_engine_compact,excepted_endpoints,972
+render_engine_compact,exceptions,16
+render_engine_compact,hold_slack_ns,0.004205
+render_engine_compact,max_delays_ns,1
+render_engine_compact,period_ns,1
+render_engine_compact,power_mw,23.7884
+render_engine_compact,setup_slack_ns,0.064315
+render_engine_compact,synth_cells,47906
+render_engine_compact,timed_endpoints,63900
+render_engine_compact,wire_length_um,387392
 render_engine_id,bench_steady_from_ns,70425
 render_engine_id,bench_steady_to_ns,124776
 render_engine_id,bench_tile_cycles,10871
