@@ -58,6 +58,8 @@ set_output_delay {*}$fabric_clock -max 1800 $ahb_outputs
 set_output_delay {*}$fabric_clock -min 0 $ahb_outputs
 
 # Fabric reset, released on an hclk edge by the fabric like the bus signals
+# Its assertion may fall between edges, which these delays do not time. hresetn reaches only the
+# registers that it resets, so such an assertion can only reset them.
 set_input_delay {*}$fabric_clock -max 1800 [get_ports hresetn]
 set_input_delay {*}$fabric_clock -min 0 [get_ports hresetn]
 

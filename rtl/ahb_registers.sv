@@ -232,9 +232,9 @@ module ahb_registers (
   assign handshake_idle = !kernel_request && !acknowledge;
   assign queue_exit = phase == KERNEL_QUEUED && handshake_idle && status_settled;
 
-  // Start no handshake while hresetn is low, because the request and command
-  // registers do not see that reset.
-  assign handshake_start = hresetn && queue_exit && kernel_open;
+  // Keep hresetn out of this load enable, because the request and command
+  // registers do not see that reset and may not load apart.
+  assign handshake_start = queue_exit && kernel_open;
 
   // Next data phase
   phase_t      phase_next;

@@ -128,7 +128,7 @@ module render_engine #(
   logic [STALL_COPIES-1:0] stall;
 
   // Sequencer
-  logic                  enable_seen;
+  logic                  tile_open;
   logic                  capture_config;
   logic                  tile_started;
   logic                  tile_waiting;
@@ -160,7 +160,7 @@ module render_engine #(
     .reset             (reset),
     .stall             (stall[STALL_SEQUENCER]),
     .enable            (enable),
-    .enable_seen       (enable_seen),
+    .tile_open         (tile_open),
     .capture_config    (capture_config),
     .tile_started      (tile_started),
     .tile_waiting      (tile_waiting),
@@ -207,7 +207,7 @@ module render_engine #(
     .streams_open (streams_open),
     .stall        (stall[STALL_TILE]),
     .test_mode    (test_mode),
-    .enable_seen  (enable_seen),
+    .tile_open    (tile_open),
     .tile_in_valid(tile_in_valid),
     .tile_in_ready(tile_in_ready),
     .tile_in_data (tile_in_data),

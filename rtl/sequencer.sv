@@ -9,7 +9,7 @@ module sequencer #(
   input  logic                  stall,
 
   input  logic                  enable,
-  output logic                  enable_seen,
+  output logic                  tile_open,
   output logic                  capture_config,
 
   input  logic                  tile_started,
@@ -70,7 +70,11 @@ module sequencer #(
   localparam logic [10:0] NEXT_INVERSE = 11'(1024 + PASS2_LEAD - INVERSE_LEAD - 1);
 
   // Enable and the configuration shadows
-  logic enable_previous;
+  logic        enable_seen;
+  logic        enable_previous;
+  logic        config_stale;
+  logic        core_idle;
+  logic [2:0]  held;
 
   synchronizer u_enable_synchronizer (
     .clk     (clk),
@@ -87,10 +91,25 @@ module sequencer #(
     end
   end
 
-  assign capture_config = enable_seen && !enable_previous;
+  // Copy the configuration only while no tile is held, because every held
+  // tile reads the one shadow, and take no first beat while a copy is due
+  assign core_idle = held == 3'd0 && !tile_started;
+  assign capture_config = enable_seen && config_stale && core_idle;
+  assign tile_open = enable_seen && (!config_stale || core_idle);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      config_stale <= 1'b1;
+    end else if (!enable_seen) begin
+      config_stale <= 1'b1;
+    end else if (capture_config) begin
+      config_stale <= 1'b0;
+    end
+  end
 
   // Status: tiles held, stopped and the Gray count of completed tiles
-  logic [2:0]  held;
+  // The tile buffer's ready follows tile_open a cycle late, so the core's view
+  // of enable is enable_previous, and stopped counts a tile from its first beat.
   logic [2:0]  held_next;
   logic [15:0] completed;
   logic [15:0] completed_next;
@@ -108,7 +127,7 @@ module sequencer #(
     end else begin
       held            <= held_next;
       core_busy       <= held_next != 3'd0;
-      core_stopped    <= !enable_seen && !core_busy;
+      core_stopped    <= !enable_previous && core_idle;
       completed       <= completed_next;
       core_tiles_gray <= completed_next ^ (completed_next >> 1);
     end

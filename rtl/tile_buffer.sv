@@ -6,7 +6,7 @@ module tile_buffer (
   input  logic        streams_open,
   input  logic        stall,
   input  logic        test_mode,
-  input  logic        enable_seen,
+  input  logic        tile_open,
 
   input  logic        tile_in_valid,
   output logic        tile_in_ready,
@@ -88,7 +88,7 @@ module tile_buffer (
   end
 
   // Offer a beat only in the cycle after an idle one, into a free buffer
-  assign ready_next = !take && !full[fill_select] && (enable_seen || beat_count != 7'd0);
+  assign ready_next = !take && !full[fill_select] && (tile_open || beat_count != 7'd0);
 
   always_ff @(posedge clk) begin
     if (reset) begin

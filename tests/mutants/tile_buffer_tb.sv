@@ -10,7 +10,7 @@ module tile_buffer_tb;
   logic reset = 1'b1;
   logic stall = 1'b0;
   logic test_mode = 1'b0;
-  logic enable_seen = 1'b1;
+  logic tile_open = 1'b1;
   logic tile_in_valid = 1'b0;
   logic tile_in_ready;
   logic [63:0] tile_in_data = '0;

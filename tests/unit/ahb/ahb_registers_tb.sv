@@ -458,16 +458,23 @@ module ahb_registers_tb;
   logic        acknowledge_history [3];
   logic        reset_history [3];
   logic        fabric_reset_before = 1'b1;
+  logic        fabric_reset_earlier = 1'b1;
   logic        request_before = 1'b0;
   logic [39:0] command_held;
   int          request_rises = 0;
+  int          reset_edge_rises = 0;
   int          enable_with_request = 0;
 
   always @(posedge hclk) begin
     if (kernel_request && !request_before) begin
       check(!acknowledge_history[0] && !acknowledge_history[1],
             "request raised before the acknowledge had fallen");
-      check(!fabric_reset_before, "request raised in a fabric reset");
+      // Allow a rise at the first edge that samples hresetn low, because the request and command
+      // registers take no fabric reset and an access leaving the queue at that edge still starts
+      check(!(fabric_reset_before && fabric_reset_earlier), "request raised after the first edge of a fabric reset");
+      if (fabric_reset_before) begin
+        reset_edge_rises++;
+      end
       request_rises++;
       command_held <= {kernel_write, kernel_index, kernel_bin, kernel_write_data};
     end
@@ -487,6 +494,7 @@ module ahb_registers_tb;
     end
     request_before <= kernel_request;
     fabric_reset_before <= !hresetn;
+    fabric_reset_earlier <= fabric_reset_before;
     acknowledge_history[1] <= acknowledge_history[0];
     acknowledge_history[0] <= kernel_acknowledge;
     reset_history[2] <= reset_history[1];
@@ -1032,10 +1040,14 @@ module ahb_registers_tb;
     int rises;
     begin_section("fabric reset while a kernel access waits for the handshake");
 
-    // Sweep the reset across the cycles in which the queued read may start
+    // Sweep the reset across the cycles in which the queued read may start, held for one edge and for
+    // three, so that a request at a later edge of the reset is seen
     core.release_cycles = 12;
     wait_handshake_idle();
-    for (int offset = 0; offset < 8; offset++) begin
+    reset_edge_rises = 0;
+    for (int sweep = 0; sweep < 16; sweep++) begin
+      automatic int offset = sweep % 8;
+      automatic int hold = sweep < 8 ? 1 : 3;
       transfers = {};
       transfers.push_back(write_of(kernel_address(0, offset), 32'h0100_0200 + 32'(offset)));
       transfers.push_back(read_of(kernel_address(0, offset)));
@@ -1047,7 +1059,7 @@ module ahb_registers_tb;
           wait (!kernel_acknowledge);
           wait_cycles(1 + offset);
           hresetn = 1'b0;
-          wait_cycles(1);
+          wait_cycles(hold);
           hresetn = 1'b1;
         end
       join
@@ -1063,9 +1075,10 @@ module ahb_registers_tb;
       end
       reset_model_registers();
       wait_status(1, 1'b1, "stopped");
-      check_commands($sformatf("after the reset at offset %0d", offset));
+      check_commands($sformatf("after the reset at offset %0d held for %0d edges", offset, hold));
     end
     core.release_cycles = 0;
+    $display("[%0t]   %0d requests rose at the first edge of a fabric reset", $time, reset_edge_rises);
     check(core.faults == 0, "core saw a broken handshake");
     end_section();
   endtask
