@@ -9,12 +9,13 @@ include tests/eco.mk
 include tests/grade.mk
 include tests/grade_revision.mk
 include tests/compact.mk
+include tests/reset_enables.mk
 
 .PHONY: check check-steps check-model check-unit check-four-state check-function
 
 # Steps that do not depend on the level, and each level's function and layout steps
 COMMON_STEPS := check-model check-bench-derivation check-unit check-mutant-proofs check-mutant-proofs-l3 ci-spares \
-    check-eco-patches check-area-breakdown
+    check-eco-patches check-area-breakdown check-reset-enables
 FUNCTION_STEPS := check-four-state check-function check-bench-id
 LAYOUT_STEPS := ci-flow ci-equiv ci-floorplan ci-early
 # The 1.1 GHz grade: its patches and output stage, its bench in the four-state simulator, and its
@@ -23,10 +24,10 @@ GRADE := render_engine_1100
 GRADE_FUNCTION_STEPS := check-grade-patches check-grade-output-stage check-bench-1100
 GRADE_LAYOUT_STEPS := ci-flow ci-floorplan ci-early
 # The compact block: its patches, its bench in the four-state simulator, the edge pin and IR region
-# checks, the proof of its draw's survivor 104, and its flow through global placement with the
+# checks, the proof of its draw's survivor 105, and its flow through global placement with the
 # floorplan check and the early sign-off
 COMPACT := render_engine_compact
-COMPACT_FUNCTION_STEPS := check-compact-patches check-bench-compact check-edge-pin-cases check-survivor-104-proof-compact
+COMPACT_FUNCTION_STEPS := check-compact-patches check-bench-compact check-edge-pin-cases check-survivor-105-proof-compact
 COMPACT_LAYOUT_STEPS := ci-flow ci-floorplan ci-early
 CHECK_DIR := build/check
 CHECK_STREAMS := common $(foreach level,$(LEVELS) $(GRADE) $(COMPACT),$(level)-function $(level)-layout)

@@ -6,7 +6,8 @@ proof can be run against it. A number is the one that the sign-off mutants
 check gives the surviving mutant for the release 1.1 RTL. "clamp" is a
 survivor of release 1.0's draw that the check no longer draws. "l3_N" is
 survivor N of the three-lane level's draw, "compact_N" of the compact block's,
-and "absent_eigenvalue" drops the
+both as numbered for the RTL that defers the configuration copy while a tile
+is held, and "absent_eigenvalue" drops the
 guard that gives the absent ninth kernel a zero eigenvalue at three lanes. The
 "hold_" mutants each break one rule of the lane hold, so that every check of
 the hold in the bring-up test is seen to fail. Each edit must match exactly
@@ -93,11 +94,11 @@ MUTANTS = {
     "l3_97": ("fft_twiddle.sv", [
         ("      inverse    <= next_inverse;\n", ""),
     ]),
-    "l3_105": ("ahb_registers.sv", [
+    "l3_106": ("ahb_registers.sv", [
         ("assign kernel_open = configuration_open && !core_reset;",
          "assign kernel_open = configuration_open;"),
     ]),
-    "l3_106": ("detect_accumulate.sv", [
+    "l3_107": ("detect_accumulate.sv", [
         ("      assign stage_enable[stage] = active[stage-1];",
          "      assign stage_enable[stage] = (stage == 4) ? 1'b1 : active[stage-1];"),
     ]),
@@ -156,7 +157,7 @@ MUTANTS = {
 # Survivors of the compact block's draw that are the three-lane draw's under other numbers: the same
 # statement with the same fault, by the sign-off check's description of each
 for compact, three_lane in (("14", "15"), ("26", "30"), ("90", "90"), ("93", "93"), ("97", "97"),
-                            ("103", "105"), ("104", "106")):
+                            ("104", "106"), ("105", "107")):
     MUTANTS[f"compact_{compact}"] = MUTANTS[f"l3_{three_lane}"]
 
 

@@ -112,10 +112,10 @@ fft="rtl/fft_pipeline.sv rtl/fft_butterfly_stage.sv rtl/fft_twiddle.sv rtl/compl
 kill_check fft_twiddle_inverse l3_97 fft_twiddle.sv fft_pipeline_tb "tests/unit/fft/fft_pipeline_tb.sv $fft $gate" \
   +seed=1
 
-# Survivor 105 of the three-lane draw, by the register interface unit test with stopped held through a core reset
+# Survivor 106 of the three-lane draw, by the register interface unit test with stopped held through a core reset
 pass_line="^[0-9]* passed, 0 failed$"
 fail_line="FAIL core reset seen while stopped is still high"
-kill_check ahb_core_reset_l3 l3_105 ahb_registers.sv ahb_registers_tb \
+kill_check ahb_core_reset_l3 l3_106 ahb_registers.sv ahb_registers_tb \
   "tests/unit/ahb/ahb_registers_tb.sv tests/unit/ahb/core_responder.sv rtl/ahb_registers.sv rtl/synchronizer.sv rtl/reset_synchronizer.sv"
 
 # Survivor 90 of the three-lane draw, by the three-lane bring-up test
@@ -161,8 +161,8 @@ kill_check core_hold_two_lanes hold_two_lanes sequencer.sv core_tb "$core_two_la
 
 # Survivors of the compact block's draw, at two lanes. 14, 93 and 97 are the three-lane draw's 15, 93
 # and 97 on units that take no lane count; 26 and 90 are its 30 and 90, here by the two-lane bring-up
-# test; 103 is its 105 on the register interface, whose line the ID patch leaves as it is; 104 has its
-# proof in tests/mutants_compact.mk; 29 is new.
+# test; 104 and 105 are its 106 and 107, 104 on the register interface, whose line the ID patch leaves
+# as it is, and 105 with its proof in tests/mutants_compact.mk; 29 is new.
 pass_line=
 fail_line=
 kill_check mask_spectrum_stall25_compact compact_14 mask_spectrum.sv mask_spectrum_tb \
@@ -175,7 +175,7 @@ kill_check butterfly_rotate_compact compact_29 fft_butterfly_stage.sv butterfly_
   "tests/mutants/butterfly_rotate_tb.sv rtl/fft_butterfly_stage.sv $gate"
 pass_line="^[0-9]* passed, 0 failed$"
 fail_line="FAIL core reset seen while stopped is still high"
-kill_check ahb_core_reset_compact compact_103 ahb_registers.sv ahb_registers_tb \
+kill_check ahb_core_reset_compact compact_104 ahb_registers.sv ahb_registers_tb \
   "tests/unit/ahb/ahb_registers_tb.sv tests/unit/ahb/core_responder.sv rtl/ahb_registers.sv rtl/synchronizer.sv rtl/reset_synchronizer.sv"
 pass_line="^BENCH PASS$"
 fail_line="image beats checked, [1-9][0-9]* failures"
