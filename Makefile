@@ -10,7 +10,7 @@ ifeq ($(TOP),render_engine)
 MODULE := render_engine
 LANES := 2
 TOP_PARAMETERS := LANES=2
-DESIGN := design.json
+DESIGN := designs/render_engine_id.json
 FLOW_DIR := build/flow
 HOLD_BUFFER_MAX ?= 400
 DOC_SUFFIX :=
@@ -21,7 +21,7 @@ else ifeq ($(TOP),render_engine_l3)
 MODULE := render_engine_l3
 LANES := 3
 TOP_PARAMETERS :=
-DESIGN := designs/render_engine_l3.json
+DESIGN := designs/render_engine_l3_id.json
 FLOW_DIR := build/flow_l3
 HOLD_BUFFER_MAX ?= 600
 DOC_SUFFIX := _l3
@@ -248,50 +248,15 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 	python3 flow/gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --cells $(GDS_CELLS) --out $@
 
-# Spare cell ECO on the released layout, in a build folder of its own
-# The released database must be the one signed off in release 1.3, byte for byte.
+# Spare cells laid into the flow's routed layout by an ECO, in a build folder of its own: the hand-off
+# layout of every level, signed off by the level's own configuration
 SPARE_DIR := $(subst flow,spares,$(FLOW_DIR))
 SPARE_LEFS := $(CELL_LEFS) $(MACRO_LEFS)
-# Hand-off layout: the ID register's metal-only ECO (release 1.5), the spare ECO's with HANDOFF=spares
-# (release 1.4), or the released flow's with HANDOFF=released (release 1.3)
-ID_DIR := $(subst flow,id,$(FLOW_DIR))
-ifeq ($(TOP),render_engine_1100)
-HANDOFF ?= grade
-else ifeq ($(TOP),render_engine_compact)
-HANDOFF ?= compact
-else
-HANDOFF ?= id
-endif
-ifeq ($(HANDOFF)$(TOP),graderender_engine_1100)
 LAYOUT_DIR := $(SPARE_DIR)
 SIGNOFF_CONFIG := $(TOP)
-else ifneq ($(filter grade,$(HANDOFF))$(filter render_engine_1100,$(TOP)),)
-$(error the 1.1 GHz grade's hand-off layout is HANDOFF=grade, of TOP=render_engine_1100 alone)
-else ifeq ($(HANDOFF)$(TOP),compactrender_engine_compact)
-LAYOUT_DIR := $(SPARE_DIR)
-SIGNOFF_CONFIG := $(TOP)
-else ifneq ($(filter compact,$(HANDOFF))$(filter render_engine_compact,$(TOP)),)
-$(error the compact block's hand-off layout is HANDOFF=compact, of TOP=render_engine_compact alone)
-else ifeq ($(HANDOFF),id)
-LAYOUT_DIR := $(ID_DIR)
-SIGNOFF_CONFIG := $(TOP)_id
-else ifeq ($(HANDOFF),spares)
-LAYOUT_DIR := $(SPARE_DIR)
-SIGNOFF_CONFIG := $(TOP)_spares
-else ifeq ($(HANDOFF),released)
-LAYOUT_DIR := $(FLOW_DIR)
-SIGNOFF_CONFIG := $(TOP)
-else
-$(error HANDOFF is $(HANDOFF), and the hand-off layouts are id, spares, released and grade)
-endif
 LAYOUT_LOG_DIR = $(LAYOUT_DIR)/logs
 
-.PHONY: spares spare-plan check-base check-spares ci-spares rerouted-nets
-check-base: $(FLOW_DIR)/final.def $(if $(filter id,$(HANDOFF)),$(SPARE_DIR)/final.def)
-	grep -F " $(FLOW_DIR)/final.def" runs/release_1_3.sha256 | sha256sum --check --strict -
-ifeq ($(HANDOFF),id)
-	grep -F " $(SPARE_DIR)/final.def" runs/release_1_4.sha256 | sha256sum --check --strict -
-endif
+.PHONY: spares spare-plan check-spares ci-spares
 
 spare-plan: $(SPARE_DIR)/plan.tcl
 $(SPARE_DIR)/sums/plan.sum: $(FLOW_DIR)/final.def scripts/spare_plan.py flow/spares.toml FORCE
@@ -314,156 +279,26 @@ $(SPARE_DIR)/final.gds: $(SPARE_DIR)/final.def flow/gds.py
 
 # Spares of the ECO layout by module and type, their places, ties and open outputs, the SLVT share and
 # the coverage. The layouts are not prerequisites, so that the check never rebuilds them.
-# On the ID layout the spares that its plan uses are held to the plan, and every other spare to the rules.
 check-spares: scripts/check_spares.py
-	python3 scripts/check_spares.py --def $(if $(filter id,$(HANDOFF)),$(ID_DIR),$(SPARE_DIR))/final.def \
-	    --lef $(SPARE_LEFS) --settings flow/spares.toml --level $(TOP) --chains $(FLOW_DIR)/scan_chains.txt \
-	    $(if $(filter id,$(HANDOFF)),--plan $(ID_DIR)/plan.json)
+	python3 scripts/check_spares.py --def $(SPARE_DIR)/final.def \
+	    --lef $(SPARE_LEFS) --settings flow/spares.toml --level $(TOP) --chains $(FLOW_DIR)/scan_chains.txt
 
 # The spare check and the boundary comparison on their small cases and on bad copies of them
 ci-spares:
-	python3 -m pytest -q tests/spares tests/boundary tests/id
+	python3 -m pytest -q tests/spares tests/boundary tests/id/test_compare_liberty_arcs.py
 
 
-# ID register mapped onto the spares on paper
-# id-taps screens the released netlist's tap nets and the change by random bus cycles. id-budget times
-# the released layout's bus paths into the read data and response registers at SS and FF, one corner
-# a session, adds the spare gates and their wire, and counts the modules within reach of the
-# register interface in the spare ECO's DEF. id-paths gives that budget and then the routed ECO
-# layout's own paths (id-routed-paths).
-# Neither layout is a prerequisite, so that the reports never rebuild a released database.
-ID_LIBS = $(filter %_INVBUF_LVT_$(1)_nldm_220122.lib.gz %_SIMPLE_LVT_$(1)_nldm_211120.lib.gz \
-    %_AO_LVT_$(1)_nldm_211120.lib.gz %_OA_LVT_$(1)_nldm_211120.lib.gz,$($(2)_LIBS))
-.PHONY: id-paths id-budget id-taps
-id-taps: scripts/id_taps.py flow/id_register.toml
-	@test -f $(FLOW_DIR)/final.v || { echo "$(FLOW_DIR)/final.v is missing: build or copy the released layout first"; exit 1; }
-	python3 scripts/id_taps.py --netlist $(FLOW_DIR)/final.v --lib $(SLOW_LIBS) --level $(TOP) --settings flow/id_register.toml
-id-budget: $(ID_DIR)/paths_SS.txt $(ID_DIR)/paths_FF.txt scripts/id_budget.py flow/id_register.toml
-	@test -f $(SPARE_DIR)/final.def || { echo "$(SPARE_DIR)/final.def is missing: run make spares first"; exit 1; }
-	python3 scripts/id_budget.py --level $(TOP) --settings flow/id_register.toml --spares flow/spares.toml \
-	    --def $(SPARE_DIR)/final.def --paths-ss $(ID_DIR)/paths_SS.txt --paths-ff $(ID_DIR)/paths_FF.txt \
-	    --lib-ss $(call ID_LIBS,SS,SLOW) --lib-ff $(call ID_LIBS,FF,FAST) --rc $(PLATFORM_DIR)/setRC.tcl \
-	    --out $(ID_DIR)/budget.txt
-$(ID_DIR)/paths_%.txt: flow/id_paths.tcl flow/setup.tcl flow/id_register.toml $(SDC)
-	@for file in $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef; do \
-	    test -f $$file || { echo "$$file is missing: build or copy the released layout first"; exit 1; }; done
-	mkdir -p $(ID_DIR)/logs && CORNERS=$(if $(filter FF,$*),fast,slow) ID_SPEF=$(FLOW_DIR)/final.spef ID_OUT=$@ \
-	    ID_THROUGH="$$(python3 -c 'import tomllib; print(tomllib.load(open("flow/id_register.toml", "rb"))["$(TOP)"]["taps"]["read_hits"])')" \
-	    $(PNR_RUN) -log $(ID_DIR)/logs/paths_$*.log flow/id_paths.tcl > /dev/null || { tail -20 $(ID_DIR)/logs/paths_$*.log; exit 1; }
-	cat $@
-
-# Release 1.5: the ID register as a metal-only change on the spare ECO's databases
-# The patched RTL and benches are copies in build/eco (eco/eco.mk). The patched RTL's synthesis, in the
-# ID build folder, is the reference of the equivalence checks and never a layout's netlist.
+# Patched sources of the ID register, the grade and the compact block, copies in the build folder
 include eco/eco.mk
 include eco/grade.mk
 include eco/compact.mk
-ID_DESIGN := designs/$(TOP)_id.json
-ID_RTL_FILES = $(if $(wildcard $(ID_DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ID_DESIGN)"))["files"]))'))
-ID_NETLIST := $(ID_DIR)/synth/synth.v
-ID_CHOICES := $(ID_DIR)/base_synth/choices.txt
-ID_SYNTH_PATCHED := $(ID_DIR)/eco_synth/synth.v
-.PHONY: id-synth id-synth-equiv
-id-synth: eco-rtl
-	@$(MAKE) --no-print-directory $(ID_NETLIST) $(ID_SYNTH_PATCHED)
-
-# The change made on the released synthesis netlist as the ECO makes it on the layout: the reference of
-# sign-off's equivalence check, proved against the patched RTL by id-synth-equiv. The patched RTL's own
-# build rebuilds an FFT multiplier in another form, which sign-off's check could not decide.
-$(ID_DIR)/sums/eco_synth.sum: $(NETLIST) $(SPARE_DIR)/final.v scripts/id_synth_patch.py scripts/id_plan.py flow/id_register.toml FORCE
-	$(sum_inputs)
-$(ID_SYNTH_PATCHED): $(ID_DIR)/sums/eco_synth.sum
-	@mkdir -p $(@D)
-	python3 scripts/id_synth_patch.py --netlist $(NETLIST) --layout $(SPARE_DIR)/final.v --settings flow/id_register.toml \
-	    --level $(TOP) --out $@
-id-synth-equiv: EQUIV_NETLIST = $(ID_SYNTH_PATCHED)
-id-synth-equiv: EQUIV_DIR = $(ID_DIR)/equiv_synth
-id-synth-equiv: SYNTH_DIR = $(ID_DIR)/synth
-id-synth-equiv: RTL_FILES = $(ID_RTL_FILES)
-id-synth-equiv: id-synth
-	$(EQUIV_RUN)
-
-# The released RTL built again, writing the choices of its build, which must give the released netlist
-# byte for byte; then the patched RTL built like it, so that equivalence with the ECO netlist, which is
-# the released one rewired, stays within reach of a proof.
-$(ID_DIR)/sums/base_synth.sum: $(RTL_FILES) $(SDC) tools/synth_like.tcl $(MACRO_LIBS) FORCE
-	$(sum_inputs)
-$(ID_CHOICES): $(ID_DIR)/sums/base_synth.sum $(NETLIST)
-	@mkdir -p $(ID_DIR)/logs $(@D)
-	rm -rf $(@D)/stages
-	SYNTH_DIR=$(@D) $(call SYNTH_LIKE_RUN,$(@D)) > $(ID_DIR)/logs/base_synth.log 2>&1 || { tail -20 $(ID_DIR)/logs/base_synth.log; exit 1; }
-	@cmp -s $(@D)/synth.v $(NETLIST) || { echo "the released RTL built again differs from $(NETLIST)"; rm -f $@; exit 1; }
-	@echo "the released RTL built again gives $(NETLIST) byte for byte"
-$(ID_DIR)/sums/synth.sum: $(ID_RTL_FILES) $(SDC) tools/synth_like.tcl $(MACRO_LIBS) $(ID_CHOICES) FORCE
-	$(sum_inputs)
-$(ID_NETLIST): $(ID_DIR)/sums/synth.sum
-	@mkdir -p $(ID_DIR)/logs $(@D)
-	rm -rf $(@D)/stages
-	SYNTH_DIR=$(@D) RTL_FILES="$(ID_RTL_FILES)" SYNTH_LIKE=$(ID_CHOICES) $(call SYNTH_LIKE_RUN,$(@D)) \
-	    > $(ID_DIR)/logs/synth.log 2>&1 || { tail -20 $(ID_DIR)/logs/synth.log; exit 1; }
-	@grep -E "^(cells|registers|area|worst slack)" $(ID_DIR)/logs/synth.log
-
-# The plan: which spares the change takes, and every pin that it rewires
-.PHONY: id-plan id-eco
-id-plan: $(ID_DIR)/plan.tcl
-$(ID_DIR)/sums/plan.sum: $(SPARE_DIR)/final.def scripts/id_plan.py flow/id_register.toml FORCE
-	$(sum_inputs)
-$(ID_DIR)/plan.tcl: $(ID_DIR)/sums/plan.sum
-	python3 scripts/id_plan.py --def $(SPARE_DIR)/final.def --lef $(SPARE_LEFS) --settings flow/id_register.toml \
-	    --level $(TOP) --tcl $@ --json $(ID_DIR)/plan.json --report $(ID_DIR)/plan.txt > /dev/null
-	@head -2 $(ID_DIR)/plan.txt
-$(ID_DIR)/plan.json $(ID_DIR)/plan.txt: $(ID_DIR)/plan.tcl ;
-
-# The ECO on the spare ECO's database, in the ID build folder
-id-eco: $(ID_DIR)/final.odb
-$(ID_DIR)/sums/id_eco.sum: flow/setup.tcl flow/checks.tcl flow/id_eco.tcl $(SDC) $(ID_DIR)/plan.tcl $(SPARE_DIR)/final.def FORCE
-	$(sum_inputs)
-$(ID_DIR)/final.odb: export CORNERS = slow fast
-$(ID_DIR)/final.odb: $(ID_DIR)/sums/id_eco.sum
-	mkdir -p $(ID_DIR)/logs && FLOW_DIR=$(SPARE_DIR) ID_DIR=$(ID_DIR) ID_PLAN=$(ID_DIR)/plan.tcl \
-	    $(PNR_RUN) -log $(ID_DIR)/logs/id_eco.log flow/id_eco.tcl > /dev/null || { tail -30 $(ID_DIR)/logs/id_eco.log; exit 1; }
-$(ID_DIR)/final.def $(ID_DIR)/final.v $(ID_DIR)/final.spef: $(ID_DIR)/final.odb ;
-$(ID_DIR)/final.gds: $(ID_DIR)/final.def flow/gds.py
-	python3 flow/gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --cells $(GDS_CELLS) --out $@
-
-# The new paths of the routed ECO layout, through every pin of the change, at SS and FF one corner a
-# session, beside the paper budget. Sign-off's extraction is taken where a sign-off run of the ID
-# layout left it, and the ECO's own otherwise.
-ID_SPEF_DIR ?= build/signoff/$(TOP)_id/parasitics
-id_spef = $(or $(wildcard $(ID_SPEF_DIR)/$(1).spef),$(ID_DIR)/final.spef)
-.PHONY: id-routed-paths
-id-paths: id-budget id-routed-paths
-id-routed-paths: scripts/id_routed_paths.py flow/id_routed_paths.tcl
-	@for file in $(ID_DIR)/final.odb $(ID_DIR)/plan.tcl; do \
-	    test -f $$file || { echo "$$file is missing: run make id-eco first"; exit 1; }; done
-	@for corner in SS FF; do \
-	    spef=$(call id_spef,SS); if [ $$corner = FF ]; then spef=$(call id_spef,FF); fi; \
-	    echo "timing the ID register's paths at $$corner on $$spef"; \
-	    CORNERS=$$( [ $$corner = FF ] && echo fast || echo slow ) FLOW_DIR=$(ID_DIR) ID_SPEF=$$spef \
-	        ID_GATES=$(ID_DIR)/plan.tcl ID_OUT=$(ID_DIR)/routed_paths_$$corner.txt \
-	        $(PNR_RUN) -log $(ID_DIR)/logs/routed_paths_$$corner.log flow/id_routed_paths.tcl > /dev/null || \
-	        { tail -20 $(ID_DIR)/logs/routed_paths_$$corner.log; exit 1; }; \
-	done
-	python3 scripts/id_routed_paths.py --level $(TOP) --plan $(ID_DIR)/plan.json --settings flow/id_register.toml \
-	    --slow $(ID_DIR)/routed_paths_SS.txt --fast $(ID_DIR)/routed_paths_FF.txt --paper $(ID_DIR)/budget.txt \
-	    --out $(ID_DIR)/routed_paths.txt
-
-# Every pin that the ID ECO rewired against its plan, the changed nets' wire, and the nets that its
-# route moved without a pin change, timed before and after at SS and FF on the flow's extraction
-.PHONY: check-id-connections id-rerouted-nets
-check-id-connections: scripts/check_id_connections.py
-	python3 scripts/check_id_connections.py --before $(SPARE_DIR)/final.def --after $(ID_DIR)/final.def \
-	    --plan $(ID_DIR)/plan.json --rerouted $(ID_DIR)/rerouted.txt
-id-rerouted-nets: scripts/rerouted_nets.py flow/net_timing.tcl
-	@test -f $(ID_DIR)/rerouted.txt || { echo "$(ID_DIR)/rerouted.txt is missing: run make check-id-connections first"; exit 1; }
-	@if grep -q "^rerouted " $(ID_DIR)/rerouted.txt; then for side in before after; do for corner in slow fast; do \
-	    layout=$(SPARE_DIR); if [ $$side = after ]; then layout=$(ID_DIR); fi; \
-	    echo "timing the rerouted nets $$side the ECO at the $$corner corner"; \
-	    FLOW_DIR=$$layout CORNERS=$$corner NET_LIST=$(ID_DIR)/rerouted.txt NET_OUT=$(ID_DIR)/rerouted_$${side}_$$corner.txt \
-	        $(PNR_RUN) -log $(ID_DIR)/logs/net_timing_$${side}_$$corner.log flow/net_timing.tcl > /dev/null || exit 1; \
-	done; done; fi
-	python3 scripts/rerouted_nets.py --list $(ID_DIR)/rerouted.txt --timing $(ID_DIR) --out $(ID_DIR)/rerouted_timing.txt
+ifeq ($(TOP),render_engine_1100)
+LEVEL_SOURCES := grade-sources
+else ifeq ($(TOP),render_engine_compact)
+LEVEL_SOURCES := compact-sources
+else
+LEVEL_SOURCES := eco-sources
+endif
 
 # Placed-cell breakdown of the final layout for the Implementation document
 RECORD ?= signoff_final
@@ -532,8 +367,7 @@ $(FLOW_DIR)/final_clock_gates_%.txt: flow/clock_gates.tcl
 
 # Hold buffers in the routed layout, at most the level's target
 check-hold-buffers: $(LAYOUT_DIR)/final.def scripts/check_hold_buffers.py
-	python3 scripts/check_hold_buffers.py --def $(LAYOUT_DIR)/final.def --max $(HOLD_BUFFER_MAX) \
-	    $(if $(filter id,$(HANDOFF)),--base $(SPARE_DIR)/final.def)
+	python3 scripts/check_hold_buffers.py --def $(LAYOUT_DIR)/final.def --max $(HOLD_BUFFER_MAX)
 
 # Floorplan and scan targets on the stitched and on the final layout
 check-place: $(FLOW_DIR)/stitch.def
@@ -553,20 +387,12 @@ $(FLOW_DIR)/grt_congestion.png: $(FLOW_DIR)/grt.def flow/congestion.tcl
 	    $(IMAGE_RUN) flow/congestion.tcl
 
 # Sign-off of the hand-off layout from its sources, with the project's own checks
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. The spare ECO's sign-off first
-# shows that the released layout it starts from is release 1.3's.
-# The grade's boundary is checked with its views (make check-boundary), since it needs the views of
-# the two-lane block's release 1.5 layout.
-# The ID budget and the routed ID paths run as two steps, so that a miss of the budget still lets the
-# routed layout's paths be checked.
-SIGNOFF_EXTRA := scan-sim reset-sim equiv-final check-hold-buffers \
-    $(if $(filter spares,$(HANDOFF)),check-base check-spares rerouted-nets) \
-    $(if $(filter grade compact,$(HANDOFF)),check-spares) \
-    $(if $(filter id,$(HANDOFF)),id-synth-equiv check-base check-spares check-id-connections id-rerouted-nets \
-        id-budget id-routed-paths)
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. The boundary is checked with the
+# views (make check-boundary).
+SIGNOFF_EXTRA := scan-sim reset-sim equiv-final check-hold-buffers check-spares
 SIGNOFF_ARGS ?=
 # Every step runs, and the target fails if any of them failed.
-signoff: $(MACRO_LIBS) $(LAYOUT_DIR)/final.gds $(if $(filter id,$(HANDOFF)),id-synth eco-sources)
+signoff: $(MACRO_LIBS) $(LEVEL_SOURCES) $(LAYOUT_DIR)/final.gds
 	@status=0; \
 	signoff run signoff/$(SIGNOFF_CONFIG).toml $(SIGNOFF_ARGS) || status=1; \
 	python3 scripts/check_floorplan.py --level $(TOP) --stage placed --def $(LAYOUT_DIR)/final.def || status=1; \
@@ -579,19 +405,6 @@ signoff: $(MACRO_LIBS) $(LAYOUT_DIR)/final.gds $(if $(filter id,$(HANDOFF)),id-s
 # Timing and limits only, between layouts
 signoff-timing: $(MACRO_LIBS) $(LAYOUT_DIR)/final.gds
 	signoff run signoff/$(SIGNOFF_CONFIG).toml --only slack,electrical --out build/signoff_timing/$(SIGNOFF_CONFIG)
-
-# Nets of the released layout that the spare ECO's route moved, and their slack before and after at
-# SS and FF on the flow's extraction
-rerouted-nets: $(FLOW_DIR)/final.def $(SPARE_DIR)/final.def scripts/rerouted_nets.py flow/net_timing.tcl
-	python3 scripts/rerouted_nets.py --before $(FLOW_DIR)/final.def --after $(SPARE_DIR)/final.def --out $(SPARE_DIR)/rerouted.txt
-	@for side in before after; do for corner in slow fast; do \
-	    layout=$(FLOW_DIR); if [ $$side = after ]; then layout=$(SPARE_DIR); fi; \
-	    echo "timing the rerouted nets $$side the ECO at the $$corner corner"; \
-	    FLOW_DIR=$$layout CORNERS=$$corner NET_LIST=$(SPARE_DIR)/rerouted.txt NET_OUT=$(SPARE_DIR)/rerouted_$${side}_$$corner.txt \
-	        $(PNR_RUN) -log $(SPARE_DIR)/logs/net_timing_$${side}_$$corner.log flow/net_timing.tcl > /dev/null || exit 1; \
-	done; done
-	python3 scripts/rerouted_nets.py --before $(FLOW_DIR)/final.def --after $(SPARE_DIR)/final.def --out $(SPARE_DIR)/rerouted.txt \
-	    --timing $(SPARE_DIR)
 
 # Spare cells of the hand-off layout with their area and power at TT and SS, one corner a session
 # Their inputs are tied and their outputs open, so leakage is all that they draw.
@@ -644,12 +457,6 @@ include flow/compact.mk
 include tests/reset_forms.mk
 
 # Equivalence of the hand-off netlist, written from the final DEF as sign-off reads it, with the RTL
-# The ID layout is proved against the patched RTL, with the stages of the patched RTL's build as hints.
-ifeq ($(HANDOFF),id)
-equiv-final: RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ID_DESIGN)"))["files"]))')
-equiv-final: SYNTH_DIR = $(ID_DIR)/synth
-equiv-final: eco-rtl
-endif
 equiv-final: EQUIV_NETLIST = $(VIEW_DIR)/$(TOP).v
 equiv-final: EQUIV_DIR = $(LAYOUT_DIR)/equiv_final
 equiv-final: $(VIEW_DIR)/$(TOP).v

@@ -83,65 +83,44 @@ integration-tables: $(LAYOUT_DIR)/final.def $(ARC_CORNERS:%=$(TABLE_DIR)/clock_%
 	    --liberty $(foreach corner,$(ARC_CORNERS),$(corner)=$(VIEW_DIR)/$(TOP)_$(corner).lib) \
 	    --arcs $(ARC_TABLE) --record $(RECORD) --out doc/layout_figures$(DOC_SUFFIX).rst
 
-# Layout picture with the cells coloured by unit, and on the ID layout the spares that its plan uses
-UNIT_PLAN := $(if $(filter id,$(HANDOFF)),$(ID_DIR)/plan.json)
+# Layout picture with the cells coloured by unit
 unit-picture: $(LAYOUT_DIR)/units.png
-$(LAYOUT_DIR)/units.png: $(LAYOUT_DIR)/final.def $(UNIT_PLAN) scripts/unit_picture.py
-	python3 scripts/unit_picture.py --def $< --lef $(CELL_LEFS) $(MACRO_LEFS) $(if $(UNIT_PLAN),--plan $(UNIT_PLAN)) --out $@
+$(LAYOUT_DIR)/units.png: $(LAYOUT_DIR)/final.def scripts/unit_picture.py
+	python3 scripts/unit_picture.py --def $< --lef $(CELL_LEFS) $(MACRO_LEFS) --out $@
 
-# Routed close-up of the ID register's spares and rewired pins at the register interface
-# It fails on a layout that lacks the plan's nets, such as the spare ECO's.
-.PHONY: id-closeup
-id-closeup: $(LAYOUT_DIR)/id_closeup.png
-$(LAYOUT_DIR)/id_closeup.png: $(LAYOUT_DIR)/final.def $(ID_DIR)/plan.json flow/id_closeup.tcl
-	CLOSEUP_DEF=$< CLOSEUP_PLAN=$(ID_DIR)/plan.json CLOSEUP_PNG=$@ $(IMAGE_RUN) flow/id_closeup.tcl
-
-# Boundary of the hand-off views against the layout before the last change: the ID layout against the
-# spare ECO's (release 1.4), and the spare ECO's against the released flow's (release 1.3), whose
-# abstracts are built with their own HANDOFF
+# Boundary of the hand-off views against the level's layout of the last release, which a checkout of
+# that release builds (make views there) into RELEASED_BUILD: release 1.5's ID layout for the 1.0 GHz
+# levels, 1.6's for the grade and 1.7's for the compact block
 # Outline, pins, pin order, supply pins and straps must be equal; obstructions may change.
-# The 1.1 GHz grade is held to the two-lane block of release 1.5, the ID layout.
-ifeq ($(HANDOFF),grade)
-BASE_ARGS := TOP=render_engine HANDOFF=id
-BASE_DIR := build/id
-RELEASED_LEF := $(BASE_DIR)/views/render_engine.lef
+RELEASED_BUILD ?=
+ifeq ($(TOP),render_engine)
+RELEASED_LAYOUT := id
+else ifeq ($(TOP),render_engine_l3)
+RELEASED_LAYOUT := id_l3
 else
-BASE_ARGS := HANDOFF=$(if $(filter id,$(HANDOFF)),spares,released)
-BASE_DIR := $(if $(filter id,$(HANDOFF)),$(SPARE_DIR),$(FLOW_DIR))
-RELEASED_LEF := $(BASE_DIR)/views/$(TOP).lef
+RELEASED_LAYOUT := $(notdir $(SPARE_DIR))
 endif
-.PHONY: check-boundary id-arcs
-ifeq ($(HANDOFF),compact)
-# The compact block is held to the two-lane block of release 1.5 at its edges: the west pins in
-# place, the east pins at their y and edge distance, the south group in order and pitch.
-check-boundary: $(LAYOUT_DIR)/final.def scripts/compare_edge_pins.py
-	$(MAKE) --no-print-directory TOP=render_engine HANDOFF=id build/id/final.def
-	python3 scripts/compare_edge_pins.py --released build/id/final.def --new $(LAYOUT_DIR)/final.def
-else
+RELEASED_DIR := $(RELEASED_BUILD)/$(RELEASED_LAYOUT)
+.PHONY: check-boundary
 check-boundary: $(VIEW_DIR)/$(TOP).lef $(LAYOUT_DIR)/final.def scripts/compare_boundary.py
-	$(MAKE) --no-print-directory $(BASE_ARGS) $(RELEASED_LEF)
-	python3 scripts/compare_boundary.py --lef $(RELEASED_LEF) $(VIEW_DIR)/$(TOP).lef --def $(BASE_DIR)/final.def $(LAYOUT_DIR)/final.def
-endif
+	@for file in $(RELEASED_DIR)/final.def $(RELEASED_DIR)/views/$(TOP).lef; do \
+	    test -f $$file || { echo "$$file is missing: set RELEASED_BUILD to the build folder of the last release"; exit 1; }; done
+	python3 scripts/compare_boundary.py --lef $(RELEASED_DIR)/views/$(TOP).lef $(VIEW_DIR)/$(TOP).lef \
+	    --def $(RELEASED_DIR)/final.def $(LAYOUT_DIR)/final.def
 
-# The bus interface's arcs in the ID layout's Liberty views against the spare ECO's, at every corner
-ID_ARC_CORNERS := SS TT FF
-id-arcs: $(ID_ARC_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.lib) scripts/compare_liberty_arcs.py
-	$(MAKE) --no-print-directory HANDOFF=spares $(ID_ARC_CORNERS:%=$(SPARE_DIR)/views/$(TOP)_%.lib)
-	python3 scripts/compare_liberty_arcs.py --before $(ID_ARC_CORNERS:%=$(SPARE_DIR)/views/$(TOP)_%.lib) \
-	    --after $(ID_ARC_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.lib) --pins 'ahb_*' --out $(VIEW_DIR)/$(TOP)_ahb_arcs.txt
-
-# The grade's and the compact block's boundary arcs against the two-lane block of release 1.5, at
-# every corner and port group
+# The grade's and the compact block's boundary arcs against the two-lane block's, at every corner and
+# port group
 # The last group takes the clocks, resets, scan and test ports.
 .PHONY: grade-arcs compact-arcs
-grade-arcs compact-arcs: $(ID_ARC_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.lib) scripts/compare_liberty_arcs.py
-	$(MAKE) --no-print-directory TOP=render_engine HANDOFF=id $(ID_ARC_CORNERS:%=build/id/views/render_engine_%.lib)
-	python3 scripts/compare_liberty_arcs.py --before $(ID_ARC_CORNERS:%=build/id/views/render_engine_%.lib) \
-	    --after $(ID_ARC_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.lib) --pins 'tile_in_*' --out $(VIEW_DIR)/$(TOP)_arcs_tile_in.txt
-	python3 scripts/compare_liberty_arcs.py --before $(ID_ARC_CORNERS:%=build/id/views/render_engine_%.lib) \
-	    --after $(ID_ARC_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.lib) --pins 'image_out_*' --out $(VIEW_DIR)/$(TOP)_arcs_image_out.txt
-	python3 scripts/compare_liberty_arcs.py --before $(ID_ARC_CORNERS:%=build/id/views/render_engine_%.lib) \
-	    --after $(ID_ARC_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.lib) --pins 'ahb_*' --out $(VIEW_DIR)/$(TOP)_arcs_ahb.txt
-	python3 scripts/compare_liberty_arcs.py --before $(ID_ARC_CORNERS:%=build/id/views/render_engine_%.lib) \
-	    --after $(ID_ARC_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.lib) --pins clk hclk rst_n hresetn 'scan_*' test_mode \
+ARC_COMPARE_CORNERS := SS TT FF
+grade-arcs compact-arcs: $(ARC_COMPARE_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.lib) scripts/compare_liberty_arcs.py
+	$(MAKE) --no-print-directory TOP=render_engine $(ARC_COMPARE_CORNERS:%=build/spares/views/render_engine_%.lib)
+	python3 scripts/compare_liberty_arcs.py --before $(ARC_COMPARE_CORNERS:%=build/spares/views/render_engine_%.lib) \
+	    --after $(ARC_COMPARE_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.lib) --pins 'tile_in_*' --out $(VIEW_DIR)/$(TOP)_arcs_tile_in.txt
+	python3 scripts/compare_liberty_arcs.py --before $(ARC_COMPARE_CORNERS:%=build/spares/views/render_engine_%.lib) \
+	    --after $(ARC_COMPARE_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.lib) --pins 'image_out_*' --out $(VIEW_DIR)/$(TOP)_arcs_image_out.txt
+	python3 scripts/compare_liberty_arcs.py --before $(ARC_COMPARE_CORNERS:%=build/spares/views/render_engine_%.lib) \
+	    --after $(ARC_COMPARE_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.lib) --pins 'ahb_*' --out $(VIEW_DIR)/$(TOP)_arcs_ahb.txt
+	python3 scripts/compare_liberty_arcs.py --before $(ARC_COMPARE_CORNERS:%=build/spares/views/render_engine_%.lib) \
+	    --after $(ARC_COMPARE_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.lib) --pins clk hclk rst_n hresetn 'scan_*' test_mode \
 	    --out $(VIEW_DIR)/$(TOP)_arcs_other.txt

@@ -1,5 +1,5 @@
 include = "signoff/render_engine.limits.toml"
-design = "design.json"
+design = "designs/render_engine_id.json"
 
 # Power over the steady window of the sustained workload, corner TT, mode func: no more than
 # release 1.1's 21.4 mW over the whole run, taken to the window by the ratio that release 1.2's
@@ -18,10 +18,11 @@ min = 0.040
 figure = "hold_slack_ns"
 min = 0.004
 
+# The level's own synthesis of the ID register's RTL, and its layout with the spares laid in
 [files]
 synth = "build/flow/synth/synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "build/spares/final.def"
+gds = "build/spares/final.gds"
 
 [[mode]]
 name = "func"
@@ -82,11 +83,11 @@ scheme = "qualified"
 from = ["u_ahb_registers.kernel_write", "u_ahb_registers.kernel_write_data", "u_ahb_registers.kernel_bin", "u_ahb_registers.kernel_index"]
 reason = "the register interface holds the command and data from before the request rises until the acknowledge falls, and the core takes them only after its synchronized request"
 
-# Configuration shadows, copied when the core sees enable rise
+# Configuration shadows, copied while the core sees enable high and holds no tile
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_registers.output_shift", "u_ahb_registers.eigenvalues"]
-reason = "OUTPUT_SHIFT and the eigenvalues take no write while the engine is enabled or busy, and the core copies them only when its synchronized enable rises"
+reason = "the core copies OUTPUT_SHIFT and the eigenvalues only while its synchronized enable is high and it holds no tile, and the register interface takes a write of them only while enable is 0 and its synchronized stopped is 1, so that a write lands at least one hclk cycle before or after every copy"
 
 # Kernel read data and error, held while the acknowledge is up
 [[crossing]]
@@ -156,3 +157,17 @@ sources.VSS = [
     ["M9", 159.52, 92.0], ["M9", 159.52, 100.0], ["M9", 159.52, 108.0],
     ["M9", 159.52, 142.0], ["M9", 159.52, 150.0], ["M9", 159.52, 158.0],
 ]
+
+# Faults in the ID register's read term, planted in the patched copy of the RTL, which the patched
+# bench must catch
+[[fault]]
+patch = "tests/faults/id_decode.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/id_hits.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/id_value.patch"
+fails = "bench"

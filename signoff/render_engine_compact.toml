@@ -86,11 +86,11 @@ scheme = "qualified"
 from = ["u_render_engine.u_ahb_registers.kernel_write", "u_render_engine.u_ahb_registers.kernel_write_data", "u_render_engine.u_ahb_registers.kernel_bin", "u_render_engine.u_ahb_registers.kernel_index"]
 reason = "the register interface holds the command and data from before the request rises until the acknowledge falls, and the core takes them only after its synchronized request"
 
-# Configuration shadows, copied when the core sees enable rise
+# Configuration shadows, copied while the core sees enable high and holds no tile
 [[crossing]]
 scheme = "qualified"
 from = ["u_render_engine.u_ahb_registers.output_shift", "u_render_engine.u_ahb_registers.eigenvalues"]
-reason = "OUTPUT_SHIFT and the eigenvalues take no write while the engine is enabled or busy, and the core copies them only when its synchronized enable rises"
+reason = "the core copies OUTPUT_SHIFT and the eigenvalues only while its synchronized enable is high and it holds no tile, and the register interface takes a write of them only while enable is 0 and its synchronized stopped is 1, so that a write lands at least one hclk cycle before or after every copy"
 
 # Kernel read data and error, held while the acknowledge is up
 [[crossing]]

@@ -1,5 +1,5 @@
 include = "signoff/render_engine_l3.limits.toml"
-design = "designs/render_engine_l3.json"
+design = "designs/render_engine_l3_id.json"
 
 # Energy per tile over the steady window, power times the tile period at 1 ns a cycle: at most
 # 1.10 times the two-lane block's 23.69 mW x 10,871 cycles = 257.5 nJ at release 1.2's layout
@@ -19,10 +19,11 @@ min = 0.040
 figure = "hold_slack_ns"
 min = 0.004
 
+# The level's own synthesis of the ID register's RTL, and its layout with the spares laid in
 [files]
 synth = "build/flow_l3/synth/synth.v"
-def = "build/flow_l3/final.def"
-gds = "build/flow_l3/final.gds"
+def = "build/spares_l3/final.def"
+gds = "build/spares_l3/final.gds"
 
 [[mode]]
 name = "func"
@@ -83,11 +84,11 @@ scheme = "qualified"
 from = ["u_render_engine.u_ahb_registers.kernel_write", "u_render_engine.u_ahb_registers.kernel_write_data", "u_render_engine.u_ahb_registers.kernel_bin", "u_render_engine.u_ahb_registers.kernel_index"]
 reason = "the register interface holds the command and data from before the request rises until the acknowledge falls, and the core takes them only after its synchronized request"
 
-# Configuration shadows, copied when the core sees enable rise
+# Configuration shadows, copied while the core sees enable high and holds no tile
 [[crossing]]
 scheme = "qualified"
 from = ["u_render_engine.u_ahb_registers.output_shift", "u_render_engine.u_ahb_registers.eigenvalues"]
-reason = "OUTPUT_SHIFT and the eigenvalues take no write while the engine is enabled or busy, and the core copies them only when its synchronized enable rises"
+reason = "the core copies OUTPUT_SHIFT and the eigenvalues only while its synchronized enable is high and it holds no tile, and the register interface takes a write of them only while enable is 0 and its synchronized stopped is 1, so that a write lands at least one hclk cycle before or after every copy"
 
 # Kernel read data and error, held while the acknowledge is up
 [[crossing]]
@@ -164,3 +165,17 @@ sources.VSS = [
     ["M9", 202.72, 142.0], ["M9", 202.72, 150.0], ["M9", 202.72, 158.0],
     ["M9", 202.72, 192.0], ["M9", 202.72, 200.0], ["M9", 202.72, 208.0],
 ]
+
+# Faults in the ID register's read term, planted in the patched copy of the RTL, which the patched
+# bench must catch
+[[fault]]
+patch = "tests/faults/id_decode.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/id_hits.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/id_value.patch"
+fails = "bench"
