@@ -138,13 +138,15 @@ $(NETLIST): $(SUM_DIR)/synth.sum
 endif
 
 # Layout stages, each from the database of the one before
+# The grade's and the compact block's settings start from the two-lane block's.
+LEVEL_FILES := $(sort flow/level_$(TOP).tcl $(if $(filter render_engine_1100 render_engine_compact,$(TOP)),flow/level_render_engine.tcl))
 # A stage fails on any constraint that names an object the design lacks, or selects nothing.
 UNMATCHED := \[WARNING STA-[0-9]+\] .*(not found|does nothing)
 run_stage = mkdir -p $(LOG_DIR) && $(PNR_RUN) -log $(LOG_DIR)/$(1).log flow/$(or $(2),$(1)).tcl > /dev/null || { tail -30 $(LOG_DIR)/$(1).log; exit 1; }; \
     if grep -E '$(UNMATCHED)' $(LOG_DIR)/$(1).log; then echo "constraints match nothing in the $(1) stage"; exit 1; fi
 
 floorplan: $(FLOW_DIR)/floorplan.odb
-$(SUM_DIR)/floorplan.sum: flow/setup.tcl flow/floorplan.tcl flow/level_$(TOP).tcl $(LEVEL_FLOORPLAN_INPUTS) $(SDC) $(NETLIST) FORCE
+$(SUM_DIR)/floorplan.sum: flow/setup.tcl flow/floorplan.tcl $(LEVEL_FILES) $(LEVEL_FLOORPLAN_INPUTS) $(SDC) $(NETLIST) FORCE
 	$(sum_inputs)
 $(FLOW_DIR)/floorplan.odb: $(SUM_DIR)/floorplan.sum
 	$(call run_stage,floorplan)
@@ -174,7 +176,7 @@ $(FLOW_DIR)/place.odb: $(SUM_DIR)/place.sum
 	$(call run_stage,place)
 
 cts: $(FLOW_DIR)/cts.odb
-$(SUM_DIR)/cts.sum: flow/setup.tcl flow/cts.tcl $(HOLD_REPAIR) flow/level_$(TOP).tcl $(SDC) $(FLOW_DIR)/place.def FORCE
+$(SUM_DIR)/cts.sum: flow/setup.tcl flow/cts.tcl $(HOLD_REPAIR) $(LEVEL_FILES) $(SDC) $(FLOW_DIR)/place.def FORCE
 	$(sum_inputs)
 $(FLOW_DIR)/cts.odb: export CORNERS = slow fast
 $(FLOW_DIR)/cts.odb: $(SUM_DIR)/cts.sum
@@ -188,7 +190,7 @@ $(FLOW_DIR)/stitch.odb: $(SUM_DIR)/stitch.sum
 	$(call run_stage,stitch)
 
 grt: $(FLOW_DIR)/grt.odb
-$(SUM_DIR)/grt.sum: flow/setup.tcl flow/checks.tcl flow/grt.tcl $(HOLD_REPAIR) flow/level_$(TOP).tcl $(SDC) $(FLOW_DIR)/stitch.def FORCE
+$(SUM_DIR)/grt.sum: flow/setup.tcl flow/checks.tcl flow/grt.tcl $(HOLD_REPAIR) $(LEVEL_FILES) $(SDC) $(FLOW_DIR)/stitch.def FORCE
 	$(sum_inputs)
 $(FLOW_DIR)/grt.odb: export CORNERS = slow fast
 $(FLOW_DIR)/grt.odb: $(SUM_DIR)/grt.sum
@@ -202,7 +204,7 @@ $(FLOW_DIR)/route.odb: $(SUM_DIR)/route.sum
 	$(call run_stage,route)
 
 eco: $(FLOW_DIR)/eco.odb
-$(SUM_DIR)/eco.sum: flow/setup.tcl flow/checks.tcl flow/eco.tcl $(HOLD_REPAIR) flow/reset_gate.tcl flow/level_$(TOP).tcl $(SDC) $(FLOW_DIR)/route.def FORCE
+$(SUM_DIR)/eco.sum: flow/setup.tcl flow/checks.tcl flow/eco.tcl $(HOLD_REPAIR) flow/reset_gate.tcl $(LEVEL_FILES) $(SDC) $(FLOW_DIR)/route.def FORCE
 	$(sum_inputs)
 $(FLOW_DIR)/eco.odb: export CORNERS = slow fast
 $(FLOW_DIR)/eco.odb: export ECO_STAGE = eco
@@ -213,7 +215,7 @@ $(FLOW_DIR)/eco.odb: $(SUM_DIR)/eco.sum
 
 # The last hold repairs, one corner a session as sign-off times them
 hold_fast: $(FLOW_DIR)/hold_fast.odb
-$(SUM_DIR)/hold_fast.sum: flow/setup.tcl flow/checks.tcl flow/eco.tcl $(HOLD_REPAIR) flow/level_$(TOP).tcl $(SDC) $(FLOW_DIR)/eco.def FORCE
+$(SUM_DIR)/hold_fast.sum: flow/setup.tcl flow/checks.tcl flow/eco.tcl $(HOLD_REPAIR) $(LEVEL_FILES) $(SDC) $(FLOW_DIR)/eco.def FORCE
 	$(sum_inputs)
 $(FLOW_DIR)/hold_fast.odb: export CORNERS = fast
 $(FLOW_DIR)/hold_fast.odb: export ECO_STAGE = hold_fast
@@ -223,7 +225,7 @@ $(FLOW_DIR)/hold_fast.odb: $(SUM_DIR)/hold_fast.sum
 	$(call run_stage,hold_fast,eco)
 
 hold_slow: $(FLOW_DIR)/hold_slow.odb
-$(SUM_DIR)/hold_slow.sum: flow/setup.tcl flow/checks.tcl flow/eco.tcl $(HOLD_REPAIR) flow/level_$(TOP).tcl $(SDC) $(FLOW_DIR)/hold_fast.def FORCE
+$(SUM_DIR)/hold_slow.sum: flow/setup.tcl flow/checks.tcl flow/eco.tcl $(HOLD_REPAIR) $(LEVEL_FILES) $(SDC) $(FLOW_DIR)/hold_fast.def FORCE
 	$(sum_inputs)
 $(FLOW_DIR)/hold_slow.odb: export CORNERS = slow
 $(FLOW_DIR)/hold_slow.odb: export ECO_STAGE = hold_slow

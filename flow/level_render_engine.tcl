@@ -42,10 +42,13 @@ set clock_max_skew 30
 # registers
 set sram_gate_levels 2
 
-# Add no hold uncertainty in the ECO's hold repair, and repair hold to 5 ps and setup to 30 ps
+# Add no hold uncertainty in the ECO's hold repair, and repair hold to 5 ps and setup to 20 ps
+# At 30 ps the setup repairs upsized 209 flip-flops to SLVT SDFHx4 in the layout of the repaired RTL,
+# and sign-off's power was 24.18 mW against the 23.72 mW budget. At 20 ps it fell to 24.08 mW, with
+# 49.1 ps of setup at SS against the 40 ps goal.
 set hold_extra_uncertainty {}
 set hold_margin 5
-set setup_margin 30
+set setup_margin 20
 
 # Time the reset-to-handshake paths as sign-off does in the setup repairs
 set reset_path_margin 0

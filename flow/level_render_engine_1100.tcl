@@ -3,6 +3,9 @@
 # Keep the two-lane block's outline, macro places, stripes and settings
 source flow/level_render_engine.tcl
 
+# Keep the setup repair margin of the layouts that were judged with it
+set setup_margin 30
+
 # Take the pins from the released two-lane layout
 set pin_file flow/render_engine_1100_pins.tcl
 

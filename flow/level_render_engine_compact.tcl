@@ -3,6 +3,9 @@
 # Keep the two-lane block's macro heights, stack and tree settings
 source flow/level_render_engine.tcl
 
+# Keep the setup repair margin of the layouts that were judged with it
+set setup_margin 30
+
 # Narrow the outline at the engine row's height
 # The die holds 13 whole reserved M7 stripes (12.288 um period) and is 2,958 sites wide. The margins
 # are the two-lane block's.
