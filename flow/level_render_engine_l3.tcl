@@ -110,3 +110,19 @@ set reset_path_margin 15
 # The repairs only resized the OR4 of synthesis's INV(OR4(~rst_n, ...)), the slowest gate on the
 # path (41 to 47 ps at SS), and gained under 1 ps (flow/reset_gate.tcl).
 set reset_gate_outputs {image_out_valid}
+
+# Buffer image_out_ready again when the clock tree stage loads the placement
+# The placement's setup repair took its port buffer away in the layout of the repaired RTL, and
+# left the port driving logic. The shared placement script stays as it is, because any change of it
+# moves every level's placement.
+if {[info exists ::clock_tree_built] && !$::clock_tree_built} {
+    foreach iterm [[[ord::get_db_block] findNet image_out_ready] getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            insert_buffer -net image_out_ready -buffer_cell BUFx3_ASAP7_75t_SL -buffer_name port_image_out_ready \
+                -net_name port_image_out_ready
+            detailed_placement
+            puts "input port image_out_ready buffered again"
+            break
+        }
+    }
+}
