@@ -391,7 +391,7 @@ $(FLOW_DIR)/grt_congestion.png: $(FLOW_DIR)/grt.def flow/congestion.tcl
 # Sign-off of the hand-off layout from its sources, with the project's own checks
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. The boundary is checked with the
 # views (make check-boundary).
-SIGNOFF_EXTRA := scan-sim reset-sim equiv-final check-hold-buffers check-spares
+SIGNOFF_EXTRA := scan-sim reset-sim equiv-final check-hold-buffers check-spares check-pin-table
 SIGNOFF_ARGS ?=
 # Every step runs, and the target fails if any of them failed.
 signoff: $(MACRO_LIBS) $(LEVEL_SOURCES) $(LAYOUT_DIR)/final.gds

@@ -124,3 +124,10 @@ grade-arcs compact-arcs: $(ARC_COMPARE_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.lib) scrip
 	python3 scripts/compare_liberty_arcs.py --before $(ARC_COMPARE_CORNERS:%=build/spares/views/render_engine_%.lib) \
 	    --after $(ARC_COMPARE_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.lib) --pins clk hclk rst_n hresetn 'scan_*' test_mode \
 	    --out $(VIEW_DIR)/$(TOP)_arcs_other.txt
+
+# Pins of the hand-off layout against the Integration notes' pin table, which the released layout
+# wrote: every pin's edge, layer, shape and place, and the die
+.PHONY: check-pin-table
+check-pin-table: $(LAYOUT_DIR)/final.def scripts/pin_table.py scripts/compare_pin_tables.py
+	python3 scripts/pin_table.py --def $(LAYOUT_DIR)/final.def --record check --out $(LAYOUT_DIR)/pins_check.rst
+	python3 scripts/compare_pin_tables.py doc/pins$(DOC_SUFFIX).rst $(LAYOUT_DIR)/pins_check.rst
