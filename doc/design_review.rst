@@ -9,10 +9,14 @@ reset, and a third from a review prompted by a formal probe of a surviving
 mutant. Rows P1 to P3 are the RTL changes of release 1.1, each made for a
 figure of sign-off's power report of release 1.0 (the Power section of the
 Implementation document), and P4 is the change of release 1.2, made for the
-equivalence report. Each row gives the failing case, its severity, the fix
-now in the specification or the reason for none, and the bench run or flow
-step that covers it. Bench runs are those of ``tb/tb_render_engine.sv``, named
-as in the Verification document.
+equivalence report. Rows S7 to S10 are changes of the shared RTL from which
+every level is laid out. S7 keeps the fabric reset out of a load enable, and
+S8 to S10 order the shadow copy and ``stopped`` against a tile's first beat.
+Each row gives the failing case, its severity, the fix now in the
+specification or the reason for none, and the bench run or flow step that
+covers it. Bench runs are those of ``tb/tb_render_engine.sv``, named
+as in the Verification document, and bring-up runs those of the core's unit
+testbench (``tests/unit/core/run.sh``), at two and three lanes.
 
 .. list-table::
    :header-rows: 1
@@ -156,12 +160,16 @@ as in the Verification document.
        first beat. Busy has not yet crossed into ``hclk``, so a kernel write in
        the next cycles is accepted and the tile renders with a partly changed
        kernel.
-     - The core returns a synchronized ``stopped`` flag (enable seen low and
-       no tile held), reset to 0 on the ``hclk`` side. Protected accesses need
-       enable 0 and ``stopped`` 1. The core checks again that it is stopped when
-       it takes a kernel request and answers ERROR otherwise, so a stale flag
-       cannot let a kernel access meet a tile.
-     - ``registers``: disable right after a first beat, then a kernel write.
+     - The core returns a synchronized ``stopped`` flag, reset to 0 on the
+       ``hclk`` side. It is high only when the core holds no tile, counting a
+       tile from the edge of its first beat, and sees enable low in the
+       one-cycle view that also gates the tile buffer's ready (S10).
+       Protected accesses need enable 0 and ``stopped`` 1. The core checks
+       again that it is stopped when it takes a kernel request and answers
+       ERROR otherwise, so a stale flag cannot let a kernel access meet a
+       tile.
+     - ``registers``: disable right after a first beat, then a kernel write;
+       the bring-up runs ``stop_race``.
    * - S3
      - high
      - A fabric reset during a kernel write clears the request, address and
@@ -286,6 +294,71 @@ as in the Verification document.
        unchanged, since the pointer never takes that code.
      - Every bench run, bit-exact; the FFT unit test; the equivalence of the
        final netlist with the RTL's x kept.
+   * - S7
+     - high
+     - ``hresetn`` falls inside the setup window of the ``hclk`` edge at which
+       a queued kernel write leaves the queue. ``hresetn`` was a term of the
+       load enable of the request and the 40 command bits, which take no
+       fabric reset, so some of them could load the queued command at that
+       edge while others kept the old one or went metastable, and the core
+       could write a word into the wrong kernel or bin, or a wrong value.
+     - ``hresetn`` is no longer a term of that load enable and reaches the bus
+       registers only through their synchronous reset. An access that leaves
+       the queue at the edge that takes the reset starts there with its own
+       command, and no request rises at a later edge of the reset.
+     - ``make check-reset-enables`` on every level's sources; the register
+       interface unit test, whose queue sweep holds ``hresetn`` low for one
+       edge and for three and whose handshake monitor lets a request rise
+       only at the first edge of a fabric reset
+   * - S8
+     - high
+     - CONTROL is written 1, then 0, then two eigenvalues and 1 again, back to
+       back, while a tile waits at the input. The core takes the tile's first
+       beat in the short enable, and the eigenvalue writes get OKAY because
+       the register interface's copy of ``stopped`` still shows the engine
+       stopped. At the second enable rise the core copied the shadows again
+       while it held the tile, so the tile in flight rendered with the new
+       values.
+     - The core copies the shadows only while it holds no tile. A copy that
+       falls due while tiles are held waits until they have left, and no
+       first beat is taken until it is made (``config_stale`` and
+       ``tile_open``, which gates the tile buffer's ready). With enable held
+       at 1 nothing waits, and the tile period is unchanged.
+     - The bring-up runs ``enable_toggle``: the toggle at eight ``hclk``
+       phases, the held tile compared with the model's image for the values
+       before the toggle and the next tile with the image for the writes that
+       got OKAY.
+   * - S9
+     - high
+     - ``hresetn`` falls while a tile renders, and CONTROL is written 1 at
+       once after the release. The reset returned ``OUTPUT_SHIFT`` and the
+       eigenvalues to 0, and the core, seeing enable fall and rise, copied
+       them while it held the tile, so the tile left as an all-zero image or
+       as one mixed from its own and the reset values.
+     - The deferred copy of S8. The tile keeps the configuration that it was
+       taken with, and the next tile waits for the copy of the values written
+       after the reset.
+     - The bring-up runs ``reset_enable``: resets of two to four ``hclk``
+       cycles at six points of a tile, from its input to its image, each
+       followed by CONTROL 1 within three cycles of the release. The tile must
+       leave with its own eigenvalues and ``OUTPUT_SHIFT``.
+   * - S10
+     - high
+     - CONTROL is written 0 while a tile's first beat is offered. The tile
+       buffer's ready follows the core's enable of the cycle before, so a
+       first beat can be taken in the cycle after the core sees enable low.
+       ``stopped`` read the busy flag, which counts a tile two edges after its
+       first beat, so it pulsed high while the tile was taken. A STATUS read
+       could then show busy 1 and stopped 1, and a protected write could get
+       OKAY while the core held the tile.
+     - ``stopped`` uses the core's one-cycle view of enable
+       (``enable_previous``), the one that the tile buffer's ready follows,
+       and counts a tile from the edge of its first beat.
+     - The bring-up runs ``stop_race``: ``tile_in_valid`` rises at every
+       ``clk`` edge from two before to six after the edge that ends a CONTROL
+       write of 0, and STATUS is read in every cycle among eigenvalue writes.
+       ``stopped`` must never read 1, and no write may get OKAY, while a tile
+       is held.
 
 Three-lane derivative
 ---------------------
@@ -395,8 +468,9 @@ the absent ninth kernel, zeroed by its eigenvalue; the
 30-bit lane sum; the spectrum broadcast and the copies of the registered
 ready, each within a cycle at the expected distances; the skid buffer's peak
 of two beats; resets, enable falling and kernel loads, which depend on the
-lane count only through ``k mod 3`` and ``k div 3``; the tile period of
-4 x 2,174 + 1 = 8,697 cycles; the outline at 52% with a near-square core; M7
+lane count only through ``k mod 3`` and ``k div 3``; the sustained tile
+period of 4 x 2,174 = 8,696 cycles, with 8,697 between the first two images
+of a run; the outline at 52% with a near-square core; M7
 capacity; static IR drop of about 1%; and the SLVT share. Routed congestion at
 lane 2's macro columns and a bump map for the larger die were not checked.
 
@@ -566,11 +640,15 @@ here with the test or run that now covers it.
    * - G2
      - medium
      - The plan bounded the fill at 500 cycles, which the released block
-       already exceeds (631), so the rule hid the real headroom.
-     - The bound is the tile period, 10,240 + 5G + 1 within 11,520, so G may
-       grow to 255. The grade adds no stage, so G stays 126.
-     - ``bench_tile_cycles`` at most 11,520 in the grade's sign-off (10,871);
-       the Specification's schedule and grade sections.
+       already misses.
+     - The bound stands and the miss is listed. The sustained period is
+       10,240 + 5G = 10,870 cycles within 11,520, and the interval between
+       the first two images is one cycle longer. The grade adds no stage, so
+       G stays 126 and the fill 630 cycles.
+     - ``bench_tile_cycles`` at most 11,520 in the grade's sign-off (10,871),
+       and the goal ``tile_fill_cycles`` at most 499, open in the pending list
+       at 631; the Specification's Schedule and the README's table of
+       targets.
    * - G3
      - medium
      - A fresh synthesis folds the constant ID read, so the netlist would
@@ -652,8 +730,9 @@ writes and narrow accesses; the revision step of each bit on RTL copies and on
 a routed netlist; the grade's ``rst_n`` bound (409 ps to ``image_out_valid``,
 met by 173 ps), the crossings at 909 ps, and 32,075 endpoints timed under the
 grade's and the two-lane form of the constraints, of which only the five
-``rst_n`` recovery endpoints change bound; and the tile period and ``G``,
-10,871 cycles and 126 in both RTLs.
+``rst_n`` recovery endpoints change bound; and ``G`` and the sustained tile
+period, 126 and 10,870 cycles in both RTLs, with 10,871 between the first two
+images.
 
 Compact outline
 ---------------

@@ -606,9 +606,10 @@ Power
 
 Sign-off measures the derivative's power as it does the two-lane block's,
 over the steady window of the sustained run, which at three lanes spans five
-tile periods of 8,697 cycles (68,251 to 111,732 ns). The energy per tile is
-the windowed power times that period. The first layout drew 34.01 mW, or
-295.8 nJ a tile against the goal of 283.3 nJ, because lanes 1 and 2 ran
+intervals between images, the first of 8,697 cycles and four of the sustained
+period of 8,696 (68,251 to 111,732 ns). The energy per tile is the windowed
+power times the longest interval, 8,697 cycles. The first layout drew
+34.01 mW, or 295.8 nJ a tile against the goal of 283.3 nJ, because lanes 1 and 2 ran
 through the forward round with no work and lane 2 through the last inverse
 round with no kernel (run ``l3_skew_20``). The sequencer now holds such a
 lane from 255 cycles after the round starts (Design review, R14). The
@@ -644,8 +645,88 @@ hierarchy to check. The derivative's top instantiates ``render_engine`` as
 ``u_render_engine`` and nothing else, and its configuration names no hardened
 block, so sign-off reads the whole derivative as one flat level.
 
+Layout of every level
+---------------------
+
+Every level is laid out from its own synthesis of the current RTL through
+the whole flow, and its spares are then laid into its routed layout by an ECO
+that follows the spare rules of ``flow/spares.toml`` (Spare cells). That spare
+layout is the hand-off of every level, and the level's own sign-off
+configuration signs it off. The 1.0 GHz levels build from the ID register's
+patched RTL, as the grade and the compact block build from their own, so
+their ID register is synthesized logic and no spare is rewired.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - design file
+     - routed layout
+     - hand-off layout
+     - sign-off configuration
+   * - ``render_engine``
+     - ``designs/render_engine_id.json``
+     - ``build/flow``
+     - ``build/spares``
+     - ``signoff/render_engine.toml``
+   * - ``render_engine_l3``
+     - ``designs/render_engine_l3_id.json``
+     - ``build/flow_l3``
+     - ``build/spares_l3``
+     - ``signoff/render_engine_l3.toml``
+   * - ``render_engine_1100``
+     - ``designs/render_engine_1100.json``
+     - ``build/flow_1100``
+     - ``build/spares_1100``
+     - ``signoff/render_engine_1100.toml``
+   * - ``render_engine_compact``
+     - ``designs/render_engine_compact.json``
+     - ``build/flow_compact``
+     - ``build/spares_compact``
+     - ``signoff/render_engine_compact.toml``
+
+``make spares`` lays the spares into the routed layout, and ``make signoff``
+writes the level's patched sources, signs off the hand-off layout and runs
+the project's floorplan check, scan and reset simulations, equivalence of the
+hand-off netlist, hold cell count and spare check on it. Add ``TOP`` for a
+level other than the two-lane block.
+
+The current RTL holds a register that no released layout has (the
+sequencer's ``config_stale``), so no level is a metal-only change of its
+released layout. ``make check-boundary`` therefore compares each level's
+hand-off views with its own layout of the last release: release 1.5's ID
+layout for the 1.0 GHz levels, release 1.6's for the grade
+and release 1.7's for the compact block. You build those layouts and their
+views with a checkout of that release and give its build folder as
+``RELEASED_BUILD``. The outline, pins, pin order, supply pins and straps must
+be equal, and obstructions may change. ``make grade-arcs`` and ``make
+compact-arcs`` compare the boundary arcs of the grade and of the compact block
+with the two-lane block's views of the same build (``build/spares/views``).
+
+The release 1.3 base check, the spare ECO of release 1.4 on the release 1.3
+layouts and the metal-only ID ECO of release 1.5, with its path and budget
+reports, are not part of the build. Their scripts and configurations stay in
+the tree and run at commit ``a6dcb88``:
+
+- ``flow/id_eco.tcl``, ``flow/id_paths.tcl``, ``flow/id_routed_paths.tcl``,
+  ``flow/net_timing.tcl`` and ``flow/id_closeup.tcl``;
+- ``scripts/id_plan.py``, ``scripts/id_synth_patch.py``,
+  ``scripts/id_budget.py``, ``scripts/id_taps.py``,
+  ``scripts/id_routed_paths.py``, ``scripts/check_id_connections.py`` and
+  ``scripts/rerouted_nets.py``;
+- ``tools/synth_like.tcl``;
+- ``signoff/render_engine_id.toml``, ``signoff/render_engine_l3_id.toml``,
+  ``signoff/render_engine_spares.toml`` and
+  ``signoff/render_engine_l3_spares.toml``;
+- the tests in ``tests/id`` but ``test_compare_liberty_arcs.py``, which
+  ``make ci-spares`` runs.
+
 Spare cells
 -----------
+
+This section describes the spare ECO of release 1.4 on the routed layouts of
+release 1.3, not the current build, which lays the same modules by the same
+rules into each level's own routed layout (Layout of every level).
 
 Release 1.4 lays spare cells into both released layouts, so that a later
 logic change can be made in the metal and via layers alone. The spares go in
@@ -821,6 +902,10 @@ be padded with spare buffers (Design review, E3).
 
 ID register on the spares
 -------------------------
+
+This section describes the ID register of release 1.5, mapped onto the
+spares of release 1.4's layouts, not the current build, in which the ID
+register is synthesized logic (Layout of every level).
 
 Release 1.5 adds a read-only ID register at offset 0x000C, now unmapped, as
 the first metal-only change on the spare ECO's databases, so that software
@@ -1332,6 +1417,9 @@ spares were placed: each module now holds two OR2 and one NOR2, with the same
 
 Metal-only ECO of the ID register
 ---------------------------------
+
+This section describes the layouts of release 1.5, not the current build, and
+its targets run at commit ``a6dcb88`` (Layout of every level).
 
 Release 1.5 makes the ID register on the spare ECO's databases of release
 1.4, as the first metal-only change. Every cell of those layouts keeps its

@@ -491,20 +491,23 @@ behind it is in reset.
        first beat that it offers, and the comparator must take the next beat
        as the first of an image. Restart the images that were in flight.
    * - ``rst_n`` released
-     - The core leaves reset five to six ``clk`` edges later and raises
-       ``tile_in_ready`` a few cycles after that if enable is set. The stream
-       handshakes stay low until then. ``core_reset`` clears four to five
-       ``hclk`` cycles after release.
+     - The core leaves reset five to six ``clk`` edges later and, if enable is
+       set, raises ``tile_in_ready`` by the tenth ``clk`` edge after release.
+       The stream handshakes stay low until then. ``core_reset`` clears four
+       to five ``hclk`` cycles after release.
      - A beat offered in the first cycle after release waits for ready.
    * - ``hresetn`` low, ``rst_n`` high
      - The registers return to their reset values, so enable falls. The core
        finishes every tile whose first beat it took and then stops, and the
        streams stay in step.
-     - Release ``hresetn`` on an ``hclk`` edge, as AHB-Lite requires. Reload
-       the eigenvalues and ``OUTPUT_SHIFT``, which return to 0, and set enable.
+     - Assert ``hresetn`` at any time and release it on an ``hclk`` edge, as
+       AHB-Lite requires. Reload the eigenvalues and ``OUTPUT_SHIFT``, which
+       return to 0, and set enable.
    * - ``hresetn`` released
      - An access in the first ``hclk`` cycle is taken.
-     - None. Kernels survive a fabric reset.
+     - Kernels survive a fabric reset, but a kernel write in its data phase
+       when ``hresetn`` was taken may or may not have written its word. Write
+       that word again.
 
 At power-up, assert both resets, and load the kernels, eigenvalues and
 ``OUTPUT_SHIFT`` after both are released, before you set enable. Kernels do not
@@ -867,8 +870,8 @@ and Scan show.
      - 10 for each net
      - ``release_1_2``, ``release_1_3``
    * - tile period, output always ready
-     - 10,871 cycles (at most 11,520)
-     - 8,697 cycles (at most 9,000)
+     - 10,870 cycles, 10,871 between the first two images (at most 11,520)
+     - 8,696 cycles, 8,697 between the first two images (at most 9,000)
      - ``release_1_5``
    * - power over the steady window, TT
      - 23.69 mW, *estimate*
@@ -1175,13 +1178,13 @@ Power, energy and IR drop
 The grade draws 27.29 mW at TT over the steady window of the sustained
 workload, run with ``clk`` at 0.909 ns and ``hclk`` at 4.0 ns, with each
 256x128 macro counted at 1.65 mW and each 256x32 at 0.55 mW, their specified
-power taken to 1.1 GHz. Over the tile period of 10,871 cycles at 0.909 ns that
-is 269.6 nJ a tile, against 257.6 nJ for the 1.0 GHz block and a bound of
-283.3 nJ. The macros take 11.00 mW of it, the clock tree 6.08 mW, registers
-7.35 mW, logic 2.85 mW and leakage 0.23 mW (record ``release_1_6``). The worst
-rail's static IR drop in the block is 0.85% (5.93 mV), against 0.75% for the
-1.0 GHz block, on the same assumed bump map; the block's share of the 3% limit
-stays 1.5%.
+power taken to 1.1 GHz. Over the longest image interval of that run,
+10,871 cycles at 0.909 ns, that is 269.6 nJ a tile, against 257.6 nJ for the
+1.0 GHz block and a bound of 283.3 nJ. The macros take 11.00 mW of it, the
+clock tree 6.08 mW, registers 7.35 mW, logic 2.85 mW and leakage 0.23 mW
+(record ``release_1_6``). The worst rail's static IR drop in the block is
+0.85% (5.93 mV), against 0.75% for the 1.0 GHz block, on the same assumed bump
+map; the block's share of the 3% limit stays 1.5%.
 
 Boundary arcs
 ~~~~~~~~~~~~~
@@ -1316,11 +1319,12 @@ Power, energy and IR drop
 
 The compact block draws 23.79 mW at TT over the steady window of the
 sustained workload, with each 256x128 macro at 1.5 mW and each 256x32 at
-0.5 mW: 258.6 nJ over the tile period of 10,871 cycles, against 23.69 mW and
-257.6 nJ for the two-lane block. That is 0.07 mW over the goal of 23.72 mW,
-the block's one open item (record ``compact_first_layout``). The macros take
-10.00 mW, the clock tree 4.83 mW, registers 6.54 mW, logic 2.41 mW and
-leakage 0.18 mW (record ``release_1_7``).
+0.5 mW: 258.6 nJ over the longest image interval of that run, 10,871
+cycles, against 23.69 mW and 257.6 nJ for the two-lane block. That is 0.07 mW
+over the goal of 23.72 mW, the block's one open item (record
+``compact_first_layout``). The macros take 10.00 mW, the clock tree 4.83 mW,
+registers 6.54 mW, logic 2.41 mW and leakage 0.18 mW (record
+``release_1_7``).
 
 The assumed bump map keeps its 50 um pitch and is clipped to the die, so each
 rail has three bump columns: VDD on the straps at 33.12, 76.32 and 119.52 um

@@ -60,7 +60,8 @@ Ports
      - 1
      - ``hclk``
      - south
-     - fabric reset, active low, released on an ``hclk`` edge
+     - fabric reset, active low, asserted at any time and released on an
+       ``hclk`` edge
    * - ``tile_in_valid``
      - in
      - 1
@@ -134,19 +135,25 @@ tiles overlap by 8 pixels and the image covers rows and columns 4 to 27.
 
 A beat transfers at a rising ``clk`` edge where ``tile_in_valid`` and
 ``tile_in_ready`` are both high. ``tile_in_valid`` may rise at any time and
-need not wait for ready. The engine takes at most one beat every second cycle:
-after a transfer, ``tile_in_ready`` is low for at least one cycle.
+need not wait for ready. It may also fall, and ``tile_in_data`` may change,
+in any cycle without a transfer. The engine takes at most one beat every
+second cycle: after a transfer, ``tile_in_ready`` is low for at least one
+cycle.
 ``tile_in_ready`` is high only when all of these hold:
 
 - the core is out of reset, and ``rst_n`` is high (``rst_n`` low forces it
   low at once, without an edge);
 - the tile buffer being filled is free;
-- the core sees ``CONTROL.enable`` high, or the tile being received has
-  already transferred its first beat.
+- the core sees ``CONTROL.enable`` high and holds a configuration copy made
+  since enable rose (or can make it in that cycle), or the tile being
+  received has already transferred its first beat.
 
-So a tile whose first beat has been taken is always taken whole, even if
-enable falls. The stream carries no framing: the engine counts 128 beats to a
-tile. With input always valid, a tile takes 256 cycles to arrive.
+The core takes no first beat once it sees enable low, and a tile whose first
+beat has been taken is always taken whole, even if enable falls. With a free
+tile buffer, ``tile_in_ready`` rises by the fourth ``clk`` edge after the
+``hclk`` edge that ends a CONTROL write of 1. The stream carries no framing:
+the engine counts 128 beats to a tile. With input always valid, a tile takes
+256 cycles to arrive.
 
 Image output
 ------------
@@ -222,18 +229,24 @@ with bits 15:14 and 31:30 zero, not sign-extended.
 STATUS is served in the ``hclk`` domain from synchronized copies of core
 flags, so it is readable during a core reset. ``busy`` is high while the core
 holds a tile (from its first input beat until its last image beat).
-``stopped`` is high when the core sees enable low and holds no tile.
+``stopped`` is high only when the core sees enable low and holds no tile,
+counting a tile from the edge of its first beat, so it never reads 1 while a
+tile is being taken.
 ``core_reset`` rises two to three ``hclk`` cycles after ``rst_n`` falls and
 falls four to five ``hclk`` cycles after ``rst_n`` rises. It passes a
 two-stage synchronizer like the other flags, so every register of the bus
 logic sees it change on an edge. ``tiles`` counts completed tiles modulo
-65,536, crosses as a Gray code, reads 0 while ``core_reset`` is high and
+65,536. A tile counts as completed when its last image beat transfers. The
+count crosses as a Gray code, reads 0 while ``core_reset`` is high and
 restarts at 0 after a core reset. A STATUS read shows either the state before
 the reset or the reset state (``core_reset`` 1 and ``tiles`` 0), never a mix,
 because the core clears its count only after ``core_reset`` has been sampled
-high. After a fabric reset ``stopped`` reads 0 until the core's flag has
-passed the synchronizer, two to three ``hclk`` cycles. Each field lags the core
-by two to three ``hclk`` cycles.
+high. ``busy`` and ``stopped`` may read either value while ``core_reset``
+reads 1. After a fabric reset ``busy``, ``stopped`` and ``tiles`` read 0 until
+the core's flags have passed the synchronizer, two to three ``hclk`` cycles.
+``core_reset`` is not reset by ``hresetn``. Each field lags the core by two to
+three ``hclk`` cycles, counted to the rising ``hclk`` edge that ends the
+read's address phase.
 
 ID register
 ~~~~~~~~~~~
@@ -355,8 +368,11 @@ Responses
        crossed
 
 An ERROR is the two-cycle AHB-Lite response: ``ahb_readyout`` low with
-``ahb_resp`` high, then both high. A kernel access takes about eight ``hclk``
-cycles of wait states, during which ``ahb_readyout`` is low.
+``ahb_resp`` high, then both high. Every ERROR comes with no wait state before
+it, except for a kernel access that the core refuses, that a core reset cuts,
+or that waits after a fabric reset. A kernel access takes at most eight
+``hclk`` cycles of wait states, apart from the wait after a fabric reset, and
+``ahb_readyout`` is low during them.
 
 Kernel access
 ~~~~~~~~~~~~~
@@ -383,16 +399,31 @@ Ordering and conflicts
    * - requests that meet
      - outcome
    * - kernel access against a tile that uses the kernel bank
-     - cannot meet: the core accepts a kernel access only while stopped, and
-       takes no tile while enable is low; the access gets ERROR otherwise
+     - cannot meet. The core accepts a kernel access only while stopped, and
+       takes no first beat once it sees enable low. The access gets ERROR
+       otherwise.
    * - CONTROL write of enable 0 against a tile beat offered in the same
        interval
      - either order is allowed. A tile whose first beat is taken before the
-       core sees enable low is rendered in full; ``stopped`` stays 0 until its
-       image has left, and protected accesses get ERROR until then
+       core sees enable low is rendered in full. ``stopped`` reads 0 until
+       its image has left, so protected accesses get ERROR from the CONTROL
+       write of 0 until the last image beat of every tile taken.
    * - eigenvalue or OUTPUT_SHIFT write against a tile being rendered
-     - the tile uses the shadow copy made when the core saw enable rise, so a
-       write never changes a tile in flight
+     - the tile renders wholly with the shadow copy made at the last enable
+       rise that the core saw before it took the tile's first beat, whatever
+       enable, a fabric reset or register writes do while the tile is held.
+       A protected write in the two to three ``hclk`` cycles after a CONTROL
+       write of 1 (with enable written back to 0) may still get OKAY, because
+       the interface's copy of ``stopped`` lags the core. It then applies only
+       to tiles taken after the next enable rise, never to a tile in flight.
+   * - enable seen low and then high again (for example a fabric reset and a
+       CONTROL write of 1) against tiles held by the core
+     - the shadow copy waits until those tiles have left, and the core takes
+       no new first beat until the copy is made. With enable held at 1 nothing
+       waits and the tile period is unchanged.
+   * - CONTROL write against a protected access in the next address phase
+     - the access is judged on the enable that the write leaves, so after a
+       write of 1 it gets ERROR
    * - CONTROL enable 1 against a kernel access in progress
      - cannot meet: the bus waits on the kernel access
    * - hold (``image_out_ready`` low) against a macro access in flight
@@ -425,20 +456,26 @@ Resets
        first. A kernel write ended so may or may not have written its word,
        and no other word changes. A pulse of any width is a full reset.
    * - ``rst_n`` high again
-     - the core leaves reset five to six ``clk`` edges later, sees enable
-       through its synchronizer, copies the shadows if enable is 1, and
-       raises ``tile_in_ready`` a few cycles after that. ``tile_in_ready`` and
-       ``image_out_valid`` stay low until the core has left reset. A beat offered in the first
-       cycle after release waits for ready. Both stream partners restart
+     - the core leaves reset five to six ``clk`` edges later and sees enable
+       through its synchronizer. If enable is 1, it copies the shadows and
+       raises ``tile_in_ready`` by the tenth ``clk`` edge after ``rst_n``
+       rises. ``tile_in_ready`` and ``image_out_valid`` stay low until the
+       core has left reset. A beat offered in the first cycle after release
+       waits for ready. Both stream partners restart
        their tiles at a tile boundary, because the streams carry no framing.
    * - ``hresetn`` low alone
      - registers return to their reset values, so enable is 0 and the core
-       finishes every tile whose first beat it took and then stops. From the
-       first rising ``hclk`` edge with ``hresetn`` low, every data phase gets
-       OKAY with read data 0, so a kernel access in its data phase gets no
-       response of its own. A kernel access that the
-       core has taken is completed, and its command, address and data
-       registers are not reset, so it writes the word that it was given.
+       finishes every tile whose first beat it took and then stops.
+       ``hresetn`` may fall at any time. An asynchronous assertion can only
+       reset registers, because ``hresetn`` is in no load enable of a
+       register that it does not reset. From the first rising ``hclk`` edge
+       with ``hresetn`` low, every data phase gets OKAY with read data 0, so
+       a kernel access in its data phase gets no response of its own. A
+       kernel access that the core has taken is completed, and its command,
+       address and data registers are not reset, so it writes the word that
+       it was given. A kernel write in its data phase when ``hresetn`` is
+       taken, and not yet taken by the core, may or may not write its word,
+       and no other word changes.
    * - ``hresetn`` high again
      - an access in the first ``hclk`` cycle after release is taken. A kernel
        access waits (``ahb_readyout`` low) until the handshake left from

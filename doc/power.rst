@@ -45,7 +45,9 @@ estimate.
 On release 1.2's layout the window draws 10.8% more than the whole run
 (23.691 mW in run ``power_window`` against 21.375 mW in run ``release_1_2``),
 and all of the increase is in the logic. The energy per tile is the windowed
-power times the tile period, 23.69 mW x 10,871 cycles x 1 ns = 257.5 nJ (run
+power times the longest interval between two images of the run, which is the
+first interval, 10,871 cycles, one more than the sustained tile period of
+10,870. That gives 23.69 mW x 10,871 cycles x 1 ns = 257.5 nJ (run
 ``power_window``). A whole-run figure gives no energy per tile: release 1.2's
 21.38 mW would give 232.4 nJ and understate a rendered tile by 10%.
 
@@ -149,9 +151,9 @@ The 1.1 GHz grade is measured with its bench's ``clk`` at 0.909 ns and
 ``hclk`` at its own 4.0 ns, which the power run's log prints (``clk 0.909 ns,
 hclk 4.000 ns``), and with the macros at 1.65 and 0.55 mW, their specified
 power taken to 1.1 GHz (Design review, G1). Over the steady window it draws
-27.29 mW, so a tile of 10,871 cycles at 0.909 ns takes 269.6 nJ, 1.05 times the
-1.0 GHz block's 257.6 nJ and within the bound of 283.3 nJ (record
-``release_1_6``):
+27.29 mW. Over the longest interval between two images, 10,871 cycles of
+0.909 ns, a tile then takes 269.6 nJ, 1.05 times the 1.0 GHz block's 257.6 nJ
+and within the bound of 283.3 nJ (record ``release_1_6``):
 
 .. list-table::
    :header-rows: 1

@@ -274,10 +274,14 @@ latency less the 16 cycles that index 3 of a group leads its end, plus the
 corner turn's write, read and transpose latency. The next round's pass 1
 follows pass 2 at once.
 
-The sustained tile period, with input always valid and output always ready, is
-``(1 + ceil(8/LANES)) x (2048 + G)`` cycles: 10,240 + 5G at two lanes. It must
-not exceed 11,520, which bounds ``G`` to 256. The RTL's value of ``G`` and the
-measured period are in the README.
+A tile takes ``(1 + ceil(8/LANES)) x 2,048`` cycles of passes plus under 500
+cycles of fill, the gaps ``G`` of its rounds, and its period must not exceed
+the 11,520 cycles in which a tile is due. With input always valid and output
+always ready, the RTL's ``G`` of 126 gives a sustained tile period of 10,870
+cycles at two lanes and 8,696 at three, and the interval between the first
+two images of a run is one cycle longer. The fill is therefore 630 cycles at
+two lanes and 504 at three, a miss against the 500-cycle bound that the README
+lists.
 
 A new tile starts its forward round when the previous tile's last inverse round
 has issued its pass 2 and the tile buffer holds the new tile. The drain of a
@@ -385,10 +389,19 @@ and the hold exception removes the early side in both. The speed grade and the
 compact block take the port-edge form. The 1.0 GHz blocks keep theirs, because
 a constraint change would change their released layouts.
 
-Configuration lives in the ``hclk`` domain and survives a core reset. When
-``CONTROL.enable`` rises as seen through its synchronizer, the core copies
-``OUTPUT_SHIFT`` and the eigenvalues into shadow registers, which the tiles
-use. What each reset does alone is given in the Interface document.
+Configuration lives in the ``hclk`` domain and survives a core reset. The
+core copies ``OUTPUT_SHIFT`` and the eigenvalues into shadow registers, which
+the tiles use, only while it holds no tile. It copies at the first ``clk``
+cycle in which it sees enable high (through its synchronizer), holds no tile
+and has not copied since it last saw enable low. A tile renders wholly with
+the copy made at the last enable rise that the core saw before it took the
+tile's first beat, whatever enable, a fabric reset or register writes do while
+the tile is held. A copy that falls due while the core holds tiles (enable
+seen low and then high again, for example after a fabric reset and a CONTROL
+write of 1) waits until those tiles have left, and the core takes no new first
+beat until the copy is made. With enable held at 1 nothing waits and the tile
+period is unchanged. What each reset does alone is given in the Interface
+document.
 
 Modes are ``func`` and ``shift`` (``scan_en`` and ``test_mode`` high). Scan is
 full: every flip-flop but the reset synchronizers' is a scan flop, in eight
@@ -467,8 +480,8 @@ The register is loaded every cycle with the entry that will be the skid
 buffer's head after that cycle's push and pop, so the port shows the same beat
 in the same cycle as the 1.0 GHz block. The three-cycle stop after
 ``image_out_ready`` falls and the three-beat skid buffer are unchanged. No stage
-is added inside a lane, so ``G`` stays 126 and the sustained period 10,871
-cycles, within the 11,520 that the grade allows.
+is added inside a lane, so ``G`` stays 126 and the tile period is the
+two-lane block's, within the 11,520 cycles that the grade allows.
 
 The grade's RTL is the released RTL with the ID register's patch and the
 grade's own patch, applied to copies in the build folder, and one file of its
@@ -514,10 +527,11 @@ Budgets
      - 400
 
 Energy per tile is the power over the steady window of the sustained run, with
-``clk`` at 0.909 ns and ``hclk`` at its own 4.0 ns, times the tile period in
-cycles and 0.909 ns. The macros count at 1.65 and 0.55 mW, their specified
-power taken to 1.1 GHz, so they take 108.7 nJ a tile as in the 1.0 GHz block,
-and the logic may take 174.6 nJ against 148.8 nJ there.
+``clk`` at 0.909 ns and ``hclk`` at its own 4.0 ns, times the longest
+interval between two images of that run in cycles and 0.909 ns. The macros
+count at 1.65 and 0.55 mW, their specified power taken to 1.1 GHz, so they
+take 108.7 nJ a tile as in the 1.0 GHz block, and the logic may take 174.6 nJ
+against 148.8 nJ there.
 
 Layout
 ~~~~~~
@@ -609,9 +623,10 @@ A tile takes one forward round and three inverse rounds:
 
 The lanes, the FFT and the corner turn are those of the two-lane block, so a
 round takes the same ``2048 + G = 2,174`` cycles. The sustained tile period is
-``4 x 2,174 + 1 = 8,697`` cycles, one cycle more than the four rounds, as at
-two lanes (run ``sustained`` of the derivative's bench). It must not exceed
-9,000, which bounds ``G`` to 201.
+``4 x 2,174 = 8,696`` cycles, and the interval between the first two images
+of a run is one cycle longer, as at two lanes (run ``sustained`` of the
+derivative's bench). It must not exceed 9,000 cycles, and its fill of ``4G``
+misses the 500-cycle bound as at two lanes.
 
 A lane with no work in a round is held, as the stall of the image port holds
 it, so that its registers and its macros keep their state and their clocks are
@@ -629,8 +644,9 @@ output nor the tile period. At two lanes no lane is held.
 
 Energy per tile is the power over the steady window of the sustained run (from
 the bench's figure ``steady_from_ns`` to ``steady_to_ns``) times the tile
-period. The derivative's energy per tile must stay within 10% of the two-lane
-block's, measured the same way.
+period, taken as the longest interval between two images of that run. The
+derivative's energy per tile must stay within 10% of the two-lane block's,
+measured the same way.
 
 Macros
 ~~~~~~

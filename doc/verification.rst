@@ -368,8 +368,9 @@ took 14.3 s together.
      - pass, 1.3 s
      - pass
 
-The sustained run gives ``FIGURE tile_cycles 10871``, against the
-specification's 11,520. Each tile took 256 cycles to arrive. About half of
+The sustained run gives ``FIGURE tile_cycles 10871``, the interval between its
+first two images, against the specification's 11,520. The sustained tile
+period after them is one cycle shorter, 10,870 cycles. Each tile took 256 cycles to arrive. About half of
 each run is the kernel load, 2,048 writes of six wait states each.
 
 ``reset_phases`` ran 144 cases: 18 STATUS reads and 63 each of kernel reads
@@ -1062,18 +1063,24 @@ checks of the level with these commands:
        ``tb/run_four_state.sh`` judges the two-lane runs. Logs are in
        ``build/tb/four_state_l3``.
    * - ``make check-unit``
-     - runs the bring-up test ``core_tb`` at two lanes and ``core_tb_l3`` at
-       three, on every rendered case
+     - runs the register interface's unit test ``ahb_registers_tb`` and the
+       bring-up test ``core_tb`` at two lanes and ``core_tb_l3`` at three, on
+       every rendered case and in the ordering runs of the section Enable,
+       fabric reset and the shadow copy, 25 runs in all
    * - ``make check-mutant-proofs``
      - runs the unit kills of ``tests/mutants/run.sh``, the three-lane ones
        and the self-tests of the lane hold checks included
    * - ``make check-mutant-proofs-l3``
      - runs the kernel lane and command capture proofs with
-       ``PROOF_LANES=3`` and the proofs of survivors 0 and 106 below, about
+       ``PROOF_LANES=3`` and the proofs of survivors 0 and 107 below, about
        six minutes
+   * - ``make check-reset-enables``
+     - checks on every level's sources that ``hresetn`` reaches no register
+       but through its reset (section Enable, fabric reset and the shadow
+       copy)
 
-``make check`` runs the derivation test, the unit tests and both proof
-targets in its common stream, and the four-state runs in the derivative's
+``make check`` runs the derivation test, the unit tests, both proof targets
+and the reset-enable check in its common stream, and the four-state runs in the derivative's
 function stream.
 
 The units whose behaviour depends on ``LANES`` (kernel access, detect and
@@ -1280,13 +1287,14 @@ reported not applicable.
      - proved, 316 s
    * - command capture proof, three lanes
      - proved, 3 s
-   * - proofs of survivors 0 and 106
+   * - proofs of survivors 0 and 107
      - proved, 2 to 16 s for each FFT stage and 15 s
    * - ``make check-mutant-proofs-l3``
      - passed, 364 s
 
-The sustained run's tile period is 8,697 cycles, 4 x 2,174 + 1, against the
-level's 9,000.
+The sustained run gives ``FIGURE tile_cycles 8697``, the interval between its
+first two images. The sustained tile period is one cycle shorter,
+4 x 2,174 = 8,696 cycles, against the level's 9,000.
 
 The lines and branches that the three-lane runs miss are those that the
 two-lane runs miss, and one more branch: the fallback of the kernel access's
@@ -1298,11 +1306,10 @@ Survivors
 ~~~~~~~~~
 
 The three-lane draw is not the two-lane draw. It holds none of the changes
-of the two-lane survivors, so 98 and 100 have no counterpart there. The lane
-hold changed the text of the output stage, the sequencer and the top, so the
-draw moved. Eight mutants survive the bench: the earlier 0, 15, 90, 93 and
-97 under their numbers, the earlier 104 and 105 as 105 and 106, and a new
-30. The unit kills run in ``tests/mutants/run.sh`` and are keyed ``l3_N`` in
+of the two-lane survivors, so 98 and 100 have no counterpart there. Eight
+mutants survive the bench: 0, 15, 30, 90, 93, 97, 106 and 107, numbered as
+the check draws them for the RTL that defers the shadow copy. The unit kills
+run in ``tests/mutants/run.sh`` and are keyed ``l3_N`` in
 ``tests/mutants/mutate.py``. Most survive for the same reason.
 ``image_out_ready`` holds the datapath only while the output holds a beat,
 and beats leave only during the drain, which lies inside the next tile's
@@ -1335,7 +1342,7 @@ quarter of the cycles is needed to see a fault in their hold logic.
        order, at most one every four cycles. Only the accumulator's access
        rate changes.
    * - 90, ``output_stage``: the rounding flag loaded in every cycle from
-       ``OUTPUT_SHIFT`` instead of at enable
+       ``OUTPUT_SHIFT`` instead of at the shadow copy
      - ``core_tb_l3 +fabric_reset``, with all 144 beats wrong
      - ``OUTPUT_SHIFT`` changes only while the core is stopped, or by a
        fabric reset. The bench's ``fabric_reset`` run renders ``annular``,
@@ -1350,21 +1357,22 @@ quarter of the cycles is needed to see a fault in their hold logic.
        unknown start, with 5,421 wrong cycles
      - Lane 1 runs only inverse groups, and the mutant check starts every
        register at 1.
-   * - 105, ``ahb_registers``: a kernel access admitted while
+   * - 106, ``ahb_registers``: a kernel access admitted while
        ``core_reset`` is 1
      - ``ahb_registers_tb``, case "core reset seen while stopped is still
        high", in which the ERROR comes after one wait state
      - Between ``core_reset`` crossing and ``stopped`` falling, for a cycle
        or two, the access is queued and then refused. No bench access falls
        in that window.
-   * - 106, ``detect_accumulate``: the clock gate of stage 4 always enabled
+   * - 107, ``detect_accumulate``: the clock gate of stage 4 always enabled
      - proved invisible where stage 5 reads stage 4, with ``test_mode`` low,
        15 s, see below. The proof at the ports is undecided.
      - Stage 5 reads stage 4 only after a load that ``active[3]`` allowed,
        so the extra loads are never read.
 
-Mutant 106 is a power-saving enable whose extra loads nothing reads. Its
-proof (``make check-survivor-106-proof-l3``) compares a probe instead of the
+Mutant 107 is a power-saving enable whose extra loads nothing reads. Its
+proof (``make check-survivor-107-proof-l3``, also run by the earlier name
+``check-survivor-106-proof-l3``) compares a probe instead of the
 ports. ``tests/mutants/stage_four_probe.py`` adds the probe to both copies of
 ``rtl/detect_accumulate.sv``. It shows ``active[4]`` and, while that is high,
 every pair product of stage 4. Stage 5 is the only reader of those registers, and it
@@ -1396,7 +1404,130 @@ is checked within a window, not at a cycle. Port stalls fall only during the
 drain, so they meet a hold's count in a few cycles of the forward round (20
 in ``random_6``) and never in the cycle of a round start or of the hold's
 rise, even with ready high in only a tenth of the cycles. The proof at the ports of
-mutant 106 stays undecided.
+mutant 107 stays undecided.
+
+Enable, fabric reset and the shadow copy
+----------------------------------------
+
+The core copies the configuration shadows only while it holds no tile, and
+``stopped`` counts a tile from the edge of its first beat (Design review, S2
+and S7 to S10). The order of a CONTROL write, a fabric reset, the shadow copy
+and a tile's first beat cannot be swept from the top-level bench, whose
+``registers`` run covers only a disable right after a first beat. It is
+checked by three ordering runs of the bring-up testbench at each lane count
+(``core_tb`` and ``core_tb_l3`` in ``tests/unit/core/run.sh``), by the
+register interface's unit test and by a check of every level's sources.
+
+Ordering runs
+~~~~~~~~~~~~~
+
+``enable_toggle`` and ``reset_enable`` run ``hclk`` at 4.006 ns, so that the
+bus edges fall at a new phase of ``clk`` in each step. Their expected images
+come from the model, which renders ``random_2`` with kernels 0 and 1 alone
+for the eigenvalues that each tile must use, one image for each subset of
+the new values. ``run.sh`` fails if two of these images are equal in any
+tile. Each run was seen to fail on the RTL of commit ``a6dcb88``, whose
+shadow copy followed every enable rise and whose ``stopped`` read the busy
+flag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 30 26
+
+   * - run
+     - drives
+     - checks
+     - first error on the RTL of ``a6dcb88``
+   * - ``enable_toggle``
+     - A tile waits at the input of the stopped engine. CONTROL 1, CONTROL 0,
+       two eigenvalue writes and CONTROL 1 follow back to back, at eight
+       ``hclk`` phases.
+     - A tile taken in the short enable renders with the eigenvalues from
+       before the toggle, and the next tile with the writes that got OKAY.
+       The next tile's first beat must not come before the held tile's last
+       image beat.
+     - ``tile 0 beat 0: got 0000000000010003, expected 0000000000000001``
+   * - ``reset_enable``
+     - ``hresetn`` falls for two to four ``hclk`` cycles at six points of a
+       tile, from its arrival to its image, twice each, and CONTROL 1 is
+       written within three cycles of the release.
+     - Every tile leaves with the eigenvalues and the ``OUTPUT_SHIFT`` of 1
+       that it was taken with, and the registers read their reset values.
+     - ``got 0000000000000000, expected 0000000000010002``
+   * - ``stop_race``
+     - The engine is idle and enabled. CONTROL 0 ends its data phase at
+       ``hclk`` edge E while ``tile_in_valid`` rises for each ``clk`` edge
+       from E-2 to E+6, at four phases. STATUS is then read in every cycle,
+       with EIGENVALUE0 writes among the reads.
+     - A tile whose first beat was taken keeps ``stopped`` at 0 and every
+       write refused until its last image beat, and ``busy`` reads 1 from
+       four ``hclk`` cycles after that beat. Without a first beat
+       ``tile_in_ready`` stays low, no beat is taken and STATUS reads busy 0
+       and stopped 1.
+     - ``STATUS read ... gave busy 1 stopped 1 while the core held the
+       tile`` and ``EIGENVALUE0 write ... got OKAY while the core held the
+       tile``
+
+At commit ``816ed57`` ``tests/unit/core/run.sh`` passes 25 of 25 runs in the
+four-state simulator, in about 35 s. The ordering runs report these figures,
+the same at both lane counts except for the writes of ``stop_race``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``enable_toggle``
+     - 8 phases, the first beat taken in the short enable in all 8, 16 of 16
+       eigenvalue writes OKAY
+   * - ``reset_enable``
+     - 12 resets, each tile bit-exact
+   * - ``stop_race``
+     - 36 offsets, 24 tiles taken (first beats at E-2 to E+3), 321 of 348
+       protected writes refused at two lanes and 273 of 298 at three
+
+Register interface
+~~~~~~~~~~~~~~~~~~
+
+The handshake monitor of ``ahb_registers_tb`` lets ``kernel_request`` rise
+at the first ``hclk`` edge that samples ``hresetn`` low, where an access that
+leaves the queue starts with its own command, and at no later edge of the
+reset. The case "fabric reset while a kernel access waits for the handshake"
+sweeps the reset across the eight cycles in which the queued read may start,
+held low for one edge and for three, and checks the commands that the core
+received after each reset. It prints how many requests rose at a first reset
+edge, 2 in both simulators at seed 1. A copy of the register interface that
+raises the request at every idle edge of a fabric reset fails the case with
+``request raised after the first edge of a fabric reset``.
+
+Reset reach
+~~~~~~~~~~~
+
+``make check-reset-enables`` runs ``scripts/check_reset_enables.py`` on the
+sources of the six designs (the two-lane and three-lane blocks, their ID
+copies, the grade and the compact block). It elaborates each with Yosys,
+with the macros, the clock gate and the tie cells as black boxes, and follows
+``hresetn`` through the combinational logic. It fails when ``hresetn``
+reaches a register by any pin other than its reset, such as the load enable
+or the data of a register that it does not reset, and names each register,
+pin and path. It also fails on a design with no ``hresetn`` port, with no
+flip-flops or with an elaboration error. Its cases in ``tests/reset`` show
+each of these.
+
+On the register interface of commit ``a6dcb88`` the check fails on
+``kernel_request`` and the 40 command bits, whose load enable took
+``hresetn``:
+
+.. code-block:: text
+
+   offender: kernel_request (ahb_registers.sv:373) pin EN (bit 0), not reset by hresetn, fed by hresetn -> u_ahb_registers.handshake_start
+   offender: kernel_write_data (ahb_registers.sv:384) pin EN (28 bits), not reset by hresetn, fed by hresetn -> u_ahb_registers.handshake_start
+
+with the same lines for ``kernel_write``, ``kernel_index`` and
+``kernel_bin``, and ``kernel_request`` also at its D pin. ``make
+check-reset-enables-before-repair`` repeats that run on the released and the
+ID copy of that register interface, and passes only when both copies fail
+and name all five registers. It reads the history, so the test command leaves it out.
 
 ID register
 -----------
@@ -1435,9 +1566,10 @@ The patched runs add:
      - ID and STATUS read back to back twice with STATUS showing busy, once
        in the first tile and once while an image drains
 
-Every run stays bit-exact, and the tile period stays at 10,871 cycles at two
-lanes and 8,697 at three. ``make check-bench-id`` (with ``TOP`` for the
-level) runs the patched bench in the four-state simulator in about 20 s, and
+Every run stays bit-exact, and the sustained tile period stays at 10,870
+cycles at two lanes and 8,696 at three, with ``FIGURE tile_cycles`` one cycle
+longer (10,871 and 8,697, the interval between the first two images).
+``make check-bench-id`` (with ``TOP`` for the level) runs the patched bench in the four-state simulator in about 20 s, and
 the test command runs it at both levels. Against the released RTL the patched
 bench fails, each ID read answered with ERROR.
 
@@ -1501,8 +1633,9 @@ a cycle late, clocked only on a push, and the push into the next head left out.
 
 All 11 runs of the design file pass on the grade's RTL, in the four-state
 simulator (``make check-bench-1100``, 1.3 to 3.1 s a run) and in sign-off's
-bench check. The tile period is 10,871 cycles, as in the two-lane block, since
-no stage was added inside a lane.
+bench check. The tile period is the two-lane block's, 10,870 cycles sustained
+and ``FIGURE tile_cycles 10871`` between the first two images, since no stage
+was added inside a lane.
 
 Sign-off's function checks of the grade: lines 98.9% (728 of 736) and
 branches 99.2% (350 of 353), mutants 28 of 30 and 17 of 20, with the released
@@ -1548,9 +1681,10 @@ patch's concatenation gives, field by field.
 
 All 10 runs of the design file pass on the compact RTL in the four-state
 simulator (``make check-bench-compact``) and in sign-off's bench check, bit
-for bit against the model. The tile period is 10,871 cycles, as in the
-two-lane block, since the compact block changes no RTL beyond the ID value
-and the revision ties.
+for bit against the model. The tile period is the two-lane block's, 10,870
+cycles sustained and ``FIGURE tile_cycles 10871`` between the first two
+images, since the compact block changes no RTL beyond the ID value and the
+revision ties.
 
 Sign-off's function checks of the compact block (record ``release_1_7``):
 lines 99.17% (716 of 722) and branches 99.41% (338 of 340), mutants 27 of 30
@@ -1600,22 +1734,24 @@ eight mutants survive the bench. Each has a unit kill in
      - ``fft_pipeline_tb``, 5,421 wrong cycles
      - Lane 1 runs only inverse groups, and the mutant check starts every
        register at 1.
-   * - 103, ``ahb_registers``: a kernel access admitted while ``core_reset``
-       is 1 (three-lane 105; the ID patch leaves the line as it is)
+   * - 104, ``ahb_registers``: a kernel access admitted while ``core_reset``
+       is 1 (three-lane 106; the ID patch leaves the line as it is)
      - ``ahb_registers_tb``, case "core reset seen while stopped is still
        high"
      - No bench access falls in the cycle or two between ``core_reset``
        crossing and ``stopped`` falling.
-   * - 104, ``detect_accumulate``: the clock gate of stage 4 always enabled
-       (three-lane 106)
+   * - 105, ``detect_accumulate``: the clock gate of stage 4 always enabled
+       (three-lane 107)
      - proved invisible where stage 5 reads stage 4, at two lanes with
-       ``test_mode`` low (``make check-survivor-104-proof-compact``, 22 s)
+       ``test_mode`` low (``make check-survivor-105-proof-compact``, 22 s)
      - Stage 5 reads stage 4 only after a load that ``active[3]`` allowed.
 
 The pairs with the three-lane draw are read from sign-off's description of
 each mutant (file, line, statement and the stuck value), and each kill runs
 the mutant as ``tests/mutants/mutate.py`` writes it, not sign-off's own
-netlist mutant. The test command runs the kills and the proof.
+netlist mutant. The test command runs the kills and the proof, which
+``make check-survivor-104-proof-compact`` runs as well under the survivor's
+earlier number.
 Three faults in the compact block's changes are sign-off faults of
 ``render_engine_compact`` (``tests/faults/compact_*.patch``): outline variant
 0 as in the released blocks, release 1.6 in bits 15:8, and revision bit 2
@@ -1646,3 +1782,21 @@ Scan is not exercised. ``scan_en``, ``test_mode`` and ``scan_in`` are held at
 the only clock of the slot that the ports show. The bench checks that STATUS
 reaches its value within a few reads, and not the two to three ``hclk``
 cycles of each field's lag.
+
+The ordering of enable, the fabric reset and the shadow copy has these gaps:
+
+- In ``enable_toggle`` every phase took the first beat in the short enable
+  and every eigenvalue write got OKAY, so the run never checks a tile taken
+  only after the second enable rise, and the branch of its check for a write
+  answered ERROR is never reached.
+- The simulations are zero-delay, so a synchronizer's latency in ``clk``
+  edges never varies with the phase of ``hclk``. In every phase of
+  ``enable_toggle`` the first beat came at the fourth ``clk`` edge after the
+  enable write. A first stage that settles late, which makes a crossing take
+  three edges, is not exercised, and no run asserts ``hresetn`` inside a
+  setup window.
+- The top-level bench never makes a shadow copy wait for a held tile. Only
+  the ordering runs of the bring-up testbench reach the deferred copy.
+- The reset reach check reads Yosys's elaboration of the RTL, not the
+  synthesized netlist, so a load enable that synthesis built from
+  ``hresetn`` would pass unseen.
