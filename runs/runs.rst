@@ -609,3 +609,52 @@ is in this folder, named in the first column.
      - 
      - 0, clean, 0
      - 69.6%
+   * - ``release_1_8``
+     - ``403faa1``, ``render_engine``
+     - whole sign-off from a clean checkout of the repaired RTL, ``SIGNOFF
+       OPEN`` on power (24.08 mW against 23.72 mW) and the tile fill; setup
+       +49.1 at SS, hold +4.5 at FF; 461 hold cells
+     - 52,830
+     - +49.1
+     - 0
+     - +4.5
+     - 
+     - 0, clean, 0
+     - 57.8%
+   * - ``release_1_8``
+     - ``403faa1``, ``render_engine_l3``
+     - whole sign-off from a clean checkout of the repaired RTL, ``SIGNOFF
+       OPEN`` on the tile fill alone, after the first at ``816ed57`` failed on
+       the port buffer of ``image_out_ready``; setup +48.7 at SS, hold +6.0 at
+       FF; 571 hold cells
+     - 75,072
+     - +48.7
+     - 0
+     - +6.0
+     - 
+     - 0, clean, 0
+     - 58.2%
+   * - ``release_1_8``
+     - ``816ed57``, ``render_engine_1100``
+     - whole sign-off from a clean checkout of the repaired RTL, ``SIGNOFF
+       OPEN`` on the tile fill alone; setup +45.3 at SS, hold +4.1 at FF; 342
+       hold cells
+     - 55,270
+     - +45.3
+     - 0
+     - +4.1
+     - 
+     - 0, clean, 0
+     - 58.6%
+   * - ``release_1_8``
+     - ``403faa1``, ``render_engine_compact``
+     - whole sign-off from a clean checkout of the repaired RTL, ``SIGNOFF
+       OPEN`` on power (23.86 mW), hold (+2.9 ps against the +4 ps goal) and
+       the tile fill; setup +49.4 at SS; 1,007 hold cells
+     - 53,295
+     - +49.4
+     - 0
+     - +2.9
+     - 
+     - 0, clean, 0
+     - 69.8%
