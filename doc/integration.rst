@@ -29,12 +29,10 @@ Hand-off views
 --------------
 
 ``make views`` builds the views from a clean checkout into
-``build/id/views``, from the layout of release 1.5 with its ID register (the
-flow's stages, the spare ECO and the ID ECO first). With ``HANDOFF=spares``
-it builds release 1.4's views into ``build/spares/views``, and with
-``HANDOFF=released`` release 1.3's into ``build/flow/views``. ``make
-views-self-test`` then runs the checks of the views on bad inputs of their
-own.
+``build/spares/views``, from the hand-off layout (the flow's stages and then
+the spare ECO). The views of earlier releases are built from a checkout of
+their commits. ``make views-self-test`` then runs the checks of the views on
+bad inputs of their own.
 
 .. list-table::
    :header-rows: 1
@@ -823,9 +821,7 @@ floorplan, and none of the two-lane block's views serve it.
 You build its views with ``make TOP=render_engine_l3 views``. They are the
 files listed under Hand-off views, named ``render_engine_l3`` instead of
 ``render_engine`` (``render_engine_l3.lef``, ``render_engine_l3_SS.lib`` and
-so on), in ``build/id_l3/views``, or in ``build/spares_l3/views`` for
-release 1.4 with ``HANDOFF=spares`` and ``build/flow_l3/views`` for release
-1.3 with ``HANDOFF=released``.
+so on), in ``build/spares_l3/views``.
 ``make TOP=render_engine_l3 views-self-test`` runs the same checks on bad
 inputs, and ``make TOP=render_engine_l3 integration-tables`` writes the
 generated tables of this section. On the derivative's ID layout the views
