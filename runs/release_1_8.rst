@@ -260,4 +260,5 @@ Not run
 - ``make power-window`` on the new layouts.
 
 The test command passed from a clean clone of ``b345d2e`` with an empty
-``HOME``, 36 steps of 36 in 553 s, beside the derivative's sign-off.
+``HOME``, 36 steps of 36 in 553 s, beside the derivative's sign-off, and again on
+``f7159bd``, 36 of 36 in 406 s, alone.
